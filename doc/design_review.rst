@@ -1,0 +1,218 @@
+==========================
+oakham_encap design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had taken no
+part in it and had only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets, and reported only faults that they
+could show with a failing case. All findings below were accepted and the plan
+was changed as stated. No requirement was eased. Rows R1 to R5 are faults found
+later, each of which changed the architecture.
+
+The last column gives the state of the covering test or run. *Planned* means
+that it has not run yet. When you change a part of the design that one of
+these rows covers, run its test again.
+
+================ ==================================================
+Severity         Meaning
+================ ==================================================
+breaks function  the block gives a wrong result or stops
+blocks target    a target of the specification is missed
+blocks floorplan the floorplan cannot be built as planned
+blocks B0        the B0 revision cannot be reached by timing ECO
+costs margin     the target is met with less room than planned
+================ ==================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 20 7
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - O1
+     - Under load the latency passes 18 cycles. Packets of 64 bytes every two
+       cycles with an 18-byte header leave as three beats, so the egress falls
+       one cycle behind for each packet and the sixth packet takes 19 cycles.
+     - blocks target
+     - A first beat is admitted only when its packet can start within 18
+       cycles. It is charged for a 36-byte header until the real length is
+       known, which holds if L + W/2 is 18 or less (the plan, Admission).
+     - workload run: largest latency over all packets with m_axis_tready
+       high, small packets with 18 to 36 byte headers and long packets, at
+       500 lookups per 1,000 cycles
+     - planned
+   * - O2
+     - The kit's SRAM models OR a write into the old word and start unknown.
+       After a table load the RTL simulation keeps unknown bits, a lowered
+       field reads as the OR of both values (max_payload 1472 then 1372 reads
+       1500), and a valid bit cannot be cleared.
+     - breaks function
+     - The project models all five macros itself, with a write that replaces
+       the word. Read data stays unknown after a cycle with ce_in low, as in
+       the kit.
+     - tables/fence run: load, overwrite, delete and CLEAR, then traffic, on
+       the RTL and on both netlists
+     - planned
+   * - O3
+     - A one-cycle core event on a core edge without a lite edge is not seen
+       in lite_clk, so the counters lose events by parity.
+     - breaks function
+     - Counters count in core_clk. A signal into lite_clk comes from a
+       register that holds it for at least two core cycles.
+     - counters run: events on both core-cycle parities, counts against the
+       model
+     - planned
+   * - O4
+     - The plan put 10,000 flops on the stall and estimated 7,500 for the
+       whole block.
+     - costs margin
+     - One set of figures, about 8,000 flops, 6,500 of them on the stall, and
+       about 250 clock-gate enables (planned).
+     - trial synthesis: flops, clock gates and stall loads counted in the
+       netlist
+     - planned
+   * - L1
+     - An idle engine deadlocks if the stall follows the registered TREADY
+       alone and the slave waits for TVALID before it raises TREADY. No beat
+       ever reaches the output.
+     - breaks function
+     - The stall register is set from m_axis_tvalid and not m_axis_tready.
+     - slave waits for TVALID run, from reset onward
+     - planned
+   * - L2
+     - A synchronous reset does not reach a gated register whose enable is
+       low, for example rst_n under egress backpressure, so valid bits keep
+       their power-up value.
+     - breaks function
+     - clock_gate ORs the domain reset into the enable. The minimum reset
+       length covers the synchronizer, the gate latch and the clearing edge.
+     - resets run: rst_n under egress backpressure, from a random start
+       state
+     - planned
+   * - L3
+     - One packet reads its key, context and connection entries far apart in
+       time. Software that deletes a tunnel and reuses its connection index
+       can send a waiting packet out with the old context behind the new
+       connection.
+     - breaks function
+     - FENCE command, which software must write between invalidating an
+       index and reusing it. Its completion rule was later widened (R1).
+     - tables/fence run: index reuse with and without a fence, with a packet
+       waiting behind a 9,000-byte packet
+     - planned
+   * - L4
+     - AWREADY, WREADY and ARREADY come from lite_clk registers, because 55%
+       of the lite period is longer than a core period. They fall up to two
+       core cycles after the core logic is in reset, so an access is taken
+       into logic in reset.
+     - breaks function
+     - The core logic takes its reset two core cycles after the stage that
+       the lite side samples. The three readies are low while either domain
+       is in reset.
+     - resets run: rst_n and s_axil_aresetn alone and together, in each
+       cycle of a write and of a read
+     - planned
+   * - L5
+     - An MSS option behind IPv6 extension headers lies beyond byte 127. With
+       a source pause after beat 3 the walk has not reached it by the fixed
+       decision cycle, and the SYN leaves unclamped or with a wrong checksum.
+     - breaks function
+     - The walk follows IPv4 options and IPv6 hop-by-hop, routing,
+       destination options and first-fragment headers. Readout waits for the
+       beat that ends the TCP header and the decision is made when the walk
+       ends. A TCP header that ends beyond byte 159 passes unclamped and is
+       counted.
+     - MSS run: option first, last and behind extension headers, with source
+       pauses, checksums against the model
+     - planned
+   * - B1
+     - Key macro (84 um) over entry macro (42 um) over a 40 um corridor needs
+       166 um. That is more than the core height at WAYS = 2 (154 um) and 3
+       (161 um), and leaves no halo at 4.
+     - blocks target
+     - The corridor is planned at 20 to 25 um from the width of the bus (the
+       plan, Size). The entry macro stands under or beside its key macro, as
+       the height allows.
+     - trial placement, and the floorplan check in CI
+     - planned
+   * - B2
+     - Fixed zone shares cannot hold the six 16.72 um wide macros of zone 3
+       (294 um of height in three columns), nor zone 2 at WAYS = 6.
+     - blocks floorplan
+     - Zone widths are set from the macro columns and their pin channels.
+       Zone 3 takes about 62 um.
+     - trial placement: congestion map and picture in runs/
+     - planned
+   * - B3
+     - About 1,700 macro inputs driven by registers each need 50 ps of hold.
+       Delay cells would add about 8,500 cells and up to 115 ps to each macro
+       input path.
+     - costs margin
+     - Macro clock pins are clocked 40 to 60 ps ahead of their driving
+       registers (planned). wmask_in is tied high, and the 50,000-cell size
+       counts the synthesized netlist.
+     - trial clock tree: macro clock offset, hold buffers at macro inputs and
+       hold slack at the fast corner
+     - planned
+   * - B4
+     - With A0 repaired only to 980 ps, the 5% touch budget (about 2,500
+       instances) cannot buy the 37 ps to 943 ps by Vt swaps. The frozen
+       tree also has to meet the 47 ps port window of B0.
+     - blocks B0
+     - A0 is synthesized, placed, tree-built and repaired against 943 ps and
+       signed off at 980 ps. The tree is built to the 47 ps window, and hold
+       fixes count as touches.
+     - trial synthesis, trial placement and trial clock tree at 943 ps, then
+       the touch count of each B0 round
+     - planned
+   * - R1
+     - FENCE could complete while admitted packets still carried an old
+       connection index. One case is a packet held by m_axis backpressure
+       after its connection read, the other a packet stalled between the key
+       read and the compare.
+     - breaks function
+     - FENCE completes when every packet admitted before it has been dropped
+       or has had its last beat taken on m_axis.
+     - tables/fence run with m_axis_tready low during the fence
+     - planned
+   * - R2
+     - The admission rule had already used the spare pipeline cycles. The
+       charge could only be corrected after the connection read, so W was at
+       least 9 and L + W/2 was past 18 with no cycle left for a split.
+     - blocks target
+     - The way entry holds hlen in bits 31:27, and the charge is corrected
+       after way select. W is about 6 and L + W/2 is 17.
+     - workload run: lookup rate and latency
+     - planned
+   * - R3
+     - The oversize check left out the outer IP and UDP headers, so a packet
+       up to 48 bytes over the path MTU could pass. The MTU reported in the
+       ICMP reply was not defined.
+     - breaks function
+     - The connection entry holds max_payload, the path MTU less 28 bytes for
+       an IPv4 path or 48 for IPv6. A reply reports max_payload less the
+       header length and the 16-byte tag.
+     - oversize/ICMP run
+     - planned
+   * - R4
+     - No constraint covered the skew between clk and s_axil_aclk at the
+       ports of the block, so the management paths could fail in the chip
+       with all checks of the block passing.
+     - breaks function
+     - The arrival difference at the ports is limited to 20 ps. The
+       constraints add 20 ps to the setup and hold uncertainty between
+       core_clk and lite_clk, and the chip team checks the limit.
+     - sign-off timing of the func mode
+     - planned
+   * - R5
+     - A core reset in mid-packet ends the streams without TLAST, and the
+       neighbours joined the start of one packet to the rest of another.
+     - breaks function
+     - rst_n must also reset the neighbours on all three streams, which
+       restart with a first beat. This is an integration condition.
+     - resets run: reset in mid-packet, traffic resumes with a first beat
+     - planned

@@ -1,0 +1,433 @@
+=================
+oakham_encap plan
+=================
+
+oakham_encap is the MASQUE tunnel encapsulation engine of the VPN gateway DPU,
+which carries four of them, one for each 200G of its two 400G ports. Inner
+IPv4 and IPv6 packets arrive on a 256-bit stream with a VRF tag. The engine
+finds the tunnel context by a hashed lookup of the VRF and the destination
+address, and sends the packet east behind a QUIC short header and an HTTP/3
+DATAGRAM frame of 10 to 36 bytes. Oversized packets are dropped and answered
+by ICMP on a 64-bit stream to the host, and TCP SYNs have their MSS clamped.
+Software loads the tables over AXI4-Lite.
+
+The block is built flat, as one level named ``oakham_encap``, in ASAP7. The A0
+database closes at 980 ps. B0 is the same netlist brought to 943 ps by timing
+ECO rounds on the routed A0 database, so the RTL is pipelined for 943 ps from
+its first synthesis. The engine starts one lookup in two cycles and sends
+32 bytes a cycle.
+
+What is seen at the ports and registers is given in the interface
+specification. This document gives the structure behind it and derives the
+sizes and margins that the implementation works to. A figure marked
+*planned* has not been measured yet. The trial runs will replace it.
+
+Units
+=====
+
+One module is placed in each file. SRAMs, clock gates and reset synchronizers
+sit behind wrappers.
+
+=================== ==========================================================
+Module              Function
+=================== ==========================================================
+oakham_encap        top level, WAYS parameter, wrappers instantiated
+ingress_parser      input register, IPv4 and IPv6 fields, key, TCP option walk,
+                    first-beat spacing and admission
+lookup_hash         one fixed hash of VRF and address for each way
+lookup_way          key and entry SRAMs of one way, compare, capture register
+hit_select          hit way, hlen of the hit entry
+context_table       four context banks and the bank select
+descriptor_queue    lookup results waiting for the egress side
+connection_table    connection SRAMs and fields
+header_builder      header bytes, oversize and MSS decisions
+payload_buffer      five register files, pointers, read window
+mss_editor          MSS option and checksum update
+payload_aligner     32-byte crossbar and header merge
+egress_output       output register, skid buffer, registered ready, stall enable
+icmp_builder        ICMP messages, checksums, staging buffer, 64-bit stream
+table_access        core-side arbiter for management accesses, CLEAR and FENCE
+axil_regs           AXI4-Lite slave, staging words, control, counter reads
+sram_*              SRAM wrappers, one for each macro type
+clock_gate          ICG wrapper, reset ORed into the enable, scan_en as the
+                    test enable
+reset_sync          two-flop reset synchronizer, logic reset delayed two
+                    cycles
+=================== ==========================================================
+
+WAYS is set once, after the first synthesis, to the value in 2 to 6 whose
+synthesized cell count comes nearest 50,000. The estimate before synthesis is
+about 42,000 logic cells and 8,000 flops at WAYS = 4 (planned). The aligner, at
+about 10,000 cells, and the header builder, at about 5,000, are the largest
+units. Scan flops, the clock tree and hold repair are added in layout and are
+reported apart from the synthesized count.
+
+Pipeline
+========
+
+A packet passes two sides. The lookup side takes one first beat every two
+cycles, which is the lookup slot, and reads each table at most once in that
+slot. The egress side takes descriptors from the descriptor queue at its own
+pace, because a header can add up to two beats to a packet. The table below is
+the path of one packet with m_axis_tready high. Cycle 0 is the handshake of its
+first beat.
+
+====== =========== =============================================================
+Cycle  Stage       Work
+====== =========== =============================================================
+0      ingress     first beat into the input register, egress time charged
+1      parse 0     beat 0 classified and written to the payload buffer
+2      parse 1     key completed from beat 1, option walk started
+3      hash        one hash for each way, key and entry SRAMs read
+4      compare     key, VRF and valid compared in each way, result captured
+5      select      hit way and its hlen selected, context SRAMs read
+6      context     bank selected by the registered high index bits, descriptor
+                   written, egress charge corrected at the ingress
+7      dequeue     connection SRAMs read
+8      connection  connection fields registered
+9      decide      header length, varints, oversize and MSS decisions, first
+                   payload read
+10     build       header bytes placed, payload beat registered
+11     edit        MSS option and checksum edit
+12, 13 align       crossbar in two stages, header merged
+14     output      first beat valid on m_axis
+====== =========== =============================================================
+
+The pipeline latency L is 14 cycles against the limit of 18. Readout of a
+packet starts only when the payload buffer holds its second beat (the ICMP
+quote needs 64 bytes) and, for a SYN, the beat that ends its TCP header. The
+MSS decision is made when the option walk ends, which for back-to-back beats is
+before cycle 9. A dropped packet is read out of the buffer and discarded beat
+by beat, and the first two beats of an oversized one go to the ICMP builder.
+
+These paths are known to be long and are cut in the RTL before the floorplan:
+
+* key SRAM outputs through the 128-bit compare into the capture register,
+* hit select to the context SRAM address across the macro field,
+* the select fanout of the crossbar,
+* the stall enable.
+
+Stall
+-----
+
+All stages of both sides hold in the cycle after a beat on m_axis was
+offered and refused. The stall is one register, set from m_axis_tvalid and not
+m_axis_tready. It must not be taken from the registered ready alone, because a
+slave may wait for TVALID before it raises TREADY. An idle engine would then
+hold its pipeline and never present a beat. A one-entry skid buffer behind the
+output register takes the beat that was already presented.
+
+The stall reaches about 6,500 of the 8,000 flops (planned) across the full die
+width in one cycle, mostly through about 250 clock-gate enables (planned). The
+capture registers, the output register, the skid buffer and the lite_clk
+registers are not on it. An SRAM read whose data lands in a held cycle is kept
+in a capture register after the macro, since the macro output is unknown in any
+cycle after one with ce_in low.
+
+Admission
+---------
+
+The latency limit holds for each packet while m_axis_tready is high, under
+load too. A stream of small packets, one in two cycles, whose headers make them
+three beats long would otherwise let the egress fall one cycle behind for each
+packet. The ingress therefore keeps a count of the egress cycles that admitted
+packets still need, and it takes a first beat only when the count lets that
+packet start within 18 cycles.
+
+The count charges each packet for its inner length behind a 36-byte header, the
+longest, until the real header length is known. The real length h is 10 to 36
+bytes, so the charge exceeds the real number of beats by at most one, because
+36 - h is at most 26 and less than a 32-byte beat. First beats are at least two
+cycles apart, so if the charge is corrected W cycles after admission, at most
+W/2 packets are overcharged at any time. A packet is then admitted at the full
+rate only if
+
+    L + W/2 <= 18
+
+and otherwise the small-packet rate falls below one lookup every two cycles
+(500 lookups per 1,000 cycles).
+
+The header length is first known after the connection read, in cycle 9. To
+correct the charge earlier, each way entry holds hlen, the header length of
+its packets less 10, in five bits that were reserved. The hit entry is
+selected in cycle 5 and the ingress corrects the charge in cycle 6.
+
+=============================== ====== =========== =======================
+Charge corrected                W      L + W/2     Cycles left for splits
+=============================== ====== =========== =======================
+after the connection read       10     19          none, limit broken
+after the way select (hlen)     6      17          1
+=============================== ====== =========== =======================
+
+The spare cycle can take one pipeline split if placed timing asks for it
+(L = 15 gives 18). The block cannot check hlen before the connection read, so
+a wrong hlen only costs the latency guarantee of the packets behind it and is
+counted in HLEN_MISMATCH.
+
+Tables
+======
+
+The SRAMs are single-ported and used by lookups and by management accesses. A
+lookup reads each table at most once in two cycles, so a management access
+takes a free cycle and waits at most one. The core side writes all macros of
+one entry in the same cycle, so a lookup sees an entry either wholly old or
+wholly new.
+
+One packet reads its way entry, its context entry and its connection entry in
+different cycles, and can then wait in the descriptor queue or behind m_axis
+backpressure. The connection index leaves with the packet on m_axis_tuser, and
+the protection engine uses it to find its keys. FENCE therefore completes only
+when every packet admitted before the command has been dropped or has had its
+last beat taken on m_axis. Two cases broke an earlier rule that counted
+packets from the key compare to the connection read:
+
+* a packet that had read its connection entry and was held by m_axis
+  backpressure still carried the old index,
+* a packet stalled between the key read and the compare was not yet counted
+  but would read the old entry.
+
+Packets leave in the order in which they arrived, so one count serves. It is
+loaded with the number of packets in flight when the command is written and
+counts down as packets are dropped or retired. Packets admitted later do not
+delay the fence.
+
+Packet rules
+============
+
+The oversize check compares header length + inner length + 16 (the AEAD tag)
+with max_payload, the largest UDP payload of the path. The outer IP and UDP
+headers are added by later stages and differ between IPv4 and IPv6 outer
+paths, so software gives the path MTU less 28 or 48 bytes and the block needs
+no knowledge of the outer version. The MTU reported in an ICMP reply is
+max_payload less the header length and the tag. That is the largest inner
+packet that this tunnel would have carried, which is the number the sender
+needs (for example, a 1500-byte IPv4 path gives max_payload 1472, and with a
+20-byte header the reply reports 1436).
+
+The inner length comes from the IP header. The header leaves before the last
+beat arrives, so a stream that ends early or late cannot change it, and the
+packet is marked bad on its last beat instead.
+
+Size
+====
+
+The macro count is 12 + 2 x WAYS, which is 20 at WAYS = 4. The areas below are
+from the kit's LEF views.
+
+================== ============== ========== ==========
+Macro              Size (um)      Area (um2) Count
+================== ============== ========== ==========
+fakeram_256x128    16.72 x 84.0   1,404.5    WAYS + 1
+fakeram7_256x34    8.93 x 42.0    375.1      WAYS
+fakeram_256x64     16.72 x 42.0   702.2      5
+fakeram7_128x64    16.72 x 21.6   361.2      1
+fakeregfile_64x64  8.36 x 28.0    234.1      5
+================== ============== ========== ==========
+
+A way adds one key and one entry macro, 1,404.5 + 375.1 = 1,780 um2. The fixed
+macros are one 256x128, five 256x64, the 128x64 and five register files, which
+add up to 6,447 um2. The macro area is therefore
+
+    6,447 + 1,780 x WAYS um2
+
+The core is sized from the synthesized netlist at 50% utilization of cells and
+macros together, and the floorplan below gives the outline for each WAYS.
+
+The corridor in the south band carries the write bus into the payload buffer,
+about 300 nets west to east, with a register stage at its middle. The
+horizontal signal layers in the corridor are M4 (48 nm pitch, 20.8 tracks per
+um) and M6 (64 nm pitch, 15.6 tracks per um), 36.4 tracks per um together. At
+half use of both, the bus needs 300 / 18.2 = 16.5 um, about 17 um. The corridor
+is planned at 20 to 25 um, which leaves room for the register stage and for
+signals that cross the bus north to south.
+
+.. include:: floorplan.rst
+
+Clocking
+========
+
+Both clock ports are at the middle of the north edge, and each tree is built
+from its port. The core tree runs as a designed trunk from clk to the
+centre of the macro field, and then as a balanced tree with bounded skew.
+Trunk nets use a double-width, double-spacing rule on M5 and M6. Clock gates
+sit next to their registers. The lite tree from s_axil_aclk is balanced to the
+insertion delay of the core tree, because the skew between the two lands on
+all management paths.
+
+Both clocks come from one source with rising edges aligned, and lite_clk runs
+at half the core rate. Paths between them are timed with the default
+relationship of one core period and have no synchronizers, false paths or
+clock groups. A lite_clk register samples only every second core edge, so each
+signal from core_clk to lite_clk comes from a register that holds its value for
+at least two core cycles. The event counters count in core_clk and are read
+across the boundary.
+
+The margins below are held by the constraints and the clock tree.
+
+=============================== ================= ==============================
+Margin                          Value             Reason
+=============================== ================= ==============================
+clk to s_axil_aclk arrival at   20 ps at most     the chip delivers both clocks
+the ports                                         from one source
+inter-clock uncertainty, setup  30 + 20 = 50 ps   port arrival difference added
+inter-clock uncertainty, hold   10 + 20 = 30 ps   port arrival difference added
+port registers, from the mean   47 ps at most     5% of the 943 ps B0 period
+clock arrival
+macro clock pins, ahead of      40 to 60 ps       hold at the macro inputs
+their driving registers                           (planned)
+=============================== ================= ==============================
+
+The skew between the two clock ports is outside the block, and no check of the
+block alone can see it. The constraints therefore add the 20 ps to the setup
+and the hold uncertainty of all paths between core_clk and lite_clk, and the
+chip must hold the port arrivals to it (see the integration notes).
+
+The port-register window is taken from the B0 period, 47 ps rather than the
+49 ps that 980 ps would allow, because the tree is frozen for B0.
+
+Macro clock offset
+------------------
+
+Each macro data input needs 50 ps of hold in the kit's model, which is a
+typical view only, so these figures are estimates. The inputs driven by
+registers are counted below (wmask_in of the register files is tied high and
+not counted).
+
+==================== ======================== =========== ============
+Macro                Inputs each              Count       Inputs
+==================== ======================== =========== ============
+fakeram_256x128      138                      WAYS + 1    690
+fakeram7_256x34      44                       WAYS        176
+fakeram_256x64       74                       5           370
+fakeram7_128x64      73                       1           73
+fakeregfile_64x64    78                       5           390
+total at WAYS = 4                                         1,699
+==================== ======================== =========== ============
+
+Repaired with delay cells, at about five for each input, that would be some
+8,500 cells and up to 115 ps taken from each macro input path. Instead the
+macro clock pins are clocked 40 to 60 ps ahead of the registers that drive
+them. The macro input paths have more than 150 ps of setup slack (planned) and
+pay for the offset. The macro output paths gain the same time, which helps the
+key compare, and their hold is covered by the 218 ps access time that the
+kit's models give for all five macros.
+
+Resets
+======
+
+rst_n and s_axil_aresetn are asserted asynchronously and enter their domains
+through the two-flop reset_sync. All flip-flops have a synchronous reset,
+because the ASAP7 scan flops have none. Data registers are not reset, and
+their valid bits are. A gated register sees no edge while its enable is low, so
+clock_gate ORs the domain reset into the enable.
+
+The stage after the synchronizer closes the ports, and the logic reset follows
+it two core cycles later. AWREADY, WREADY and ARREADY must come from lite_clk
+registers, because 55% of the 1.886 ns lite period is longer than a core
+period. The two-cycle delay contains one lite edge, so the lite side has closed
+these readies before the core logic behind them is reset.
+
+The minimum lengths in the interface specification are chosen so that a reset
+is still asserted at the port when the last register that it clears has taken
+it. A reset of the minimum length then runs the same sequence as a long one.
+
+=============================================================== ============
+rst_n, core_clk                                                  Core cycles
+=============================================================== ============
+synchronizer, when rst_n falls just after an edge and the first  3
+stage resolves late
+delay, in which the lite side samples the closing stage and      2
+lowers the AXI4-Lite readies
+clock-gate latch and register edge, in which valid bits, the     1
+stall register, queue and buffer pointers, command state and
+counters are cleared
+total                                                            6
+specification minimum                                            8
+=============================================================== ============
+
+The two cycles above the total leave room for register stages in the
+distribution of the logic reset if timing needs them. The two-cycle delay is
+then counted to the last stage.
+
+=============================================================== ============
+s_axil_aresetn, lite_clk                                         Lite cycles
+=============================================================== ============
+synchronizer, as above                                           3
+clock-gate latch and register edge, in which the slave, staging  1
+words, configuration and the AXI4-Lite readies are cleared
+total and specification minimum                                  4
+=============================================================== ============
+
+A reset of the core domain in mid-packet ends all three streams without TLAST,
+because m_axis_tvalid and icmp_axis_tvalid are low during reset and the block
+cannot send a closing beat. The neighbours on the streams must therefore be
+reset with rst_n and restart with a first beat. This is an integration
+condition.
+
+Vt plan
+=======
+
+======= ==============================================================
+Flavour Use
+======= ==============================================================
+LVT     base flavour for all logic
+SLVT    only on paths that need it, at most 25% of cells in A0 and B0
+RVT     allowed off the critical paths
+======= ==============================================================
+
+The SLVT share is spent in the repair of A0 against 943 ps and must stay
+within 25% after the B0 rounds, which can swap more cells.
+
+Scan
+====
+
+The design has full scan. All flip-flops are scan flops, and the clock gates
+are ICGs whose test enable is scan_en, so gated registers shift. In
+scan_shift both clock ports run at 10 ns.
+
+========= ========= =========================================
+Chains    Clock     Length (planned)
+========= ========= =========================================
+0 to 13   core_clk  about 7,200 flops, about 515 a chain
+14 and 15 lite_clk  about 800 flops, about 400 a chain
+========= ========= =========================================
+
+The two clocks never share a chain, so no lockup latch is needed. The flops
+are swapped for scan flops after the floorplan and stitched by location after
+a first global placement. Chains of one clock are balanced in length.
+No chain may end on the first stage of a synchronizer, because that flop can
+be metastable and would drive scan_out directly. scan_en reaches all scan
+flops and clock gates and is buffered as a tree. You can check the chains with
+the scan shift simulation, which shifts a pattern through each chain.
+
+B0
+==
+
+B0 starts from the routed and signed-off A0 database. It is reached by timing
+ECO rounds, each a script on that database, and the A0 RTL and scripts stay
+as they are so that make rebuilds A0.
+
+====================================== =======================================
+A round may                            Frozen
+====================================== =======================================
+resize cells                           floorplan and pins
+swap Vt (within the SLVT share)        macros
+add or remove buffers                  clock tree
+move cells                             scan chains
+====================================== =======================================
+
+All rounds together may touch at most 5% of the standard-cell instances, hold
+fixes included. At 50,000 cells that is about 2,500 instances. Each round
+reports its count, is proved equivalent to the frozen netlist, and is signed
+off under its own configuration ``oakham_encap_b0`` against the B0 targets.
+
+The budget cannot lift a design that was only repaired to 980 ps. The step
+from 980 to 943 ps is 37 ps, and a Vt swap at the slow corner buys about 17% of
+a stage delay. At about 30 ps a stage (an estimate), one path needs seven or
+eight swaps, so 2,500 touches cover some 300 disjoint paths. A repair to
+980 ps stops when the slack turns positive, and in a block of 8,000 flops and
+20 macros far more paths than that can be expected within 37 ps of the edge.
+A0 is therefore
+synthesized, placed, tree-built and repaired against 943 ps and signed off
+against the 980 ps limits of A0. The B0 rounds then only take up the difference
+between the repair estimate and the routed, extracted timing.
