@@ -1,0 +1,85 @@
+# oakham_encap functional mode
+
+# The layout flow sets core_period to 943 before reading this file, so that A0 is
+# placed and repaired against the B0 clock. Sign-off reads it at the A0 period.
+if {![info exists core_period]} {
+    set core_period 980
+}
+set lite_period [expr {2 * $core_period}]
+
+# Clocks
+create_clock -name core_clk -period $core_period [get_ports clk]
+create_clock -name lite_clk -period $lite_period [get_ports s_axil_aclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Scan enable held low
+# This is the functional mode, in which the scan flops take D and the clock gates
+# follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM models have a typical view only, so their own delays carry twice the cell derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34 */fakeram_256x64 */fakeram7_128x64 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34 */fakeram_256x64 */fakeram7_128x64 */fakeregfile_64x64}]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set lite_edge [at_mean_arrival lite_clk]
+
+# Ingress stream, west
+set ingress_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser* s_axis_tvalid}]
+set ingress_outputs [get_ports s_axis_tready]
+set_input_delay {*}$core_edge -max [expr {0.40 * $core_period}] $ingress_inputs
+set_input_delay {*}$core_edge -min 0 $ingress_inputs
+set_output_delay {*}$core_edge -max [expr {0.40 * $core_period}] $ingress_outputs
+set_output_delay {*}$core_edge -min 0 $ingress_outputs
+
+# Egress stream, east
+set egress_inputs [get_ports m_axis_tready]
+set egress_outputs [get_ports {m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser* m_axis_tvalid}]
+set_input_delay {*}$core_edge -max [expr {0.45 * $core_period}] $egress_inputs
+set_input_delay {*}$core_edge -min 0 $egress_inputs
+set_output_delay {*}$core_edge -max [expr {0.45 * $core_period}] $egress_outputs
+set_output_delay {*}$core_edge -min 0 $egress_outputs
+
+# ICMP stream to the host, east
+set icmp_inputs [get_ports icmp_axis_tready]
+set icmp_outputs [get_ports {icmp_axis_tdata* icmp_axis_tkeep* icmp_axis_tlast icmp_axis_tuser* icmp_axis_tvalid}]
+set_input_delay {*}$core_edge -max [expr {0.50 * $core_period}] $icmp_inputs
+set_input_delay {*}$core_edge -min 0 $icmp_inputs
+set_output_delay {*}$core_edge -max [expr {0.50 * $core_period}] $icmp_outputs
+set_output_delay {*}$core_edge -min 0 $icmp_outputs
+
+# AXI4-Lite, north, on its own clock
+set lite_inputs [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
+set lite_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
+set_input_delay {*}$lite_edge -max [expr {0.55 * $lite_period}] $lite_inputs
+set_input_delay {*}$lite_edge -min 0 $lite_inputs
+set_output_delay {*}$lite_edge -max [expr {0.55 * $lite_period}] $lite_outputs
+set_output_delay {*}$lite_edge -min 0 $lite_outputs
+
+# Scan ports
+# scan_en is held low in this mode, so no flop selects its scan input, and the chain
+# ends reach the scan outputs through gates that scan_en holds low. The scan inputs
+# are held too, and the scan_shift mode times both.
+set_case_analysis 0 [get_ports scan_in*]
+
+# Resets
+set_input_delay -clock core_clk 0 [get_ports rst_n]
+set_input_delay -clock lite_clk 0 [get_ports s_axil_aresetn]
+set reset_inputs [get_ports {rst_n s_axil_aresetn}]
+
+# Both resets are asserted asynchronously by the DPU and reach only the first stage of a
+# two-flop reset_sync, so they are bounded to one core period in place of a port budget.
+set_max_delay -ignore_clock_latency $core_period -from $reset_inputs
+# An asynchronous input has no hold requirement at its synchronizer.
+set_false_path -hold -from $reset_inputs

@@ -1,0 +1,63 @@
+# oakham_encap layout settings
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set macro_masters {fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# Floorplan
+set core_utilization 0.50
+set core_aspect 1.6
+set die_margin 2.16
+set corridor_height 22.0
+set pin_channel 12.0
+set entry_channel 5.0
+set back_gap 2.16
+set stack_gap 1.08
+set macro_halo_x 1.08
+set macro_halo_y 1.08
+set mouth_depth 6.0
+set west_share 0.40
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set clock_pin_span 12.0
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
+set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
+set m7_strap {width 0.544 spacing 0.096 pitch 21.6 offset 5.4}
+set m8_strap {width 1.6 spacing 0.4 pitch 20.0 offset 5.0}
+set m9_strap {width 1.6 spacing 0.4 pitch 20.0 offset 5.0}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 1.08}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Cells the repair may not use
+# RVT stays for the port driver and the clock gate cell alone, LVT is the base flavour
+# and SLVT the fast one.
+set barred_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHLx* DLLx* SDF* ICG*}
+
+# Placement
+set signal_layers M2-M7
+set place_density 0.55
+set scan_chain_count 16
+set lite_chain_count 2
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_root BUFx12f_ASAP7_75t_L
+set scan_out_gate AND2x2_ASAP7_75t_L
+
+# Reports
+set report_periods {943 980}

@@ -1,0 +1,40 @@
+====
+Runs
+====
+
+Every run below was made with the Makefile at the root on RTL that was still
+being written, so the cell counts move from run to run. Timing is at the slow
+corner with the OCV derates and uncertainty of the constraints, ideal clocks
+and placement parasitics. No run has gone past detailed placement, so there
+is no overflow of the router and no DRC count yet. Figures that involve the
+SRAMs rest on their typical-only models and are estimates.
+
+================================= ============ ======== ========= ====== =========== ====== ============
+Run                               Stage        WNS (ps) TNS (ps)  Hold   Overflow    DRC    Area (um2)
+================================= ============ ======== ========= ====== =========== ====== ============
+synth-scan-passthrough, before    synthesis    -65 est.                                      20,254
+synth-scan-passthrough, after     synthesis    +2 est.                                       20,256
+check-keepouts                    global place                           0.0995 GPL
+equivalence-two-steps             synthesis
+early-scan-ports                  detail place
+a0-place-1, 943 ps                detail place -217.2   -69,588   +25.5  0.0995 GPL  n/a    22,185
+a0-place-1, 980 ps                detail place -187.8   -53,319   +25.5  0.0995 GPL  n/a    22,185
+a0-place-1, repair trial, 943 ps  detail place -16.1    -22.6            0.0995 GPL  n/a    22,285
+a0-place-1, repair trial, 980 ps  detail place +3.7     0                0.0995 GPL  n/a    22,271
+ways-fit                          floorplan
+================================= ============ ======== ========= ====== =========== ====== ============
+
+Area is that of the standard cells and macros. Synthesis figures marked est.
+are the synthesis tool's estimate of the layout. Hold before the clock tree is
+with ideal clocks and shows only that no path is shorter than a hold time.
+Overflow is the global placer's final density overflow. The records:
+
+- ``synth-scan-passthrough.rst``: the scan wire of the RTL set the pace of
+  synthesis.
+- ``check-keepouts.rst``: the keep-out check moved from global to detailed
+  placement.
+- ``equivalence-two-steps.rst``: the proof of the placed netlist against the
+  RTL is split in two.
+- ``early-scan-ports.rst``: the scan ports are held in the functional mode.
+- ``a0-place-1.rst``: the first placed run at WAYS = 4.
+- ``ways-fit.rst``: synthesis and floorplan at WAYS = 2 to 6.
