@@ -1,0 +1,186 @@
+// Descriptor queue and egress credit
+
+module descriptor_queue #(
+  parameter int LATENCY = 14,
+  parameter int LIMIT = 18
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         stall,
+
+  input  logic         select_valid,
+  input  logic         select_hit,
+  input  logic [4:0]   select_hlen,
+  input  logic [15:0]  select_vrf,
+  input  logic         select_v6,
+  input  logic         select_malformed,
+  input  logic [16:0]  select_inner,
+  input  logic [63:0]  context_word,
+
+  input  logic         pop,
+  output logic         head_valid,
+  output logic         head_hit,
+  output logic         head_malformed,
+  output logic         head_v6,
+  output logic [16:0]  head_inner,
+  output logic [15:0]  head_vrf,
+  output logic [4:0]   head_hlen,
+  output logic [27:0]  head_qsid,
+  output logic [27:0]  head_cid,
+  output logic [7:0]   head_conn,
+
+  input  logic         pkt_admit,
+  input  logic         charge_valid,
+  input  logic [11:0]  charge,
+  input  logic         packet_done,
+  input  logic         slip,
+  output logic         first_allow,
+  output logic [7:0]   threshold_v4,
+  output logic [7:0]   threshold_v6,
+  output logic         threshold_v6_none
+);
+
+  localparam int DEPTH = 8;
+  localparam int WIDTH = 105;
+
+  // Pack the descriptor
+  logic [WIDTH-1:0] incoming;
+  logic [WIDTH-1:0] head_word;
+
+  assign incoming = {select_hit, select_malformed, select_v6, select_inner, select_vrf, select_hlen,
+                     context_word};
+
+  assign {head_hit, head_malformed, head_v6, head_inner, head_vrf, head_hlen,
+          head_conn, head_cid, head_qsid} = head_word;
+
+  // Queue descriptors, bypassing an empty queue
+  logic [DEPTH-1:0][WIDTH-1:0] queue_word;
+  logic [2:0]                  queue_read;
+  logic [2:0]                  queue_write;
+  logic [3:0]                  queue_fill;
+  logic                        queue_empty;
+  logic                        push;
+
+  assign queue_empty = queue_fill == 4'd0;
+  assign head_valid = !queue_empty || select_valid;
+  assign head_word = queue_empty ? incoming : queue_word[queue_read];
+  assign push = select_valid && !stall && !(pop && queue_empty);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_word[queue_write] <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_read <= '0;
+      queue_write <= '0;
+      queue_fill <= '0;
+    end else begin
+      if (push) begin
+        queue_write <= queue_write + 3'd1;
+      end
+      if (pop && !queue_empty) begin
+        queue_read <= queue_read + 3'd1;
+      end
+      queue_fill <= queue_fill + 4'(push) - 4'(pop && !queue_empty);
+    end
+  end
+
+  // Correct the charge once the entry is known
+  // Only the low five bits of the inner length change the beat count, so the
+  // difference between the charged and the real count is a small table.
+  logic [6:0] low_real;
+  logic [1:0] beats_charged;
+  logic [1:0] beats_real;
+  logic [1:0] correction;
+
+  assign low_real = select_hit && !select_malformed ? {2'b00, select_inner[4:0]} + {2'b00, select_hlen} + 7'd41
+                                                    : {2'b00, select_inner[4:0]} + 7'd31;
+  assign beats_charged = select_inner[4:0] > 5'd28 ? 2'd3 : 2'd2;
+  assign beats_real = 2'(low_real >> 5);
+  assign correction = beats_charged > beats_real ? beats_charged - beats_real : 2'd0;
+
+  // Track the egress finish time
+  // credit counts cycles from now until the egress has sent every beat
+  // charged so far, so a first beat admitted now starts within
+  // max(LATENCY, credit) cycles. A cycle in which an idle readout waits for
+  // a late option walk moves that finish time out, so it is not counted down.
+  logic [12:0] credit;
+  logic [3:0]  in_flight;
+  logic [3:0]  in_flight_next;
+  logic [1:0]  credit_correction;
+  logic        credit_step;
+  logic        credit_above_base;
+  logic [12:0] credit_less;
+  logic [12:0] credit_charged;
+  logic [12:0] credit_floor;
+  logic [12:0] credit_next;
+
+  assign credit_correction = select_valid ? correction : 2'd0;
+  assign credit_step = credit != 13'd0 && !slip;
+  assign credit_above_base = credit > 13'(LATENCY - 3) + 13'(credit_step);
+
+  // The larger of the two sums follows from the credit alone.
+  assign credit_charged = credit_above_base
+                        ? credit + {1'b0, charge} - 13'(credit_step) - {11'd0, credit_correction}
+                        : 13'(LATENCY - 3) + {1'b0, charge} - {11'd0, credit_correction};
+  assign credit_less = credit - 13'(credit_step);
+  assign credit_floor = credit_less > {11'd0, credit_correction} ? credit_less - {11'd0, credit_correction} : 13'd0;
+  assign credit_next = charge_valid ? credit_charged : credit_floor;
+  assign in_flight_next = in_flight + 4'(pkt_admit) - 4'(packet_done);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit <= '0;
+      in_flight <= '0;
+    end else if (!stall) begin
+      credit <= credit_next;
+      in_flight <= in_flight_next;
+    end
+  end
+
+  // Decide admission from the short form of the credit
+  logic       credit_high;
+  logic [4:0] credit_low;
+  logic [4:0] base_low;
+  logic [6:0] charged_low;
+  logic       charge_high;
+  logic       allow_charged;
+  logic       allow_plain;
+
+  assign credit_high = credit[12:5] != 8'd0;
+  assign credit_low = credit[4:0] - 5'(credit_step);
+  assign base_low = credit_low > 5'(LATENCY - 3) ? credit_low : 5'(LATENCY - 3);
+  assign charge_high = charge[11:5] != 7'd0;
+  assign charged_low = {2'b00, base_low} + {2'b00, charge[4:0]};
+  assign allow_charged = !credit_high && !charge_high && charged_low <= 7'(LIMIT) + {5'd0, credit_correction};
+  assign allow_plain = credit <= 13'(LIMIT) + 13'(credit_step) + {11'd0, credit_correction};
+  assign first_allow = (charge_valid ? allow_charged : allow_plain) && in_flight_next < 4'(DEPTH);
+
+  // Bound the packet two cycles behind
+  // The next first beat may come before this packet's charge reaches the
+  // credit, so its own length is compared with what is left of the limit.
+  // The finish time includes a charge that lands in this cycle.
+  logic [6:0] finish_low;
+  logic       finish_high;
+  logic [6:0] finish_start;
+  logic [4:0] slack;
+  logic [7:0] bound;
+
+  assign finish_low = charge_valid ? charged_low + 7'd1 : {2'b00, credit[4:0]};
+  assign finish_high = credit_high || (charge_valid && charge_high);
+  assign finish_start = finish_low > 7'(LATENCY) ? finish_low : 7'(LATENCY);
+  assign slack = finish_high || finish_start >= 7'(LIMIT + 2) ? 5'd0 : 5'(7'(LIMIT + 2) - finish_start);
+  assign bound = {slack[2:0], 5'd0} - 8'd36;
+
+  always_ff @(posedge clk) begin
+    if (pkt_admit) begin
+      threshold_v4 <= slack < 5'd2 ? 8'd0 : bound;
+      threshold_v6 <= bound - 8'd40;
+      threshold_v6_none <= slack < 5'd3;
+    end
+  end
+
+endmodule

@@ -1,0 +1,562 @@
+// ICMP reply builder
+
+module icmp_builder (
+  input  logic         clk,
+  input  logic         reset,
+
+  // First beats of a dropped oversized packet
+  input  logic         icmp_beat_valid,
+  input  logic         icmp_beat_first,
+  input  logic         icmp_beat_last,
+  input  logic [255:0] icmp_beat_data,
+  input  logic [31:0]  icmp_beat_keep,
+  input  logic         icmp_v6,
+  input  logic [15:0]  icmp_mtu,
+  input  logic [15:0]  icmp_vrf,
+
+  // Configuration (lite_clk registers, static under traffic)
+  input  logic [7:0]   icmp_ttl,
+  input  logic [31:0]  icmp_source_v4,
+  input  logic [127:0] icmp_source_v6,
+
+  // ICMP stream to the host
+  output logic [63:0]  icmp_axis_tdata,
+  output logic [7:0]   icmp_axis_tkeep,
+  output logic         icmp_axis_tlast,
+  output logic [15:0]  icmp_axis_tuser,
+  output logic         icmp_axis_tvalid,
+  input  logic         icmp_axis_tready,
+
+  // Events
+  output logic         ev_icmp_sent,
+  output logic         ev_icmp_no_room
+);
+
+  localparam int BUFFER_WORDS = 128;
+  localparam int MESSAGES     = 21;
+  localparam int OUTPUT_SLOTS = 3;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    COLLECT,
+    DECIDE,
+    BODY,
+    SETTLE,
+    FINAL,
+    FOLD,
+    HEAD
+  } build_state_t;
+
+  function automatic logic [6:0] keep_count(input logic [31:0] keep);
+    logic [6:0] count;
+    count = 7'd0;
+    for (int i = 0; i < 32; i++)
+      count = count + {6'd0, keep[i]};
+    return count;
+  endfunction
+
+  function automatic logic [255:0] keep_bytes(input logic [255:0] data, input logic [31:0] keep);
+    logic [255:0] masked;
+    for (int i = 0; i < 32; i++)
+      masked[8*i +: 8] = keep[i] ? data[8*i +: 8] : 8'd0;
+    return masked;
+  endfunction
+
+  // Network-order sum of the four 16-bit words of a buffer word
+  function automatic logic [17:0] word_sum(input logic [63:0] word);
+    logic [17:0] sum;
+    sum = 18'd0;
+    for (int i = 0; i < 4; i++)
+      sum = sum + {2'd0, word[16*i +: 8], word[16*i+8 +: 8]};
+    return sum;
+  endfunction
+
+  function automatic logic [15:0] checksum_fold(input logic [23:0] sum);
+    logic [16:0] first;
+    logic [15:0] second;
+    first  = {1'b0, sum[15:0]} + {9'd0, sum[23:16]};
+    second = first[15:0] + {15'd0, first[16]};
+    return ~second;
+  endfunction
+
+  build_state_t state;
+
+  logic         discarding;
+  logic         is_v6;
+  logic [15:0]  mtu;
+  logic [15:0]  vrf;
+  logic [543:0] body;
+  logic [6:0]   quote_length;
+  logic [3:0]   body_words;
+  logic [3:0]   word_index;
+  logic [6:0]   base;
+  logic [7:0]   free_words;
+  logic [23:0]  body_sum;
+  logic [17:0]  address_partial [4];
+  logic [19:0]  address_sum;
+  logic [20:0]  ip_sum;
+  logic [23:0]  icmp_sum;
+  logic [15:0]  ip_checksum;
+  logic [15:0]  icmp_checksum;
+  logic         push_pending;
+  logic [6:0]   push_bytes;
+  logic [15:0]  push_vrf;
+
+  logic         ram_ce;
+  logic         ram_we;
+  logic [6:0]   ram_addr;
+  logic [63:0]  ram_wdata;
+  logic [63:0]  ram_rdata;
+  logic         ram_body_write;
+
+  logic [255:0] beat_masked;
+  logic [6:0]   body_bytes;
+  logic [3:0]   body_words_needed;
+  logic [3:0]   header_words;
+  logic [4:0]   message_words;
+  logic [6:0]   message_bytes;
+  logic         room;
+  logic         writing;
+  logic         last_body_word;
+  logic         last_header_word;
+  logic [63:0]  body_word;
+  logic [63:0]  header_word;
+  logic [7:0]   header_byte [48];
+  logic [15:0]  address_word [16];
+  logic         beat_taken_first;
+  logic         beat_taken_rest;
+  logic         output_taken;
+  logic         busy_drop;
+  logic         room_drop;
+  logic [1:0]   drops_owed;
+
+  assign beat_masked = keep_bytes(icmp_beat_data, icmp_beat_keep);
+
+  // Size the message
+  assign header_words      = is_v6 ? 4'd6 : 4'd3;
+  assign body_bytes        = quote_length + (is_v6 ? 7'd0 : 7'd4);
+  assign body_words_needed = 4'((body_bytes + 7'd7) >> 3);
+  assign message_words     = {1'b0, header_words} + {1'b0, body_words_needed};
+  assign message_bytes     = quote_length + (is_v6 ? 7'd48 : 7'd28);
+  assign room              = ({3'd0, message_words} <= free_words);
+
+  assign beat_taken_first = icmp_beat_valid & icmp_beat_first & (state == IDLE);
+  assign beat_taken_rest  = icmp_beat_valid & ~icmp_beat_first & (state == COLLECT);
+
+  assign writing          = (state == BODY) | (state == HEAD);
+  assign last_body_word   = (word_index == body_words - 4'd1);
+  assign last_header_word = (word_index == header_words - 4'd1);
+
+  // Capture the quoted bytes, with four bytes of the ICMPv4 header ahead of them
+  always_ff @(posedge clk) begin
+    if (beat_taken_first) begin
+      is_v6 <= icmp_v6;
+      mtu   <= icmp_mtu;
+      vrf   <= icmp_vrf;
+      if (icmp_v6)
+        body <= {288'd0, beat_masked};
+      else
+        body <= {256'd0, beat_masked, icmp_mtu[7:0], icmp_mtu[15:8], 16'd0};
+      quote_length <= keep_count(icmp_beat_keep);
+    end
+    else if (beat_taken_rest) begin
+      if (is_v6)
+        body[511:256] <= beat_masked;
+      else
+        body[543:288] <= beat_masked;
+      quote_length <= 7'd32 + keep_count(icmp_beat_keep);
+    end
+  end
+
+  // Build sequence
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state           <= IDLE;
+      discarding      <= 1'b0;
+      base            <= 7'd0;
+      word_index      <= 4'd0;
+      push_pending    <= 1'b0;
+    end
+    else begin
+      push_pending    <= 1'b0;
+
+      // Count a request that meets a busy builder once, on its last beat
+      if (icmp_beat_valid & icmp_beat_first & (state != IDLE) & ~icmp_beat_last)
+        discarding <= 1'b1;
+      if (icmp_beat_valid & ~icmp_beat_first & discarding & icmp_beat_last)
+        discarding <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          if (beat_taken_first)
+            state <= icmp_beat_last ? DECIDE : COLLECT;
+        end
+        COLLECT: begin
+          if (beat_taken_rest)
+            state <= DECIDE;
+        end
+        DECIDE: begin
+          word_index <= 4'd0;
+          body_words <= body_words_needed;
+          if (room) begin
+            state <= BODY;
+          end
+          else begin
+            state <= IDLE;
+          end
+        end
+        BODY: begin
+          word_index <= word_index + 4'd1;
+          if (last_body_word) begin
+            word_index <= 4'd0;
+            state      <= SETTLE;
+          end
+        end
+        SETTLE: begin
+          state <= FINAL;
+        end
+        FINAL: begin
+          state <= FOLD;
+        end
+        FOLD: begin
+          state <= HEAD;
+        end
+        HEAD: begin
+          word_index <= word_index + 4'd1;
+          if (last_header_word) begin
+            state        <= IDLE;
+            push_pending <= 1'b1;
+            base         <= base + {2'd0, message_words};
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // A busy drop and a full-buffer drop can fall in one cycle, so both are owed and sent one a cycle
+  assign busy_drop = icmp_beat_valid & icmp_beat_last
+                   & ((icmp_beat_first & (state != IDLE)) | (~icmp_beat_first & discarding));
+  assign room_drop = (state == DECIDE) & ~room;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drops_owed      <= 2'd0;
+      ev_icmp_no_room <= 1'b0;
+    end
+    else begin
+      drops_owed      <= drops_owed + {1'b0, busy_drop} + {1'b0, room_drop} - {1'b0, drops_owed != 2'd0};
+      ev_icmp_no_room <= (drops_owed != 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == HEAD) & last_header_word) begin
+      push_bytes <= message_bytes;
+      push_vrf   <= vrf;
+    end
+  end
+
+  // Sum the address words of the checksums
+  always_comb begin
+    for (int i = 0; i < 16; i++)
+      address_word[i] = 16'd0;
+    if (is_v6) begin
+      for (int i = 0; i < 8; i++) begin
+        address_word[i]     = {icmp_source_v6[16*i +: 8], icmp_source_v6[16*i+8 +: 8]};
+        address_word[i + 8] = {body[64 + 16*i +: 8], body[64 + 16*i+8 +: 8]};
+      end
+    end
+    else begin
+      for (int i = 0; i < 2; i++) begin
+        address_word[i]     = {icmp_source_v4[16*i +: 8], icmp_source_v4[16*i+8 +: 8]};
+        address_word[i + 2] = {body[128 + 16*i +: 8], body[128 + 16*i+8 +: 8]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++)
+      address_partial[g] <= {2'd0, address_word[4*g]}
+                          + {2'd0, address_word[4*g+1]}
+                          + {2'd0, address_word[4*g+2]}
+                          + {2'd0, address_word[4*g+3]};
+    address_sum <= {2'd0, address_partial[0]}
+                 + {2'd0, address_partial[1]}
+                 + {2'd0, address_partial[2]}
+                 + {2'd0, address_partial[3]};
+  end
+
+  // Sum the body as it is written
+  always_ff @(posedge clk) begin
+    if (state == DECIDE)
+      body_sum <= 24'd0;
+    else if (ram_body_write)
+      body_sum <= body_sum + {6'd0, word_sum(ram_wdata)};
+  end
+
+  // Complete both checksums
+  always_ff @(posedge clk) begin
+    if (state == FINAL) begin
+      ip_sum <= 21'h4500
+              + {14'd0, message_bytes}
+              + {5'd0, icmp_ttl, 8'h01}
+              + {1'b0, address_sum};
+      if (is_v6)
+        icmp_sum <= {4'd0, address_sum}
+                  + {17'd0, quote_length + 7'd8}
+                  + 24'h00_003a
+                  + 24'h00_0200
+                  + {8'd0, mtu}
+                  + body_sum;
+      else
+        icmp_sum <= 24'h00_0304 + body_sum;
+    end
+    if (state == FOLD) begin
+      ip_checksum   <= checksum_fold({3'd0, ip_sum});
+      icmp_checksum <= checksum_fold(icmp_sum);
+    end
+  end
+
+  // Lay out the header bytes
+  always_comb begin
+    for (int i = 0; i < 48; i++)
+      header_byte[i] = 8'd0;
+    if (is_v6) begin
+      header_byte[0] = 8'h60;
+      header_byte[4] = 8'd0;
+      header_byte[5] = {1'b0, quote_length} + 8'd8;
+      header_byte[6] = 8'd58;
+      header_byte[7] = icmp_ttl;
+      for (int i = 0; i < 16; i++) begin
+        header_byte[8 + i]  = icmp_source_v6[8*i +: 8];
+        header_byte[24 + i] = body[64 + 8*i +: 8];
+      end
+      header_byte[40] = 8'd2;
+      header_byte[42] = icmp_checksum[15:8];
+      header_byte[43] = icmp_checksum[7:0];
+      header_byte[46] = mtu[15:8];
+      header_byte[47] = mtu[7:0];
+    end
+    else begin
+      header_byte[0] = 8'h45;
+      header_byte[3] = {1'b0, message_bytes};
+      header_byte[8] = icmp_ttl;
+      header_byte[9] = 8'd1;
+      header_byte[10] = ip_checksum[15:8];
+      header_byte[11] = ip_checksum[7:0];
+      for (int i = 0; i < 4; i++) begin
+        header_byte[12 + i] = icmp_source_v4[8*i +: 8];
+        header_byte[16 + i] = body[128 + 8*i +: 8];
+      end
+      header_byte[20] = 8'd3;
+      header_byte[21] = 8'd4;
+      header_byte[22] = icmp_checksum[15:8];
+      header_byte[23] = icmp_checksum[7:0];
+    end
+  end
+
+  always_comb begin
+    header_word = 64'd0;
+    body_word   = 64'd0;
+    for (int k = 0; k < 6; k++) begin
+      if (word_index == 4'(k)) begin
+        for (int i = 0; i < 8; i++)
+          header_word[8*i +: 8] = header_byte[8*k + i];
+      end
+    end
+    for (int k = 0; k < 9; k++) begin
+      if (word_index == 4'(k))
+        body_word = (k == 8) ? {32'd0, body[543:512]} : body[64*k +: 64];
+    end
+  end
+
+  // Reader state
+  logic [6:0]  message_bytes_queue [MESSAGES];
+  logic [15:0] message_vrf_queue [MESSAGES];
+  logic [4:0]  queue_head;
+  logic [4:0]  queue_tail;
+  logic [4:0]  queue_count;
+  logic        reading;
+  logic [3:0]  read_words_left;
+  logic [7:0]  read_last_keep;
+  logic [15:0] read_vrf;
+  logic [6:0]  read_pointer;
+  logic        read_issue;
+  logic [1:0]  access_valid;
+  logic [1:0]  access_last;
+  logic [7:0]  access_keep [2];
+  logic [15:0] access_vrf [2];
+  logic [1:0]  output_count;
+  logic        slot_valid [OUTPUT_SLOTS];
+  logic [63:0] slot_data [OUTPUT_SLOTS];
+  logic [7:0]  slot_keep [OUTPUT_SLOTS];
+  logic        slot_last [OUTPUT_SLOTS];
+  logic [15:0] slot_vrf [OUTPUT_SLOTS];
+  logic [6:0]  head_bytes;
+  logic [1:0]  output_fill;
+
+  assign head_bytes = message_bytes_queue[queue_head];
+
+  // Read only in cycles that the writer leaves free, and only into a free output slot
+  assign read_issue = reading
+                    & ~writing
+                    & ({1'b0, output_count} + {1'b0, access_valid[0]} + {1'b0, access_valid[1]} < 3'(OUTPUT_SLOTS));
+
+  // Buffer port, driven from registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ram_ce         <= 1'b0;
+      ram_we         <= 1'b0;
+      ram_body_write <= 1'b0;
+    end
+    else begin
+      ram_ce         <= writing | read_issue;
+      ram_we         <= writing;
+      ram_body_write <= (state == BODY);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == BODY) begin
+      ram_addr  <= base + 7'(header_words) + 7'(word_index);
+      ram_wdata <= body_word;
+    end
+    else if (state == HEAD) begin
+      ram_addr  <= base + 7'(word_index);
+      ram_wdata <= header_word;
+    end
+    else begin
+      ram_addr  <= read_pointer;
+    end
+  end
+
+  sram_128x64 u_stage_ram (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (ram_wdata),
+    .rdata (ram_rdata)
+  );
+
+  // Queue of finished messages
+  always_ff @(posedge clk) begin
+    if (push_pending) begin
+      message_bytes_queue[queue_tail] <= push_bytes;
+      message_vrf_queue[queue_tail]   <= push_vrf;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_head   <= 5'd0;
+      queue_tail   <= 5'd0;
+      queue_count  <= 5'd0;
+      reading      <= 1'b0;
+      read_pointer <= 7'd0;
+    end
+    else begin
+      if (push_pending)
+        queue_tail <= (queue_tail == 5'(MESSAGES - 1)) ? 5'd0 : queue_tail + 5'd1;
+
+      if (~reading & (queue_count != 5'd0)) begin
+        reading         <= 1'b1;
+        read_words_left <= 4'((head_bytes + 7'd7) >> 3);
+        read_last_keep  <= (head_bytes[2:0] == 3'd0) ? 8'hff : 8'((9'd1 << head_bytes[2:0]) - 9'd1);
+        read_vrf        <= message_vrf_queue[queue_head];
+        queue_head      <= (queue_head == 5'(MESSAGES - 1)) ? 5'd0 : queue_head + 5'd1;
+      end
+
+      if (push_pending & ~(~reading & (queue_count != 5'd0)))
+        queue_count <= queue_count + 5'd1;
+      else if (~push_pending & ~reading & (queue_count != 5'd0))
+        queue_count <= queue_count - 5'd1;
+
+      if (read_issue) begin
+        read_pointer    <= read_pointer + 7'd1;
+        read_words_left <= read_words_left - 4'd1;
+        if (read_words_left == 4'd1)
+          reading <= 1'b0;
+      end
+    end
+  end
+
+  // Track reads through the macro, whose data is valid in the cycle after the access
+  always_ff @(posedge clk) begin
+    if (reset)
+      access_valid <= 2'd0;
+    else
+      access_valid <= {access_valid[0], read_issue};
+  end
+
+  always_ff @(posedge clk) begin
+    access_last[0] <= (read_words_left == 4'd1);
+    access_keep[0] <= (read_words_left == 4'd1) ? read_last_keep : 8'hff;
+    access_vrf[0]  <= read_vrf;
+    access_last[1] <= access_last[0];
+    access_keep[1] <= access_keep[0];
+    access_vrf[1]  <= access_vrf[0];
+  end
+
+  // Output slots, slot 0 on the port
+  assign output_taken = slot_valid[0] & icmp_axis_tready;
+
+  assign output_fill = output_count - {1'b0, output_taken};
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < OUTPUT_SLOTS; s++) begin
+      if (output_taken & (s < OUTPUT_SLOTS - 1)) begin
+        slot_data[s] <= slot_data[s + 1];
+        slot_keep[s] <= slot_keep[s + 1];
+        slot_last[s] <= slot_last[s + 1];
+        slot_vrf[s]  <= slot_vrf[s + 1];
+      end
+      if (access_valid[1] & (output_fill == 2'(s))) begin
+        slot_data[s] <= ram_rdata;
+        slot_keep[s] <= access_keep[1];
+        slot_last[s] <= access_last[1];
+        slot_vrf[s]  <= access_vrf[1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      output_count <= 2'd0;
+      for (int s = 0; s < OUTPUT_SLOTS; s++)
+        slot_valid[s] <= 1'b0;
+    end
+    else begin
+      output_count <= output_fill + {1'b0, access_valid[1]};
+      for (int s = 0; s < OUTPUT_SLOTS; s++)
+        slot_valid[s] <= (2'(s) < output_fill + {1'b0, access_valid[1]});
+    end
+  end
+
+  assign icmp_axis_tvalid = slot_valid[0];
+  assign icmp_axis_tdata  = slot_data[0];
+  assign icmp_axis_tkeep  = slot_keep[0];
+  assign icmp_axis_tlast  = slot_last[0];
+  assign icmp_axis_tuser  = slot_vrf[0];
+
+  // Words are free again once their beat has left
+  always_ff @(posedge clk) begin
+    if (reset)
+      free_words <= 8'(BUFFER_WORDS);
+    else if ((state == DECIDE) & room)
+      free_words <= free_words - {3'd0, message_words} + {7'd0, output_taken};
+    else
+      free_words <= free_words + {7'd0, output_taken};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      ev_icmp_sent <= 1'b0;
+    else
+      ev_icmp_sent <= output_taken & slot_last[0];
+  end
+
+endmodule

@@ -1,0 +1,738 @@
+// Ingress register, parser and option walk
+
+module ingress_parser (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         reset_early,
+  input  logic         stall,
+  input  logic         scan_en,
+
+  input  logic [255:0] s_axis_tdata,
+  input  logic [31:0]  s_axis_tkeep,
+  input  logic         s_axis_tlast,
+  input  logic [15:0]  s_axis_tuser,
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+
+  input  logic         first_allow,
+  input  logic [7:0]   threshold_v4,
+  input  logic [7:0]   threshold_v6,
+  input  logic         threshold_v6_none,
+  input  logic [6:0]   buffer_count,
+  output logic         pkt_admit,
+  output logic         admit_event,
+
+  output logic         write_valid,
+  output logic [255:0] write_data,
+  output logic [31:0]  write_keep,
+  output logic         write_last,
+
+  output logic         end_valid,
+  output logic [5:0]   end_count,
+  output logic         end_bad,
+
+  output logic         charge_valid,
+  output logic [11:0]  charge,
+
+  output logic         key_valid,
+  output logic [127:0] key,
+  output logic [15:0]  key_vrf,
+  output logic         key_v6,
+  output logic         key_malformed,
+  output logic [16:0]  key_inner,
+
+  output logic         walk_valid,
+  output logic         walk_syn,
+  output logic         walk_found,
+  output logic         walk_too_deep,
+  output logic [7:0]   walk_mss_offset,
+  output logic [7:0]   walk_csum_offset,
+  output logic [15:0]  walk_old_mss,
+  output logic [15:0]  walk_old_csum,
+  input  logic         walk_pop
+);
+
+  localparam int WALK_DEPTH = 6;
+  localparam int RESULT_DEPTH = 8;
+
+  localparam logic [2:0] WALK_IDLE = 3'd0;
+  localparam logic [2:0] WALK_EXT  = 3'd1;
+  localparam logic [2:0] WALK_TCP  = 3'd2;
+  localparam logic [2:0] WALK_OPT  = 3'd3;
+  localparam logic [2:0] WALK_SKIP = 3'd4;
+
+  // Register the input beat
+  logic         ready_q;
+  logic         handshake;
+  logic         expect_first;
+  logic [10:0]  beat_count;
+  logic         in_valid;
+  logic         in_first;
+  logic         in_last;
+  logic [10:0]  in_index;
+  logic [255:0] in_data;
+  logic [31:0]  in_keep;
+  logic [15:0]  in_vrf;
+  logic         input_clk;
+
+  assign s_axis_tready = ready_q && !stall;
+  assign handshake = s_axis_tvalid && s_axis_tready;
+  assign pkt_admit = handshake && expect_first;
+
+  clock_gate u_gate_input (
+    .clk       (clk),
+    .enable    (handshake),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    if (handshake) begin
+      in_data <= s_axis_tdata;
+      in_keep <= s_axis_tkeep;
+      in_last <= s_axis_tlast;
+      in_first <= expect_first;
+      in_index <= beat_count;
+      in_vrf <= s_axis_tuser;
+    end
+  end
+
+  // Register the admission event for the counters and the fence
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      admit_event <= 1'b0;
+    end else begin
+      admit_event <= pkt_admit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_valid <= 1'b0;
+      expect_first <= 1'b1;
+      beat_count <= '0;
+    end else if (!stall) begin
+      in_valid <= handshake;
+      if (handshake) begin
+        expect_first <= s_axis_tlast;
+        beat_count <= s_axis_tlast ? 11'd0 : beat_count + 11'd1;
+      end
+    end
+  end
+
+  // Count the bytes of the beat
+  logic [5:0] keep_count;
+
+  always_comb begin
+    keep_count = 6'd0;
+    for (int i = 0; i < 32; i++) begin
+      if (in_keep[i]) begin
+        keep_count = 6'(i + 1);
+      end
+    end
+  end
+
+  // Read the IP header fields
+  logic [3:0]  field_version;
+  logic [3:0]  field_ihl;
+  logic [15:0] field_total;
+  logic [15:0] field_payload;
+  logic        field_v6;
+  logic        field_bad_header;
+  logic [16:0] field_inner;
+
+  assign field_version = in_data[7:4];
+  assign field_ihl = in_data[3:0];
+  assign field_total = {in_data[23:16], in_data[31:24]};
+  assign field_payload = {in_data[39:32], in_data[47:40]};
+  assign field_v6 = field_version == 4'd6;
+  assign field_inner = field_v6 ? 17'd40 + {1'b0, field_payload} : {1'b0, field_total};
+
+  always_comb begin
+    field_bad_header = 1'b0;
+    if (field_version != 4'd4 && field_version != 4'd6) begin
+      field_bad_header = 1'b1;
+    end
+    if (field_version == 4'd4 && field_ihl < 4'd5) begin
+      field_bad_header = 1'b1;
+    end
+    if (field_version == 4'd4 && field_total < {10'd0, field_ihl, 2'b00}) begin
+      field_bad_header = 1'b1;
+    end
+  end
+
+  // Charge the egress credit
+  logic [16:0] charge_bytes;
+
+  assign charge_bytes = field_inner + 17'd67;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      charge_valid <= 1'b0;
+    end else if (!stall) begin
+      charge_valid <= in_valid && in_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && in_valid && in_first) begin
+      charge <= 12'(charge_bytes >> 5);
+    end
+  end
+
+  // Hold the packet fields
+  logic         packet_v6;
+  logic         packet_bad_header;
+  logic [16:0]  packet_inner;
+  logic [15:0]  packet_vrf;
+  logic [127:0] packet_key;
+  logic         packet_key_pending;
+  logic         packet_short;
+
+  always_ff @(posedge clk) begin
+    if (!stall && in_valid && in_first) begin
+      packet_v6 <= field_v6;
+      packet_bad_header <= field_bad_header;
+      packet_inner <= field_inner;
+      packet_vrf <= in_vrf;
+      if (field_v6) begin
+        packet_key <= {64'd0, in_data[255:192]};
+      end else begin
+        packet_key <= {in_data[159:128], 16'hffff, 80'd0};
+      end
+      packet_short <= field_v6 || keep_count < 6'd20;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      packet_key_pending <= 1'b0;
+    end else if (!stall) begin
+      packet_key_pending <= in_valid && in_first && in_last;
+    end
+  end
+
+  // Complete the lookup key
+  logic beat_one;
+
+  assign beat_one = in_valid && in_index == 11'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      key_valid <= 1'b0;
+    end else if (!stall) begin
+      key_valid <= beat_one || packet_key_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && (beat_one || packet_key_pending)) begin
+      key_vrf <= packet_vrf;
+      key_v6 <= packet_v6;
+      key_inner <= packet_inner;
+      if (packet_key_pending) begin
+        key <= packet_key;
+        key_malformed <= packet_bad_header || packet_short;
+      end else begin
+        key <= packet_v6 ? {in_data[63:0], packet_key[63:0]} : packet_key;
+        key_malformed <= packet_bad_header || (packet_v6 && in_last && keep_count < 6'd8);
+      end
+    end
+  end
+
+  // Write the payload
+  assign write_valid = in_valid && !stall;
+  assign write_data = in_data;
+  assign write_keep = in_keep;
+  assign write_last = in_last;
+
+  // Check the stream length
+  logic [16:0] stream_bytes;
+  logic [16:0] expected_bytes;
+
+  assign stream_bytes = {1'b0, in_index, 5'd0} + {11'd0, keep_count};
+  assign expected_bytes = in_first ? field_inner : packet_inner;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      end_valid <= 1'b0;
+    end else if (!stall) begin
+      end_valid <= in_valid && in_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && in_valid && in_last) begin
+      end_count <= keep_count;
+      end_bad <= stream_bytes != expected_bytes;
+    end
+  end
+
+  // Find where the walk starts
+  logic [2:0] start_state;
+  logic [7:0] start_position;
+
+  always_comb begin
+    start_state = WALK_SKIP;
+    start_position = 8'd40;
+    if (field_version == 4'd4 && field_ihl >= 4'd5 && in_data[79:72] == 8'd6
+        && in_data[52:48] == 5'd0 && in_data[63:56] == 8'd0) begin
+      start_state = WALK_TCP;
+      start_position = {2'b00, field_ihl, 2'b00};
+    end else if (field_v6 && in_data[55:48] == 8'd6) begin
+      start_state = WALK_TCP;
+    end else if (field_v6) begin
+      start_state = WALK_EXT;
+    end
+  end
+
+  // Queue beats for the walk
+  function automatic logic [2:0] wrap(input logic [2:0] index, input logic [1:0] step);
+    logic [3:0] sum;
+    sum = {1'b0, index} + {2'b00, step};
+    return sum >= 4'(WALK_DEPTH) ? 3'(sum - 4'(WALK_DEPTH)) : sum[2:0];
+  endfunction
+
+  logic [WALK_DEPTH-1:0][255:0] queue_data;
+  logic [WALK_DEPTH-1:0][5:0]   queue_count;
+  logic [WALK_DEPTH-1:0]        queue_end;
+  logic [WALK_DEPTH-1:0][2:0]   queue_index;
+  logic [WALK_DEPTH-1:0][2:0]   queue_state;
+  logic [WALK_DEPTH-1:0][7:0]   queue_position;
+  logic [WALK_DEPTH-1:0][7:0]   queue_next_header;
+  logic [2:0]                   queue_write;
+  logic [2:0]                   queue_fill;
+  logic [WALK_DEPTH-1:0]        head_select;
+  logic [WALK_DEPTH-1:0]        next_select;
+  logic                         queue_push;
+  logic [1:0]                   queue_pop;
+
+  assign queue_push = in_valid && !stall && in_index < 11'd5;
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_data[queue_write] <= in_data;
+      queue_count[queue_write] <= keep_count;
+      queue_end[queue_write] <= in_last || in_index == 11'd4;
+      queue_index[queue_write] <= in_index[2:0];
+      queue_state[queue_write] <= start_state;
+      queue_position[queue_write] <= start_position;
+      queue_next_header[queue_write] <= in_data[55:48];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_write <= '0;
+      queue_fill <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_write <= wrap(queue_write, 2'd1);
+      end
+      queue_fill <= queue_fill + 3'(queue_push) - {1'b0, queue_pop};
+    end
+  end
+
+  // Keep the head and next slots decoded in registers, since their selects
+  // fan out across the whole beat and a decode there would lengthen the walk.
+  function automatic logic [WALK_DEPTH-1:0] rotate(input logic [WALK_DEPTH-1:0] hot, input logic [1:0] step);
+    case (step)
+      2'd1: return {hot[WALK_DEPTH-2:0], hot[WALK_DEPTH-1]};
+      2'd2: return {hot[WALK_DEPTH-3:0], hot[WALK_DEPTH-1:WALK_DEPTH-2]};
+      default: return hot;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_select <= WALK_DEPTH'(1);
+      next_select <= WALK_DEPTH'(2);
+    end else begin
+      head_select <= rotate(head_select, queue_pop);
+      next_select <= rotate(next_select, queue_pop);
+    end
+  end
+
+  // Form the walk window
+  logic         head_valid;
+  logic         next_valid;
+  logic [255:0] head_data;
+  logic [255:0] next_data;
+  logic [5:0]   head_count;
+  logic         head_end;
+  logic         next_end;
+  logic [2:0]   head_index;
+  logic [2:0]   head_state;
+  logic [7:0]   head_position;
+  logic [7:0]   head_next_header;
+  logic [5:0]   next_count;
+  logic [767:0] window_data;
+  logic [95:0]  window_byte_valid;
+
+  assign head_valid = queue_fill != 3'd0;
+  assign next_valid = queue_fill > 3'd1;
+  always_comb begin
+    head_data = '0;
+    next_data = '0;
+    head_count = '0;
+    head_end = 1'b0;
+    next_end = 1'b0;
+    head_index = '0;
+    head_state = '0;
+    head_position = '0;
+    head_next_header = '0;
+    next_count = '0;
+    for (int i = 0; i < WALK_DEPTH; i++) begin
+      if (head_select[i]) begin
+        head_data = head_data | queue_data[i];
+        head_count = head_count | queue_count[i];
+        head_end = head_end | queue_end[i];
+        head_index = head_index | queue_index[i];
+        head_state = head_state | queue_state[i];
+        head_position = head_position | queue_position[i];
+        head_next_header = head_next_header | queue_next_header[i];
+      end
+      if (next_select[i]) begin
+        next_data = next_data | queue_data[i];
+        next_end = next_end | queue_end[i];
+        next_count = next_count | queue_count[i];
+      end
+    end
+  end
+  // Pad the window so that a cursor near its end reads zeros, never past it
+  assign window_data = {256'd0, next_data, head_data};
+
+  always_comb begin
+    window_byte_valid = '0;
+    for (int i = 0; i < 32; i++) begin
+      window_byte_valid[i] = 6'(i) < head_count;
+      window_byte_valid[32 + i] = next_valid && !head_end && 6'(i) < next_count;
+    end
+  end
+
+  // Track the walk state
+  // A first beat brings its own start, so the first step is taken in the
+  // cycle the beat reaches the head of the queue.
+  logic [2:0] walk_state;
+  logic [7:0] walk_position;
+  logic [7:0] walk_next_header;
+  logic [8:0] walk_option_end;
+  logic [7:0] walk_csum_position;
+  logic [15:0] walk_csum_value;
+  logic       walk_syn_flag;
+  logic [2:0] state;
+  logic [7:0] position;
+  logic [7:0] next_header;
+  logic       syn_flag;
+  logic [5:0] relative;
+  logic [3:0] window_beat;
+
+  assign state = walk_state == WALK_IDLE ? head_state : walk_state;
+  assign position = walk_state == WALK_IDLE ? head_position : walk_position;
+  assign next_header = walk_state == WALK_IDLE ? head_next_header : walk_next_header;
+  assign syn_flag = walk_state != WALK_IDLE && walk_syn_flag;
+  assign window_beat = {1'b0, position[7:5]} - {1'b0, head_index};
+  assign relative = {window_beat[0], position[4:0]};
+
+  // Select bytes at the cursor
+  logic [7:0] cursor_byte [0:17];
+  logic       cursor_valid [0:17];
+
+  always_comb begin
+    for (int k = 0; k < 18; k++) begin
+      cursor_byte[k] = window_data[8 * (32'(relative) + k) +: 8];
+      cursor_valid[k] = window_byte_valid[32'(relative) + k];
+    end
+  end
+
+  // Take one walk step
+  logic        step_enable;
+  logic        step_done;
+  logic        step_syn;
+  logic        step_found;
+  logic        step_too_deep;
+  logic        step_wait;
+  logic [2:0]  step_state;
+  logic [8:0]  step_position;
+  logic [7:0]  step_next_header;
+  logic [8:0]  step_option_end;
+  logic [8:0]  tcp_end;
+  logic [8:0]  option_length_end;
+  logic        cursor_far;
+  logic        need_next;
+  logic [8:0]  extension_length;
+  logic [9:0]  extension_end;
+  logic        pair_done;
+  logic [2:0]  nop_run;
+
+  assign cursor_far = window_beat > 4'd1
+                   || (window_beat == 4'd1 && (state == WALK_TCP ? position[4:0] > 5'd14 : position[4:0] > 5'd28));
+  // Measure distances from the cursor before the bytes arrive
+  logic [9:0] option_room;
+  logic [8:0] window_room;
+
+  assign option_room = {1'b0, walk_option_end} - {2'b00, position};
+  assign window_room = 9'd160 - {1'b0, position};
+  assign tcp_end = {1'b0, position} + {3'd0, cursor_byte[12][7:4], 2'b00};
+  assign option_length_end = {1'b0, position} + {1'b0, cursor_byte[1]};
+  assign extension_length = {1'b0, cursor_byte[1][4:0], 3'b000} + 9'd8;
+  assign extension_end = {2'b00, position} + (cursor_byte[1][7:5] == 3'd0 ? {1'b0, extension_length} : 10'd256);
+  assign pair_done = !head_end && next_valid && next_end;
+
+  // Skip up to four padding options in one step
+  always_comb begin
+    nop_run = 3'd1;
+    if (cursor_byte[1] == 8'd1) begin
+      nop_run = 3'd2;
+      if (cursor_byte[2] == 8'd1) begin
+        nop_run = 3'd3;
+        if (cursor_byte[3] == 8'd1) begin
+          nop_run = 3'd4;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    case (state)
+      WALK_TCP: need_next = relative > 6'd14;
+      WALK_EXT, WALK_OPT: need_next = relative > 6'd28;
+      default: need_next = 1'b0;
+    endcase
+  end
+
+  assign step_wait = need_next && !next_valid && !head_end;
+
+  always_comb begin
+    step_enable = 1'b0;
+    step_done = 1'b0;
+    step_syn = syn_flag;
+    step_found = 1'b0;
+    step_too_deep = 1'b0;
+    step_state = state;
+    step_position = {1'b0, position};
+    step_next_header = next_header;
+    step_option_end = walk_option_end;
+    queue_pop = 2'd0;
+
+    if (head_valid && !stall) begin
+      if (state == WALK_SKIP) begin
+        if (walk_state == WALK_IDLE) begin
+          step_enable = 1'b1;
+          step_done = 1'b1;
+        end else begin
+          queue_pop = !head_end && next_valid ? 2'd2 : 2'd1;
+          if (head_end || pair_done) begin
+            step_state = WALK_IDLE;
+          end
+        end
+      end else if (position >= 8'd160) begin
+        step_enable = 1'b1;
+        step_done = 1'b1;
+      end else if (cursor_far) begin
+        // The cursor is beyond the window, so the head is dropped before the step.
+        if (head_end) begin
+          step_enable = 1'b1;
+          step_done = 1'b1;
+        end else begin
+          step_enable = walk_state == WALK_IDLE;
+          queue_pop = 2'd1;
+        end
+      end else if (!step_wait) begin
+        step_enable = 1'b1;
+        case (state)
+          WALK_EXT: begin
+            if (next_header == 8'd6) begin
+              step_state = WALK_TCP;
+            end else if (!cursor_valid[0] || !cursor_valid[1]) begin
+              step_done = 1'b1;
+            end else if (next_header == 8'd0 || next_header == 8'd43 || next_header == 8'd60) begin
+              step_next_header = cursor_byte[0];
+              step_position = extension_end[9:8] != 2'b00 ? 9'd256 : extension_end[8:0];
+              if (cursor_byte[0] == 8'd6) begin
+                step_state = WALK_TCP;
+              end
+            end else if (next_header == 8'd44) begin
+              step_next_header = cursor_byte[0];
+              step_position = {1'b0, position} + 9'd8;
+              if (cursor_byte[0] == 8'd6) begin
+                step_state = WALK_TCP;
+              end
+              if (!cursor_valid[3] || cursor_byte[2] != 8'd0 || cursor_byte[3][7:3] != 5'd0) begin
+                step_done = 1'b1;
+              end
+            end else begin
+              step_done = 1'b1;
+            end
+          end
+
+          WALK_TCP: begin
+            step_done = 1'b1;
+            if (cursor_valid[13] && position <= 8'd146) begin
+              step_syn = cursor_byte[13][1];
+              if (cursor_byte[13][1]) begin
+                if ({3'd0, cursor_byte[12][7:4], 2'b00} > window_room) begin
+                  step_too_deep = 1'b1;
+                end else if (cursor_byte[12][7:4] >= 4'd5 && cursor_valid[17]) begin
+                  step_done = 1'b0;
+                  step_state = WALK_OPT;
+                  step_option_end = tcp_end;
+                  step_position = {1'b0, position} + 9'd20;
+                end
+              end
+            end
+          end
+
+          default: begin
+            if (option_room[9] || option_room == 10'd0 || !cursor_valid[0] || cursor_byte[0] == 8'd0) begin
+              step_done = 1'b1;
+            end else if (cursor_byte[0] == 8'd1) begin
+              step_position = {1'b0, position} + {6'd0, nop_run};
+            end else if (option_room == 10'd1 || !cursor_valid[1]
+                         || cursor_byte[1] < 8'd2 || {2'b00, cursor_byte[1]} > option_room) begin
+              step_done = 1'b1;
+            end else if (cursor_byte[0] == 8'd2 && cursor_byte[1] == 8'd4) begin
+              step_done = 1'b1;
+              step_found = cursor_valid[3];
+            end else begin
+              step_position = option_length_end;
+            end
+          end
+        endcase
+
+        // Drop a head beat that the step has passed
+        if (window_beat == 4'd1) begin
+          queue_pop = 2'd1;
+        end
+      end
+
+      // Drop the packet's beats once the walk has finished with them
+      if (step_done) begin
+        queue_pop = pair_done ? 2'd2 : 2'd1;
+        step_state = head_end || pair_done ? WALK_IDLE : WALK_SKIP;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_state <= WALK_IDLE;
+    end else if (step_enable || queue_pop != 2'd0) begin
+      walk_state <= step_state;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_enable) begin
+      walk_position <= step_position[8] ? 8'd255 : step_position[7:0];
+      walk_next_header <= step_next_header;
+      walk_option_end <= step_option_end;
+      walk_syn_flag <= step_syn;
+      if (state == WALK_TCP) begin
+        walk_csum_position <= position + 8'd16;
+        walk_csum_value <= {cursor_byte[16], cursor_byte[17]};
+      end
+    end
+  end
+
+  // Queue the walk results
+  logic [RESULT_DEPTH-1:0]       result_syn;
+  logic [RESULT_DEPTH-1:0]       result_found;
+  logic [RESULT_DEPTH-1:0]       result_too_deep;
+  logic [RESULT_DEPTH-1:0][7:0]  result_mss_offset;
+  logic [RESULT_DEPTH-1:0][7:0]  result_csum_offset;
+  logic [RESULT_DEPTH-1:0][15:0] result_old_mss;
+  logic [RESULT_DEPTH-1:0][15:0] result_old_csum;
+  logic [2:0]                    result_read;
+  logic [2:0]                    result_write;
+  logic [3:0]                    result_fill;
+  logic                          result_push;
+
+  assign result_push = step_enable && step_done;
+
+  // Write the free slot in every cycle and advance only on a push, so the
+  // late walk decision steers the pointer and not the slot's enables.
+  always_ff @(posedge clk) begin
+    if (result_fill != 4'(RESULT_DEPTH)) begin
+      result_syn[result_write] <= step_syn;
+      result_found[result_write] <= step_found;
+      result_too_deep[result_write] <= step_too_deep;
+      result_mss_offset[result_write] <= position + 8'd2;
+      result_csum_offset[result_write] <= walk_csum_position;
+      result_old_mss[result_write] <= {cursor_byte[2], cursor_byte[3]};
+      result_old_csum[result_write] <= walk_csum_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_read <= '0;
+      result_write <= '0;
+      result_fill <= '0;
+    end else begin
+      if (result_push) begin
+        result_write <= result_write + 3'd1;
+      end
+      if (walk_pop) begin
+        result_read <= result_read + 3'd1;
+      end
+      result_fill <= result_fill + 4'(result_push) - 4'(walk_pop);
+    end
+  end
+
+  assign walk_valid = result_fill != 4'd0;
+  assign walk_syn = result_syn[result_read];
+  assign walk_found = result_found[result_read];
+  assign walk_too_deep = result_too_deep[result_read];
+  assign walk_mss_offset = result_mss_offset[result_read];
+  assign walk_csum_offset = result_csum_offset[result_read];
+  assign walk_old_mss = result_old_mss[result_read];
+  assign walk_old_csum = result_old_csum[result_read];
+
+  // Count packets still in the walk
+  // A first beat waits while an older packet than the previous one is still
+  // walking, so a long option walk delays the ingress and not the readout.
+  logic [3:0] walk_pending;
+  logic [3:0] walk_pending_next;
+
+  assign walk_pending_next = walk_pending + 4'(pkt_admit) - 4'(result_push);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_pending <= '0;
+    end else begin
+      walk_pending <= walk_pending_next;
+    end
+  end
+
+  // Decide the ready for the next cycle
+  logic       expect_first_next;
+  logic       threshold_ok;
+  logic [10:0] beat_count_next;
+  logic [2:0] queue_incoming;
+  logic [7:0] buffer_incoming;
+  logic       room_ok;
+  logic       ready_next;
+
+  assign expect_first_next = handshake ? s_axis_tlast : expect_first;
+  assign threshold_ok = field_v6 ? !threshold_v6_none && field_payload <= {8'd0, threshold_v6}
+                                 : field_total <= {8'd0, threshold_v4};
+  assign beat_count_next = !handshake ? beat_count : s_axis_tlast ? 11'd0 : beat_count + 11'd1;
+  assign queue_incoming = 3'(queue_push) + 3'(handshake && beat_count < 11'd5) + 3'(beat_count_next < 11'd5);
+  assign buffer_incoming = {1'b0, buffer_count} + 8'(in_valid) + 8'(handshake) + 8'd1;
+  assign room_ok = buffer_incoming <= 8'd64 && {1'b0, queue_fill} + {1'b0, queue_incoming} <= 4'(WALK_DEPTH);
+  assign ready_next = room_ok && (!expect_first_next
+                      || (first_allow && !pkt_admit && walk_pending < 4'd3
+                          && !(in_valid && in_first && !threshold_ok)));
+
+  // Keep the port closed from the early reset until the logic reset ends
+  always_ff @(posedge clk) begin
+    if (reset_early || reset) begin
+      ready_q <= 1'b0;
+    end else if (!stall) begin
+      ready_q <= ready_next;
+    end
+  end
+
+endmodule
