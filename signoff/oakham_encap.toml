@@ -1,0 +1,66 @@
+# oakham_encap A0 sign-off
+include = "signoff/oakham_encap.limits.toml"
+design = "design.json"
+patience = 3
+
+# Both clocks come from one source with aligned rising edges
+related_clocks = [["core_clk", "lite_clk"]]
+
+[files]
+synth = "build/synth/oakham_encap.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# Functional mode at the A0 period
+[[mode]]
+name = "func"
+sdc = ["constraints/oakham_encap_func.sdc"]
+
+# Scan shift at 100 MHz on both clock ports
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/oakham_encap_scan_shift.sdc"]
+
+# Macro models written for the project
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# Resets enter through two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "asserted asynchronously by the DPU, released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["scan_shift"]
+reason = "held inactive while the chains shift; the synchronizer flops are scan cells"
+
+# Scan is stitched in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"

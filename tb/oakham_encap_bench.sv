@@ -1,0 +1,1734 @@
+// Bench sequences and scoreboard
+
+package oakham_encap_bench_pkg;
+
+  import oakham_encap_model_pkg::*;
+  import oakham_encap_packets_pkg::*;
+  import oakham_encap_model_check_pkg::*;
+
+  localparam int WAYS = 4;
+  localparam longint WATCHDOG_CYCLES = 200000;
+
+  // Register map
+  localparam bit [11:0] ADDRESS_ID = 12'h000;
+  localparam bit [11:0] ADDRESS_STATUS = 12'h004;
+  localparam bit [11:0] ADDRESS_COMMAND = 12'h008;
+  localparam bit [11:0] ADDRESS_ICMP_TTL = 12'h00c;
+  localparam bit [11:0] ADDRESS_DATA = 12'h010;
+  localparam bit [11:0] ADDRESS_SOURCE_V4 = 12'h050;
+  localparam bit [11:0] ADDRESS_SOURCE_V6 = 12'h054;
+  localparam bit [11:0] ADDRESS_COUNTERS = 12'h080;
+  localparam int OP_WRITE_WAY = 1;
+  localparam int OP_READ_WAY = 2;
+  localparam int OP_WRITE_CONTEXT = 3;
+  localparam int OP_READ_CONTEXT = 4;
+  localparam int OP_WRITE_CONNECTION = 5;
+  localparam int OP_READ_CONNECTION = 6;
+  localparam int OP_CLEAR = 7;
+  localparam int OP_FENCE = 8;
+  localparam int RESPONSE_OKAY = 0;
+  localparam int RESPONSE_SLVERR = 2;
+  localparam int RESPONSE_ABORTED = -1;
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+  localparam int READY_AFTER_VALID = 3;
+  localparam int KIND_UDP = 0;
+  localparam int KIND_SYN = 1;
+  localparam int KIND_TCP = 2;
+
+  // Clocks as the bench sees them, set with the port clocks
+  logic core_clock = 1'b0;
+  logic lite_clock = 1'b0;
+  bit m_valid_now;
+  bit icmp_valid_now;
+
+  real period_ns;
+
+  // Resets, driven by the sequences
+  logic rst_n = 1'b0;
+  logic s_axil_aresetn = 1'b0;
+
+  // Bench state
+  oakham_encap_model model;
+  int committed_version = 0;
+  int unsigned expected_counter[COUNTER_COUNT];
+  sent_packet source_queue[$];
+  sent_packet admitted[$];
+  sent_packet icmp_waiting[$];
+  int icmp_sent_ids[$];
+  int packet_serial = 0;
+  string test_name;
+  int seed;
+  bit checking = 0;
+  longint cycle = 0;
+  longint lite_cycle = 0;
+  int lite_epoch = 0;
+  int core_reset_edges = 0;
+  int lite_reset_edges = 0;
+  longint last_reset_cycle = -1000;
+  bit write_waiting = 0;
+  bit read_waiting = 0;
+  longint write_answer_cycle = -1;
+  longint read_answer_cycle = -1;
+  longint read_request_cycle;
+  longint write_taken_cycle;
+  longint read_response_cycle;
+  int frames_seen = 0;
+  int messages_seen = 0;
+
+  // Workload figures, by packet phase
+  int latency_max = 0;
+  bit latency_on = 0;
+  longint phase_first_admit[8];
+  longint phase_last_admit[8];
+  int phase_admits[8];
+  longint phase_first_beat[8];
+  longint phase_last_beat[8];
+  longint phase_beats[8];
+  int phase_drops[8];
+
+  // Tables as loaded
+  bit way_used[MAX_WAYS][256];
+  tunnel tunnels[$];
+
+  // Ingress source
+  sent_packet source_current;
+  int source_beat = 0;
+  int source_wait = 0;
+  int source_pause_percent = 0;
+
+  // Table versions that a packet in flight may have read, ways first, then
+  // contexts, then connections, each no older than the one before
+  int read_orders[$][3];
+
+  // Egress sink and monitor
+  int egress_mode = READY_ALWAYS;
+  int egress_ready_percent = 100;
+  bytes_t frame_bytes;
+  bit [19:0] frame_users[$];
+  bit frame_valid_seen = 0;
+  longint frame_first_valid;
+  longint frame_first_beat;
+  bit egress_holding = 0;
+  bit [308:0] egress_held;
+
+  // ICMP sink and monitor
+  int icmp_mode = READY_ALWAYS;
+  int icmp_ready_percent = 100;
+  bytes_t message_bytes;
+  bit [15:0] message_vrf;
+  int message_beats = 0;
+  bit icmp_holding = 0;
+  bit [88:0] icmp_held;
+  longint icmp_last_valid = 0;
+
+  // Requests to the AXI4-Lite agents
+  bit [11:0] write_address;
+  bit [31:0] write_data;
+  bit [3:0] write_strobe;
+  int write_order;
+  int write_skew;
+  int write_response;
+  int write_requests = 0;
+  int write_answers = 0;
+  bit [11:0] read_address;
+  bit [31:0] read_data;
+  int read_response;
+  int read_requests = 0;
+  int read_answers = 0;
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s (cycle %0d, test %s, seed %0d)", reason, cycle, test_name, seed);
+    $fatal(1, "%s", reason);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  function automatic int beat_count(int length, int width);
+    return (length + width - 1) / width;
+  endfunction
+
+  function automatic void admit(sent_packet packet);
+    outcome result;
+    packet.admitted_cycle = cycle;
+    packet.version = committed_version;
+    result = model.process_at(packet.data, packet.vrf, committed_version, committed_version, committed_version);
+    packet.expected = result;
+    if (result.ambiguous)
+      fail($sformatf("bench sent packet %0d whose outcome the specification leaves open (%s)", packet.id,
+                     result.note));
+    expected_counter[RX_PACKETS]++;
+    admitted.push_back(packet);
+    if (result.verdict == DROP_OVERSIZE)
+      icmp_waiting.push_back(packet);
+    if (phase_admits[packet.phase] == 0)
+      phase_first_admit[packet.phase] = cycle;
+    phase_last_admit[packet.phase] = cycle;
+    phase_admits[packet.phase]++;
+  endfunction
+
+  function automatic int alternative_count(sent_packet packet);
+    int low;
+    int high;
+    low = packet.version;
+    high = model.version;
+    if (high - low > 8)
+      fail($sformatf("bench: %0d table writes while packet %0d was in flight", high - low, packet.id));
+    read_orders.delete();
+    read_orders.push_back('{low, low, low});
+    if (high != low)
+      read_orders.push_back('{high, high, high});
+    for (int a = low; a <= high; a++)
+      for (int b = a; b <= high; b++)
+        for (int d = b; d <= high; d++)
+          if (!(a == b && b == d))
+            read_orders.push_back('{a, b, d});
+    return read_orders.size();
+  endfunction
+
+  // Call alternative_count first
+  function automatic outcome alternative(sent_packet packet, int choice);
+    return model.process_at(packet.data, packet.vrf, read_orders[choice][0], read_orders[choice][1],
+                            read_orders[choice][2]);
+  endfunction
+
+  function automatic void count_outcome(outcome result);
+    for (int i = 0; i < COUNTER_COUNT; i++)
+      if (i != RX_PACKETS)
+        expected_counter[i] += result.increments[i];
+  endfunction
+
+  function automatic string keep_problem(bit [31:0] keep, bit last, int width);
+    bit ended;
+    if (!last) begin
+      for (int i = 0; i < width; i++)
+        if (!keep[i])
+          return "partial keep on a beat that is not last";
+      return "";
+    end
+    if (!keep[0])
+      return "empty last beat";
+    ended = 0;
+    for (int i = 0; i < width; i++) begin
+      if (!keep[i])
+        ended = 1;
+      else if (ended)
+        return "keep not contiguous from byte 0";
+    end
+    return "";
+  endfunction
+
+  function automatic bit frame_matches(outcome result, bytes_t bytes, bit [19:0] users[$]);
+    int beats;
+    bit [19:0] user;
+    if (result.verdict != FORWARD || bytes.size() != result.frame.size())
+      return 0;
+    if (bytes != result.frame)
+      return 0;
+    beats = beat_count(bytes.size(), 32);
+    if (users.size() != beats)
+      return 0;
+    for (int beat = 0; beat < beats; beat++) begin
+      user = 0;
+      if (beat == 0)
+        user = result.first_user;
+      if (beat == beats - 1)
+        user[19] = result.bad;
+      if (users[beat] !== user)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic string first_difference(bytes_t seen, bytes_t expected);
+    for (int i = 0; i < seen.size() && i < expected.size(); i++)
+      if (seen[i] != expected[i])
+        return $sformatf("first difference at byte %0d: %02x, expected %02x", i, seen[i], expected[i]);
+    return $sformatf("lengths %0d and %0d", seen.size(), expected.size());
+  endfunction
+
+  function automatic void match_frame(bytes_t bytes, bit [19:0] users[$], longint first_valid, longint first_beat,
+                                      longint last_beat);
+    sent_packet packet;
+    outcome result;
+    outcome drop;
+    bit matched;
+    int count;
+    frames_seen++;
+    forever begin
+      if (admitted.size() == 0)
+        fail($sformatf("m_axis frame of %0d bytes with no packet waiting: %s", bytes.size(), hex_bytes(bytes, 64)));
+      packet = admitted[0];
+      matched = 0;
+      drop = null;
+      count = alternative_count(packet);
+      for (int choice = 0; choice < count && !matched; choice++) begin
+        result = alternative(packet, choice);
+        if (frame_matches(result, bytes, users))
+          matched = 1;
+        else if (result.verdict != FORWARD && drop == null)
+          drop = result;
+      end
+      if (matched) begin
+        void'(admitted.pop_front());
+        packet.done = 1;
+        packet.first_valid_cycle = first_valid;
+        packet.completed_cycle = last_beat;
+        count_outcome(result);
+        if (latency_on && first_valid - packet.admitted_cycle > latency_max)
+          latency_max = int'(first_valid - packet.admitted_cycle);
+        if (phase_beats[packet.phase] == 0)
+          phase_first_beat[packet.phase] = first_beat;
+        phase_last_beat[packet.phase] = last_beat;
+        phase_beats[packet.phase] += users.size();
+        return;
+      end
+      if (drop != null) begin
+        void'(admitted.pop_front());
+        resolve_drop(packet, drop);
+        continue;
+      end
+      result = packet.expected;
+      fail({$sformatf("m_axis frame differs for packet %0d (%0d bytes in, VRF %04x, admitted at %0d)\n", packet.id,
+                      packet.data.size(), packet.vrf, packet.admitted_cycle),
+            $sformatf("  expected %s\n", result.describe()),
+            $sformatf("  seen     %0d bytes, first user %05x, last user %05x\n", bytes.size(), users[0],
+                      users[users.size() - 1]),
+            $sformatf("  expected bytes %s\n  seen bytes     %s\n", hex_bytes(result.frame, 96), hex_bytes(bytes, 96)),
+            $sformatf("  %s", first_difference(bytes, result.frame))});
+    end
+  endfunction
+
+  function automatic void resolve_drop(sent_packet packet, outcome result);
+    packet.done = 1;
+    count_outcome(result);
+    phase_drops[packet.phase]++;
+  endfunction
+
+  function automatic bit message_matches(sent_packet packet, bytes_t bytes, bit [15:0] vrf);
+    outcome result;
+    int count;
+    if (vrf != packet.vrf)
+      return 0;
+    count = alternative_count(packet);
+    for (int choice = 0; choice < count; choice++) begin
+      result = alternative(packet, choice);
+      if (result.verdict == DROP_OVERSIZE && bytes == result.message)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void match_message(bytes_t bytes, bit [15:0] vrf);
+    int found;
+    sent_packet packet;
+    messages_seen++;
+    found = -1;
+    for (int k = 0; k < icmp_waiting.size() && found < 0; k++)
+      if (message_matches(icmp_waiting[k], bytes, vrf))
+        found = k;
+    if (found < 0) begin
+      if (icmp_waiting.size() == 0)
+        fail($sformatf("ICMP message with no oversized packet waiting: %s", hex_bytes(bytes)));
+      packet = icmp_waiting[0];
+      fail({$sformatf("ICMP message matches no oversized packet\n  seen     %s (VRF %04x)\n", hex_bytes(bytes), vrf),
+            $sformatf("  expected %s (VRF %04x, packet %0d)\n", hex_bytes(packet.expected.message), packet.vrf,
+                      packet.id),
+            $sformatf("  %s", first_difference(bytes, packet.expected.message))});
+    end
+    for (int k = 0; k < found; k++) begin
+      void'(icmp_waiting.pop_front());
+      expected_counter[ICMP_NO_ROOM]++;
+    end
+    packet = icmp_waiting.pop_front();
+    icmp_sent_ids.push_back(packet.id);
+    expected_counter[ICMP_SENT]++;
+  endfunction
+
+  function automatic int header_of_context(int context_index);
+    bit [63:0] word;
+    bit [63:0] parameters;
+    int dcid_length;
+    word = model.context_word(context_index, model.version);
+    parameters = model.parameter_word(word[63:56], model.version);
+    dcid_length = (parameters[36:32] > 20) ? 20 : int'(parameters[36:32]);
+    return 8 + dcid_length + varint_length(32'(word[27:0])) + varint_length(32'(word[55:28]));
+  endfunction
+
+  // Packet makers
+  function automatic bit [127:0] random_source(bit is_v6);
+    if (is_v6)
+      return ipv6_address(16'h2001, 16'h0db8, 16'h00aa, 16'(next_random()));
+    return {96'h0, ipv4_address(8'd198, 8'd51, 8'd100, 8'(next_random()))};
+  endfunction
+
+  function automatic bytes_t inner_packet(bit is_v6, bit [127:0] destination, int length, int kind,
+                                          int mss = 1460);
+    bit [127:0] source;
+    bytes_t segment;
+    bytes_t options;
+    int header;
+    source = random_source(is_v6);
+    header = is_v6 ? 40 : 20;
+    if (kind == KIND_UDP || length < header + 40) begin
+      if (is_v6)
+        return ipv6_packet(source, destination, PROTOCOL_UDP, random_bytes(length - header));
+      return ipv4_packet(source[31:0], destination[31:0], PROTOCOL_UDP, random_bytes(length - header));
+    end
+    options = (kind == KIND_SYN) ? random_options(16'(mss), 20) : tcp_options({8'h01, 8'h01, 8'h08, 8'h0a,
+                                                                              random_bytes(8)});
+    segment = tcp_segment(address_bytes(source, is_v6 ? 16 : 4), address_bytes(destination, is_v6 ? 16 : 4), options,
+                          (kind == KIND_SYN) ? (chance(50) ? TCP_SYN : TCP_SYN_ACK) : TCP_ACK,
+                          random_bytes(length - header - 20 - options.size()));
+    if (is_v6)
+      return ipv6_packet(source, destination, PROTOCOL_TCP, segment);
+    return ipv4_packet(source[31:0], destination[31:0], PROTOCOL_TCP, segment);
+  endfunction
+
+  function automatic sent_packet tunnel_packet(tunnel entry, int length, int kind = KIND_UDP, int phase = 0);
+    sent_packet packet;
+    bytes_t data;
+    data = inner_packet(entry.is_v6, entry.address, length, kind);
+    packet = new(data, entry.vrf, phase);
+    return packet;
+  endfunction
+
+  // Random packet of any kind
+  function automatic sent_packet random_packet(int hit_percent, int phase = 0);
+    sent_packet packet;
+    tunnel entry;
+    bytes_t data;
+    int kind;
+    int length;
+    bit is_v6;
+    forever begin
+      kind = random_range(0, 99);
+      entry = tunnels[random_range(0, tunnels.size() - 1)];
+      is_v6 = entry.is_v6;
+      length = chance(70) ? random_range(is_v6 ? 40 : 20, 200) : random_range(200, 1600);
+      if (kind < hit_percent) begin
+        packet = tunnel_packet(entry, length, chance(20) ? KIND_SYN : (chance(30) ? KIND_TCP : KIND_UDP), phase);
+      end else if (kind < hit_percent + 8) begin
+        packet = tunnel_packet(entry, length, KIND_UDP, phase);
+        if (chance(50))
+          packet.vrf = packet.vrf ^ 16'h0100;
+        else
+          packet.data[is_v6 ? 39 : 19] ^= 8'h5a;
+      end else if (kind < hit_percent + 14) begin
+        packet = tunnel_packet(entry, length, KIND_UDP, phase);
+        case (random_range(0, 4))
+          0: packet.data[0][7:4] = 4'(random_range(0, 3));
+          1: packet.data[0][7:4] = 4'(random_range(7, 15));
+          2: if (!is_v6) packet.data[0][3:0] = 4'(random_range(0, 4));
+          3: begin
+            while (packet.data.size() > (is_v6 ? 39 : 19))
+              void'(packet.data.pop_back());
+            while (packet.data.size() > 1 && chance(30))
+              void'(packet.data.pop_back());
+          end
+          default: if (!is_v6) begin
+            packet.data[0][3:0] = 4'd8;
+            packet.data[2] = 0;
+            packet.data[3] = 8'(random_range(0, 31));
+          end
+        endcase
+      end else if (kind < hit_percent + 20) begin
+        packet = tunnel_packet(entry, length + 40, KIND_UDP, phase);
+        while (packet.data.size() > (is_v6 ? 41 : 21) && chance(95))
+          void'(packet.data.pop_back());
+      end else begin
+        packet = tunnel_packet(entry, length, KIND_UDP, phase);
+        repeat (random_range(1, 70)) packet.data.push_back(8'(next_random()));
+      end
+      if (!model.process(packet.data, packet.vrf).ambiguous)
+        return packet;
+    end
+  endfunction
+
+  function automatic void random_gaps(sent_packet packet, int percent, int longest);
+    for (int beat = 0; beat < beat_count(packet.data.size(), 32); beat++)
+      packet.gap.push_back(chance(percent) ? random_range(1, longest) : 0);
+  endfunction
+
+  // SYN with the given options behind the given IP framing
+  function automatic sent_packet syn_packet(tunnel entry, bytes_t options, bit [7:0] flags, int framing,
+                                            int payload = 0, bit [12:0] fragment = 0);
+    bytes_t segment;
+    bytes_t data;
+    bytes_t ip_options;
+    bit [127:0] source;
+    sent_packet packet;
+    source = random_source(entry.is_v6);
+    segment = tcp_segment(address_bytes(source, entry.is_v6 ? 16 : 4),
+                          address_bytes(entry.address, entry.is_v6 ? 16 : 4), options, flags, random_bytes(payload));
+    if (!entry.is_v6) begin
+      for (int i = 0; i < 4 * framing; i++)
+        ip_options.push_back((i == 0) ? 8'h94 : ((i == 1) ? 8'h04 : 8'h01));
+      data = ipv4_packet(source[31:0], entry.address[31:0], PROTOCOL_TCP, segment, ip_options, {3'b000, fragment});
+    end else begin
+      // Extension chains, the TCP header at byte 40 + 8 x (framing + 1) from framing 4 on
+      case (framing)
+        0: data = segment;
+        1: data = extension(PROTOCOL_TCP, HEADER_HOP_BY_HOP, 1, segment);
+        2: data = extension(HEADER_ROUTING, HEADER_HOP_BY_HOP, 1, extension(PROTOCOL_TCP, HEADER_ROUTING, 3, segment));
+        3: data = extension(HEADER_DESTINATION, HEADER_HOP_BY_HOP, 2,
+                            extension(HEADER_FRAGMENT, HEADER_DESTINATION, 1,
+                                      extension(PROTOCOL_TCP, HEADER_FRAGMENT, 1, segment, fragment)));
+        default: data = extension(HEADER_ROUTING, HEADER_HOP_BY_HOP, framing - 3,
+                                  extension(PROTOCOL_TCP, HEADER_ROUTING, 4, segment));
+      endcase
+      data = ipv6_packet(source, entry.address, (framing == 0) ? PROTOCOL_TCP : HEADER_HOP_BY_HOP, data);
+    end
+    packet = new(data, entry.vrf);
+    return packet;
+  endfunction
+
+  // Test sequences, kept in a class so that each is compiled once
+  class oakham_encap_tests;
+
+    // Order 1 sends the address first and 2 the data first, skew cycles apart
+    static task lite_write(input bit [11:0] address, input bit [31:0] data, output int response,
+                              input bit [3:0] strobe = 4'hf, input int order = 0, input int skew = 0);
+      int ticket;
+      write_address = address;
+      write_data = data;
+      write_strobe = strobe;
+      write_order = order;
+      write_skew = skew;
+      ticket = ++write_requests;
+      wait (write_answers == ticket);
+      response = write_response;
+    endtask
+
+    static task lite_read(input bit [11:0] address, output bit [31:0] data, output int response);
+      int ticket;
+      read_address = address;
+      ticket = ++read_requests;
+      wait (read_answers == ticket);
+      data = read_data;
+      response = read_response;
+    endtask
+
+    static task write_register(bit [11:0] address, bit [31:0] data);
+      int response;
+      lite_write(address, data, response);
+      if (response != RESPONSE_OKAY)
+        fail($sformatf("write of %08x to %03x answered %0d", data, address, response));
+    endtask
+
+    static task read_register(bit [11:0] address, output bit [31:0] data);
+      int response;
+      lite_read(address, data, response);
+      if (response != RESPONSE_OKAY)
+        fail($sformatf("read of %03x answered %0d", address, response));
+    endtask
+
+    static task expect_register(bit [11:0] address, bit [31:0] expected, bit [31:0] mask, string label);
+      bit [31:0] data;
+      read_register(address, data);
+      if ((data & mask) !== (expected & mask))
+        fail($sformatf("%s: register %03x reads %08x, expected %08x (mask %08x)", label, address, data, expected, mask));
+    endtask
+
+    static task wait_cycles(int count);
+      repeat (count) @(posedge core_clock);
+    endtask
+
+    // Table commands
+    static task wait_not_busy(int limit = 3000);
+      bit [31:0] status;
+      longint start;
+      start = cycle;
+      forever begin
+        read_register(ADDRESS_STATUS, status);
+        if (!status[0])
+          break;
+        if (cycle - start > limit)
+          fail($sformatf("command still busy after %0d cycles", limit));
+      end
+      committed_version = model.version;
+    endtask
+
+    static task start_command(int op, int way, int index);
+      write_register(ADDRESS_COMMAND, {14'h0, 10'(index), 1'b0, 3'(way), 4'(op)});
+    endtask
+
+    static task run_command(int op, int way, int index);
+      start_command(op, way, index);
+      wait_not_busy();
+    endtask
+
+    static task stage_words(bit [31:0] words[6], int count);
+      for (int i = 0; i < count; i++)
+        write_register(ADDRESS_DATA + 12'(4 * i), words[i]);
+    endtask
+
+    static task write_way_entry(int way, int index, bit [127:0] key, bit [33:0] entry);
+      bit [31:0] words[6];
+      for (int i = 0; i < 4; i++)
+        words[i] = key[32*i +: 32];
+      words[4] = entry[31:0];
+      words[5] = {30'h0, entry[33:32]};
+      stage_words(words, 6);
+      void'(model.begin_write());
+      if (way < WAYS)
+        model.write_way(way, index, key, entry);
+      run_command(OP_WRITE_WAY, way, index);
+    endtask
+
+    static task write_context_entry(int index, bit [63:0] word);
+      bit [31:0] words[6];
+      words[0] = word[31:0];
+      words[1] = word[63:32];
+      stage_words(words, 2);
+      void'(model.begin_write());
+      model.write_context(index, word);
+      run_command(OP_WRITE_CONTEXT, 0, index);
+    endtask
+
+    static task write_connection_entry(int index, bit [127:0] dcid, bit [63:0] parameters);
+      bit [31:0] words[6];
+      for (int i = 0; i < 4; i++)
+        words[i] = dcid[32*i +: 32];
+      words[4] = parameters[31:0];
+      words[5] = parameters[63:32];
+      stage_words(words, 6);
+      void'(model.begin_write());
+      model.write_connection(index, dcid, parameters);
+      run_command(OP_WRITE_CONNECTION, 0, index);
+    endtask
+
+    static task clear_ways();
+      void'(model.begin_write());
+      model.clear_ways();
+      run_command(OP_CLEAR, 0, 0);
+      foreach (way_used[w, i])
+        way_used[w][i] = 0;
+    endtask
+
+    static task read_staging(output bit [31:0] words[6]);
+      for (int i = 0; i < 6; i++)
+        read_register(ADDRESS_DATA + 12'(4 * i), words[i]);
+    endtask
+
+    static task check_way_entry(int way, int index);
+      bit [31:0] words[6];
+      bit [127:0] key;
+      bit [33:0] entry;
+      run_command(OP_READ_WAY, way, index);
+      read_staging(words);
+      key = model.key_word(way, index, model.version);
+      entry = model.entry_word(way, index, model.version);
+      if ({words[3], words[2], words[1], words[0]} !== key || words[4] !== entry[31:0] || words[5][1:0] !== entry[33:32])
+        fail($sformatf("READ_WAY %0d/%0d gives %08x_%08x_%08x_%08x %x %08x, expected %032x %09x", way, index, words[3],
+                       words[2], words[1], words[0], words[5][1:0], words[4], key, entry));
+    endtask
+
+    static task check_context_entry(int index);
+      bit [31:0] words[6];
+      bit [63:0] word;
+      run_command(OP_READ_CONTEXT, 0, index);
+      read_staging(words);
+      word = model.context_word(index, model.version);
+      if ({words[1], words[0]} !== word)
+        fail($sformatf("READ_CONTEXT %0d gives %08x%08x, expected %016x", index, words[1], words[0], word));
+    endtask
+
+    static task check_connection_entry(int index);
+      bit [31:0] words[6];
+      bit [127:0] dcid;
+      bit [63:0] parameters;
+      run_command(OP_READ_CONNECTION, 0, index);
+      read_staging(words);
+      dcid = model.dcid_word(index, model.version);
+      parameters = model.parameter_word(index, model.version);
+      if ({words[3], words[2], words[1], words[0]} !== dcid || {words[5], words[4]} !== parameters)
+        fail($sformatf("READ_CONNECTION %0d gives %08x%08x%08x%08x %08x%08x, expected %032x %016x", index, words[3],
+                       words[2], words[1], words[0], words[5], words[4], dcid, parameters));
+    endtask
+
+    static task fence();
+      start_command(OP_FENCE, 0, 0);
+      wait_not_busy(30000);
+    endtask
+
+    // Configuration registers
+    static task set_icmp_config(bit [7:0] ttl, bit [31:0] source_v4, bit [127:0] source_v6);
+      write_register(ADDRESS_ICMP_TTL, {24'h0, ttl});
+      write_register(ADDRESS_SOURCE_V4, source_v4);
+      for (int i = 0; i < 4; i++)
+        write_register(ADDRESS_SOURCE_V6 + 12'(4 * i), source_v6[32*i +: 32]);
+      model.icmp_ttl = ttl;
+      model.icmp_source_v4 = source_v4;
+      model.icmp_source_v6 = source_v6;
+    endtask
+
+    // Table set-up
+    static task add_connection(int index, int dcid_length, int max_payload, int mss_clamp);
+      bit [127:0] dcid;
+      bit [31:0] tail;
+      for (int i = 0; i < 4; i++)
+        dcid[32*i +: 32] = next_random();
+      tail = next_random();
+      write_connection_entry(index, dcid, {13'(mss_clamp), 14'(max_payload), 5'(dcid_length), tail});
+    endtask
+
+    static task add_context(int index, int qsid, int cid, int connection);
+      write_context_entry(index, {8'(connection), 28'(cid), 28'(qsid)});
+    endtask
+
+    static task add_tunnel(bit is_v6, int context_index, output tunnel result, input int hlen_error = 0);
+      tunnel entry;
+      int start;
+      bit placed;
+      entry = new();
+      placed = 0;
+      while (!placed) begin
+        entry.is_v6 = is_v6;
+        entry.vrf = 16'(next_random());
+        if (is_v6)
+          entry.address = ipv6_address(16'h2001, 16'h0db8, 16'(next_random()), 16'(next_random()));
+        else
+          entry.address = {96'h0, ipv4_address(8'd10, 8'(next_random()), 8'(next_random()), 8'(random_range(1, 254)))};
+        entry.key = is_v6 ? entry.address : ipv4_key(entry.address[31:0]);
+        start = random_range(0, WAYS - 1);
+        for (int k = 0; k < WAYS && !placed; k++) begin
+          entry.way = (start + k) % WAYS;
+          entry.index = way_index(entry.way, entry.key, entry.vrf);
+          if (!way_used[entry.way][entry.index])
+            placed = 1;
+        end
+      end
+      way_used[entry.way][entry.index] = 1;
+      entry.context_index = context_index;
+      entry.header_length = header_of_context(context_index);
+      entry.connection = model.context_word(context_index, model.version) >> 56;
+      write_way_entry(entry.way, entry.index, entry.key,
+                      {2'b00, 5'(entry.header_length - 10 + hlen_error), 10'(context_index), entry.vrf, 1'b1});
+      tunnels.push_back(entry);
+      result = entry;
+    endtask
+
+    static task send(sent_packet packet);
+      if (packet.data.size() == 0)
+        fail("bench: empty packet");
+      packet.id = packet_serial++;
+      source_queue.push_back(packet);
+    endtask
+
+    static task wait_source_empty(int limit = 50000);
+      longint start;
+      start = cycle;
+      while (source_queue.size() > 0 || source_current != null) begin
+        @(posedge core_clock);
+        if (cycle - start > limit)
+          fail("source did not empty: s_axis_tready stayed low");
+      end
+    endtask
+
+    static task wait_frames_out(int limit = 20000);
+      longint start;
+      start = cycle;
+      forever begin
+        bit waiting;
+        waiting = 0;
+        foreach (admitted[i])
+          if (admitted[i].expected.verdict == FORWARD)
+            waiting = 1;
+        if (!waiting)
+          break;
+        @(posedge core_clock);
+        if (cycle - start > limit)
+          fail($sformatf("packet %0d never left", admitted[0].id));
+      end
+    endtask
+
+    // Wait until every packet has left or been dropped, then settle the drops
+    static task drain(string label);
+      longint start;
+      sent_packet packet;
+      wait_source_empty();
+      wait_cycles(4);
+      fence();
+      start = cycle;
+      while (cycle - icmp_last_valid < 64 && icmp_mode != READY_LOW) begin
+        @(posedge core_clock);
+        if (cycle - start > 20000)
+          fail("icmp_axis did not drain");
+      end
+      wait_cycles(16);
+      while (admitted.size() > 0) begin
+        packet = admitted.pop_front();
+        begin
+          outcome drop;
+          int count;
+          drop = null;
+          count = alternative_count(packet);
+          for (int choice = 0; choice < count; choice++) begin
+            outcome result;
+            result = alternative(packet, choice);
+            if (result.verdict != FORWARD && drop == null)
+              drop = result;
+          end
+          if (drop == null)
+            fail($sformatf("packet %0d (%s) never left on m_axis", packet.id, packet.expected.describe()));
+          resolve_drop(packet, drop);
+        end
+      end
+      if (icmp_mode != READY_LOW)
+        while (icmp_waiting.size() > 0) begin
+          void'(icmp_waiting.pop_front());
+          expected_counter[ICMP_NO_ROOM]++;
+        end
+      note($sformatf("%s drained: %0d frames and %0d ICMP messages checked so far", label, frames_seen, messages_seen));
+    endtask
+
+    static task check_counters(string label);
+      bit [31:0] value;
+      string line;
+      line = "";
+      for (int i = 0; i < COUNTER_COUNT; i++) begin
+        read_register(ADDRESS_COUNTERS + 12'(4 * i), value);
+        line = {line, $sformatf(" %s=%0d", counter_name(i), value)};
+        if (value !== expected_counter[i])
+          fail($sformatf("%s: counter %s reads %0d, expected %0d", label, counter_name(i), value, expected_counter[i]));
+      end
+      note($sformatf("%s counters agree:%s", label, line));
+    endtask
+
+    // Resets
+    static task reset_flush();
+      source_queue.delete();
+      source_current = null;
+      admitted.delete();
+      icmp_waiting.delete();
+      foreach (expected_counter[i])
+        expected_counter[i] = 0;
+    endtask
+
+    // Assert mid-cycle and release on a rising edge after the given number of edges
+    static task pulse_reset(bit core, bit lite, int core_cycles = 8, int lite_cycles = 4);
+      @(posedge core_clock);
+      #(period_ns * 0.3);
+      lite_epoch++;
+      last_reset_cycle = cycle;
+      if (core)
+        rst_n = 1'b0;
+      if (lite)
+        s_axil_aresetn = 1'b0;
+      fork
+        if (core) begin
+          repeat (core_cycles) @(posedge core_clock);
+          rst_n <= 1'b1;
+        end
+        if (lite) begin
+          repeat (lite_cycles) @(posedge lite_clock);
+          s_axil_aresetn <= 1'b1;
+        end
+      join
+      last_reset_cycle = cycle;
+      if (core)
+        reset_flush();
+      if (lite)
+        model.reset_configuration();
+    endtask
+
+    // Common set-up
+    static task start_bench();
+      int failures;
+      failures = run_model_check();
+      if (failures != 0)
+        fail($sformatf("reference model fails %0d hand vectors", failures));
+      model = new(WAYS);
+      foreach (expected_counter[i])
+        expected_counter[i] = 0;
+      rst_n = 1'b0;
+      s_axil_aresetn = 1'b0;
+      repeat (16) @(posedge core_clock);
+      rst_n <= 1'b1;
+      s_axil_aresetn <= 1'b1;
+      @(posedge core_clock);
+      checking = 1;
+      last_reset_cycle = cycle;
+      wait_cycles(4);
+      note("out of reset");
+    endtask
+
+    static task standard_tables(int connections, int contexts, int tunnel_count, int max_payload);
+      tunnel entry;
+      clear_ways();
+      for (int c = 0; c < connections; c++)
+        add_connection(c, random_range(0, 20), max_payload, chance(50) ? random_range(500, 1460) : 0);
+      for (int x = 0; x < contexts; x++)
+        add_context(x * 37 % 1024, chance(50) ? random_range(0, 63) : random_range(64, 1 << 20),
+                    chance(50) ? random_range(0, 63) : random_range(0, 1 << 27), x % connections);
+      for (int t = 0; t < tunnel_count; t++)
+        add_tunnel(t % 2 == 1, (t % contexts) * 37 % 1024, entry);
+      note($sformatf("tables loaded: %0d connections, %0d contexts, %0d keys", connections, contexts, tunnel_count));
+    endtask
+
+    // Tests
+    static task test_workload();
+      tunnel plain_headers[$];
+      tunnel long_headers[$];
+      tunnel entry;
+      int dcid_lengths[8] = '{0, 8, 8, 12, 16, 20, 20, 18};
+      int qsids[8] = '{5, 100, 5, 20000, 300, 70000, 9, 1 << 20};
+      int cids[8] = '{9, 7, 9, 300, 400, 1 << 22, 12, 3000};
+      int lookups;
+      int egress;
+      sent_packet packet;
+      bytes_t data;
+
+      clear_ways();
+      for (int c = 0; c < 8; c++) begin
+        add_connection(c, dcid_lengths[c], 16383, 1360);
+        add_context(c, qsids[c], cids[c], c);
+      end
+      for (int t = 0; t < 16; t++) begin
+        add_tunnel(t % 2, t % 8, entry);
+        if (t % 8 == 0)
+          plain_headers.push_back(entry);
+        if (t % 8 != 0)
+          long_headers.push_back(entry);
+      end
+      note("tables loaded, headers of 10 to 36 bytes");
+      latency_on = 1;
+
+      // Isolated packets
+      for (int i = 0; i < 16; i++) begin
+        entry = tunnels[random_range(0, tunnels.size() - 1)];
+        send(tunnel_packet(entry, random_range(entry.is_v6 ? 40 : 20, 1500), i % 3, 1));
+        wait_source_empty();
+        wait_frames_out();
+        wait_cycles(4);
+      end
+      note($sformatf("isolated packets done, latency so far %0d", latency_max));
+
+      // Back-to-back small packets behind 18 to 36 byte headers
+      for (int i = 0; i < 200; i++) begin
+        entry = long_headers[random_range(0, long_headers.size() - 1)];
+        send(tunnel_packet(entry, random_range(entry.is_v6 ? 40 : 28, 128), KIND_UDP, 2));
+      end
+      wait_source_empty();
+      wait_frames_out();
+      note($sformatf("back-to-back small packets done, latency so far %0d", latency_max));
+
+      // Lookup rate: two-beat packets that leave in two beats
+      for (int i = 0; i < 240; i++) begin
+        entry = plain_headers[i % 2];
+        data = inner_packet(entry.is_v6, entry.address, 48, KIND_UDP);
+        packet = new(data, entry.vrf, 3);
+        send(packet);
+      end
+      wait_source_empty();
+      wait_frames_out();
+      note($sformatf("lookup phase: %0d first beats from cycle %0d to %0d", phase_admits[3], phase_first_admit[3],
+                     phase_last_admit[3]));
+
+      // Egress rate: long packets without drops
+      for (int i = 0; i < 110; i++) begin
+        entry = tunnels[random_range(0, tunnels.size() - 1)];
+        send(tunnel_packet(entry, random_range(256, 1024), i % 3, 4));
+      end
+      wait_source_empty();
+      wait_frames_out();
+      note($sformatf("egress phase: %0d beats from cycle %0d to %0d", phase_beats[4], phase_first_beat[4],
+                     phase_last_beat[4]));
+
+      // Long packets
+      for (int i = 0; i < 8; i++) begin
+        entry = tunnels[random_range(0, tunnels.size() - 1)];
+        send(tunnel_packet(entry, (i % 2 == 0) ? 9000 : random_range(1500, 4000), KIND_UDP, 5));
+        send(tunnel_packet(entry, random_range(60, 200), KIND_UDP, 5));
+      end
+      drain("workload");
+      check_counters("workload");
+
+      if (phase_drops[3] != 0 || phase_drops[4] != 0)
+        fail("drops in a rate phase");
+      lookups = int'(1000 * (phase_admits[3] - 1) / (phase_last_admit[3] - phase_first_admit[3]));
+      egress = int'(1000 * phase_beats[4] / (phase_last_beat[4] - phase_first_beat[4] + 1));
+      $display("FIGURE latency_cycles %0d", latency_max);
+      $display("FIGURE lookups_per_kcycle %0d", lookups);
+      $display("FIGURE egress_beats_per_kcycle %0d", egress);
+    endtask
+
+    static task test_random();
+      sent_packet packet;
+      int count;
+      count = 1000;
+      standard_tables(12, 16, 24, 9000);
+      // Small path MTUs for oversized packets
+      for (int c = 12; c < 14; c++)
+        add_connection(c, random_range(0, 20), random_range(300, 1400), 1200);
+      add_context(1000, 3, 4, 12);
+      add_context(1001, 70000, 4, 13);
+      begin
+        tunnel entry;
+        add_tunnel(0, 1000, entry);
+        add_tunnel(1, 1001, entry);
+        add_tunnel(0, 1001, entry, 1);
+      end
+      set_icmp_config(8'(random_range(1, 255)), next_random(), {next_random(), next_random(), next_random(), next_random()});
+      egress_mode = READY_RANDOM;
+      egress_ready_percent = (seed % 2 == 0) ? 40 : 75;
+      icmp_mode = READY_RANDOM;
+      icmp_ready_percent = 50;
+      source_pause_percent = 15;
+      for (int i = 0; i < count; i++) begin
+        packet = random_packet(70);
+        if (chance(10))
+          random_gaps(packet, 30, 6);
+        send(packet);
+        if (i % 200 == 199) begin
+          wait_source_empty();
+          note($sformatf("%0d packets sent, %0d frames and %0d ICMP messages checked", i + 1, frames_seen,
+                         messages_seen));
+        end
+      end
+      egress_mode = READY_RANDOM;
+      drain("random traffic");
+      check_counters("random traffic");
+    endtask
+
+    static task test_icmp();
+      tunnel entry;
+      tunnel v4_entry;
+      tunnel v6_entry;
+      sent_packet packet;
+      int predicted[$];
+      int free_words;
+      int kind;
+      outcome result;
+
+      clear_ways();
+      add_connection(0, 8, 1400, 0);
+      add_connection(1, 20, 1280, 0);
+      add_connection(2, 0, 9000, 0);
+      add_context(0, 5, 300, 0);
+      add_context(1, 70000, 1 << 22, 1);
+      add_context(2, 1, 2, 2);
+      add_tunnel(0, 0, v4_entry);
+      add_tunnel(1, 1, v6_entry);
+      add_tunnel(1, 0, entry);
+      add_tunnel(0, 1, entry);
+      add_tunnel(0, 2, entry);
+      add_tunnel(1, 2, entry);
+      set_icmp_config(8'h2f, ipv4_address(203, 0, 113, 9), ipv6_address(16'h2001, 16'h0db8, 16'hffff, 16'h0001));
+
+      // Full buffer: replies staged until no word is free
+      icmp_mode = READY_LOW;
+      free_words = 128;
+      for (int i = 0; i < 20; i++) begin
+        entry = tunnels[i % 4];
+        packet = tunnel_packet(entry, random_range(1500, 3000), KIND_UDP);
+        if (i % 5 == 4)
+          while (packet.data.size() > (entry.is_v6 ? 40 : 20) + random_range(0, 20))
+            void'(packet.data.pop_back());
+        send(packet);
+        result = model.process(packet.data, packet.vrf);
+        if (result.verdict != DROP_OVERSIZE)
+          fail("bench: ICMP test packet not oversized");
+        if (result.message_words() <= free_words) begin
+          free_words -= result.message_words();
+          predicted.push_back(packet.id);
+        end
+      end
+      wait_source_empty();
+      fence();
+      wait_cycles(20);
+      begin
+        bit [31:0] value;
+        read_register(ADDRESS_COUNTERS + 4 * ICMP_NO_ROOM, value);
+        if (value != 20 - predicted.size())
+          fail($sformatf("ICMP_NO_ROOM %0d with the buffer full, expected %0d", value, 20 - predicted.size()));
+        note($sformatf("buffer full: %0d replies staged, %0d without room", predicted.size(), value));
+      end
+      icmp_mode = READY_ALWAYS;
+      drain("full buffer");
+      if (icmp_sent_ids != predicted)
+        fail($sformatf("replies sent %p, expected %p", icmp_sent_ids, predicted));
+      check_counters("full buffer");
+
+      // Oversized packets mixed with traffic, with a slow host
+      icmp_mode = READY_RANDOM;
+      icmp_ready_percent = 20;
+      egress_mode = READY_RANDOM;
+      egress_ready_percent = 80;
+      for (int i = 0; i < 300; i++) begin
+        entry = tunnels[random_range(0, tunnels.size() - 1)];
+        kind = chance(20) ? KIND_SYN : KIND_UDP;
+        packet = tunnel_packet(entry, chance(50) ? random_range(1300, 2000) : random_range(entry.is_v6 ? 40 : 20, 300),
+                               kind);
+        if (kind == KIND_UDP && chance(10))
+          while (packet.data.size() > 64 && chance(90))
+            void'(packet.data.pop_back());
+        send(packet);
+      end
+      drain("mixed oversize");
+      check_counters("mixed oversize");
+      if (expected_counter[ICMP_SENT] + expected_counter[ICMP_NO_ROOM] != expected_counter[DROP_OVERSIZE_COUNT])
+        fail("replies sent and refused do not add up to the oversized drops");
+      note($sformatf("%0d oversized drops, %0d replies sent, %0d without room", expected_counter[DROP_OVERSIZE_COUNT],
+                     expected_counter[ICMP_SENT], expected_counter[ICMP_NO_ROOM]));
+    endtask
+
+    static task test_mss();
+      tunnel clamp_v4;
+      tunnel clamp_v6;
+      tunnel open_v4;
+      tunnel low_v4;
+      tunnel entry;
+      sent_packet packet;
+      bytes_t options;
+      int clamped_before;
+
+      clear_ways();
+      add_connection(0, 8, 9000, 1360);
+      add_connection(1, 0, 9000, 0);
+      add_connection(2, 20, 9000, 536);
+      add_connection(3, 3, 9000, 8191);
+      add_context(0, 5, 6, 0);
+      add_context(1, 100, 7, 1);
+      add_context(2, 20000, 1 << 20, 2);
+      add_context(3, 1, 1, 3);
+      add_tunnel(0, 0, clamp_v4);
+      add_tunnel(1, 0, clamp_v6);
+      add_tunnel(0, 1, open_v4);
+      add_tunnel(0, 2, low_v4);
+      add_tunnel(1, 2, entry);
+      add_tunnel(0, 3, entry);
+      add_tunnel(1, 3, entry);
+
+      // Option first, last and at odd offsets
+      send(syn_packet(clamp_v4, mss_option(1460), TCP_SYN, 0));
+      send(syn_packet(clamp_v4, {8'h01, mss_option(1460), 8'h01, 8'h01, 8'h01}, TCP_SYN, 0));
+      send(syn_packet(clamp_v4, {8'h01, 8'h01, 8'h01, mss_option(9000), 8'h00}, TCP_SYN_ACK, 0));
+      send(syn_packet(clamp_v6, tcp_options({8'h04, 8'h02, 8'h08, 8'h0a, random_bytes(8), mss_option(8960)}),
+                      TCP_SYN_ACK, 0));
+      send(syn_packet(clamp_v6, {8'h03, 8'h03, 8'h07, mss_option(1440), 8'h01}, TCP_SYN, 0, 100));
+      send(syn_packet(clamp_v4, {8'h01, 8'h03, 8'h03, 8'h07, 8'h04, 8'h02, 8'h01, 8'h01, 8'h01, mss_option(65535),
+                                 8'h01, 8'h01, 8'h01}, TCP_SYN, 0));
+      // Behind IPv4 options, the option straddling bytes 95 and 96
+      send(syn_packet(clamp_v4, {8'h01, 8'h01, 8'h01, 8'h01, 8'h01, 8'h01, 8'h01, 8'h01, 8'h01, 8'h01, 8'h01, 8'h01,
+                                 8'h01, mss_option(1500), 8'h01, 8'h01, 8'h01}, TCP_SYN, 10));
+      for (int framing = 1; framing <= 10; framing++)
+        send(syn_packet(clamp_v4, tcp_options({8'h08, 8'h0a, random_bytes(8), mss_option(1400 + framing)}), TCP_SYN,
+                        framing));
+      // Behind IPv6 extension headers, first fragment included
+      for (int framing = 1; framing <= 8; framing++)
+        send(syn_packet(clamp_v6, tcp_options({8'h04, 8'h02, mss_option(1500 + framing)}), TCP_SYN, framing));
+      // Source pauses between beats, one after beat 3
+      for (int framing = 3; framing <= 8; framing++) begin
+        packet = syn_packet(clamp_v6, tcp_options({8'h01, 8'h01, 8'h08, 8'h0a, random_bytes(8),
+                                                   mss_option(1600 + framing)}), TCP_SYN_ACK, framing, 200);
+        packet.gap = '{0, 2, 1, 12, 5, 0, 3};
+        send(packet);
+      end
+      packet = syn_packet(clamp_v4, mss_option(1460), TCP_SYN, 10, 300);
+      random_gaps(packet, 70, 9);
+      send(packet);
+      wait_source_empty();
+      note("option positions sent");
+
+      // Clamp disabled, MSS below and equal, non-SYN, walk ends
+      send(syn_packet(open_v4, mss_option(1460), TCP_SYN, 0));
+      send(syn_packet(clamp_v4, mss_option(1200), TCP_SYN, 0));
+      send(syn_packet(clamp_v4, mss_option(1360), TCP_SYN, 0));
+      send(syn_packet(clamp_v4, mss_option(1361), TCP_SYN_ACK, 0));
+      send(syn_packet(clamp_v4, mss_option(1460), TCP_ACK, 0));
+      send(syn_packet(clamp_v4, {8'h00, 8'h01, 8'h01, 8'h01, mss_option(1460)}, TCP_SYN, 0));
+      send(syn_packet(clamp_v4, {8'h05, 8'h01, 8'h01, 8'h01, mss_option(1460)}, TCP_SYN, 0));
+      send(syn_packet(clamp_v4, {8'h01, 8'h01, 8'h05, 8'h08, mss_option(1460)}, TCP_SYN, 0));
+      send(syn_packet(clamp_v4, {8'h01, 8'h01, 8'h01, 8'h01, 8'h01, 8'h02, 8'h04, 8'h05}, TCP_SYN, 0));
+      send(syn_packet(low_v4, mss_option(537), TCP_SYN, 0));
+      send(syn_packet(low_v4, mss_option(536), TCP_SYN, 0));
+      send(syn_packet(entry, mss_option(65535), TCP_SYN, 0));
+      // Non-first fragments
+      send(syn_packet(clamp_v4, mss_option(1460), TCP_SYN, 0, 0, 13'd185));
+      send(syn_packet(clamp_v6, mss_option(1460), TCP_SYN, 3, 0, 13'd3));
+      // TCP header ending at byte 159, then beyond it
+      send(syn_packet(clamp_v6, {8'h01, 8'h01, 8'h04, 8'h02, 8'h01, 8'h01, 8'h01, 8'h01, mss_option(1700)}, TCP_SYN,
+                      10));
+      send(syn_packet(clamp_v6, {8'h01, 8'h01, 8'h04, 8'h02, 8'h01, 8'h01, 8'h01, 8'h01, 8'h01, 8'h01, 8'h01, 8'h01,
+                                 mss_option(1700)}, TCP_SYN, 10));
+      send(syn_packet(clamp_v6, tcp_options({mss_option(1700), 8'h08, 8'h0a, random_bytes(8), 8'h01, 8'h01}),
+                      TCP_SYN_ACK, 12));
+      send(syn_packet(open_v4, tcp_options({8'h08, 8'h0a, random_bytes(8), mss_option(1700)}), TCP_SYN, 0));
+      wait_source_empty();
+      note("special cases sent");
+
+      // Random SYNs across the clamps and framings
+      for (int i = 0; i < 200; i++) begin
+        entry = tunnels[random_range(0, tunnels.size() - 1)];
+        forever begin
+          options = random_options(16'(random_range(400, 9000)), 40);
+          packet = syn_packet(entry, options, chance(50) ? TCP_SYN : TCP_SYN_ACK,
+                              random_range(0, 10), random_range(0, 80));
+          if (!model.process(packet.data, packet.vrf).ambiguous)
+            break;
+        end
+        if (chance(30))
+          random_gaps(packet, 40, 8);
+        send(packet);
+      end
+      drain("MSS");
+      check_counters("MSS");
+      if (expected_counter[MSS_CLAMPED] == 0 || expected_counter[MSS_TOO_DEEP] == 0)
+        fail("bench: MSS test did not reach both clamped and too-deep SYNs");
+    endtask
+
+    // Hold egress once every queued packet has been admitted or the source stalls
+    static task hold_egress_after_admission(int limit = 400);
+      longint start;
+      start = cycle;
+      while ((source_queue.size() > 0 || source_current != null) && cycle - start < limit)
+        @(posedge core_clock);
+      egress_mode = READY_LOW;
+    endtask
+
+    static task test_tables();
+      tunnel entry;
+      tunnel target;
+      tunnel victim;
+      tunnel fresh;
+      tunnel carrier;
+      sent_packet packet;
+      sent_packet held[$];
+      bit [31:0] status;
+      bit [63:0] parameters;
+      longint command_cycle;
+      int before_fence;
+      int lengths_1500[3] = '{1420, 1465, 1480};
+      int lengths_1400[4] = '{1465, 1340, 1380, 1354};
+
+      standard_tables(6, 8, 12, 9000);
+
+      // Read back every table
+      foreach (tunnels[t]) begin
+        check_way_entry(tunnels[t].way, tunnels[t].index);
+        check_context_entry(tunnels[t].context_index);
+        check_connection_entry(tunnels[t].connection);
+      end
+      note("every loaded entry reads back");
+
+      // Path MTU from 1500 to 1400 takes effect
+      add_connection(20, 4, 1500, 0);
+      add_context(500, 3, 3, 20);
+      add_tunnel(0, 500, target);
+      foreach (lengths_1500[i])
+        send(tunnel_packet(target, lengths_1500[i]));
+      drain("MTU 1500");
+      parameters = model.parameter_word(20, model.version);
+      parameters[50:37] = 14'd1400;
+      write_connection_entry(20, model.dcid_word(20, model.version), parameters);
+      check_connection_entry(20);
+      foreach (lengths_1400[i])
+        send(tunnel_packet(target, lengths_1400[i]));
+      drain("MTU 1400");
+      check_counters("MTU change");
+
+      // Delete one key
+      victim = tunnels[0];
+      write_way_entry(victim.way, victim.index, victim.key, {2'b00, 5'd0, 10'(victim.context_index), victim.vrf, 1'b0});
+      check_way_entry(victim.way, victim.index);
+      send(tunnel_packet(victim, 100));
+      send(tunnel_packet(tunnels[1], 100));
+      drain("delete");
+
+      // A write under traffic gives the old or the new entry, never a mix
+      egress_mode = READY_RANDOM;
+      egress_ready_percent = 70;
+      entry = tunnels[2];
+      for (int i = 0; i < 120; i++)
+        send(tunnel_packet(entry, random_range(40, 300)));
+      for (int round = 0; round < 4; round++) begin
+        wait_cycles(random_range(20, 120));
+        add_connection(entry.connection, random_range(0, 20), 9000, 0);
+        write_context_entry(entry.context_index, {8'(entry.connection), 28'(random_range(0, 1 << 20)),
+                                                  28'(random_range(0, 100000))});
+      end
+      drain("writes under traffic");
+
+      // FENCE under traffic, finishing only when the held packets have left
+      egress_mode = READY_ALWAYS;
+      for (int i = 0; i < 5; i++) begin
+        packet = tunnel_packet(tunnels[3 + i % 4], random_range(60, 200));
+        held.push_back(packet);
+        send(packet);
+      end
+      hold_egress_after_admission();
+      wait_cycles(30);
+      command_cycle = cycle;
+      start_command(OP_FENCE, 0, 0);
+      for (int i = 0; i < 3; i++)
+        send(tunnel_packet(tunnels[3 + i % 4], random_range(60, 200)));
+      before_fence = 0;
+      foreach (held[i])
+        if (held[i].admitted_cycle >= 0 && held[i].admitted_cycle < command_cycle && !held[i].done)
+          before_fence++;
+      if (before_fence == 0)
+        fail("bench: no packet held ahead of the FENCE");
+      for (int poll = 0; poll < 6; poll++) begin
+        wait_cycles(30);
+        read_register(ADDRESS_STATUS, status);
+        if (!status[0])
+          fail("FENCE finished while its packets were held by m_axis_tready");
+      end
+      egress_mode = READY_RANDOM;
+      forever begin
+        read_register(ADDRESS_STATUS, status);
+        if (!status[0])
+          break;
+        if (cycle - command_cycle > 5000)
+          fail("FENCE never finished");
+      end
+      foreach (held[i])
+        if (held[i].admitted_cycle >= 0 && held[i].admitted_cycle < command_cycle &&
+            (!held[i].done || held[i].completed_cycle >= read_response_cycle))
+          fail($sformatf("FENCE finished before packet %0d had left", held[i].id));
+      note($sformatf("FENCE waited for the %0d packets held ahead of it", before_fence));
+      drain("fence");
+
+      // Index reuse while a packet waits behind a 9,000-byte packet, with a fence
+      egress_mode = READY_ALWAYS;
+      add_connection(32, 0, 16383, 0);
+      add_context(603, 9, 9, 32);
+      add_tunnel(0, 603, carrier);
+      add_connection(30, 8, 9500, 0);
+      add_context(600, 1, 1, 30);
+      add_tunnel(0, 600, victim);
+      send(tunnel_packet(carrier, 9000));
+      packet = tunnel_packet(victim, 200);
+      send(packet);
+      hold_egress_after_admission(2000);
+      wait_cycles(30);
+      if (packet.admitted_cycle < 0 || packet.done)
+        fail("bench: the packet behind the long one is not waiting");
+      write_way_entry(victim.way, victim.index, victim.key, {2'b00, 5'd0, 10'(600), victim.vrf, 1'b0});
+      command_cycle = cycle;
+      start_command(OP_FENCE, 0, 0);
+      wait_cycles(100);
+      read_register(ADDRESS_STATUS, status);
+      if (!status[0])
+        fail("FENCE finished with a 9,000-byte packet held");
+      egress_mode = READY_ALWAYS;
+      wait_not_busy();
+      if (!packet.done || packet.completed_cycle >= read_response_cycle)
+        fail("FENCE finished before the packet waiting behind the long one had left");
+      add_connection(30, 16, 9500, 0);
+      add_context(601, 2000, 2, 30);
+      add_tunnel(0, 601, fresh);
+      send(tunnel_packet(fresh, 100));
+      drain("index reuse with a fence");
+
+      // Index reuse without a fence, the old or the new connection, each whole
+      add_connection(31, 8, 9500, 0);
+      add_context(602, 1, 1, 31);
+      add_tunnel(1, 602, victim);
+      send(tunnel_packet(carrier, 9000));
+      packet = tunnel_packet(victim, 200);
+      send(packet);
+      hold_egress_after_admission(2000);
+      wait_cycles(30);
+      write_way_entry(victim.way, victim.index, victim.key, {2'b00, 5'd0, 10'(602), victim.vrf, 1'b0});
+      add_connection(31, 20, 9500, 0);
+      egress_mode = READY_ALWAYS;
+      drain("index reuse without a fence");
+
+      // CLEAR, then nothing hits
+      clear_ways();
+      for (int i = 0; i < 10; i++)
+        send(tunnel_packet(tunnels[i], 80));
+      drain("after CLEAR");
+
+      // CLEAR under traffic, each lookup before or after its clear
+      for (int t = 0; t < 12; t++)
+        write_way_entry(tunnels[t].way, tunnels[t].index, tunnels[t].key,
+                        {2'b00, 5'(tunnels[t].header_length - 10), 10'(tunnels[t].context_index), tunnels[t].vrf, 1'b1});
+      egress_mode = READY_RANDOM;
+      for (int i = 0; i < 80; i++)
+        send(tunnel_packet(tunnels[random_range(0, 11)], random_range(40, 200)));
+      wait_cycles(60);
+      clear_ways();
+      drain("CLEAR under traffic");
+      check_counters("tables");
+
+      // Key and entry words read zero after CLEAR
+      for (int t = 0; t < 6; t++)
+        check_way_entry(tunnels[t].way, tunnels[t].index);
+    endtask
+
+    static task test_egress_wait();
+      sent_packet packet;
+      egress_mode = READY_AFTER_VALID;
+      standard_tables(8, 10, 16, 9000);
+      note("egress ready follows valid");
+      for (int i = 0; i < 300; i++) begin
+        packet = random_packet(85);
+        send(packet);
+      end
+      drain("egress ready after valid");
+      check_counters("egress ready after valid");
+    endtask
+
+    static task test_counters();
+      sent_packet packet;
+      tunnel entry;
+      bit [31:0] value;
+      int admit_parity[2];
+      int previous;
+      longint start;
+
+      standard_tables(6, 8, 10, 9000);
+      add_connection(40, 0, 600, 0);
+      add_context(700, 1, 1, 40);
+      add_tunnel(0, 700, entry);
+      egress_mode = READY_ALWAYS;
+      admit_parity = '{0, 0};
+
+      // Events on both core-cycle parities
+      for (int i = 0; i < 48; i++) begin
+        packet = (i % 6 == 5) ? tunnel_packet(entry, 900) : random_packet(60);
+        packet.gap.push_back(random_range(1, 4));
+        send(packet);
+        wait_source_empty();
+        admit_parity[packet.admitted_cycle % 2]++;
+        egress_mode = chance(50) ? READY_RANDOM : READY_ALWAYS;
+        egress_ready_percent = 50;
+        wait_cycles(random_range(20, 40));
+      end
+      egress_mode = READY_ALWAYS;
+      note($sformatf("first beats on even cycles %0d, odd cycles %0d", admit_parity[0], admit_parity[1]));
+      if (admit_parity[0] == 0 || admit_parity[1] == 0)
+        note("the block admitted first beats on one parity only");
+      drain("parities");
+      check_counters("parities");
+
+      // A read that meets the increment sees the old or the new count
+      for (int offset = 0; offset < 12; offset++) begin
+        previous = expected_counter[RX_PACKETS];
+        packet = tunnel_packet(tunnels[offset % tunnels.size()], 64);
+        send(packet);
+        wait_cycles(offset);
+        read_register(ADDRESS_COUNTERS + 4 * RX_PACKETS, value);
+        if (value != previous && value != previous + 1)
+          fail($sformatf("RX_PACKETS read %0d near an increment from %0d", value, previous));
+        wait_frames_out();
+        read_register(ADDRESS_COUNTERS + 4 * RX_PACKETS, value);
+        if (value != expected_counter[RX_PACKETS])
+          fail($sformatf("RX_PACKETS %0d after the increment, expected %0d", value, expected_counter[RX_PACKETS]));
+      end
+      for (int offset = 0; offset < 12; offset++) begin
+        previous = expected_counter[TX_PACKETS];
+        packet = tunnel_packet(tunnels[offset % tunnels.size()], 64);
+        send(packet);
+        wait_source_empty();
+        wait_cycles(6 + offset);
+        read_register(ADDRESS_COUNTERS + 4 * TX_PACKETS, value);
+        if (value != previous && value != previous + 1)
+          fail($sformatf("TX_PACKETS read %0d near an increment from %0d", value, previous));
+        wait_frames_out();
+      end
+      drain("counter reads");
+      check_counters("counter reads");
+    endtask
+
+    static task test_axil();
+      bit [31:0] value;
+      bit [31:0] read_value;
+      int response;
+      int read_response;
+      sent_packet packet;
+      bit [11:0] unmapped[6] = '{12'h064, 12'h07c, 12'h0b0, 12'h100, 12'h7fc, 12'hffc};
+      bit [11:0] read_only[4] = '{ADDRESS_ID, ADDRESS_STATUS, ADDRESS_COUNTERS, ADDRESS_COUNTERS + 12'h2c};
+      bit [31:0] last_command;
+      tunnel last;
+
+      // Identity and reset values
+      expect_register(ADDRESS_ID, 32'h4f45_0100 + WAYS, 32'hffff_ffff, "ID");
+      expect_register(ADDRESS_STATUS, 0, 32'h3, "STATUS idle");
+      expect_register(ADDRESS_ICMP_TTL, 64, 32'hff, "ICMP_TTL reset value");
+      expect_register(ADDRESS_SOURCE_V4, 0, 32'hffff_ffff, "ICMP_SOURCE_V4 reset value");
+      for (int i = 0; i < 16; i++)
+        expect_register(ADDRESS_DATA + 12'(4 * i), 0, 32'hffff_ffff, "staging word reset value");
+      note("reset values read");
+
+      // Address and data in either order
+      for (int order = 0; order < 3; order++)
+        for (int skew = 0; skew < 4; skew++) begin
+          value = next_random();
+          lite_write(ADDRESS_DATA + 12'(4 * (order * 4 + skew)), value, response, 4'hf, order, skew);
+          if (response != RESPONSE_OKAY)
+            fail($sformatf("write with order %0d skew %0d answered %0d", order, skew, response));
+          expect_register(ADDRESS_DATA + 12'(4 * (order * 4 + skew)), value, 32'hffff_ffff, "write order");
+        end
+
+      // Byte strobes
+      write_register(ADDRESS_DATA + 12, 32'h1122_3344);
+      lite_write(ADDRESS_DATA + 12, 32'haabb_ccdd, response, 4'b0101);
+      expect_register(ADDRESS_DATA + 12, 32'h11bb_33dd, 32'hffff_ffff, "WSTRB 0101");
+      lite_write(ADDRESS_DATA + 12, 32'h5566_7788, response, 4'b1000);
+      expect_register(ADDRESS_DATA + 12, 32'h55bb_33dd, 32'hffff_ffff, "WSTRB 1000");
+      lite_write(ADDRESS_DATA + 12, 32'hffff_ffff, response, 4'b0000);
+      expect_register(ADDRESS_DATA + 12, 32'h55bb_33dd, 32'hffff_ffff, "WSTRB 0000");
+      lite_write(ADDRESS_ICMP_TTL, 32'h0000_0011, response, 4'b0010);
+      expect_register(ADDRESS_ICMP_TTL, 64, 32'hff, "ICMP_TTL strobe on byte 1");
+      lite_write(ADDRESS_ICMP_TTL, 32'h0000_0021, response, 4'b0001);
+      expect_register(ADDRESS_ICMP_TTL, 8'h21, 32'hff, "ICMP_TTL strobe on byte 0");
+      lite_write(ADDRESS_SOURCE_V4, 32'hc633_6407, response, 4'b1100);
+      expect_register(ADDRESS_SOURCE_V4, 32'hc633_0000, 32'hffff_ffff, "ICMP_SOURCE_V4 strobe");
+      note("byte strobes honoured");
+
+      // Address bits 1:0 are ignored
+      lite_write(ADDRESS_DATA + 3, 32'hfeed_beef, response);
+      expect_register(ADDRESS_DATA, 32'hfeed_beef, 32'hffff_ffff, "unaligned write");
+      expect_register(ADDRESS_DATA + 2, 32'hfeed_beef, 32'hffff_ffff, "unaligned read");
+
+      // Unmapped and read-only addresses
+      foreach (unmapped[i]) begin
+        lite_read(unmapped[i], value, response);
+        if (response != RESPONSE_SLVERR || value != 0)
+          fail($sformatf("read of unmapped %03x gives %08x with response %0d", unmapped[i], value, response));
+        lite_write(unmapped[i], 32'hdead_beef, response);
+        if (response != RESPONSE_SLVERR)
+          fail($sformatf("write to unmapped %03x answered %0d", unmapped[i], response));
+      end
+      foreach (read_only[i]) begin
+        bit [31:0] previous;
+        read_register(read_only[i], previous);
+        lite_write(read_only[i], 32'h0bad_0bad, response);
+        if (response != RESPONSE_SLVERR)
+          fail($sformatf("write to read-only %03x answered %0d", read_only[i], response));
+        expect_register(read_only[i], previous, 32'hffff_ffff, "read-only register after a write");
+      end
+      note("unmapped and read-only addresses answered SLVERR");
+
+      // Read and write of one register in the same cycle
+      write_register(ADDRESS_DATA + 20, 32'h0000_0001);
+      fork
+        lite_write(ADDRESS_DATA + 20, 32'h0000_0002, response);
+        lite_read(ADDRESS_DATA + 20, read_value, read_response);
+      join
+      if (response != RESPONSE_OKAY || read_response != RESPONSE_OKAY)
+        fail("same-cycle read and write of a staging word refused");
+      if (read_request_cycle <= write_taken_cycle && read_value != 1)
+        fail($sformatf("read beside a write of one staging word gives %08x, expected the old value", read_value));
+      note($sformatf("staging word: read taken at %0d, write at %0d, read gives %08x", read_request_cycle,
+                     write_taken_cycle, read_value));
+      expect_register(ADDRESS_DATA + 20, 2, 32'hffff_ffff, "staging word after the same-cycle write");
+      standard_tables(2, 2, 2, 9000);
+      last = tunnels[tunnels.size() - 1];
+      last_command = {14'h0, 10'(last.index), 1'b0, 3'(last.way), 4'(OP_WRITE_WAY)};
+      expect_register(ADDRESS_COMMAND, last_command, 32'h8003_ff7f, "COMMAND after the last write");
+      fork
+        lite_write(ADDRESS_COMMAND, {14'h0, 10'd37, 1'b0, 3'd0, 4'(OP_READ_CONTEXT)}, response);
+        lite_read(ADDRESS_COMMAND, read_value, read_response);
+      join
+      if (read_request_cycle <= write_taken_cycle && (read_value & 32'h8003_ff7f) != last_command)
+        fail($sformatf("COMMAND read beside a command write gives %08x, expected %08x", read_value, last_command));
+      note($sformatf("COMMAND: read taken at %0d, write at %0d, read gives %08x", read_request_cycle, write_taken_cycle,
+                     read_value));
+      wait_not_busy();
+      expect_register(ADDRESS_COMMAND, {14'h0, 10'd37, 1'b0, 3'd0, 4'(OP_READ_CONTEXT)}, 32'h8003_ff7f,
+                      "COMMAND after it finished");
+      check_context_entry(37);
+      note("same-cycle read and write served read first");
+
+      // Commands and staging writes while busy
+      egress_mode = READY_LOW;
+      packet = tunnel_packet(tunnels[0], 200);
+      send(packet);
+      wait_source_empty();
+      write_register(ADDRESS_DATA, 32'h1234_5678);
+      start_command(OP_FENCE, 0, 0);
+      expect_register(ADDRESS_STATUS, 1, 32'h1, "STATUS busy during a held FENCE");
+      expect_register(ADDRESS_COMMAND, 32'h8000_0000 | OP_FENCE, 32'h8003_ff7f, "COMMAND busy during a held FENCE");
+      lite_write(ADDRESS_COMMAND, {14'h0, 10'd1, 1'b0, 3'd0, 4'(OP_READ_CONTEXT)}, response);
+      if (response != RESPONSE_SLVERR)
+        fail("command while busy not refused");
+      expected_counter[CMD_REJECTED]++;
+      lite_write(ADDRESS_DATA, 32'h9999_9999, response);
+      if (response != RESPONSE_SLVERR)
+        fail("staging write while busy not refused");
+      lite_write(ADDRESS_DATA + 40, 32'h9999_9999, response, 4'hf, 1, 2);
+      if (response != RESPONSE_SLVERR)
+        fail("staging write while busy not refused");
+      expect_register(ADDRESS_DATA, 32'h1234_5678, 32'hffff_ffff, "staging word after a refused write");
+      egress_mode = READY_ALWAYS;
+      wait_not_busy();
+      expect_register(ADDRESS_COMMAND, OP_FENCE, 32'h8003_ff7f, "COMMAND after a refused command");
+      note("busy refusals checked");
+
+      // Unknown ops and way numbers beyond WAYS finish with nothing done
+      for (int op = 9; op < 16; op += 3)
+        run_command(op, 0, 0);
+      run_command(0, 0, 0);
+      write_register(ADDRESS_DATA, 32'h0);
+      write_register(ADDRESS_DATA + 16, 32'h0);
+      run_command(OP_WRITE_WAY, 7, tunnels[0].index);
+      run_command(OP_WRITE_WAY, WAYS, tunnels[0].index);
+      check_way_entry(tunnels[0].way, tunnels[0].index);
+      foreach (tunnels[t])
+        send(tunnel_packet(tunnels[t], 100));
+      drain("AXI4-Lite");
+      check_counters("AXI4-Lite");
+    endtask
+
+    // Interrupt one access with a reset in a given lite cycle
+    static task reset_during_access(bit core, bit lite, bit is_write, int delay);
+      int response;
+      bit [31:0] value;
+      bit [31:0] words[6];
+      bit [127:0] dcid;
+      bit [63:0] parameters;
+      int connection;
+      connection = 50 + delay;
+      for (int i = 0; i < 4; i++)
+        dcid[32*i +: 32] = next_random();
+      parameters = {13'd0, 14'd9000, 5'(random_range(0, 20)), 32'(next_random())};
+      if (is_write) begin
+        for (int i = 0; i < 4; i++)
+          words[i] = dcid[32*i +: 32];
+        words[4] = parameters[31:0];
+        words[5] = parameters[63:32];
+        stage_words(words, 6);
+      end
+      @(posedge lite_clock);
+      fork
+        if (is_write)
+          lite_write(ADDRESS_COMMAND, {14'h0, 10'(connection), 1'b0, 3'd0, 4'(OP_WRITE_CONNECTION)}, response);
+        else
+          lite_read(ADDRESS_COUNTERS + 4 * RX_PACKETS, value, response);
+        begin
+          repeat (delay) @(posedge lite_clock);
+          pulse_reset(core, lite);
+        end
+      join
+
+      // Access in the first cycle after the reset
+      lite_read(ADDRESS_ID, value, response);
+      if (response != RESPONSE_OKAY || value != 32'h4f45_0100 + WAYS)
+        fail($sformatf("first access after reset gives %08x, response %0d", value, response));
+      wait_not_busy();
+
+      // Repeat the interrupted access
+      if (is_write) begin
+        stage_words(words, 6);
+        void'(model.begin_write());
+        model.write_connection(connection, dcid, parameters);
+        run_command(OP_WRITE_CONNECTION, 0, connection);
+        check_connection_entry(connection);
+      end else begin
+        read_register(ADDRESS_COUNTERS + 4 * RX_PACKETS, value);
+        if (value != expected_counter[RX_PACKETS])
+          fail($sformatf("RX_PACKETS %0d after reset, expected %0d", value, expected_counter[RX_PACKETS]));
+      end
+    endtask
+
+    static task test_resets();
+      sent_packet packet;
+      bit [31:0] value;
+      string kinds[3] = '{"rst_n", "s_axil_aresetn", "both resets"};
+      string accesses[2] = '{"counter read", "command write"};
+
+      standard_tables(6, 8, 12, 9000);
+      begin
+        tunnel entry;
+        add_connection(40, 0, 600, 0);
+        add_context(700, 1, 1, 40);
+        add_tunnel(0, 700, entry);
+      end
+      set_icmp_config(8'h21, ipv4_address(192, 0, 2, 33), ipv6_address(16'h2001, 16'h0db8, 16'h0000, 16'h0021));
+
+      // rst_n alone in mid-traffic
+      egress_mode = READY_RANDOM;
+      egress_ready_percent = 70;
+      for (int i = 0; i < 60; i++)
+        send(random_packet(80));
+      wait_cycles(150);
+      pulse_reset(1, 0);
+      note("rst_n pulsed in mid-traffic");
+      if (model.icmp_ttl != 8'h21)
+        fail("bench: configuration lost");
+      expect_register(ADDRESS_ICMP_TTL, 8'h21, 32'hff, "ICMP_TTL after rst_n alone");
+      check_counters("after rst_n");
+      for (int i = 0; i < 40; i++)
+        send(random_packet(80));
+      send(tunnel_packet(tunnels[tunnels.size() - 1], 900));
+      drain("traffic after rst_n");
+      check_counters("traffic after rst_n");
+
+      // s_axil_aresetn alone in mid-traffic, with the core forwarding on
+      for (int i = 0; i < 60; i++)
+        send(tunnel_packet(tunnels[random_range(0, 11)], random_range(40, 400)));
+      wait_cycles(100);
+      pulse_reset(0, 1);
+      note("s_axil_aresetn pulsed in mid-traffic");
+      expect_register(ADDRESS_ICMP_TTL, 64, 32'hff, "ICMP_TTL after s_axil_aresetn");
+      expect_register(ADDRESS_SOURCE_V4, 0, 32'hffff_ffff, "ICMP_SOURCE_V4 after s_axil_aresetn");
+      expect_register(ADDRESS_DATA, 0, 32'hffff_ffff, "DATA0 after s_axil_aresetn");
+      drain("traffic across s_axil_aresetn");
+      check_counters("after s_axil_aresetn alone");
+      set_icmp_config(8'h21, ipv4_address(192, 0, 2, 33), ipv6_address(16'h2001, 16'h0db8, 16'h0000, 16'h0021));
+
+      // Both together in mid-traffic
+      for (int i = 0; i < 60; i++)
+        send(random_packet(80));
+      wait_cycles(120);
+      pulse_reset(1, 1);
+      note("both resets pulsed in mid-traffic");
+      set_icmp_config(8'h22, ipv4_address(192, 0, 2, 34), ipv6_address(16'h2001, 16'h0db8, 16'h0000, 16'h0022));
+      check_counters("after both resets");
+      foreach (tunnels[t])
+        send(tunnel_packet(tunnels[t], random_range(40, 200)));
+      drain("tables after both resets");
+      check_counters("tables after both resets");
+
+      // rst_n under egress backpressure
+      egress_mode = READY_LOW;
+      icmp_mode = READY_LOW;
+      for (int i = 0; i < 12; i++)
+        send(tunnel_packet(tunnels[i], random_range(100, 600)));
+      send(tunnel_packet(tunnels[tunnels.size() - 1], 900));
+      wait_cycles(200);
+      pulse_reset(1, 0);
+      wait_cycles(10);
+      if (m_valid_now || icmp_valid_now)
+        fail("stream valid after rst_n under backpressure");
+      egress_mode = READY_ALWAYS;
+      icmp_mode = READY_ALWAYS;
+      wait_cycles(60);
+      check_counters("after rst_n under backpressure");
+      egress_mode = READY_RANDOM;
+      for (int i = 0; i < 30; i++)
+        send(random_packet(80));
+      drain("traffic after rst_n under backpressure");
+      check_counters("traffic after rst_n under backpressure");
+      note("rst_n under backpressure cleared the held packets");
+
+      // Each reset in each cycle of a write and of a read
+      egress_mode = READY_ALWAYS;
+      for (int kind = 0; kind < 3; kind++)
+        for (int is_write = 0; is_write < 2; is_write++) begin
+          for (int delay = 0; delay < 7; delay++) begin
+            send(tunnel_packet(tunnels[delay], 100));
+            reset_during_access(kind != 1, kind != 0, is_write[0], delay);
+            if (kind != 0)
+              set_icmp_config(8'h21, ipv4_address(192, 0, 2, 33), ipv6_address(16'h2001, 16'h0db8, 16'h0000, 16'h0021));
+          end
+          note($sformatf("%s in each cycle of a %s", kinds[kind], accesses[is_write]));
+        end
+      foreach (tunnels[t])
+        send(tunnel_packet(tunnels[t], random_range(40, 200)));
+      drain("after access resets");
+      check_counters("after access resets");
+    endtask
+
+  endclass
+
+endpackage
