@@ -173,7 +173,9 @@ These hold on all three streams, in both directions.
 The block accepts the first beat of a packet at most once every two cycles.
 It accepts later beats of a packet at up to one a cycle. It lowers
 s_axis_tready while its payload buffer is full, while a first beat would
-exceed the latency limit, and in the cycle after a refused beat on m_axis.
+exceed the latency limit, in the cycle after a refused beat on m_axis, while
+eight packets are in flight, and while the option walk still holds three
+earlier packets or its queue of beats is full.
 
 Tables
 ======
@@ -325,8 +327,16 @@ mss_clamp is not zero and the MSS is above it, the MSS is replaced by
 mss_clamp and the TCP checksum is updated as RFC 1624 gives
 (HC' = ~(~HC + ~m + m')). The packet is counted in MSS_CLAMPED.
 
-A SYN whose TCP header ends beyond packet byte 159 is sent unclamped and
-counted in MSS_TOO_DEEP.
+An option of kind 2 with a length other than 4 is skipped like any other
+option. A SYN with a data offset below 5 is sent unclamped. The extension
+headers are followed in any order, and an IPv4 first fragment (MF set, offset
+zero) is clamped like a whole packet. A SYN that the stream cuts short is
+still clamped when its MSS option lies wholly within the bytes carried, and it
+leaves with the bad-packet flag.
+
+A forwarded SYN whose TCP header ends beyond packet byte 159 is sent
+unclamped and counted in MSS_TOO_DEEP, provided its TCP flags lie within
+bytes 0 to 159.
 
 ICMP replies
 ------------
@@ -361,9 +371,11 @@ Latency and rate
 ================
 
 The latency from the handshake of a packet's first beat on s_axis to its first
-beat valid on m_axis is at most 18 cycles while m_axis_tready is high. A
-first beat is only accepted when the egress can start its packet within that
-limit. With one lookup every two cycles and 32 bytes a cycle, the block
+beat valid on m_axis is at most 18 cycles while m_axis_tready is high and the
+source offers the packet's beats back to back. A first beat is only accepted
+when the egress can start its packet within that limit. A packet cannot leave
+before its second beat (or its last) has arrived, so a pause of the source
+inside those beats adds to its latency. With one lookup every two cycles and 32 bytes a cycle, the block
 carries 530 Mpps and 271 Gb/s at 943 ps.
 
 Registers
@@ -390,7 +402,8 @@ ICMP_NO_ROOM     0x098   RO     replies not sent for lack of buffer room
 MSS_CLAMPED      0x09C   RO     SYNs whose MSS was lowered
 MSS_TOO_DEEP     0x0A0   RO     SYNs passed unclamped, TCP header beyond byte 159
 BAD_LENGTH       0x0A4   RO     packets sent with the bad-packet flag
-HLEN_MISMATCH    0x0A8   RO     hits whose hlen differed from the header length
+HLEN_MISMATCH    0x0A8   RO     hits, oversized ones too, whose hlen differed
+                                from the header length
 CMD_REJECTED     0x0AC   RO     commands refused because one was busy
 ================ ======= ====== ==================================================
 
@@ -424,7 +437,7 @@ op   Name             Action
 5    WRITE_CONNECTION DCID word from DATA0 to DATA3, parameter word from DATA4
                       and DATA5
 6    READ_CONNECTION  into DATA0 to DATA5
-7    CLEAR            clears the entry word of every index in every way
+7    CLEAR            writes zero key and entry words at every index of every way
 8    FENCE            waits for every packet accepted before it to leave
 ==== ================ ==========================================================
 
@@ -441,8 +454,9 @@ read first: the read returns the value before the write. A read of COMMAND
 in the cycle of a command write therefore shows the old command and busy
 still low.
 
-CLEAR writes a zero entry word to each index, one index of every way at a
-time, in cycles that lookups leave free. It takes at most 512 core cycles. A
+CLEAR writes a zero key word and a zero entry word to each index, one index
+of every way at a time, in cycles that lookups leave free, so a READ_WAY after
+it returns zeros. It takes at most 512 core cycles. A
 lookup during CLEAR sees each entry either before or after its clear. Context
 and connection entries are left as they are.
 
