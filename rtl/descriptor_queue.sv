@@ -110,6 +110,8 @@ module descriptor_queue #(
   logic [12:0] credit;
   logic [3:0]  in_flight;
   logic [3:0]  in_flight_next;
+  logic [3:0]  in_flight_up;
+  logic [3:0]  in_flight_down;
   logic [1:0]  credit_correction;
   logic        credit_step;
   logic        credit_above_base;
@@ -129,7 +131,12 @@ module descriptor_queue #(
   assign credit_less = credit - 13'(credit_step);
   assign credit_floor = credit_less > {11'd0, credit_correction} ? credit_less - {11'd0, credit_correction} : 13'd0;
   assign credit_next = charge_valid ? credit_charged : credit_floor;
-  assign in_flight_next = in_flight + 4'(pkt_admit) - 4'(packet_done);
+
+  // Select the count after the admission, which follows s_axis_tvalid in the same cycle
+  assign in_flight_up = in_flight + 4'd1;
+  assign in_flight_down = in_flight - 4'd1;
+  assign in_flight_next = pkt_admit == packet_done ? in_flight
+                        : pkt_admit ? in_flight_up : in_flight_down;
 
   always_ff @(posedge clk) begin
     if (reset) begin

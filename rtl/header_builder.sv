@@ -40,11 +40,14 @@ module header_builder (
   input  logic         decide_move,
 
   output logic         edit_enable,
-  output logic [7:0]   mss_offset,
-  output logic [7:0]   csum_offset,
-  output logic [15:0]  old_mss,
+  output logic [2:0]   mss_high_beat,
+  output logic [31:0]  mss_high_lanes,
+  output logic [3:0]   mss_low_beat,
+  output logic [31:0]  mss_low_lanes,
+  output logic [2:0]   csum_beat,
+  output logic [15:0]  csum_words,
   output logic [15:0]  new_mss,
-  output logic [15:0]  old_csum,
+  output logic [17:0]  csum_sum,
 
   output logic         icmp_v6,
   output logic [15:0]  icmp_mtu,
@@ -164,6 +167,23 @@ module header_builder (
     end
   end
 
+  // Decode the edit for the editor
+  // The editor finds its lanes in the first beat's cycle, so they are decoded here from
+  // the held decision and registered with the readout start, as is the checksum sum.
+  logic [8:0]  decide_low_at;
+  logic [15:0] decide_new_value;
+  logic [15:0] decide_old_word;
+  logic [15:0] decide_new_word;
+
+  assign decide_low_at = {1'b0, decide_mss_offset} + 9'd1;
+  assign decide_new_value = {3'd0, decide_new_mss};
+
+  // Swap the MSS bytes when the option starts at an odd offset. Its high
+  // byte is then the low half of one checksum word and its low byte the high
+  // half of the next, and a one's complement sum is unchanged by a byte swap.
+  assign decide_old_word = decide_mss_offset[0] ? {decide_old_mss[7:0], decide_old_mss[15:8]} : decide_old_mss;
+  assign decide_new_word = decide_mss_offset[0] ? {decide_new_value[7:0], decide_new_value[15:8]} : decide_new_value;
+
   // Keep the packet being read out
   logic [159:0] active_dcid;
   logic [4:0]   active_dcid_len;
@@ -197,11 +217,14 @@ module header_builder (
       active_header_len <= decide_header_len;
       active_index <= decide_index;
       edit_enable <= decide_edit;
-      mss_offset <= decide_mss_offset;
-      csum_offset <= decide_csum_offset;
-      old_mss <= decide_old_mss;
-      new_mss <= {3'd0, decide_new_mss};
-      old_csum <= decide_old_csum;
+      mss_high_beat <= decide_mss_offset[7:5];
+      mss_high_lanes <= 32'd1 << decide_mss_offset[4:0];
+      mss_low_beat <= decide_low_at[8:5];
+      mss_low_lanes <= 32'd1 << decide_low_at[4:0];
+      csum_beat <= decide_csum_offset[7:5];
+      csum_words <= 16'd1 << decide_csum_offset[4:1];
+      new_mss <= decide_new_value;
+      csum_sum <= {2'b00, ~decide_old_csum} + {2'b00, ~decide_old_word} + {2'b00, decide_new_word};
       icmp_v6 <= decide_v6;
       icmp_mtu <= decide_mtu;
       icmp_vrf <= decide_vrf;
@@ -271,5 +294,30 @@ module header_builder (
       header_user <= {active_dcid_len + 5'd1, active_header_len, active_index};
     end
   end
+
+`ifndef SYNTHESIS
+  // Check the walk results of an edited packet
+  // The checks start with the first reset, since the state before it is arbitrary.
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  checksum_even: assert property (@(posedge clk) disable iff (reset || !checks_armed)
+    decide_move && decide_edit |-> !decide_csum_offset[0])
+    else $error("header_builder: odd checksum offset");
+
+  checksum_after_first_beat: assert property (@(posedge clk) disable iff (reset || !checks_armed)
+    decide_move && decide_edit |-> decide_csum_offset[7:5] != 3'd0)
+    else $error("header_builder: checksum in the first beat");
+
+  fields_apart: assert property (@(posedge clk) disable iff (reset || !checks_armed)
+    decide_move && decide_edit |-> decide_mss_offset + 8'd1 < {decide_csum_offset[7:1], 1'b0}
+                                   || {decide_csum_offset[7:1], 1'b1} < decide_mss_offset)
+    else $error("header_builder: MSS and checksum fields overlap");
+`endif
 
 endmodule

@@ -71,6 +71,20 @@ module icmp_builder (
     return sum;
   endfunction
 
+  // Four words to a sum word and a carry word, whose total is the sum of the four
+  function automatic logic [39:0] carry_save(input logic [19:0] a, input logic [19:0] b,
+                                             input logic [19:0] c, input logic [19:0] d);
+    logic [19:0] first_sum;
+    logic [19:0] first_carry;
+    logic [19:0] second_sum;
+    logic [19:0] second_carry;
+    first_sum    = a ^ b ^ c;
+    first_carry  = ((a & b) | (a & c) | (b & c)) << 1;
+    second_sum   = first_sum ^ first_carry ^ d;
+    second_carry = ((first_sum & first_carry) | (first_sum & d) | (first_carry & d)) << 1;
+    return {second_carry, second_sum};
+  endfunction
+
   function automatic logic [15:0] checksum_fold(input logic [23:0] sum);
     logic [16:0] first;
     logic [15:0] second;
@@ -92,7 +106,9 @@ module icmp_builder (
   logic [6:0]   base;
   logic [7:0]   free_words;
   logic [23:0]  body_sum;
-  logic [17:0]  address_partial [4];
+  logic [19:0]  address_level_one [8];
+  logic [19:0]  address_level_two [4];
+  logic [19:0]  address_save [2];
   logic [19:0]  address_sum;
   logic [20:0]  ip_sum;
   logic [23:0]  icmp_sum;
@@ -126,6 +142,7 @@ module icmp_builder (
   logic         beat_taken_first;
   logic         beat_taken_rest;
   logic         output_taken;
+  logic         output_taken_q;
   logic         busy_drop;
   logic         room_drop;
   logic [1:0]   drops_owed;
@@ -138,7 +155,7 @@ module icmp_builder (
   assign body_words_needed = 4'((body_bytes + 7'd7) >> 3);
   assign message_words     = {1'b0, header_words} + {1'b0, body_words_needed};
   assign message_bytes     = quote_length + (is_v6 ? 7'd48 : 7'd28);
-  assign room              = ({3'd0, message_words} <= free_words);
+  assign room              = ({4'd0, message_words} <= {1'b0, free_words} + {8'd0, output_taken_q});
 
   assign beat_taken_first = icmp_beat_valid & icmp_beat_first & (state == IDLE);
   assign beat_taken_rest  = icmp_beat_valid & ~icmp_beat_first & (state == COLLECT);
@@ -277,16 +294,27 @@ module icmp_builder (
     end
   end
 
+  // Reduce the address words in carry-save form over two cycles
+  // One adder of all sixteen words is a carry chain longer than the period, so the
+  // carries are resolved only in the third cycle. The sum is still ready for FINAL,
+  // which comes four cycles after the beat at the earliest.
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      {address_level_one[2*i+1], address_level_one[2*i]} = carry_save({4'd0, address_word[4*i]},
+                                                                      {4'd0, address_word[4*i+1]},
+                                                                      {4'd0, address_word[4*i+2]},
+                                                                      {4'd0, address_word[4*i+3]});
+  end
+
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++)
-      address_partial[g] <= {2'd0, address_word[4*g]}
-                          + {2'd0, address_word[4*g+1]}
-                          + {2'd0, address_word[4*g+2]}
-                          + {2'd0, address_word[4*g+3]};
-    address_sum <= {2'd0, address_partial[0]}
-                 + {2'd0, address_partial[1]}
-                 + {2'd0, address_partial[2]}
-                 + {2'd0, address_partial[3]};
+    for (int i = 0; i < 2; i++)
+      {address_level_two[2*i+1], address_level_two[2*i]} <= carry_save(address_level_one[4*i],
+                                                                       address_level_one[4*i+1],
+                                                                       address_level_one[4*i+2],
+                                                                       address_level_one[4*i+3]);
+    {address_save[1], address_save[0]} <= carry_save(address_level_two[0], address_level_two[1],
+                                                     address_level_two[2], address_level_two[3]);
+    address_sum <= address_save[0] + address_save[1];
   end
 
   // Sum the body as it is written
@@ -397,6 +425,18 @@ module icmp_builder (
   logic [15:0] slot_vrf [OUTPUT_SLOTS];
   logic [6:0]  head_bytes;
   logic [1:0]  output_fill;
+  logic        port_valid;
+  logic [63:0] port_data;
+  logic [7:0]  port_keep;
+  logic        port_last;
+  logic [15:0] port_vrf;
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic [7:0]  skid_keep;
+  logic        skid_last;
+  logic [15:0] skid_vrf;
+  logic        port_take;
+  logic        port_free;
 
   assign head_bytes = message_bytes_queue[queue_head];
 
@@ -501,8 +541,10 @@ module icmp_builder (
     access_vrf[1]  <= access_vrf[0];
   end
 
-  // Output slots, slot 0 on the port
-  assign output_taken = slot_valid[0] & icmp_axis_tready;
+  // Output slots, slot 0 at the head
+  // A slot moves on into the output stage only while the skid register is empty,
+  // so the ready input never steers the slots.
+  assign output_taken = slot_valid[0] & ~skid_valid;
 
   assign output_fill = output_count - {1'b0, output_taken};
 
@@ -536,27 +578,81 @@ module icmp_builder (
     end
   end
 
-  assign icmp_axis_tvalid = slot_valid[0];
-  assign icmp_axis_tdata  = slot_data[0];
-  assign icmp_axis_tkeep  = slot_keep[0];
-  assign icmp_axis_tlast  = slot_last[0];
-  assign icmp_axis_tuser  = slot_vrf[0];
+  // Output register and skid buffer
+  assign port_take = port_valid & icmp_axis_tready;
+  assign port_free = ~port_valid | icmp_axis_tready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end
+    else if (port_free) begin
+      port_valid <= skid_valid | output_taken;
+      skid_valid <= 1'b0;
+    end
+    else if (output_taken) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_free) begin
+      if (skid_valid) begin
+        port_data <= skid_data;
+        port_keep <= skid_keep;
+        port_last <= skid_last;
+        port_vrf  <= skid_vrf;
+      end
+      else begin
+        port_data <= slot_data[0];
+        port_keep <= slot_keep[0];
+        port_last <= slot_last[0];
+        port_vrf  <= slot_vrf[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~skid_valid) begin
+      skid_data <= slot_data[0];
+      skid_keep <= slot_keep[0];
+      skid_last <= slot_last[0];
+      skid_vrf  <= slot_vrf[0];
+    end
+  end
+
+  assign icmp_axis_tvalid = port_valid;
+  assign icmp_axis_tdata  = port_data;
+  assign icmp_axis_tkeep  = port_keep;
+  assign icmp_axis_tlast  = port_last;
+  assign icmp_axis_tuser  = port_vrf;
 
   // Words are free again once their beat has left
+  // The take is counted a cycle late to keep the ready input off the adder, and the
+  // room check adds it back, so a word is free to the next message as soon as its beat
+  // is taken.
+  always_ff @(posedge clk) begin
+    if (reset)
+      output_taken_q <= 1'b0;
+    else
+      output_taken_q <= port_take;
+  end
+
   always_ff @(posedge clk) begin
     if (reset)
       free_words <= 8'(BUFFER_WORDS);
     else if ((state == DECIDE) & room)
-      free_words <= free_words - {3'd0, message_words} + {7'd0, output_taken};
+      free_words <= free_words - {3'd0, message_words} + {7'd0, output_taken_q};
     else
-      free_words <= free_words + {7'd0, output_taken};
+      free_words <= free_words + {7'd0, output_taken_q};
   end
 
   always_ff @(posedge clk) begin
     if (reset)
       ev_icmp_sent <= 1'b0;
     else
-      ev_icmp_sent <= output_taken & slot_last[0];
+      ev_icmp_sent <= port_take & port_last;
   end
 
 endmodule

@@ -307,8 +307,16 @@ module ingress_parser (
   logic [WALK_DEPTH-1:0]        next_select;
   logic                         queue_push;
   logic [1:0]                   queue_pop;
+  logic [2:0]                   queue_fill_pushed;
+  logic [2:0]                   queue_fill_less_one;
+  logic [2:0]                   queue_fill_less_two;
 
   assign queue_push = in_valid && !stall && in_index < 11'd5;
+
+  // Form every fill ahead of the pop, which comes late from the walk step
+  assign queue_fill_pushed = queue_fill + 3'(queue_push);
+  assign queue_fill_less_one = queue_fill_pushed - 3'd1;
+  assign queue_fill_less_two = queue_fill_pushed - 3'd2;
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
@@ -330,7 +338,11 @@ module ingress_parser (
       if (queue_push) begin
         queue_write <= wrap(queue_write, 2'd1);
       end
-      queue_fill <= queue_fill + 3'(queue_push) - {1'b0, queue_pop};
+      case (queue_pop)
+        2'd1: queue_fill <= queue_fill_less_one;
+        2'd2: queue_fill <= queue_fill_less_two;
+        default: queue_fill <= queue_fill_pushed;
+      endcase
     end
   end
 
@@ -354,19 +366,107 @@ module ingress_parser (
     end
   end
 
+  // Keep the small fields of the head and next slots in registers
+  // They steer the cursor and the step, so each slot that can become the head or
+  // the next is read ahead of the pop, and a slot written in this cycle gives the
+  // incoming beat.
+  logic [WALK_DEPTH-1:0] write_select;
+  logic [2:0]            ahead_state [4];
+  logic [7:0]            ahead_position [4];
+  logic [7:0]            ahead_next_header [4];
+  logic [2:0]            ahead_index [4];
+  logic [5:0]            ahead_count [4];
+  logic                  ahead_end [4];
+  logic [WALK_DEPTH-1:0] ahead_select [4];
+  logic [2:0]            head_state;
+  logic [7:0]            head_position;
+  logic [7:0]            head_next_header;
+  logic [2:0]            head_index;
+  logic [5:0]            head_count;
+  logic                  head_end;
+  logic [5:0]            next_count;
+  logic                  next_end;
+
+  assign ahead_select[0] = head_select;
+  assign ahead_select[1] = next_select;
+  assign ahead_select[2] = rotate(next_select, 2'd1);
+  assign ahead_select[3] = rotate(next_select, 2'd2);
+
+  always_comb begin
+    write_select = '0;
+    write_select[queue_write] = queue_push;
+  end
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      ahead_state[a] = '0;
+      ahead_position[a] = '0;
+      ahead_next_header[a] = '0;
+      ahead_index[a] = '0;
+      ahead_count[a] = '0;
+      ahead_end[a] = 1'b0;
+      if ((ahead_select[a] & write_select) != '0) begin
+        ahead_state[a] = start_state;
+        ahead_position[a] = start_position;
+        ahead_next_header[a] = in_data[55:48];
+        ahead_index[a] = in_index[2:0];
+        ahead_count[a] = keep_count;
+        ahead_end[a] = in_last || in_index == 11'd4;
+      end else begin
+        for (int i = 0; i < WALK_DEPTH; i++) begin
+          if (ahead_select[a][i]) begin
+            ahead_state[a] = ahead_state[a] | queue_state[i];
+            ahead_position[a] = ahead_position[a] | queue_position[i];
+            ahead_next_header[a] = ahead_next_header[a] | queue_next_header[i];
+            ahead_index[a] = ahead_index[a] | queue_index[i];
+            ahead_count[a] = ahead_count[a] | queue_count[i];
+            ahead_end[a] = ahead_end[a] | queue_end[i];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (queue_pop)
+      2'd1: begin
+        head_state <= ahead_state[1];
+        head_position <= ahead_position[1];
+        head_next_header <= ahead_next_header[1];
+        head_index <= ahead_index[1];
+        head_count <= ahead_count[1];
+        head_end <= ahead_end[1];
+        next_count <= ahead_count[2];
+        next_end <= ahead_end[2];
+      end
+      2'd2: begin
+        head_state <= ahead_state[2];
+        head_position <= ahead_position[2];
+        head_next_header <= ahead_next_header[2];
+        head_index <= ahead_index[2];
+        head_count <= ahead_count[2];
+        head_end <= ahead_end[2];
+        next_count <= ahead_count[3];
+        next_end <= ahead_end[3];
+      end
+      default: begin
+        head_state <= ahead_state[0];
+        head_position <= ahead_position[0];
+        head_next_header <= ahead_next_header[0];
+        head_index <= ahead_index[0];
+        head_count <= ahead_count[0];
+        head_end <= ahead_end[0];
+        next_count <= ahead_count[1];
+        next_end <= ahead_end[1];
+      end
+    endcase
+  end
+
   // Form the walk window
   logic         head_valid;
   logic         next_valid;
   logic [255:0] head_data;
   logic [255:0] next_data;
-  logic [5:0]   head_count;
-  logic         head_end;
-  logic         next_end;
-  logic [2:0]   head_index;
-  logic [2:0]   head_state;
-  logic [7:0]   head_position;
-  logic [7:0]   head_next_header;
-  logic [5:0]   next_count;
   logic [767:0] window_data;
   logic [95:0]  window_byte_valid;
 
@@ -375,28 +475,12 @@ module ingress_parser (
   always_comb begin
     head_data = '0;
     next_data = '0;
-    head_count = '0;
-    head_end = 1'b0;
-    next_end = 1'b0;
-    head_index = '0;
-    head_state = '0;
-    head_position = '0;
-    head_next_header = '0;
-    next_count = '0;
     for (int i = 0; i < WALK_DEPTH; i++) begin
       if (head_select[i]) begin
         head_data = head_data | queue_data[i];
-        head_count = head_count | queue_count[i];
-        head_end = head_end | queue_end[i];
-        head_index = head_index | queue_index[i];
-        head_state = head_state | queue_state[i];
-        head_position = head_position | queue_position[i];
-        head_next_header = head_next_header | queue_next_header[i];
       end
       if (next_select[i]) begin
         next_data = next_data | queue_data[i];
-        next_end = next_end | queue_end[i];
-        next_count = next_count | queue_count[i];
       end
     end
   end
@@ -415,6 +499,7 @@ module ingress_parser (
   // A first beat brings its own start, so the first step is taken in the
   // cycle the beat reaches the head of the queue.
   logic [2:0] walk_state;
+  logic       walk_idle;
   logic [7:0] walk_position;
   logic [7:0] walk_next_header;
   logic [8:0] walk_option_end;
@@ -428,10 +513,10 @@ module ingress_parser (
   logic [5:0] relative;
   logic [3:0] window_beat;
 
-  assign state = walk_state == WALK_IDLE ? head_state : walk_state;
-  assign position = walk_state == WALK_IDLE ? head_position : walk_position;
-  assign next_header = walk_state == WALK_IDLE ? head_next_header : walk_next_header;
-  assign syn_flag = walk_state != WALK_IDLE && walk_syn_flag;
+  assign state = walk_idle ? head_state : walk_state;
+  assign position = walk_idle ? head_position : walk_position;
+  assign next_header = walk_idle ? head_next_header : walk_next_header;
+  assign syn_flag = !walk_idle && walk_syn_flag;
   assign window_beat = {1'b0, position[7:5]} - {1'b0, head_index};
   assign relative = {window_beat[0], position[4:0]};
 
@@ -518,7 +603,7 @@ module ingress_parser (
 
     if (head_valid && !stall) begin
       if (state == WALK_SKIP) begin
-        if (walk_state == WALK_IDLE) begin
+        if (walk_idle) begin
           step_enable = 1'b1;
           step_done = 1'b1;
         end else begin
@@ -536,7 +621,7 @@ module ingress_parser (
           step_enable = 1'b1;
           step_done = 1'b1;
         end else begin
-          step_enable = walk_state == WALK_IDLE;
+          step_enable = walk_idle;
           queue_pop = 2'd1;
         end
       end else if (!step_wait) begin
@@ -615,11 +700,14 @@ module ingress_parser (
     end
   end
 
+  // Keep the idle state decoded in a register of its own, since it steers the cursor
   always_ff @(posedge clk) begin
     if (reset) begin
       walk_state <= WALK_IDLE;
+      walk_idle <= 1'b1;
     end else if (step_enable || queue_pop != 2'd0) begin
       walk_state <= step_state;
+      walk_idle <= step_state == WALK_IDLE;
     end
   end
 
@@ -648,8 +736,12 @@ module ingress_parser (
   logic [2:0]                    result_write;
   logic [3:0]                    result_fill;
   logic                          result_push;
+  logic [3:0]                    result_fill_popped;
+  logic [3:0]                    result_fill_pushed;
 
   assign result_push = step_enable && step_done;
+  assign result_fill_popped = result_fill - 4'(walk_pop);
+  assign result_fill_pushed = result_fill_popped + 4'd1;
 
   // Write the free slot in every cycle and advance only on a push, so the
   // late walk decision steers the pointer and not the slot's enables.
@@ -677,7 +769,7 @@ module ingress_parser (
       if (walk_pop) begin
         result_read <= result_read + 3'd1;
       end
-      result_fill <= result_fill + 4'(result_push) - 4'(walk_pop);
+      result_fill <= result_push ? result_fill_pushed : result_fill_popped;
     end
   end
 
@@ -695,8 +787,14 @@ module ingress_parser (
   // walking, so a long option walk delays the ingress and not the readout.
   logic [3:0] walk_pending;
   logic [3:0] walk_pending_next;
+  logic [3:0] walk_pending_up;
+  logic [3:0] walk_pending_down;
 
-  assign walk_pending_next = walk_pending + 4'(pkt_admit) - 4'(result_push);
+  // Select among the three counts, since the admission and the walk result are both late
+  assign walk_pending_up = walk_pending + 4'd1;
+  assign walk_pending_down = walk_pending - 4'd1;
+  assign walk_pending_next = pkt_admit == result_push ? walk_pending
+                           : pkt_admit ? walk_pending_up : walk_pending_down;
 
   always_ff @(posedge clk) begin
     if (reset) begin

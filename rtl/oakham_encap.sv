@@ -424,11 +424,14 @@ module oakham_encap #(
   logic         decide_move;
   logic         readout_idle;
   logic         edit_enable;
-  logic [7:0]   mss_offset;
-  logic [7:0]   csum_offset;
-  logic [15:0]  old_mss;
+  logic [2:0]   mss_high_beat;
+  logic [31:0]  mss_high_lanes;
+  logic [3:0]   mss_low_beat;
+  logic [31:0]  mss_low_lanes;
+  logic [2:0]   csum_beat;
+  logic [15:0]  csum_words;
   logic [15:0]  new_mss;
-  logic [15:0]  old_csum;
+  logic [17:0]  csum_sum;
   logic         icmp_v6;
   logic [15:0]  icmp_mtu;
   logic [15:0]  icmp_vrf;
@@ -478,11 +481,14 @@ module oakham_encap #(
     .decide_header_len      (decide_header_len),
     .decide_move            (decide_move),
     .edit_enable            (edit_enable),
-    .mss_offset             (mss_offset),
-    .csum_offset            (csum_offset),
-    .old_mss                (old_mss),
+    .mss_high_beat          (mss_high_beat),
+    .mss_high_lanes         (mss_high_lanes),
+    .mss_low_beat           (mss_low_beat),
+    .mss_low_lanes          (mss_low_lanes),
+    .csum_beat              (csum_beat),
+    .csum_words             (csum_words),
     .new_mss                (new_mss),
-    .old_csum               (old_csum),
+    .csum_sum               (csum_sum),
     .icmp_v6                (icmp_v6),
     .icmp_mtu               (icmp_mtu),
     .icmp_vrf               (icmp_vrf),
@@ -559,27 +565,30 @@ module oakham_encap #(
   logic         edit_bad;
 
   mss_editor u_mss (
-    .clk         (clk),
-    .reset       (core_reset),
-    .stall       (stall),
-    .in_valid    (beat_valid),
-    .in_first    (beat_first),
-    .in_last     (beat_last),
-    .in_data     (beat_data),
-    .in_keep     (beat_keep),
-    .in_bad      (beat_bad),
-    .edit_enable (edit_enable),
-    .mss_offset  (mss_offset),
-    .csum_offset (csum_offset),
-    .old_mss     (old_mss),
-    .new_mss     (new_mss),
-    .old_csum    (old_csum),
-    .out_valid   (edit_valid),
-    .out_first   (edit_first),
-    .out_last    (edit_last),
-    .out_data    (edit_data),
-    .out_keep    (edit_keep),
-    .out_bad     (edit_bad)
+    .clk            (clk),
+    .reset          (core_reset),
+    .stall          (stall),
+    .in_valid       (beat_valid),
+    .in_first       (beat_first),
+    .in_last        (beat_last),
+    .in_data        (beat_data),
+    .in_keep        (beat_keep),
+    .in_bad         (beat_bad),
+    .edit_enable    (edit_enable),
+    .mss_high_beat  (mss_high_beat),
+    .mss_high_lanes (mss_high_lanes),
+    .mss_low_beat   (mss_low_beat),
+    .mss_low_lanes  (mss_low_lanes),
+    .csum_beat      (csum_beat),
+    .csum_words     (csum_words),
+    .new_mss        (new_mss),
+    .csum_sum       (csum_sum),
+    .out_valid      (edit_valid),
+    .out_first      (edit_first),
+    .out_last       (edit_last),
+    .out_data       (edit_data),
+    .out_keep       (edit_keep),
+    .out_bad        (edit_bad)
   );
 
   // Merge header and payload
