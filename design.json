@@ -72,7 +72,8 @@
       "+test=resets +seed=2",
       "+test=egress_wait",
       "+test=counters",
-      "+test=axil"
+      "+test=axil",
+      "+test=commands"
     ],
     "timescale": "1ns/1ps"
   },

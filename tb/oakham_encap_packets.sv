@@ -267,12 +267,16 @@ package oakham_encap_packets_pkg;
     int version;
     outcome expected;
     bit done;
+    bit timed;
+    bit excused;
 
     function new(bytes_t data, bit [15:0] vrf, int phase = 0);
       this.data = data;
       this.vrf = vrf;
       this.phase = phase;
       done = 0;
+      timed = 0;
+      excused = 0;
       admitted_cycle = -1;
       completed_cycle = -1;
     endfunction

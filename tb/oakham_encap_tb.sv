@@ -173,7 +173,9 @@ module oakham_encap_tb;
 
   always @(posedge clk) begin : source_driver
     bit holding;
+    bit paused;
     holding = 0;
+    paused = 0;
     if (rst_n !== 1'b1) begin
       source_current = null;
       s_axis_tvalid <= 1'b0;
@@ -198,11 +200,15 @@ module oakham_encap_tb;
           s_axis_tvalid <= 1'b0;
         else if (source_wait > 0) begin
           source_wait--;
-          s_axis_tvalid <= 1'b0;
+          paused = 1;
         end else if (source_pause_percent > 0 && driver_chance(source_pause_percent))
-          s_axis_tvalid <= 1'b0;
+          paused = 1;
         else
           drive_beat(source_current, source_beat);
+        if (paused)
+          s_axis_tvalid <= 1'b0;
+        if (paused && source_beat > 0)
+          lift_latency_limit();
       end
     end
   end
@@ -245,6 +251,8 @@ module oakham_encap_tb;
       frame_valid_seen = 0;
       egress_holding = 0;
     end
+    if (m_axis_tready !== 1'b1)
+      lift_latency_limit();
     case (egress_mode)
       READY_ALWAYS: m_axis_tready <= 1'b1;
       READY_LOW: m_axis_tready <= 1'b0;
@@ -434,6 +442,7 @@ module oakham_encap_tb;
       "icmp": oakham_encap_tests::test_icmp();
       "mss": oakham_encap_tests::test_mss();
       "tables": oakham_encap_tests::test_tables();
+      "commands": oakham_encap_tests::test_commands();
       "resets": oakham_encap_tests::test_resets();
       "egress_wait": oakham_encap_tests::test_egress_wait();
       "counters": oakham_encap_tests::test_counters();
@@ -441,6 +450,10 @@ module oakham_encap_tb;
       default: fail({"unknown test ", test_name});
     endcase
     $display("%0d frames and %0d ICMP messages checked in %0d cycles", frames_seen, messages_seen, cycle);
+    $display("worst latency %0d cycles over %0d packets with m_axis_tready high and beats back to back", timed_worst,
+             timed_packets);
+    $display("worst latency %0d cycles over %0d packets behind a SYN or a drop, %0d of them over %0d", excused_worst,
+             excused_packets, excused_late, LATENCY_LIMIT);
     $display("BENCH PASS");
     $finish;
   end
