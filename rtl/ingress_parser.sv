@@ -60,6 +60,7 @@ module ingress_parser (
   localparam logic [2:0] WALK_TCP  = 3'd2;
   localparam logic [2:0] WALK_OPT  = 3'd3;
   localparam logic [2:0] WALK_SKIP = 3'd4;
+  localparam logic [2:0] WALK_ITEM = 3'd5;
 
   // Register the input beat
   logic         ready_q;
@@ -346,6 +347,116 @@ module ingress_parser (
     end
   end
 
+  // Scan each beat for option items
+  // Every offset of the beat gets the place where a walk entering there leaves
+  // the beat, or the first item that needs a close look (end of list, MSS, a
+  // bad length or one in the next beat), so the walk crosses a beat in a step.
+  logic [31:0]      scan_stop;
+  logic [31:0][8:0] scan_next;
+  logic [31:0][8:0] scan_at;
+  logic [31:0][9:0] scan_table;
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      logic [7:0] kind;
+      logic [7:0] length;
+      kind = in_data[8 * p +: 8];
+      length = p < 31 ? in_data[8 * (p + 1) +: 8] : 8'd0;
+      scan_stop[p] = !in_keep[p] || kind == 8'd0;
+      if (kind != 8'd1) begin
+        if (p == 31 || !in_keep[(p + 1) % 32] || length < 8'd2 || (kind == 8'd2 && length == 8'd4)) begin
+          scan_stop[p] = 1'b1;
+        end
+      end
+      scan_next[p] = kind == 8'd1 ? 9'(p + 1) : 9'(p) + {1'b0, length};
+    end
+  end
+
+  // Join neighbouring spans, doubling the span at each level
+  // An entry in the lower half that leaves into the upper half takes the
+  // upper entry where it lands.
+  function automatic logic [319:0] join_spans(input int size, input logic [319:0] spans);
+    logic [31:0]      stop_in;
+    logic [31:0][8:0] at_in;
+    logic [31:0]      stop_out;
+    logic [31:0][8:0] at_out;
+    int               base;
+    {stop_in, at_in} = spans;
+    stop_out = stop_in;
+    at_out = at_in;
+    for (int e = 0; e < 32; e++) begin
+      base = e - e % size;
+      if (e % size < size / 2 && !stop_in[e] && at_in[e] >= 9'(base + size / 2) && at_in[e] < 9'(base + size)) begin
+        stop_out[e] = stop_in[at_in[e][4:0]];
+        at_out[e] = at_in[at_in[e][4:0]];
+      end
+    end
+    return {stop_out, at_out};
+  endfunction
+
+  logic [319:0] span_first;
+  logic [319:0] span_half;
+  logic [319:0] span_whole;
+  logic [319:0] span_held;
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      if (scan_stop[p]) begin
+        scan_at[p] = 9'(p);
+      end else begin
+        scan_at[p] = scan_next[p];
+      end
+    end
+  end
+
+  assign span_first = {scan_stop, scan_at};
+  assign span_half = join_spans(4, join_spans(2, span_first));
+
+  // Register the half-joined scan and finish it in the next cycle
+  logic       scan_pending;
+  logic [2:0] scan_slot;
+  logic [2:0] scan_index;
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      span_held <= span_half;
+      scan_slot <= queue_write;
+      scan_index <= in_index[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scan_pending <= 1'b0;
+    end else begin
+      scan_pending <= queue_push;
+    end
+  end
+
+  assign span_whole = join_spans(32, join_spans(16, join_spans(8, span_held)));
+
+  // Store packet positions and whether the walk leaves the beat, so that the
+  // walk step needs no adder. No option list reaches byte 255.
+  always_comb begin
+    logic [31:0]      stop_whole;
+    logic [31:0][8:0] at_whole;
+    logic [9:0]       place;
+    {stop_whole, at_whole} = span_whole;
+    for (int e = 0; e < 32; e++) begin
+      place = {2'b00, scan_index, 5'd0} + {1'b0, at_whole[e]};
+      scan_table[e] = {stop_whole[e], at_whole[e] >= 9'd32, place[9:8] != 2'b00 ? 8'd255 : place[7:0]};
+    end
+  end
+
+  // Store the scan beside its beat
+  logic [WALK_DEPTH-1:0][31:0][9:0] queue_table;
+
+  always_ff @(posedge clk) begin
+    if (scan_pending) begin
+      queue_table[scan_slot] <= scan_table;
+    end
+  end
+
   // Keep the head and next slots decoded in registers, since their selects
   // fan out across the whole beat and a decode there would lengthen the walk.
   function automatic logic [WALK_DEPTH-1:0] rotate(input logic [WALK_DEPTH-1:0] hot, input logic [1:0] step);
@@ -363,6 +474,25 @@ module ingress_parser (
     end else begin
       head_select <= rotate(head_select, queue_pop);
       next_select <= rotate(next_select, queue_pop);
+    end
+  end
+
+  // Keep copies of the head and next selects for the wide multiplexers, to split their fanout
+  logic [1:0][WALK_DEPTH-1:0] table_select;
+  logic [1:0][WALK_DEPTH-1:0] head_data_select;
+  logic [1:0][WALK_DEPTH-1:0] next_data_select;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (reset) begin
+        table_select[c] <= WALK_DEPTH'(1);
+        head_data_select[c] <= WALK_DEPTH'(1);
+        next_data_select[c] <= WALK_DEPTH'(2);
+      end else begin
+        table_select[c] <= rotate(table_select[c], queue_pop);
+        head_data_select[c] <= rotate(head_data_select[c], queue_pop);
+        next_data_select[c] <= rotate(next_data_select[c], queue_pop);
+      end
     end
   end
 
@@ -476,11 +606,13 @@ module ingress_parser (
     head_data = '0;
     next_data = '0;
     for (int i = 0; i < WALK_DEPTH; i++) begin
-      if (head_select[i]) begin
-        head_data = head_data | queue_data[i];
-      end
-      if (next_select[i]) begin
-        next_data = next_data | queue_data[i];
+      for (int h = 0; h < 2; h++) begin
+        if (head_data_select[h][i]) begin
+          head_data[128 * h +: 128] = head_data[128 * h +: 128] | queue_data[i][128 * h +: 128];
+        end
+        if (next_data_select[h][i]) begin
+          next_data[128 * h +: 128] = next_data[128 * h +: 128] | queue_data[i][128 * h +: 128];
+        end
       end
     end
   end
@@ -549,10 +681,10 @@ module ingress_parser (
   logic [8:0]  extension_length;
   logic [9:0]  extension_end;
   logic        pair_done;
-  logic [2:0]  nop_run;
 
   assign cursor_far = window_beat > 4'd1
-                   || (window_beat == 4'd1 && (state == WALK_TCP ? position[4:0] > 5'd14 : position[4:0] > 5'd28));
+                   || (window_beat == 4'd1 && (state == WALK_OPT || (state == WALK_TCP ? position[4:0] > 5'd14
+                                                                                       : position[4:0] > 5'd28)));
   // Measure distances from the cursor before the bytes arrive
   logic [9:0] option_room;
   logic [8:0] window_room;
@@ -565,29 +697,37 @@ module ingress_parser (
   assign extension_end = {2'b00, position} + (cursor_byte[1][7:5] == 3'd0 ? {1'b0, extension_length} : 10'd256);
   assign pair_done = !head_end && next_valid && next_end;
 
-  // Skip up to four padding options in one step
   always_comb begin
-    nop_run = 3'd1;
-    if (cursor_byte[1] == 8'd1) begin
-      nop_run = 3'd2;
-      if (cursor_byte[2] == 8'd1) begin
-        nop_run = 3'd3;
-        if (cursor_byte[3] == 8'd1) begin
-          nop_run = 3'd4;
+    case (state)
+      WALK_TCP: need_next = relative > 6'd14;
+      WALK_EXT, WALK_ITEM: need_next = relative > 6'd28;
+      default: need_next = 1'b0;
+    endcase
+  end
+
+  // Read the head's scan at the cursor
+  logic [31:0][9:0] head_table;
+  logic [9:0]       jump_entry;
+  logic             jump_ready;
+
+  always_comb begin
+    head_table = '0;
+    for (int i = 0; i < WALK_DEPTH; i++) begin
+      for (int e = 0; e < 32; e++) begin
+        if (table_select[e / 16][i]) begin
+          head_table[e] = head_table[e] | queue_table[i][e];
         end
       end
     end
   end
 
-  always_comb begin
-    case (state)
-      WALK_TCP: need_next = relative > 6'd14;
-      WALK_EXT, WALK_OPT: need_next = relative > 6'd28;
-      default: need_next = 1'b0;
-    endcase
-  end
+  // The walk is never idle in the option state, so the cursor comes straight from its register
+  assign jump_entry = head_table[walk_position[4:0]];
 
-  assign step_wait = need_next && !next_valid && !head_end;
+  // Wait one cycle for the scan of a beat that has just been queued
+  assign jump_ready = !(scan_pending && head_select[scan_slot]);
+
+  assign step_wait = (need_next && !next_valid && !head_end) || (state == WALK_OPT && !jump_ready);
 
   always_comb begin
     step_enable = 1'b0;
@@ -652,8 +792,13 @@ module ingress_parser (
             end
           end
 
+          // Drop the head early when the options start in the next beat, since
+          // the scan step reads the head alone. A finished step pops anyway.
           WALK_TCP: begin
             step_done = 1'b1;
+            if (window_beat == 4'd0 && position[4:0] >= 5'd12 && !head_end) begin
+              queue_pop = 2'd1;
+            end
             if (cursor_valid[13] && position <= 8'd146) begin
               step_syn = cursor_byte[13][1];
               if (cursor_byte[13][1]) begin
@@ -669,11 +814,29 @@ module ingress_parser (
             end
           end
 
+          // Cross the rest of the beat by its scan
+          WALK_OPT: begin
+            if (option_room[9] || option_room == 10'd0) begin
+              step_done = 1'b1;
+            end else begin
+              step_position = {1'b0, jump_entry[7:0]};
+              if (jump_entry[9]) begin
+                step_state = WALK_ITEM;
+              end
+              if (jump_entry[8] && !head_end) begin
+                queue_pop = 2'd1;
+              end
+            end
+          end
+
+          // Look closely at the option where the scan stopped, never a padding byte
           default: begin
+            step_state = WALK_OPT;
+            if (position[4:0] == 5'd31 && window_beat == 4'd0 && !head_end) begin
+              queue_pop = 2'd1;
+            end
             if (option_room[9] || option_room == 10'd0 || !cursor_valid[0] || cursor_byte[0] == 8'd0) begin
               step_done = 1'b1;
-            end else if (cursor_byte[0] == 8'd1) begin
-              step_position = {1'b0, position} + {6'd0, nop_run};
             end else if (option_room == 10'd1 || !cursor_valid[1]
                          || cursor_byte[1] < 8'd2 || {2'b00, cursor_byte[1]} > option_room) begin
               step_done = 1'b1;
