@@ -34,7 +34,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the design
-read_rtl -top oakham_encap -parameter WAYS=$ways -arrays registers {*}[split [string trim $::env(RTL_FILES)]]
+read_rtl -top oakham_encap -parameter WAYS=$ways -define SYNTHESIS -arrays registers {*}[split [string trim $::env(RTL_FILES)]]
 link_design
 
 # Keep the clock gates that the wrappers instantiate

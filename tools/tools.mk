@@ -12,23 +12,15 @@ define run_synthesis
 	@if grep -E 'SDC-00[0-9].*constraints/' $(1)/synth.log; then echo "synthesis: a constraint failed"; exit 1; fi
 endef
 
-# Layout stage: $(1) script, $(2) log, $(3) further settings
+# Layout stage: $(1) script, $(2) log, $(3) further settings, $(4) threads if not PNR_THREADS
 # A constraint that matches nothing is only a warning in the router's timer, so the log is searched for it.
 define run_layout
 	@echo "layout: $(1)"
 	@FLOW_DIR=$(FLOW_DIR) CORE_PERIOD=$(FLOW_PERIOD) NETLIST=$(NETLIST) $(3) \
-		laypnr -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > $(2).out 2>&1 \
+		laypnr -exit -no_splash -threads $(or $(4),$(PNR_THREADS)) -log $(2) $(1) > $(2).out 2>&1 \
 		|| { grep -E 'ERROR|Error' $(2).out | tail -20; tail -20 $(2).out; exit 1; }
-	@grep -E '^(stage|floorplan|scan|place|repair|report|check|pictures):' $(2).out || true
+	@grep -E '^(stage|floorplan|scan|place|repair|report|check|clock|route|finish):' $(2).out | grep -v '^clock: macro ' || true
 	@if grep -E '\[WARNING STA-[0-9]+\].*not found' $(2).out; then echo "layout: a constraint matches nothing"; exit 1; fi
-endef
-
-# Pictures from a DEF, in the open timer's viewer
-define run_pictures
-	@echo "pictures: $(1)"
-	@FLOW_DIR=$(FLOW_DIR) DEF_FILE=$(1) QT_QPA_PLATFORM=offscreen \
-		openroad -gui -no_splash -threads $(PNR_THREADS) -log $(FLOW_DIR)/pictures.log flow/pictures.tcl > $(FLOW_DIR)/pictures.out 2>&1 \
-		|| { tail -20 $(FLOW_DIR)/pictures.out; exit 1; }
 endef
 
 # Libraries for equivalence
