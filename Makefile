@@ -1,6 +1,6 @@
 # oakham_encap build
 
-WAYS ?= 4
+WAYS ?= 2
 FLOW_PERIOD ?= 943
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -13,10 +13,20 @@ RTL_FILES ?= $(if $(wildcard rtl/files.f),$(shell grep -v '^\s*#' rtl/files.f),$
 SDC_FILES := constraints/oakham_encap_func.sdc constraints/oakham_encap_scan_shift.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/oakham_encap_func.sdc
 EARLY_DEF ?= $(FLOW_DIR)/5_detail_place.def
+ROUTE_THREADS ?= 8
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place pictures eqcheck early check-floorplan check-floorplan-bad check-floorplan-on ci-flow clean-flow force
+# Pictures from a DEF in OpenROAD's viewer: $(1) DEF, $(2) script
+define run_pictures
+	@echo "pictures: $(1)"
+	@FLOW_DIR=$(FLOW_DIR) DEF_FILE=$(1) QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash -threads $(PNR_THREADS) -log $(FLOW_DIR)/pictures.log $(2) > $(FLOW_DIR)/pictures.out 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/pictures.out; exit 1; }
+endef
+
+
+.PHONY: synth floorplan place pictures clock-tree route route-picture eqcheck early check-floorplan check-floorplan-bad check-floorplan-on ci-flow ci clean-flow force
 
 # Stage inputs by content
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is redone
@@ -66,18 +76,73 @@ $(FLOW_DIR)/5_detail_place.sha: force $(FLOW_DIR)/4_global_place.odb
 $(FLOW_DIR)/5_detail_place.odb: $(FLOW_DIR)/5_detail_place.sha
 	$(call run_layout,flow/detail_place.tcl,$(FLOW_DIR)/5_detail_place.log)
 
-# Reports at both periods
-$(FLOW_DIR)/6_report.sha: force $(FLOW_DIR)/5_detail_place.odb
+# Placed reports at both periods
+$(FLOW_DIR)/5_report.sha: force $(FLOW_DIR)/5_detail_place.odb
 	$(call write_stamp,$@,$(FLOW_DIR)/5_detail_place.odb flow/report.tcl $(FLOW_COMMON),PERIODS=943 980)
 
-$(FLOW_DIR)/timing_980.txt: $(FLOW_DIR)/6_report.sha
-	$(call run_layout,flow/report.tcl,$(FLOW_DIR)/6_report_943.log,CORE_PERIOD=943)
-	$(call run_layout,flow/report.tcl,$(FLOW_DIR)/6_report_980.log,CORE_PERIOD=980)
+$(FLOW_DIR)/timing_980.txt: $(FLOW_DIR)/5_report.sha
+	$(call run_layout,flow/report.tcl,$(FLOW_DIR)/5_report_943.log,CORE_PERIOD=943)
+	$(call run_layout,flow/report.tcl,$(FLOW_DIR)/5_report_980.log,CORE_PERIOD=980)
 
 place: $(FLOW_DIR)/timing_980.txt pictures
 
 pictures: $(FLOW_DIR)/5_detail_place.odb
-	$(call run_pictures,$(FLOW_DIR)/5_detail_place.def)
+	$(call run_pictures,$(FLOW_DIR)/5_detail_place.def,flow/pictures.tcl)
+
+# Clock trees and repair at both corners
+clock-tree: $(FLOW_DIR)/6_clock_tree.odb
+
+$(FLOW_DIR)/6_clock_tree.sha: force $(FLOW_DIR)/5_detail_place.odb
+	$(call write_stamp,$@,$(FLOW_DIR)/5_detail_place.odb flow/clock_tree.tcl constraints/oakham_encap_scan_shift.sdc $(FLOW_COMMON),PERIOD=$(FLOW_PERIOD))
+
+$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/6_clock_tree.sha
+	$(call run_layout,flow/clock_tree.tcl,$(FLOW_DIR)/6_clock_tree.log)
+
+# Global routing and repair on its wires
+$(FLOW_DIR)/7_global_route.sha: force $(FLOW_DIR)/6_clock_tree.odb
+	$(call write_stamp,$@,$(FLOW_DIR)/6_clock_tree.odb flow/global_route.tcl $(FLOW_COMMON),PERIOD=$(FLOW_PERIOD))
+
+$(FLOW_DIR)/7_global_route.odb: $(FLOW_DIR)/7_global_route.sha
+	$(call run_layout,flow/global_route.tcl,$(FLOW_DIR)/7_global_route.log)
+
+# Detailed routing, on more threads than the other stages
+$(FLOW_DIR)/8_detail_route.sha: force $(FLOW_DIR)/7_global_route.odb
+	$(call write_stamp,$@,$(FLOW_DIR)/7_global_route.odb flow/detail_route.tcl $(FLOW_COMMON),PERIOD=$(FLOW_PERIOD))
+
+$(FLOW_DIR)/8_detail_route.odb: $(FLOW_DIR)/8_detail_route.sha
+	$(call run_layout,flow/detail_route.tcl,$(FLOW_DIR)/8_detail_route.log,,$(ROUTE_THREADS))
+
+# Filler cells, the final database and routed timing
+$(FLOW_DIR)/9_finish.sha: force $(FLOW_DIR)/8_detail_route.odb
+	$(call write_stamp,$@,$(FLOW_DIR)/8_detail_route.odb flow/finish.tcl $(FLOW_COMMON),PERIODS=943 980)
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/9_finish.sha
+	$(call run_layout,flow/finish.tcl,$(FLOW_DIR)/9_finish.log)
+
+# GDS by the layout viewer's merge of the DEF with the kit's cell layouts
+# The viewer finds the LEF files of its technology file from the DEF's folder, so a copy
+# with full paths is written first. The SRAMs of the kit have no layout and stay empty.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64,$(KIT_DIR)/lef/$(macro).lef)
+KIT_GDS := $(foreach flavour,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
+	@echo "gds: merging $< with the cell layouts"
+	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS),<lef-files>$(lef)</lef-files>)|' $(KIT_DIR)/KLayout/asap7.lyt > $(FLOW_DIR)/klayout.lyt
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=oakham_encap -rd in_def=$< -rd in_files="$(KIT_GDS)" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep -E 'ERROR|WARNING' $(FLOW_DIR)/gds.log | sort | uniq -c | head -20 || true
+	@if grep -q 'ERROR' $(FLOW_DIR)/gds.log; then echo "gds: the merge reported errors"; rm -f $@; exit 1; fi
+
+route: $(FLOW_DIR)/final.gds route-picture
+
+# Keep 32 colours, which brings the picture under 150 KB for runs/
+route-picture: $(FLOW_DIR)/final.def
+	$(call run_pictures,$(FLOW_DIR)/final.def,flow/route_picture.tcl)
+	@convert $(FLOW_DIR)/final_routed.png -colors 32 $(FLOW_DIR)/final_routed_small.png
+	@echo "pictures: wrote $(FLOW_DIR)/final_routed_small.png"
 
 # Equivalence of the placed netlist with the RTL
 eqcheck: $(FLOW_DIR)/5_detail_place.odb
@@ -109,4 +174,17 @@ ci-flow: $(FLOW_DIR)/5_detail_place.odb
 	$(MAKE) --no-print-directory early
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.sha
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.sha $(FLOW_DIR)/*.gds
+
+# Test command of the README, run by continuous integration
+ci:
+	signoff run signoff/oakham_encap.toml --only lock,design,bench,mutants -j 8 --out $(BUILD_DIR)/signoff_ci
+	$(MAKE) --no-print-directory ci-flow
+
+# Bump sites of the routed die as sign-off power sources
+power-sources: $(FLOW_DIR)/final.def
+	python3 scripts/bump_sites.py $(FLOW_DIR)/final.def signoff/oakham_encap_power.toml
+
+# Whole sign-off of the routed A0 database, outside continuous integration
+signoff: route power-sources
+	signoff run signoff/oakham_encap.toml

@@ -13,6 +13,14 @@ create_clock -name lite_clk -period $lite_period [get_ports s_axil_aclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# Paths between the two clocks
+# The clock ports may arrive up to 20 ps apart at the block, so paths that cross between
+# core_clk and lite_clk carry 20 ps more than the 30 and 10 ps that every path carries.
+foreach {launch capture} {core_clk lite_clk lite_clk core_clk} {
+    set_clock_uncertainty -from $launch -to $capture -setup 50
+    set_clock_uncertainty -from $launch -to $capture -hold 30
+}
+
 # Scan enable held low
 # This is the functional mode, in which the scan flops take D and the clock gates
 # follow their enables.

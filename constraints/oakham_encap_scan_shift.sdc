@@ -8,6 +8,14 @@ create_clock -name lite_clk -period $shift_period [get_ports s_axil_aclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# Paths between the two clocks
+# The clock ports may arrive up to 20 ps apart at the block, so paths that cross between
+# core_clk and lite_clk carry 20 ps more than the 30 and 10 ps that every path carries.
+foreach {launch capture} {core_clk lite_clk lite_clk core_clk} {
+    set_clock_uncertainty -from $launch -to $capture -setup 50
+    set_clock_uncertainty -from $launch -to $capture -hold 30
+}
+
 # Scan enable held high
 # This is the shift mode, in which every scan flop takes SI and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]

@@ -179,26 +179,34 @@ M5          vertical     0.12    0.072   10.8    core straps
 M5          vertical     0.12    0.072   4.32    over each macro, to its M4 pins
 M6          horizontal   0.288   0.096   10.8    core straps
 M7          vertical     0.544   0.096   21.6    core straps
-M8          horizontal   1.6     0.4     20.0    mesh
-M9          vertical     1.6     0.4     20.0    mesh and block pins
+M8          horizontal   1.6     1.0     20.0    mesh
+M9          vertical     1.6     1.0     20.0    mesh and block pins
 =========== ============ ======= ======= ======= ===============================
 
 The vias between M6 and M7 use a cut pitch of 0.078, and those between M8
 and M9 one of 0.114. With the default via arrays the V6 spacing rule and the
 GDS check of the via array fail. The kit gives M8 and M9 no resistance, so
 the floorplan stage sets 8.4e-3 and 8.9e-3 ohm per square on them before it
-checks that every supply pin is connected.
+checks that every supply pin is connected. The technology LEF asks for 1.0
+between M8 or M9 wires that are 1.0 or wider and run side by side for 1.8 or
+more, so the two rails of the mesh stand 1.0 apart. At 0.4 the router's
+check marked every pair of straps.
 
 Feed points
 -----------
 
 The block is fed from the top, at bump sites on M9. Each rail has its bumps
-on a 40 x 40 grid, and the VDD grid is offset from the VSS grid by 22 across
-and 20 up, so that every bump sits on the centre line of an M9 strap of its
-own rail. The M9 straps of VSS are centred at x = 7.16 + 20k and those of VDD
-at x = 9.16 + 20k in die coordinates. The first VSS bump is at (7.16, 7.16)
-and the first VDD bump at (29.16, 27.16). These sites are the sign-off's
-power sources.
+on a 40 x 40 grid, placed where an M9 strap of its own rail crosses an M8
+strap of the same rail. The straps of VSS are centred at 7.16 + 20k and
+those of VDD at 9.76 + 20k, on both layers, in die coordinates. The sites
+below are the sign-off's power sources.
+
+====== =================================== ==========================
+Rail   x                                   y
+====== =================================== ==========================
+VSS    7.16 + 40i, for i = 0 to 6          7.16 + 40j, for j = 0 to 3
+VDD    29.76 + 40i, for i = 0 to 5         29.76 + 40j, for j = 0 to 3
+====== =================================== ==========================
 
 IR budget
 ---------
@@ -222,3 +230,89 @@ M2 and M1 rails                 0.5%   rails of 10.8 between M5 straps
 
 The static drop has not been analysed yet, so these shares are the plan and
 not a result.
+
+Clock trees
+===========
+
+The trees are built by ``flow/clock_tree.tcl`` on the placed design. Both
+clock ports stand at the middle of the north edge.
+
+core_clk enters through a trunk of two BUFx16f buffers. The first stands
+under the port and the second at the centre of the macro field, which the
+script takes from the bounding box of all macros. The tree builder then
+builds a tree below the second buffer with its skew bounded to 30 ps. The
+six clock gates get their own trees first, so that the main tree counts the
+delay behind each gate and the gated registers are balanced against the rest.
+Without that order the gated registers arrived about 250 ps after the others.
+
+The trunk nets, and the spine that feeds the macros, carry the rule
+``clock_trunk_rule`` at twice the least spacing. The kit allows only the
+widths of its width table on M4 to M7, and twice the least width is not among
+them, so the rule takes the next wider one, 0.12 on M4 and M5 and 0.16 on M6
+and M7.
+
+lite_clk gets a tree of its own from its port. Its 803 registers give a
+shorter tree than core_clk's, and the difference lands on every management
+path, so BUFx4 buffers go in at the lite_clk port until its mean register
+arrival lies within 8 ps of core_clk's, or until one more buffer would pass
+it by more than half a buffer's delay. The global routing stage measures the
+two means again on its wires and adds buffers there by the same rule.
+
+Macro clocks
+------------
+
+The macro clock pins are taken off core_clk before the tree is built, since
+the tree builder would put them on a tree of their own. Afterwards each macro
+gets a BUFx12f beside its clock pin, fed from a spine buffer under the trunk
+head. The spine keeps the long wires to the macros off the register tree,
+which they slowed by about 90 ps when the macros hung on its nets. More
+buffers go in ahead of each macro until its clock is the planned time ahead
+of the registers that drive its inputs. The advance pays for the 50 ps hold
+time of the macro inputs, whose paths have setup time to spare.
+
+The target is an advance of 40 to 60 ps on the routed layout. The routed
+macro branches come out later than the placement estimate has them, so the
+tree adds buffers until each macro is at most 72 ps ahead. The global
+routing stage measures the advance again on its wires and adds or takes out
+one chain buffer per macro and round, up to six rounds, until each lies
+within 48 to 62 ps. A macro that one buffer steps right over that range keeps
+its second state. The advance of every macro is printed at each of the three
+stages.
+
+Repair after the trees
+----------------------
+
+Once the trees stand, the functional constraints are read again with
+``clock_tree_built`` set, so that the port budgets count from the mean
+register arrival. Setup is then repaired at 943 ps at the slow corner and
+hold at both corners with a margin of 10 ps. The functional mode holds the
+scan inputs constant, so the shift mode constraints are then read for one
+more hold repair, which reaches the paths from the scan inputs to the first
+flop of each chain, before the cells are legalized. The slow and fast
+corners are loaded together, each with the macros' only view.
+
+The scan ports are under case analysis in the functional mode, which the
+port buffering skips, so the placement stage gives each of them a BUFx4 of
+its own.
+
+Routing
+=======
+
+Signals route on M2 to M7 and clocks on M4 to M7. The global router's
+capacity is reduced by 0.4 on M2 and by 0.1 on M3 to M7. The stock reduction
+of 0.25 on every layer, and 0.5 on M2 and M3, left 108 and 18 tracks of
+overflow in the stack gaps between the key and entry RAMs. The global
+routing stage repairs slew, capacitance, setup and hold on the global wires,
+and the detailed router then runs on eight threads.
+
+The kit's technology LEF states no antenna rules, so the antenna check finds
+nothing and no diode is inserted. Every row is filled with filler and decap
+cells of each threshold flavour. The kit ships no metal fill rules, so no
+metal fill is added. Note that the technology LEF gives M5 a density window
+of 15 to 90%, which neither the router nor the sign-off's default decks
+check.
+
+The GDS is merged by the layout viewer from the final DEF and the kit's cell
+layouts, with the platform's layer map, which writes pin shapes on datatype
+251 as the sign-off's deck reads them. The kit has no layout for the five
+SRAM masters, so they stay empty cells in the GDS.

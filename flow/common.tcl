@@ -15,15 +15,33 @@ proc read_kit_lef {} {
     }
 }
 
-proc read_kit_liberty {} {
+proc read_kit_liberty {{corners {}}} {
     global platform_dir macro_masters
-    foreach flavour {LVT SLVT RVT} {
-        foreach file [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_SS_nldm_2*.lib*]] {
-            read_liberty $file
+    if {![llength $corners]} {
+        foreach flavour {LVT SLVT RVT} {
+            foreach file [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_SS_nldm_2*.lib*]] {
+                read_liberty $file
+            }
         }
+        foreach master $macro_masters {
+            read_liberty $platform_dir/lib/NLDM/$master.lib
+        }
+        return
     }
-    foreach master $macro_masters {
-        read_liberty $platform_dir/lib/NLDM/$master.lib
+
+    # Read each corner with the macros in every one
+    # The SRAMs have one view only, so the same file serves both corners.
+    define_corners {*}$corners
+    foreach corner $corners {
+        set kit_corner [string toupper $corner]
+        foreach flavour {LVT SLVT RVT} {
+            foreach file [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_${kit_corner}_nldm_2\[12\]*.lib*]] {
+                read_liberty -corner $corner $file
+            }
+        }
+        foreach master $macro_masters {
+            read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+        }
     }
 }
 
@@ -38,15 +56,38 @@ proc read_constraints {{check 1}} {
 }
 
 proc check_constraints {} {
-    if {![check_setup -verbose]} {
+    with_output_to_variable text { set clean [check_setup -verbose] }
+    puts -nonewline $text
+    if {$clean} return
+
+    # Pass only where every gap is an input port that drives nothing
+    # Such a port has no path to time. Once the tree is built, the timer lists it as an
+    # unconstrained endpoint.
+    set open_ports {}
+    set other 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s+(\S+)$} $line -> name]} {
+            set port [get_ports -quiet $name]
+            if {[llength $port] && [get_property $port direction] eq "input"
+                    && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+                lappend open_ports $name
+                continue
+            }
+            incr other
+        } elseif {[regexp {^Warning} $line] && ![regexp {unconstrained endpoints} $line]} {
+            incr other
+        }
+    }
+    if {$other || ![llength $open_ports]} {
         error "the constraints leave gaps (check_setup)"
     }
+    puts "check: input ports that drive nothing: [join $open_ports {, }]"
 }
 
-proc load_stage {name {check 1}} {
+proc load_stage {name {check 1} {corners {}}} {
     global flow_dir
     puts "stage: loading $name"
-    read_kit_liberty
+    read_kit_liberty $corners
     read_db $flow_dir/$name.odb
     read_constraints $check
 }
@@ -64,4 +105,28 @@ proc microns {dbu} {
 
 proc dbu {microns} {
     expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Late clock arrival of the scan flops that drive a macro's inputs, their mean in ps
+proc macro_driver_arrival {name} {
+    set inputs [lmap pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+        if {[get_property $pin is_clock]} continue
+        set pin
+    }]
+    set arrivals {}
+    foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
+        if {[string match SDF* [get_property $cell ref_name]]} {
+            lappend arrivals [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]
+        }
+    }
+    expr {[tcl::mathop::+ 0.0 {*}$arrivals] / max(1, [llength $arrivals])}
+}
+
+# Advance of a macro's clock pin over its input registers in ps
+proc macro_advance {name {driver_mean ""}} {
+    if {$driver_mean eq ""} {
+        set driver_mean [macro_driver_arrival $name]
+    }
+    set clock_pin [lindex [get_pins -of_objects [get_cells $name] -filter "is_clock == 1"] 0]
+    expr {$driver_mean - [get_property $clock_pin arrival_max_rise]}
 }

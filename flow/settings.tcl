@@ -36,8 +36,8 @@ set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
 set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
 set m7_strap {width 0.544 spacing 0.096 pitch 21.6 offset 5.4}
-set m8_strap {width 1.6 spacing 0.4 pitch 20.0 offset 5.0}
-set m9_strap {width 1.6 spacing 0.4 pitch 20.0 offset 5.0}
+set m8_strap {width 1.6 spacing 1.0 pitch 20.0 offset 5.0}
+set m9_strap {width 1.6 spacing 1.0 pitch 20.0 offset 5.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 1.08}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
@@ -58,6 +58,33 @@ set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_root BUFx12f_ASAP7_75t_L
 set scan_out_gate AND2x2_ASAP7_75t_L
+set scan_port_buffer BUFx4_ASAP7_75t_L
 
 # Reports
 set report_periods {943 980}
+
+# Clock tree
+set flow_corners {ss ff}
+set clock_wire_layer M5
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_rule_widths {M4 0.12 M5 0.12 M6 0.16 M7 0.16}
+set clock_max_skew 30
+set lite_delay_buffer BUFx4_ASAP7_75t_L
+set lite_balance_tolerance 8
+set hold_margin 10
+
+# Macro clock advance
+# The macro clocks must be 40 to 60 ps ahead of their input registers once routed.
+# Their long branches lose about 15 ps of that between the placement estimate and the
+# routed layout, so the tree adds buffers until each is at most 72 ps ahead, and global
+# routing retunes them to 48 to 62 ps on its wires.
+set macro_tree_advance_max 72
+set macro_route_advance_range {48 62}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Routing
+# Signals keep off M1, which holds the cell pins and rails, and off M8 and M9, which
+# hold the power mesh.
+set clock_layers M4-M7
+set route_adjustments {M2 0.4 M3-M7 0.1}
+set filler_masters {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

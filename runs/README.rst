@@ -3,11 +3,11 @@ Runs
 ====
 
 Every run below was made with the Makefile at the root on RTL that was still
-being written, so the cell counts move from run to run. Timing is at the slow
-corner with the OCV derates and uncertainty of the constraints, ideal clocks
-and placement parasitics. No run has gone past detailed placement, so there
-is no overflow of the router and no DRC count yet. Figures that involve the
-SRAMs rest on their typical-only models and are estimates.
+being written, so the cell counts move from run to run. Setup is at the slow
+corner and hold at the fast one, with the OCV derates and uncertainty of the
+constraints. Up to detailed placement the clocks are ideal and the wires are
+placement estimates. The routed rows use the router's own extraction. Figures
+that involve the SRAMs rest on their typical-only models and are estimates.
 
 ================================= ============ ======== ========= ====== =========== ====== ============
 Run                               Stage        WNS (ps) TNS (ps)  Hold   Overflow    DRC    Area (um2)
@@ -22,12 +22,21 @@ a0-place-1, 980 ps                detail place -187.8   -53,319   +25.5  0.0995 
 a0-place-1, repair trial, 943 ps  detail place -16.1    -22.6            0.0995 GPL  n/a    22,285
 a0-place-1, repair trial, 980 ps  detail place +3.7     0                0.0995 GPL  n/a    22,271
 ways-fit                          floorplan
+a0-route-1, placed, 943 ps        detail place +17.0    0         +29.8                      25,128
+a0-route-1, placed, 980 ps        detail place +54.0    0         +29.8                      25,128
+a0-route-1, clock trees           clock tree   +6.8     0         +10.0
+a0-route-1, global route          global route +7.1     0         +10.0  3 tracks
+a0-route-1, routed, 943 ps        routed       +34.7    0         +4.6   3 tracks    0      25,681
+a0-route-1, routed, 980 ps        routed       +62.6    0         +4.6   3 tracks    0      25,681
+a0-route-1, sign-off, 980 ps      routed       +69.3    0         +4.9
 ================================= ============ ======== ========= ====== =========== ====== ============
 
 Area is that of the standard cells and macros. Synthesis figures marked est.
 are the synthesis tool's estimate of the layout. Hold before the clock tree is
 with ideal clocks and shows only that no path is shorter than a hold time.
-Overflow is the global placer's final density overflow. The records:
+Overflow is the global placer's final density overflow up to detailed
+placement, and the global router's overflow in tracks from then on. DRC is
+the count of the router's markers after detailed routing. The records:
 
 - ``synth-scan-passthrough.rst``: the scan wire of the RTL set the pace of
   synthesis.
@@ -38,3 +47,4 @@ Overflow is the global placer's final density overflow. The records:
 - ``early-scan-ports.rst``: the scan ports are held in the functional mode.
 - ``a0-place-1.rst``: the first placed run at WAYS = 4.
 - ``ways-fit.rst``: synthesis and floorplan at WAYS = 2 to 6.
+- ``a0-route-1.rst``: the first run to a routed, filled database and GDS.
