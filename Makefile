@@ -26,7 +26,7 @@ define run_pictures
 endef
 
 
-.PHONY: synth floorplan place pictures clock-tree route route-picture eqcheck early check-floorplan check-floorplan-bad check-floorplan-on ci-flow ci clean-flow force
+.PHONY: synth floorplan place pictures clock-tree route route-picture eqcheck early check-floorplan check-floorplan-bad check-floorplan-on ci-flow ci power-sources signoff clean-flow force
 
 # Stage inputs by content
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is redone

@@ -1,5 +1,5 @@
 # oakham_encap A0 sign-off
-include = "signoff/oakham_encap.limits.toml"
+include = ["signoff/oakham_encap.limits.toml", "signoff/oakham_encap_power.toml"]
 design = "design.json"
 patience = 3
 
