@@ -64,3 +64,9 @@ reason = "scan flops and chains are added after the floorplan and stitched after
 
 [power]
 workload = "test=workload"
+
+# AXI4-Lite addresses are word aligned
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored as the specification states"
