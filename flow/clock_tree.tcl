@@ -118,14 +118,14 @@ foreach term $macro_clock_terms {
     set pin_sum [expr {$pin_sum + [lindex [term_centre $term] 0]}]
 }
 set spine_x [expr {$pin_sum / [llength $macro_clock_terms]}]
-set spine [odb::dbInst_create $block [$db findMaster $trunk_buffer] macro_clock_spine]
+set spine [odb::dbInst_create $block [$db findMaster $trunk_buffer] macro_clock_spine_buffer]
 $spine setLocation [dbu $spine_x] [dbu [expr {$core_top - 3.0}]]
 $spine setPlacementStatus PLACED
 [$spine findITerm A] connect [$block findNet $head_net]
 set spine_net [odb::dbNet_create $block macro_clock_spine]
 [$spine findITerm Y] connect $spine_net
 global_connect
-set_dont_touch [get_cells macro_clock_spine]
+set_dont_touch [get_cells macro_clock_spine_buffer]
 assign_ndr -ndr clock_trunk_rule -net macro_clock_spine
 puts [format "clock: macro spine at x %.1f um" $spine_x]
 

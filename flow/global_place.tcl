@@ -160,7 +160,7 @@ while {[llength $loads] > 1} {
     set group_index 0
     foreach group [split_even $ordered $groups] {
         set name "scan_en_tree_${level}_$group_index"
-        set buffer [odb::dbInst_create $block $master $name]
+        set buffer [odb::dbInst_create $block $master "${name}_buffer"]
         set net [odb::dbNet_create $block $name]
         set sum_x 0
         set sum_y 0
