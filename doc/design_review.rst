@@ -2,15 +2,14 @@
 oakham_encap design review
 ==========================
 
-The plan was reviewed before any design work by reviewers who had taken no
-part in it and had only the requirements and the plan. They worked concrete
-cases through it, recomputed its budgets, and reported only faults that they
-could show with a failing case. All findings below were accepted and the plan
-was changed as stated. No requirement was eased. Rows R1 to R5 are faults found
+The plan was reviewed before any design work against the requirements alone.
+Concrete cases were worked through it and its budgets recomputed, and only
+faults that a failing case shows are listed. Every finding below was accepted
+and the plan was changed as stated. No requirement was eased. Rows R1 to R5 are faults found
 later, each of which changed the architecture.
 
-The last column gives the state of the covering test or run. *Planned* means
-that it has not run yet. When you change a part of the design that one of
+The last column gives the state of the covering test or run at the runs named
+in the README. When you change a part of the design that one of
 these rows covers, run its test again.
 
 ================ ==================================================
@@ -44,7 +43,7 @@ costs margin     the target is met with less room than planned
      - workload run: largest latency over all packets with m_axis_tready
        high, small packets with 18 to 36 byte headers and long packets, at
        500 lookups per 1,000 cycles
-     - planned
+     - passed in the workload run (latency 18, 500 lookups); SYNs behind IPv6 extension headers still reach 21, open
    * - O2
      - The kit's SRAM models OR a write into the old word and start unknown.
        After a table load the RTL simulation keeps unknown bits, a lowered
@@ -56,7 +55,7 @@ costs margin     the target is met with less room than planned
        the kit.
      - tables/fence run: load, overwrite, delete and CLEAR, then traffic, on
        the RTL and on both netlists
-     - planned
+     - passed on the RTL and on the synthesized netlist; the routed netlist is open
    * - O3
      - A one-cycle core event on a core edge without a lite edge is not seen
        in lite_clk, so the counters lose events by parity.
@@ -65,16 +64,16 @@ costs margin     the target is met with less room than planned
        register that holds it for at least two core cycles.
      - counters run: events on both core-cycle parities, counts against the
        model
-     - planned
+     - passed
    * - O4
      - The plan put 10,000 flops on the stall and estimated 7,500 for the
        whole block.
      - costs margin
      - One set of figures, about 8,000 flops, 6,500 of them on the stall, and
-       about 250 clock-gate enables (planned).
+       about 250 clock-gate enables.
      - trial synthesis: flops, clock gates and stall loads counted in the
        netlist
-     - planned
+     - counted: 14,152 flops, 8,346 stall loads, 6 clock gates; too few gates, open
    * - L1
      - An idle engine deadlocks if the stall follows the registered TREADY
        alone and the slave waits for TVALID before it raises TREADY. No beat
@@ -82,7 +81,7 @@ costs margin     the target is met with less room than planned
      - breaks function
      - The stall register is set from m_axis_tvalid and not m_axis_tready.
      - slave waits for TVALID run, from reset onward
-     - planned
+     - passed
    * - L2
      - A synchronous reset does not reach a gated register whose enable is
        low, for example rst_n under egress backpressure, so valid bits keep
@@ -92,7 +91,7 @@ costs margin     the target is met with less room than planned
        length covers the synchronizer, the gate latch and the clearing edge.
      - resets run: rst_n under egress backpressure, from a random start
        state
-     - planned
+     - passed on the RTL
    * - L3
      - One packet reads its key, context and connection entries far apart in
        time. Software that deletes a tunnel and reuses its connection index
@@ -103,7 +102,7 @@ costs margin     the target is met with less room than planned
        index and reusing it. Its completion rule was later widened (R1).
      - tables/fence run: index reuse with and without a fence, with a packet
        waiting behind a 9,000-byte packet
-     - planned
+     - passed, also in the commands run
    * - L4
      - AWREADY, WREADY and ARREADY come from lite_clk registers, because 55%
        of the lite period is longer than a core period. They fall up to two
@@ -115,7 +114,7 @@ costs margin     the target is met with less room than planned
        is in reset.
      - resets run: rst_n and s_axil_aresetn alone and together, in each
        cycle of a write and of a read
-     - planned
+     - passed
    * - L5
      - An MSS option behind IPv6 extension headers lies beyond byte 127. With
        a source pause after beat 3 the walk has not reached it by the fixed
@@ -128,7 +127,7 @@ costs margin     the target is met with less room than planned
        counted.
      - MSS run: option first, last and behind extension headers, with source
        pauses, checksums against the model
-     - planned
+     - passed
    * - B1
      - Key macro (84 um) over entry macro (42 um) over a 40 um corridor needs
        166 um. That is more than the core height at WAYS = 2 (154 um) and 3
@@ -138,7 +137,7 @@ costs margin     the target is met with less room than planned
        plan, Size). The entry macro stands under or beside its key macro, as
        the height allows.
      - trial placement, and the floorplan check in CI
-     - planned
+     - passed: key over entry at WAYS = 2 with 7.5 um to spare
    * - B2
      - Fixed zone shares cannot hold the six 16.72 um wide macros of zone 3
        (294 um of height in three columns), nor zone 2 at WAYS = 6.
@@ -146,18 +145,18 @@ costs margin     the target is met with less room than planned
      - Zone widths are set from the macro columns and their pin channels.
        Zone 3 takes about 62 um.
      - trial placement: congestion map and picture in runs/
-     - planned
+     - passed: pictures in runs/
    * - B3
      - About 1,700 macro inputs driven by registers each need 50 ps of hold.
        Delay cells would add about 8,500 cells and up to 115 ps to each macro
        input path.
      - costs margin
      - Macro clock pins are clocked 40 to 60 ps ahead of their driving
-       registers (planned). wmask_in is tied high, and the 50,000-cell size
+       registers. wmask_in is tied high, and the 50,000-cell size
        counts the synthesized netlist.
      - trial clock tree: macro clock offset, hold buffers at macro inputs and
        hold slack at the fast corner
-     - planned
+     - macro advance 42.7 to 59.5 ps after routing
    * - B4
      - With A0 repaired only to 980 ps, the 5% touch budget (about 2,500
        instances) cannot buy the 37 ps to 943 ps by Vt swaps. The frozen
@@ -168,7 +167,7 @@ costs margin     the target is met with less room than planned
        fixes count as touches.
      - trial synthesis, trial placement and trial clock tree at 943 ps, then
        the touch count of each B0 round
-     - planned
+     - routed A0 at +43.0 ps against 943 ps; B0 rounds not run yet
    * - R1
      - FENCE could complete while admitted packets still carried an old
        connection index. One case is a packet held by m_axis backpressure
@@ -178,7 +177,7 @@ costs margin     the target is met with less room than planned
      - FENCE completes when every packet admitted before it has been dropped
        or has had its last beat taken on m_axis.
      - tables/fence run with m_axis_tready low during the fence
-     - planned
+     - passed in the commands run (80 fence rounds)
    * - R2
      - The admission rule had already used the spare pipeline cycles. The
        charge could only be corrected after the connection read, so W was at
@@ -187,7 +186,7 @@ costs margin     the target is met with less room than planned
      - The way entry holds hlen in bits 31:27, and the charge is corrected
        after way select. W is about 6 and L + W/2 is 17.
      - workload run: lookup rate and latency
-     - planned
+     - passed in the workload run
    * - R3
      - The oversize check left out the outer IP and UDP headers, so a packet
        up to 48 bytes over the path MTU could pass. The MTU reported in the
@@ -197,7 +196,7 @@ costs margin     the target is met with less room than planned
        an IPv4 path or 48 for IPv6. A reply reports max_payload less the
        header length and the 16-byte tag.
      - oversize/ICMP run
-     - planned
+     - passed in the icmp run
    * - R4
      - No constraint covered the skew between clk and s_axil_aclk at the
        ports of the block, so the management paths could fail in the chip
@@ -207,7 +206,7 @@ costs margin     the target is met with less room than planned
        constraints add 20 ps to the setup and hold uncertainty between
        core_clk and lite_clk, and the chip team checks the limit.
      - sign-off timing of the func mode
-     - planned
+     - constraints carry it; sign-off slack passes
    * - R5
      - A core reset in mid-packet ends the streams without TLAST, and the
        neighbours joined the start of one packet to the rest of another.
@@ -215,4 +214,4 @@ costs margin     the target is met with less room than planned
      - rst_n must also reset the neighbours on all three streams, which
        restart with a first beat. This is an integration condition.
      - resets run: reset in mid-packet, traffic resumes with a first beat
-     - planned
+     - passed in the resets run

@@ -56,11 +56,17 @@ reset_sync          two-flop reset synchronizer, logic reset delayed two
 =================== ==========================================================
 
 WAYS is set once, after the first synthesis, to the value in 2 to 6 whose
-synthesized cell count comes nearest 50,000. The estimate before synthesis is
-about 42,000 logic cells and 8,000 flops at WAYS = 4 (planned). The aligner, at
-about 10,000 cells, and the header builder, at about 5,000, are the largest
-units. Scan flops, the clock tree and hold repair are added in layout and are
-reported apart from the synthesized count.
+synthesized cell count comes nearest 50,000. The estimate before synthesis was
+about 42,000 logic cells and 8,000 flops at WAYS = 4. The first full
+synthesis gave 51,674 to 53,546 cells for WAYS = 2 to 6 (run ways-fit), and
+the netlist with the per-beat option scan gives 70,677 at WAYS = 2 and 72,614
+at WAYS = 4 (run a0-w2-1). WAYS is therefore 2, with 16 macros. The count lies
+41% over the plan. Most of the difference is the option scan of the ingress
+parser (about 20,000 cells, added to meet the latency limit for SYNs) and
+about 14,000 flops against the 8,000 planned. The aligner came out at about
+5,700 cells, since a logarithmic rotator is smaller than 32 separate byte
+multiplexers. Scan flops, the clock tree and hold repair are added in layout
+and are reported apart from the synthesized count.
 
 Pipeline
 ========
@@ -75,19 +81,20 @@ first beat.
 ====== =========== =============================================================
 Cycle  Stage       Work
 ====== =========== =============================================================
-0      ingress     first beat into the input register, egress time charged
-1      parse 0     beat 0 classified and written to the payload buffer
-2      parse 1     key completed from beat 1, option walk started
+0      ingress     first beat into the input register
+1      parse 0     header fields and egress charge, beat 0 written to the
+                   payload buffer and queued for the option walk
+2      parse 1     key completed from beat 1, charge reaches the credit, walk
+                   runs from here over the stored option scans
 3      hash        one hash for each way, key and entry SRAMs read
 4      compare     key, VRF and valid compared in each way, result captured
-5      select      hit way and its hlen selected, context SRAMs read
-6      context     bank selected by the registered high index bits, descriptor
-                   written, egress charge corrected at the ingress
-7      dequeue     connection SRAMs read
-8      connection  connection fields registered
-9      decide      header length, varints, oversize and MSS decisions, first
-                   payload read
-10     build       header bytes placed, payload beat registered
+5      select      lowest hit way and its hlen, all four context banks read
+6      context     bank selected, descriptor written, connection SRAMs read,
+                   egress charge corrected from hlen
+7      connection  connection fields captured, varint lengths summed
+8      decide      header length, oversize, MSS decision, reported MTU
+9      readout     first payload read
+10     build       header bytes registered, beat to the MSS editor
 11     edit        MSS option and checksum edit
 12, 13 align       crossbar in two stages, header merged
 14     output      first beat valid on m_axis
@@ -117,8 +124,11 @@ slave may wait for TVALID before it raises TREADY. An idle engine would then
 hold its pipeline and never present a beat. A one-entry skid buffer behind the
 output register takes the beat that was already presented.
 
-The stall reaches about 6,500 of the 8,000 flops (planned) across the full die
-width in one cycle, mostly through about 250 clock-gate enables (planned). The
+The stall reaches 8,346 of about 10,400 flops of the RTL (counted before the
+option scan was added) across the full die width in one cycle. The RTL gates
+the clock of only six register groups, so most of these loads are flop
+enables and not the 250 clock-gate enables of the plan. This costs clock
+power and is an open item. The
 capture registers, the output register, the skid buffer and the lite_clk
 registers are not on it. An SRAM read whose data lands in a held cycle is kept
 in a capture register after the macro, since the macro output is unknown in any
@@ -160,7 +170,18 @@ after the way select (hlen)     6      17          1
 =============================== ====== =========== =======================
 
 The spare cycle can take one pipeline split if placed timing asks for it
-(L = 15 gives 18). The block cannot check hlen before the connection read, so
+(L = 15 gives 18). A trial with the credit run at L = 15 gave 498 lookups per
+1,000 cycles, so the spare cycle is not free in practice (run
+rtl-latency-1).
+
+Two costs are charged beyond the header. A packet shorter than 32 bytes is
+charged two egress cycles, because the connection stage takes at most one
+packet in two cycles. An egress cycle lost while the readout waits for a late
+option walk is added to the count. The option walk reads a scan of all 32
+byte offsets of each beat, made in two cycles as the beat enters the walk
+queue, so it crosses a beat in one step whatever the mix of options. IPv6
+extension headers are still walked one header a step, and SYNs behind two or
+more of them, sent back to back, reach 19 to 21 cycles (an open item). The block cannot check hlen before the connection read, so
 a wrong hlen only costs the latency guarantee of the packets behind it and is
 counted in HLEN_MISMATCH.
 

@@ -54,7 +54,8 @@ set signal_layers M2-M7
 set place_density 0.55
 set scan_chain_count 16
 set lite_chain_count 2
-set scan_enable_fanout 24
+# A leaf of 24 loads reached 326 ps of slew against the 320 ps limit (run a0-w2-1)
+set scan_enable_fanout 16
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_root BUFx12f_ASAP7_75t_L
 set scan_out_gate AND2x2_ASAP7_75t_L
@@ -71,7 +72,9 @@ set trunk_rule_widths {M4 0.12 M5 0.12 M6 0.16 M7 0.16}
 set clock_max_skew 30
 set lite_delay_buffer BUFx4_ASAP7_75t_L
 set lite_balance_tolerance 8
-set hold_margin 10
+# Sign-off read hold at the macro inputs 13 ps below the router's own figure
+# (run a0-w2-1), so hold repair aims at 25 ps of slack.
+set hold_margin 25
 
 # Macro clock advance
 # The macro clocks must be 40 to 60 ps ahead of their input registers once routed.

@@ -29,6 +29,11 @@ a0-route-1, global route          global route +7.1     0         +10.0  3 track
 a0-route-1, routed, 943 ps        routed       +34.7    0         +4.6   3 tracks    0      25,681
 a0-route-1, routed, 980 ps        routed       +62.6    0         +4.6   3 tracks    0      25,681
 a0-route-1, sign-off, 980 ps      routed       +69.3    0         +4.9
+a0-w2-1, placed, 943 ps           detail place +17.0    0         +29.8                      19,885
+a0-w2-1, global route             global route +25.2    0         +10.0  3 tracks
+a0-w2-1, routed, 943 ps           routed       +43.0    0         +6.6   3 tracks    0      21,842
+a0-w2-1, routed, 980 ps           routed       +80.0    0         +6.6   3 tracks    0      21,842
+a0-w2-signoff-1, 980 ps           sign-off     +87.9    0         -6.6   3 tracks    0      21,842
 ================================= ============ ======== ========= ====== =========== ====== ============
 
 Area is that of the standard cells and macros. Synthesis figures marked est.
@@ -47,4 +52,8 @@ the count of the router's markers after detailed routing. The records:
 - ``early-scan-ports.rst``: the scan ports are held in the functional mode.
 - ``a0-place-1.rst``: the first placed run at WAYS = 4.
 - ``ways-fit.rst``: synthesis and floorplan at WAYS = 2 to 6.
+- ``rtl-timing-1.rst``: RTL changes for the worst placed paths.
+- ``rtl-latency-1.rst``: the option scan and the short-packet charge for the latency limit.
+- ``a0-w2-1.rst``: the whole flow at WAYS = 2 on the RTL with the option scan.
+- ``a0-w2-signoff-1.rst``: the first whole sign-off run, on a0-w2-1.
 - ``a0-route-1.rst``: the first run to a routed, filled database and GDS.

@@ -49,12 +49,6 @@ from = ["rst_n", "s_axil_aresetn"]
 modes = ["func"]
 reason = "asserted asynchronously by the DPU, released through reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "s_axil_aresetn"]
-modes = ["scan_shift"]
-reason = "held inactive while the chains shift; the synchronizer flops are scan cells"
-
 # Scan is stitched in layout
 [[inserted]]
 hold = { scan_en = 0 }
