@@ -527,12 +527,7 @@ package oakham_encap_model_pkg;
         option_length = packet[position + 1];
         if (option_length < 2 || position + option_length > data_end)
           break;
-        if (packet[position] == 2) begin
-          if (option_length != 4) begin
-            result.ambiguous = 1;
-            result.note = "MSS option with a length other than 4";
-            return;
-          end
+        if (packet[position] == 2 && option_length == 4) begin
           mss_position = position + 2;
           break;
         end

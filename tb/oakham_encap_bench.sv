@@ -1185,6 +1185,8 @@ package oakham_encap_bench_pkg;
       bytes_t options;
       int clamped_before;
       tunnel clamping[2][$];
+      int clamp;
+      bit [15:0] mss;
 
       clear_ways();
       add_connection(0, 8, 9000, 1360);
@@ -1315,6 +1317,34 @@ package oakham_encap_bench_pkg;
         drain($sformatf("clamps at every offset, pass %0d", pass));
       end
       check_counters("clamps at every offset");
+
+      // Dense option layouts behind every framing, with the MSS on both sides of the clamp, back to back,
+      // then with source pauses, then with pauses and stalls
+      for (int pass = 0; pass < 3; pass++) begin
+        egress_mode = (pass == 2) ? READY_RANDOM : READY_ALWAYS;
+        egress_ready_percent = 70;
+        for (int i = 0; i < 3000; i++) begin
+          entry = clamping[i % 2][random_range(0, clamping[i % 2].size() - 1)];
+          clamp = 13'(model.parameter_word(entry.connection, model.version) >> 51);
+          case (random_range(0, 9))
+            0, 1: mss = 16'(clamp);
+            2, 3: mss = 16'(random_range(clamp - 256, clamp - 1));
+            4: mss = 16'(random_range(0, clamp));
+            5, 6: mss = 16'(random_range(clamp + 1, clamp + 64));
+            default: mss = 16'(random_range(clamp + 1, 65535));
+          endcase
+          options = dense_options(4 * random_range(0, 10), mss);
+          packet = syn_packet(entry, options, chance(50) ? TCP_SYN : TCP_SYN_ACK, random_range(0, 10),
+                              chance(90) ? random_range(0, 72) : random_range(73, 300));
+          if (model.process(packet.data, packet.vrf).ambiguous)
+            continue;
+          if (pass > 0 && chance(50))
+            random_gaps(packet, 40, 4);
+          send(packet);
+        end
+        drain($sformatf("dense option layouts, pass %0d", pass));
+      end
+      check_counters("dense option layouts");
       if (expected_counter[MSS_CLAMPED] == 0 || expected_counter[MSS_TOO_DEEP] == 0)
         fail("bench: MSS test did not reach both clamped and too-deep SYNs");
     endtask

@@ -254,6 +254,109 @@ package oakham_encap_packets_pkg;
     return data;
   endfunction
 
+  // Random option bytes filling exactly room bytes, with any mix of kinds
+  function automatic bytes_t dense_options(int room, bit [15:0] mss);
+    bytes_t data;
+    int kind;
+    int length;
+    while (data.size() < room) begin
+      case (random_range(0, 15))
+        0, 1: data.push_back(8'h01);
+        2, 3, 4: begin
+          if (data.size() + 4 <= room)
+            append(data, mss_option(chance(20) ? 16'(random_range(0, 65535)) : mss));
+          else
+            data.push_back(8'h01);
+        end
+        5: begin
+          if (data.size() + 3 <= room) begin
+            data.push_back(8'h03);
+            data.push_back(8'h03);
+            data.push_back(8'(random_range(0, 14)));
+          end else begin
+            data.push_back(8'h01);
+          end
+        end
+        6: begin
+          if (data.size() + 2 <= room) begin
+            data.push_back(8'h04);
+            data.push_back(8'h02);
+          end else begin
+            data.push_back(8'h01);
+          end
+        end
+        7: begin
+          if (data.size() + 10 <= room) begin
+            data.push_back(8'h08);
+            data.push_back(8'h0a);
+            append(data, random_bytes(8));
+          end else begin
+            data.push_back(8'h01);
+          end
+        end
+        8: begin
+          length = 2 + 8 * random_range(1, 4);
+          if (data.size() + length <= room) begin
+            data.push_back(8'h05);
+            data.push_back(8'(length));
+            append(data, random_bytes(length - 2));
+          end else begin
+            data.push_back(8'h01);
+          end
+        end
+        9, 10: begin
+          // Unknown kinds, and kind 2 with a length other than 4
+          kind = chance(25) ? 2 : random_range(3, 255);
+          length = chance(60) ? random_range(2, 18) : random_range(2, 40);
+          if (kind == 2 && length == 4)
+            length = 6;
+          if (data.size() + length <= room) begin
+            data.push_back(8'(kind));
+            data.push_back(8'(length));
+            append(data, random_bytes(length - 2));
+          end else begin
+            data.push_back(8'h01);
+          end
+        end
+        11: begin
+          data.push_back(8'h00);
+          if (chance(50) && data.size() + 4 <= room)
+            append(data, mss_option(mss));
+          while (data.size() < room)
+            data.push_back(chance(50) ? 8'h00 : 8'(random_range(0, 255)));
+        end
+        13, 14: begin
+          // A long option, so that the walk jumps far ahead onto the next kind
+          length = random_range(6, 38);
+          if (data.size() + length + 4 <= room) begin
+            data.push_back(8'(random_range(3, 255)));
+            data.push_back(8'(length));
+            append(data, random_bytes(length - 2));
+            append(data, mss_option(mss));
+          end else begin
+            data.push_back(8'h01);
+          end
+        end
+        12: begin
+          // Malformed lengths end the walk
+          data.push_back(chance(20) ? 8'h02 : 8'(random_range(3, 255)));
+          data.push_back(chance(50) ? 8'(random_range(0, 1)) : 8'(room - data.size() + random_range(2, 20)));
+          while (data.size() < room)
+            data.push_back(8'(random_range(0, 255)));
+        end
+        default: begin
+          if (data.size() + 4 <= room)
+            append(data, mss_option(mss));
+          else
+            data.push_back(8'h01);
+        end
+      endcase
+    end
+    while (data.size() > room)
+      void'(data.pop_back());
+    return data;
+  endfunction
+
   // One packet on its way through the bench
   class sent_packet;
     int id;
