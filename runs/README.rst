@@ -34,6 +34,9 @@ a0-w2-1, global route             global route +25.2    0         +10.0  3 track
 a0-w2-1, routed, 943 ps           routed       +43.0    0         +6.6   3 tracks    0      21,842
 a0-w2-1, routed, 980 ps           routed       +80.0    0         +6.6   3 tracks    0      21,842
 a0-w2-signoff-1, 980 ps           sign-off     +87.9    0         -6.6   3 tracks    0      21,842
+a0-w2-2, routed, 943 ps           routed       +20.3    0         +12.5  1 track     0      23,098
+a0-w2-2, routed, 980 ps           routed       +57.3    0         +12.5  1 track     0      23,098
+a0-w2-signoff-2, 980 ps           sign-off     +59.6    0         -3.7   1 track     0      23,098
 ================================= ============ ======== ========= ====== =========== ====== ============
 
 Area is that of the standard cells and macros. Synthesis figures marked est.
@@ -56,4 +59,6 @@ the count of the router's markers after detailed routing. The records:
 - ``rtl-latency-1.rst``: the option scan and the short-packet charge for the latency limit.
 - ``a0-w2-1.rst``: the whole flow at WAYS = 2 on the RTL with the option scan.
 - ``a0-w2-signoff-1.rst``: the first whole sign-off run, on a0-w2-1.
+- ``a0-w2-signoff-2.rst``: run a0-w2-2 with the fixes it asked for, and its
+  sign-off, recorded in ``signoff.csv``.
 - ``a0-route-1.rst``: the first run to a routed, filled database and GDS.
