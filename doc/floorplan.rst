@@ -213,10 +213,11 @@ IR budget
 
 The specification allows 3% static drop on each rail, 21 mV at the 0.7 V
 typical supply. The macros are taken at 2.5 mW for each 256x128 and 1.5 mW
-for every other macro, which is 35 mW at WAYS = 4. With about 40 mW of
-standard-cell power, the block draws about 110 mA over 0.041 mm2, about
-1.8 W/mm2. All figures in this section are estimates, and the sign-off's
-drop analysis decides.
+for every other macro, which is 35 mW at WAYS = 4 and 27 mW at WAYS = 2. The
+grid was sized for about 40 mW of standard-cell power, about 110 mA over
+0.041 mm2. The sign-off's workload run draws 120 mW in all at WAYS = 2, and
+its static drop reads 8.6%, so the grid below is too weak for the design as
+built (run a0-w2-signoff-2). The shares in the table are the plan.
 
 =============================== ====== ==========================================
 Part of the path                Share  Basis

@@ -232,7 +232,7 @@ packet is marked bad on its last beat instead.
 Size
 ====
 
-The macro count is 12 + 2 x WAYS, which is 20 at WAYS = 4. The areas below are
+The macro count is 12 + 2 x WAYS, which is 16 at WAYS = 2 and 20 at WAYS = 4. The areas below are
 from the kit's LEF views.
 
 ================== ============== ========== ==========
@@ -438,7 +438,8 @@ move cells                             scan chains
 ====================================== =======================================
 
 All rounds together may touch at most 5% of the standard-cell instances, hold
-fixes included. At 50,000 cells that is about 2,500 instances. Each round
+fixes included. At 50,000 cells that is about 2,500 instances, and at the
+95,101 cells of the routed run a0-w2-2 about 4,750. Each round
 reports its count, is proved equivalent to the frozen netlist, and is signed
 off under its own configuration ``oakham_encap_b0`` against the B0 targets.
 
@@ -446,8 +447,8 @@ The budget cannot lift a design that was only repaired to 980 ps. The step
 from 980 to 943 ps is 37 ps, and a Vt swap at the slow corner buys about 17% of
 a stage delay. At about 30 ps a stage (an estimate), one path needs seven or
 eight swaps, so 2,500 touches cover some 300 disjoint paths. A repair to
-980 ps stops when the slack turns positive, and in a block of 8,000 flops and
-20 macros far more paths than that can be expected within 37 ps of the edge.
+980 ps stops when the slack turns positive, and in a block of 14,000 flops and
+16 macros far more paths than that can be expected within 37 ps of the edge.
 A0 is therefore
 synthesized, placed, tree-built and repaired against 943 ps and signed off
 against the 980 ps limits of A0. The B0 rounds then only take up the difference
