@@ -83,7 +83,7 @@ then the flow through detailed placement, which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, then equivalence of the placed netlist with the RTL, the
 early sign-off on the placed DEF and the floorplan and scan check with its
-bad case. It takes about 8 minutes on 15 cores.
+bad case. It took 10 minutes on 15 cores from a clean checkout.
 
 Other targets: `make place`, `make route` (to `build/flow/final.gds`, about 6
 minutes), `make power-sources` and `make signoff` (the whole sign-off, outside
