@@ -1,6 +1,6 @@
 # oakham_encap build
 
-WAYS ?= 2
+WAYS ?= 4
 FLOW_PERIOD ?= 943
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME

@@ -189,7 +189,7 @@ cycle, so a lookup sees an entry either wholly old or wholly new.
 Lookup ways
 -----------
 
-WAYS ways (2 in this build; the parameter allows 2 to 6) of 256 entries each.
+WAYS ways (4 in this build; the parameter allows 2 to 6) of 256 entries each.
 Each way is a key word of 128 bits and an entry word of 34 bits at the same
 index.
 

@@ -1,7 +1,7 @@
 // MASQUE encapsulation engine
 
 module oakham_encap #(
-  parameter int WAYS = 2
+  parameter int WAYS = 4
 ) (
   input  logic         clk,
   input  logic         s_axil_aclk,

@@ -189,7 +189,7 @@ module four_state_tb;
     int ways;
 
     if (!$value$plusargs("ways=%d", ways))
-      ways = 2;
+      ways = 4;
     misses = 0;
 
     // Idle inputs, with both resets asserted from time zero

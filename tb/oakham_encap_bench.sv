@@ -6,7 +6,7 @@ package oakham_encap_bench_pkg;
   import oakham_encap_packets_pkg::*;
   import oakham_encap_model_check_pkg::*;
 
-  localparam int WAYS = 2;
+  localparam int WAYS = 4;
   localparam longint WATCHDOG_CYCLES = 200000;
 
   // Register map
