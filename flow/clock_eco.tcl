@@ -106,7 +106,7 @@ puts "clock: [dict size $stepped] macro clock chains changed on the routed wires
 # Take out hold buffers that the macro inputs no longer need
 # Hold repair before the advance was settled left buffers in front of macro inputs that
 # now have 60 to 80 ps of hold slack at FF (run a0-w2-7). A buffer goes where every
-# load behind it keeps the macro hold margin without the buffer's delay.
+# load behind it keeps the routed macro hold margin without the buffer's delay.
 proc min_slack {pin} {
     set paths [find_timing_paths -to $pin -path_delay min]
     if {![llength $paths]} {
@@ -115,7 +115,7 @@ proc min_slack {pin} {
     get_property $paths slack
 }
 proc take_out_hold_buffer {term} {
-    global hold_cell_pattern macro_hold_margin
+    global hold_cell_pattern macro_hold_routed_margin
     set buffer [net_driver [$term getNet]]
     if {$buffer eq "NULL" || ![string match $hold_cell_pattern [$buffer getName]]} {
         return NULL
@@ -129,7 +129,7 @@ proc take_out_hold_buffer {term} {
         set pin [get_pins [get_full_name [get_cells [[$load getInst] getName]]]/[[$load getMTerm] getName]]
         set worst [expr {min($worst, [min_slack $pin])}]
     }
-    if {$worst - $delay < $macro_hold_margin} {
+    if {$worst - $delay < $macro_hold_routed_margin} {
         return NULL
     }
     set input [[$buffer findITerm A] getNet]

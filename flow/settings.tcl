@@ -79,6 +79,12 @@ set lite_balance_tolerance 8
 # A margin of 25 ps everywhere cost 14,500 buffers in run a0-w2-2.
 set hold_margin 10
 set macro_hold_margin 30
+# On the routed extraction the router's hold agreed with sign-off's within 1 ps (run
+# a0-w2-8, +7.1 against +6.1 ps), so a hold buffer before a macro input goes there when
+# 15 ps of slack stay without it. The held inputs of runs a0-w2-8 and w4-trial are driven
+# by registers on early leaves of the tree, 20 to 25 ps ahead of the mean that the
+# macro advance is tuned to.
+set macro_hold_routed_margin 15
 set clock_hold_uncertainty 10
 # Hold repair names the buffers that it inserts hold1, hold2 and so on.
 set hold_cell_pattern hold*
