@@ -33,6 +33,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep the units apart for a count by unit
+# The count by unit comes from a run of its own, since kept borders stop optimisation
+# across units and change the total a little.
+if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
+    set_keep_hierarchy ingress_parser lookup_hash lookup_way hit_select context_table descriptor_queue \
+        connection_table header_builder payload_buffer mss_editor payload_aligner egress_output icmp_builder \
+        table_access axil_regs
+}
+
 # Read the design
 read_rtl -top oakham_encap -parameter WAYS=$ways -define SYNTHESIS -arrays registers {*}[split [string trim $::env(RTL_FILES)]]
 link_design
@@ -54,5 +63,6 @@ report_results
 write_netlist $out_dir/oakham_encap.v
 write_reference -findings $out_dir/reference.findings $out_dir/reference.v
 report_cell_usage -flat > $out_dir/cells.rpt
+report_cell_usage > $out_dir/cells_by_module.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
 puts "synth: netlist $out_dir/oakham_encap.v, reference $out_dir/reference.v"
