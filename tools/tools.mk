@@ -49,3 +49,18 @@ define run_equivalence
 	done
 endef
 comma := ,
+
+# ECO equivalence
+# Equivalence of an ECO round with the frozen netlist: $(1) job folder, $(2) frozen
+# netlist, $(3) netlist of the round. An ECO keeps every register and its name, so the
+# two are compared register by register, with the scan ports and chains included.
+define run_eco_equivalence
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@cp $(2) $(1)/in/frozen.v
+	@cp $(3) $(1)/in/round.v
+	@sed -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBERTY) $(EQUIV_MACROS))|" tools/eqcheck_eco.yaml > $(1)/job.yaml
+	@echo "equivalence: $(3) against $(2)"
+	@( cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1 ); status=$$?; \
+		grep -E 'Verdict' $(1)/eqcheck.log | cut -c1-240; \
+		if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+endef
