@@ -225,3 +225,81 @@ signoff: route power-sources
 	@status=0; signoff run signoff/oakham_encap.toml || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
+
+# B0 timing ECO
+# Each round is a stage on the routed database of the round before, the first on A0's
+# final database, which make never rebuilds from here. A round is redone when the
+# content of its inputs changes, and every round gets its touch count, its Vt share and
+# a proof against A0's routed netlist.
+A0_DIR ?= $(FLOW_DIR)
+B0_DIR ?= $(BUILD_DIR)/b0
+B0_ROUNDS := $(shell ls eco/round_*.tcl 2>/dev/null | sed -e 's|eco/round_||' -e 's|\.tcl$$||' | sort -n)
+B0_LAST := $(B0_DIR)/round_$(lastword $(B0_ROUNDS))
+B0_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff_b0
+ECO_COMMON := eco/common.tcl eco/settings.tcl constraints/oakham_encap_scan_shift.sdc $(FLOW_COMMON)
+
+.PHONY: b0 b0-round signoff-b0 touches-bad touches-on
+
+b0:
+	@for round in $(B0_ROUNDS); do \
+		echo "b0: round $$round"; \
+		$(MAKE) --no-print-directory b0-round ROUND=$$round || exit 1; \
+	done
+	@$(MAKE) --no-print-directory $(B0_DIR)/final.gds
+
+# One round, by number
+ROUND ?= 1
+ROUND_DIR := $(B0_DIR)/round_$(ROUND)
+ROUND_FROM := $(if $(filter 1,$(ROUND)),$(A0_DIR),$(B0_DIR)/round_$(shell expr $(ROUND) - 1))
+
+b0-round: $(ROUND_DIR)/touches.txt $(ROUND_DIR)/reports/vt_final.txt $(ROUND_DIR)/equivalence/proved
+
+$(ROUND_DIR)/inputs.sha: force $(ROUND_FROM)/final.odb
+	$(call write_stamp,$@,$(ROUND_FROM)/final.odb $(ROUND_FROM)/final.spef eco/round_$(ROUND).tcl $(ECO_COMMON),ROUND=$(ROUND))
+
+$(ROUND_DIR)/final.odb: $(ROUND_DIR)/inputs.sha
+	$(call run_layout,eco/round_$(ROUND).tcl,$(ROUND_DIR)/round.log,ECO_FROM=$(ROUND_FROM) ECO_DIR=$(ROUND_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
+
+# Touches of this round and of all rounds up to it
+$(ROUND_DIR)/touches.txt: $(ROUND_DIR)/final.odb scripts/count_touches.tcl
+	$(call run_layout,scripts/count_touches.tcl,$(ROUND_DIR)/touches.log,COUNT_BASE=$(A0_DIR)/final.odb COUNT_ROUNDS="$(foreach round,$(shell seq 1 $(ROUND)),$(B0_DIR)/round_$(round)/final.odb)" COUNT_REPORT=$@)
+
+$(ROUND_DIR)/reports/vt_final.txt: $(ROUND_DIR)/final.odb
+	$(call run_layout,scripts/report_vt.tcl,$(ROUND_DIR)/vt.log,FLOW_DIR=$(ROUND_DIR) REPORT_DIR=$(ROUND_DIR)/reports)
+
+$(ROUND_DIR)/equivalence/proved: $(ROUND_DIR)/final.odb
+	$(call run_eco_equivalence,$(ROUND_DIR)/equivalence,$(A0_DIR)/final.v,$(ROUND_DIR)/final.v)
+	@echo "$(ROUND_DIR)/final.v equals $(A0_DIR)/final.v" > $@
+
+# The last round is the B0 database
+$(B0_DIR)/final.def: $(B0_LAST)/final.odb
+	@for file in final.odb final.def final.v final.spef; do cp $(B0_LAST)/$$file $(B0_DIR)/$$file; done
+	@echo "b0: $(B0_LAST) copied to $(B0_DIR)"
+
+$(B0_DIR)/final.gds: $(B0_DIR)/final.def
+	@echo "gds: merging $< with the cell layouts"
+	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS),<lef-files>$(lef)</lef-files>)|' $(KIT_DIR)/KLayout/asap7.lyt > $(B0_DIR)/klayout.lyt
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=oakham_encap -rd in_def=$< -rd in_files="$(KIT_GDS)" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(B0_DIR)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(B0_DIR)/gds.log 2>&1 || { tail -20 $(B0_DIR)/gds.log; rm -f $@; exit 1; }
+	@if grep -q 'ERROR' $(B0_DIR)/gds.log; then echo "gds: the merge reported errors"; rm -f $@; exit 1; fi
+
+signoff-b0: b0
+	signoff run signoff/oakham_encap_b0.toml -D a0_dir=$(A0_DIR) -D b0_dir=$(B0_DIR) --out $(B0_SIGNOFF_OUT)
+
+# The counter must fail on a database over the budget and on one that it cannot read
+touches-bad: $(A0_DIR)/final.odb
+	@mkdir -p $(B0_DIR)/bad
+	$(call run_layout,tests/cases/touch_budget_bad.tcl,$(B0_DIR)/bad/make_bad.log,COUNT_BASE=$(A0_DIR)/final.odb BAD_ODB=$(B0_DIR)/bad/resized.odb)
+	@echo "not a database" > $(B0_DIR)/bad/unreadable.odb
+	@for case in resized:over.the.budget unreadable:cannot.read; do \
+		name=$${case%%:*}; symptom=$${case#*:}; \
+		if $(MAKE) --no-print-directory touches-on ODB=$(B0_DIR)/bad/$$name.odb LOG=$(B0_DIR)/bad/count_$$name.log; then \
+			echo "touches-bad: the counter passed $$name.odb"; exit 1; fi; \
+		if ! grep -q "check: .*$$symptom" $(B0_DIR)/bad/count_$$name.log.out; then \
+			echo "touches-bad: the counter failed on $$name.odb for another reason"; exit 1; fi; \
+		echo "touches-bad: the counter failed on $$name.odb as it must"; \
+	done
+
+touches-on:
+	$(call run_layout,scripts/count_touches.tcl,$(LOG),COUNT_BASE=$(A0_DIR)/final.odb COUNT_ROUNDS=$(ODB))
