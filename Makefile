@@ -303,3 +303,43 @@ touches-bad: $(A0_DIR)/final.odb
 
 touches-on:
 	$(call run_layout,scripts/count_touches.tcl,$(LOG),COUNT_BASE=$(A0_DIR)/final.odb COUNT_ROUNDS=$(ODB))
+
+# Hand-off views
+# Each revision's views are written from its routed database as it stands, which these
+# targets never rebuild: A0 comes from the route target and B0 from its ECO rounds.
+# A database folder must hold final.odb and final.gds, as the B0 rounds leave them in
+# B0_DIR. The floorplan is frozen for B0, so the abstracts of both revisions are held
+# to the A0 die.
+VIEWS_DIR ?= $(BUILD_DIR)/views
+A0_DEF ?= $(A0_DIR)/final.def
+
+.PHONY: views views-a0 views-b0 views-bad
+
+# Views of one database: $(1) database folder, $(2) views folder, $(3) core period
+# Every corner's timing model and SPEF come from a session of their own.
+define write_views
+	@test -f $(1)/final.odb -a -f $(1)/final.gds || { echo "views: $(1) holds no final.odb and final.gds"; exit 1; }
+	@rm -rf $(2) && mkdir -p $(2)/work
+	@echo "views: $(1) into $(2) at $(3) ps"
+	$(call run_layout,flow/views/block.tcl,$(2)/work/block.log,VIEWS_DATABASE=$(1) VIEWS_DIR=$(2))
+	$(call run_layout,flow/views/timing.tcl,$(2)/work/timing_ss.log,VIEWS_DATABASE=$(1) VIEWS_DIR=$(2) VIEWS_CORNER=ss CORE_PERIOD=$(3))
+	$(call run_layout,flow/views/timing.tcl,$(2)/work/timing_tt.log,VIEWS_DATABASE=$(1) VIEWS_DIR=$(2) VIEWS_CORNER=tt CORE_PERIOD=$(3))
+	$(call run_layout,flow/views/timing.tcl,$(2)/work/timing_ff.log,VIEWS_DATABASE=$(1) VIEWS_DIR=$(2) VIEWS_CORNER=ff CORE_PERIOD=$(3))
+	$(call run_layout,flow/views/constraints.tcl,$(2)/work/func.log,VIEWS_DATABASE=$(1) VIEWS_DIR=$(2) VIEWS_MODE=func CORE_PERIOD=$(3))
+	$(call run_layout,flow/views/constraints.tcl,$(2)/work/scan_shift.log,VIEWS_DATABASE=$(1) VIEWS_DIR=$(2) VIEWS_MODE=scan_shift CORE_PERIOD=$(3))
+	@cp $(1)/final.gds $(2)/oakham_encap.gds
+	@echo "views: copied $(1)/final.gds"
+	python3 scripts/check_views.py $(2) $(A0_DEF)
+endef
+
+views: views-a0 views-b0
+
+views-a0:
+	$(call write_views,$(A0_DIR),$(VIEWS_DIR)/a0,980)
+
+views-b0:
+	$(call write_views,$(B0_DIR),$(VIEWS_DIR)/b0,943)
+
+# The check must fail on copies of the A0 views with a renamed port and a wrong size
+views-bad:
+	python3 tests/cases/views_bad.py $(VIEWS_DIR)/a0 $(A0_DEF) $(VIEWS_DIR)/a0_bad
