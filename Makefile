@@ -215,14 +215,16 @@ ci:
 power-sources: $(FLOW_DIR)/final.def
 	python3 scripts/bump_sites.py $(FLOW_DIR)/final.def signoff/oakham_encap_power.toml
 
-# Whole sign-off of the routed A0 database and the project's own checks, outside continuous integration
+# Whole sign-off of A0 and of B0 from its ECO rounds, and the project's own checks, outside continuous integration
 # The own checks run even when the sign-off fails, and either failure fails the target.
-OWN_CHECKS := reports reports-bad scan-sim scan-sim-bad four-state-sim four-state-sim-bad
+OWN_CHECKS := reports reports-bad scan-sim scan-sim-bad four-state-sim four-state-sim-bad touches-bad views views-bad
 
 own-checks: $(OWN_CHECKS)
 
 signoff: route power-sources
-	@status=0; signoff run signoff/oakham_encap.toml || status=1; \
+	@status=0; signoff run signoff/oakham_encap.toml --out $(BUILD_DIR)/signoff_a0 || status=1; \
+	$(MAKE) --no-print-directory b0 || status=1; \
+	signoff run signoff/oakham_encap_b0.toml --out $(BUILD_DIR)/signoff_b0 || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
