@@ -28,7 +28,7 @@ define run_pictures
 endef
 
 
-.PHONY: synth floorplan place pictures clock-tree route route-picture eqcheck early check-floorplan check-floorplan-bad check-floorplan-on ci-flow ci power-sources reports reports-bad own-checks signoff clean-flow force
+.PHONY: synth floorplan place pictures clock-tree route route-picture congestion-picture eqcheck early check-floorplan check-floorplan-bad check-floorplan-on ci-flow ci power-sources reports reports-bad own-checks signoff clean-flow force
 
 # Stage inputs by content
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is redone
@@ -145,13 +145,36 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
 	@grep -E 'ERROR|WARNING' $(FLOW_DIR)/gds.log | sort | uniq -c | head -20 || true
 	@if grep -q 'ERROR' $(FLOW_DIR)/gds.log; then echo "gds: the merge reported errors"; rm -f $@; exit 1; fi
 
-route: $(FLOW_DIR)/final.gds route-picture
+route: $(FLOW_DIR)/final.gds route-picture congestion-picture
 
-# Keep 32 colours, which brings the picture under 150 KB for runs/
+# Merge the cells, the macros and the clock trunk, then name the macros
+# Each highlighted layer keeps only the pixels of its own colour, which drops the die
+# outline that the viewer always draws. The trunk wires are thinner than a pixel at the
+# final size, so they are widened by a pixel on each side first. Keep 32 colours, which
+# brings the picture under 150 KB for runs/.
 route-picture: $(FLOW_DIR)/final.def
 	$(call run_pictures,$(FLOW_DIR)/final.def,flow/route_picture.tcl)
+	@grep '^pictures:' $(FLOW_DIR)/pictures.out
+	@convert \( $(FLOW_DIR)/final_routed_cells.png -channel RGB -evaluate multiply 0.6 +channel \) \
+		\( $(FLOW_DIR)/final_routed_macros.png -separate -delete 1 -swap 0,1 -compose MinusSrc -composite -threshold 20% \
+			-colorspace sRGB -fill '#36598f' -opaque white -transparent black \) -compose Over -composite \
+		\( $(FLOW_DIR)/final_routed_trunk.png -separate -delete 2 -compose MinusSrc -composite -threshold 8% \
+			-morphology Dilate Disk:1 -colorspace sRGB -fill red -opaque white -transparent black \) -compose Over -composite \
+		-resize 800x $(FLOW_DIR)/final_routed.png
+	@python3 flow/label_picture.py $(FLOW_DIR)/final_routed_labels.txt $(FLOW_DIR)/final_routed.png --names
 	@convert $(FLOW_DIR)/final_routed.png -colors 32 $(FLOW_DIR)/final_routed_small.png
 	@echo "pictures: wrote $(FLOW_DIR)/final_routed_small.png"
+
+# Congestion map of the viewer's own global route on the stage's placement
+congestion-picture: $(FLOW_DIR)/7_global_route.odb
+	@echo "pictures: $(FLOW_DIR)/7_global_route.def"
+	@FLOW_DIR=$(FLOW_DIR) CORE_PERIOD=$(FLOW_PERIOD) DEF_FILE=$(FLOW_DIR)/7_global_route.def QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash -threads $(PNR_THREADS) -log $(FLOW_DIR)/7_congestion.log flow/congestion_picture.tcl > $(FLOW_DIR)/7_congestion.out 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/7_congestion.out; exit 1; }
+	@grep '^pictures:' $(FLOW_DIR)/7_congestion.out
+	@python3 flow/label_picture.py $(FLOW_DIR)/7_congestion_labels.txt $(FLOW_DIR)/7_congestion.png --outline
+	@convert $(FLOW_DIR)/7_congestion.png -colors 32 $(FLOW_DIR)/7_congestion.png
+	@echo "pictures: wrote $(FLOW_DIR)/7_congestion.png"
 
 # Equivalence of the placed netlist with the RTL
 eqcheck: $(FLOW_DIR)/5_detail_place.odb
