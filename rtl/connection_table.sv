@@ -4,6 +4,7 @@ module connection_table (
   input  logic         clk,
   input  logic         reset,
   input  logic         stall,
+  input  logic         scan_en,
 
   input  logic         head_valid,
   input  logic         head_hit,
@@ -16,11 +17,13 @@ module connection_table (
   input  logic [27:0]  head_cid,
   input  logic [7:0]   head_conn,
   output logic         pop,
+  output logic         connection_free,
 
   input  logic         walk_valid,
   input  logic         decide_valid,
   input  logic         decide_free,
   output logic         connection_move,
+  output logic         connection_loaded,
   output logic         connection_waiting,
 
   input  logic         mgmt_req,
@@ -53,11 +56,11 @@ module connection_table (
   // Move packets through the stage
   logic connection_valid;
   logic connection_ready;
-  logic connection_free;
 
   // The pop looks only at whether the decide stage is empty, not at the
   // readout, to keep the readout start off the memory address path.
-  assign connection_move = connection_valid && connection_ready && walk_valid && decide_free && !stall;
+  assign connection_loaded = connection_valid && connection_ready;
+  assign connection_move = connection_loaded && walk_valid && decide_free && !stall;
   assign connection_free = !connection_valid || (connection_ready && walk_valid && !decide_valid);
   assign connection_waiting = connection_valid && connection_ready && !walk_valid;
   assign pop = head_valid && connection_free && !stall;
@@ -102,17 +105,34 @@ module connection_table (
 
   assign connection_inner = packet_inner[13:0];
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
+  logic [1:0] descriptor_clk;
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_descriptor_gate
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (head_valid && !stall),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (descriptor_clk[slice])
+    );
+  end
+
+  always_ff @(posedge descriptor_clk[0]) begin
+    if (connection_free) begin
+      connection_qsid <= head_qsid;
+      connection_cid <= head_cid;
+      connection_index <= head_conn;
+    end
+  end
+
+  always_ff @(posedge descriptor_clk[1]) begin
+    if (connection_free) begin
       connection_hit <= head_hit;
       connection_malformed <= head_malformed;
       connection_v6 <= head_v6;
       packet_inner <= head_inner;
       connection_vrf <= head_vrf;
       connection_hlen <= head_hlen;
-      connection_qsid <= head_qsid;
-      connection_cid <= head_cid;
-      connection_index <= head_conn;
     end
   end
 

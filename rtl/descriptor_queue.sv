@@ -7,6 +7,7 @@ module descriptor_queue #(
   input  logic         clk,
   input  logic         reset,
   input  logic         stall,
+  input  logic         scan_en,
 
   input  logic         select_valid,
   input  logic         select_hit,
@@ -18,6 +19,7 @@ module descriptor_queue #(
   input  logic [63:0]  context_word,
 
   input  logic         pop,
+  input  logic         connection_free,
   output logic         head_valid,
   output logic         head_hit,
   output logic         head_malformed,
@@ -66,10 +68,40 @@ module descriptor_queue #(
   assign head_word = queue_empty ? incoming : queue_word[queue_read];
   assign push = select_valid && !stall && !(pop && queue_empty);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_word[queue_write] <= incoming;
+  // Gate each entry by the write pointer
+  // The gates open only while the stall is low, so the bypass test inside takes
+  // connection_free, which is the pop without its stall term.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic              entry_load;
+    logic [1:0]        entry_clk;
+    logic [63:0]       word_low;
+    logic [WIDTH-65:0] word_high;
+
+    assign entry_load = select_valid && !stall && queue_write == 3'(entry);
+
+    for (genvar slice = 0; slice < 2; slice++) begin : g_gate
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (entry_load),
+        .reset     (reset),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk[slice])
+      );
     end
+
+    always_ff @(posedge entry_clk[0]) begin
+      if (!(connection_free && queue_empty)) begin
+        word_low <= incoming[63:0];
+      end
+    end
+
+    always_ff @(posedge entry_clk[1]) begin
+      if (!(connection_free && queue_empty)) begin
+        word_high <= incoming[WIDTH-1:64];
+      end
+    end
+
+    assign queue_word[entry] = {word_high, word_low};
   end
 
   always_ff @(posedge clk) begin

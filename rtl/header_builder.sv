@@ -7,6 +7,8 @@ module header_builder (
   input  logic         scan_en,
 
   input  logic         connection_move,
+  input  logic         connection_loaded,
+  input  logic         walk_valid,
   input  logic         connection_hit,
   input  logic         connection_malformed,
   input  logic         connection_v6,
@@ -38,6 +40,7 @@ module header_builder (
   output logic         decide_oversize,
   output logic [5:0]   decide_header_len,
   input  logic         decide_move,
+  input  logic         decide_ready,
 
   output logic         edit_enable,
   output logic [2:0]   mss_high_beat,
@@ -120,7 +123,6 @@ module header_builder (
   logic         decide_v6;
   logic [15:0]  decide_mtu;
   logic [15:0]  decide_vrf;
-  logic         decide_clk;
 
   assign decide_free = !decide_valid || decide_move;
 
@@ -134,36 +136,78 @@ module header_builder (
     end
   end
 
-  clock_gate u_gate_decide (
-    .clk       (clk),
-    .enable    (connection_move),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (decide_clk)
-  );
+  // Take the decision behind the connection stage's own valid
+  // The gates open only while the stall is low, so the move inside is taken
+  // from decide_ready, which is decide_move without its stall term.
+  logic       decide_load;
+  logic       decide_open;
+  logic [2:0] decide_clk;
 
-  always_ff @(posedge decide_clk) begin
-    if (connection_move) begin
-      decide_drop <= !forward;
-      decide_oversize <= oversize;
-      decide_header_len <= length;
-      decide_dcid <= connection_dcid;
-      decide_dcid_len <= connection_dcid_len;
+  assign decide_load = connection_loaded && !stall;
+  assign decide_open = walk_valid && (!decide_valid || decide_ready);
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_decide_dcid
+    logic        gated_clk;
+    logic [39:0] value;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (decide_load),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (decide_open) begin
+        value <= connection_dcid[40 * slice +: 40];
+      end
+    end
+
+    assign decide_dcid[40 * slice +: 40] = value;
+  end
+
+  for (genvar group = 0; group < 3; group++) begin : g_decide_gate
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (decide_load),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (decide_clk[group])
+    );
+  end
+
+  always_ff @(posedge decide_clk[0]) begin
+    if (decide_open) begin
       decide_qsid_len <= connection_qsid_len;
       decide_cid_len <= connection_cid_len;
       decide_qsid <= connection_qsid;
       decide_cid <= connection_cid;
+    end
+  end
+
+  always_ff @(posedge decide_clk[1]) begin
+    if (decide_open) begin
+      decide_drop <= !forward;
+      decide_oversize <= oversize;
+      decide_header_len <= length;
+      decide_dcid_len <= connection_dcid_len;
       decide_frame_len <= connection_inner + {11'd0, connection_qsid_len} + {11'd0, connection_cid_len};
       decide_index <= connection_index;
+      decide_v6 <= connection_v6;
+      decide_vrf <= connection_vrf;
+      decide_mtu <= mtu_room[15] ? 16'd0 : mtu_room;
+    end
+  end
+
+  always_ff @(posedge decide_clk[2]) begin
+    if (decide_open) begin
       decide_edit <= clamp;
       decide_mss_offset <= walk_mss_offset;
       decide_csum_offset <= walk_csum_offset;
       decide_old_mss <= walk_old_mss;
       decide_new_mss <= connection_mss_clamp;
       decide_old_csum <= walk_old_csum;
-      decide_v6 <= connection_v6;
-      decide_mtu <= mtu_room[15] ? 16'd0 : mtu_room;
-      decide_vrf <= connection_vrf;
     end
   end
 
@@ -195,39 +239,81 @@ module header_builder (
   logic [5:0]   active_header_len;
   logic [7:0]   active_index;
   logic         build_pending;
-  logic         active_clk;
 
-  clock_gate u_gate_active (
-    .clk       (clk),
-    .enable    (decide_move),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (active_clk)
-  );
+  // Start the readout behind the decide stage's own valid
+  logic       active_load;
+  logic [3:0] active_clk;
 
-  always_ff @(posedge active_clk) begin
-    if (decide_move) begin
-      active_dcid <= decide_dcid;
-      active_dcid_len <= decide_dcid_len;
+  assign active_load = decide_valid && !stall;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_active_dcid
+    logic        gated_clk;
+    logic [39:0] value;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (active_load),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (decide_ready) begin
+        value <= decide_dcid[40 * slice +: 40];
+      end
+    end
+
+    assign active_dcid[40 * slice +: 40] = value;
+  end
+
+  for (genvar group = 0; group < 4; group++) begin : g_active_gate
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (active_load),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (active_clk[group])
+    );
+  end
+
+  always_ff @(posedge active_clk[0]) begin
+    if (decide_ready) begin
       active_qsid_len <= decide_qsid_len;
       active_cid_len <= decide_cid_len;
       active_qsid <= decide_qsid;
       active_cid <= decide_cid;
+    end
+  end
+
+  always_ff @(posedge active_clk[1]) begin
+    if (decide_ready) begin
+      active_dcid_len <= decide_dcid_len;
       active_frame_len <= decide_frame_len;
       active_header_len <= decide_header_len;
       active_index <= decide_index;
+      icmp_v6 <= decide_v6;
+      icmp_mtu <= decide_mtu;
+      icmp_vrf <= decide_vrf;
+    end
+  end
+
+  always_ff @(posedge active_clk[2]) begin
+    if (decide_ready) begin
       edit_enable <= decide_edit;
       mss_high_beat <= decide_mss_offset[7:5];
       mss_high_lanes <= 32'd1 << decide_mss_offset[4:0];
       mss_low_beat <= decide_low_at[8:5];
-      mss_low_lanes <= 32'd1 << decide_low_at[4:0];
       csum_beat <= decide_csum_offset[7:5];
       csum_words <= 16'd1 << decide_csum_offset[4:1];
+    end
+  end
+
+  always_ff @(posedge active_clk[3]) begin
+    if (decide_ready) begin
+      mss_low_lanes <= 32'd1 << decide_low_at[4:0];
       new_mss <= decide_new_value;
       csum_sum <= {2'b00, ~decide_old_csum} + {2'b00, ~decide_old_word} + {2'b00, decide_new_word};
-      icmp_v6 <= decide_v6;
-      icmp_mtu <= decide_mtu;
-      icmp_vrf <= decide_vrf;
     end
   end
 
@@ -277,23 +363,46 @@ module header_builder (
                      | ({168'd0, tail} << {active_dcid_len + 5'd1, 3'b000});
 
   // Register the header for the aligner
-  logic header_clk;
+  logic        header_load;
+  logic        header_clk;
+  logic [31:0] header_top;
+
+  assign header_load = build_pending && !stall;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_header
+    logic        gated_clk;
+    logic [63:0] value;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (header_load),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= header_next[64 * slice +: 64];
+    end
+
+    assign header[64 * slice +: 64] = value;
+  end
 
   clock_gate u_gate_header (
     .clk       (clk),
-    .enable    (build_pending && !stall),
+    .enable    (header_load),
     .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (header_clk)
   );
 
   always_ff @(posedge header_clk) begin
-    if (build_pending && !stall) begin
-      header <= header_next;
-      header_len <= active_header_len;
-      header_user <= {active_dcid_len + 5'd1, active_header_len, active_index};
-    end
+    header_top <= header_next[287:256];
+    header_len <= active_header_len;
+    header_user <= {active_dcid_len + 5'd1, active_header_len, active_index};
   end
+
+  assign header[287:256] = header_top;
 
 `ifndef SYNTHESIS
   // Check the walk results of an edited packet

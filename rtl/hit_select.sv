@@ -6,6 +6,7 @@ module hit_select #(
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 stall,
+  input  logic                 scan_en,
 
   input  logic                 probe_valid,
   input  logic [15:0]          probe_vrf,
@@ -45,13 +46,21 @@ module hit_select #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      compare_vrf <= probe_vrf;
-      compare_v6 <= probe_v6;
-      compare_malformed <= probe_malformed;
-      compare_inner <= probe_inner;
-    end
+  logic compare_clk;
+
+  clock_gate u_gate_compare (
+    .clk       (clk),
+    .enable    (probe_valid && !stall),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    compare_vrf <= probe_vrf;
+    compare_v6 <= probe_v6;
+    compare_malformed <= probe_malformed;
+    compare_inner <= probe_inner;
   end
 
   // Pick the lowest hitting way
@@ -84,16 +93,25 @@ module hit_select #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      select_hit <= any_hit;
-      select_bank <= hit_context[9:8];
-      select_hlen <= hit_hlen;
-      select_vrf <= compare_vrf;
-      select_v6 <= compare_v6;
-      select_malformed <= compare_malformed;
-      select_inner <= compare_inner;
-    end
+  // Hold the selection fields between packets, since they are read only with select_valid
+  logic select_clk;
+
+  clock_gate u_gate_select (
+    .clk       (clk),
+    .enable    (compare_valid && !stall),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_hit <= any_hit;
+    select_bank <= hit_context[9:8];
+    select_hlen <= hit_hlen;
+    select_vrf <= compare_vrf;
+    select_v6 <= compare_v6;
+    select_malformed <= compare_malformed;
+    select_inner <= compare_inner;
   end
 
 endmodule

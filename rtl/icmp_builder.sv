@@ -3,6 +3,7 @@
 module icmp_builder (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   // First beats of a dropped oversized packet
   input  logic         icmp_beat_valid,
@@ -165,22 +166,59 @@ module icmp_builder (
   assign last_header_word = (word_index == header_words - 4'd1);
 
   // Capture the quoted bytes, with four bytes of the ICMPv4 header ahead of them
-  always_ff @(posedge clk) begin
-    if (beat_taken_first) begin
+  // icmp_beat_valid carries the stall, so it opens the gates and the tests inside
+  // leave it out.
+  logic         take_first;
+  logic         take_rest;
+  logic [543:0] body_first;
+  logic [543:0] body_rest;
+  logic         fields_clk;
+
+  assign take_first = icmp_beat_first && state == IDLE;
+  assign take_rest = !icmp_beat_first && state == COLLECT;
+  assign body_first = icmp_v6 ? {288'd0, beat_masked} : {256'd0, beat_masked, icmp_mtu[7:0], icmp_mtu[15:8], 16'd0};
+  assign body_rest = is_v6 ? {body[543:512], beat_masked, body[255:0]} : {beat_masked, body[287:0]};
+
+  for (genvar slice = 0; slice < 9; slice++) begin : g_body
+    localparam int BITS = slice < 8 ? 64 : 32;
+
+    logic            gated_clk;
+    logic [BITS-1:0] value;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (icmp_beat_valid),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (take_first)
+        value <= body_first[64 * slice +: BITS];
+      else if (take_rest)
+        value <= body_rest[64 * slice +: BITS];
+    end
+
+    assign body[64 * slice +: BITS] = value;
+  end
+
+  clock_gate u_gate_fields (
+    .clk       (clk),
+    .enable    (icmp_beat_valid),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    if (take_first) begin
       is_v6 <= icmp_v6;
       mtu   <= icmp_mtu;
       vrf   <= icmp_vrf;
-      if (icmp_v6)
-        body <= {288'd0, beat_masked};
-      else
-        body <= {256'd0, beat_masked, icmp_mtu[7:0], icmp_mtu[15:8], 16'd0};
       quote_length <= keep_count(icmp_beat_keep);
     end
-    else if (beat_taken_rest) begin
-      if (is_v6)
-        body[511:256] <= beat_masked;
-      else
-        body[543:288] <= beat_masked;
+    else if (take_rest) begin
       quote_length <= 7'd32 + keep_count(icmp_beat_keep);
     end
   end

@@ -57,24 +57,43 @@ module lookup_hash #(
   assign lookup_read = key_valid && !key_malformed && !stall;
 
   // Register the probe for the compare
+  logic probe_load;
   logic probe_clk;
+
+  assign probe_load = key_valid && !stall;
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_probe_key
+    logic        gated_clk;
+    logic [63:0] value;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (probe_load),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= key[64 * slice +: 64];
+    end
+
+    assign probe_key[64 * slice +: 64] = value;
+  end
 
   clock_gate u_gate_probe (
     .clk       (clk),
-    .enable    (key_valid && !stall),
+    .enable    (probe_load),
     .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (probe_clk)
   );
 
   always_ff @(posedge probe_clk) begin
-    if (key_valid && !stall) begin
-      probe_key <= key;
-      probe_vrf <= key_vrf;
-      probe_v6 <= key_v6;
-      probe_malformed <= key_malformed;
-      probe_inner <= key_inner;
-    end
+    probe_vrf <= key_vrf;
+    probe_v6 <= key_v6;
+    probe_malformed <= key_malformed;
+    probe_inner <= key_inner;
   end
 
   always_ff @(posedge clk) begin

@@ -4,8 +4,10 @@ module lookup_way (
   input  logic         clk,
   input  logic         reset,
   input  logic         stall,
+  input  logic         scan_en,
 
   input  logic         lookup_read,
+  input  logic         probe_valid,
   input  logic [7:0]   hash,
   input  logic [127:0] probe_key,
   input  logic [15:0]  probe_vrf,
@@ -105,11 +107,19 @@ module lookup_way (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      match_context <= held_valid ? held_context : entry_rdata[26:17];
-      match_hlen <= held_valid ? held_hlen : entry_rdata[31:27];
-    end
+  logic match_clk;
+
+  clock_gate u_gate_match (
+    .clk       (clk),
+    .enable    (probe_valid && !stall),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
+    match_context <= held_valid ? held_context : entry_rdata[26:17];
+    match_hlen <= held_valid ? held_hlen : entry_rdata[31:27];
   end
 
 endmodule

@@ -4,6 +4,7 @@ module mss_editor (
   input  logic         clk,
   input  logic         reset,
   input  logic         stall,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic         in_first,
   input  logic         in_last,
@@ -56,17 +57,30 @@ module mss_editor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && first_beat) begin
-      packet_mss_high_beat <= mss_high_beat;
-      packet_mss_high_lanes <= mss_high_lanes;
-      packet_mss_low_beat <= mss_low_beat;
-      packet_mss_low_lanes <= mss_low_lanes;
-      packet_csum_beat <= csum_beat;
-      packet_csum_words <= csum_words;
-      packet_new_mss <= new_mss;
-      packet_new_csum <= ~folded_twice;
-    end
+  logic [1:0] packet_clk;
+
+  for (genvar group = 0; group < 2; group++) begin : g_packet_gate
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (first_beat && !stall),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (packet_clk[group])
+    );
+  end
+
+  always_ff @(posedge packet_clk[0]) begin
+    packet_mss_high_beat <= mss_high_beat;
+    packet_mss_high_lanes <= mss_high_lanes;
+    packet_mss_low_beat <= mss_low_beat;
+    packet_csum_beat <= csum_beat;
+    packet_csum_words <= csum_words;
+  end
+
+  always_ff @(posedge packet_clk[1]) begin
+    packet_mss_low_lanes <= mss_low_lanes;
+    packet_new_mss <= new_mss;
+    packet_new_csum <= ~folded_twice;
   end
 
   // Count the beats of the packet
@@ -157,11 +171,40 @@ module mss_editor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && in_valid) begin
-      out_data <= edited_data;
-      out_keep <= in_keep;
+  logic out_load;
+  logic keep_clk;
+
+  assign out_load = in_valid && !stall;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_out_data
+    logic        gated_clk;
+    logic [63:0] value;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (out_load),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= edited_data[64 * slice +: 64];
     end
+
+    assign out_data[64 * slice +: 64] = value;
+  end
+
+  clock_gate u_gate_keep (
+    .clk       (clk),
+    .enable    (out_load),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (keep_clk)
+  );
+
+  always_ff @(posedge keep_clk) begin
+    out_keep <= in_keep;
   end
 
 `ifndef SYNTHESIS

@@ -209,7 +209,9 @@ module oakham_encap #(
       .clk              (clk),
       .reset            (core_reset),
       .stall            (stall),
+      .scan_en          (scan_en),
       .lookup_read      (lookup_read),
+      .probe_valid      (probe_valid),
       .hash             (hash[w]),
       .probe_key        (probe_key),
       .probe_vrf        (probe_vrf),
@@ -244,6 +246,7 @@ module oakham_encap #(
     .clk              (clk),
     .reset            (core_reset),
     .stall            (stall),
+    .scan_en          (scan_en),
     .probe_valid      (probe_valid),
     .probe_vrf        (probe_vrf),
     .probe_v6         (probe_v6),
@@ -292,6 +295,7 @@ module oakham_encap #(
 
   // Queue descriptors and admit by credit
   logic        pop;
+  logic        connection_free;
   logic        head_valid;
   logic        head_hit;
   logic        head_malformed;
@@ -309,6 +313,7 @@ module oakham_encap #(
     .clk               (clk),
     .reset             (core_reset),
     .stall             (stall),
+    .scan_en           (scan_en),
     .select_valid      (select_valid),
     .select_hit        (select_hit),
     .select_hlen       (select_hlen),
@@ -318,6 +323,7 @@ module oakham_encap #(
     .select_inner      (select_inner),
     .context_word      (context_word),
     .pop               (pop),
+    .connection_free   (connection_free),
     .head_valid        (head_valid),
     .head_hit          (head_hit),
     .head_malformed    (head_malformed),
@@ -351,6 +357,7 @@ module oakham_encap #(
   logic         decide_valid;
   logic         decide_free;
   logic         connection_move;
+  logic         connection_loaded;
   logic         connection_waiting;
   logic         connection_hit;
   logic         connection_malformed;
@@ -375,6 +382,7 @@ module oakham_encap #(
     .clk                    (clk),
     .reset                  (core_reset),
     .stall                  (stall),
+    .scan_en                (scan_en),
     .head_valid             (head_valid),
     .head_hit               (head_hit),
     .head_malformed         (head_malformed),
@@ -386,10 +394,12 @@ module oakham_encap #(
     .head_cid               (head_cid),
     .head_conn              (head_conn),
     .pop                    (pop),
+    .connection_free        (connection_free),
     .walk_valid             (walk_valid),
     .decide_valid           (decide_valid),
     .decide_free            (decide_free),
     .connection_move        (connection_move),
+    .connection_loaded      (connection_loaded),
     .connection_waiting     (connection_waiting),
     .mgmt_req               (conn_mgmt_req),
     .mgmt_we                (conn_mgmt_we),
@@ -422,6 +432,7 @@ module oakham_encap #(
   logic         decide_oversize;
   logic [5:0]   decide_header_len;
   logic         decide_move;
+  logic         decide_ready;
   logic         readout_idle;
   logic         edit_enable;
   logic [2:0]   mss_high_beat;
@@ -451,6 +462,8 @@ module oakham_encap #(
     .stall                  (stall),
     .scan_en                (scan_en),
     .connection_move        (connection_move),
+    .connection_loaded      (connection_loaded),
+    .walk_valid             (walk_valid),
     .connection_hit         (connection_hit),
     .connection_malformed   (connection_malformed),
     .connection_v6          (connection_v6),
@@ -480,6 +493,7 @@ module oakham_encap #(
     .decide_oversize        (decide_oversize),
     .decide_header_len      (decide_header_len),
     .decide_move            (decide_move),
+    .decide_ready           (decide_ready),
     .edit_enable            (edit_enable),
     .mss_high_beat          (mss_high_beat),
     .mss_high_lanes         (mss_high_lanes),
@@ -536,6 +550,7 @@ module oakham_encap #(
     .decide_oversize   (decide_oversize),
     .decide_header_len (decide_header_len),
     .decide_move       (decide_move),
+    .decide_ready      (decide_ready),
     .readout_idle      (readout_idle),
     .beat_valid        (beat_valid),
     .beat_first        (beat_first),
@@ -568,6 +583,7 @@ module oakham_encap #(
     .clk            (clk),
     .reset          (core_reset),
     .stall          (stall),
+    .scan_en        (scan_en),
     .in_valid       (beat_valid),
     .in_first       (beat_first),
     .in_last        (beat_last),
@@ -602,6 +618,7 @@ module oakham_encap #(
     .clk           (clk),
     .reset         (core_reset),
     .stall         (stall),
+    .scan_en       (scan_en),
     .in_valid      (edit_valid),
     .in_first      (edit_first),
     .in_last       (edit_last),
@@ -655,6 +672,7 @@ module oakham_encap #(
   icmp_builder u_icmp (
     .clk              (clk),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .icmp_beat_valid  (icmp_beat_valid),
     .icmp_beat_first  (icmp_beat_first),
     .icmp_beat_last   (icmp_beat_last),

@@ -4,6 +4,7 @@ module payload_aligner (
   input  logic         clk,
   input  logic         reset,
   input  logic         stall,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic         in_first,
   input  logic         in_last,
@@ -48,10 +49,18 @@ module payload_aligner (
   assign first_beat = in_valid && in_first;
 
   // Hold the rotate amount for the packet
-  always_ff @(posedge clk) begin
-    if (!stall && first_beat) begin
-      packet_shift <= in_header_len[4:0];
-    end
+  logic first_clk;
+
+  clock_gate u_gate_first (
+    .clk       (clk),
+    .enable    (first_beat && !stall),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    packet_shift <= in_header_len[4:0];
   end
 
   assign shift = in_first ? in_header_len[4:0] : packet_shift;
@@ -90,30 +99,71 @@ module payload_aligner (
   end
 
   // Take every lane from the carry while no beat enters, so that the merged
-  // beat of the next cycle is the flush beat without a further mux.
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      stage_carry_lanes <= in_valid ? carry_lanes : 32'hffff_ffff;
-    end
+  // beat of the next cycle is the flush beat without a further mux. This
+  // register changes between beats, so its gate follows the stall alone.
+  logic lanes_clk;
+
+  clock_gate u_gate_lanes (
+    .clk       (clk),
+    .enable    (!stall),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (lanes_clk)
+  );
+
+  always_ff @(posedge lanes_clk) begin
+    stage_carry_lanes <= in_valid ? carry_lanes : 32'hffff_ffff;
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && in_valid) begin
-      stage_first <= in_first;
-      stage_last <= in_last;
-      stage_bad <= in_bad;
-      stage_spill <= carry_lanes[0] && rotated_keep[0];
-      stage_data <= rotate_4;
-      stage_fine_shift <= shift[1:0];
-      stage_keep <= carry_lanes | rotated_keep;
-      stage_flush_keep <= carry_lanes & rotated_keep;
+  logic       stage_load;
+  logic [1:0] stage_clk;
+
+  assign stage_load = in_valid && !stall;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_stage_data
+    logic        gated_clk;
+    logic [63:0] value;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_load),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= rotate_4[64 * slice +: 64];
     end
+
+    assign stage_data[64 * slice +: 64] = value;
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && first_beat) begin
-      stage_user <= in_user;
-    end
+  for (genvar group = 0; group < 2; group++) begin : g_stage_gate
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_load),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[group])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
+    stage_first <= in_first;
+    stage_last <= in_last;
+    stage_bad <= in_bad;
+    stage_spill <= carry_lanes[0] && rotated_keep[0];
+    stage_fine_shift <= shift[1:0];
+    stage_keep <= carry_lanes | rotated_keep;
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    stage_flush_keep <= carry_lanes & rotated_keep;
+  end
+
+  always_ff @(posedge first_clk) begin
+    stage_user <= in_user;
   end
 
   // Rotate by 2 and 1 bytes
@@ -165,37 +215,96 @@ module payload_aligner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (first_beat) begin
-        carry <= header_residue;
-        pending <= in_header[255:0];
-        pending_keep <= 32'hffff_ffff;
-        pending_last <= 1'b0;
-      end else if (stage_valid) begin
-        carry <= rotated;
-        pending <= merged;
-        pending_keep <= stage_keep;
-        pending_last <= beat_ends;
-      end
+  logic carry_load;
+  logic pending_clk;
+  logic last_clk;
+
+  assign carry_load = (first_beat || stage_valid) && !stall;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_carry
+    logic        gated_clk;
+    logic [63:0] value;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (carry_load),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= first_beat ? header_residue[64 * slice +: 64] : rotated[64 * slice +: 64];
     end
+
+    assign carry[64 * slice +: 64] = value;
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && stage_valid && stage_last) begin
-      last_bad <= stage_bad;
-      flush_keep <= stage_flush_keep;
+  for (genvar slice = 0; slice < 4; slice++) begin : g_pending
+    logic        gated_clk;
+    logic [63:0] value;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (carry_load),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= first_beat ? in_header[64 * slice +: 64] : merged[64 * slice +: 64];
     end
+
+    assign pending[64 * slice +: 64] = value;
+  end
+
+  clock_gate u_gate_pending (
+    .clk       (clk),
+    .enable    (carry_load),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_keep <= first_beat ? 32'hffff_ffff : stage_keep;
+    pending_last <= first_beat ? 1'b0 : beat_ends;
+  end
+
+  clock_gate u_gate_last (
+    .clk       (clk),
+    .enable    (stage_valid && stage_last && !stall),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    last_bad <= stage_bad;
+    flush_keep <= stage_flush_keep;
   end
 
   // Register the output beat
-  always_ff @(posedge clk) begin
+  // The valid, keep, last and user bits change between beats, so their gate
+  // follows the stall alone.
+  logic output_clk;
+
+  clock_gate u_gate_output (
+    .clk       (clk),
+    .enable    (!stall),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (reset) begin
       out_valid <= 1'b0;
       out_keep <= 32'd0;
       out_last <= 1'b0;
       out_user <= 20'd0;
-    end else if (!stall) begin
+    end else begin
       out_valid <= pending_valid || stage_valid || flush_valid;
       if (pending_valid) begin
         out_keep <= pending_keep;
@@ -212,10 +321,27 @@ module payload_aligner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && (pending_valid || stage_valid || flush_valid)) begin
-      out_data <= pending_valid ? pending : merged;
+  logic out_load;
+
+  assign out_load = (pending_valid || stage_valid || flush_valid) && !stall;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_out_data
+    logic        gated_clk;
+    logic [63:0] value;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (out_load),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= pending_valid ? pending[64 * slice +: 64] : merged[64 * slice +: 64];
     end
+
+    assign out_data[64 * slice +: 64] = value;
   end
 
 `ifndef SYNTHESIS

@@ -21,6 +21,7 @@ module payload_buffer (
   input  logic         decide_oversize,
   input  logic [5:0]   decide_header_len,
   output logic         decide_move,
+  output logic         decide_ready,
   output logic         readout_idle,
 
   output logic         beat_valid,
@@ -110,12 +111,29 @@ module payload_buffer (
 
   assign end_push = end_valid && !stall;
 
-  always_ff @(posedge clk) begin
-    if (end_push) begin
-      end_slot[end_write] <= last_slot;
-      end_bytes[end_write] <= end_count;
-      end_flag_bad[end_write] <= end_bad;
+  for (genvar entry = 0; entry < END_DEPTH; entry++) begin : g_end
+    logic       gated_clk;
+    logic [5:0] slot;
+    logic [5:0] bytes;
+    logic       bad;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (end_push && end_write == 3'(entry)),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      slot <= last_slot;
+      bytes <= end_count;
+      bad <= end_bad;
     end
+
+    assign end_slot[entry] = slot;
+    assign end_bytes[entry] = bytes;
+    assign end_flag_bad[entry] = bad;
   end
 
   always_ff @(posedge clk) begin
@@ -151,7 +169,8 @@ module payload_buffer (
   logic [1:0] spill_beats;
 
   assign available = read_pointer != visible_pointer;
-  assign start = !active_valid && gap == 2'd0 && decide_valid && available && !stall;
+  assign decide_ready = !active_valid && gap == 2'd0 && decide_valid && available;
+  assign start = decide_ready && !stall;
   assign read = (start || active_valid) && available && !stall;
   assign read_last = end_fill != 4'd0 && end_slot[end_read] == read_pointer[5:0];
   assign end_pop = read && read_last;
