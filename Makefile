@@ -28,7 +28,7 @@ define run_pictures
 endef
 
 
-.PHONY: synth floorplan place pictures clock-tree route route-picture congestion-picture eqcheck early check-floorplan check-floorplan-bad check-floorplan-on ci-flow ci power-sources reports reports-bad own-checks signoff clean-flow force
+.PHONY: synth floorplan place pictures clock-tree route route-picture congestion-picture equivalence early check-floorplan check-floorplan-bad check-floorplan-on ci-flow ci power-sources reports reports-bad own-checks signoff clean-flow force
 
 # Stage inputs by content
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is redone
@@ -177,8 +177,8 @@ congestion-picture: $(FLOW_DIR)/7_global_route.odb
 	@echo "pictures: wrote $(FLOW_DIR)/7_congestion.png"
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: $(FLOW_DIR)/5_detail_place.odb
-	$(call run_equivalence,$(BUILD_DIR)/eqcheck,$(NETLIST),$(FLOW_DIR)/5_detail_place.v,$(SYNTH_DIR)/stages)
+equivalence: $(FLOW_DIR)/5_detail_place.odb
+	$(call run_equivalence,$(BUILD_DIR)/equivalence,$(NETLIST),$(FLOW_DIR)/5_detail_place.v,$(SYNTH_DIR)/stages)
 
 # Constraints and taps before routing, on the placed DEF
 early: $(EARLY_DEF)
@@ -202,7 +202,7 @@ check-floorplan-on:
 ci-flow: $(FLOW_DIR)/5_detail_place.odb
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-bad
-	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 
 clean-flow:
