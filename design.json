@@ -8,6 +8,7 @@
     "rtl/sram_256x64.sv",
     "rtl/sram_128x64.sv",
     "rtl/sram_64x64.sv",
+    "rtl/beat_scan.sv",
     "rtl/ingress_parser.sv",
     "rtl/lookup_hash.sv",
     "rtl/lookup_way.sv",

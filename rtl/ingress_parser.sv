@@ -54,13 +54,17 @@ module ingress_parser (
 
   localparam int WALK_DEPTH = 6;
   localparam int RESULT_DEPTH = 8;
+  localparam int START_DEPTH = 4;
 
-  localparam logic [2:0] WALK_IDLE = 3'd0;
-  localparam logic [2:0] WALK_EXT  = 3'd1;
-  localparam logic [2:0] WALK_TCP  = 3'd2;
-  localparam logic [2:0] WALK_OPT  = 3'd3;
-  localparam logic [2:0] WALK_SKIP = 3'd4;
-  localparam logic [2:0] WALK_ITEM = 3'd5;
+  localparam logic [1:0] START_NONE   = 2'd0;
+  localparam logic [1:0] START_HEADER = 2'd1;
+  localparam logic [1:0] START_FIELD  = 2'd2;
+  localparam logic [1:0] START_PASS   = 2'd3;
+
+  localparam logic [1:0] CLASS_GENERIC  = 2'd0;
+  localparam logic [1:0] CLASS_FRAGMENT = 2'd1;
+  localparam logic [1:0] CLASS_FIELD    = 2'd2;
+  localparam logic [1:0] CLASS_OPTION   = 2'd3;
 
   // Register the input beat
   logic         ready_q;
@@ -271,705 +275,774 @@ module ingress_parser (
   end
 
   // Find where the walk starts
-  logic [2:0] start_state;
+  // The walk never reads beat 0, since the first TCP field lies at byte 32 or
+  // later and the first extension header at byte 40.
+  logic [1:0] start_kind;
+  logic [2:0] start_index;
   logic [7:0] start_position;
 
   always_comb begin
-    start_state = WALK_SKIP;
-    start_position = 8'd40;
-    if (field_version == 4'd4 && field_ihl >= 4'd5 && in_data[79:72] == 8'd6
-        && in_data[52:48] == 5'd0 && in_data[63:56] == 8'd0) begin
-      start_state = WALK_TCP;
-      start_position = {2'b00, field_ihl, 2'b00};
+    start_kind = START_NONE;
+    start_index = 3'd0;
+    start_position = 8'd0;
+    // One-beat packets carry no TCP field
+    if (in_last) begin
+      start_kind = START_NONE;
+    end else if (field_version == 4'd4 && field_ihl >= 4'd5 && in_data[79:72] == 8'd6
+                 && in_data[52:48] == 5'd0 && in_data[63:56] == 8'd0) begin
+      if (field_ihl <= 4'd12) begin
+        start_kind = START_FIELD;
+        start_index = 3'(field_ihl - 4'd5);
+        start_position = {2'b00, field_ihl, 2'b00} + 8'd12;
+      end else begin
+        start_kind = START_PASS;
+        start_index = 3'(field_ihl - 4'd13);
+        start_position = 8'd32;
+      end
     end else if (field_v6 && in_data[55:48] == 8'd6) begin
-      start_state = WALK_TCP;
-    end else if (field_v6) begin
-      start_state = WALK_EXT;
+      start_kind = START_FIELD;
+      start_index = 3'd5;
+      start_position = 8'd52;
+    end else if (field_v6 && (in_data[55:48] == 8'd0 || in_data[55:48] == 8'd43 || in_data[55:48] == 8'd60)) begin
+      start_kind = START_HEADER;
+      start_index = 3'd2;
+      start_position = 8'd40;
+    end else if (field_v6 && in_data[55:48] == 8'd44) begin
+      start_kind = START_HEADER;
+      start_index = 3'd3;
+      start_position = 8'd40;
     end
   end
 
-  // Queue beats for the walk
-  function automatic logic [2:0] wrap(input logic [2:0] index, input logic [1:0] step);
-    logic [3:0] sum;
-    sum = {1'b0, index} + {2'b00, step};
-    return sum >= 4'(WALK_DEPTH) ? 3'(sum - 4'(WALK_DEPTH)) : sum[2:0];
+  // Queue beats 1 to 4 for the walk
+  function automatic logic [WALK_DEPTH-1:0] rotate(input logic [WALK_DEPTH-1:0] hot);
+    return {hot[WALK_DEPTH-2:0], hot[WALK_DEPTH-1]};
   endfunction
 
-  logic [WALK_DEPTH-1:0][255:0] queue_data;
-  logic [WALK_DEPTH-1:0][5:0]   queue_count;
-  logic [WALK_DEPTH-1:0]        queue_end;
-  logic [WALK_DEPTH-1:0][2:0]   queue_index;
-  logic [WALK_DEPTH-1:0][2:0]   queue_state;
-  logic [WALK_DEPTH-1:0][7:0]   queue_position;
-  logic [WALK_DEPTH-1:0][7:0]   queue_next_header;
-  logic [2:0]                   queue_write;
-  logic [2:0]                   queue_fill;
-  logic [WALK_DEPTH-1:0]        head_select;
-  logic [WALK_DEPTH-1:0]        next_select;
-  logic                         queue_push;
-  logic [1:0]                   queue_pop;
-  logic [2:0]                   queue_fill_pushed;
-  logic [2:0]                   queue_fill_less_one;
-  logic [2:0]                   queue_fill_less_two;
+  logic [WALK_DEPTH-1:0][255:0]      queue_data;
+  logic [WALK_DEPTH-1:0][5:0]        queue_count;
+  logic [WALK_DEPTH-1:0]             queue_end;
+  logic [WALK_DEPTH-1:0][6:0]        queue_tag;
+  logic [WALK_DEPTH-1:0]             queue_lap;
+  logic [WALK_DEPTH-1:0]             queue_live;
+  logic [WALK_DEPTH-1:0]             queue_scanned;
+  logic [WALK_DEPTH-1:0][7:0][10:0]  queue_header;
+  logic [WALK_DEPTH-1:0][31:0][8:0]  queue_option;
+  logic [WALK_DEPTH-1:0][7:0][2:0]   queue_field;
+  logic [WALK_DEPTH-1:0][6:0]        queue_pend_landing;
+  logic [WALK_DEPTH-1:0]             queue_pend_bad;
+  logic [WALK_DEPTH-1:0]             queue_pend_four;
+  logic [2:0]                        queue_write;
+  logic                              write_lap;
+  logic [2:0]                        queue_fill;
+  logic [WALK_DEPTH-1:0]             queue_release;
+  logic [2:0]                        release_count;
+  logic                              queue_push;
+  logic [3:0]                        in_packet;
 
-  assign queue_push = in_valid && !stall && in_index < 11'd5;
+  assign queue_push = in_valid && !stall && in_index[10:3] == 8'd0 && in_index[2:0] != 3'd0 && in_index[2:0] < 3'd5;
 
-  // Form every fill ahead of the pop, which comes late from the walk step
-  assign queue_fill_pushed = queue_fill + 3'(queue_push);
-  assign queue_fill_less_one = queue_fill_pushed - 3'd1;
-  assign queue_fill_less_two = queue_fill_pushed - 3'd2;
+  // Decide the TCP step at each place where a TCP data offset byte can stand
+  // Each entry is {stop, syn, too deep}. A header ending beyond byte 159 is too
+  // deep, and a data offset of 5 or less leaves no options to walk.
+  logic [7:0][2:0] field_table;
+
+  always_comb begin
+    logic [7:0] place;
+    logic [7:0] room;
+    logic [3:0] offset;
+    logic       syn;
+    logic       deep;
+    for (int f = 0; f < 8; f++) begin
+      place = {in_index[2:0], 5'(4 * f)};
+      room = (8'd172 - place) >> 2;
+      offset = in_data[32 * f + 4 +: 4];
+      syn = in_data[32 * f + 9] && keep_count > 6'(4 * f + 1);
+      deep = syn && {4'd0, offset} > room;
+      field_table[f] = {!syn || deep || offset <= 4'd5, syn, deep};
+    end
+  end
+
+  // Scan the beat as it is queued
+  logic [7:0][10:0] scan_header;
+  logic [6:0]       scan_pend_landing;
+  logic             scan_pend_bad;
+  logic             scan_pend_four;
+  logic [31:0][8:0] scan_option;
+  logic             scan_pending;
+  logic [2:0]       scan_slot;
+
+  beat_scan u_scan (
+    .clk          (clk),
+    .push         (queue_push),
+    .data         (in_data),
+    .keep         (in_keep),
+    .header_table (scan_header),
+    .pend_landing (scan_pend_landing),
+    .pend_bad     (scan_pend_bad),
+    .pend_four    (scan_pend_four),
+    .option_table (scan_option)
+  );
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue_data[queue_write] <= in_data;
       queue_count[queue_write] <= keep_count;
-      queue_end[queue_write] <= in_last || in_index == 11'd4;
-      queue_index[queue_write] <= in_index[2:0];
-      queue_state[queue_write] <= start_state;
-      queue_position[queue_write] <= start_position;
-      queue_next_header[queue_write] <= in_data[55:48];
+      queue_end[queue_write] <= in_last || in_index[2:0] == 3'd4;
+      queue_tag[queue_write] <= {in_packet, in_index[2:0]};
+      queue_lap[queue_write] <= write_lap;
+      queue_header[queue_write] <= scan_header;
+      queue_field[queue_write] <= field_table;
+      queue_pend_landing[queue_write] <= scan_pend_landing;
+      queue_pend_bad[queue_write] <= scan_pend_bad;
+      queue_pend_four[queue_write] <= scan_pend_four;
+      scan_slot <= queue_write;
+    end
+    if (scan_pending) begin
+      queue_option[scan_slot] <= scan_option;
+    end
+  end
+
+  // Count packets and slots
+  always_comb begin
+    release_count = '0;
+    for (int s = 0; s < WALK_DEPTH; s++) begin
+      release_count = release_count + 3'(queue_release[s]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_write <= '0;
+      write_lap <= 1'b0;
       queue_fill <= '0;
+      queue_live <= '0;
+      queue_scanned <= '0;
+      scan_pending <= 1'b0;
+      in_packet <= '0;
     end else begin
-      if (queue_push) begin
-        queue_write <= wrap(queue_write, 2'd1);
+      scan_pending <= queue_push;
+      queue_fill <= queue_fill + 3'(queue_push) - release_count;
+      for (int s = 0; s < WALK_DEPTH; s++) begin
+        if (queue_push && queue_write == 3'(s)) begin
+          queue_live[s] <= 1'b1;
+          queue_scanned[s] <= 1'b0;
+        end else begin
+          if (queue_release[s]) begin
+            queue_live[s] <= 1'b0;
+          end
+          if (scan_pending && scan_slot == 3'(s)) begin
+            queue_scanned[s] <= 1'b1;
+          end
+        end
       end
-      case (queue_pop)
-        2'd1: queue_fill <= queue_fill_less_one;
-        2'd2: queue_fill <= queue_fill_less_two;
-        default: queue_fill <= queue_fill_pushed;
+      if (queue_push) begin
+        queue_write <= queue_write == 3'(WALK_DEPTH - 1) ? 3'd0 : queue_write + 3'd1;
+        write_lap <= write_lap ^ (queue_write == 3'(WALK_DEPTH - 1));
+      end
+      if (in_valid && !stall && in_last) begin
+        in_packet <= in_packet + 4'd1;
+      end
+    end
+  end
+
+  // Queue the start of each packet
+  logic [START_DEPTH-1:0][1:0] start_kinds;
+  logic [START_DEPTH-1:0][2:0] start_indexes;
+  logic [START_DEPTH-1:0][7:0] start_positions;
+  logic [START_DEPTH-1:0][2:0] start_slots;
+  logic [START_DEPTH-1:0]      start_laps;
+  logic [1:0]                  start_read;
+  logic [1:0]                  start_write;
+  logic [2:0]                  start_count;
+  logic                        start_push;
+  logic                        start_pop;
+
+  assign start_push = in_valid && in_first && !stall;
+
+  always_ff @(posedge clk) begin
+    if (start_push) begin
+      start_kinds[start_write] <= start_kind;
+      start_indexes[start_write] <= start_index;
+      start_positions[start_write] <= start_position;
+      start_slots[start_write] <= queue_write;
+      start_laps[start_write] <= write_lap;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_read <= '0;
+      start_write <= '0;
+      start_count <= '0;
+    end else begin
+      if (start_push) begin
+        start_write <= start_write + 2'd1;
+      end
+      if (start_pop) begin
+        start_read <= start_read + 2'd1;
+      end
+      start_count <= start_count + 3'(start_push) - 3'(start_pop);
+    end
+  end
+
+  // Decode the oldest start for the walk
+  logic                  head_valid;
+  logic                  head_walks;
+  logic [1:0]            head_kind;
+  logic [WALK_DEPTH-1:0] head_slot;
+  logic                  head_lap;
+  logic [7:0]            head_header;
+  logic [7:0]            head_field;
+  logic [7:0]            head_position;
+  logic [7:0]            head_target;
+
+  assign head_valid = start_count != 3'd0;
+  assign head_kind = start_kinds[start_read];
+  assign head_walks = head_kind != START_NONE;
+  assign head_position = start_positions[start_read];
+  assign head_lap = start_laps[start_read];
+  assign head_target = {3'b010, start_indexes[start_read], 2'b00};
+
+  always_comb begin
+    head_slot = '0;
+    head_slot[start_slots[start_read]] = 1'b1;
+    head_header = '0;
+    head_header[start_indexes[start_read]] = head_kind == START_HEADER;
+    head_field = '0;
+    head_field[start_indexes[start_read]] = head_kind == START_FIELD;
+  end
+
+  // Walk state
+  // The walk stands in one table of one slot at a time: an option offset, an
+  // extension header entry, a TCP field place (byte 4f of the beat) or a pass
+  // across a beat. Each is kept one-hot, and the position in the packet is
+  // kept beside it for the compares, so that a step is a select. A pass target
+  // counts from the beat before the one that the walk stands in.
+  logic [WALK_DEPTH-1:0] walk_slot;
+  logic                  walk_lap;
+  logic [3:0]            walk_packet;
+  logic [7:0]            walk_position;
+  logic                  walk_idle;
+  logic                  walk_in_option;
+  logic                  walk_in_header;
+  logic                  walk_in_field;
+  logic                  walk_in_pass;
+  logic [7:0]            walk_field;
+  logic [7:0]            walk_target;
+  logic [1:0]            walk_class;
+  logic [7:0]            walk_option_end;
+  logic                  walk_syn_flag;
+  logic [7:0]            walk_csum_position;
+  logic [15:0]           walk_csum_value;
+  logic                  walk_csum_late;
+
+  // Keep the selects of the table entries decoded for each slot, and a copy of
+  // the slot for the MSS window, so that every select line drives one entry.
+  logic [WALK_DEPTH-1:0][31:0] option_select;
+  logic [WALK_DEPTH-1:0][7:0]  header_select;
+  logic [WALK_DEPTH-1:0][7:0]  field_select;
+  logic [WALK_DEPTH-1:0]       window_slot;
+
+  // Find the slot that the walk needs and the one after it
+  // A slot written in the walk's lap of the ring holds the beat it expects.
+  logic [WALK_DEPTH-1:0] walk_slot_ahead;
+  logic                  walk_lap_ahead;
+  logic [2:0]            beat_now;
+  logic [2:0]            beat_ahead;
+  logic [WALK_DEPTH-1:0] here_match;
+  logic [WALK_DEPTH-1:0] ahead_match;
+  logic                  here_data;
+  logic                  here_scanned;
+  logic                  here_end;
+  logic                  ahead_data;
+  logic [6:0]            ahead_pend_landing;
+  logic                  ahead_pend_bad;
+  logic                  ahead_pend_four;
+
+  assign walk_slot_ahead = rotate(walk_slot);
+  assign walk_lap_ahead = walk_lap ^ walk_slot[WALK_DEPTH-1];
+  assign beat_now = walk_position[7:5];
+  assign beat_ahead = beat_now + 3'd1;
+
+  always_comb begin
+    for (int s = 0; s < WALK_DEPTH; s++) begin
+      here_match[s] = queue_live[s] && queue_lap[s] == walk_lap;
+      ahead_match[s] = queue_live[s] && queue_lap[s] == walk_lap_ahead;
+    end
+  end
+
+  assign here_data = (walk_slot & here_match) != '0;
+  assign here_scanned = (walk_slot & here_match & queue_scanned) != '0;
+  assign here_end = (walk_slot & queue_end) != '0;
+  assign ahead_data = (walk_slot_ahead & ahead_match) != '0;
+
+  always_comb begin
+    ahead_pend_landing = '0;
+    ahead_pend_bad = 1'b0;
+    ahead_pend_four = 1'b0;
+    for (int s = 0; s < WALK_DEPTH; s++) begin
+      if (walk_slot_ahead[s]) begin
+        ahead_pend_landing = ahead_pend_landing | queue_pend_landing[s];
+        ahead_pend_bad = ahead_pend_bad | queue_pend_bad[s];
+        ahead_pend_four = ahead_pend_four | queue_pend_four[s];
+      end
+    end
+  end
+
+  // Release the slots that the walk has passed
+  logic [3:0] packet_age [WALK_DEPTH];
+
+  always_comb begin
+    for (int s = 0; s < WALK_DEPTH; s++) begin
+      packet_age[s] = walk_packet - queue_tag[s][6:3];
+      queue_release[s] = queue_live[s]
+                      && ((packet_age[s] != 4'd0 && !packet_age[s][3])
+                          || (packet_age[s] == 4'd0 && queue_tag[s][2:0] < beat_now));
+    end
+  end
+
+  // Select the entry that the walk stands on
+  logic [8:0]  option_pick;
+  logic [8:0]  jump_pick;
+  logic [10:0] header_pick;
+  logic [3:0]  field_offset;
+  logic        field_stop;
+  logic        field_syn;
+  logic        field_deep;
+  logic [15:0] csum_pick;
+  logic [7:0]  csum_select;
+
+  assign csum_select = {walk_field[6:0], walk_csum_late};
+
+  always_comb begin
+    option_pick = '0;
+    jump_pick = '0;
+    header_pick = '0;
+    field_offset = '0;
+    field_stop = 1'b0;
+    field_syn = 1'b0;
+    field_deep = 1'b0;
+    csum_pick = '0;
+    for (int s = 0; s < WALK_DEPTH; s++) begin
+      logic [8:0]  slot_option;
+      logic [8:0]  slot_jump;
+      logic [10:0] slot_header;
+      logic [6:0]  slot_field;
+      logic [15:0] slot_csum;
+      slot_option = '0;
+      slot_jump = '0;
+      slot_header = '0;
+      slot_field = '0;
+      slot_csum = '0;
+      for (int e = 0; e < 32; e++) begin
+        if (option_select[s][e]) begin
+          slot_option = slot_option | queue_option[s][e];
+        end
+      end
+      for (int f = 0; f < 6; f++) begin
+        if (field_select[s][f]) begin
+          slot_jump = slot_jump | queue_option[s][4 * f + 8];
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (header_select[s][i]) begin
+          slot_header = slot_header | queue_header[s][i];
+        end
+        if (field_select[s][i]) begin
+          slot_field = slot_field | {queue_data[s][32 * i + 4 +: 4], queue_field[s][i]};
+        end
+        if (csum_select[i]) begin
+          slot_csum = slot_csum | {queue_data[s][32 * i +: 8], queue_data[s][32 * i + 8 +: 8]};
+        end
+      end
+      option_pick = option_pick | slot_option;
+      jump_pick = jump_pick | slot_jump;
+      header_pick = header_pick | slot_header;
+      {field_offset, field_stop, field_syn, field_deep} = {field_offset, field_stop, field_syn, field_deep} | slot_field;
+      if (window_slot[s]) begin
+        csum_pick = csum_pick | slot_csum;
+      end
+    end
+  end
+
+  // Measure the TCP header and the end of the options from registers
+  logic       past_end;
+  logic [7:0] field_base;
+  logic [7:0] field_end;
+  logic [7:0] field_csum_position;
+  logic [4:0] field_jump_offset;
+  logic [7:0] pend_target;
+
+  assign past_end = walk_position >= walk_option_end;
+  assign field_base = walk_position - 8'd12;
+  assign field_end = field_base + {2'b00, field_offset, 2'b00};
+  assign field_csum_position = walk_field[7] ? {beat_ahead, 5'd0} : walk_position + 8'd4;
+  assign field_jump_offset = walk_position[4:0] + 5'd8;
+  assign pend_target = {1'b0, ahead_pend_landing} + 8'd32;
+
+  // Take one walk step
+  // Each kind of entry gives its own outcome, and the walk's one-hot kind
+  // selects one, so that no outcome waits for another.
+  typedef struct packed {
+    logic                  go;
+    logic                  done;
+    logic                  syn;
+    logic                  deep;
+    logic                  candidate;
+    logic [4:0]            offset;
+    logic                  in_option;
+    logic                  in_header;
+    logic                  in_field;
+    logic                  in_pass;
+    logic [31:0]           option;
+    logic [7:0]            header;
+    logic [7:0]            field;
+    logic [7:0]            target;
+    logic [1:0]            class_next;
+    logic [7:0]            position;
+    logic                  move;
+  } step_t;
+
+  step_t option_step;
+  step_t field_step;
+  step_t header_step;
+  step_t pass_step;
+  step_t idle_step;
+  step_t step;
+  logic  step_take;
+  logic  step_finish;
+  logic  step_load;
+
+  // Cross the rest of the beat by its option scan
+  // The step also waits for the next beat unless this one ends the packet, since
+  // an option may read its first bytes. Sent back to back, that beat is queued
+  // before this scan is stored, and the wait keeps the step's enable off the select.
+  always_comb begin
+    logic       stop;
+    logic       mss;
+    logic [6:0] landing;
+    {stop, mss, landing} = option_pick;
+    option_step = '0;
+    option_step.go = here_scanned && (here_end || ahead_data);
+    option_step.syn = walk_syn_flag;
+    option_step.offset = landing[4:0];
+    option_step.position = {beat_ahead, landing[4:0]};
+    option_step.move = 1'b1;
+    option_step.target = {1'b0, landing};
+    option_step.class_next = CLASS_OPTION;
+    if (past_end) begin
+      option_step.done = 1'b1;
+    end else if (stop) begin
+      option_step.done = 1'b1;
+      option_step.candidate = mss;
+    end else if (landing[6:5] == 2'd0) begin
+      // The length byte is byte 0 of the next beat, decoded when it was queued
+      option_step.offset = 5'd31;
+      option_step.position = {beat_ahead, ahead_pend_landing[4:0]};
+      option_step.target = pend_target;
+      if (here_end || ahead_pend_bad) begin
+        option_step.done = 1'b1;
+      end else if (mss && ahead_pend_four) begin
+        option_step.done = 1'b1;
+        option_step.candidate = 1'b1;
+      end else if (ahead_pend_landing[6:5] == 2'd0) begin
+        option_step.in_option = 1'b1;
+        option_step.option[ahead_pend_landing[4:0]] = 1'b1;
+      end else begin
+        option_step.in_pass = 1'b1;
+        option_step.position = {beat_ahead, 5'd0};
+      end
+    end else if (here_end) begin
+      option_step.done = 1'b1;
+    end else if (!landing[6]) begin
+      option_step.in_option = 1'b1;
+      option_step.option[landing[4:0]] = 1'b1;
+    end else begin
+      option_step.in_pass = 1'b1;
+      option_step.position = {beat_ahead, 5'd0};
+    end
+  end
+
+  // Read the TCP fields, then cross the first options in the same step
+  // The step only crosses options that leave the beat. Otherwise it stops on the
+  // first option, whose entry the next step reads with the option end in its register.
+  always_comb begin
+    logic       stop;
+    logic [6:0] landing;
+    stop = jump_pick[8];
+    landing = jump_pick[6:0];
+    field_step = '0;
+    field_step.go = here_data;
+    field_step.syn = field_syn;
+    field_step.deep = field_deep;
+    field_step.done = field_stop;
+    field_step.in_option = 1'b1;
+    field_step.class_next = CLASS_OPTION;
+    field_step.target = {1'b0, landing};
+    if (walk_field[7:6] != 2'b00) begin
+      // The options start in the next beat
+      field_step.done = field_stop || here_end;
+      field_step.option[4] = walk_field[7];
+      field_step.option[0] = walk_field[6];
+      field_step.position = {beat_ahead, 2'b00, walk_field[7], 2'b00};
+      field_step.move = 1'b1;
+    end else if (here_scanned && !stop && landing[6:5] != 2'd0) begin
+      field_step.done = field_stop || here_end;
+      field_step.move = 1'b1;
+      if (!landing[6]) begin
+        field_step.option[landing[4:0]] = 1'b1;
+        field_step.position = {beat_ahead, landing[4:0]};
+      end else begin
+        field_step.in_option = 1'b0;
+        field_step.in_pass = 1'b1;
+        field_step.position = {beat_ahead, 5'd0};
+      end
+    end else begin
+      for (int f = 0; f < 6; f++) begin
+        field_step.option[4 * f + 8] = walk_field[f];
+      end
+      field_step.position = {beat_now, field_jump_offset};
+    end
+  end
+
+  // Cross the extension headers of this beat
+  always_comb begin
+    logic       done;
+    logic       tcp;
+    logic       fragment;
+    logic [7:0] landing;
+    {done, tcp, fragment, landing} = header_pick;
+    header_step = '0;
+    header_step.go = here_data;
+    header_step.target = landing;
+    header_step.class_next = tcp ? CLASS_FIELD : (fragment ? CLASS_FRAGMENT : CLASS_GENERIC);
+    header_step.position = {beat_ahead, landing[4:0]};
+    header_step.move = 1'b1;
+    if (done) begin
+      header_step.done = 1'b1;
+    end else if (landing[7:5] == 3'd0) begin
+      header_step.in_field = 1'b1;
+      header_step.field[landing[4:2]] = 1'b1;
+      header_step.position = {beat_now, landing[4:0]};
+      header_step.move = 1'b0;
+    end else if (here_end) begin
+      header_step.done = 1'b1;
+    end else if (landing[7:5] == 3'd1) begin
+      header_step.in_field = tcp;
+      header_step.in_header = !tcp;
+      header_step.field[landing[4:2]] = tcp;
+      header_step.header[{landing[4:3], fragment}] = !tcp;
+    end else begin
+      header_step.in_pass = 1'b1;
+      header_step.position = {beat_ahead, 5'd0};
+    end
+  end
+
+  // Pass a beat on the way to a landing further on
+  always_comb begin
+    pass_step = '0;
+    pass_step.go = here_data;
+    pass_step.syn = walk_syn_flag;
+    pass_step.done = past_end || here_end;
+    pass_step.target = walk_target - 8'd32;
+    pass_step.class_next = walk_class;
+    pass_step.position = {beat_ahead, walk_target[4:0]};
+    pass_step.move = 1'b1;
+    if (walk_target[7:5] != 3'd2) begin
+      pass_step.in_pass = 1'b1;
+      pass_step.position = {beat_ahead, 5'd0};
+    end else begin
+      case (walk_class)
+        CLASS_OPTION: begin
+          pass_step.in_option = 1'b1;
+          pass_step.option[walk_target[4:0]] = 1'b1;
+        end
+        CLASS_FIELD: begin
+          pass_step.in_field = 1'b1;
+          pass_step.field[walk_target[4:2]] = 1'b1;
+        end
+        default: begin
+          pass_step.in_header = 1'b1;
+          pass_step.header[{walk_target[4:3], walk_class[0]}] = 1'b1;
+        end
       endcase
     end
   end
 
-  // Scan each beat for option items
-  // Every offset of the beat gets the place where a walk entering there leaves
-  // the beat, or the first item that needs a close look (end of list, MSS, a
-  // bad length or one in the next beat), so the walk crosses a beat in a step.
-  logic [31:0]      scan_stop;
-  logic [31:0][8:0] scan_next;
-  logic [31:0][8:0] scan_at;
-  logic [31:0][9:0] scan_table;
+  // Take the next packet, or finish a packet that needs no walk
+  always_comb begin
+    idle_step = '0;
+    idle_step.go = head_valid;
+    idle_step.done = head_valid && !head_walks;
+  end
 
   always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      logic [7:0] kind;
-      logic [7:0] length;
-      kind = in_data[8 * p +: 8];
-      length = p < 31 ? in_data[8 * (p + 1) +: 8] : 8'd0;
-      scan_stop[p] = !in_keep[p] || kind == 8'd0;
-      if (kind != 8'd1) begin
-        if (p == 31 || !in_keep[(p + 1) % 32] || length < 8'd2 || (kind == 8'd2 && length == 8'd4)) begin
-          scan_stop[p] = 1'b1;
-        end
-      end
-      scan_next[p] = kind == 8'd1 ? 9'(p + 1) : 9'(p) + {1'b0, length};
-    end
+    step = ({$bits(step_t){walk_in_option}} & option_step)
+         | ({$bits(step_t){walk_in_field}} & field_step)
+         | ({$bits(step_t){walk_in_header}} & header_step)
+         | ({$bits(step_t){walk_in_pass}} & pass_step)
+         | ({$bits(step_t){walk_idle}} & idle_step);
   end
 
-  // Join neighbouring spans, doubling the span at each level
-  // An entry in the lower half that leaves into the upper half takes the
-  // upper entry where it lands.
-  function automatic logic [319:0] join_spans(input int size, input logic [319:0] spans);
-    logic [31:0]      stop_in;
-    logic [31:0][8:0] at_in;
-    logic [31:0]      stop_out;
-    logic [31:0][8:0] at_out;
-    int               base;
-    {stop_in, at_in} = spans;
-    stop_out = stop_in;
-    at_out = at_in;
-    for (int e = 0; e < 32; e++) begin
-      base = e - e % size;
-      if (e % size < size / 2 && !stop_in[e] && at_in[e] >= 9'(base + size / 2) && at_in[e] < 9'(base + size)) begin
-        stop_out[e] = stop_in[at_in[e][4:0]];
-        at_out[e] = at_in[at_in[e][4:0]];
-      end
-    end
-    return {stop_out, at_out};
-  endfunction
+  // The walk does not hold for the stall, because only the result queue lies behind it
+  assign step_take = step.go;
+  assign step_finish = step_take && step.done;
+  assign step_load = (walk_idle || step.done) && head_valid && head_walks;
+  assign start_pop = step_take && head_valid && (walk_idle || (step.done && head_walks));
 
-  logic [319:0] span_first;
-  logic [319:0] span_half;
-  logic [319:0] span_whole;
-  logic [319:0] span_held;
+  // Form the next walk state
+  logic                  next_idle;
+  logic                  next_in_option;
+  logic                  next_in_header;
+  logic                  next_in_field;
+  logic                  next_in_pass;
+  logic [31:0]           next_option;
+  logic [7:0]            next_header;
+  logic [7:0]            next_field;
+  logic [7:0]            next_position;
+  logic [WALK_DEPTH-1:0] next_slot;
+  logic                  next_lap;
 
   always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      if (scan_stop[p]) begin
-        scan_at[p] = 9'(p);
-      end else begin
-        scan_at[p] = scan_next[p];
-      end
+    next_idle = 1'b0;
+    next_in_option = step.in_option;
+    next_in_header = step.in_header;
+    next_in_field = step.in_field;
+    next_in_pass = step.in_pass;
+    next_option = step.option;
+    next_header = step.header;
+    next_field = step.field;
+    next_position = step.position;
+    next_slot = step.move ? walk_slot_ahead : walk_slot;
+    next_lap = step.move ? walk_lap_ahead : walk_lap;
+    if (step_load) begin
+      next_in_option = 1'b0;
+      next_in_header = head_kind == START_HEADER;
+      next_in_field = head_kind == START_FIELD;
+      next_in_pass = head_kind == START_PASS;
+      next_option = '0;
+      next_header = head_header;
+      next_field = head_field;
+      next_position = head_position;
+      next_slot = head_slot;
+      next_lap = head_lap;
+    end else if (step.done || walk_idle) begin
+      next_idle = 1'b1;
+      next_in_option = 1'b0;
+      next_in_header = 1'b0;
+      next_in_field = 1'b0;
+      next_in_pass = 1'b0;
+      next_option = '0;
+      next_header = '0;
+      next_field = '0;
+      next_position = '0;
+      next_slot = walk_slot;
+      next_lap = walk_lap;
     end
   end
 
-  assign span_first = {scan_stop, scan_at};
-  assign span_half = join_spans(4, join_spans(2, span_first));
-
-  // Register the half-joined scan and finish it in the next cycle
-  logic       scan_pending;
-  logic [2:0] scan_slot;
-  logic [2:0] scan_index;
-
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      span_held <= span_half;
-      scan_slot <= queue_write;
-      scan_index <= in_index[2:0];
-    end
-  end
-
+  // Update the walk registers
   always_ff @(posedge clk) begin
     if (reset) begin
-      scan_pending <= 1'b0;
-    end else begin
-      scan_pending <= queue_push;
-    end
-  end
-
-  assign span_whole = join_spans(32, join_spans(16, join_spans(8, span_held)));
-
-  // Store packet positions and whether the walk leaves the beat, so that the
-  // walk step needs no adder. No option list reaches byte 255.
-  always_comb begin
-    logic [31:0]      stop_whole;
-    logic [31:0][8:0] at_whole;
-    logic [9:0]       place;
-    {stop_whole, at_whole} = span_whole;
-    for (int e = 0; e < 32; e++) begin
-      place = {2'b00, scan_index, 5'd0} + {1'b0, at_whole[e]};
-      scan_table[e] = {stop_whole[e], at_whole[e] >= 9'd32, place[9:8] != 2'b00 ? 8'd255 : place[7:0]};
-    end
-  end
-
-  // Store the scan beside its beat
-  logic [WALK_DEPTH-1:0][31:0][9:0] queue_table;
-
-  always_ff @(posedge clk) begin
-    if (scan_pending) begin
-      queue_table[scan_slot] <= scan_table;
-    end
-  end
-
-  // Keep the head and next slots decoded in registers, since their selects
-  // fan out across the whole beat and a decode there would lengthen the walk.
-  function automatic logic [WALK_DEPTH-1:0] rotate(input logic [WALK_DEPTH-1:0] hot, input logic [1:0] step);
-    case (step)
-      2'd1: return {hot[WALK_DEPTH-2:0], hot[WALK_DEPTH-1]};
-      2'd2: return {hot[WALK_DEPTH-3:0], hot[WALK_DEPTH-1:WALK_DEPTH-2]};
-      default: return hot;
-    endcase
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      head_select <= WALK_DEPTH'(1);
-      next_select <= WALK_DEPTH'(2);
-    end else begin
-      head_select <= rotate(head_select, queue_pop);
-      next_select <= rotate(next_select, queue_pop);
-    end
-  end
-
-  // Keep copies of the head and next selects for the wide multiplexers, to split their fanout
-  logic [1:0][WALK_DEPTH-1:0] table_select;
-  logic [1:0][WALK_DEPTH-1:0] head_data_select;
-  logic [1:0][WALK_DEPTH-1:0] next_data_select;
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      if (reset) begin
-        table_select[c] <= WALK_DEPTH'(1);
-        head_data_select[c] <= WALK_DEPTH'(1);
-        next_data_select[c] <= WALK_DEPTH'(2);
-      end else begin
-        table_select[c] <= rotate(table_select[c], queue_pop);
-        head_data_select[c] <= rotate(head_data_select[c], queue_pop);
-        next_data_select[c] <= rotate(next_data_select[c], queue_pop);
-      end
-    end
-  end
-
-  // Keep the small fields of the head and next slots in registers
-  // They steer the cursor and the step, so each slot that can become the head or
-  // the next is read ahead of the pop, and a slot written in this cycle gives the
-  // incoming beat.
-  logic [WALK_DEPTH-1:0] write_select;
-  logic [2:0]            ahead_state [4];
-  logic [7:0]            ahead_position [4];
-  logic [7:0]            ahead_next_header [4];
-  logic [2:0]            ahead_index [4];
-  logic [5:0]            ahead_count [4];
-  logic                  ahead_end [4];
-  logic [WALK_DEPTH-1:0] ahead_select [4];
-  logic [2:0]            head_state;
-  logic [7:0]            head_position;
-  logic [7:0]            head_next_header;
-  logic [2:0]            head_index;
-  logic [5:0]            head_count;
-  logic                  head_end;
-  logic [5:0]            next_count;
-  logic                  next_end;
-
-  assign ahead_select[0] = head_select;
-  assign ahead_select[1] = next_select;
-  assign ahead_select[2] = rotate(next_select, 2'd1);
-  assign ahead_select[3] = rotate(next_select, 2'd2);
-
-  always_comb begin
-    write_select = '0;
-    write_select[queue_write] = queue_push;
-  end
-
-  always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      ahead_state[a] = '0;
-      ahead_position[a] = '0;
-      ahead_next_header[a] = '0;
-      ahead_index[a] = '0;
-      ahead_count[a] = '0;
-      ahead_end[a] = 1'b0;
-      if ((ahead_select[a] & write_select) != '0) begin
-        ahead_state[a] = start_state;
-        ahead_position[a] = start_position;
-        ahead_next_header[a] = in_data[55:48];
-        ahead_index[a] = in_index[2:0];
-        ahead_count[a] = keep_count;
-        ahead_end[a] = in_last || in_index == 11'd4;
-      end else begin
-        for (int i = 0; i < WALK_DEPTH; i++) begin
-          if (ahead_select[a][i]) begin
-            ahead_state[a] = ahead_state[a] | queue_state[i];
-            ahead_position[a] = ahead_position[a] | queue_position[i];
-            ahead_next_header[a] = ahead_next_header[a] | queue_next_header[i];
-            ahead_index[a] = ahead_index[a] | queue_index[i];
-            ahead_count[a] = ahead_count[a] | queue_count[i];
-            ahead_end[a] = ahead_end[a] | queue_end[i];
-          end
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    case (queue_pop)
-      2'd1: begin
-        head_state <= ahead_state[1];
-        head_position <= ahead_position[1];
-        head_next_header <= ahead_next_header[1];
-        head_index <= ahead_index[1];
-        head_count <= ahead_count[1];
-        head_end <= ahead_end[1];
-        next_count <= ahead_count[2];
-        next_end <= ahead_end[2];
-      end
-      2'd2: begin
-        head_state <= ahead_state[2];
-        head_position <= ahead_position[2];
-        head_next_header <= ahead_next_header[2];
-        head_index <= ahead_index[2];
-        head_count <= ahead_count[2];
-        head_end <= ahead_end[2];
-        next_count <= ahead_count[3];
-        next_end <= ahead_end[3];
-      end
-      default: begin
-        head_state <= ahead_state[0];
-        head_position <= ahead_position[0];
-        head_next_header <= ahead_next_header[0];
-        head_index <= ahead_index[0];
-        head_count <= ahead_count[0];
-        head_end <= ahead_end[0];
-        next_count <= ahead_count[1];
-        next_end <= ahead_end[1];
-      end
-    endcase
-  end
-
-  // Form the walk window
-  logic         head_valid;
-  logic         next_valid;
-  logic [255:0] head_data;
-  logic [255:0] next_data;
-  logic [767:0] window_data;
-  logic [95:0]  window_byte_valid;
-
-  assign head_valid = queue_fill != 3'd0;
-  assign next_valid = queue_fill > 3'd1;
-  always_comb begin
-    head_data = '0;
-    next_data = '0;
-    for (int i = 0; i < WALK_DEPTH; i++) begin
-      for (int h = 0; h < 2; h++) begin
-        if (head_data_select[h][i]) begin
-          head_data[128 * h +: 128] = head_data[128 * h +: 128] | queue_data[i][128 * h +: 128];
-        end
-        if (next_data_select[h][i]) begin
-          next_data[128 * h +: 128] = next_data[128 * h +: 128] | queue_data[i][128 * h +: 128];
-        end
-      end
-    end
-  end
-  // Pad the window so that a cursor near its end reads zeros, never past it
-  assign window_data = {256'd0, next_data, head_data};
-
-  always_comb begin
-    window_byte_valid = '0;
-    for (int i = 0; i < 32; i++) begin
-      window_byte_valid[i] = 6'(i) < head_count;
-      window_byte_valid[32 + i] = next_valid && !head_end && 6'(i) < next_count;
-    end
-  end
-
-  // Track the walk state
-  // A first beat brings its own start, so the first step is taken in the
-  // cycle the beat reaches the head of the queue.
-  logic [2:0] walk_state;
-  logic       walk_idle;
-  logic [7:0] walk_position;
-  logic [7:0] walk_next_header;
-  logic [8:0] walk_option_end;
-  logic [7:0] walk_csum_position;
-  logic [15:0] walk_csum_value;
-  logic       walk_syn_flag;
-  logic [2:0] state;
-  logic [7:0] position;
-  logic [7:0] next_header;
-  logic       syn_flag;
-  logic [5:0] relative;
-  logic [3:0] window_beat;
-
-  assign state = walk_idle ? head_state : walk_state;
-  assign position = walk_idle ? head_position : walk_position;
-  assign next_header = walk_idle ? head_next_header : walk_next_header;
-  assign syn_flag = !walk_idle && walk_syn_flag;
-  assign window_beat = {1'b0, position[7:5]} - {1'b0, head_index};
-  assign relative = {window_beat[0], position[4:0]};
-
-  // Select bytes at the cursor
-  logic [7:0] cursor_byte [0:17];
-  logic       cursor_valid [0:17];
-
-  always_comb begin
-    for (int k = 0; k < 18; k++) begin
-      cursor_byte[k] = window_data[8 * (32'(relative) + k) +: 8];
-      cursor_valid[k] = window_byte_valid[32'(relative) + k];
-    end
-  end
-
-  // Take one walk step
-  logic        step_enable;
-  logic        step_done;
-  logic        step_syn;
-  logic        step_found;
-  logic        step_too_deep;
-  logic        step_wait;
-  logic [2:0]  step_state;
-  logic [8:0]  step_position;
-  logic [7:0]  step_next_header;
-  logic [8:0]  step_option_end;
-  logic [8:0]  tcp_end;
-  logic [8:0]  option_length_end;
-  logic        cursor_far;
-  logic        need_next;
-  logic [8:0]  extension_length;
-  logic [9:0]  extension_end;
-  logic        pair_done;
-
-  assign cursor_far = window_beat > 4'd1
-                   || (window_beat == 4'd1 && (state == WALK_OPT || (state == WALK_TCP ? position[4:0] > 5'd14
-                                                                                       : position[4:0] > 5'd28)));
-  // Measure distances from the cursor before the bytes arrive
-  logic [9:0] option_room;
-  logic [8:0] window_room;
-
-  assign option_room = {1'b0, walk_option_end} - {2'b00, position};
-  assign window_room = 9'd160 - {1'b0, position};
-  assign tcp_end = {1'b0, position} + {3'd0, cursor_byte[12][7:4], 2'b00};
-  assign option_length_end = {1'b0, position} + {1'b0, cursor_byte[1]};
-  assign extension_length = {1'b0, cursor_byte[1][4:0], 3'b000} + 9'd8;
-  assign extension_end = {2'b00, position} + (cursor_byte[1][7:5] == 3'd0 ? {1'b0, extension_length} : 10'd256);
-  assign pair_done = !head_end && next_valid && next_end;
-
-  // Pair an 8-byte extension header with the next one
-  // The second header starts 8 bytes past the cursor, where the cursor select
-  // already reaches, so one step can take both.
-  logic       first_generic;
-  logic       first_fragment;
-  logic       first_short;
-  logic       second_generic;
-  logic       second_fragment;
-  logic       second_ready;
-  logic [9:0] second_length;
-  logic [9:0] second_end;
-  logic       extension_leaves;
-
-  assign first_generic = next_header == 8'd0 || next_header == 8'd43 || next_header == 8'd60;
-  assign first_fragment = next_header == 8'd44;
-  assign first_short = (first_generic && cursor_byte[1] == 8'd0)
-                    || (first_fragment && cursor_valid[3] && cursor_byte[2] == 8'd0 && cursor_byte[3][7:3] == 5'd0);
-  assign second_generic = cursor_byte[0] == 8'd0 || cursor_byte[0] == 8'd43 || cursor_byte[0] == 8'd60;
-  assign second_fragment = cursor_byte[0] == 8'd44;
-  assign second_ready = first_short
-                     && ((second_generic && cursor_valid[9]) || (second_fragment && cursor_valid[11]));
-  assign second_length = cursor_byte[9][7:5] == 3'd0 ? {2'd0, cursor_byte[9][4:0], 3'b000} + 10'd16 : 10'd256;
-  assign second_end = {2'b00, position} + second_length;
-
-  // Find whether the step leaves the beat
-  // Lengths are compared in 8-byte units, since every extension header starts
-  // 8-byte aligned, to keep the header adders out of the pop.
-  always_comb begin
-    if (second_ready && second_fragment) begin
-      extension_leaves = position[4:3] >= 2'd2;
-    end else if (second_ready) begin
-      extension_leaves = {7'd0, position[4:3]} + {1'b0, cursor_byte[9]} >= 9'd2;
-    end else if (first_fragment) begin
-      extension_leaves = position[4:3] == 2'd3;
-    end else begin
-      extension_leaves = {7'd0, position[4:3]} + {1'b0, cursor_byte[1]} >= 9'd3;
-    end
-  end
-
-  always_comb begin
-    case (state)
-      WALK_TCP: need_next = relative > 6'd14;
-      WALK_EXT, WALK_ITEM: need_next = relative > 6'd28;
-      default: need_next = 1'b0;
-    endcase
-  end
-
-  // Read the head's scan at the cursor
-  logic [31:0][9:0] head_table;
-  logic [9:0]       jump_entry;
-  logic             jump_ready;
-
-  always_comb begin
-    head_table = '0;
-    for (int i = 0; i < WALK_DEPTH; i++) begin
-      for (int e = 0; e < 32; e++) begin
-        if (table_select[e / 16][i]) begin
-          head_table[e] = head_table[e] | queue_table[i][e];
-        end
-      end
-    end
-  end
-
-  // The walk is never idle in the option state, so the cursor comes straight from its register
-  assign jump_entry = head_table[walk_position[4:0]];
-
-  // Read the scan where the TCP options start
-  // The table is rotated by 20 bytes in wiring to keep an adder out of the select.
-  logic [31:0][9:0] option_table;
-  logic [9:0]       option_entry;
-  logic             option_merge;
-
-  always_comb begin
-    for (int e = 0; e < 32; e++) begin
-      option_table[e] = head_table[(e + 20) % 32];
-    end
-  end
-
-  assign option_entry = option_table[walk_position[4:0]];
-
-  // Merge the first jump into the TCP step
-  assign option_merge = !walk_idle && window_beat == 4'd0 && position[4:0] < 5'd12 && jump_ready;
-
-  // Wait one cycle for the scan of a beat that has just been queued
-  assign jump_ready = !(scan_pending && head_select[scan_slot]);
-
-  assign step_wait = (need_next && !next_valid && !head_end) || (state == WALK_OPT && !jump_ready);
-
-  always_comb begin
-    step_enable = 1'b0;
-    step_done = 1'b0;
-    step_syn = syn_flag;
-    step_found = 1'b0;
-    step_too_deep = 1'b0;
-    step_state = state;
-    step_position = {1'b0, position};
-    step_next_header = next_header;
-    step_option_end = walk_option_end;
-    queue_pop = 2'd0;
-
-    if (head_valid && !stall) begin
-      if (state == WALK_SKIP) begin
-        if (walk_idle) begin
-          step_enable = 1'b1;
-          step_done = 1'b1;
-        end else begin
-          queue_pop = !head_end && next_valid ? 2'd2 : 2'd1;
-          if (head_end || pair_done) begin
-            step_state = WALK_IDLE;
-          end
-        end
-      end else if (position >= 8'd160) begin
-        step_enable = 1'b1;
-        step_done = 1'b1;
-      end else if (cursor_far) begin
-        // The cursor is beyond the window, so the head is dropped before the step.
-        if (head_end) begin
-          step_enable = 1'b1;
-          step_done = 1'b1;
-        end else begin
-          step_enable = walk_idle;
-          queue_pop = 2'd1;
-        end
-      end else if (!step_wait) begin
-        step_enable = 1'b1;
-        case (state)
-          WALK_EXT: begin
-            if (next_header == 8'd6) begin
-              step_state = WALK_TCP;
-            end else if (!cursor_valid[0] || !cursor_valid[1]) begin
-              step_done = 1'b1;
-            end else if (second_ready) begin
-              step_next_header = cursor_byte[8];
-              if (second_fragment) begin
-                step_position = {1'b0, position} + 9'd16;
-              end else begin
-                step_position = second_end[9:8] != 2'b00 ? 9'd256 : second_end[8:0];
-              end
-              if (cursor_byte[8] == 8'd6) begin
-                step_state = WALK_TCP;
-              end
-              if (second_fragment && (cursor_byte[10] != 8'd0 || cursor_byte[11][7:3] != 5'd0)) begin
-                step_done = 1'b1;
-              end
-            end else if (first_generic) begin
-              step_next_header = cursor_byte[0];
-              step_position = extension_end[9:8] != 2'b00 ? 9'd256 : extension_end[8:0];
-              if (cursor_byte[0] == 8'd6) begin
-                step_state = WALK_TCP;
-              end
-            end else if (first_fragment) begin
-              step_next_header = cursor_byte[0];
-              step_position = {1'b0, position} + 9'd8;
-              if (cursor_byte[0] == 8'd6) begin
-                step_state = WALK_TCP;
-              end
-              if (!cursor_valid[3] || cursor_byte[2] != 8'd0 || cursor_byte[3][7:3] != 5'd0) begin
-                step_done = 1'b1;
-              end
-            end else begin
-              step_done = 1'b1;
-            end
-
-            // Drop a head beat that the step leaves
-            if (window_beat == 4'd0 && (first_generic || first_fragment) && extension_leaves && !head_end) begin
-              queue_pop = 2'd1;
-            end
-          end
-
-          // Drop the head early when the options start in the next beat, since
-          // the scan step reads the head alone. A finished step pops anyway.
-          WALK_TCP: begin
-            step_done = 1'b1;
-            if (window_beat == 4'd0 && position[4:0] >= 5'd12 && !head_end) begin
-              queue_pop = 2'd1;
-            end
-            if (cursor_valid[13] && position <= 8'd146) begin
-              step_syn = cursor_byte[13][1];
-              if (cursor_byte[13][1]) begin
-                if ({3'd0, cursor_byte[12][7:4], 2'b00} > window_room) begin
-                  step_too_deep = 1'b1;
-                end else if (cursor_byte[12][7:4] >= 4'd5 && cursor_valid[17]) begin
-                  step_done = 1'b0;
-                  step_state = WALK_OPT;
-                  step_option_end = tcp_end;
-                  step_position = {1'b0, position} + 9'd20;
-                  // Jump across the options in the head beat
-                  if (option_merge && cursor_byte[12][7:4] != 4'd5) begin
-                    step_position = {1'b0, option_entry[7:0]};
-                    if (option_entry[9]) begin
-                      step_state = WALK_ITEM;
-                    end
-                    if (option_entry[8] && !head_end) begin
-                      queue_pop = 2'd1;
-                    end
-                  end
-                end
-              end
-            end
-          end
-
-          // Cross the rest of the beat by its scan
-          WALK_OPT: begin
-            if (option_room[9] || option_room == 10'd0) begin
-              step_done = 1'b1;
-            end else begin
-              step_position = {1'b0, jump_entry[7:0]};
-              if (jump_entry[9]) begin
-                step_state = WALK_ITEM;
-              end
-              if (jump_entry[8] && !head_end) begin
-                queue_pop = 2'd1;
-              end
-            end
-          end
-
-          // Look closely at the option where the scan stopped, never a padding byte
-          default: begin
-            step_state = WALK_OPT;
-            if (position[4:0] == 5'd31 && window_beat == 4'd0 && !head_end) begin
-              queue_pop = 2'd1;
-            end
-            if (option_room[9] || option_room == 10'd0 || !cursor_valid[0] || cursor_byte[0] == 8'd0) begin
-              step_done = 1'b1;
-            end else if (option_room == 10'd1 || !cursor_valid[1]
-                         || cursor_byte[1] < 8'd2 || {2'b00, cursor_byte[1]} > option_room) begin
-              step_done = 1'b1;
-            end else if (cursor_byte[0] == 8'd2 && cursor_byte[1] == 8'd4) begin
-              step_done = 1'b1;
-              step_found = cursor_valid[3];
-            end else begin
-              step_position = option_length_end;
-            end
-          end
-        endcase
-
-        // Drop a head beat that the step has passed
-        if (window_beat == 4'd1) begin
-          queue_pop = 2'd1;
-        end
-      end
-
-      // Drop the packet's beats once the walk has finished with them
-      if (step_done) begin
-        queue_pop = pair_done ? 2'd2 : 2'd1;
-        step_state = head_end || pair_done ? WALK_IDLE : WALK_SKIP;
-      end
-    end
-  end
-
-  // Keep the idle state decoded in a register of its own, since it steers the cursor
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      walk_state <= WALK_IDLE;
       walk_idle <= 1'b1;
-    end else if (step_enable || queue_pop != 2'd0) begin
-      walk_state <= step_state;
-      walk_idle <= step_state == WALK_IDLE;
+      walk_in_option <= 1'b0;
+      walk_in_header <= 1'b0;
+      walk_in_field <= 1'b0;
+      walk_in_pass <= 1'b0;
+      walk_field <= '0;
+      walk_packet <= '0;
+      walk_position <= '0;
+      walk_slot <= WALK_DEPTH'(1);
+      walk_lap <= 1'b0;
+      option_select <= '0;
+      header_select <= '0;
+      field_select <= '0;
+      window_slot <= WALK_DEPTH'(1);
+    end else if (step_take) begin
+      walk_idle <= next_idle;
+      walk_in_option <= next_in_option;
+      walk_in_header <= next_in_header;
+      walk_in_field <= next_in_field;
+      walk_in_pass <= next_in_pass;
+      walk_field <= next_field;
+      walk_position <= next_position;
+      walk_slot <= next_slot;
+      walk_lap <= next_lap;
+      for (int s = 0; s < WALK_DEPTH; s++) begin
+        option_select[s] <= next_slot[s] ? next_option : '0;
+        header_select[s] <= next_slot[s] ? next_header : '0;
+        field_select[s] <= next_slot[s] ? next_field : '0;
+      end
+      window_slot <= next_slot;
+      if (step.done) begin
+        walk_packet <= walk_packet + 4'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step_enable) begin
-      walk_position <= step_position[8] ? 8'd255 : step_position[7:0];
-      walk_next_header <= step_next_header;
-      walk_option_end <= step_option_end;
-      walk_syn_flag <= step_syn;
-      if (state == WALK_TCP) begin
-        walk_csum_position <= position + 8'd16;
-        walk_csum_value <= {cursor_byte[16], cursor_byte[17]};
+    if (step_take) begin
+      if (step_load) begin
+        walk_target <= head_target;
+        walk_class <= CLASS_FIELD;
+        walk_option_end <= 8'd255;
+        walk_syn_flag <= 1'b0;
+        walk_csum_late <= 1'b0;
+      end else begin
+        walk_target <= step.target;
+        walk_class <= step.class_next;
+        walk_syn_flag <= step.syn;
+        walk_csum_late <= walk_in_field && walk_field[7];
+        if (walk_in_field) begin
+          walk_option_end <= field_end;
+          walk_csum_position <= field_csum_position;
+        end
+        if (walk_in_field || walk_csum_late) begin
+          walk_csum_value <= csum_pick;
+        end
       end
     end
   end
+
+  // Read the MSS value in the step that finds it
+  logic [279:0] here_window;
+  logic [5:0]   here_count;
+  logic [5:0]   ahead_count;
+  logic         result_push;
+  logic         result_carried;
+  logic         result_found_now;
+  logic [7:0]   result_position;
+  logic [8:0]   result_limit;
+  logic [15:0]  result_old_mss_now;
+  logic [7:0]   result_csum_position_now;
+  logic [15:0]  result_csum_value_now;
+
+  always_comb begin
+    here_window = '0;
+    here_count = '0;
+    ahead_count = '0;
+    for (int s = 0; s < WALK_DEPTH; s++) begin
+      if (window_slot[s]) begin
+        here_window[255:0] = here_window[255:0] | queue_data[s];
+        here_count = here_count | queue_count[s];
+      end
+      if (window_slot[(s + WALK_DEPTH - 1) % WALK_DEPTH]) begin
+        here_window[279:256] = here_window[279:256] | queue_data[s][23:0];
+        ahead_count = ahead_count | queue_count[s];
+      end
+    end
+  end
+
+  assign result_push = step_finish;
+  assign result_position = {beat_now, step.offset};
+  assign result_limit = {1'b0, result_position} + 9'd4;
+  assign result_carried = step.offset <= 5'd28 ? here_count > 6'(step.offset) + 6'd3
+                                               : !here_end && ahead_count > 6'(step.offset) - 6'd29;
+  assign result_found_now = step.candidate && result_carried && result_limit <= {1'b0, walk_option_end};
+  assign result_old_mss_now = {here_window[8 * (32'(step.offset) + 2) +: 8], here_window[8 * (32'(step.offset) + 3) +: 8]};
+  assign result_csum_position_now = walk_in_field ? field_csum_position : walk_csum_position;
+  assign result_csum_value_now = walk_in_field || walk_csum_late ? csum_pick : walk_csum_value;
 
   // Queue the walk results
   logic [RESULT_DEPTH-1:0]       result_syn;
@@ -982,25 +1055,18 @@ module ingress_parser (
   logic [2:0]                    result_read;
   logic [2:0]                    result_write;
   logic [3:0]                    result_fill;
-  logic                          result_push;
-  logic [3:0]                    result_fill_popped;
-  logic [3:0]                    result_fill_pushed;
-
-  assign result_push = step_enable && step_done;
-  assign result_fill_popped = result_fill - 4'(walk_pop);
-  assign result_fill_pushed = result_fill_popped + 4'd1;
 
   // Write the free slot in every cycle and advance only on a push, so the
   // late walk decision steers the pointer and not the slot's enables.
   always_ff @(posedge clk) begin
     if (result_fill != 4'(RESULT_DEPTH)) begin
-      result_syn[result_write] <= step_syn;
-      result_found[result_write] <= step_found;
-      result_too_deep[result_write] <= step_too_deep;
-      result_mss_offset[result_write] <= position + 8'd2;
-      result_csum_offset[result_write] <= walk_csum_position;
-      result_old_mss[result_write] <= {cursor_byte[2], cursor_byte[3]};
-      result_old_csum[result_write] <= walk_csum_value;
+      result_syn[result_write] <= step.syn;
+      result_found[result_write] <= result_found_now;
+      result_too_deep[result_write] <= step.deep;
+      result_mss_offset[result_write] <= result_position + 8'd2;
+      result_csum_offset[result_write] <= result_csum_position_now;
+      result_old_mss[result_write] <= result_old_mss_now;
+      result_old_csum[result_write] <= result_csum_value_now;
     end
   end
 
@@ -1016,7 +1082,7 @@ module ingress_parser (
       if (walk_pop) begin
         result_read <= result_read + 3'd1;
       end
-      result_fill <= result_push ? result_fill_pushed : result_fill_popped;
+      result_fill <= result_fill + 4'(result_push) - 4'(walk_pop);
     end
   end
 
@@ -1037,7 +1103,7 @@ module ingress_parser (
   logic [3:0] walk_pending_up;
   logic [3:0] walk_pending_down;
 
-  // Select among the three counts, since the admission and the walk result are both late
+  // Select among the three counts, since the admission is late
   assign walk_pending_up = walk_pending + 4'd1;
   assign walk_pending_down = walk_pending - 4'd1;
   assign walk_pending_next = pkt_admit == result_push ? walk_pending
@@ -1052,24 +1118,34 @@ module ingress_parser (
   end
 
   // Decide the ready for the next cycle
-  logic       expect_first_next;
-  logic       threshold_ok;
+  function automatic logic walked_beat(input logic [10:0] index);
+    return index[10:3] == 8'd0 && index[2:0] != 3'd0 && index[2:0] < 3'd5;
+  endfunction
+
+  logic        expect_first_next;
+  logic        threshold_ok;
   logic [10:0] beat_count_next;
-  logic [2:0] queue_incoming;
-  logic [7:0] buffer_incoming;
-  logic       room_ok;
-  logic       ready_next;
+  logic [2:0]  queue_incoming;
+  logic        buffer_ok;
+  logic        room_ok;
+  logic        ready_first;
+  logic        ready_other;
+  logic        ready_next;
 
   assign expect_first_next = handshake ? s_axis_tlast : expect_first;
   assign threshold_ok = field_v6 ? !threshold_v6_none && field_payload <= {8'd0, threshold_v6}
                                  : field_total <= {8'd0, threshold_v4};
   assign beat_count_next = !handshake ? beat_count : s_axis_tlast ? 11'd0 : beat_count + 11'd1;
-  assign queue_incoming = 3'(queue_push) + 3'(handshake && beat_count < 11'd5) + 3'(beat_count_next < 11'd5);
-  assign buffer_incoming = {1'b0, buffer_count} + 8'(in_valid) + 8'(handshake) + 8'd1;
-  assign room_ok = buffer_incoming <= 8'd64 && {1'b0, queue_fill} + {1'b0, queue_incoming} <= 4'(WALK_DEPTH);
-  assign ready_next = room_ok && (!expect_first_next
-                      || (first_allow && !pkt_admit && walk_pending < 4'd3
-                          && !(in_valid && in_first && !threshold_ok)));
+  assign queue_incoming = 3'(queue_push) + 3'(handshake && walked_beat(beat_count)) + 3'(walked_beat(beat_count_next));
+  // Compare the buffer count with constants, since it and the handshake come late
+  assign buffer_ok = in_valid && handshake ? buffer_count <= 7'd61
+                   : in_valid || handshake ? buffer_count <= 7'd62 : buffer_count <= 7'd63;
+  assign room_ok = buffer_ok && {1'b0, queue_fill} + {1'b0, queue_incoming} <= 4'(WALK_DEPTH);
+  // Let the egress credit, which comes late, choose between two readies formed early
+  assign ready_first = room_ok && (!expect_first_next
+                       || (!pkt_admit && walk_pending < 4'd3 && !(in_valid && in_first && !threshold_ok)));
+  assign ready_other = room_ok && !expect_first_next;
+  assign ready_next = first_allow ? ready_first : ready_other;
 
   // Keep the port closed from the early reset until the logic reset ends
   always_ff @(posedge clk) begin
