@@ -56,7 +56,7 @@ print_range "on the routed wires" [dict values $advance]
 # A macro too far ahead gets a weaker last buffer in the same place, so no routed cell
 # moves. One too close loses the last buffer of its chain where the chain has two. A
 # macro is stepped one way only, so that two rounds cannot undo each other.
-lassign $macro_advance_range advance_low advance_high
+lassign $macro_eco_advance_range advance_low advance_high
 set weaker_buffer [[ord::get_db] findMaster $macro_clock_weak_buffer]
 set stepped {}
 for {set round 0} {$round < 2} {incr round} {

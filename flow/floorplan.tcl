@@ -10,7 +10,7 @@ link_design oakham_encap
 read_constraints
 set block [ord::get_db_block]
 
-# Size the core from the netlist with its scan flops
+# Count the netlist with its scan flops against the fixed core
 # Every flop becomes its scan twin before placement, so it is counted at the twin's area.
 set cell_area 0.0
 set macro_area 0.0
@@ -26,10 +26,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_aspect * $core_height / $site_width)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
 
 # Make the die and rows
 set core_left $die_margin

@@ -8,6 +8,10 @@ set row_height 0.270
 set site_width 0.054
 
 # Floorplan
+# The core was fixed at the second RTL freeze from 50% utilization of that netlist,
+# with its scan flops and macros, at 1.6:1. Both revisions keep it.
+set core_width 280.80
+set core_height 175.50
 set core_utilization 0.50
 set core_aspect 1.6
 set die_margin 2.16
@@ -97,6 +101,10 @@ set hold_cell_pattern hold*
 set macro_tree_advance_max 72
 set macro_route_advance_range {48 62}
 set macro_advance_range {40 60}
+# The clock ECO tunes on the routed wires to a window inside the limit, since the
+# finish read one macro 0.04 ps under 40 after a tuning to the limit itself (trial of
+# the clock-gated RTL).
+set macro_eco_advance_range {44 57}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_weak_buffer BUFx6f_ASAP7_75t_L
 

@@ -64,3 +64,20 @@ workload = "test=workload"
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is ignored as the specification states"
+
+# Outline, fixed at the second RTL freeze and kept for both revisions
+# From 50% utilization of the frozen netlist with its scan flops and macros at 1.6:1: core 280.80 x 175.50 um, die 285.12 x 179.82 um.
+[[goal]]
+figure = "die_area_um2"
+min = 51270.27
+max = 51270.29
+
+[[goal]]
+figure = "core_width_um"
+min = 280.799
+max = 280.801
+
+[[goal]]
+figure = "core_height_um"
+min = 175.499
+max = 175.501

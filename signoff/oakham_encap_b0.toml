@@ -78,18 +78,18 @@ names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_ara
 reason = "registers are 32-bit words, so the byte offset within a word is ignored as the specification states"
 
 # Outline of A0, which B0 keeps
-# These are the figures of run a0-w2-8 and are set again at the second freeze.
+# Set at the second RTL freeze: core 280.80 x 175.50 um, die 285.12 x 179.82 um.
 [[goal]]
 figure = "die_area_um2"
-min = 43828.6464
-max = 43828.6464
+min = 51270.27
+max = 51270.29
 
 [[goal]]
 figure = "core_width_um"
-min = 259.2
-max = 259.2
+min = 280.799
+max = 280.801
 
 [[goal]]
 figure = "core_height_um"
-min = 162.0
-max = 162.0
+min = 175.499
+max = 175.501
