@@ -1,4 +1,4 @@
-# B0 round 1, setup of the worst paths
+# B0 round 1, setup margin of the worst paths
 
 source eco/common.tcl
 eco_load

@@ -9,7 +9,12 @@ set eco_corners $flow_corners
 set touch_budget 0.05
 
 # Setup repair
-set eco_setup_margin 0
+# The routed A0 database meets 943 ps on the router's extraction by +22.4 ps, with
+# about 30 endpoints under 35 ps in the parser's walk queue and beat scan, the
+# connection fields, a counter and the ICMP checksum (run a0-w4-1). Round 1 lifts
+# those paths to 35 ps, since the router and sign-off read setup up to 7 ps apart
+# (run a0-w2-8) and the tree of B0 is frozen.
+set eco_setup_margin 35
 set eco_repair_tns 100
 set eco_max_passes 10
 set eco_max_utilization 60
