@@ -74,7 +74,10 @@
       "+test=egress_wait",
       "+test=counters",
       "+test=axil",
-      "+test=commands"
+      "+test=commands",
+      "+test=drop_run",
+      "+test=framing",
+      "+test=lookup"
     ],
     "timescale": "1ns/1ps"
   },

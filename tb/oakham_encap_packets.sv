@@ -371,7 +371,6 @@ package oakham_encap_packets_pkg;
     outcome expected;
     bit done;
     bit timed;
-    bit excused;
 
     function new(bytes_t data, bit [15:0] vrf, int phase = 0);
       this.data = data;
@@ -379,7 +378,6 @@ package oakham_encap_packets_pkg;
       this.phase = phase;
       done = 0;
       timed = 0;
-      excused = 0;
       admitted_cycle = -1;
       completed_cycle = -1;
     endfunction

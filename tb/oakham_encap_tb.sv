@@ -149,6 +149,41 @@ module oakham_encap_tb;
     end
   end
 
+  // Port beat trace
+  function automatic string wire_bytes(bit [255:0] data, int count);
+    string text;
+    text = "";
+    for (int i = 0; i < count; i++)
+      text = {text, $sformatf("%02x", data[8*i +: 8])};
+    return text;
+  endfunction
+
+  always @(posedge clk)
+    if (tracing(trace_beats) && rst_n === 1'b1) begin
+      if (s_axis_tvalid === 1'b1)
+        note($sformatf("s_axis %0s beat %0d of packet %0d, keep %08x, last %b, user %04x, data %s",
+                       s_axis_tready === 1'b1 ? "taken" : "held", source_beat,
+                       source_current == null ? -1 : source_current.id, s_axis_tkeep, s_axis_tlast, s_axis_tuser,
+                       wire_bytes(s_axis_tdata, 32)));
+      else if (s_axis_tready === 1'b1)
+        note("s_axis ready, no beat offered");
+      if (m_axis_tvalid === 1'b1)
+        note($sformatf("m_axis %0s, keep %08x, last %b, user %05x, data %s",
+                       m_axis_tready === 1'b1 ? "taken" : "refused", m_axis_tkeep, m_axis_tlast, m_axis_tuser,
+                       wire_bytes(m_axis_tdata, 8)));
+      if (icmp_axis_tvalid === 1'b1)
+        note($sformatf("icmp_axis %0s, keep %02x, last %b", icmp_axis_tready === 1'b1 ? "taken" : "refused",
+                       icmp_axis_tkeep, icmp_axis_tlast));
+      if (s_axil_aclk && s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1)
+        note($sformatf("s_axil write address %03x", s_axil_awaddr));
+      if (s_axil_aclk && s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1)
+        note($sformatf("s_axil write data %08x, strobe %x", s_axil_wdata, s_axil_wstrb));
+      if (s_axil_aclk && s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1)
+        note($sformatf("s_axil read address %03x", s_axil_araddr));
+      if (s_axil_aclk && s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1)
+        note($sformatf("s_axil read data %08x", s_axil_rdata));
+    end
+
   // Ingress source
   task automatic drive_beat(sent_packet packet, int beat);
     bit [255:0] data;
@@ -426,6 +461,11 @@ module oakham_encap_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    trace_packets = $test$plusargs("trace_packets");
+    trace_beats = $test$plusargs("trace_beats");
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    void'($value$plusargs("late_notes=%d", late_notes));
     seed_random(seed);
     $display("test %s, seed %0d", test_name, seed);
     for (int p = 0; p < 8; p++) begin
@@ -443,6 +483,9 @@ module oakham_encap_tb;
       "mss": oakham_encap_tests::test_mss();
       "tables": oakham_encap_tests::test_tables();
       "commands": oakham_encap_tests::test_commands();
+      "drop_run": oakham_encap_tests::test_drop_run();
+      "framing": oakham_encap_tests::test_framing();
+      "lookup": oakham_encap_tests::test_lookup();
       "resets": oakham_encap_tests::test_resets();
       "egress_wait": oakham_encap_tests::test_egress_wait();
       "counters": oakham_encap_tests::test_counters();
@@ -452,8 +495,9 @@ module oakham_encap_tb;
     $display("%0d frames and %0d ICMP messages checked in %0d cycles", frames_seen, messages_seen, cycle);
     $display("worst latency %0d cycles over %0d packets with m_axis_tready high and beats back to back", timed_worst,
              timed_packets);
-    $display("worst latency %0d cycles over %0d packets behind a long extension chain, %0d of them over %0d",
-             excused_worst, excused_packets, excused_late, LATENCY_LIMIT);
+    if (late_packets > 0)
+      fail($sformatf("%0d packets over the latency limit of %0d cycles, worst %0d, first packet %0d", late_packets,
+                     LATENCY_LIMIT, timed_worst, first_late));
     $display("BENCH PASS");
     $finish;
   end
