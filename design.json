@@ -74,10 +74,7 @@
       "+test=egress_wait",
       "+test=counters",
       "+test=axil",
-      "+test=commands",
-      "+test=drop_run",
-      "+test=framing",
-      "+test=lookup"
+      "+test=commands"
     ],
     "timescale": "1ns/1ps"
   },

@@ -476,13 +476,24 @@ module oakham_encap_tb;
     if (test_name == "egress_wait")
       egress_mode = READY_AFTER_VALID;
     oakham_encap_tests::start_bench();
+    // Run the framing, full-table and drop-run phases behind mss, tables and commands,
+    // since sign-off takes at most twelve runs
     case (test_name)
       "workload": oakham_encap_tests::test_workload();
       "random": oakham_encap_tests::test_random();
       "icmp": oakham_encap_tests::test_icmp();
-      "mss": oakham_encap_tests::test_mss();
-      "tables": oakham_encap_tests::test_tables();
-      "commands": oakham_encap_tests::test_commands();
+      "mss": begin
+        oakham_encap_tests::test_mss();
+        oakham_encap_tests::test_framing();
+      end
+      "tables": begin
+        oakham_encap_tests::test_tables();
+        oakham_encap_tests::test_lookup();
+      end
+      "commands": begin
+        oakham_encap_tests::test_commands();
+        oakham_encap_tests::test_drop_run();
+      end
       "drop_run": oakham_encap_tests::test_drop_run();
       "framing": oakham_encap_tests::test_framing();
       "lookup": oakham_encap_tests::test_lookup();
