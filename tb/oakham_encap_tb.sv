@@ -476,8 +476,7 @@ module oakham_encap_tb;
     if (test_name == "egress_wait")
       egress_mode = READY_AFTER_VALID;
     oakham_encap_tests::start_bench();
-    // Run the framing, full-table and drop-run phases behind mss, tables and commands,
-    // since sign-off takes at most twelve runs
+    // Run the framing phase behind mss, since sign-off takes at most twelve runs
     case (test_name)
       "workload": oakham_encap_tests::test_workload();
       "random": oakham_encap_tests::test_random();
@@ -486,14 +485,8 @@ module oakham_encap_tb;
         oakham_encap_tests::test_mss();
         oakham_encap_tests::test_framing();
       end
-      "tables": begin
-        oakham_encap_tests::test_tables();
-        oakham_encap_tests::test_lookup();
-      end
-      "commands": begin
-        oakham_encap_tests::test_commands();
-        oakham_encap_tests::test_drop_run();
-      end
+      "tables": oakham_encap_tests::test_tables();
+      "commands": oakham_encap_tests::test_commands();
       "drop_run": oakham_encap_tests::test_drop_run();
       "framing": oakham_encap_tests::test_framing();
       "lookup": oakham_encap_tests::test_lookup();
