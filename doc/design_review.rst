@@ -6,7 +6,10 @@ The plan was reviewed before any design work against the requirements alone.
 Concrete cases were worked through it and its budgets recomputed, and only
 faults that a failing case shows are listed. Every finding below was accepted
 and the plan was changed as stated. No requirement was eased. Rows R1 to R5 are faults found
-later, each of which changed the architecture.
+later, each of which changed the architecture. Rows W1 to W3 come from a
+reading of the first full pass against the requirements, C1 from the
+coverage build, and V1 from a review of the restructured option walk by a
+reader who had only the requirements, the specification and the new RTL.
 
 The last column gives the state of the covering test or run at the runs named
 in the README. When you change a part of the design that one of
@@ -156,9 +159,9 @@ costs margin     the target is met with less room than planned
        counts the synthesized netlist.
      - trial clock tree: macro clock offset, hold buffers at macro inputs and
        hold slack at the fast corner
-     - macro advance 40.7 to 58.2 ps at SS after routing, hold +6.1 ps at FF,
-       83 of 1,655 macro inputs behind a hold buffer, four macros over 5%
-       (run a0-w2-8, open)
+     - macro advance 44.0 to 56.6 ps at SS after routing, hold +5.0 ps at FF,
+       11 of 2,019 macro inputs behind a hold buffer, two macros at 6.8%
+       against 5% (run a0-w4-1, open)
    * - B4
      - With A0 repaired only to 980 ps, the 5% touch budget (about 2,500
        instances) cannot buy the 37 ps to 943 ps by Vt swaps. The frozen
@@ -169,8 +172,8 @@ costs margin     the target is met with less room than planned
        fixes count as touches.
      - trial synthesis, trial placement and trial clock tree at 943 ps, then
        the touch count of each B0 round
-     - routed A0 at -39.2 ps against 943 ps on the router's extraction (run
-       a0-w2-8); B0 rounds not run yet
+     - routed A0 at +22.4 ps against 943 ps on the router's extraction (run
+       a0-w4-1); B0 round 1 of 21 Vt swaps (0.02%) to +34.9 ps (run b0-1)
    * - R1
      - FENCE could complete while admitted packets still carried an old
        connection index. One case is a packet held by m_axis backpressure
@@ -218,3 +221,65 @@ costs margin     the target is met with less room than planned
        restart with a first beat. This is an integration condition.
      - resets run: reset in mid-packet, traffic resumes with a first beat
      - passed in the resets run
+   * - W1
+     - WAYS was chosen by the cell count alone. WAYS = 2 left 16 macros
+       where the specification has 20, and 512 keys for a 1,024-entry
+       context table, so half of it could not be reached.
+     - blocks target
+     - WAYS is 4. A way moves the cell count by under 3%, so the count
+       cannot choose WAYS, and the plan's cell estimate is replaced by the
+       synthesized count with a table by unit.
+     - synthesis and whole flow at WAYS = 4; lookup test filling all 1,024
+       keys and overwriting a full set
+     - 20 macros, 70,186 cells at the second freeze, routed (run a0-w4-1)
+   * - W2
+     - The stall reached 8,847 flops as enable multiplexers with six clock
+       gates, where the plan has about 250. The multiplexer stood on every
+       stalled D path.
+     - costs margin
+     - Stage and register-group clock gates enabled by the registered stall
+       and the stage's registered valid. Enables that depend on deep data
+       logic stay flop enables.
+     - netlist count of flops behind gates and stall loads on enables,
+       stall-to-enable slack, workload power
+     - 97 gates hold 5,296 flops, 4,753 stall loads stay on enables (3,495
+       in the parser, not gated yet), +544 ps from the stall to the enables
+       in synthesis (run a0-w4-1, open in part)
+   * - W3
+     - The option walk was one loop 29 to 34 cells deep, 816 or 921 ps in
+       two syntheses of the same RTL, so the timing rested on the draw of
+       synthesis. SYNs behind four 16-byte extension headers left in 19 to
+       21 cycles back to back.
+     - blocks B0
+     - Each beat carries tables made as it enters the walk queue, and a walk
+       step is a one-hot select among them with no adder. Beat 0 enters a
+       start queue, and the result is written in the step that ends the
+       packet.
+     - placed slack of the walk at 943 ps; latency of SYNs behind one to
+       four extension headers of every kind, order and length, IPv4 options
+       and NOP runs, sent back to back
+     - walk loop 19 cells, placed worst to the walk state +83.7 ps at 943 ps
+       (run a0-w4-1) against -171.7 ps (run a0-w2-8); every framing within
+       18 cycles, no packet exempted (passed)
+   * - C1
+     - In the coverage build, a 64-byte packet of the commands run behind
+       FENCE rounds and dropped oversized packets left in 19 cycles.
+     - blocks target
+     - None yet. The traffic is replayed in the plain build as the drop_run
+       test, which fails the same way, so it is a latency miss of the RTL and
+       not of the coverage build. Its cause is not found.
+     - drop_run test; coverage run of the sign-off
+     - drop_run fails at 19 cycles on the frozen RTL, and the coverage build's
+       commands run too, so no coverage figure is given (run a0-w4-1, open)
+   * - V1
+     - Review of the new walk: option kinds and lengths at a beat edge, zero
+       and oversized option lengths, the byte-159 bound behind extension
+       chains, fragments, chains ending at a beat edge, IPv4 IHL 13 to 15,
+       resets in mid-walk, random mixes with pauses and backpressure, and
+       chains of 48 to 104 bytes under load. No failing case was found.
+     - none
+     - none needed
+     - the review's directed runs, about 60 simulations checked against the
+       reference model
+     - no fault; a SYN with a data offset below 5, chains ending past byte
+       159 and resets of s_axil_aresetn were not tried

@@ -17,19 +17,19 @@ and the site width (0.054). The die adds a margin of 2.16 on every side for
 the pins. The port buffers and repair add about 3 points of utilization
 before the clock tree.
 
-The outline was set at RTL freeze (commit 0ada9c7) and is kept for A0 and
-B0:
+The outline was set at the second RTL freeze (commit fb3cc16) and is fixed in
+``flow/settings.tcl`` for A0 and B0:
 
 =========== ================== ============ ===================
 \           Width x height     Area (um2)   Utilization
 =========== ================== ============ ===================
-Core        259.20 x 162.00    41,990.4     49.94% at the scan
-                                            swap, 52.36% routed
-Die         263.52 x 166.32    43,828.6
+Core        280.80 x 175.50    49,280.4     50.06% at the scan
+                                            swap, 52.85% routed
+Die         285.12 x 179.82    51,270.3
 =========== ================== ============ ===================
 
-The frozen netlist has 71,516 cells with its 16 macros, 10,965.0 um2 of
-standard cells with scan flops and 10,006.3 um2 of macros (run a0-w2-8,
+The frozen netlist has 70,186 cells with its 20 macros, 11,104.1 um2 of
+standard cells with scan flops and 13,565.4 um2 of macros (run a0-w4-1,
 ``scripts/report_utilization.tcl``).
 
 The table below gives the outline for each WAYS from the trial runs in
@@ -231,8 +231,8 @@ a strap, 1 um inside the core, are left out.
 ====== =================================== ==========================
 Rail   Bump x                              Bump y
 ====== =================================== ==========================
-VSS    7.16 + 40i, for i = 0 to 6          7.16 + 40j, for j = 0 to 3
-VDD    30.16 + 40i, for i = 0 to 5         30.16 + 40j, for j = 0 to 3
+VSS    7.16 + 40i, for i = 0 to 6          7.16 + 40j, for j = 0 to 4
+VDD    30.16 + 40i, for i = 0 to 6         30.16 + 40j, for j = 0 to 3
 ====== =================================== ==========================
 
 IR budget

@@ -3,71 +3,66 @@ oakham_encap integration notes
 ==============================
 
 oakham_encap is delivered as a hard block, and the DPU places four of them,
-one for each 200G of its two 400G ports. Each instance sits between the
-packet source on its west edge and the protection engine on its east edge,
-with the ICMP stream to the host also on the east edge. The management port,
-clocks, resets and scan ports are on the north edge, with both clock ports at
-its middle. This note lists what the chip must provide around the block. The
-ports and registers are specified in the interface specification.
+one for each 200G of its two 400G ports. Each instance takes packets from the
+packet source on its west edge and hands them to the protection engine on its
+east edge. The ICMP stream to the host also leaves on the east edge. The
+management port, clocks, resets and scan ports are on the north edge. The die
+is 285.12 x 179.82 um around a core of 280.80 x 175.50 um, and it contains 20
+SRAM macros. The outline is frozen, and A0 and B0 share it.
+
+These notes give what your chip must provide around the block and what the
+block delivers. The ports and registers are specified in the interface
+specification. Measured figures name their run, and run a0-w4-1 is the first
+routed run of the frozen outline.
 
 Clocks
 ======
 
-clk and s_axil_aclk must come from one source with their rising edges aligned,
-and s_axil_aclk must run at exactly half the rate of clk. No synchronizer sits
-between the two domains, so the block relies on this relation.
+============= ========= ========== ========== ==========
+Port          Clock     A0         B0         scan_shift
+============= ========= ========== ========== ==========
+clk           core_clk  980 ps     943 ps     10 ns
+s_axil_aclk   lite_clk  1,960 ps   1,886 ps   10 ns
+============= ========= ========== ========== ==========
 
-The arrival times of clk and s_axil_aclk at the ports of one instance must not
-differ by more than 20 ps, for setup and for hold, at every corner. The
-constraints of the block add these 20 ps to the uncertainty of all paths
-between core_clk and lite_clk, so a larger difference is not covered by its
-sign-off. You must check this limit in the chip timing, for each of the four
-instances.
+clk and s_axil_aclk must come from one source with their rising edges
+aligned, and s_axil_aclk must run at half the rate of clk. The block has no
+synchronizer between the two domains and relies on this relation.
 
-In scan_shift both clock ports run at 10 ns.
+The arrival times of clk and s_axil_aclk at the ports of one instance must
+not differ by more than 20 ps, for setup and for hold, at every corner (the
+design review, row R4). The constraints of the block add these 20 ps to the
+uncertainty of every path between core_clk and lite_clk, which gives 50 ps
+for setup and 30 ps for hold, in both modes. A larger difference is not
+covered by the sign-off of the block. You must check the limit in the chip
+timing for each of the four instances.
 
-Port timing
-===========
+Resets and stream neighbours
+============================
 
-The budgets below are the delays that the chip may spend outside the block,
-counted from the mean clock arrival at the registers of the block. For an
-input it is the time from the clock edge to the arrival at the port. For an
-output it is the time that the chip needs from the port to its capturing
-register.
+The three streams follow the stream rules of the interface specification,
+and packets leave in the order in which they arrived. The latency limit of 18
+cycles holds only while m_axis_tready is high. Each cycle in which the
+protection engine refuses a beat holds the whole pipeline, the ingress
+included. m_axis does not wait for icmp_axis. A host that is slow to take ICMP
+replies loses replies, and ICMP_NO_ROOM counts them.
 
-============================ ========== =========== ============ ============
-Ports                        Clock      Budget      A0 (980 ps)  B0 (943 ps)
-============================ ========== =========== ============ ============
-s_axis_* (in and out)        core_clk   40%         392 ps       377 ps
-m_axis_* (in and out)        core_clk   45%         441 ps       424 ps
-icmp_axis_* (in and out)     core_clk   50%         490 ps       472 ps
-s_axil_* (in and out)        lite_clk   55%         1,078 ps     1,037 ps
-scan_in, scan_out in func    core_clk   50%         490 ps       472 ps
-============================ ========== =========== ============ ============
+rst_n and s_axil_aresetn are asserted asynchronously and released
+synchronously inside the block. Keep each low for at least its minimum length
+and keep both clocks running while either reset is low (the interface
+specification, Clocks and resets). Neither reset needs timing outside the
+block, because each enters a synchronizer.
 
-The AXI4-Lite budget is taken against the lite period (1,960 ps in A0 and
-1,886 ps in B0). Each input is assumed to be driven by a BUFx4_ASAP7_75t_R
-and each output to see 5 fF. rst_n and s_axil_aresetn need no timing outside
-the block, because each enters a synchronizer.
-
-Resets
-======
-
-Both resets may be asserted at any time, and they are released synchronously
-inside the block. Keep each low for at least its minimum length and keep both
-clocks running while either reset is low (the interface specification, Clocks
-and resets).
-
-A reset of the core domain in mid-packet ends all three streams without TLAST.
-The neighbours on the three streams must therefore be reset together with
-rst_n:
+A reset of the core domain in mid-packet ends all three streams without
+TLAST. You must therefore reset the neighbours on the three streams together
+with rst_n (the design review, row R5):
 
 * the packet source on s_axis,
 * the protection engine on m_axis,
 * the host interface on icmp_axis.
 
-After the reset each stream must restart with the first beat of a packet. If
-you reset the block without its neighbours, a neighbour joins the start of one
+After the reset every stream must restart with the first beat of a packet. If
+the block is reset without its neighbours, a neighbour joins the start of one
 packet to the rest of another.
 
 A core reset keeps the table contents. A management reset clears the
@@ -76,96 +71,250 @@ be written again after s_axil_aresetn. An access that was under way when
 either reset was asserted must be repeated (the interface specification,
 Reset during a command).
 
-Streams
-=======
+Tables and the fence
+====================
 
-The three streams follow the stream rules of the interface specification,
-and packets leave in the order in which they arrived. Two points concern the
-design of the neighbours.
+All table accesses go through the staging words and COMMAND. Wait until busy
+(STATUS bit 0) is low before you write the staging words or a command,
+because both are refused while busy. After power-up the table contents are
+unknown, so run CLEAR before you enable traffic.
 
-The latency limit of 18 cycles holds only while m_axis_tready is high. Each
-cycle in which the protection engine refuses a beat holds the whole pipeline
-of the block, and the ingress as well.
-
-m_axis never waits for icmp_axis. A host that is slow to take ICMP replies
-loses replies, which are counted in ICMP_NO_ROOM.
-
-Programming
-===========
-
-All table accesses go through the staging words and COMMAND. Before you
-write the staging words or a command, wait until busy (STATUS bit 0) is low,
-because both are refused while busy.
-
-After power-up the table contents are unknown. Run CLEAR before you enable
-traffic, so that no way entry is valid.
-
-To add a tunnel, load its entries in this order, so that a lookup never hits
-a way entry whose context or connection is not loaded yet:
+Load a tunnel in this order, so that a lookup cannot hit a way entry whose
+context or connection is not loaded yet:
 
 #. Write the connection entry with WRITE_CONNECTION. Set max_payload from the
    path MTU as the interface specification, Connection table, gives (a
-   1500-byte IPv4 path gives 1472).
+   1,500-byte IPv4 path gives 1,472).
 #. Write the context entry with WRITE_CONTEXT.
 #. Write the way entry with WRITE_WAY. Set hlen from the header length of the
    connection and context, as the interface specification, Lookup ways,
    gives (an 8-byte DCID, Quarter Stream ID 4 and context ID 200 give a
-   header of 8 + 8 + 1 + 2 = 19 bytes and hlen 9).
+   19-byte header and hlen 9).
 
 To delete a tunnel, go in the reverse order. Clear the valid bit of the way
-entry first with WRITE_WAY. Then release the context index, and the connection
-index last.
+entry first, then release the context index, and the connection index last.
 
-Before you reuse a way entry, a context index or a connection index, write a
-FENCE command and wait for busy to clear. This also applies when the
-protection engine is given new keys for a connection index, because packets
-admitted earlier may still carry that index. FENCE waits for packets held by
-m_axis backpressure too, so it can take as long as the protection engine holds
-TREADY low.
+One packet reads its way, context and connection entries in different cycles,
+which can lie far apart while it waits in the block. Before you reuse a way
+entry, a context index or a connection index, write a FENCE command and wait
+for busy to clear. The same applies before the protection engine is given new
+keys for a connection index, because packets admitted earlier may still carry
+that index in m_axis_tuser. FENCE finishes when every packet accepted before
+it has been dropped or has had its last beat taken on m_axis (the interface
+specification, Commands). It therefore lasts as long as the protection engine
+holds m_axis_tready low.
 
 A live entry can be rewritten in place, for example to change max_payload.
-The macros of an entry are written in one cycle, so a packet sees either the
-old or the new entry.
+The macros of one entry are written in the same cycle, so a packet sees
+either the old entry or the new one.
 
-Scan
+Port timing
+===========
+
+Budgets
+-------
+
+A budget is the delay that the chip may spend outside the block, counted from
+the mean clock arrival at the registers of the block. For an input it runs
+from the clock edge to the arrival at the port. For an output it is the time
+that the chip needs from the port to its capturing register. Each budget
+applies to both directions of its interface.
+
+============================ ========== ======== ========== ==========
+Ports                        Clock      Budget   A0         B0
+============================ ========== ======== ========== ==========
+s_axis_* (ingress)           core_clk   40%      392.0 ps   377.2 ps
+m_axis_* (egress)            core_clk   45%      441.0 ps   424.4 ps
+icmp_axis_* (ICMP)           core_clk   50%      490.0 ps   471.5 ps
+s_axil_* (AXI4-Lite)         lite_clk   55%      1,078.0 ps 1,037.3 ps
+============================ ========== ======== ========== ==========
+
+The AXI4-Lite budget is a share of the lite period. The minimum external
+delay is zero on every port, for hold. Each input is assumed to be driven by
+a BUFx4_ASAP7_75t_R and each output to see 5 fF. In the functional mode
+scan_en is held low and the scan ports have no budget. In scan_shift every
+port has 50% of the 10 ns shift period.
+
+Share used by the block
+-----------------------
+
+The table gives the worst path of each interface at the B0 period, at SS
+with the routed parasitics of run a0-w4-1. Left is the part of the period
+that the budget leaves to the block. Path delay runs from the port to the
+first register, or from the clock pin of the last register to the port. Used
+is left less the slack, so it adds the setup time of the register, the 30 ps
+uncertainty and the offset of the register clock from the mean arrival, with
+the OCV derates.
+
+=============== ========== ========== ========== ====== ==========
+Ports           Left       Path delay Used       Share  Slack
+=============== ========== ========== ========== ====== ==========
+ingress in      565.8 ps   423.6 ps   515.7 ps   91.1%  50.1 ps
+ingress out     565.8 ps   422.5 ps   481.1 ps   85.0%  84.7 ps
+egress in       518.6 ps   343.1 ps   436.1 ps   84.1%  82.5 ps
+egress out      518.6 ps   333.3 ps   391.6 ps   75.5%  127.0 ps
+ICMP in         471.5 ps   203.4 ps   292.7 ps   62.1%  178.8 ps
+ICMP out        471.5 ps   204.6 ps   258.1 ps   54.7%  213.4 ps
+AXI4-Lite in    848.7 ps   289.3 ps   386.4 ps   45.5%  462.3 ps
+AXI4-Lite out   848.7 ps   322.8 ps   360.4 ps   42.5%  488.3 ps
+=============== ========== ========== ========== ====== ==========
+
+The in rows are s_axis_tdata and the other ingress inputs, m_axis_tready,
+icmp_axis_tready and the AXI4-Lite inputs. The out rows are s_axis_tready and
+the egress, ICMP and AXI4-Lite outputs. At the A0 period of 980 ps the same
+paths use 40.9% (AXI4-Lite out) to 87.7% (ingress in) of the part left to the
+block. The slack is what the block leaves in this run. It is not part of the
+budget, and a later run may spend it, so your design must keep within the
+budget.
+
+Pins
 ====
 
-================ ===== =======================================================
-Port             Dir   Function
-================ ===== =======================================================
-scan_en          in    high in scan_shift, low in func
-scan_in[15:0]    in    chain inputs, ignored in func
-scan_out[15:0]   out   chain outputs
-================ ===== =======================================================
+The pins stand on three edges of the die, and the south edge has none. The
+LEF abstract gives every pin shape. The positions below are pin centres in
+run a0-w4-1, in die coordinates from its south-west corner, and they are
+frozen with the outline.
 
-Chains 0 to 13 hold core_clk flops and are shifted on clk. Chains 14 and 15
-hold lite_clk flops and are shifted on s_axil_aclk. Both clocks run at 10 ns
-in shift. No chain mixes the two clocks, so the chains contain no lockup
-latches. scan_en is buffered inside the block and also drives the test enable
-of the clock gates. The chain lengths are planned in the plan, Scan, and the
-routed netlist gives the final ones.
+=========== ================================ ====== ================== =====================
+Side        Ports                            Pins   Layers             Place
+=========== ================================ ====== ================== =====================
+west        s_axis_*                         307    M4 (177), M6 (130) y 41.49 to 74.65 um
+east        m_axis_*, icmp_axis_*            402    M4 (232), M6 (170) y 67.16 to 154.04 um
+north       s_axil_aw*, w*, b*, ar* and r*   106    M5, M7             x 1.02 to 27.66 um
+north       clk                              1      M7                 x 153.68 um
+north       s_axil_aclk                      1      M5                 x 148.28 um
+north       rst_n                            1      M7                 x 155.54 um
+north       s_axil_aresetn                   1      M5                 x 100.00 um
+north       scan_in[15:0], scan_out[15:0]    32     M5, M7             x 133.69 to 142.24 um
+north       scan_en                          1      M7                 x 170.38 um
+=========== ================================ ====== ================== =====================
+
+The 143 pins of the north edge are vertical pins on M5 and M7, and those of
+the west and east edges are horizontal pins on M4 and M6. The egress and ICMP
+pins share the east edge, and the ICMP pins are spread over the whole range
+of the east pins. Both clock ports stand above the centre of the macro field,
+each in a gap between two M7 supply straps, so that the clock trunk runs
+straight down from clk.
+
+Signals of the block use M1 to M7, and M8 and M9 carry its power mesh.
 
 Power
 =====
 
-The block is fed from the top on M9, and its signals use M1 to M7. Its
-static drop is held to 3% on each rail from its M9 sources down. The drop in
-the chip grid above the block adds to this, so the chip grid must stay
-within the rest of the chip budget.
+The block is fed from the top through its M9 straps, which are the supply
+pins of the abstract. The abstract blocks M1 to M8 over the whole die and
+leaves M9 free between the supply pins, so that the mesh of the chip can land
+on them. The mesh of the block has 2.0 um straps on a 10 um pitch on
+M8 (horizontal) and M9 (vertical). VSS straps are centred at 7.16 + 10k um
+and VDD straps at 10.16 + 10k um, in die coordinates, on both layers.
+
+The chip must land its bumps on the sites below, which are the power sources
+of the sign-off of the block. Each site is a 16 um square pad on an M9 strap
+of its rail, and the bumps of each rail stand on a 40 um grid.
+
+====== ======= ================================ ================================
+Rail   Bumps   x                                y
+====== ======= ================================ ================================
+VDD    28      30.16 + 40i um, i = 0 to 6       30.16 + 40j um, j = 0 to 3
+VSS    35      7.16 + 40i um, i = 0 to 6        7.16 + 40j um, j = 0 to 4
+====== ======= ================================ ================================
+
+The static drop limit of the specification, 3% on each rail, is the limit of
+the block alone. It is counted from these bump sites down to the cells. The
+drop of the chip grid above the bumps adds to it, so your grid must keep its
+own drop within what the chip budget leaves after the block takes its 3%.
+
+The last measured drop of the block is 2.37% on VDD and 2.43% on VSS, in the
+sign-off of run a0-w2-8. That run had the earlier outline and 16 macros. The
+sign-off of run a0-w4-1 will replace these figures, and the figures rest on
+the SRAM models, so they are estimates.
+
+Scan
+====
+
+================ ===== =====================================================
+Port             Dir   Function
+================ ===== =====================================================
+scan_en          in    high in scan_shift, low in the functional mode
+scan_in[15:0]    in    chain inputs, ignored in the functional mode
+scan_out[15:0]   out   chain outputs, low in the functional mode
+================ ===== =====================================================
+
+Every flop of the block is a scan flop. The routed layout of run a0-w4-1
+holds 14,979 of them in 16 chains:
+
+========= ============ ================ ========
+Chains    Clock port   Flops a chain    Flops
+========= ============ ================ ========
+0 to 13   clk          1,012 or 1,013   14,176
+14, 15    s_axil_aclk  401 and 402      803
+========= ============ ================ ========
+
+Chain i runs from scan_in[i] to scan_out[i]. Shift runs at 100 MHz on both
+clock ports with scan_en high. No chain mixes core_clk and lite_clk flops, so
+the chains contain no lockup latches. scan_en is buffered inside the block and
+also drives the test enable of the clock gates, so gated registers shift.
+Each flop takes its scan input from the inverted output of the one before it.
+A pattern tool that reads the routed netlist accounts for this, but a pattern
+written by hand must allow for it.
 
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views of each revision from its routed
-database. A0 and B0 are both delivered, each with a full set of views.
+The Makefile writes the views of each revision from its routed database with
+``make views``, for A0 and for B0. Each corner is written in a session of its
+own.
 
-========= ===================================================================
-View      Content
-========= ===================================================================
-GDS       layout merged with the cells and macros of the kit
-LEF       abstract with signal and supply pins and routing obstructions
-Liberty   timing model of the block for each sign-off corner
-netlist   Verilog netlist of the routed database, scan chains included
-SPEF      parasitics extracted from the routed database
-SDC       constraints of the block for func and scan_shift
-========= ===================================================================
+============ ================================= ==========================================
+View         Files                             Content
+============ ================================= ==========================================
+LEF          oakham_encap.lef                  abstract with signal pins, supply pins
+                                               on M9 and blockages on M1 to M8
+Liberty      oakham_encap_ss.lib,              timing model of the functional mode at SS
+             oakham_encap_tt.lib,              (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+             oakham_encap_ff.lib               (0.77 V, 0 C)
+netlist      oakham_encap.v,                   routed netlist without supplies and
+             oakham_encap_power.v              without fillers, decaps and taps, and
+                                               with supplies and every cell for LVS
+SPEF         oakham_encap_ss.spef, _tt, _ff    parasitics of the routed wires per corner
+SDC          oakham_encap_func.sdc,            constraints of the two modes at the
+             oakham_encap_scan_shift.sdc       period of the revision
+GDS          oakham_encap.gds                  layout merged with the kit's cells
+============ ================================= ==========================================
+
+Note these limits of the views:
+
+* The SRAM macros have one timing view, at 0.7 V and 25 C, which is read at
+  every corner. Every figure and Liberty arc that involves a macro is an
+  estimate, at TT and FF as much as at SS.
+* The kit has one extraction model, so the three SPEF files hold the same
+  wire parasitics.
+* The scan outputs have no arcs in the Liberty views, because scan_en holds
+  them low in the functional mode.
+* The kit has no layout for the SRAM macros. The GDS holds them as empty
+  cells under their LEF names, and your merge must fill them.
+
+Both revisions have the same LEF abstract, because the floorplan is frozen.
+
+A0 and B0
+=========
+
+B0 is made from the routed A0 database by timing ECO rounds. A round may
+resize cells, swap Vt, add or remove buffers and move cells, and each round is
+proved equivalent to the frozen netlist. The netlist function, pins, outline,
+macros, power grid, clock tree and scan chains are the same in both
+revisions.
+
+============================ ======================= =======================
+Item                         A0                      B0
+============================ ======================= =======================
+core_clk period              980 ps                  943 ps
+lite_clk period              1,960 ps                1,886 ps
+database                     routed A0               A0 after the ECO rounds
+SDC and Liberty views        written at 980 ps        written at 943 ps
+============================ ======================= =======================
+
+B0 round 1 on the database of run a0-w4-1 changed no cell, because the routed
+A0 already met 943 ps on the extraction of the router, with a setup slack of
++22.4 ps. B0 therefore has the netlist of A0 so far. The README gives the
+sign-off figures of each revision.

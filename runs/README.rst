@@ -5,7 +5,10 @@ Runs
 Every run below was made with the Makefile at the root. Up to run a0-w2-3 the
 RTL was still being written, so the cell counts move from run to run. Runs
 a0-w2-4 to a0-w2-7 have the RTL of commit bc13ca3, and run a0-w2-8 the frozen
-RTL of commit 0ada9c7. Setup is at the slow
+RTL of commit 0ada9c7. From run w4-trial on, WAYS is 4 (20 macros): the
+trials (runs/w4-trials.rst) ran the RTL before the second freeze, run a0-w4-1
+the RTL of the second freeze (commit fb3cc16) at the fixed outline, and run
+b0-1 is B0's ECO round on it. Setup is at the slow
 corner and hold at the fast one, with the OCV derates and uncertainty of the
 constraints. Up to detailed placement the clocks are ideal and the wires are
 placement estimates. The routed rows use the router's own extraction. Figures
@@ -54,6 +57,16 @@ a0-w2-7, sign-off, 980 ps         sign-off     +63.5    0         +5.3   2 track
 a0-w2-8, routed, 943 ps           routed       -39.2    -270.4    +7.1   3 tracks    0      21,987
 a0-w2-8, routed, 980 ps           routed       -2.2     -4.1      +7.1   3 tracks    0      21,987
 a0-w2-8, sign-off, 980 ps         sign-off     +4.6     0         +6.1   3 tracks    0      21,987
+w4-trial, placed, 943 ps          detail place +17.7    0         +27.2                      25,263
+w4-trial, global route            global route +8.1     0         +10.0  6 tracks
+w4-trial, routed, 943 ps          routed       +21.4    0         +8.9   6 tracks    0      25,828
+g1-trial, global route            global route +19.4    0         +10.0  2 tracks
+g1-trial, routed, 943 ps          routed       +35.7    0         +7.6   2 tracks    0      25,665
+a0-w4-1, global route             global route +13.0    0         +10.0  5 tracks
+a0-w4-1, routed, 943 ps           routed       +22.4    0         +5.8   5 tracks    0      26,045
+a0-w4-1, routed, 980 ps           routed       +59.4    0         +5.8   5 tracks    0      26,045
+a0-w4-1, sign-off, 980 ps         sign-off     +69.9    0         +5.0   5 tracks    0      26,045
+b0-1, routed, 943 ps              routed       +34.9    0         +5.8               0      26,045
 ================================= ============ ======== ========= ====== =========== ====== ============
 
 Area is that of the standard cells and macros. Synthesis figures marked est.
