@@ -100,3 +100,52 @@ Every bad case failed as it must. The hold buffers in front of macros went
 from 83 (5.0%, four macros over 5%) in run a0-w2-8 to 11 (0.5%, two macros
 at 6.8%), after the clock ECO's routed margin was set from the measured
 agreement of the router and sign-off (run w4-trials).
+
+Sign-off
+========
+
+The whole sign-off ran with ``--record`` on commit 8f1c8e5, on the layout
+above, in about 62 minutes with eight jobs:
+
+::
+
+    PASS  slack        36 of 36 items passed, 1194 s
+    PASS  ir           2 of 2 items passed, 3060 s
+    PASS  drc          3 of 3 items passed, 3450 s
+    FAIL  mutants      1 of 2 items passed, 3609 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    OPEN  coverage     1 of 2 items passed, 1932 s
+            error run: run test=commands of oakham_encap_tb does not pass: BENCH FAIL packet 3548
+            (64 bytes, forward 79 bytes, header 15, user 18f05, bad 0) took 19 cycles to its first beat
+    SIGNOFF FAIL oakham_encap (not signed off): 26 passed; failed: mutants; open: coverage
+
+==================================== ==============
+Figure                               Sign-off
+==================================== ==============
+Setup at 980 ps, SS                  +69.9 ps
+Setup at 980 ps, TT and FF           +203.4, +271.1 ps
+Hold, FF                             +5.0 ps
+Port skew                            9.1 ps
+IR drop                              2.09% VDD, 2.97% VSS
+Power of the workload at TT          137.4 mW (106.5 in macros, 8.7 in the clock)
+Mutants                              25 of 30, control 16 of 20
+synth_cells                          70,166
+==================================== ==============
+
+The VSS drop peaks at the head buffer of the clock trunk, under the clock
+port at the middle of the north edge, 0.03 points under the limit. The power
+cannot be set beside run a0-w2-8's 119.6 mW as the gain of the clock gates,
+since WAYS went from 2 to 4 at the same time and the macros alone take 106.5
+mW here; no run of the gated RTL at WAYS = 2 was made.
+
+The five surviving mutants are a bound compare in the beat scan
+(``spans[e][8:0] < base + size`` stuck at 1), the gated clock of one
+descriptor entry inverted, bit 11 of the MSS value of the MSS editor, the
+egress order count (bit 1 stuck at 1) and the connection slip condition. The
+last two are the survivors 13 and 15 of the earlier draw, argued equivalent
+in the bench's report and still not proved. None was answered by a better
+test in this session.
+
+The coverage build's commands run fails on the packet that the drop_run
+test replays, so the check gives no figure. The run was made before the
+bench's framing, lookup and drop_run tests landed (commit 2ee5c6b and after).
