@@ -67,6 +67,7 @@ a0-w4-1, routed, 943 ps           routed       +22.4    0         +5.8   5 track
 a0-w4-1, routed, 980 ps           routed       +59.4    0         +5.8   5 tracks    0      26,045
 a0-w4-1, sign-off, 980 ps         sign-off     +69.9    0         +5.0   5 tracks    0      26,045
 b0-1, routed, 943 ps              routed       +34.9    0         +5.8               0      26,045
+b0-1, sign-off, 943 ps            sign-off     +44.6    0         +5.0               0      26,045
 ================================= ============ ======== ========= ====== =========== ====== ============
 
 Area is that of the standard cells and macros. Synthesis figures marked est.

@@ -54,3 +54,38 @@ The base count is A0's standard cells: logic, flops, clock tree, port and
 hold buffers and tie cells, with macros, taps, fillers and decaps left out.
 The proof compares the two routed netlists register by register, with the
 scan chains, and found no difference.
+
+Sign-off
+========
+
+The whole sign-off under ``signoff/oakham_encap_b0.toml`` ran on the database
+of round 1 (commit 115c22c), in about 100 minutes beside other runs:
+
+::
+
+    PASS  frozen       6 of 6 items passed, 555 s
+    PASS  slack        36 of 36 items passed, 3482 s
+    PASS  drc          3 of 3 items passed, 5857 s
+    PASS  goals        9 of 9 items passed, 0 s
+    FAIL  power        3 of 4 items passed, 3921 s
+            fail period/clk: the workload test=workload runs clk at 0.98 ns, and the mode func signs it off at 0.943 ns
+    ERROR ir           0 of 1 items passed, 3921 s
+    ERROR mutants      0 of 1 items passed, 4548 s
+    ERROR coverage     1 of 2 items passed, 3552 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL oakham_encap_b0 (not signed off): 25 passed; failed: coverage, mutants, power, ir, record
+
+Setup at 943 ps is +44.6 ps at SS and hold +5.0 ps at FF, port skew 9.1 ps,
+with the frozen table (logic, ports, pins, pin order, outline, clock tree)
+held. What failed:
+
+* power and ir: the B0 configuration runs the workload at A0's 980 ps. The
+  bench takes ``+period_ns``, and the configuration must pass 0.943 to it.
+  Not fixed or run again in this session, so B0 has no IR figure.
+* mutants: the run read the bench while the full-table test was chained
+  behind test=tables (commit 1736232, taken back in commit 3a4e0de), and the
+  tables run failed with no mutant on.
+* coverage: the coverage build's commands run, as in A0 (drop_run_latency).
+* record: ``runs/signoff.csv`` has no B0 rows until a run with ``--record``.
+
+B0 is therefore not signed off.

@@ -54,7 +54,7 @@ of commit 115c22c on that database, and its whole sign-off.
 | Cells (synth_cells) | about 50,000 | 70,166 counted by the sign-off (70,186 by synthesis); the plan's estimate is corrected to this count, half of it the ingress parser's per-beat scans that hold SYNs to 18 cycles | a0-w4-1 sign-off |
 | A0 setup at 980 ps, SS | >= 0 | +69.9 ps | a0-w4-1 sign-off |
 | A0 hold at FF | >= 0 | +5.0 ps | a0-w4-1 sign-off |
-| B0 setup at 943 ps, SS | >= 0 | see "B0" below | b0-1 |
+| B0 setup at 943 ps, SS | >= 0 | +44.6 ps (hold +5.0 ps); B0 sign-off FAIL on power, IR, mutants, coverage and record (open) | b0-1 sign-off |
 | B0 touches | at most 5% of A0's 84,099 cells | 21 (0.02%), Vt swaps | b0-1, `scripts/count_touches.tcl` |
 | Outline | 1.6:1, 50% at RTL freeze | 280.80 x 175.50 um core, 50.06% | a0-w4-1 |
 | SLVT share | at most 25% | 9.03% (A0), 9.06% (B0) | a0-w4-1, b0-1, `scripts/report_vt.tcl` |
@@ -90,7 +90,11 @@ check; the integration notes.
 
 The whole sign-off of run a0-w4-1 gave SIGNOFF FAIL: 26 checks passed,
 mutants failed (25 of 30 caught, 83.3% against 85%) and coverage was open.
-Mutants are now in the pending list, so the design is not signed off.
+Mutants are now in the pending list, so the design is not signed off. The
+whole sign-off of B0 (run b0-1) met setup at 943 ps (+44.6 ps) and held the
+frozen table, and failed on power and IR (its configuration runs the workload
+at 980 ps), on mutants (it read a bench state that was taken back), on
+coverage as A0, and on the missing B0 record. B0 is not signed off.
 
 Open, each in `signoff/pending` with its figure: one packet at 19 cycles in
 the drop-run phase and in the coverage build, whose cause is not found, so
