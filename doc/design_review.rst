@@ -263,14 +263,21 @@ costs margin     the target is met with less room than planned
        18 cycles, no packet exempted (passed)
    * - C1
      - In the coverage build, a 64-byte packet of the commands run behind
-       FENCE rounds and dropped oversized packets left in 19 cycles.
+       FENCE rounds and runs of dropped malformed packets left in 19 cycles. Behind
+       long runs of dropped packets sent back to back, the forwarded packets
+       left 14 cycles after admission at first and one cycle later about
+       every 300 drops, up to 19.
      - blocks target
-     - None yet. The traffic is replayed in the plain build as the drop_run
-       test, which fails the same way, so it is a latency miss of the RTL and
-       not of the coverage build. Its cause is not found.
-     - drop_run test; coverage run of the sign-off
-     - drop_run fails at 19 cycles on the frozen RTL, and the coverage build's
-       commands run too, so no coverage figure is given (run a0-w4-1, open)
+     - The egress credit counted a dropped packet of exactly 32 bytes (one
+       beat) as one cycle, where the connection stage takes a packet at most
+       every second cycle. Each such drop left one cycle of backlog in the
+       descriptor queue that the credit did not see, until the in-flight
+       bound of eight held admission. Every packet is now counted for at
+       least two cycles.
+     - drop_run test, and three copies of its traffic in a row; coverage run
+       of the sign-off
+     - drop_run passes, every forwarded packet at 14 cycles, and so do the
+       three copies (commit of this fix, run a0-w4-2)
    * - V1
      - Review of the new walk: option kinds and lengths at a beat edge, zero
        and oversized option lengths, the byte-159 bound behind extension

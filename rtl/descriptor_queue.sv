@@ -132,9 +132,12 @@ module descriptor_queue #(
                                                     : {2'b00, select_inner[4:0]} + 7'd31;
   assign beats_charged = select_inner[4:0] > 5'd28 ? 2'd3 : 2'd2;
 
-  // Charge a packet shorter than a beat for two cycles, since the connection
-  // stage takes a packet at most every second cycle, whatever its length.
-  assign beats_real = select_inner[16:5] == 12'd0 && low_real < 7'd64 ? 2'd2 : 2'(low_real >> 5);
+  // Charge every packet for at least two cycles, since the connection stage
+  // takes a packet at most every second cycle, whatever its length. A dropped
+  // packet of exactly one beat is counted as one beat more than its own.
+  assign beats_real = select_inner[16:5] == 12'd0 && low_real < 7'd64 ? 2'd2
+                    : select_inner[16:5] == 12'd1 && low_real < 7'd32 ? 2'd1
+                    : 2'(low_real >> 5);
   assign correction = beats_charged > beats_real ? beats_charged - beats_real : 2'd0;
 
   // Track the egress finish time
