@@ -112,7 +112,10 @@ set macro_clock_weak_buffer BUFx6f_ASAP7_75t_L
 # Signals keep off M1, which holds the cell pins and rails, and off M8 and M9, which
 # hold the power mesh.
 set clock_layers M4-M7
-set route_adjustments {M2 0.4 M3-M7 0.1}
+# M2 takes 0.3: with 0.4, run a0-w4-1 ended global routing 5 tracks over the adjusted
+# capacity (4 on M2), all with free tracks; a global-route trial on that database with
+# 0.3 ended with none.
+set route_adjustments {M2 0.3 M3-M7 0.1}
 set stack_gap_limit 3.0
 set gap_closed_layers {M2 M4}
 set gap_adjustment 1.0
