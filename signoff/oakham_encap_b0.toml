@@ -68,8 +68,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan and stitched after global placement"
 
+# The bench takes the first +period_ns it is given, so the workload runs at the B0 period
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=0.943"
 
 # AXI4-Lite addresses are word aligned
 [[allow]]
