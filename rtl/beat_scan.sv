@@ -2,6 +2,8 @@
 
 module beat_scan (
   input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [255:0]     data,
   input  logic [31:0]      keep,
@@ -129,13 +131,29 @@ module beat_scan (
   endfunction
 
   // Register the half-joined scan and finish it in the next cycle
+  logic [31:0][10:0] scan_half;
   logic [31:0][10:0] scan_held;
   logic [31:0][10:0] scan_whole;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      scan_held <= join_spans(4, join_spans(2, scan_first));
+  assign scan_half = join_spans(4, join_spans(2, scan_first));
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_held
+    logic             held_clk;
+    logic [7:0][10:0] value;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      value <= scan_half[8 * slice +: 8];
     end
+
+    assign scan_held[8 * slice +: 8] = value;
   end
 
   assign scan_whole = join_spans(32, join_spans(16, join_spans(8, scan_held)));

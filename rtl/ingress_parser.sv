@@ -374,6 +374,8 @@ module ingress_parser (
 
   beat_scan u_scan (
     .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
     .push         (queue_push),
     .data         (in_data),
     .keep         (in_keep),
@@ -386,20 +388,93 @@ module ingress_parser (
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue_data[queue_write] <= in_data;
-      queue_count[queue_write] <= keep_count;
-      queue_end[queue_write] <= in_last || in_index[2:0] == 3'd4;
-      queue_tag[queue_write] <= {in_packet, in_index[2:0]};
-      queue_lap[queue_write] <= write_lap;
-      queue_header[queue_write] <= scan_header;
-      queue_field[queue_write] <= field_table;
-      queue_pend_landing[queue_write] <= scan_pend_landing;
-      queue_pend_bad[queue_write] <= scan_pend_bad;
-      queue_pend_four[queue_write] <= scan_pend_four;
       scan_slot <= queue_write;
     end
-    if (scan_pending) begin
-      queue_option[scan_slot] <= scan_option;
+  end
+
+  // Gate each slot by the write pointer, and its option table by the scan slot
+  for (genvar slot = 0; slot < WALK_DEPTH; slot++) begin : g_slot
+    logic       slot_load;
+    logic       option_load;
+    logic [5:0] slot_clk;
+    logic [3:0] option_clk;
+
+    assign slot_load = queue_push && queue_write == 3'(slot);
+    assign option_load = scan_pending && scan_slot == 3'(slot);
+
+    for (genvar slice = 0; slice < 6; slice++) begin : g_slot_gate
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (slot_load),
+        .reset     (reset),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clk[slice])
+      );
+    end
+
+    for (genvar slice = 0; slice < 4; slice++) begin : g_option_gate
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (option_load),
+        .reset     (reset),
+        .scan_en   (scan_en),
+        .gated_clk (option_clk[slice])
+      );
+    end
+
+    for (genvar slice = 0; slice < 4; slice++) begin : g_data
+      logic [63:0] value;
+
+      always_ff @(posedge slot_clk[slice]) begin
+        value <= in_data[64 * slice +: 64];
+      end
+
+      assign queue_data[slot][64 * slice +: 64] = value;
+    end
+
+    logic [7:0][10:0] header;
+    logic [5:0]       count;
+    logic             last;
+    logic [6:0]       tag;
+    logic             lap;
+    logic [7:0][2:0]  field;
+    logic [6:0]       pend_landing;
+    logic             pend_bad;
+    logic             pend_four;
+
+    always_ff @(posedge slot_clk[4]) begin
+      header <= scan_header;
+    end
+
+    always_ff @(posedge slot_clk[5]) begin
+      count <= keep_count;
+      last <= in_last || in_index[2:0] == 3'd4;
+      tag <= {in_packet, in_index[2:0]};
+      lap <= write_lap;
+      field <= field_table;
+      pend_landing <= scan_pend_landing;
+      pend_bad <= scan_pend_bad;
+      pend_four <= scan_pend_four;
+    end
+
+    assign queue_header[slot] = header;
+    assign queue_count[slot] = count;
+    assign queue_end[slot] = last;
+    assign queue_tag[slot] = tag;
+    assign queue_lap[slot] = lap;
+    assign queue_field[slot] = field;
+    assign queue_pend_landing[slot] = pend_landing;
+    assign queue_pend_bad[slot] = pend_bad;
+    assign queue_pend_four[slot] = pend_four;
+
+    for (genvar slice = 0; slice < 4; slice++) begin : g_option
+      logic [7:0][8:0] value;
+
+      always_ff @(posedge option_clk[slice]) begin
+        value <= scan_option[8 * slice +: 8];
+      end
+
+      assign queue_option[slot][8 * slice +: 8] = value;
     end
   end
 
