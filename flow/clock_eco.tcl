@@ -54,10 +54,31 @@ print_range "on the routed wires" [dict values $advance]
 
 # Step each macro outside the range by one buffer
 # A macro too far ahead gets a weaker last buffer in the same place, so no routed cell
-# moves. One too close loses the last buffer of its chain where the chain has two. A
-# macro is stepped one way only, so that two rounds cannot undo each other.
+# moves. Each weaker master that fits the site is timed on the routed parasitics, and
+# the one that lands nearest the aim is kept, because one fixed step of 20 ps took a
+# macro from 59.5 to 39.5 ps (run a0-w4-2). One too close loses the last buffer of its
+# chain where the chain has two. A macro that lost a buffer may then get a weaker one,
+# and none is stepped further, so that two rounds cannot undo each other.
 lassign $macro_eco_advance_range advance_low advance_high
-set weaker_buffer [[ord::get_db] findMaster $macro_clock_weak_buffer]
+proc weaken_last_buffer {name last value} {
+    global macro_clock_step_buffers macro_eco_advance_aim
+    set middle $macro_eco_advance_aim
+    set original [$last getMaster]
+    set best $original
+    set best_value $value
+    foreach master_name $macro_clock_step_buffers {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL" || [$master getWidth] > [$original getWidth]} continue
+        $last swapMaster $master
+        set trial [macro_advance $name]
+        if {abs($trial - $middle) < abs($best_value - $middle)} {
+            set best $master
+            set best_value $trial
+        }
+    }
+    $last swapMaster $best
+    return [list [$best getName] $best_value]
+}
 set stepped {}
 for {set round 0} {$round < 2} {incr round} {
     set touched {}
@@ -66,13 +87,17 @@ for {set round 0} {$round < 2} {incr round} {
         set value [dict get $advance $name]
         set terms [clock_terms $inst]
         set last [net_driver [[lindex $terms 0] getNet]]
-        if {$value > $advance_high && [is_chain_buffer $last] && [[$last getMaster] getName] ne $macro_clock_weak_buffer
-                && ![dict exists $stepped $name]} {
+        if {$value > $advance_high && [is_chain_buffer $last]
+                && [dict get [dict merge [dict create $name earlier] $stepped] $name] eq "earlier"} {
+            set before [[$last getMaster] getName]
             unset_dont_touch [get_cells [$last getName]]
-            $last swapMaster $weaker_buffer
+            lassign [weaken_last_buffer $name $last $value] master estimate
             set_dont_touch [get_cells [$last getName]]
-            lappend touched [[[$last findITerm A] getNet] getName] [[[$last findITerm Y] getNet] getName]
-            puts [format "clock: %s %.1f ps ahead, last buffer %s weakened" $name $value [$last getName]]
+            if {$master ne $before} {
+                lappend touched [[[$last findITerm A] getNet] getName] [[[$last findITerm Y] getNet] getName]
+            }
+            puts [format "clock: %s %.1f ps ahead, last buffer %s now %s, %.1f ps on the old wires" $name $value \
+                [$last getName] $master $estimate]
             dict set stepped $name later
         } elseif {$value < $advance_low && [is_chain_buffer $last] && [is_chain_buffer [net_driver [[$last findITerm A] getNet]]]
                 && [dict get [dict merge [dict create $name earlier] $stepped] $name] eq "earlier"} {

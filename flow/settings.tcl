@@ -105,8 +105,15 @@ set macro_advance_range {40 60}
 # finish read one macro 0.04 ps under 40 after a tuning to the limit itself (trial of
 # the clock-gated RTL).
 set macro_eco_advance_range {44 57}
+# A weakened chain aims high in that window, because a larger advance gives the read
+# paths from the macros more time and the macro inputs more hold, while the write paths
+# into the macros have over 150 ps of setup to spare.
+set macro_eco_advance_aim 54
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-set macro_clock_weak_buffer BUFx6f_ASAP7_75t_L
+# Weaker masters for the last buffer of a macro clock chain, each no wider than the one
+# placed, from the smallest step to the largest
+set macro_clock_step_buffers {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 
 # Routing
 # Signals keep off M1, which holds the cell pins and rails, and off M8 and M9, which
