@@ -8,10 +8,10 @@ set row_height 0.270
 set site_width 0.054
 
 # Floorplan
-# The core was fixed at the second RTL freeze from 50% utilization of that netlist,
+# The core was fixed at the third RTL freeze from 50% utilization of that netlist,
 # with its scan flops and macros, at 1.6:1. Both revisions keep it.
-set core_width 280.80
-set core_height 175.50
+set core_width 276.48
+set core_height 172.80
 set core_utilization 0.50
 set core_aspect 1.6
 set die_margin 2.16

@@ -65,19 +65,19 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is ignored as the specification states"
 
-# Outline, fixed at the second RTL freeze and kept for both revisions
-# From 50% utilization of the frozen netlist with its scan flops and macros at 1.6:1: core 280.80 x 175.50 um, die 285.12 x 179.82 um.
+# Outline, fixed at the third RTL freeze and kept for both revisions
+# From 50% utilization of the frozen netlist with its scan flops and macros at 1.6:1: core 276.48 x 172.80 um, die 280.80 x 177.12 um.
 [[goal]]
 figure = "die_area_um2"
-min = 51270.27
-max = 51270.29
+min = 49735.29
+max = 49735.31
 
 [[goal]]
 figure = "core_width_um"
-min = 280.799
-max = 280.801
+min = 276.479
+max = 276.481
 
 [[goal]]
 figure = "core_height_um"
-min = 175.499
-max = 175.501
+min = 172.799
+max = 172.801
