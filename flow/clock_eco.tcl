@@ -48,6 +48,7 @@ proc advances {} {
 proc print_range {label values} {
     puts [format "clock: macro advance %.1f to %.1f ps %s" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $label]
 }
+file delete -force $flow_dir/8_clock_eco_drc.rpt
 extract_routed
 set advance [advances]
 print_range "on the routed wires" [dict values $advance]
@@ -80,7 +81,7 @@ proc weaken_last_buffer {name last value} {
     return [list [$best getName] $best_value]
 }
 set stepped {}
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
     set touched {}
     foreach inst $macros {
         set name [string map {\\ {}} [$inst getName]]
@@ -185,5 +186,36 @@ if {$removed} {
 }
 puts [format "repair: %d hold buffers taken out before macro inputs, hold %.1f ps, setup %.1f ps" $removed \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+# Route the nets with violations again
+# The detailed router left 10 to 14 violations in runs a0-w4-2 to a0-w4-4, each between
+# a macro clock net and its macro at the clock pin, or on the wide rule of the clock
+# spine and port. Those nets lose their wires and are routed again, up to three times.
+proc violation_nets {report} {
+    set nets {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {[string match net:* $source]} {
+                lappend nets [string range $source 4 end]
+            }
+        }
+    }
+    close $file
+    lsort -unique $nets
+}
+set report $flow_dir/8_clock_eco_drc.rpt
+if {![file exists $report]} {
+    set report $flow_dir/8_detail_route_drc.rpt
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+    set nets [violation_nets $report]
+    if {![llength $nets]} break
+    puts "route: [llength $nets] nets with violations routed again"
+    route_again $nets
+    set report $flow_dir/8_clock_eco_drc.rpt
+}
+puts "route: [llength [violation_nets $report]] nets with violations left"
 
 save_stage 8_clock_eco

@@ -221,6 +221,56 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
+# Delay early registers that feed macro inputs
+# The macro advance is tuned to the mean of each macro's input registers, and every
+# macro input needs 50 ps of hold. Registers on early leaves of the tree left the write
+# data of the connection parameter RAM short of hold, so that hold buffers stood before
+# 16% of its pins (run a0-w4-4). Such a register gets a clock buffer of its own on its
+# leaf, where the paths that it launches have setup to spare.
+proc macro_hold_short {} {
+    global macro_skew_hold_target
+    set short [dict create]
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "direction == input"] {
+        if {[get_property $pin is_clock]} continue
+        foreach path [find_timing_paths -to $pin -path_delay min -corner ff -group_path_count 4 -endpoint_path_count 4] {
+            set slack [get_property $path slack]
+            if {$slack >= $macro_skew_hold_target} continue
+            set register [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+            if {![llength [get_pins -quiet $register/CLK]]} continue
+            dict set short $register 1
+        }
+    }
+    return $short
+}
+set delayed 0
+set leaves 0
+set short [macro_hold_short]
+set first_count [dict size $short]
+for {set pass 0} {$pass < $macro_skew_passes && [dict size $short]} {incr pass} {
+    set groups [dict create]
+    dict for {register unused} $short {
+        set clock_pin [get_pins $register/CLK]
+        set launch [find_timing_paths -from $clock_pin -path_delay max -corner ss]
+        if {[llength $launch] && [get_property [lindex $launch 0] slack] < $macro_skew_setup_reserve} continue
+        set leaf [[sta::sta_to_db_pin $clock_pin] getNet]
+        dict lappend groups [$leaf getName] $clock_pin
+    }
+    if {![dict size $groups]} break
+    dict for {leaf pins} $groups {
+        set terms [lmap pin $pins { sta::sta_to_db_pin $pin }]
+        set xs [lmap term $terms { lindex [term_centre $term] 0 }]
+        set ys [lmap term $terms { lindex [term_centre $term] 1 }]
+        insert_buffer -load_pins $pins -buffer_cell $macro_skew_buffer -location [list [mean $xs] [mean $ys]] \
+            -buffer_name macro_input_skew -net_name macro_input_skew
+        incr delayed [llength $pins]
+        incr leaves
+    }
+    estimate_parasitics -placement
+    set short [macro_hold_short]
+}
+puts [format "clock: %d registers feeding macro inputs short of hold, %d clock pins delayed by %d buffers, %d short after" \
+    $first_count $delayed $leaves [dict size $short]]
+
 # Repair setup at the layout period and hold at both corners
 set cells_before [dict create]
 foreach inst [$block getInsts] {

@@ -90,6 +90,16 @@ set macro_hold_margin 30
 # macro advance is tuned to.
 set macro_hold_routed_margin 15
 set clock_hold_uncertainty 10
+# A register that feeds a macro input with less hold slack than the repair's macro margin
+# on the tree's estimate gets a clock buffer on its own leaf, while the paths that it
+# launches keep the reserve of setup slack (ps). One pass at the margin delayed 8
+# registers and took the held macro inputs from 14 to 7 (trial on run a0-w4-4). Three
+# passes to 45 ps delayed 96, which raised the mean of the ICMP RAM's drivers so far that
+# the advance tuning clocked that macro later, and 16 of its inputs were held.
+set macro_skew_buffer BUFx2_ASAP7_75t_L
+set macro_skew_hold_target 30
+set macro_skew_passes 1
+set macro_skew_setup_reserve 60
 # Hold repair names the buffers that it inserts hold1, hold2 and so on.
 set hold_cell_pattern hold*
 

@@ -2308,6 +2308,153 @@ package oakham_encap_bench_pkg;
       note($sformatf("%0d trains of %0d SYNs, %0d of them clamped", trains, syns, clamps));
     endtask
 
+    // Expect the model to clamp a SYN, then send it
+    static task send_clamped(sent_packet packet, string label);
+      if (model.process(packet.data, packet.vrf).increments[MSS_CLAMPED] != 1)
+        fail($sformatf("bench: %s is not clamped by the model", label));
+      send(packet);
+    endtask
+
+    // Clamps of every bit, and option walks entering a beat at each offset
+    static task test_clamp_layouts();
+      tunnel v4_path;
+      tunnel v6_path;
+      tunnel entry;
+      bytes_t options;
+      int clamp;
+      bit [15:0] mss;
+
+      clear_ways();
+      add_connection(13, 8, 9000, 1360);
+      add_context(13, 300, 70000, 13);
+      add_tunnel(0, 13, v4_path);
+      add_tunnel(1, 13, v6_path);
+
+      // Clamps of one bit and of every bit but one
+      // Each bit of the 13-bit clamp is then written into the MSS option as one and as zero.
+      for (int bit_index = 0; bit_index < 13; bit_index++)
+        for (int inverted = 0; inverted < 2; inverted++) begin
+          clamp = inverted ? 8191 ^ (1 << bit_index) : 1 << bit_index;
+          wait_source_empty();
+          wait_frames_out();
+          add_connection(13, 8, 9000, clamp);
+          send_clamped(syn_packet(v4_path, mss_option(16'(clamp + 1)), TCP_SYN, 0),
+                       $sformatf("clamp %0d, MSS one above", clamp));
+          send_clamped(syn_packet(v6_path, {8'h01, mss_option(16'hffff), 8'h01, 8'h01, 8'h01}, TCP_SYN_ACK, 0),
+                       $sformatf("clamp %0d, MSS 65535", clamp));
+          mss = 16'(random_range(clamp + 1, 65535));
+          send_clamped(syn_packet(v4_path, {8'h01, 8'h01, 8'h01, mss_option(mss), 8'h01}, TCP_SYN, 3),
+                       $sformatf("clamp %0d, MSS %0d", clamp, mss));
+          send(syn_packet(v6_path, mss_option(16'(clamp)), TCP_SYN, 1));
+        end
+      drain("clamps of one bit and of all bits but one");
+      check_counters("clamps of one bit and of all bits but one");
+
+      // Walks that enter beat 2 at each offset and leave it on an option that ends at byte 0 of beat 3
+      // The option in front ends at the entry offset and its data bytes are zero, so a walk that
+      // steps to the landing's offset within beat 2 ends on kind 0 and misses the MSS option. Offset 0
+      // is entered from the field step behind 24 bytes of IPv4 options, and the crossing option then
+      // ends at byte 2 of beat 3.
+      add_connection(13, 8, 9000, 1360);
+      for (int offset = 1; offset <= 30; offset++)
+        for (int family = 0; family < 2; family++) begin
+          options = {8'hfd, 8'(4 + offset), repeat_byte(8'h00, 2 + offset), 8'hfe, 8'(32 - offset),
+                     random_bytes(30 - offset), mss_option(16'(random_range(1361, 65535)))};
+          entry = family ? v6_path : v4_path;
+          send_clamped(syn_packet(entry, options, TCP_SYN, family ? 0 : 5, random_range(0, 40)),
+                       $sformatf("walk entering beat 2 at byte %0d", offset));
+        end
+      for (int round = 0; round < 2; round++) begin
+        options = {8'hfe, 8'd34, 8'h00, random_bytes(31), mss_option(16'(random_range(1361, 65535))), 8'h01, 8'h01};
+        send_clamped(syn_packet(v4_path, options, round ? TCP_SYN_ACK : TCP_SYN, 6, random_range(0, 40)),
+                     "walk entering beat 2 at byte 0");
+      end
+      drain("walks entering beat 2 at each offset");
+      check_counters("walks entering beat 2 at each offset");
+    endtask
+
+    // SYNs paused inside their TCP header, each ahead of a train of ten packets
+    // The TCP header of each SYN ends in beat 4, and the source pauses before beat 2, 3 or 4,
+    // so that the readout waits for the option walk. The train comes back to back with
+    // m_axis_tready high, so each of its packets must start within the limit.
+    static task test_paused_syns();
+      tunnel syn_path;
+      tunnel wide_v4;
+      tunnel wide_v6;
+      int chains[2][$];
+      int pauses[3] = '{1, 3, 8};
+      bytes_t options;
+      sent_packet syn;
+      sent_packet train[$];
+      int room;
+      int latency;
+      int worst;
+
+      clear_ways();
+      add_connection(14, 8, 9000, 1360);
+      add_context(14, 5, 6, 14);
+      add_tunnel(1, 14, syn_path);
+      add_connection(15, 20, 9000, 1360);
+      add_context(15, 1 << 20, 1 << 22, 15);
+      add_tunnel(0, 15, wide_v4);
+      add_tunnel(1, 15, wide_v6);
+      chains[0] = '{16 * HEADER_HOP_BY_HOP + 2, 16 * HEADER_ROUTING + 2, 16 * HEADER_DESTINATION + 1,
+                    16 * HEADER_DESTINATION + 2};
+      chains[1] = '{16 * HEADER_HOP_BY_HOP + 2, 16 * HEADER_ROUTING + 2, 16 * HEADER_DESTINATION + 2,
+                    16 * HEADER_DESTINATION + 2};
+      egress_mode = READY_ALWAYS;
+      source_pause_percent = 0;
+
+      foreach (chains[c]) begin
+        worst = 0;
+        room = 160 - chain_length(chains[c]) - 20;
+        if (room > 40)
+          room = 40;
+        for (int layout = 0; layout < 2; layout++)
+          for (int beat = 2; beat <= 4; beat++)
+            foreach (pauses[p])
+              for (int fill = 0; fill < 2; fill++) begin
+                if (layout == 0)
+                  options = repeat_byte(8'h01, room - 4);
+                else
+                  options = unknown_option(room - 4);
+                append(options, mss_option(16'(random_range(1361, 65535))));
+                syn = chain_syn(syn_path, chains[c], options, fill ? TCP_SYN_ACK : TCP_SYN,
+                                160 - chain_length(chains[c]) - 20 - options.size());
+                syn.gap = '{0, 0, 0, 0, 0};
+                syn.gap[beat] = pauses[p];
+                send_clamped(syn, $sformatf("paused SYN behind chain %0d", c));
+
+                // Send the train behind the SYN's last beat
+                train.delete();
+                repeat (10) begin
+                  if (fill == 0)
+                    train.push_back(tunnel_packet(wide_v6, 60));
+                  else
+                    train.push_back(tunnel_packet(chance(50) ? wide_v4 : wide_v6, random_range(40, 200)));
+                end
+                foreach (train[k])
+                  send(train[k]);
+                wait_source_empty();
+                wait_frames_out();
+                wait_cycles(4);
+
+                // Hold each packet of the train to the limit
+                foreach (train[k]) begin
+                  latency = int'(train[k].first_valid_cycle - train[k].admitted_cycle);
+                  if (latency > worst)
+                    worst = latency;
+                  if (latency > LATENCY_LIMIT)
+                    fail($sformatf("packet %0d of a train took %0d cycles behind a SYN paused %0d cycles %s %0d",
+                                   train[k].id, latency, pauses[p], "before beat", beat));
+                end
+              end
+        note($sformatf("paused SYNs with TCP at byte %0d: trains within %0d cycles", chain_length(chains[c]), worst));
+      end
+      drain("paused SYNs");
+      check_counters("paused SYNs");
+    endtask
+
     // Key and VRF that way reads at index, from a random address and VRF high byte
     static function tunnel key_at(int way, int index, bit is_v6);
       int multiplier[MAX_WAYS] = '{1, 3, 5, 7, 2, 6};

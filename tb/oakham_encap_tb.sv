@@ -476,7 +476,7 @@ module oakham_encap_tb;
     if (test_name == "egress_wait")
       egress_mode = READY_AFTER_VALID;
     oakham_encap_tests::start_bench();
-    // Run the framing phase behind mss, since sign-off takes at most twelve runs
+    // Run the framing, clamp layout and paused SYN phases behind mss, since sign-off takes at most twelve runs
     case (test_name)
       "workload": oakham_encap_tests::test_workload();
       "random": oakham_encap_tests::test_random();
@@ -484,11 +484,15 @@ module oakham_encap_tb;
       "mss": begin
         oakham_encap_tests::test_mss();
         oakham_encap_tests::test_framing();
+        oakham_encap_tests::test_clamp_layouts();
+        oakham_encap_tests::test_paused_syns();
       end
       "tables": oakham_encap_tests::test_tables();
       "commands": oakham_encap_tests::test_commands();
       "drop_run": oakham_encap_tests::test_drop_run();
       "framing": oakham_encap_tests::test_framing();
+      "clamp_layouts": oakham_encap_tests::test_clamp_layouts();
+      "paused_syns": oakham_encap_tests::test_paused_syns();
       "lookup": oakham_encap_tests::test_lookup();
       "resets": oakham_encap_tests::test_resets();
       "egress_wait": oakham_encap_tests::test_egress_wait();
