@@ -8,8 +8,9 @@ faults that a failing case shows are listed. Every finding below was accepted
 and the plan was changed as stated. No requirement was eased. Rows R1 to R5 are faults found
 later, each of which changed the architecture. Rows W1 to W3 come from a
 reading of the first full pass against the requirements, C1 from the
-coverage build, and V1 from a review of the restructured option walk by a
-reader who had only the requirements, the specification and the new RTL.
+coverage build, V1 from a review of the restructured option walk by a
+reader who had only the requirements, the specification and the new RTL, and
+P1 and P2 from probes of the admission credit.
 
 The last column gives the state of the covering test or run at the runs named
 in the README. When you change a part of the design that one of
@@ -239,12 +240,15 @@ costs margin     the target is met with less room than planned
      - costs margin
      - Stage and register-group clock gates enabled by the registered stall
        and the stage's registered valid. Enables that depend on deep data
-       logic stay flop enables.
+       logic stay flop enables. The ingress parser's walk slots and held
+       scan followed at the third freeze, each slot gated by its write
+       select.
      - netlist count of flops behind gates and stall loads on enables,
        stall-to-enable slack, workload power
-     - 97 gates hold 5,296 flops, 4,753 stall loads stay on enables (3,495
-       in the parser, not gated yet), +544 ps from the stall to the enables
-       in synthesis (run a0-w4-1, open in part)
+     - 161 gates hold 9,728 flops, 2,049 stall loads stay on enables (791 in
+       the parser), +333 ps from the stall to the enables in synthesis
+       (third freeze, passed); at the second freeze 97 gates held 5,296
+       flops and 4,753 stall loads stayed on enables (run a0-w4-1)
    * - W3
      - The option walk was one loop 29 to 34 cells deep, 816 or 921 ps in
        two syntheses of the same RTL, so the timing rested on the draw of
@@ -290,3 +294,29 @@ costs margin     the target is met with less room than planned
        reference model
      - no fault; a SYN with a data offset below 5, chains ending past byte
        159 and resets of s_axil_aresetn were not tried
+   * - P1
+     - A packet whose IPv4 total length or IPv6 payload length claims far
+       more than it carries is charged to the egress credit at the claimed
+       length, about one cycle for every 32 claimed bytes. A 64-byte packet
+       that claims 65,535 bytes held admission for about 2,050 cycles in a
+       directed run of the drop_run test's format, and the packets behind it
+       were then admitted and left in 14 cycles.
+     - costs margin
+     - None yet. The charge could be corrected once the packet's last beat
+       is seen. No rate of the specification is missed for packets whose
+       length fields are true.
+     - ``+test=drop_run +replay=tests/cases/length_claim.txt``, which shows
+       the pause in its trace and has no check on it
+     - open; found by a probe of the credit after row C1
+   * - P2
+     - A source pause before a packet's second beat delays that packet's
+       start, and the packets admitted behind it, whose own beats come back
+       to back with m_axis_tready high, then leave in 19 cycles. The egress
+       credit holds still only while the readout waits for the option walk.
+     - blocks target
+     - None yet. A credit that held still in a pause cycle was tried and did
+       not help, because the pause falls before the packet's charge reaches
+       the credit, which then starts from its base.
+     - ``+test=paused_first``, outside the sign-off's runs
+     - fails at 19 cycles (open); found by the paused-SYN tests, which were
+       written from the specification for the mutant survivors

@@ -62,32 +62,33 @@ a0-w2-1), so the cell count cannot choose WAYS. The block's size is its cells
 and its 20 macros together.
 
 The estimate before synthesis was about 42,000 logic cells and 8,000 flops.
-The frozen netlist has 70,186 cells, 14,979 of them flops, and this count
-replaces the estimate. The table counts each unit in a synthesis run with the
-units kept apart (73,733 cells in all, because no logic is shared across a
-kept border). The ingress parser is half the block. Its per-beat scans of the
-TCP options and IPv6 extension headers are what keep SYNs within 18 cycles.
+The netlist of the third RTL freeze has 62,409 cells, 14,979 of them flops,
+and this count replaces the estimate. The table counts each unit in a
+synthesis run with the units kept apart (66,427 cells in all, because no logic
+is shared across a kept border). The ingress parser is nearly half the block.
+Its per-beat scans of the TCP options and IPv6 extension headers are what
+keep SYNs within 18 cycles.
 
 =================== ========== =========================================
 Unit                Cells      Main content
 =================== ========== =========================================
-ingress_parser      35,966     option and extension-header scans of each
+ingress_parser      28,638     option and extension-header scans of each
                                beat, walk queue of six beats, walk
-icmp_builder        8,711      message build, checksums, staging buffer
-axil_regs           6,252      staging words, control, counters
-payload_aligner     4,998      logarithmic 32-byte rotator, header merge
-header_builder      4,139      header bytes, varints, oversize and MSS
-descriptor_queue    2,922      eight descriptors, admission credit
-egress_output       2,377      output register, skid buffer, stall
-mss_editor          1,728      MSS option and checksum update
-payload_buffer      1,668      pointers, read window, capture register
-table_access        1,309      management arbiter, CLEAR and FENCE
-lookup_way (4)      1,290      compare and capture, four ways
-connection_table    1,064      connection fields
+icmp_builder        8,558      message build, checksums, staging buffer
+axil_regs           6,516      staging words, control, counters
+payload_aligner     4,990      logarithmic 32-byte rotator, header merge
+header_builder      4,128      header bytes, varints, oversize and MSS
+descriptor_queue    2,928      eight descriptors, admission credit
+egress_output       2,386      output register, skid buffer, stall
+payload_buffer      1,677      pointers, read window, capture register
+mss_editor          1,669      MSS option and checksum update
+table_access        1,305      management arbiter, CLEAR and FENCE
+lookup_way (4)      1,274      compare and capture, four ways
+connection_table    1,059      connection fields
 context_table       561        bank select and capture
-lookup_hash         493        four hashes
+lookup_hash         482        four hashes
 hit_select          211        hit way
-oakham_encap        44         top level
+oakham_encap        45         top level
 =================== ========== =========================================
 
 Scan flops, the clock tree and hold repair are added in layout and are
@@ -149,14 +150,15 @@ slave may wait for TVALID before it raises TREADY. An idle engine would then
 hold its pipeline and never present a beat. A one-entry skid buffer behind the
 output register takes the beat that was already presented.
 
-The stall reaches 10,049 of the 14,979 flops across the full die width in one
-cycle. 5,296 of them sit behind 97 clock gates, one for each stage or register
+The stall holds the flops across the full die width in one cycle. 9,728 of
+the 14,979 flops sit behind 161 clock gates, one for each stage or register
 group, whose enable is the registered stall and the registered valid of the
-stage that feeds the group. Enables that depend on deep data logic stay flop
-enables inside the gated groups. The other 4,753 are flop enables, 3,495 of
-them in the ingress parser, whose walk queue and scans load beat by beat. The
-path from the stall register to the gate enables had 544 ps of slack at SS in
-synthesis, before placement. The
+stage, or the write select of a queue entry. Enables that depend on deep data
+logic stay flop enables inside the gated groups. 2,049 flops still hold on a
+flop enable that the stall drives, 791 of them in the ingress parser, 650 in
+the egress output and 354 in the payload buffer. The path from the stall
+register to the gate enables had 333 ps of slack at SS in synthesis, before
+placement (``scripts/report_clock_gates.tcl``). The
 capture registers, the output register, the skid buffer and the lite_clk
 registers are not on it. An SRAM read whose data lands in a held cycle is kept
 in a capture register after the macro, since the macro output is unknown in any

@@ -2374,10 +2374,10 @@ package oakham_encap_bench_pkg;
     endtask
 
     // SYNs paused inside their TCP header, each ahead of a train of ten packets
-    // The TCP header of each SYN ends in beat 4, and the source pauses before beat 2, 3 or 4,
-    // so that the readout waits for the option walk. The train comes back to back with
-    // m_axis_tready high, so each of its packets must start within the limit.
-    static task test_paused_syns();
+    // The TCP header of each SYN ends in beat 4, and the source pauses before one of the
+    // beats from first_beat to last_beat. The train comes back to back with m_axis_tready
+    // high, so each of its packets must start within the limit.
+    static task test_paused_syns(int first_beat, int last_beat);
       tunnel syn_path;
       tunnel wide_v4;
       tunnel wide_v6;
@@ -2411,7 +2411,7 @@ package oakham_encap_bench_pkg;
         if (room > 40)
           room = 40;
         for (int layout = 0; layout < 2; layout++)
-          for (int beat = 2; beat <= 4; beat++)
+          for (int beat = first_beat; beat <= last_beat; beat++)
             foreach (pauses[p])
               for (int fill = 0; fill < 2; fill++) begin
                 if (layout == 0)

@@ -485,14 +485,15 @@ module oakham_encap_tb;
         oakham_encap_tests::test_mss();
         oakham_encap_tests::test_framing();
         oakham_encap_tests::test_clamp_layouts();
-        oakham_encap_tests::test_paused_syns();
+        oakham_encap_tests::test_paused_syns(2, 4);
       end
       "tables": oakham_encap_tests::test_tables();
       "commands": oakham_encap_tests::test_commands();
       "drop_run": oakham_encap_tests::test_drop_run();
       "framing": oakham_encap_tests::test_framing();
       "clamp_layouts": oakham_encap_tests::test_clamp_layouts();
-      "paused_syns": oakham_encap_tests::test_paused_syns();
+      "paused_syns": oakham_encap_tests::test_paused_syns(2, 4);
+      "paused_first": oakham_encap_tests::test_paused_syns(1, 1);
       "lookup": oakham_encap_tests::test_lookup();
       "resets": oakham_encap_tests::test_resets();
       "egress_wait": oakham_encap_tests::test_egress_wait();
