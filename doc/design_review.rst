@@ -314,9 +314,13 @@ costs margin     the target is met with less room than planned
        to back with m_axis_tready high, then leave in 19 cycles. The egress
        credit holds still only while the readout waits for the option walk.
      - blocks target
-     - None yet. A credit that held still in a pause cycle was tried and did
-       not help, because the pause falls before the packet's charge reaches
-       the credit, which then starts from its base.
-     - ``+test=paused_first``, outside the sign-off's runs
-     - fails at 19 cycles (open); found by the paused-SYN tests, which were
-       written from the specification for the mutant survivors
+     - The ingress registers a source pause inside a packet. The credit
+       holds still in such a cycle, and a pause in the cycle that the
+       packet's charge lands raises the charge's base by one, since the
+       charge starts from the base when the credit is below it. A credit
+       that only held still was tried first and did not help.
+     - ``+test=paused_first``, outside the sign-off's runs; the paused SYNs
+       of the mss run
+     - passes, and the twelve runs pass (passed); found by the paused-SYN
+       tests, which were written from the specification for the mutant
+       survivors

@@ -36,6 +36,7 @@ module descriptor_queue #(
   input  logic [11:0]  charge,
   input  logic         packet_done,
   input  logic         slip,
+  input  logic         pause,
   output logic         first_allow,
   output logic [7:0]   threshold_v4,
   output logic [7:0]   threshold_v6,
@@ -154,6 +155,7 @@ module descriptor_queue #(
   logic        credit_step;
   logic        credit_above_base;
   logic [12:0] credit_less;
+  logic [12:0] credit_base;
   logic [12:0] credit_charged;
   logic [12:0] credit_floor;
   logic [12:0] credit_next;
@@ -162,10 +164,13 @@ module descriptor_queue #(
   assign credit_step = credit != 13'd0 && !slip;
   assign credit_above_base = credit > 13'(LATENCY - 3) + 13'(credit_step);
 
-  // The larger of the two sums follows from the credit alone.
+  // The larger of the two sums follows from the credit alone. A source pause in the
+  // cycle that the charge lands falls before the packet's own start, so it is added to
+  // the base.
+  assign credit_base = pause ? 13'(LATENCY - 2) : 13'(LATENCY - 3);
   assign credit_charged = credit_above_base
                         ? credit + {1'b0, charge} - 13'(credit_step) - {11'd0, credit_correction}
-                        : 13'(LATENCY - 3) + {1'b0, charge} - {11'd0, credit_correction};
+                        : credit_base + {1'b0, charge} - {11'd0, credit_correction};
   assign credit_less = credit - 13'(credit_step);
   assign credit_floor = credit_less > {11'd0, credit_correction} ? credit_less - {11'd0, credit_correction} : 13'd0;
   assign credit_next = charge_valid ? credit_charged : credit_floor;
@@ -197,7 +202,7 @@ module descriptor_queue #(
 
   assign credit_high = credit[12:5] != 8'd0;
   assign credit_low = credit[4:0] - 5'(credit_step);
-  assign base_low = credit_low > 5'(LATENCY - 3) ? credit_low : 5'(LATENCY - 3);
+  assign base_low = credit_low > 5'(LATENCY - 3) ? credit_low : credit_base[4:0];
   assign charge_high = charge[11:5] != 7'd0;
   assign charged_low = {2'b00, base_low} + {2'b00, charge[4:0]};
   assign allow_charged = !credit_high && !charge_high && charged_low <= 7'(LIMIT) + {5'd0, credit_correction};

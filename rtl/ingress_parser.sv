@@ -21,6 +21,7 @@ module ingress_parser (
   input  logic [6:0]   buffer_count,
   output logic         pkt_admit,
   output logic         admit_event,
+  output logic         source_pause,
 
   output logic         write_valid,
   output logic [255:0] write_data,
@@ -109,6 +110,17 @@ module ingress_parser (
       admit_event <= 1'b0;
     end else begin
       admit_event <= pkt_admit;
+    end
+  end
+
+  // Register a source pause inside a packet
+  // A beat held back delays its packet and every packet behind it on the egress, so the
+  // credit must not run down in such a cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      source_pause <= 1'b0;
+    end else begin
+      source_pause <= !stall && !expect_first && !s_axis_tvalid;
     end
   end
 

@@ -86,6 +86,7 @@ module oakham_encap #(
   logic [6:0]   buffer_count;
   logic         pkt_admit;
   logic         admit_event;
+  logic         source_pause;
   logic         write_valid;
   logic [255:0] write_data;
   logic [31:0]  write_keep;
@@ -130,6 +131,7 @@ module oakham_encap #(
     .buffer_count      (buffer_count),
     .pkt_admit         (pkt_admit),
     .admit_event       (admit_event),
+    .source_pause      (source_pause),
     .write_valid       (write_valid),
     .write_data        (write_data),
     .write_keep        (write_keep),
@@ -339,6 +341,7 @@ module oakham_encap #(
     .charge            (charge),
     .packet_done       (packet_done),
     .slip              (slip),
+    .pause             (source_pause),
     .first_allow       (first_allow),
     .threshold_v4      (threshold_v4),
     .threshold_v6      (threshold_v6),
@@ -568,8 +571,8 @@ module oakham_encap #(
     .ev_bad_length     (ev_bad_length)
   );
 
-  // Count egress time lost to a late option walk
-  assign slip = connection_waiting && !decide_valid && readout_idle && !stall;
+  // Count egress time lost to a late option walk or to a source pause
+  assign slip = ((connection_waiting && !decide_valid && readout_idle) || source_pause) && !stall;
 
   // Edit the MSS option
   logic         edit_valid;
