@@ -146,6 +146,8 @@ close $record
 
 # Build a buffer tree on scan_en
 # Loads are grouped by place, a buffer at the middle of each group, until one root is left.
+# Above the leaves the groups span long wires, so those levels take the root's buffer: a
+# small buffer there left 325 ps of slew at a leaf buffer against 320 (run a0-w4-4).
 set scan_port [$block findBTerm scan_en]
 set scan_net [$scan_port getNet]
 set loads [lmap term [$scan_net getITerms] { if {[$term isInputSignal]} { set term } else continue }]
@@ -155,7 +157,7 @@ set root_master [$db findMaster $scan_enable_root]
 set buffers 0
 while {[llength $loads] > 1} {
     set groups [expr {([llength $loads] + $scan_enable_fanout - 1) / $scan_enable_fanout}]
-    set master [expr {$groups == 1 ? $root_master : $leaf_master}]
+    set master [expr {$level == 0 ? $leaf_master : $root_master}]
     set ordered [lmap item [lsort -integer -index 0 [lsort -real -index 1 [lmap term $loads {
         lassign [[$term getInst] getLocation] x y
         set row [expr {int([microns $y] / $band)}]
