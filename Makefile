@@ -244,10 +244,13 @@ OWN_CHECKS := reports reports-bad scan-sim scan-sim-bad four-state-sim four-stat
 
 own-checks: $(OWN_CHECKS)
 
+# SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: route power-sources
-	@status=0; signoff run signoff/oakham_encap.toml --out $(BUILD_DIR)/signoff_a0 || status=1; \
+	@status=0; signoff run signoff/oakham_encap.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff_a0 || status=1; \
 	$(MAKE) --no-print-directory b0 || status=1; \
-	signoff run signoff/oakham_encap_b0.toml --out $(BUILD_DIR)/signoff_b0 || status=1; \
+	signoff run signoff/oakham_encap_b0.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff_b0 || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
