@@ -83,13 +83,15 @@ puts [format "clock: trunk from (%.1f, %.1f) to (%.1f, %.1f) um" $port_x $core_t
 
 # Give the trunk nets a wide rule at double spacing
 # The kit allows only the widths of its width table on M4 to M7, and twice the least
-# width is not among them, so the trunk takes the next wider one.
+# width is not among them, so the trunk takes the next wider one. The port net keeps
+# the default rule, since a wide wire ending on the narrow port pin made a shape that is
+# not a rectangle on M7 (run a0-w4-5).
 set spacings {}
 foreach {layer width} $trunk_rule_widths {
     lappend spacings $layer *2
 }
 create_ndr -name clock_trunk_rule -width $trunk_rule_widths -spacing $spacings
-foreach net [list clk $head_net $foot_net] {
+foreach net [list $head_net $foot_net] {
     assign_ndr -ndr clock_trunk_rule -net $net
 }
 
