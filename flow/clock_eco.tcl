@@ -190,61 +190,50 @@ puts [format "repair: %d hold buffers taken out before macro inputs, hold %.1f p
 # Route the nets with violations again
 # The detailed router left 10 to 14 violations in runs a0-w4-2 to a0-w4-4, each between
 # a macro clock net and its macro at the clock pin, or on the wide rule of the clock
-# spine and port. Those nets lose their wires and are routed again, up to three times.
-# The same net routed alone came back the same way at a context bank's clock pin (run
-# a0-w4-5), so from the second pass the nets of every cell within 3 um of a violation
-# are routed again with it.
-proc violations {report} {
-    set items {}
+# spine and port. Those nets lose their wires and are routed again. The same net routed
+# alone came back the same way at a context bank's clock pin, and routing the nets of
+# every cell near the violations with it made new ones nearby (run a0-w4-6), so where a
+# violation stays every signal net is routed again from its global route.
+proc violation_nets {report} {
+    set nets {}
     set file [open $report]
-    set nets {}
     foreach line [split [read $file] \n] {
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            set nets [lmap source $sources { expr {[string match net:* $source] ? [string range $source 4 end] : [continue]} }]
-        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-            lappend items [list $nets [list $x0 $y0 $x1 $y1]]
-        }
-    }
-    close $file
-    return $items
-}
-proc nets_near {box margin} {
-    lassign $box x0 y0 x1 y1
-    set nets {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set cell [$inst getBBox]
-        if {[microns [$cell xMax]] < $x0 - $margin || [microns [$cell xMin]] > $x1 + $margin
-                || [microns [$cell yMax]] < $y0 - $margin || [microns [$cell yMin]] > $y1 + $margin} continue
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
-                lappend nets [$net getName]
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {[string match net:* $source]} {
+                lappend nets [string range $source 4 end]
             }
         }
     }
-    return $nets
+    close $file
+    lsort -unique $nets
+}
+proc violation_count {report} {
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
 }
 set report $flow_dir/8_clock_eco_drc.rpt
 if {![file exists $report]} {
     set report $flow_dir/8_detail_route_drc.rpt
 }
-for {set pass 0} {$pass < 3} {incr pass} {
-    set items [violations $report]
-    if {![llength $items]} break
-    set nets {}
-    foreach item $items {
-        lassign $item item_nets box
-        lappend nets {*}$item_nets
-        if {$pass > 0} {
-            lappend nets {*}[nets_near $box 3.0]
-        }
-    }
-    set nets [lsort -unique $nets]
-    puts "route: [llength $items] violations, [llength $nets] nets routed again"
+set nets [violation_nets $report]
+if {[llength $nets]} {
+    puts "route: [violation_count $report] violations, [llength $nets] nets routed again"
     route_again $nets
     set report $flow_dir/8_clock_eco_drc.rpt
 }
-puts "route: [llength [violations $report]] violations left"
+if {[violation_count $report]} {
+    set all {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            lappend all [$net getName]
+        }
+    }
+    puts "route: [violation_count $report] violations, all [llength $all] routed nets routed again"
+    route_again $all
+}
+puts "route: [violation_count $report] violations left"
 
 save_stage 8_clock_eco
