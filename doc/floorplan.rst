@@ -17,20 +17,22 @@ and the site width (0.054). The die adds a margin of 2.16 on every side for
 the pins. The port buffers and repair add about 3 points of utilization
 before the clock tree.
 
-The outline was set at the second RTL freeze (commit fb3cc16) and is fixed in
+The outline was set at the third RTL freeze (commit 1e554df) and is fixed in
 ``flow/settings.tcl`` for A0 and B0:
 
 =========== ================== ============ ===================
 \           Width x height     Area (um2)   Utilization
 =========== ================== ============ ===================
-Core        280.80 x 175.50    49,280.4     50.06% at the scan
-                                            swap, 52.85% routed
-Die         285.12 x 179.82    51,270.3
+Core        276.48 x 172.80    47,775.7     50.07% at the scan
+                                            swap
+Die         280.80 x 177.12    49,735.3
 =========== ================== ============ ===================
 
-The frozen netlist has 70,186 cells with its 20 macros, 11,104.1 um2 of
-standard cells with scan flops and 13,565.4 um2 of macros (run a0-w4-1,
-``scripts/report_utilization.tcl``).
+The frozen netlist has 62,409 cells with its 20 macros, 10,356.4 um2 of
+standard cells with scan flops and 13,565.4 um2 of macros. The second freeze
+had set a core of 280.80 x 175.50 um from a netlist of 70,186 cells, and the
+clock gates of the ingress parser took the utilization there to 48.54% (run
+a0-w4-3).
 
 The table below gives the outline for each WAYS from the trial runs in
 ``runs/``, before the RTL was complete and before the scan flops were
@@ -304,18 +306,30 @@ its second state.
 The global router's estimate puts both the registers and the macro clock
 pins later than the routed extraction does, by different amounts, so the
 advance fell by 2 to 18 ps once routed (run a0-w2-6). A stage after detailed
-routing measures it again on the router's extraction. A macro less than 40 ps
-ahead loses the last buffer of its chain where the chain has two, and one
-more than 60 ps ahead gets a BUFx6f in place of its last BUFx12f, so no routed
-cell moves. The changed nets are routed again, and the stage repeats once.
+routing measures it again on the router's extraction and tunes it to 44 to
+57 ps. A macro too close loses the last buffer of its chain where the chain
+has two. One too far ahead gets a weaker master for its last buffer in the
+same place, so no routed cell moves: each master no wider than the placed
+one is timed on the routed parasitics, and the one nearest 54 ps is kept.
+The changed nets are routed again, and the stage runs up to three rounds. A
+chain that lost a buffer may then be weakened, and none is stepped further.
 The advance of every macro is printed at each of the four stages.
 
 The same stage then walks back from each macro input through the hold
 buffers in front of it. Hold repair in the earlier stages ran before the
 advance was settled, and some of its buffers stand before macro inputs that
 have 60 to 80 ps of hold slack at FF. A buffer is taken out where every load
-behind it keeps the 30 ps macro hold margin without the buffer's delay, and
-its nets are routed again.
+behind it keeps 15 ps of hold slack on the routed extraction without the
+buffer's delay, and its nets are routed again. Last, the nets of any
+violation that the detailed router left are stripped of their wires and
+routed again, up to three times.
+
+Registers on early leaves of the tree can leave a macro input short of hold
+however the advance is tuned, since the advance counts from the mean of the
+macro's input registers. After the trees are built, each register whose
+path to a macro input has less than 30 ps of hold slack at FF on the
+placement estimate gets a BUFx2 of its own on its clock leaf, where the paths
+that it launches keep 60 ps of setup slack.
 
 Repair after the trees
 ----------------------

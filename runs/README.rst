@@ -7,8 +7,10 @@ RTL was still being written, so the cell counts move from run to run. Runs
 a0-w2-4 to a0-w2-7 have the RTL of commit bc13ca3, and run a0-w2-8 the frozen
 RTL of commit 0ada9c7. From run w4-trial on, WAYS is 4 (20 macros): the
 trials (runs/w4-trials.rst) ran the RTL before the second freeze, run a0-w4-1
-the RTL of the second freeze (commit fb3cc16) at the fixed outline, and run
-b0-1 is B0's ECO round on it. Setup is at the slow
+the RTL of the second freeze (commit fb3cc16) at its fixed outline, and run
+b0-1 is B0's ECO round on it. Runs a0-w4-2 and a0-w4-3 ran fixes after the
+second freeze on its outline, a0-w4-4 the third freeze (commit 1e554df) at
+its new outline, and a0-w4-5 and a0-w4-6 the fixes after it. Setup is at the slow
 corner and hold at the fast one, with the OCV derates and uncertainty of the
 constraints. Up to detailed placement the clocks are ideal and the wires are
 placement estimates. The routed rows use the router's own extraction. Figures
@@ -68,6 +70,21 @@ a0-w4-1, routed, 980 ps           routed       +59.4    0         +5.8   5 track
 a0-w4-1, sign-off, 980 ps         sign-off     +69.9    0         +5.0   5 tracks    0      26,045
 b0-1, routed, 943 ps              routed       +34.9    0         +5.8               0      26,045
 b0-1, sign-off, 943 ps            sign-off     +44.6    0         +5.0               0      26,045
+a0-w4-2, global route             global route +14.8    0         +10.0  0
+a0-w4-2, routed, 943 ps           routed       +9.1     0         +6.5   0           10     26,081
+a0-w4-2, routed, 980 ps           routed       +46.1    0         +6.5   0           10     26,081
+a0-w4-3, global route             global route +12.5    0         +10.1  3 tracks
+a0-w4-3, routed, 943 ps           routed       +7.3     0         +5.8   3 tracks    10     25,545
+a0-w4-4, global route             global route +12.4    0         +10.0  4 tracks
+a0-w4-4, routed, 943 ps           routed       +12.5    0         +6.4   4 tracks    11     25,490
+a0-w4-4, routed, 980 ps           routed       +49.5    0         +6.4   4 tracks    11     25,490
+a0-w4-4, skew trial, 943 ps       routed       +14.4    0         +5.7   4 tracks    0      25,507
+a0-w4-5, global route             global route +12.4    0         +10.0
+a0-w4-5, routed, 943 ps           routed       -3.3     -4.5      +2.3               2
+a0-w4-5, routed, 980 ps           routed       +33.7    0         +2.3               2
+a0-w4-6, global route             global route +11.9    0         +10.0  5 tracks
+a0-w4-6, routed, 943 ps           routed       +7.9     0         +6.5   5 tracks    0      25,747
+a0-w4-6, routed, 980 ps           routed       +44.9    0         +6.5   5 tracks    0      25,747
 ================================= ============ ======== ========= ====== =========== ====== ============
 
 Area is that of the standard cells and macros. Synthesis figures marked est.
@@ -101,3 +118,14 @@ the count of the router's markers after detailed routing. The records:
 - ``a0-w2-7.rst``: the first run at the frozen outline, and its sign-off.
 - ``a0-w2-8.rst``: the frozen RTL through the whole flow, and its sign-off,
   recorded in ``signoff.csv``.
+- ``w4-trials.rst``: the trials at WAYS = 4 before the second freeze.
+- ``a0-w4-1.rst``: the second freeze at its fixed outline, and its sign-off.
+- ``b0-1.rst``: B0 round 1 on run a0-w4-1, and its sign-off.
+- ``a0-w4-2.rst``: the drop_run fix and the M2 adjustment of 0.3.
+- ``a0-w4-3.rst``: clock gates on the ingress parser, which led to the third
+  freeze.
+- ``a0-w4-4.rst``: the third freeze's outline, the trials for macro hold and
+  overflow, and a sign-off that found the router's violations.
+- ``a0-w4-5.rst``: runs a0-w4-5 and a0-w4-6, the credit fix for source
+  pauses and the routing of lasting violations; a0-w4-6 is the A0 of the
+  release.
