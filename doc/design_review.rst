@@ -10,7 +10,7 @@ later, each of which changed the architecture. Rows W1 to W3 come from a
 reading of the first full pass against the requirements, C1 from the
 coverage build, V1 from a review of the restructured option walk by a
 reader who had only the requirements, the specification and the new RTL, and
-P1 and P2 from probes of the admission credit.
+P1 to P3 from probes of the admission credit and the option walk.
 
 The last column gives the state of the covering test or run at the runs named
 in the README. When you change a part of the design that one of
@@ -324,3 +324,15 @@ costs margin     the target is met with less room than planned
      - passes, and the twelve runs pass (passed); found by the paused-SYN
        tests, which were written from the specification for the mutant
        survivors
+   * - P3
+     - Runs of two to six SYNs sent back to back, with the TCP header at
+       byte 72 and 3-byte options ending the packet, leave packets 6 to 10
+       of the trains behind them in 19 or 20 cycles. A beat trace shows the
+       block holding a SYN's last beat and the egress idle between SYNs,
+       with no source pause. The same runs filled to byte 159 keep within
+       18 cycles.
+     - blocks target
+     - None yet; the cause is not found.
+     - ``+test=walk_backlog_bare``, outside the sign-off's runs
+     - fails at 20 cycles (open); found by the walk backlog tests, which
+       were written from the specification for a mutant survivor

@@ -2373,6 +2373,132 @@ package oakham_encap_bench_pkg;
       check_counters("walks entering beat 2 at each offset");
     endtask
 
+    // Walks entering beat 2 at each offset, with beat 2 in each slot of the walk queue
+    // Every SYN has five beats or more and queues beats 1 to 4, and the two-beat packet
+    // behind it queues one more. Beat 2 therefore moves on by five slots from one SYN to
+    // the next, and six SYNs of one layout place it once in each of the six slots.
+    static task test_walk_slots();
+      tunnel paths[2];
+      bytes_t options;
+      int payload;
+      int syns;
+
+      clear_ways();
+      add_connection(13, 8, 9000, 1360);
+      add_context(13, 300, 70000, 13);
+      add_tunnel(0, 13, paths[0]);
+      add_tunnel(1, 13, paths[1]);
+      egress_mode = READY_ALWAYS;
+      source_pause_percent = 0;
+      syns = 0;
+
+      // Layout 0 puts the MSS option at the entry offset, layout 1 an option that ends at byte 0 of beat 3
+      for (int layout = 0; layout < 2; layout++) begin
+        for (int offset = 0; offset <= 31 - layout; offset++)
+          for (int family = 0; family < 2; family++)
+            for (int round = 0; round < 6; round++) begin
+              options = {8'hfd, 8'(4 + offset), repeat_byte(8'h00, 2 + offset)};
+              if (layout == 1) begin
+                options.push_back(8'hfe);
+                options.push_back(8'(32 - offset));
+                append(options, random_bytes(30 - offset));
+              end
+              append(options, mss_option(16'(random_range(1361, 65535))));
+              while (options.size() % 4 != 0)
+                options.push_back(8'h01);
+
+              // Fill the SYN to 129 to 160 bytes, five beats
+              payload = random_range(129 - 60 - options.size(), 160 - 60 - options.size());
+              send_clamped(syn_packet(paths[family], options, round % 2 ? TCP_SYN_ACK : TCP_SYN, family ? 0 : 5,
+                                      payload),
+                           $sformatf("layout %0d walk entering beat 2 at byte %0d", layout, offset));
+              send(tunnel_packet(paths[1 - family], random_range(40, 64)));
+              syns++;
+            end
+        drain($sformatf("walk slots, layout %0d", layout));
+      end
+      check_counters("walks entering beat 2 in each slot");
+      note($sformatf("%0d SYNs entering beat 2, each offset and layout in six slots", syns));
+    endtask
+
+    // Runs of SYNs with long option walks back to back, each run ahead of ten short packets
+    // Filled SYNs carry payload up to byte 159, and bare ones end with their options.
+    static task test_walk_backlog(bit filled);
+      tunnel syn_path;
+      tunnel short_path;
+      int chains[3][$];
+      bytes_t options;
+      sent_packet train[$];
+      int room;
+      int worst;
+      int latency;
+
+      clear_ways();
+      add_connection(20, 0, 9000, 1360);
+      add_context(20, 5, 6, 20);
+      add_tunnel(1, 20, syn_path);
+      add_connection(21, 0, 9000, 0);
+      add_context(21, 7, 8, 21);
+      add_tunnel(0, 21, short_path);
+      egress_mode = READY_ALWAYS;
+      source_pause_percent = 0;
+
+      // Place TCP at byte 96, 72 and 40, the last with no extension header
+      chains[0] = '{16 * HEADER_HOP_BY_HOP + 2, 16 * HEADER_ROUTING + 2, 16 * HEADER_DESTINATION + 1,
+                    16 * HEADER_DESTINATION + 2};
+      chains[1] = '{16 * HEADER_HOP_BY_HOP + 1, 16 * HEADER_FRAGMENT + 1, 16 * HEADER_DESTINATION + 1,
+                    16 * HEADER_DESTINATION + 1};
+      worst = 0;
+
+      foreach (chains[c])
+        for (int layout = 0; layout < 4; layout++)
+          for (int run = 1; run <= 6; run++) begin
+            room = 160 - chain_length(chains[c]) - 20;
+            if (room > 40)
+              room = 40;
+
+            // Build the options, the MSS option last
+            case (layout)
+              0: options = repeat_byte(8'h01, room - 4);
+              1: options = unknown_option(room - 4);
+              2: begin
+                options = unknown_option(room / 2);
+                append(options, unknown_option(room - 4 - room / 2));
+              end
+              default: begin
+                options.delete();
+                while (options.size() + 3 + 4 <= room)
+                  append(options, unknown_option(3));
+                while (options.size() + 4 < room)
+                  options.push_back(8'h01);
+              end
+            endcase
+            append(options, mss_option(16'(random_range(1361, 65535))));
+            while (options.size() % 4 != 0)
+              options.push_back(8'h01);
+            train.delete();
+            repeat (run)
+              send_clamped(chain_syn(syn_path, chains[c], options, TCP_SYN,
+                                     filled ? 160 - chain_length(chains[c]) - 20 - options.size() : 0),
+                           "SYN of a walk backlog");
+            repeat (10) begin
+              train.push_back(tunnel_packet(short_path, 60));
+              send(train[train.size() - 1]);
+            end
+            wait_source_empty();
+            wait_frames_out();
+            wait_cycles(4);
+            foreach (train[k]) begin
+              latency = int'(train[k].first_valid_cycle - train[k].admitted_cycle);
+              if (latency > worst)
+                worst = latency;
+            end
+          end
+      note($sformatf("walk backlogs of %s SYNs: trains within %0d cycles", filled ? "filled" : "bare", worst));
+      drain("walk backlogs");
+      check_counters("walk backlogs");
+    endtask
+
     // SYNs paused inside their TCP header, each ahead of a train of ten packets
     // The TCP header of each SYN ends in beat 4, and the source pauses before one of the
     // beats from first_beat to last_beat. The train comes back to back with m_axis_tready

@@ -476,7 +476,8 @@ module oakham_encap_tb;
     if (test_name == "egress_wait")
       egress_mode = READY_AFTER_VALID;
     oakham_encap_tests::start_bench();
-    // Run the framing, clamp layout and paused SYN phases behind mss, since sign-off takes at most twelve runs
+    // Run the framing, clamp layout and paused SYN phases behind mss and the walk slots and backlogs behind
+    // tables, since sign-off takes at most twelve runs
     case (test_name)
       "workload": oakham_encap_tests::test_workload();
       "random": oakham_encap_tests::test_random();
@@ -487,11 +488,18 @@ module oakham_encap_tb;
         oakham_encap_tests::test_clamp_layouts();
         oakham_encap_tests::test_paused_syns(2, 4);
       end
-      "tables": oakham_encap_tests::test_tables();
+      "tables": begin
+        oakham_encap_tests::test_tables();
+        oakham_encap_tests::test_walk_slots();
+        oakham_encap_tests::test_walk_backlog(1);
+      end
       "commands": oakham_encap_tests::test_commands();
       "drop_run": oakham_encap_tests::test_drop_run();
       "framing": oakham_encap_tests::test_framing();
       "clamp_layouts": oakham_encap_tests::test_clamp_layouts();
+      "walk_slots": oakham_encap_tests::test_walk_slots();
+      "walk_backlog": oakham_encap_tests::test_walk_backlog(1);
+      "walk_backlog_bare": oakham_encap_tests::test_walk_backlog(0);
       "paused_syns": oakham_encap_tests::test_paused_syns(2, 4);
       "paused_first": oakham_encap_tests::test_paused_syns(1, 1);
       "lookup": oakham_encap_tests::test_lookup();
