@@ -250,7 +250,7 @@ SIGNOFF_FLAGS ?=
 signoff: route power-sources
 	@status=0; signoff run signoff/oakham_encap.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff_a0 || status=1; \
 	$(MAKE) --no-print-directory b0 || status=1; \
-	signoff run signoff/oakham_encap_b0.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff_b0 || status=1; \
+	signoff run signoff/oakham_encap_b0.toml $(SIGNOFF_FLAGS) -D a0_dir=$(A0_DIR) -D b0_dir=$(B0_DIR) --out $(B0_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

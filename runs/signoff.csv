@@ -2,16 +2,16 @@ name,figure,value
 oakham_encap,bench_egress_beats_per_kcycle,1000
 oakham_encap,bench_latency_cycles,18
 oakham_encap,bench_lookups_per_kcycle,500
-oakham_encap,cell_area_um2,12479.6
-oakham_encap,core_area_um2,49280.4
-oakham_encap,die_area_um2,51270.3
+oakham_encap,cell_area_um2,12181.2
+oakham_encap,core_area_um2,47775.7
+oakham_encap,die_area_um2,49735.3
 oakham_encap,excepted_endpoints,8
 oakham_encap,exceptions,7
-oakham_encap,hold_slack_ns,0.005008
+oakham_encap,hold_slack_ns,0.004351
 oakham_encap,max_delays_ns,0.98
 oakham_encap,period_ns,0.98
-oakham_encap,power_mw,137.421
-oakham_encap,setup_slack_ns,0.069928
-oakham_encap,synth_cells,70166
-oakham_encap,timed_endpoints,64286
-oakham_encap,wire_length_um,894486
+oakham_encap,power_mw,131.395
+oakham_encap,setup_slack_ns,0.05739
+oakham_encap,synth_cells,62889
+oakham_encap,timed_endpoints,64352
+oakham_encap,wire_length_um,886513

@@ -21,6 +21,7 @@ set cells [lmap inst [$block getInsts] {
     foreach pattern [concat $tap_master $filler_masters] {
         if {[string match $pattern [$master getName]]} {
             set master NULL
+            break
         }
     }
     if {$master eq "NULL"} continue
