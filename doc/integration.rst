@@ -226,10 +226,9 @@ the block alone. It is counted from these bump sites down to the cells. The
 drop of the chip grid above the bumps adds to it, so your grid must keep its
 own drop within what the chip budget leaves after the block takes its 3%.
 
-The last measured drop of the block is 2.37% on VDD and 2.43% on VSS, in the
-sign-off of run a0-w2-8. That run had the earlier outline and 16 macros. The
-sign-off of run a0-w4-1 will replace these figures, and the figures rest on
-the SRAM models, so they are estimates.
+The drop of the block is 2.01% on VDD and 1.88% on VSS in the A0 sign-off of
+run a0-w4-6, at the workload's power at TT. The figures rest on the SRAM
+models, so they are estimates.
 
 Scan
 ====
@@ -316,7 +315,8 @@ database                     routed A0               A0 after the ECO rounds
 SDC and Liberty views        written at 980 ps        written at 943 ps
 ============================ ======================= =======================
 
-B0 round 1 on the database of run a0-w4-1 changed no cell, because the routed
-A0 already met 943 ps on the extraction of the router, with a setup slack of
-+22.4 ps. B0 therefore has the netlist of A0 so far. The README gives the
-sign-off figures of each revision.
+B0 round 1 on the database of run a0-w4-6 (run b0-2) swapped 295 cells to
+SLVT, resized 4 and added 25 buffers, 322 cells or 0.40% of A0's 79,724, on
+the paths under 35 ps of setup at 943 ps. B0 signs off at 943 ps with +28.1 ps of setup and +4.4 ps of hold (run b0-2). The
+README gives the sign-off figures of each revision.
+

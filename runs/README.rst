@@ -85,6 +85,9 @@ a0-w4-5, routed, 980 ps           routed       +33.7    0         +2.3          
 a0-w4-6, global route             global route +11.9    0         +10.0  5 tracks
 a0-w4-6, routed, 943 ps           routed       +7.9     0         +6.5   5 tracks    0      25,747
 a0-w4-6, routed, 980 ps           routed       +44.9    0         +6.5   5 tracks    0      25,747
+a0-w4-6, sign-off, 980 ps         sign-off     +57.4    0         +4.4   5 tracks    0      25,747
+b0-2, routed, 943 ps              routed       +10.0    0         +10.0              0
+b0-2, sign-off, 943 ps            sign-off     +28.1    0         +4.4               0
 ================================= ============ ======== ========= ====== =========== ====== ============
 
 Area is that of the standard cells and macros. Synthesis figures marked est.
@@ -128,4 +131,6 @@ the count of the router's markers after detailed routing. The records:
   overflow, and a sign-off that found the router's violations.
 - ``a0-w4-5.rst``: runs a0-w4-5 and a0-w4-6, the credit fix for source
   pauses and the routing of lasting violations; a0-w4-6 is the A0 of the
-  release.
+  release, and its sign-off is recorded in ``signoff.csv``.
+- ``b0-2.rst``: B0 round 1 on run a0-w4-6, the B0 of the release, and its
+  sign-off, recorded in ``signoff.csv``.

@@ -91,3 +91,29 @@ ps. Their inputs then kept 3 of 44 hold buffers each (6.8%), and the ICMP RAM
 8 of 73 (11.0%). The parameter RAM fell to 3 of 74 (4.1%). A window that
 reaches 59 ps would have left the entry RAMs where they were; this was not
 run.
+
+Sign-off of a0-w4-6
+===================
+
+A whole sign-off with ``--record`` on commit bd0726a, whose bench adds the
+walk slot and walk backlog phases to the tables run, gave SIGNOFF PASS:
+
+::
+
+    PASS  slack        setup/func/SS 0.05739 ns (at least 0), u_ingress.u_scan.g_held[2].value[58]$_DFF_P_/QN
+                       to u_ingress.g_slot[0].g_option[1].value[66]$_D...
+    PASS  mutants      90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+                       80 % (at least 70), 16 of 20 caught
+    PASS  coverage     99.885 % of lines, 99.495 % of branches
+    PASS  ir           drop/VDD 2.012 %, drop/VSS 1.8801 % (at most 3)
+    PASS  power        131.4 mW on the run test=workload, mode func, corner TT
+    PASS  routing      0 violations
+    SIGNOFF PASS
+
+Hold at FF was +4.4 ps, and the port registers stood within 12.5 ps of the
+mean arrival. The one-call ``make signoff`` from a clean checkout of commit
+1480e93 built the same layout (the same figures at every stage) and gave
+SIGNOFF OPEN on mutants, 25 of 30 with the bench before the walk slot and
+walk backlog phases. The surviving mutants now are bit 11 of the MSS value on
+the first-beat input of the MSS editor, the gated clock of descriptor entry 5
+inverted and the egress order count, none proved equivalent.

@@ -15,3 +15,19 @@ oakham_encap,setup_slack_ns,0.05739
 oakham_encap,synth_cells,62889
 oakham_encap,timed_endpoints,64352
 oakham_encap,wire_length_um,886513
+oakham_encap_b0,bench_egress_beats_per_kcycle,1000
+oakham_encap_b0,bench_latency_cycles,18
+oakham_encap_b0,bench_lookups_per_kcycle,500
+oakham_encap_b0,cell_area_um2,12182.9
+oakham_encap_b0,core_area_um2,47775.7
+oakham_encap_b0,die_area_um2,49735.3
+oakham_encap_b0,excepted_endpoints,8
+oakham_encap_b0,exceptions,7
+oakham_encap_b0,hold_slack_ns,0.004364
+oakham_encap_b0,max_delays_ns,1.923
+oakham_encap_b0,period_ns,0.943
+oakham_encap_b0,power_mw,134.969
+oakham_encap_b0,setup_slack_ns,0.028101
+oakham_encap_b0,synth_cells,62889
+oakham_encap_b0,timed_endpoints,64352
+oakham_encap_b0,wire_length_um,887081

@@ -9,31 +9,49 @@ HTTP/3 DATAGRAM frame. Oversized packets are dropped and answered by ICMP on a
 the tables over AXI4-Lite. The block is one flat level. A0 closes at
 980 ps, and B0 reaches 943 ps by timing ECO rounds on the routed A0 database.
 
-![Routed A0 database, run a0-w4-1: macros by function, standard cells in grey, the clock trunk and macro clock branches in red](runs/a0-w4-1.png)
+![Routed A0 database, run a0-w4-6: macros by function, standard cells in grey, the clock trunk and macro clock branches in red](runs/a0-w4-6.png)
 
 The specification is in `doc/`: the port and register specification
 (`doc/interface.rst`), the plan with its floorplan (`doc/plan.rst`,
 `doc/floorplan.rst`), the review table (`doc/design_review.rst`) and the
 integration notes (`doc/integration.rst`). Runs are recorded in `runs/`.
 
+## Release
+
+Release 1.0 is the design of commit 028e5f8 (RTL, bench, constraints, flow
+and ECO round); the commits after it change only documents and records. Its
+A0 is run a0-w4-6 and its B0 is run b0-2. Both gave SIGNOFF PASS in whole
+sign-off runs with `--record`, A0 on commit bd0726a and B0 on commit 028e5f8,
+and their figures are in `runs/signoff.csv`. The layout is that of one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+1480e93, which took 4,050 s on 15 cores beside other runs and rebuilt the
+same figures at every stage. That call gave SIGNOFF OPEN for A0, on mutants
+with the bench of its commit, and stopped short of the B0 sign-off (see
+below). The design is signed off only where the sign-off gave SIGNOFF PASS.
+
 ## RTL freeze and outline
 
-The second RTL freeze is commit fb3cc16 (WAYS = 4, stall clock gates,
-table-driven option walk; review rows W1 to W3). From there on an RTL change
-needs a reason from a report, a review row or a failing test. The outline was
+The third RTL freeze is commit 1e554df (WAYS = 4, the stall behind 161 clock
+gates, the table-driven option walk; review rows W1 to W3). The outline was
 set from that netlist at 50% starting utilization (cells with their scan flops
-and macros, before the clock tree and repair), at 1.6:1 with the long side west
-to east. It is fixed in `flow/settings.tcl` (commit cced879) and kept for A0
-and B0, and both sign-off configurations hold it as goals:
+and macros, before the clock tree and repair), at 1.6:1 with the long side
+west to east. It is fixed in `flow/settings.tcl` and kept for A0 and B0, and
+both sign-off configurations hold it as goals:
 
 | | Width x height (um) | Area (um2) |
 |---|---|---|
-| Core | 280.80 x 175.50 | 49,280.4 |
-| Die | 285.12 x 179.82 | 51,270.3 |
+| Core | 276.48 x 172.80 | 47,775.7 |
+| Die | 280.80 x 177.12 | 49,735.3 |
 
-The frozen netlist has 70,186 cells (14,979 flops) and 20 macros: 11,104.1 um2
-of standard cells with scan flops and 13,565.4 um2 of macros, 50.06% of the
-core (run a0-w4-1).
+The second freeze (commit fb3cc16) had a core of 280.80 x 175.50 um. Clock
+gates on the ingress parser then took 7,377 enable multiplexers out of the
+netlist and its utilization to 48.54%, so the outline was set again (run
+a0-w4-3). Two RTL changes followed the third freeze, each for a failing test:
+the egress credit counts source pauses inside a packet (`+test=paused_first`,
+review row P2), on top of the count of small dropped packets that came after
+the second freeze (`+test=drop_run`, row C1). The released netlist has 62,909
+cells (14,980 flops) and 20 macros: 10,460 um2 of standard cells with scan
+flops and 13,565.4 um2 of macros, 50.29% of the core (run a0-w4-6).
 
 ## Targets and results
 
@@ -41,70 +59,84 @@ Timing is at the slow corner (SS) with 5% OCV and the specification's
 uncertainty, hold at the fast corner (FF). Paths through the SRAMs use their
 typical-only views, so those figures, the power and the IR drop are
 estimates. The level is flat, so the sign-off's timing is the flat timing.
-A0 figures are from run a0-w4-1: the layout of commit cced879 and its whole
-sign-off (`--record`) on commit 8f1c8e5. B0 figures are from run b0-1, round 1
-of commit 115c22c on that database, and its whole sign-off.
+A0 figures are from run a0-w4-6 (commit 5981854, the layout of the release)
+and its whole sign-off; B0 figures are from run b0-2, round 1 on that
+database, and its whole sign-off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Latency, first beat in to first beat out | 18 cycles | 18 in every run of the sign-off's bench, SYNs behind one to four extension headers of every framing included; 19 for one packet of the drop-run phase, which replays the coverage build's traffic behind dropped oversized packets (open) | a0-w4-1 sign-off; bench of commit 1736232 |
-| Lookup rate | 500 per 1,000 cycles | 500 | a0-w4-1 sign-off, test=workload |
-| Egress rate | 1,000 beats per 1,000 cycles | 1,000 | a0-w4-1 sign-off, test=workload |
-| Macros | 20 | 20 at WAYS = 4 | a0-w4-1 |
-| Cells (synth_cells) | about 50,000 | 70,166 counted by the sign-off (70,186 by synthesis); the plan's estimate is corrected to this count, half of it the ingress parser's per-beat scans that hold SYNs to 18 cycles | a0-w4-1 sign-off |
-| A0 setup at 980 ps, SS | >= 0 | +69.9 ps | a0-w4-1 sign-off |
-| A0 hold at FF | >= 0 | +5.0 ps | a0-w4-1 sign-off |
-| B0 setup at 943 ps, SS | >= 0 | +44.6 ps (hold +5.0 ps); B0 sign-off FAIL on power, IR, mutants, coverage and record (open) | b0-1 sign-off |
-| B0 touches | at most 5% of A0's 84,099 cells | 21 (0.02%), Vt swaps | b0-1, `scripts/count_touches.tcl` |
-| Outline | 1.6:1, 50% at RTL freeze | 280.80 x 175.50 um core, 50.06% | a0-w4-1 |
-| SLVT share | at most 25% | 9.03% (A0), 9.06% (B0) | a0-w4-1, b0-1, `scripts/report_vt.tcl` |
-| Static IR drop | 3% per rail | 2.09% VDD, 2.97% VSS (at the clock trunk head) | a0-w4-1 sign-off |
-| Workload power at TT | | 137.4 mW, 106.5 of it in the macros | a0-w4-1 sign-off |
-| Macro clock offset | 40 to 60 ps ahead at SS | 44.0 to 56.6 ps | a0-w4-1, `scripts/report_clock_tree.tcl` |
-| Clock trees | core_clk and lite_clk means within 20 ps | 15.2 ps at SS; core_clk skew 22.0 ps | a0-w4-1, `scripts/report_clock_tree.tcl` |
-| Port registers | within 47 ps of the mean arrival | 9.1 ps port skew | a0-w4-1 sign-off |
-| Clock gating of the stall | most stall loads behind gates | 97 gates, 5,296 of 10,049 stall loads behind gates; 3,495 of the rest in the ingress parser (open) | a0-w4-1, `scripts/report_clock_gates.tcl` |
-| Hold buffers at macro inputs | at most 5% of the inputs of each macro | 0.5% in all; two macros at 6.8% (open) | a0-w4-1, `scripts/report_macro_hold.tcl` |
-| Global routing overflow | none | 5 tracks over the adjusted capacity (open) | a0-w4-1 |
-| Router violations, DRC, LVS | none | 0, DRC and LVS pass | a0-w4-1 sign-off |
-| Equivalence and RTL match | pass | pass | a0-w4-1 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (open), 16 of 20 in control | a0-w4-1 sign-off |
-| Coverage | 90% of lines and branches | no figure: the coverage build's commands run holds one packet 19 cycles (open) | a0-w4-1 sign-off |
-| Gate-level runs | all pass | pass | a0-w4-1 sign-off |
-| Scan shift through every chain | all 16 chains | 14,979 flops in 16 chains pass | a0-w4-1, `make scan-sim` |
-| Four-state run | no control output unknown after reset | none unknown | a0-w4-1, `make four-state-sim` |
+| Latency, first beat in to first beat out | 18 cycles | 18 in every run of the sign-off's bench and in the framing, lookup, drop_run and paused tests; the random runs release the packets behind a packet that paused from the limit | a0-w4-6 sign-off; bench of commit 8f2f5eb |
+| Lookup rate | 500 per 1,000 cycles | 500 | a0-w4-6 sign-off, test=workload |
+| Egress rate | 1,000 beats per 1,000 cycles | 1,000 | a0-w4-6 sign-off, test=workload |
+| Macros | 20 | 20 at WAYS = 4 | a0-w4-6 |
+| Cells (synth_cells) | about 50,000 | 62,889 counted by the sign-off (62,909 by synthesis); the plan's estimate is corrected to this count, nearly half of it the ingress parser's per-beat scans that hold SYNs to 18 cycles | a0-w4-6 sign-off |
+| A0 setup at 980 ps, SS | >= 0 | +57.4 ps (router: +44.9 ps) | a0-w4-6 sign-off |
+| A0 hold at FF | >= 0 | +4.4 ps (router: +6.5 ps) | a0-w4-6 sign-off |
+| B0 setup at 943 ps, SS | >= 0 | +28.1 ps (hold +4.4 ps) | b0-2 sign-off |
+| B0 touches | at most 5% of A0's cells | 322 of A0's 79,724 cells (0.40%): 295 Vt swaps, 4 resized, 25 added | b0-2, `scripts/count_touches.tcl` |
+| Outline | 1.6:1, 50% at RTL freeze | 276.48 x 172.80 um core, 50.07% at the freeze, 50.29% released | a0-w4-6, `scripts/report_utilization.tcl` |
+| SLVT share | at most 25% | 8.61% (A0), 8.98% (B0) | a0-w4-6, b0-2, `scripts/report_vt.tcl` |
+| Static IR drop | 3% per rail | 2.01% VDD, 1.88% VSS (at payload slices 0 and 3) | a0-w4-6 sign-off |
+| Workload power at TT | | 131.4 mW, 106.5 of it in the macros and 7.5 in the clock | a0-w4-6 sign-off |
+| Macro clock offset | 40 to 60 ps ahead at SS | 45.6 to 57.6 ps | a0-w4-6, `scripts/report_clock_tree.tcl` |
+| Clock trees | core_clk and lite_clk means within 20 ps | 11.2 ps at SS, 1.4 ps at FF; core_clk skew 47.1 ps at SS | a0-w4-6, `scripts/report_clock_tree.tcl` |
+| Port registers | within 47 ps of the mean arrival | 12.5 ps port skew (core_clk), 8.0 ps (lite_clk) | a0-w4-6 sign-off |
+| Clock gating of the stall | most stall loads behind gates | 161 gates hold 9,728 flops; 2,049 stall loads stay flop enables | third freeze, `scripts/report_clock_gates.tcl` |
+| Hold buffers at macro inputs | at most 5% of the inputs of each macro | 1.6% in all; the four way entry RAMs at 6.8% and the ICMP RAM at 11.0% (open) | a0-w4-6, `scripts/report_macro_hold.tcl` |
+| Global routing overflow | none | 5 tracks over the adjusted capacity (open) | a0-w4-6 |
+| Router violations, DRC, LVS | none | 0 router violations, DRC and LVS pass | a0-w4-6 sign-off |
+| Equivalence and RTL match | pass | pass | a0-w4-6 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 16 of 20 in control (80%) | a0-w4-6 sign-off |
+| Coverage | 90% of lines and branches | 99.89% of lines, 99.49% of branches | a0-w4-6 sign-off |
+| Gate-level runs | all pass | pass, the synthesized and the routed netlist from four starts | a0-w4-6 sign-off |
+| Scan shift through every chain | all 16 chains | 14,980 flops in 16 chains pass | a0-w4-6, `make scan-sim` |
+| Four-state run | no control output unknown after reset | none unknown | a0-w4-6, `make four-state-sim` |
 
-The sign-off's figures are in `runs/signoff.csv`, and the records of the runs
-are `runs/a0-w4-1.rst` and `runs/b0-1.rst`.
+The records of the runs are in `runs/`, most recently `runs/a0-w4-5.rst`
+(runs a0-w4-5 and a0-w4-6) and `runs/b0-2.rst`.
 
 ## What is closed and what is open
 
-Closed: WAYS = 4 with 20 macros and the full 1,024-key table, tested full;
-the option walk restructured so that one step is a select over per-beat
-tables (19 cells, +83.7 ps placed at 943 ps, where the old walk had -171.7 ps)
-and every framing up to byte 159 leaves in 18 cycles back to back; the stall
-behind 97 clock gates; the outline fixed at the second freeze; the routed A0
-meets 943 ps on the router's extraction (+22.4 ps) and 980 ps at sign-off
-(+69.9 ps); B0 by one ECO round of 21 Vt swaps; the hand-off views and their
-check; the integration notes.
+Closed in this release:
 
-The whole sign-off of run a0-w4-1 gave SIGNOFF FAIL: 26 checks passed,
-mutants failed (25 of 30 caught, 83.3% against 85%) and coverage was open.
-Mutants are now in the pending list, so the design is not signed off. The
-whole sign-off of B0 (run b0-1) met setup at 943 ps (+44.6 ps) and held the
-frozen table, and failed on power and IR (its configuration runs the workload
-at 980 ps), on mutants (it read a bench state that was taken back), on
-coverage as A0, and on the missing B0 record. B0 is not signed off.
+- The A0 sign-off of run a0-w4-6 gave SIGNOFF PASS (commit bd0726a, a whole
+  run with `--record`): setup +57.4 ps at 980 ps, hold +4.4 ps at FF, 27 of
+  30 mutants, 99.89% of lines and 99.49% of branches covered, no router
+  violation, DRC and LVS clean.
+- The B0 sign-off of run b0-2 gave SIGNOFF PASS (a whole run with `--record` on commit 028e5f8): setup +28.1 ps at 943 ps, hold +4.4 ps, the frozen table held (logic, ports, pins, pin order, outline and clock tree unchanged), workload power 135.0 mW at 943 ps, IR drop 2.07% VDD and 1.94% VSS, with one ECO round of 322 cells (0.40%), proved equivalent to A0.
+- The latency misses behind runs of small dropped packets (`+test=drop_run`,
+  review row C1) and behind a source pause before a packet's second beat
+  (`+test=paused_first`, row P2), each fixed at its cause in the egress
+  credit.
+- The stall behind 161 clock gates (9,728 flops), with the ingress parser's
+  walk slots gated; the outline set again at the third freeze.
+- The router's lasting violations at macro clock pins and at the clock port,
+  which the clock ECO now clears, and the scan_en slew at one tree buffer.
+- The hand-off views and their check, the integration notes, and the bad
+  case of every own check.
 
-Open, each in `signoff/pending` with its figure: one packet at 19 cycles in
-the drop-run phase and in the coverage build, whose cause is not found, so
-no coverage figure is given; five surviving mutants; the stall loads of the
-ingress parser, which are still flop enables; hold buffers in front of two
-macros at 6.8%; and 5 tracks of global routing overflow that detailed routing
-clears (an M2 adjustment of 0.3 cleared it at global routing in a trial that
-was not carried through). `make signoff` was not run end to end in one call:
-its parts ran separately (make route, the A0 sign-off, make b0, the B0
-sign-off and the own checks).
+Open, each in `signoff/pending` with its figure and the attempts behind it:
+
+- Runs of two to six SYNs back to back with short option lists leave train
+  packets in 19 or 20 cycles (`+test=walk_backlog_bare`, review row P3). The
+  cause is not found, and the test runs outside the sign-off's twelve runs.
+- Hold buffers before 6.8% of the inputs of each way entry RAM and 11.0% of
+  the ICMP RAM's, against 5% of each macro (1.6% in all).
+- 5 tracks of global routing overflow that detailed routing clears.
+
+Also open, outside the pending list: a packet whose length field claims far
+more than it carries holds admission for about 2,050 cycles (review row P1);
+the random runs still release the packets behind a packet that paused from
+the latency limit; the port shares of the integration notes are from run
+a0-w4-1 and were not measured again. `make signoff SIGNOFF_FLAGS=--record`
+ran once from a clean checkout of commit 1480e93 (4,050 s on 15 cores beside other runs). It rebuilt
+and signed off A0 (SIGNOFF OPEN on mutants, 25 of 30 with the bench of that
+commit), built B0, and then stopped short of the B0 sign-off, because it gave
+no A0 and B0 folders and its output folder held an older run's files; its own
+checks failed on macro hold, as listed, and on the touch counter's bad case,
+whose script called a filler's master after setting it aside. Both faults
+are fixed (commit 028e5f8), and the A0 and B0 sign-offs of the release ran
+on their own on the same layout. `signoff run --release` was started on A0 and had not ended when this was written; it was not run on B0.
 
 ## Own checks
 
@@ -144,11 +176,11 @@ unconnected supply, then equivalence of the placed netlist with the RTL, the
 early sign-off on the placed DEF and the floorplan and scan check with its
 bad case. It took about 20 minutes on 15 cores from a clean checkout.
 
-Other targets: `make place`, `make route` (to `build/flow/final.gds`, about
-35 minutes on 15 cores from synthesis), `make power-sources`, `make
+Other targets: `make place`, `make route` (to `build/flow/final.gds`, 12 to
+20 minutes on 15 cores from synthesis), `make power-sources`, `make
 own-checks`, `make b0` (the ECO rounds on the routed A0 database), `make
 views` (LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC and GDS of A0 and
 B0, into `build/views/`) and `make signoff`, which rebuilds A0 from the RTL
 to GDS, signs it off, runs the B0 rounds, signs B0 off and then runs the own
-checks, outside CI. `build/`
-may be a link to a scratch folder.
+checks, outside CI; `SIGNOFF_FLAGS=--record` records both sign-offs in
+`runs/signoff.csv`. `build/` may be a link to a scratch folder.
