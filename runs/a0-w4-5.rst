@@ -117,3 +117,7 @@ SIGNOFF OPEN on mutants, 25 of 30 with the bench before the walk slot and
 walk backlog phases. The surviving mutants now are bit 11 of the MSS value on
 the first-beat input of the MSS editor, the gated clock of descriptor entry 5
 inverted and the egress order count, none proved equivalent.
+
+A run of ``signoff run --release`` on the same database and commit 028e5f8
+gave ``SIGNOFF PASS oakham_encap: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``. No release run was made on B0.

@@ -27,7 +27,8 @@ and their figures are in `runs/signoff.csv`. The layout is that of one
 1480e93, which took 4,050 s on 15 cores beside other runs and rebuilt the
 same figures at every stage. That call gave SIGNOFF OPEN for A0, on mutants
 with the bench of its commit, and stopped short of the B0 sign-off (see
-below). The design is signed off only where the sign-off gave SIGNOFF PASS.
+below). `signoff run --release` on A0 gave SIGNOFF PASS; it was not run on
+B0. The design is signed off only where the sign-off gave SIGNOFF PASS.
 
 ## RTL freeze and outline
 
@@ -136,7 +137,7 @@ no A0 and B0 folders and its output folder held an older run's files; its own
 checks failed on macro hold, as listed, and on the touch counter's bad case,
 whose script called a filler's master after setting it aside. Both faults
 are fixed (commit 028e5f8), and the A0 and B0 sign-offs of the release ran
-on their own on the same layout. `signoff run --release` was started on A0 and had not ended when this was written; it was not run on B0.
+on their own on the same layout. `signoff run --release` on A0 (commit 028e5f8, run a0-w4-6) gave SIGNOFF PASS with 29 checks passed; it was not run on B0 for lack of time.
 
 ## Own checks
 
