@@ -571,8 +571,21 @@ module oakham_encap #(
     .ev_bad_length     (ev_bad_length)
   );
 
+  // Note a wait for the option walk while the readout was busy
+  // A walk that ends after the readout has gone idle still costs the cycle in which
+  // its packet moves to the decide stage, so that cycle is counted too.
+  logic walk_wait_busy;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      walk_wait_busy <= 1'b0;
+    end else if (!stall) begin
+      walk_wait_busy <= connection_waiting && !(readout_idle && !decide_valid);
+    end
+  end
+
   // Count egress time lost to a late option walk or to a source pause
-  assign slip = ((connection_waiting && !decide_valid && readout_idle) || source_pause) && !stall;
+  assign slip = ((readout_idle && !decide_valid && (connection_waiting || walk_wait_busy)) || source_pause) && !stall;
 
   // Edit the MSS option
   logic         edit_valid;
