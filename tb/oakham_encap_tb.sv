@@ -487,11 +487,13 @@ module oakham_encap_tb;
         oakham_encap_tests::test_framing();
         oakham_encap_tests::test_clamp_layouts();
         oakham_encap_tests::test_paused_syns(2, 4);
+        oakham_encap_tests::test_paused_syns(1, 1);
       end
       "tables": begin
         oakham_encap_tests::test_tables();
         oakham_encap_tests::test_walk_slots();
         oakham_encap_tests::test_walk_backlog(1);
+        oakham_encap_tests::test_walk_backlog(0);
       end
       "commands": oakham_encap_tests::test_commands();
       "drop_run": oakham_encap_tests::test_drop_run();
