@@ -319,7 +319,7 @@ costs margin     the target is met with less room than planned
        packet's charge lands raises the charge's base by one, since the
        charge starts from the base when the credit is below it. A credit
        that only held still was tried first and did not help.
-     - ``+test=paused_first``, outside the sign-off's runs; the paused SYNs
+     - ``+test=paused_first``, also run behind the mss run; the paused SYNs
        of the mss run
      - passes, and the twelve runs pass (passed); found by the paused-SYN
        tests, which were written from the specification for the mutant
@@ -332,7 +332,13 @@ costs margin     the target is met with less room than planned
        with no source pause. The same runs filled to byte 159 keep within
        18 cycles.
      - blocks target
-     - None yet; the cause is not found.
-     - ``+test=walk_backlog_bare``, outside the sign-off's runs
-     - fails at 20 cycles (open); found by the walk backlog tests, which
+     - The next SYN's walk ends in the first cycle after the readout has
+       finished the SYN ahead, so the readout is idle while that packet moves
+       to the decide stage. The credit held still only while the connection
+       stage waited, and counted that cycle down. The block now notes a wait
+       that the readout covered and holds the credit in the idle cycle that
+       follows it.
+     - ``+test=walk_backlog_bare``, also run behind the tables run
+     - passes at 18 cycles, and the twelve runs pass (passed); found by the
+       walk backlog tests, which
        were written from the specification for a mutant survivor

@@ -207,7 +207,9 @@ rtl-latency-1).
 Two costs are charged beyond the header. A packet shorter than 32 bytes is
 charged two egress cycles, because the connection stage takes at most one
 packet in two cycles. An egress cycle lost while the readout waits for a late
-option walk is added to the count. Each beat that enters the walk queue
+option walk is added to the count. That includes the cycle in which the
+packet moves to the decide stage when its walk ends after the readout has
+gone idle, and a source pause inside a packet. Each beat that enters the walk queue
 carries tables made in two cycles as it enters: the option scan of all 32
 byte offsets, where an IPv6 extension-header chain entering at each 8-byte
 place leads, the TCP field decisions, and the length of an option whose kind
