@@ -203,7 +203,9 @@ package oakham_encap_bench_pkg;
     expected_counter[RX_PACKETS]++;
 
     // Inherit the limit from the packet ahead, since a late packet delays those behind it
-    packet.timed = (admitted.size() == 0 || admitted[admitted.size() - 1].timed) && result.increments[HLEN_MISMATCH] == 0;
+    // A packet that was exempt only for its own source pause passes the limit on.
+    packet.timed = (admitted.size() == 0 || admitted[admitted.size() - 1].timed || admitted[admitted.size() - 1].paused) &&
+                   result.increments[HLEN_MISMATCH] == 0;
     admitted.push_back(packet);
     if (tracing(trace_packets))
       note($sformatf("packet %0d in: %0d bytes, %0d beats, %s, %s%s", packet.id, packet.data.size(),
@@ -218,8 +220,17 @@ package oakham_encap_bench_pkg;
   endfunction
 
   function automatic void lift_latency_limit();
-    foreach (admitted[i])
+    foreach (admitted[i]) begin
       admitted[i].timed = 0;
+      admitted[i].paused = 0;
+    end
+  endfunction
+
+  // Exempt a packet whose source paused inside it, and hold the packets behind it to the limit
+  function automatic void exempt_paused(sent_packet packet);
+    if (packet.timed)
+      packet.paused = 1;
+    packet.timed = 0;
   endfunction
 
   function automatic void check_latency(sent_packet packet, longint first_valid);

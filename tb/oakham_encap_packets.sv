@@ -371,6 +371,7 @@ package oakham_encap_packets_pkg;
     outcome expected;
     bit done;
     bit timed;
+    bit paused;
 
     function new(bytes_t data, bit [15:0] vrf, int phase = 0);
       this.data = data;
@@ -378,6 +379,7 @@ package oakham_encap_packets_pkg;
       this.phase = phase;
       done = 0;
       timed = 0;
+      paused = 0;
       admitted_cycle = -1;
       completed_cycle = -1;
     endfunction

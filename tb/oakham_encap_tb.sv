@@ -243,7 +243,7 @@ module oakham_encap_tb;
         if (paused)
           s_axis_tvalid <= 1'b0;
         if (paused && source_beat > 0)
-          lift_latency_limit();
+          exempt_paused(source_current);
       end
     end
   end
