@@ -222,6 +222,7 @@ reports: $(FLOW_DIR)/final.def
 	$(call run_layout,scripts/report_clock_tree.tcl,$(REPORT_DIR)/clock_tree_ss.log,REPORT_DIR=$(REPORT_DIR) REPORT_CORNER=ss)
 	$(call run_layout,scripts/report_clock_tree.tcl,$(REPORT_DIR)/clock_tree_ff.log,REPORT_DIR=$(REPORT_DIR) REPORT_CORNER=ff)
 	$(call run_layout,scripts/report_macro_hold.tcl,$(REPORT_DIR)/macro_hold.log,REPORT_DIR=$(REPORT_DIR))
+	$(call run_layout,scripts/report_port_budgets.tcl,$(REPORT_DIR)/port_budgets.log,REPORT_DIR=$(REPORT_DIR))
 
 reports-bad: $(foreach case,$(REPORT_BAD_CASES),report-bad-$(case))
 
