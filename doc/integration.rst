@@ -12,8 +12,8 @@ SRAM macros. The outline is frozen, and A0 and B0 share it.
 
 These notes give what your chip must provide around the block and what the
 block delivers. The ports and registers are specified in the interface
-specification. Measured figures name their run, and run a0-w4-6 is the A0
-of the release, on the outline of the third RTL freeze.
+specification. Measured figures name their run, and run a0-w4-7 is the A0
+of release 1.1, on the outline of the third RTL freeze.
 
 Clocks
 ======
@@ -139,62 +139,58 @@ Share used by the block
 -----------------------
 
 The table gives the worst path of each interface at the B0 period, at SS
-with the routed parasitics of run a0-w4-1, on the second freeze's outline.
-It was not measured again on run a0-w4-6, whose pins stand within 7 um of
-those of run a0-w4-1 on each edge. Left is the part of the period
-that the budget leaves to the block. Path delay runs from the port to the
-first register, or from the clock pin of the last register to the port. Used
-is left less the slack, so it adds the setup time of the register, the 30 ps
-uncertainty and the offset of the register clock from the mean arrival, with
-the OCV derates.
+with the routed parasitics of run a0-w4-7, as ``make reports`` writes it
+(``scripts/report_port_budgets.tcl``). Left is the part of the period that
+the budget leaves to the block. Used is left less the slack, so it holds the
+path from the port to the first register or from the clock pin of the last
+register to the port, the setup time of the register, the 30 ps uncertainty
+and the offset of the register clock from the mean arrival, with the OCV
+derates.
 
-=============== ========== ========== ========== ====== ==========
-Ports           Left       Path delay Used       Share  Slack
-=============== ========== ========== ========== ====== ==========
-ingress in      565.8 ps   423.6 ps   515.7 ps   91.1%  50.1 ps
-ingress out     565.8 ps   422.5 ps   481.1 ps   85.0%  84.7 ps
-egress in       518.6 ps   343.1 ps   436.1 ps   84.1%  82.5 ps
-egress out      518.6 ps   333.3 ps   391.6 ps   75.5%  127.0 ps
-ICMP in         471.5 ps   203.4 ps   292.7 ps   62.1%  178.8 ps
-ICMP out        471.5 ps   204.6 ps   258.1 ps   54.7%  213.4 ps
-AXI4-Lite in    848.7 ps   289.3 ps   386.4 ps   45.5%  462.3 ps
-AXI4-Lite out   848.7 ps   322.8 ps   360.4 ps   42.5%  488.3 ps
-=============== ========== ========== ========== ====== ==========
+=============== ========== ========== ====== ========== =========================================
+Ports           Left       Used       Share  Slack      Worst path
+=============== ========== ========== ====== ========== =========================================
+ingress in      565.8 ps   505.5 ps   89.3%  60.3 ps    s_axis_tlast to the ingress ready register
+ingress out     565.8 ps   480.9 ps   85.0%  84.9 ps    the egress stall register to s_axis_tready
+egress in       518.7 ps   475.4 ps   91.7%  43.3 ps    m_axis_tready to the egress skid register
+egress out      518.7 ps   262.4 ps   50.6%  256.2 ps   the core reset synchronizer to m_axis_tvalid
+ICMP in         471.5 ps   319.7 ps   67.8%  151.8 ps   icmp_axis_tready to the ICMP output register
+ICMP out        471.5 ps   289.6 ps   61.4%  181.9 ps   the ICMP output register to icmp_axis_tuser
+AXI4-Lite in    848.7 ps   403.1 ps   47.5%  445.6 ps   s_axil_awvalid to s_axil_awready's register
+AXI4-Lite out   848.7 ps   346.1 ps   40.8%  502.6 ps   the read data register to s_axil_rdata
+=============== ========== ========== ====== ========== =========================================
 
-The in rows are s_axis_tdata and the other ingress inputs, m_axis_tready,
-icmp_axis_tready and the AXI4-Lite inputs. The out rows are s_axis_tready and
-the egress, ICMP and AXI4-Lite outputs. At the A0 period of 980 ps the same
-paths use 40.9% (AXI4-Lite out) to 87.7% (ingress in) of the part left to the
-block. The slack is what the block leaves in this run. It is not part of the
-budget, and a later run may spend it, so your design must keep within the
-budget.
+The in rows are the inputs of each interface and the out rows its outputs,
+without s_axil_aclk and s_axil_aresetn. The slack is what the block leaves in
+this run. It is not part of the budget, and a later run may spend it, so your
+design must keep within the budget.
 
 Pins
 ====
 
 The pins stand on three edges of the die, and the south edge has none. The
 LEF abstract gives every pin shape. The positions below are pin centres in
-run a0-w4-6, in die coordinates from its south-west corner, and they are
-frozen with the outline.
+run a0-w4-7, in die coordinates from its south-west corner, and B0 keeps
+them.
 
 =========== ================================ ====== ================== =====================
 Side        Ports                            Pins   Layers             Place
 =========== ================================ ====== ================== =====================
-west        s_axis_*                         307    M4 (184), M6 (123) y 37.98 to 80.91 um
-east        m_axis_*, icmp_axis_*            402    M4 (243), M6 (159) y 64.91 to 151.57 um
+west        s_axis_*                         307    M4 (185), M6 (122) y 35.96 to 85.26 um
+east        m_axis_*, icmp_axis_*            402    M4 (239), M6 (163) y 62.99 to 151.64 um
 north       s_axil_aw*, w*, b*, ar* and r*   106    M5, M7             x 1.02 to 25.88 um
 north       clk                              1      M7                 x 153.68 um
 north       s_axil_aclk                      1      M5                 x 148.28 um
-north       rst_n                            1      M5                 x 100.76 um
-north       s_axil_aresetn                   1      M5                 x 97.79 um
-north       scan_in[15:0], scan_out[15:0]    32     M5, M7             x 139.36 to 142.35 um
-north       scan_en                          1      M7                 x 58.00 um
+north       rst_n                            1      M5                 x 259.55 um
+north       s_axil_aresetn                   1      M7                 x 93.71 um
+north       scan_in[15:0], scan_out[15:0]    32     M5, M7             x 139.84 to 142.48 um
+north       scan_en                          1      M5                 x 59.77 um
 =========== ================================ ====== ================== =====================
 
 The 143 pins of the north edge are vertical pins on M5 and M7, and those of
 the west and east edges are horizontal pins on M4 and M6. The egress and ICMP
-pins share the east edge, and the ICMP pins are spread over the whole range
-of the east pins. Both clock ports stand above the centre of the macro field,
+pins share the east edge, and the 91 ICMP pins stand at its north end (y
+129.30 to 151.64 um), beside the ICMP staging RAM. Both clock ports stand above the centre of the macro field,
 each in a gap between two M7 supply straps, so that the clock trunk runs
 straight down from clk.
 
@@ -226,8 +222,9 @@ the block alone. It is counted from these bump sites down to the cells. The
 drop of the chip grid above the bumps adds to it, so your grid must keep its
 own drop within what the chip budget leaves after the block takes its 3%.
 
-The drop of the block is 2.01% on VDD and 1.88% on VSS in the A0 sign-off of
-run a0-w4-6, at the workload's power at TT. The figures rest on the SRAM
+The drop of the block is 2.01% on VDD and 1.89% on VSS in the A0 sign-off of
+run a0-w4-7, and 2.07% and 1.94% in the B0 sign-off of run b0-3, at the
+workload's power at TT. The figures rest on the SRAM
 models, so they are estimates.
 
 Scan
@@ -241,13 +238,13 @@ scan_in[15:0]    in    chain inputs, ignored in the functional mode
 scan_out[15:0]   out   chain outputs, low in the functional mode
 ================ ===== =====================================================
 
-Every flop of the block is a scan flop. The routed layout of run a0-w4-6
-holds 14,980 of them in 16 chains:
+Every flop of the block is a scan flop. The routed layout of run a0-w4-7
+holds 14,981 of them in 16 chains:
 
 ========= ============ ================ ========
 Chains    Clock port   Flops a chain    Flops
 ========= ============ ================ ========
-0 to 13   clk          1,012 or 1,013   14,177
+0 to 13   clk          1,012 or 1,013   14,178
 14, 15    s_axil_aclk  401 and 402      803
 ========= ============ ================ ========
 
@@ -315,8 +312,8 @@ database                     routed A0               A0 after the ECO rounds
 SDC and Liberty views        written at 980 ps        written at 943 ps
 ============================ ======================= =======================
 
-B0 round 1 on the database of run a0-w4-6 (run b0-2) swapped 295 cells to
-SLVT, resized 4 and added 25 buffers, 322 cells or 0.40% of A0's 79,724, on
-the paths under 35 ps of setup at 943 ps. B0 signs off at 943 ps with +28.1 ps of setup and +4.4 ps of hold (run b0-2). The
-README gives the sign-off figures of each revision.
+B0 round 1 on the database of run a0-w4-7 (run b0-3) swapped 368 cells to
+SLVT and resized 1, 369 cells or 0.47% of A0's 78,765, on the paths under 35
+ps of setup at 943 ps. B0 signs off at 943 ps with +40.3 ps of setup and +6.5
+ps of hold (run b0-3). The README gives the sign-off figures of each revision.
 
