@@ -10,7 +10,7 @@ trials (runs/w4-trials.rst) ran the RTL before the second freeze, run a0-w4-1
 the RTL of the second freeze (commit fb3cc16) at its fixed outline, and run
 b0-1 is B0's ECO round on it. Runs a0-w4-2 and a0-w4-3 ran fixes after the
 second freeze on its outline, a0-w4-4 the third freeze (commit 1e554df) at
-its new outline, and a0-w4-5 and a0-w4-6 the fixes after it. Setup is at the slow
+its new outline, and a0-w4-5 to a0-w4-7 the fixes after it. Setup is at the slow
 corner and hold at the fast one, with the OCV derates and uncertainty of the
 constraints. Up to detailed placement the clocks are ideal and the wires are
 placement estimates. The routed rows use the router's own extraction. Figures
@@ -88,6 +88,12 @@ a0-w4-6, routed, 980 ps           routed       +44.9    0         +6.5   5 track
 a0-w4-6, sign-off, 980 ps         sign-off     +57.4    0         +4.4   5 tracks    0      25,747
 b0-2, routed, 943 ps              routed       +10.0    0         +10.0              0
 b0-2, sign-off, 943 ps            sign-off     +28.1    0         +4.4               0
+a0-w4-7, global route             global route +12.0    0         +10.0  2 tracks
+a0-w4-7, routed, 943 ps           routed       +12.7    0         +5.4   2 tracks    0      25,524
+a0-w4-7, routed, 980 ps           routed       +49.7    0         +5.4   2 tracks    0      25,524
+a0-w4-7, sign-off, 980 ps         sign-off     +60.6    0         +6.5   2 tracks    0      25,524
+b0-3, routed, 943 ps              routed       +27.1    0         +5.4               0
+b0-3, sign-off, 943 ps            sign-off     +40.3    0         +6.5               0
 ================================= ============ ======== ========= ====== =========== ====== ============
 
 Area is that of the standard cells and macros. Synthesis figures marked est.
@@ -130,7 +136,12 @@ the count of the router's markers after detailed routing. The records:
 - ``a0-w4-4.rst``: the third freeze's outline, the trials for macro hold and
   overflow, and a sign-off that found the router's violations.
 - ``a0-w4-5.rst``: runs a0-w4-5 and a0-w4-6, the credit fix for source
-  pauses and the routing of lasting violations; a0-w4-6 is the A0 of the
-  release, and its sign-off is recorded in ``signoff.csv``.
-- ``b0-2.rst``: B0 round 1 on run a0-w4-6, the B0 of the release, and its
-  sign-off, recorded in ``signoff.csv``.
+  pauses and the routing of lasting violations; a0-w4-6 is the A0 of
+  release 1.0.
+- ``b0-2.rst``: B0 round 1 on run a0-w4-6, the B0 of release 1.0, and its
+  sign-off.
+- ``rtl-latency-3.rst``: the credit fix for bare walk backlogs, and the bench
+  that holds the packets behind a paused packet to the latency limit.
+- ``a0-w4-7.rst``: runs a0-w4-7 and b0-3, the credit fix through the
+  one-call ``make signoff`` from a clean checkout, A0 and B0 of release 1.1,
+  recorded in ``signoff.csv``.

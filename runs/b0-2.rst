@@ -69,3 +69,19 @@ The workload now runs at 943 ps, since the configuration passes the period
 to the bench, so power and IR drop are judged for B0 too (rows open in run
 b0-1). The hold-critical path ends at the parameter RAM's write data, whose
 input registers sit on early leaves (pending row macro_hold).
+
+Release run
+===========
+
+``signoff run signoff/oakham_encap_b0.toml --release -j 4`` on the same
+databases (the A0 of run a0-w4-6 and this round), with the record of commit
+b4e666e, gave SIGNOFF PASS in 3,461 s. The record check compared 18 figures
+with ``runs/signoff.csv`` and found them equal:
+
+::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS oakham_encap_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
