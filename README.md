@@ -9,7 +9,7 @@ HTTP/3 DATAGRAM frame. Oversized packets are dropped and answered by ICMP on a
 the tables over AXI4-Lite. The block is one flat level. A0 closes at
 980 ps, and B0 reaches 943 ps by timing ECO rounds on the routed A0 database.
 
-![Routed A0 database, run a0-w4-6: macros by function, standard cells in grey, the clock trunk and macro clock branches in red](runs/a0-w4-6.png)
+![Routed A0 database, run a0-w4-7: macros by function, standard cells in grey, the clock trunk and macro clock branches in red](runs/a0-w4-7.png)
 
 The specification is in `doc/`: the port and register specification
 (`doc/interface.rst`), the plan with its floorplan (`doc/plan.rst`,
@@ -18,17 +18,20 @@ integration notes (`doc/integration.rst`). Runs are recorded in `runs/`.
 
 ## Release
 
-Release 1.0 is the design of commit 028e5f8 (RTL, bench, constraints, flow
-and ECO round); the commits after it change only documents and records. Its
-A0 is run a0-w4-6 and its B0 is run b0-2. Both gave SIGNOFF PASS in whole
-sign-off runs with `--record`, A0 on commit bd0726a and B0 on commit 028e5f8,
-and their figures are in `runs/signoff.csv`. The layout is that of one
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-1480e93, which took 4,050 s on 15 cores beside other runs and rebuilt the
-same figures at every stage. That call gave SIGNOFF OPEN for A0, on mutants
-with the bench of its commit, and stopped short of the B0 sign-off (see
-below). `signoff run --release` on A0 gave SIGNOFF PASS; it was not run on
-B0. The design is signed off only where the sign-off gave SIGNOFF PASS.
+Release 1.1 is the design of commit 37049aa (RTL, bench, constraints, flow
+and ECO round); the commits after it add the port budget report and change
+documents and records only. Its A0 is run a0-w4-7 and its B0 is run b0-3.
+One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that
+commit rebuilt A0 from the RTL to GDS, ran the B0 round and the own checks,
+and gave SIGNOFF PASS for A0 and for B0 with every own check passing, in
+3,705 s on 15 cores. Its figures are in `runs/signoff.csv`. `signoff run
+--release` then gave SIGNOFF PASS on A0 and on B0, on the same databases.
+
+Release 1.0 (commit 028e5f8, runs a0-w4-6 and b0-2) also gave SIGNOFF PASS
+on both levels, with `--release` too. Release 1.1 adds the credit fix for
+runs of bare SYNs (review row P3) and a bench that holds the packets behind a
+paused packet to the latency limit. The design is signed off only where the
+sign-off gave SIGNOFF PASS.
 
 ## RTL freeze and outline
 
@@ -47,12 +50,13 @@ both sign-off configurations hold it as goals:
 The second freeze (commit fb3cc16) had a core of 280.80 x 175.50 um. Clock
 gates on the ingress parser then took 7,377 enable multiplexers out of the
 netlist and its utilization to 48.54%, so the outline was set again (run
-a0-w4-3). Two RTL changes followed the third freeze, each for a failing test:
-the egress credit counts source pauses inside a packet (`+test=paused_first`,
-review row P2), on top of the count of small dropped packets that came after
-the second freeze (`+test=drop_run`, row C1). The released netlist has 62,909
-cells (14,980 flops) and 20 macros: 10,460 um2 of standard cells with scan
-flops and 13,565.4 um2 of macros, 50.29% of the core (run a0-w4-6).
+a0-w4-3). Three RTL changes followed the third freeze, each for a failing
+test: the count of small dropped packets in the egress credit (`+test=drop_run`,
+review row C1), source pauses inside a packet (`+test=paused_first`, row P2),
+and the cycle in which a late walk's packet moves to the decide stage
+(`+test=walk_backlog_bare`, row P3). The released netlist has 62,251 cells
+(14,981 flops) and 20 macros: 10,346.5 um2 of standard cells with scan flops
+and 13,565.4 um2 of macros, 50.05% of the core (run a0-w4-7).
 
 ## Targets and results
 
@@ -60,84 +64,71 @@ Timing is at the slow corner (SS) with 5% OCV and the specification's
 uncertainty, hold at the fast corner (FF). Paths through the SRAMs use their
 typical-only views, so those figures, the power and the IR drop are
 estimates. The level is flat, so the sign-off's timing is the flat timing.
-A0 figures are from run a0-w4-6 (commit 5981854, the layout of the release)
-and its whole sign-off; B0 figures are from run b0-2, round 1 on that
-database, and its whole sign-off.
+A0 figures are from run a0-w4-7 and B0 figures from run b0-3, round 1 on
+that database, both from the one-call `make signoff` of commit 37049aa.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Latency, first beat in to first beat out | 18 cycles | 18 in every run of the sign-off's bench and in the framing, lookup, drop_run and paused tests; the random runs release the packets behind a packet that paused from the limit | a0-w4-6 sign-off; bench of commit 8f2f5eb |
-| Lookup rate | 500 per 1,000 cycles | 500 | a0-w4-6 sign-off, test=workload |
-| Egress rate | 1,000 beats per 1,000 cycles | 1,000 | a0-w4-6 sign-off, test=workload |
-| Macros | 20 | 20 at WAYS = 4 | a0-w4-6 |
-| Cells (synth_cells) | about 50,000 | 62,889 counted by the sign-off (62,909 by synthesis); the plan's estimate is corrected to this count, nearly half of it the ingress parser's per-beat scans that hold SYNs to 18 cycles | a0-w4-6 sign-off |
-| A0 setup at 980 ps, SS | >= 0 | +57.4 ps (router: +44.9 ps) | a0-w4-6 sign-off |
-| A0 hold at FF | >= 0 | +4.4 ps (router: +6.5 ps) | a0-w4-6 sign-off |
-| B0 setup at 943 ps, SS | >= 0 | +28.1 ps (hold +4.4 ps) | b0-2 sign-off |
-| B0 touches | at most 5% of A0's cells | 322 of A0's 79,724 cells (0.40%): 295 Vt swaps, 4 resized, 25 added | b0-2, `scripts/count_touches.tcl` |
-| Outline | 1.6:1, 50% at RTL freeze | 276.48 x 172.80 um core, 50.07% at the freeze, 50.29% released | a0-w4-6, `scripts/report_utilization.tcl` |
-| SLVT share | at most 25% | 8.61% (A0), 8.98% (B0) | a0-w4-6, b0-2, `scripts/report_vt.tcl` |
-| Static IR drop | 3% per rail | 2.01% VDD, 1.88% VSS (at payload slices 0 and 3) | a0-w4-6 sign-off |
-| Workload power at TT | | 131.4 mW, 106.5 of it in the macros and 7.5 in the clock | a0-w4-6 sign-off |
-| Macro clock offset | 40 to 60 ps ahead at SS | 45.6 to 57.6 ps | a0-w4-6, `scripts/report_clock_tree.tcl` |
-| Clock trees | core_clk and lite_clk means within 20 ps | 11.2 ps at SS, 1.4 ps at FF; core_clk skew 47.1 ps at SS | a0-w4-6, `scripts/report_clock_tree.tcl` |
-| Port registers | within 47 ps of the mean arrival | 12.5 ps port skew (core_clk), 8.0 ps (lite_clk) | a0-w4-6 sign-off |
+| Latency, first beat in to first beat out | 18 cycles | 18 in every run of the sign-off's bench, with the packets behind a paused packet held to it, and in the walk backlog, lookup, drop_run and paused tests | a0-w4-7 sign-off |
+| Lookup rate | 500 per 1,000 cycles | 500 | a0-w4-7 sign-off, test=workload |
+| Egress rate | 1,000 beats per 1,000 cycles | 1,000 | a0-w4-7 sign-off, test=workload |
+| Macros | 20 | 20 at WAYS = 4 | a0-w4-7 |
+| Cells (synth_cells) | about 50,000 | 62,231 counted by the sign-off (62,251 by synthesis); the plan's estimate is corrected to the third freeze's count, nearly half of it the ingress parser's per-beat scans that hold SYNs to 18 cycles | a0-w4-7 sign-off |
+| A0 setup at 980 ps, SS | >= 0 | +60.6 ps, at m_axis_tready (router: +49.7 ps) | a0-w4-7 sign-off |
+| A0 hold at FF | >= 0 | +6.5 ps (router: +5.4 ps) | a0-w4-7 sign-off |
+| B0 setup at 943 ps, SS | >= 0 | +40.3 ps (hold +6.5 ps) | b0-3 sign-off |
+| B0 touches | at most 5% of A0's cells | 369 of A0's 78,765 cells (0.47%): 368 Vt swaps, 1 resized | b0-3, `scripts/count_touches.tcl` |
+| Outline | 1.6:1, 50% at RTL freeze | 276.48 x 172.80 um core, 50.07% at the freeze, 50.05% released | a0-w4-7, `scripts/report_utilization.tcl` |
+| SLVT share | at most 25% | 4.00% (A0), 4.46% (B0) | a0-w4-7, b0-3, `scripts/report_vt.tcl` |
+| Static IR drop | 3% per rail | 2.01% VDD, 1.89% VSS (A0); 2.07% and 1.94% (B0) | a0-w4-7, b0-3 sign-offs |
+| Workload power at TT | | 130.2 mW at 980 ps, 106.5 of it in the macros and 6.9 in the clock; 133.7 mW at 943 ps | a0-w4-7, b0-3 sign-offs |
+| Macro clock offset | 40 to 60 ps ahead at SS | 44.6 to 56.3 ps | a0-w4-7, `scripts/report_clock_tree.tcl` |
+| Clock trees | core_clk and lite_clk means within 20 ps | 4.3 ps at SS, 0.9 ps at FF; core_clk skew 64.3 ps at SS | a0-w4-7, `scripts/report_clock_tree.tcl` |
+| Port registers | within 47 ps of the mean arrival | 7.1 ps port skew (core_clk), 7.2 ps (lite_clk) | a0-w4-7 sign-off |
 | Clock gating of the stall | most stall loads behind gates | 161 gates hold 9,728 flops; 2,049 stall loads stay flop enables | third freeze, `scripts/report_clock_gates.tcl` |
-| Hold buffers at macro inputs | at most 5% of the inputs of each macro | 1.6% in all; the four way entry RAMs at 6.8% and the ICMP RAM at 11.0% (open) | a0-w4-6, `scripts/report_macro_hold.tcl` |
-| Global routing overflow | none | 5 tracks over the adjusted capacity (open) | a0-w4-6 |
-| Router violations, DRC, LVS | none | 0 router violations, DRC and LVS pass | a0-w4-6 sign-off |
-| Equivalence and RTL match | pass | pass | a0-w4-6 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 16 of 20 in control (80%) | a0-w4-6 sign-off |
-| Coverage | 90% of lines and branches | 99.89% of lines, 99.49% of branches | a0-w4-6 sign-off |
-| Gate-level runs | all pass | pass, the synthesized and the routed netlist from four starts | a0-w4-6 sign-off |
-| Scan shift through every chain | all 16 chains | 14,980 flops in 16 chains pass | a0-w4-6, `make scan-sim` |
-| Four-state run | no control output unknown after reset | none unknown | a0-w4-6, `make four-state-sim` |
+| Hold buffers at macro inputs | at most 5% of the inputs of each macro | 2 of 2,019 inputs, both at the ICMP RAM (2.7%) | a0-w4-7, `scripts/report_macro_hold.tcl` |
+| Global routing overflow | none | 2 tracks over the adjusted capacity after repair (open) | a0-w4-7 |
+| Router violations, DRC, LVS | none | 0 router violations, DRC and LVS pass | a0-w4-7, b0-3 sign-offs |
+| Equivalence and RTL match | pass | pass | a0-w4-7, b0-3 sign-offs |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 16 of 20 in control (80%) | a0-w4-7 sign-off |
+| Coverage | 90% of lines and branches | 99.89% of lines, 99.50% of branches | a0-w4-7 sign-off |
+| Gate-level runs | all pass | pass, the synthesized and the routed netlist from four starts | a0-w4-7 sign-off |
+| Scan shift through every chain | all 16 chains | 14,981 flops in 16 chains pass | a0-w4-7, `make scan-sim` |
+| Four-state run | no control output unknown after reset | none unknown | a0-w4-7, `make four-state-sim` |
 
-The records of the runs are in `runs/`, most recently `runs/a0-w4-5.rst`
-(runs a0-w4-5 and a0-w4-6) and `runs/b0-2.rst`.
+The records of the runs are in `runs/`, most recently `runs/rtl-latency-3.rst`
+(the credit fix) and `runs/a0-w4-7.rst` (runs a0-w4-7 and b0-3).
 
 ## What is closed and what is open
 
-Closed in this release:
+Closed in release 1.1:
 
-- The A0 sign-off of run a0-w4-6 gave SIGNOFF PASS (commit bd0726a, a whole
-  run with `--record`): setup +57.4 ps at 980 ps, hold +4.4 ps at FF, 27 of
-  30 mutants, 99.89% of lines and 99.49% of branches covered, no router
-  violation, DRC and LVS clean.
-- The B0 sign-off of run b0-2 gave SIGNOFF PASS (a whole run with `--record` on commit 028e5f8): setup +28.1 ps at 943 ps, hold +4.4 ps, the frozen table held (logic, ports, pins, pin order, outline and clock tree unchanged), workload power 135.0 mW at 943 ps, IR drop 2.07% VDD and 1.94% VSS, with one ECO round of 322 cells (0.40%), proved equivalent to A0.
-- The latency misses behind runs of small dropped packets (`+test=drop_run`,
-  review row C1) and behind a source pause before a packet's second beat
+- `make signoff` from a clean checkout in one call: SIGNOFF PASS for A0
+  (setup +60.6 ps at 980 ps, hold +6.5 ps) and for B0 (setup +40.3 ps at 943
+  ps, frozen table held, one ECO round of 369 cells, 0.47%, proved
+  equivalent), and every own check passing, including macro hold.
+- `signoff run --release`: SIGNOFF PASS on A0 and on B0.
+- The latency misses behind runs of bare SYNs (`+test=walk_backlog_bare`,
+  review row P3), behind runs of small dropped packets (`+test=drop_run`, row
+  C1) and behind a source pause before a packet's second beat
   (`+test=paused_first`, row P2), each fixed at its cause in the egress
-  credit.
-- The stall behind 161 clock gates (9,728 flops), with the ingress parser's
-  walk slots gated; the outline set again at the third freeze.
-- The router's lasting violations at macro clock pins and at the clock port,
-  which the clock ECO now clears, and the scan_en slew at one tree buffer.
-- The hand-off views and their check, the integration notes, and the bad
-  case of every own check.
+  credit. The bench now holds the packets behind a paused packet to the limit
+  in every run.
+- Hold buffers at macro inputs: 2 of 2,019, at most 2.7% of a macro. This
+  layout is a new draw of the same flow; no setting changed (see
+  `runs/a0-w4-7.rst`).
+- The port shares of the integration notes, measured on run a0-w4-7 by
+  `make reports`.
 
-Open, each in `signoff/pending` with its figure and the attempts behind it:
+Open:
 
-- Runs of two to six SYNs back to back with short option lists leave train
-  packets in 19 or 20 cycles (`+test=walk_backlog_bare`, review row P3). The
-  cause is not found, and the test runs outside the sign-off's twelve runs.
-- Hold buffers before 6.8% of the inputs of each way entry RAM and 11.0% of
-  the ICMP RAM's, against 5% of each macro (1.6% in all).
-- 5 tracks of global routing overflow that detailed routing clears.
-
-Also open, outside the pending list: a packet whose length field claims far
-more than it carries holds admission for about 2,050 cycles (review row P1);
-the random runs still release the packets behind a packet that paused from
-the latency limit; the port shares of the integration notes are from run
-a0-w4-1 and were not measured again. `make signoff SIGNOFF_FLAGS=--record`
-ran once from a clean checkout of commit 1480e93 (4,050 s on 15 cores beside other runs). It rebuilt
-and signed off A0 (SIGNOFF OPEN on mutants, 25 of 30 with the bench of that
-commit), built B0, and then stopped short of the B0 sign-off, because it gave
-no A0 and B0 folders and its output folder held an older run's files; its own
-checks failed on macro hold, as listed, and on the touch counter's bad case,
-whose script called a filler's master after setting it aside. Both faults
-are fixed (commit 028e5f8), and the A0 and B0 sign-offs of the release ran
-on their own on the same layout. `signoff run --release` on A0 (commit 028e5f8, run a0-w4-6) gave SIGNOFF PASS with 29 checks passed; it was not run on B0 for lack of time.
+- 2 tracks of global routing overflow after repair that detailed routing
+  clears, in `signoff/pending` with its figure and the three attempts behind
+  it.
+- A packet whose length field claims far more than it carries holds
+  admission for about 2,050 cycles (review row P1).
+- Three mutants survive, each argued, not proved, to be out of reach of any
+  test (`tb/README.rst`, Surviving mutants).
 
 ## Own checks
 
@@ -150,6 +141,7 @@ must make it fail, and it does.
 | Starting utilization, SLVT share | `make reports` (`scripts/report_utilization.tcl`, `scripts/report_vt.tcl`) | `tests/cases/utilization_bad.tcl`, `tests/cases/vt_bad.tcl` |
 | Clock skew, insertion delay, macro clock offset | `make reports` (`scripts/report_clock_tree.tcl`, at SS and FF) | `tests/cases/clock_tree_bad.tcl` |
 | Hold buffers at macro inputs | `make reports` (`scripts/report_macro_hold.tcl`) | `tests/cases/macro_hold_bad.tcl` |
+| Share of each port budget (a report, no limit) | `make reports` (`scripts/report_port_budgets.tcl`) | none |
 | Scan shift through every chain of the routed netlist | `make scan-sim` | `make scan-sim-bad` |
 | Four-state run after reset | `make four-state-sim` | `make four-state-sim-bad` |
 | Floorplan and scan targets of the placed design | `make check-floorplan` | `make check-floorplan-bad` |
