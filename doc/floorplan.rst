@@ -351,9 +351,13 @@ Routing
 =======
 
 Signals route on M2 to M7 and clocks on M4 to M7. The global router's
-capacity is reduced by 0.4 on M2 and by 0.1 on M3 to M7. The stock reduction
+capacity is reduced by 0.3 on M2 and by 0.1 on M3 to M7. The stock reduction
 of 0.25 on every layer, and 0.5 on M2 and M3, left 108 and 18 tracks of
-overflow in the stack gaps between the key and entry RAMs. The global
+overflow in the stack gaps between the key and entry RAMs. The 1.08 um gap
+between two stacked macros is closed to M2 and M4 from one gcell (0.57 um)
+inside the lower macro to one gcell inside the upper one. A gcell across a
+macro edge otherwise keeps the gap's share of its M2 and M4 tracks, and east
+to west wires crowded into it over the connection table's stack. The global
 routing stage repairs slew, capacitance, setup and hold on the global wires,
 and the detailed router then runs on eight threads.
 

@@ -39,7 +39,7 @@ proc report_overflow {file} {
 
 # Route and draw, leaving the viewer on an error
 proc draw {stem stage_dir} {
-    global signal_layers clock_layers route_adjustments stack_gap_limit gap_closed_layers gap_adjustment
+    global signal_layers clock_layers route_adjustments stack_gap_limit gap_closed_layers gap_adjustment gap_reach
     set block [ord::get_db_block]
     set die [$block getDieArea]
 
@@ -61,7 +61,7 @@ proc draw {stem stage_dir} {
             set right [expr {min([$low xMax], [$high xMax])}]
             if {$gap <= 0 || $gap > [dbu $stack_gap_limit] || $right <= $left} continue
             foreach layer $gap_closed_layers {
-                set_global_routing_region_adjustment [list [microns $left] [microns [$low yMax]] [microns $right] [microns [$high yMin]]] \
+                set_global_routing_region_adjustment [list [microns $left] [expr {[microns [$low yMax]] - $gap_reach}] [microns $right] [expr {[microns [$high yMin]] + $gap_reach}]] \
                     -layer $layer -adjustment $gap_adjustment
             }
             incr gaps

@@ -15,7 +15,9 @@ foreach {layers adjustment} $route_adjustments {
 # Close the gaps between stacked macros to horizontal wires
 # The 1.08 um gap between two macros of a stack holds no cells and no pins, but the
 # router ran up to two tracks over capacity on M2 through it (run a0-w2-3), so those
-# wires go round the stack instead.
+# wires go round the stack instead. The region reaches one gcell into each macro,
+# because the gcells across a macro edge kept the gap's share of their M2 and M4
+# tracks and ran over capacity there (run a0-w4-7).
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 set gaps 0
 foreach lower $macros {
@@ -27,7 +29,7 @@ foreach lower $macros {
         set right [expr {min([$low xMax], [$high xMax])}]
         if {$gap <= 0 || $gap > [dbu $stack_gap_limit] || $right <= $left} continue
         foreach layer $gap_closed_layers {
-            set_global_routing_region_adjustment [list [microns $left] [microns [$low yMax]] [microns $right] [microns [$high yMin]]] \
+            set_global_routing_region_adjustment [list [microns $left] [expr {[microns [$low yMax]] - $gap_reach}] [microns $right] [expr {[microns [$high yMin]] + $gap_reach}]] \
                 -layer $layer -adjustment $gap_adjustment
         }
         incr gaps
@@ -36,6 +38,8 @@ foreach lower $macros {
 puts "route: $gaps gaps between stacked macros closed on $gap_closed_layers"
 
 # Route globally
+# The router writes no report when no edge is over capacity, so an old one is removed first.
+file delete $flow_dir/7_congestion.rpt $flow_dir/7_congestion_repaired.rpt
 global_route -congestion_report_file $flow_dir/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [format "route: global route, setup %.1f ps, hold %.1f ps" \

@@ -136,5 +136,6 @@ set route_adjustments {M2 0.3 M3-M7 0.1}
 set stack_gap_limit 3.0
 set gap_closed_layers {M2 M4}
 set gap_adjustment 1.0
+set gap_reach 0.57
 set filler_masters {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 
