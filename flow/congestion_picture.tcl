@@ -78,24 +78,26 @@ proc draw {stem stage_dir} {
 
     # Compare the overflow with the flow's own global routing
     # The flow routed this placement incrementally after repair, so its repaired report
-    # is the one to compare with, and the last overflow line of its log belongs to the
-    # first full route before repair.
+    # is the one to compare with. The last congestion table of its log is that of the
+    # first full route, before repair.
     puts "pictures: overflow in the viewer, [report_overflow ${stem}_viewer.rpt]"
     puts "pictures: overflow in the flow after repair, [report_overflow $stage_dir/7_congestion_repaired.rpt]"
     set log_file $stage_dir/7_global_route.log
-    if {[file exists $log_file]} {
-        set channel [open $log_file]
-        set last ""
-        foreach line [split [read $channel] \n] {
-            if {[string match "*Overflow: *" $line]} {
-                set last $line
-            }
-        }
-        close $channel
-        puts "pictures: last overflow line of the flow's log: [string trim $last]"
-    } else {
-        puts "pictures: no flow log $log_file"
+    if {![file exists $log_file]} {
+        error "no flow log $log_file"
     }
+    set channel [open $log_file]
+    set total ""
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Total\s} $line]} {
+            set total $line
+        }
+    }
+    close $channel
+    if {$total eq ""} {
+        error "no congestion table in $log_file"
+    }
+    puts "pictures: total row of the flow's congestion table: [regsub -all {\s+} [string trim $total] { }]"
 
     # Widen the picture to the east by a quarter of the die for the legend
     set area [list [microns [$die xMin]] [microns [$die yMin]] \
