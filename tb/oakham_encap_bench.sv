@@ -1126,6 +1126,54 @@ package oakham_encap_bench_pkg;
         fail($sformatf("%0d egress beats per 1,000 cycles, below one a cycle", egress));
     endtask
 
+    // A packet whose stream ends long before its IP length leaves in a few beats, but the
+    // admission has to charge the length that it claims until the stream ends. Claims of 957
+    // to 988 bytes are charged exactly 32 cycles, and a cut after the third beat lets the
+    // next first beat follow at once.
+    static task test_cut_short();
+      tunnel paths[$];
+      tunnel entry;
+      sent_packet packet;
+      int claims[3] = '{957, 972, 988};
+      int dcid_lengths[8] = '{0, 8, 8, 12, 16, 20, 20, 18};
+      int qsids[8] = '{5, 100, 5, 20000, 300, 70000, 9, 1 << 20};
+      int cids[8] = '{9, 7, 9, 300, 400, 1 << 22, 12, 3000};
+      int carried;
+
+      // Load paths with headers of 10 to 36 bytes, the longest at 10 and 11
+      clear_ways();
+      for (int c = 0; c < 8; c++) begin
+        add_connection(50 + c, dcid_lengths[c], 16383, 0);
+        add_context(800 + c, qsids[c], cids[c], 50 + c);
+        add_tunnel(0, 800 + c, entry);
+        paths.push_back(entry);
+        add_tunnel(1, 800 + c, entry);
+        paths.push_back(entry);
+      end
+      note("cut-short packets: paths loaded");
+
+      // Fill the egress to the limit with small packets behind long headers, then send the
+      // cut-short packet and a short one back to back
+      for (int group = 0; group < 120; group++) begin
+        repeat (random_range(32, 56)) begin
+          entry = paths[random_range(2, paths.size() - 1)];
+          send(tunnel_packet(entry, random_range(entry.is_v6 ? 40 : 28, 128), KIND_UDP, 6));
+        end
+        entry = paths[(group % 4 == 0) ? group % paths.size() : 10 + group % 2];
+        packet = tunnel_packet(entry, claims[group % 3], KIND_UDP, 6);
+        carried = (group % 4 == 3) ? random_range(65, 95) : 96;
+        while (packet.data.size() > carried)
+          void'(packet.data.pop_back());
+        send(packet);
+        send(tunnel_packet(paths[group % paths.size()], 60, KIND_UDP, 6));
+        wait_source_empty();
+        wait_frames_out();
+      end
+      note($sformatf("cut-short packets: 120 groups sent, worst latency so far %0d", timed_worst));
+      drain("cut-short packets");
+      check_counters("cut-short packets");
+    endtask
+
     static task test_random();
       sent_packet packet;
       int count;

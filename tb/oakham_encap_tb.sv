@@ -476,8 +476,8 @@ module oakham_encap_tb;
     if (test_name == "egress_wait")
       egress_mode = READY_AFTER_VALID;
     oakham_encap_tests::start_bench();
-    // Run the framing, clamp layout and paused SYN phases behind mss and the walk slots and backlogs behind
-    // tables, since sign-off takes at most twelve runs
+    // Run the framing, clamp layout and paused SYN phases behind mss, the walk slots and backlogs behind
+    // tables and the cut-short packets behind counters, since sign-off takes at most twelve runs
     case (test_name)
       "workload": oakham_encap_tests::test_workload();
       "random": oakham_encap_tests::test_random();
@@ -505,9 +505,13 @@ module oakham_encap_tb;
       "paused_syns": oakham_encap_tests::test_paused_syns(2, 4);
       "paused_first": oakham_encap_tests::test_paused_syns(1, 1);
       "lookup": oakham_encap_tests::test_lookup();
+      "cut_short": oakham_encap_tests::test_cut_short();
       "resets": oakham_encap_tests::test_resets();
       "egress_wait": oakham_encap_tests::test_egress_wait();
-      "counters": oakham_encap_tests::test_counters();
+      "counters": begin
+        oakham_encap_tests::test_counters();
+        oakham_encap_tests::test_cut_short();
+      end
       "axil": oakham_encap_tests::test_axil();
       default: fail({"unknown test ", test_name});
     endcase
