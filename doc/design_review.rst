@@ -306,7 +306,9 @@ costs margin     the target is met with less room than planned
        is seen. No rate of the specification is missed for packets whose
        length fields are true.
      - ``+test=drop_run +replay=tests/cases/length_claim.txt``, which shows
-       the pause in its trace and has no check on it
+       the pause in its trace and has no check on it; ``+test=cut_short``,
+       also run behind counters, holds the packets behind claims of 957 to
+       988 bytes cut after their third beat to 18 cycles
      - open; found by a probe of the credit after row C1
    * - P2
      - A source pause before a packet's second beat delays that packet's

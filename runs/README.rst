@@ -94,6 +94,12 @@ a0-w4-7, routed, 980 ps           routed       +49.7    0         +5.4   2 track
 a0-w4-7, sign-off, 980 ps         sign-off     +60.6    0         +6.5   2 tracks    0      25,524
 b0-3, routed, 943 ps              routed       +27.1    0         +5.4               0
 b0-3, sign-off, 943 ps            sign-off     +40.3    0         +6.5               0
+a0-w4-8, global route             global route +11.4    0         +10.0  0
+a0-w4-8, routed, 943 ps           routed       +15.2    0         +4.7   0           0      25,501
+a0-w4-8, routed, 980 ps           routed       +52.2    0         +4.7   0           0      25,501
+a0-w4-8, sign-off, 980 ps         sign-off     +65.9    0         +5.8   0           0      25,501
+b0-4, routed, 943 ps              routed       +31.8    0         +4.7               0
+b0-4, sign-off, 943 ps            sign-off     +39.1    0         +5.8               0
 ================================= ============ ======== ========= ====== =========== ====== ============
 
 Area is that of the standard cells and macros. Synthesis figures marked est.
@@ -144,4 +150,8 @@ the count of the router's markers after detailed routing. The records:
   that holds the packets behind a paused packet to the latency limit.
 - ``a0-w4-7.rst``: runs a0-w4-7 and b0-3, the credit fix through the
   one-call ``make signoff`` from a clean checkout, A0 and B0 of release 1.1,
-  recorded in ``signoff.csv``.
+  recorded in ``signoff.csv`` until run a0-w4-8.
+- ``a0-w4-8.rst``: runs a0-w4-8 and b0-4, the stack gaps closed to whole
+  gcells, which left global routing with no overflow, and the cut-short
+  packets of the bench, A0 and B0 of release 1.2, recorded in
+  ``signoff.csv``.
