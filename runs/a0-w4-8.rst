@@ -135,3 +135,21 @@ The core_clk tree spans 282.4 to 349.2 ps at SS (66.8 ps of skew), and the
 two held macro inputs are at the ICMP staging RAM (2.7%), as in run a0-w4-7.
 The layout (``runs/a0-w4-8.png``) and the congestion map of the viewer's own
 global route (``runs/a0-w4-8-congestion.png``) are committed.
+
+Release runs
+============
+
+``signoff run --release -j 6`` on each level, in the same checkout and on
+the same databases, with the record that the one-call run wrote, ran side
+by side and gave SIGNOFF PASS on both, in about 45 minutes (B0) and 55
+minutes (A0):
+
+::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS oakham_encap: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS oakham_encap_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock check finds no locked limits beside a clone and reads not
+applicable there. It passes in the project's own checkout.

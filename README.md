@@ -24,7 +24,8 @@ A0 is run a0-w4-8 and its B0 is run b0-4. One `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of that commit rebuilt A0 from
 the RTL to GDS, ran the B0 round and the own checks, and gave SIGNOFF PASS
 for A0 and for B0 with every own check passing, in 4,375 s on 15 cores. Its
-figures are in `runs/signoff.csv`.
+figures are in `runs/signoff.csv`. `signoff run --release` then gave
+SIGNOFF PASS on A0 and on B0, on the same databases.
 
 Release 1.2 closes the last global routing overflow, by closing the gaps
 between stacked macros to whole gcells, and adds the cut-short packets to
@@ -108,6 +109,7 @@ Closed in release 1.2:
   (setup +65.9 ps at 980 ps, hold +5.8 ps) and for B0 (setup +39.1 ps at 943
   ps, frozen table held, one ECO round of 333 Vt swaps, 0.42%, proved
   equivalent), and every own check passing, including macro hold.
+- `signoff run --release`: SIGNOFF PASS on A0 and on B0.
 - Global routing overflow: none before or after repair. The closed gaps
   between stacked macros now reach one gcell into each macro, since the
   gcells across a macro edge had kept the gap's M2 and M4 tracks
