@@ -174,8 +174,10 @@ The block accepts the first beat of a packet at most once every two cycles.
 It accepts later beats of a packet at up to one a cycle. It lowers
 s_axis_tready while its payload buffer is full, while a first beat would
 exceed the latency limit, in the cycle after a refused beat on m_axis, while
-eight packets are in flight, and while the option walk still holds three
-earlier packets or its queue of beats is full.
+eight packets are in flight, while the option walk still holds three
+earlier packets or its queue of beats is full, and for first beats in the five
+cycles after the last beat of a packet whose stream length differs from its
+inner length (see Inner length and stream length).
 
 Tables
 ======
@@ -377,6 +379,45 @@ when the egress can start its packet within that limit. A packet cannot leave
 before its second beat (or its last) has arrived, so a pause of the source
 inside those beats adds to its latency. With one lookup every two cycles and 32 bytes a cycle, the block
 carries 530 Mpps and 271 Gb/s at 943 ps.
+
+Inner length and stream length
+------------------------------
+
+The block charges each admitted packet for the egress cycles that its inner
+length needs behind the longest header, and corrects the charge once the
+header length is known. The stream can carry more or fewer bytes than the
+inner length claims. Such a packet is forwarded with the bad-packet flag and
+counted in BAD_LENGTH, or dropped as a miss, as oversized or as malformed, and
+its charge is too high or too low by up to the whole claim (about 2,050 cycles
+for a 64-byte packet that claims 65,535 bytes).
+
+Once the last beat of such a packet is taken, its egress time is no longer
+counted from the claim. The block knows then that the packet's last egress
+beat is at most 18 cycles away, so it sets the egress count to 22 cycles (18
+and up to two later header corrections of two cycles each) in the second
+cycle after the last beat, whatever the count held. This is the same for both
+families, for every byte count of the last beat and for forwarded and dropped
+packets.
+
+The table gives s_axis_tready for a first beat offered behind such a packet,
+with cycle 0 the handshake of its last beat, m_axis_tready high and none of
+the other holds under Stream rules.
+
+============ =============================================================
+Cycles       First beat
+============ =============================================================
+1            refused when the last beat carried more bytes than the inner
+             length, otherwise as the count allows
+2 to 5       refused
+6            taken
+============ =============================================================
+
+So a packet whose inner length differs from its stream holds admission for at
+most six cycles after its last beat while m_axis_tready is high, and the
+packets behind it keep the latency limit whatever their own lengths. Cycles
+in which m_axis_tready is low, or in which the egress waits for a late option
+walk, are not counted. A packet whose stream matches its inner length is
+charged and admitted as before.
 
 Registers
 =========

@@ -37,6 +37,7 @@ module descriptor_queue #(
   input  logic         packet_done,
   input  logic         slip,
   input  logic         pause,
+  input  logic         length_mismatch,
   output logic         first_allow,
   output logic [7:0]   threshold_v4,
   output logic [7:0]   threshold_v6,
@@ -175,6 +176,12 @@ module descriptor_queue #(
   assign credit_floor = credit_less > {11'd0, credit_correction} ? credit_less - {11'd0, credit_correction} : 13'd0;
   assign credit_next = charge_valid ? credit_charged : credit_floor;
 
+  // Bound the credit behind a packet whose stream differs from its inner length
+  // The charge of such a packet is wrong either way, but its last egress beat is at most
+  // LIMIT cycles away, and at most two later header corrections of up to two cycles each
+  // are still to come. So the credit is set to that bound, whatever it held.
+  localparam int CLAIM_BOUND = LIMIT + 4;
+
   // Select the count after the admission, which follows s_axis_tvalid in the same cycle
   assign in_flight_up = in_flight + 4'd1;
   assign in_flight_down = in_flight - 4'd1;
@@ -186,7 +193,7 @@ module descriptor_queue #(
       credit <= '0;
       in_flight <= '0;
     end else if (!stall) begin
-      credit <= credit_next;
+      credit <= length_mismatch ? 13'(CLAIM_BOUND) : credit_next;
       in_flight <= in_flight_next;
     end
   end

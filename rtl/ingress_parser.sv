@@ -286,6 +286,20 @@ module ingress_parser (
     end
   end
 
+  // Hold admission while a packet whose stream differs from its inner length ends
+  // Such a packet was charged for its inner length, so the credit is set to its bound
+  // in the cycle after end_bad, and no first beat may be admitted until then. The port
+  // term covers a last beat that runs past the inner length, since the port's ready
+  // for the next cycle is decided while that beat is taken.
+  logic port_over;
+  logic claim_hold;
+
+  assign port_over = {1'b0, beat_count} > expected_bytes[16:5]
+                     || ({1'b0, beat_count} == expected_bytes[16:5] && s_axis_tkeep[expected_bytes[4:0]]);
+  assign claim_hold = (handshake && s_axis_tlast && !expect_first && port_over)
+                      || (in_valid && in_last && stream_bytes != expected_bytes)
+                      || (end_valid && end_bad);
+
   // Find where the walk starts
   // The walk never reads beat 0, since the first TCP field lies at byte 32 or
   // later and the first extension header at byte 40.
@@ -1232,7 +1246,7 @@ module ingress_parser (
   assign ready_first = room_ok && (!expect_first_next
                        || (!pkt_admit && walk_pending < 4'd3 && !(in_valid && in_first && !threshold_ok)));
   assign ready_other = room_ok && !expect_first_next;
-  assign ready_next = first_allow ? ready_first : ready_other;
+  assign ready_next = first_allow && !claim_hold ? ready_first : ready_other;
 
   // Keep the port closed from the early reset until the logic reset ends
   always_ff @(posedge clk) begin

@@ -342,6 +342,7 @@ module oakham_encap #(
     .packet_done       (packet_done),
     .slip              (slip),
     .pause             (source_pause),
+    .length_mismatch   (end_valid && end_bad),
     .first_allow       (first_allow),
     .threshold_v4      (threshold_v4),
     .threshold_v6      (threshold_v6),
