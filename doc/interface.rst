@@ -175,9 +175,9 @@ It accepts later beats of a packet at up to one a cycle. It lowers
 s_axis_tready while its payload buffer is full, while a first beat would
 exceed the latency limit, in the cycle after a refused beat on m_axis, while
 eight packets are in flight, while the option walk still holds three
-earlier packets or its queue of beats is full, and for first beats in the five
-cycles after the last beat of a packet whose stream length differs from its
-inner length (see Inner length and stream length).
+earlier packets or its queue of beats is full, and for first beats in up to
+five cycles after the last beat of a packet whose stream length differs from
+its inner length (see Inner length and stream length).
 
 Tables
 ======
@@ -407,8 +407,10 @@ the other holds under Stream rules.
 Cycles       First beat
 ============ =============================================================
 1            refused when the last beat carried more bytes than the inner
+             length (a one-beat packet is never followed in the next cycle)
+2            refused when the stream carried more bytes than the inner
              length, otherwise as the count allows
-2 to 5       refused
+3 to 5       refused
 6            taken
 ============ =============================================================
 
