@@ -291,16 +291,14 @@ module ingress_parser (
   // in the cycle after end_bad, and until then no first beat may be admitted behind a
   // stream that ran past its inner length. The port's ready for the next cycle is decided
   // while the last beat is taken, so the port's beat is compared with the inner length in
-  // that cycle and the result is kept for the cycle after. The inner length of a one-beat
-  // packet is still in the port's data.
-  logic [15:0] port_total;
-  logic        port_short;
-  logic        port_over;
-  logic        claim_over;
-  logic        claim_hold;
+  // that cycle and the result is kept for the cycle after. A one-beat packet is never
+  // followed in the next cycle, so its own compare waits for the beat register.
+  logic in_short;
+  logic port_over;
+  logic claim_over;
+  logic claim_hold;
 
-  assign port_total = {s_axis_tdata[23:16], s_axis_tdata[31:24]};
-  assign port_short = s_axis_tdata[7:4] == 4'd4 && port_total[15:5] == 11'd0 && s_axis_tkeep[port_total[4:0]];
+  assign in_short = field_version == 4'd4 && field_total[15:5] == 11'd0 && in_keep[field_total[4:0]];
   assign port_over = {1'b0, beat_count} > expected_bytes[16:5]
                      || ({1'b0, beat_count} == expected_bytes[16:5] && s_axis_tkeep[expected_bytes[4:0]]);
 
@@ -308,11 +306,12 @@ module ingress_parser (
     if (reset) begin
       claim_over <= 1'b0;
     end else if (!stall) begin
-      claim_over <= handshake && s_axis_tlast && (expect_first ? port_short : port_over);
+      claim_over <= handshake && s_axis_tlast && !expect_first && port_over;
     end
   end
 
-  assign claim_hold = (handshake && s_axis_tlast && !expect_first && port_over) || claim_over || (end_valid && end_bad);
+  assign claim_hold = (handshake && s_axis_tlast && !expect_first && port_over) || claim_over
+                      || (in_valid && in_first && in_last && in_short) || (end_valid && end_bad);
 
   // Find where the walk starts
   // The walk never reads beat 0, since the first TCP field lies at byte 32 or
