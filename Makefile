@@ -15,6 +15,13 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/oakham_encap_func.s
 EARLY_DEF ?= $(FLOW_DIR)/5_detail_place.def
 ROUTE_THREADS ?= 8
 
+# Databases of this release
+# A0 is the routed database of the frozen RTL with the functional ECO of eco/, and B0
+# follows from A0 by the timing rounds of eco/.
+A0_DIR ?= $(BUILD_DIR)/a0
+SIM_NETLIST ?= $(A0_DIR)/final.v
+SCAN_CHAINS ?= $(A0_DIR)/scan_chains.txt
+
 include tools/tools.mk
 include tools/netlist_sim.mk
 .DEFAULT_GOAL := synth
@@ -39,14 +46,41 @@ define write_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(notdir $(1))"; fi
 endef
 
-# Synthesis
+# Frozen RTL
+# rtl/ holds the RTL of this release. The base database is built from the RTL frozen
+# for release 1.2, which is rtl/ with the functional ECO's patch taken out again.
+ECO_PATCH := eco/length_claim.patch
+FROZEN_DIR := $(BUILD_DIR)/frozen
+FROZEN_RTL_FILES := $(addprefix $(FROZEN_DIR)/,$(RTL_FILES))
+
+$(FROZEN_DIR)/inputs.sha: force
+	$(call write_stamp,$@,$(RTL_FILES) $(ECO_PATCH),)
+
+$(FROZEN_DIR)/rtl.done: $(FROZEN_DIR)/inputs.sha
+	@rm -rf $(FROZEN_DIR)/rtl && mkdir -p $(FROZEN_DIR) && cp -r rtl $(FROZEN_DIR)/rtl
+	@patch --quiet -R -p1 -d $(FROZEN_DIR) < $(ECO_PATCH) || { echo "frozen: $(ECO_PATCH) does not take out of rtl/"; exit 1; }
+	@echo "frozen: rtl/ less $(ECO_PATCH) in $(FROZEN_DIR)/rtl"
+	@touch $@
+
+# Synthesis of the frozen RTL
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/inputs.sha: force
-	$(call write_stamp,$@,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),WAYS=$(WAYS) PERIOD=$(FLOW_PERIOD))
+$(SYNTH_DIR)/inputs.sha: force $(FROZEN_DIR)/rtl.done
+	$(call write_stamp,$@,$(FROZEN_RTL_FILES) tools/synth.tcl $(SDC_FILES),WAYS=$(WAYS) PERIOD=$(FLOW_PERIOD))
 
+$(NETLIST): RTL_FILES := $(FROZEN_RTL_FILES)
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(call run_synthesis,$(SYNTH_DIR))
+
+# Synthesis of this release's RTL, the reference of the sign-off's equivalence of A0
+ECO_SYNTH_DIR := $(BUILD_DIR)/synth_eco
+
+$(ECO_SYNTH_DIR)/inputs.sha: force
+	$(call write_stamp,$@,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),WAYS=$(WAYS) PERIOD=$(FLOW_PERIOD))
+
+$(ECO_SYNTH_DIR)/oakham_encap.v: $(ECO_SYNTH_DIR)/inputs.sha
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(call run_synthesis,$(ECO_SYNTH_DIR))
 
 # Floorplan
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -136,16 +170,42 @@ KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L SL R,$(K
 	$(foreach macro,fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64,$(KIT_DIR)/lef/$(macro).lef)
 KIT_GDS := $(foreach flavour,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
+# Merge of a database folder's final.def: $(1) folder
+define merge_gds
+	@echo "gds: merging $(1)/final.def with the cell layouts"
+	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS),<lef-files>$(lef)</lef-files>)|' $(KIT_DIR)/KLayout/asap7.lyt > $(1)/klayout.lyt
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=oakham_encap -rd in_def=$(1)/final.def -rd in_files="$(KIT_GDS)" \
+		-rd seal_file= -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; rm -f $(1)/final.gds; exit 1; }
+	@grep -E 'ERROR|WARNING' $(1)/gds.log | sort | uniq -c | head -20 || true
+	@if grep -q 'ERROR' $(1)/gds.log; then echo "gds: the merge reported errors"; rm -f $(1)/final.gds; exit 1; fi
+endef
+
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
-	@echo "gds: merging $< with the cell layouts"
-	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS),<lef-files>$(lef)</lef-files>)|' $(KIT_DIR)/KLayout/asap7.lyt > $(FLOW_DIR)/klayout.lyt
-	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=oakham_encap -rd in_def=$< -rd in_files="$(KIT_GDS)" \
-		-rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
-		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; rm -f $@; exit 1; }
-	@grep -E 'ERROR|WARNING' $(FLOW_DIR)/gds.log | sort | uniq -c | head -20 || true
-	@if grep -q 'ERROR' $(FLOW_DIR)/gds.log; then echo "gds: the merge reported errors"; rm -f $@; exit 1; fi
+	$(call merge_gds,$(FLOW_DIR))
 
 route: $(FLOW_DIR)/final.gds route-picture congestion-picture
+
+# Functional ECO on the routed base: the A0 database of this release
+# It adds and reconnects the cells of the change in place, routes the changed nets and
+# writes the scan chains with the new register in them.
+ECO_COMMON := eco/common.tcl eco/settings.tcl constraints/oakham_encap_scan_shift.sdc $(FLOW_COMMON)
+A0_ECO := eco/length_claim.tcl eco/length_claim_cells.tcl
+
+.PHONY: a0
+
+a0: $(A0_DIR)/final.gds
+
+$(A0_DIR)/inputs.sha: force $(FLOW_DIR)/final.def
+	$(call write_stamp,$@,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FLOW_DIR)/scan_chains.txt $(A0_ECO) $(ECO_COMMON),)
+
+$(A0_DIR)/final.odb: $(A0_DIR)/inputs.sha
+	$(call run_layout,eco/length_claim.tcl,$(A0_DIR)/eco.log,ECO_FROM=$(FLOW_DIR) ECO_DIR=$(A0_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(A0_DIR)/final.def $(A0_DIR)/final.v $(A0_DIR)/scan_chains.txt: $(A0_DIR)/final.odb
+
+$(A0_DIR)/final.gds: $(A0_DIR)/final.odb
+	$(call merge_gds,$(A0_DIR))
 
 # Merge the cells, the macros and the clock trunk, then name the macros
 # Each highlighted layer keeps only the pixels of its own colour, which drops the die
@@ -214,21 +274,21 @@ clean-flow:
 REPORT_DIR := $(BUILD_DIR)/reports
 REPORT_BAD_CASES := utilization vt clock_tree macro_hold
 
-reports: $(FLOW_DIR)/final.def
+reports: $(A0_DIR)/final.def
 	@mkdir -p $(REPORT_DIR)
 	$(call run_layout,scripts/report_utilization.tcl,$(REPORT_DIR)/utilization_start.log,REPORT_DIR=$(REPORT_DIR) REPORT_STAGE=3_scan_swap)
-	$(call run_layout,scripts/report_utilization.tcl,$(REPORT_DIR)/utilization_final.log,REPORT_DIR=$(REPORT_DIR))
-	$(call run_layout,scripts/report_vt.tcl,$(REPORT_DIR)/vt.log,REPORT_DIR=$(REPORT_DIR))
-	$(call run_layout,scripts/report_clock_tree.tcl,$(REPORT_DIR)/clock_tree_ss.log,REPORT_DIR=$(REPORT_DIR) REPORT_CORNER=ss)
-	$(call run_layout,scripts/report_clock_tree.tcl,$(REPORT_DIR)/clock_tree_ff.log,REPORT_DIR=$(REPORT_DIR) REPORT_CORNER=ff)
-	$(call run_layout,scripts/report_macro_hold.tcl,$(REPORT_DIR)/macro_hold.log,REPORT_DIR=$(REPORT_DIR))
-	$(call run_layout,scripts/report_port_budgets.tcl,$(REPORT_DIR)/port_budgets.log,REPORT_DIR=$(REPORT_DIR))
+	$(call run_layout,scripts/report_utilization.tcl,$(REPORT_DIR)/utilization_final.log,REPORT_DIR=$(REPORT_DIR) FLOW_DIR=$(A0_DIR))
+	$(call run_layout,scripts/report_vt.tcl,$(REPORT_DIR)/vt.log,REPORT_DIR=$(REPORT_DIR) FLOW_DIR=$(A0_DIR))
+	$(call run_layout,scripts/report_clock_tree.tcl,$(REPORT_DIR)/clock_tree_ss.log,REPORT_DIR=$(REPORT_DIR) REPORT_CORNER=ss FLOW_DIR=$(A0_DIR))
+	$(call run_layout,scripts/report_clock_tree.tcl,$(REPORT_DIR)/clock_tree_ff.log,REPORT_DIR=$(REPORT_DIR) REPORT_CORNER=ff FLOW_DIR=$(A0_DIR))
+	$(call run_layout,scripts/report_macro_hold.tcl,$(REPORT_DIR)/macro_hold.log,REPORT_DIR=$(REPORT_DIR) FLOW_DIR=$(A0_DIR))
+	$(call run_layout,scripts/report_port_budgets.tcl,$(REPORT_DIR)/port_budgets.log,REPORT_DIR=$(REPORT_DIR) FLOW_DIR=$(A0_DIR))
 
 reports-bad: $(foreach case,$(REPORT_BAD_CASES),report-bad-$(case))
 
-report-bad-%: $(FLOW_DIR)/final.def
+report-bad-%: $(A0_DIR)/final.def
 	@mkdir -p $(REPORT_DIR)/bad
-	$(call run_layout,tests/cases/$*_bad.tcl,$(REPORT_DIR)/bad/$*.log,REPORT_DIR=$(REPORT_DIR)/bad)
+	$(call run_layout,tests/cases/$*_bad.tcl,$(REPORT_DIR)/bad/$*.log,REPORT_DIR=$(REPORT_DIR)/bad FLOW_DIR=$(A0_DIR))
 
 # Test command of the README, run by continuous integration
 ci:
@@ -248,7 +308,7 @@ own-checks: $(OWN_CHECKS)
 # SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: route power-sources
+signoff: route a0 $(ECO_SYNTH_DIR)/oakham_encap.v power-sources
 	@status=0; signoff run signoff/oakham_encap.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff_a0 || status=1; \
 	$(MAKE) --no-print-directory b0 || status=1; \
 	signoff run signoff/oakham_encap_b0.toml $(SIGNOFF_FLAGS) -D a0_dir=$(A0_DIR) -D b0_dir=$(B0_DIR) --out $(B0_SIGNOFF_OUT) || status=1; \
@@ -260,13 +320,10 @@ signoff: route power-sources
 # final database, which make never rebuilds from here. A round is redone when the
 # content of its inputs changes, and every round gets its touch count, its Vt share and
 # a proof against A0's routed netlist.
-A0_DIR ?= $(FLOW_DIR)
 B0_DIR ?= $(BUILD_DIR)/b0
 B0_ROUNDS := $(shell ls eco/round_*.tcl 2>/dev/null | sed -e 's|eco/round_||' -e 's|\.tcl$$||' | sort -n)
 B0_LAST := $(B0_DIR)/round_$(lastword $(B0_ROUNDS))
 B0_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff_b0
-ECO_COMMON := eco/common.tcl eco/settings.tcl constraints/oakham_encap_scan_shift.sdc $(FLOW_COMMON)
-
 .PHONY: b0 b0-round signoff-b0 touches-bad touches-on
 
 b0:
@@ -306,12 +363,7 @@ $(B0_DIR)/final.def: $(B0_LAST)/final.odb
 	@echo "b0: $(B0_LAST) copied to $(B0_DIR)"
 
 $(B0_DIR)/final.gds: $(B0_DIR)/final.def
-	@echo "gds: merging $< with the cell layouts"
-	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS),<lef-files>$(lef)</lef-files>)|' $(KIT_DIR)/KLayout/asap7.lyt > $(B0_DIR)/klayout.lyt
-	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=oakham_encap -rd in_def=$< -rd in_files="$(KIT_GDS)" \
-		-rd seal_file= -rd out_file=$@ -rd tech_file=$(B0_DIR)/klayout.lyt -rd layer_map= \
-		-r $(FLOW_HOME)/util/def2stream.py > $(B0_DIR)/gds.log 2>&1 || { tail -20 $(B0_DIR)/gds.log; rm -f $@; exit 1; }
-	@if grep -q 'ERROR' $(B0_DIR)/gds.log; then echo "gds: the merge reported errors"; rm -f $@; exit 1; fi
+	$(call merge_gds,$(B0_DIR))
 
 signoff-b0: b0
 	signoff run signoff/oakham_encap_b0.toml -D a0_dir=$(A0_DIR) -D b0_dir=$(B0_DIR) --out $(B0_SIGNOFF_OUT)

@@ -6,10 +6,19 @@ patience = 3
 # Both clocks come from one source with aligned rising edges
 related_clocks = [["core_clk", "lite_clk"]]
 
+# A0 is the routed database of the frozen RTL with the functional ECO, and its
+# reference for equivalence is this release's RTL synthesized again
 [files]
-synth = "build/synth/oakham_encap.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/synth_eco/oakham_encap.v"
+def = "build/a0/final.def"
+gds = "build/a0/final.gds"
+
+# The functional ECO adds and reconnects cells on the routed database of the frozen RTL
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_ingress.claim_over$_DFFE_PP_"]
+reason = "the change of review row P1 is an ECO on the signed-off layout, which keeps its pins, outline and clock tree, and adds one register on an existing clock leaf"
 
 # Functional mode at the A0 period
 [[mode]]

@@ -8,7 +8,7 @@ related_clocks = [["core_clk", "lite_clk"]]
 
 # Routed A0 database and the B0 database of its last ECO round
 [vars]
-a0_dir = "build/flow"
+a0_dir = "build/a0"
 b0_dir = "build/b0"
 
 [files]
