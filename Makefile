@@ -53,8 +53,12 @@ ECO_PATCH := eco/length_claim.patch
 FROZEN_DIR := $(BUILD_DIR)/frozen
 FROZEN_RTL_FILES := $(addprefix $(FROZEN_DIR)/,$(RTL_FILES))
 
+# The base synthesis reads the frozen files under the name RTL_FILES, and its inputs
+# inherit that, so the sources go by a name of their own here.
+RTL_SOURCES := $(RTL_FILES)
+
 $(FROZEN_DIR)/inputs.sha: force
-	$(call write_stamp,$@,$(RTL_FILES) $(ECO_PATCH),)
+	$(call write_stamp,$@,$(RTL_SOURCES) $(ECO_PATCH),)
 
 $(FROZEN_DIR)/rtl.done: $(FROZEN_DIR)/inputs.sha
 	@rm -rf $(FROZEN_DIR)/rtl && mkdir -p $(FROZEN_DIR) && cp -r rtl $(FROZEN_DIR)/rtl
@@ -207,6 +211,34 @@ $(A0_DIR)/final.def $(A0_DIR)/final.v $(A0_DIR)/scan_chains.txt: $(A0_DIR)/final
 $(A0_DIR)/final.gds: $(A0_DIR)/final.odb
 	$(call merge_gds,$(A0_DIR))
 
+# Count of the functional ECO
+# The edited database is held to the counts that the ECO stage wrote, against the routed
+# base database.
+.PHONY: eco-count eco-count-bad eco-count-on
+
+eco-count: $(A0_DIR)/eco_count.txt
+
+$(A0_DIR)/eco_count.txt: $(A0_DIR)/final.odb scripts/count_eco.tcl
+	$(call run_layout,scripts/count_eco.tcl,$(A0_DIR)/eco_count.log,COUNT_BASE=$(FLOW_DIR)/final.odb COUNT_EDITED=$(A0_DIR)/final.odb COUNT_EXPECTED=$(A0_DIR)/counts.txt COUNT_REPORT=$@)
+
+eco-count-bad: $(A0_DIR)/final.odb
+	@mkdir -p $(A0_DIR)/bad
+	$(call run_layout,tests/cases/eco_count_bad.tcl,$(A0_DIR)/bad/make_bad.log,COUNT_EDITED=$(A0_DIR)/final.odb BAD_ODB=$(A0_DIR)/bad/shifted.odb)
+	@echo "not a database" > $(A0_DIR)/bad/unreadable.odb
+	@for case in shifted:base.cells.moved,pins.reconnected.against unreadable:cannot.read; do \
+		name=$${case%%:*}; symptoms=$${case#*:}; \
+		if $(MAKE) --no-print-directory eco-count-on ODB=$(A0_DIR)/bad/$$name.odb LOG=$(A0_DIR)/bad/count_$$name.log; then \
+			echo "eco-count-bad: the count passed $$name.odb"; exit 1; fi; \
+		for symptom in $$(echo $$symptoms | tr , ' '); do \
+			if ! grep -q "check: .*$$symptom" $(A0_DIR)/bad/count_$$name.log.out; then \
+				echo "eco-count-bad: the count failed on $$name.odb without $$symptom"; exit 1; fi; \
+		done; \
+		echo "eco-count-bad: the count failed on $$name.odb as it must"; \
+	done
+
+eco-count-on:
+	$(call run_layout,scripts/count_eco.tcl,$(LOG),COUNT_BASE=$(FLOW_DIR)/final.odb COUNT_EDITED=$(ODB) COUNT_EXPECTED=$(A0_DIR)/counts.txt)
+
 # Merge the cells, the macros and the clock trunk, then name the macros
 # Each highlighted layer keeps only the pixels of its own colour, which drops the die
 # outline that the viewer always draws. The trunk wires are thinner than a pixel at the
@@ -301,7 +333,7 @@ power-sources: $(FLOW_DIR)/final.def
 
 # Whole sign-off of A0 and of B0 from its ECO rounds, and the project's own checks, outside continuous integration
 # The own checks run even when the sign-off fails, and either failure fails the target.
-OWN_CHECKS := reports reports-bad scan-sim scan-sim-bad four-state-sim four-state-sim-bad touches-bad views views-bad
+OWN_CHECKS := reports reports-bad eco-count eco-count-bad scan-sim scan-sim-bad four-state-sim four-state-sim-bad touches-bad views views-bad
 
 own-checks: $(OWN_CHECKS)
 

@@ -111,7 +111,6 @@ for {set bit 0} {$bit < 32} {incr bit} {
 set keep_end [claim_select_late $port_keep [lrange $expected 0 4]]
 
 # Compare a taken last beat with the expected count
-set expect_first [claim_gate INVx1 A $expect_first_n]
 set equal_later [claim_gate AND2x2 A $equal B $expect_first_n]
 set greater_later [claim_gate AND2x2 A $greater B $expect_first_n]
 set over_later [claim_gate AO21x2_ASAP7_75t_SL A1 $equal_later A2 $keep_end B $greater_later]
