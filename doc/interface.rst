@@ -176,7 +176,7 @@ s_axis_tready while its payload buffer is full, while a first beat would
 exceed the latency limit, in the cycle after a refused beat on m_axis, while
 eight packets are in flight, while the option walk still holds three
 earlier packets or its queue of beats is full, and for first beats in up to
-five cycles after the last beat of a packet whose stream length differs from
+six cycles after the last beat of a packet whose stream length differs from
 its inner length (see Inner length and stream length).
 
 Tables
@@ -395,7 +395,8 @@ Once the last beat of such a packet is taken, its egress time is no longer
 counted from the claim. The block knows then that the packet's last egress
 beat is at most 18 cycles away, so it sets the egress count to 22 cycles (18
 and up to two later header corrections of two cycles each) in the second
-cycle after the last beat, whatever the count held. This is the same for both
+cycle after the last beat, whatever the count held. Until then, no first beat
+is taken behind a stream that ran past its inner length. This is the same for both
 families, for every byte count of the last beat and for forwarded and dropped
 packets.
 
@@ -404,20 +405,22 @@ with cycle 0 the handshake of its last beat, m_axis_tready high and none of
 the other holds under Stream rules.
 
 ============ =============================================================
-Cycles       First beat
+Cycle        First beat
 ============ =============================================================
-1            refused when the last beat carried more bytes than the inner
-             length (a one-beat packet is never followed in the next cycle)
+1            refused when the last beat carried bytes beyond the inner
+             length, otherwise as the count allows (a one-beat packet is
+             never followed in the next cycle)
 2            refused when the stream carried more bytes than the inner
              length, otherwise as the count allows
-3 to 5       refused
-6            taken
+3 and 4      refused
+5 and 6      taken only when header corrections of earlier packets, still
+             held in the count, land in cycles 3 to 5
+7            taken
 ============ =============================================================
 
 So a packet whose inner length differs from its stream holds admission for at
-most six cycles after its last beat while m_axis_tready is high, and the
-packets behind it keep the latency limit whatever their own lengths. Cycles
-in which m_axis_tready is low, or in which the egress waits for a late option
+most seven cycles after its last beat while m_axis_tready is high. Cycles in
+which m_axis_tready is low, or in which the egress waits for a late option
 walk, are not counted. A packet whose stream matches its inner length is
 charged and admitted as before.
 
