@@ -257,16 +257,18 @@ route-picture: $(FLOW_DIR)/final.def
 	@convert $(FLOW_DIR)/final_routed.png -colors 32 $(FLOW_DIR)/final_routed_small.png
 	@echo "pictures: wrote $(FLOW_DIR)/final_routed_small.png"
 
-# Congestion map of the viewer's own global route on the stage's placement
-congestion-picture: $(FLOW_DIR)/7_global_route.odb
-	@echo "pictures: $(FLOW_DIR)/7_global_route.def"
-	@FLOW_DIR=$(FLOW_DIR) CORE_PERIOD=$(FLOW_PERIOD) DEF_FILE=$(FLOW_DIR)/7_global_route.def QT_QPA_PLATFORM=offscreen \
-		openroad -gui -no_splash -threads $(PNR_THREADS) -log $(FLOW_DIR)/7_congestion.log flow/congestion_picture.tcl > $(FLOW_DIR)/7_congestion.out 2>&1 \
-		|| { tail -20 $(FLOW_DIR)/7_congestion.out; exit 1; }
-	@grep '^pictures:' $(FLOW_DIR)/7_congestion.out
-	@python3 flow/label_picture.py $(FLOW_DIR)/7_congestion_labels.txt $(FLOW_DIR)/7_congestion.png --outline
-	@convert $(FLOW_DIR)/7_congestion.png -colors 32 $(FLOW_DIR)/7_congestion.png
-	@echo "pictures: wrote $(FLOW_DIR)/7_congestion.png"
+# Congestion map of the flow's own global route on the clock-tree placement
+# The router draws no picture, so the script routes as the global route stage does and
+# writes the router's gcell grid, which is drawn in Python. Six levels a channel keep
+# the picture under 150 KB. A reduction to the 32 most used colours dropped the
+# legend's overflow colour, which no gcell shows.
+congestion-picture: $(FLOW_DIR)/6_clock_tree.odb
+	$(call run_layout,flow/congestion_picture.tcl,$(FLOW_DIR)/7_congestion_map.log)
+	@grep '^pictures:' $(FLOW_DIR)/7_congestion_map.log.out
+	@python3 flow/congestion_map.py $(FLOW_DIR)/7_congestion_map.txt $(FLOW_DIR)/7_congestion_map_labels.txt $(FLOW_DIR)/7_congestion_map.png
+	@python3 flow/label_picture.py $(FLOW_DIR)/7_congestion_map_labels.txt $(FLOW_DIR)/7_congestion_map.png --outline
+	@convert $(FLOW_DIR)/7_congestion_map.png +dither -posterize 6 PNG8:$(FLOW_DIR)/7_congestion_map.png
+	@echo "pictures: wrote $(FLOW_DIR)/7_congestion_map.png"
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(FLOW_DIR)/5_detail_place.odb

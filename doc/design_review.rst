@@ -47,7 +47,9 @@ costs margin     the target is met with less room than planned
      - workload run: largest latency over all packets with m_axis_tready
        high, small packets with 18 to 36 byte headers and long packets, at
        500 lookups per 1,000 cycles
-     - passed in the workload run (latency 18, 500 lookups); SYNs behind IPv6 extension headers still reach 21, open
+     - passed: latency 18 cycles at most in all twelve runs of the bench,
+       SYNs behind extension headers in the mss run included, and 500
+       lookups per 1,000 cycles in the workload run (run a0-w4-8)
    * - O2
      - The kit's SRAM models OR a write into the old word and start unknown.
        After a table load the RTL simulation keeps unknown bits, a lowered
@@ -59,7 +61,8 @@ costs margin     the target is met with less room than planned
        the kit.
      - tables/fence run: load, overwrite, delete and CLEAR, then traffic, on
        the RTL and on both netlists
-     - passed on the RTL and on the synthesized netlist; the routed netlist is open
+     - passed on the RTL, and on the synthesized and the routed netlist from
+       four start states (run a0-w4-8, and the B0 netlist in run b0-4)
    * - O3
      - A one-cycle core event on a core edge without a lite edge is not seen
        in lite_clk, so the counters lose events by parity.
@@ -77,7 +80,9 @@ costs margin     the target is met with less room than planned
        about 250 clock-gate enables.
      - trial synthesis: flops, clock gates and stall loads counted in the
        netlist
-     - counted: 14,152 flops, 8,346 stall loads, 6 clock gates; too few gates, open
+     - counted in the netlist of run a0-w4-8: 14,981 flops, 161 clock gates
+       holding 9,728 of them, 2,050 stall loads left on flop enables (row
+       W2, passed)
    * - L1
      - An idle engine deadlocks if the stall follows the registered TREADY
        alone and the slave waits for TVALID before it raises TREADY. No beat
@@ -141,7 +146,9 @@ costs margin     the target is met with less room than planned
        plan, Size). The entry macro stands under or beside its key macro, as
        the height allows.
      - trial placement, and the floorplan check in CI
-     - passed: key over entry at WAYS = 2 with 7.5 um to spare
+     - passed: key over entry at WAYS = 4, a stack of 127.08 um in 149.72 um
+       of room, lowest macro 45.70 um above the core, and the floorplan
+       check passes (run a0-w4-8)
    * - B2
      - Fixed zone shares cannot hold the six 16.72 um wide macros of zone 3
        (294 um of height in three columns), nor zone 2 at WAYS = 6.
@@ -160,9 +167,9 @@ costs margin     the target is met with less room than planned
        counts the synthesized netlist.
      - trial clock tree: macro clock offset, hold buffers at macro inputs and
        hold slack at the fast corner
-     - macro advance 44.0 to 56.6 ps at SS after routing, hold +5.0 ps at FF,
-       11 of 2,019 macro inputs behind a hold buffer, two macros at 6.8%
-       against 5% (run a0-w4-1, open)
+     - macro advance 44.4 to 56.8 ps at SS after routing, hold +5.8 ps at FF,
+       2 of 2,019 macro inputs behind a hold buffer, both at the ICMP staging
+       RAM (2.7% against 5%) (run a0-w4-8, passed)
    * - B4
      - With A0 repaired only to 980 ps, the 5% touch budget (about 2,500
        instances) cannot buy the 37 ps to 943 ps by Vt swaps. The frozen
@@ -173,8 +180,9 @@ costs margin     the target is met with less room than planned
        fixes count as touches.
      - trial synthesis, trial placement and trial clock tree at 943 ps, then
        the touch count of each B0 round
-     - routed A0 at +22.4 ps against 943 ps on the router's extraction (run
-       a0-w4-1); B0 round 1 of 21 Vt swaps (0.02%) to +34.9 ps (run b0-1)
+     - routed A0 at +15.2 ps against 943 ps on the router's extraction (run
+       a0-w4-8); B0 round 1 of 333 Vt swaps (0.42%) to +31.8 ps, and +39.1
+       ps at the B0 sign-off (run b0-4, passed)
    * - R1
      - FENCE could complete while admitted packets still carried an old
        connection index. One case is a packet held by m_axis backpressure
@@ -232,7 +240,9 @@ costs margin     the target is met with less room than planned
        synthesized count with a table by unit.
      - synthesis and whole flow at WAYS = 4; lookup test filling all 1,024
        keys and overwriting a full set
-     - 20 macros, 70,186 cells at the second freeze, routed (run a0-w4-1)
+     - 20 macros, 62,231 cells as the sign-off counts them, routed and
+       signed off (run a0-w4-8); the lookup test passes on the same RTL (run
+       rtl-latency-3)
    * - W2
      - The stall reached 8,847 flops as enable multiplexers with six clock
        gates, where the plan has about 250. The multiplexer stood on every

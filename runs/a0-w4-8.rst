@@ -133,8 +133,11 @@ and ended with every own check passing, each also failing on its bad case:
 
 The core_clk tree spans 282.4 to 349.2 ps at SS (66.8 ps of skew), and the
 two held macro inputs are at the ICMP staging RAM (2.7%), as in run a0-w4-7.
-The layout (``runs/a0-w4-8.png``) and the congestion map of the viewer's own
-global route (``runs/a0-w4-8-congestion.png``) are committed.
+The layout (``runs/a0-w4-8.png``) and the congestion map
+(``runs/a0-w4-8-congestion.png``) are committed. The map is drawn from the
+router's own gcell grid after a global route of the clock-tree database with
+the settings of the global route stage, which gives the congestion table
+above again, and it shows 0 tracks over capacity.
 
 Release runs
 ============

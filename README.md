@@ -155,7 +155,8 @@ must make it fail, and it does.
 The sign-off command `signoff` is a tool the project needs. It judges A0
 by `signoff/oakham_encap.toml` and B0 by `signoff/oakham_encap_b0.toml`. Synthesis, layout, simulation and
 equivalence run on the tools listed in `tools/README.rst`, and only
-`tools/` names them. OpenROAD draws the pictures and KLayout merges the GDS.
+`tools/` names them. OpenROAD draws the layout pictures and KLayout merges the GDS.
+The congestion map is drawn from the router's own global route.
 
 ## Commands
 
