@@ -187,6 +187,15 @@ rate only if
 and otherwise the small-packet rate falls below one lookup every two cycles
 (500 lookups per 1,000 cycles).
 
+A packet's stream can carry more or fewer bytes than its inner length claims,
+and its charge is then wrong by as much as the claim. Once its last beat is
+taken, the packet's last egress beat is at most 18 cycles away, so the credit
+is set to 22 (18 and two later header corrections of up to two cycles) in the
+second cycle after that beat, and first beats behind a stream that ran past
+its claim are refused until the credit holds it. A packet then holds
+admission for at most seven cycles after its last beat, where a 64-byte
+packet that claimed 65,535 bytes held it for about 2,050 (review row P1).
+
 The header length is first known after the connection read, in cycle 9. To
 correct the charge earlier, each way entry holds hlen, the header length of
 its packets less 10, in five bits that were reserved. The hit entry is
@@ -459,6 +468,51 @@ No chain may end on the first stage of a synchronizer, because that flop can
 be metastable and would drive scan_out directly. scan_en reaches all scan
 flops and clock gates and is buffered as a tree. You can check the chains with
 the scan shift simulation, which shifts a pattern through each chain.
+
+Functional ECO
+==============
+
+Release 1.3 carries one functional change, made after sign-off on the routed
+databases of release 1.2: the egress credit is bounded behind a packet whose
+stream differs from its inner length (see Admission, and review row P1). The
+change is an ECO, so neither synthesis, floorplan, placement nor clock tree of
+the block is run again.
+
+rtl/ holds the RTL of this release. The base database is built from the RTL
+frozen for release 1.2, which make writes to ``build/frozen/rtl`` by taking
+``eco/length_claim.patch`` out of a copy of rtl/. The patch is the difference
+of rtl/ between the two releases, so make rebuilds the routed database of run
+a0-w4-8 from it. If you change rtl/ again, the patch no longer takes out and
+the base build stops.
+
+``eco/length_claim.tcl`` then edits that routed database into A0:
+
+* It finds the nets that the change joins by the names of their registers
+  (end_valid, end_bad, beat_count, packet_inner, the beat register, the
+  credit and ready_q) and by the structure of the credit's D mux, and it
+  stops on any net that it cannot find.
+* It adds the change's gates, which compare the port's last beat with the
+  inner length, set the credit to its bound and hold the ready of first
+  beats, and one scan register, u_ingress.claim_over.
+* It reconnects the D pins of five credit bits and of ready_q, the enable of
+  eight credit bits and one scan input.
+* It places each new cell at the mean place of the cells that it joins and
+  legalizes the new cells alone, no further than 10 um, with every other
+  cell locked. It then takes out the wires of the changed nets, routes them
+  again and fills the rows.
+
+The new register is clocked from the leaf of ready_q, its neighbour in the
+logic, and is stitched into the scan chain right behind it. The ECO writes the
+chain lengths with that chain one longer, for the scan shift simulation.
+``scripts/count_eco.tcl`` counts the cells added, removed, resized and moved,
+the reconnected pins and the rerouted nets against the base, and fails when a
+base cell moved or a pin changed that the ECO did not list.
+
+The edited netlist is proved equal to this release's RTL in two steps: the
+RTL against its own synthesis, and that synthesis against the edited netlist.
+The sign-off of A0 reads the same synthesis as its reference and holds the
+edited database to the base's ports, pins, outline and clock tree in its
+frozen table.
 
 B0
 ==
