@@ -494,8 +494,8 @@ the base build stops.
 * It adds the change's gates, which compare the port's last beat with the
   inner length, set the credit to its bound and hold the ready of first
   beats, and one scan register, u_ingress.claim_over.
-* It reconnects the D pins of five credit bits and of ready_q, the enable of
-  eight credit bits and one scan input.
+* It reconnects the D pins of eight credit bits and of ready_q, the enable
+  pins of the D muxes of the other five credit bits, and one scan input.
 * It places each new cell at the mean place of the cells that it joins and
   legalizes the new cells alone, no further than 10 um, with every other
   cell locked. It then takes out the wires of the changed nets, routes them
