@@ -196,7 +196,7 @@ route: $(FLOW_DIR)/final.gds route-picture congestion-picture
 ECO_COMMON := eco/common.tcl eco/settings.tcl constraints/oakham_encap_scan_shift.sdc $(FLOW_COMMON)
 A0_ECO := eco/length_claim.tcl eco/length_claim_cells.tcl
 
-.PHONY: a0
+.PHONY: a0 eco-picture
 
 a0: $(A0_DIR)/final.gds
 
@@ -210,6 +210,10 @@ $(A0_DIR)/final.def $(A0_DIR)/final.v $(A0_DIR)/scan_chains.txt: $(A0_DIR)/final
 
 $(A0_DIR)/final.gds: $(A0_DIR)/final.odb
 	$(call merge_gds,$(A0_DIR))
+
+# Picture of where the ECO's cells stand
+eco-picture: $(A0_DIR)/final.def
+	python3 flow/eco_picture.py $(A0_DIR)/final.def $(A0_DIR)/eco_cells.png --lef $(KIT_LEFS)
 
 # Count of the functional ECO
 # The edited database is held to the counts that the ECO stage wrote, against the routed
