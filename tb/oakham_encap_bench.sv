@@ -253,6 +253,166 @@ package oakham_encap_bench_pkg;
                      packet.data.size(), packet.expected.describe(), latency, LATENCY_LIMIT));
   endfunction
 
+  // Admission behind a packet whose stream differs from its inner length. Cycle 0 is the
+  // handshake of that packet's last beat. While m_axis_tready stays high, a first beat must be
+  // refused in cycles 3 and 4, in cycle 2 when the stream ran past the inner length and in
+  // cycle 1 when the last beat did or the packet had one beat. The next one, offered at once,
+  // must be taken by cycle 7. Cycles 5 and 6 depend on header corrections that the ports do
+  // not show, so either outcome passes there.
+  localparam int CLAIM_REFUSED_CYCLE = 4;
+  localparam int CLAIM_TAKEN_CYCLE = 7;
+  localparam int CLAIM_IN_FLIGHT = 6;
+  localparam int CLAIM_BUFFER_BEATS = 56;
+
+  class claim_window;
+    sent_packet packet;
+    bit last_beyond;
+    bit over;
+    bit one_beat;
+    bit checked;
+  endclass
+
+  claim_window claim_windows[$];
+  sent_packet claim_packet;
+  bit claim_waiting = 0;
+  bit claim_timed = 0;
+  int claim_packets = 0;
+  int claim_windows_checked = 0;
+  int claim_timed_beats = 0;
+  int claim_taken_over[CLAIM_TAKEN_CYCLE + 1];
+  int claim_taken_under[CLAIM_TAKEN_CYCLE + 1];
+
+  // Inner length as the specification reads it, or -1 when the stream does not carry it
+  function automatic int inner_length_of(bytes_t data);
+    if (data.size() >= 4 && data[0][7:4] == 4)
+      return int'({data[2], data[3]});
+    if (data.size() >= 6 && data[0][7:4] == 6)
+      return 40 + int'({data[4], data[5]});
+    return -1;
+  endfunction
+
+  // TCP segments and IPv6 extension chains may hold admission in the option walk
+  function automatic bit may_walk(bytes_t data);
+    if (data.size() > 9 && data[0][7:4] == 4)
+      return data[9] == PROTOCOL_TCP;
+    if (data.size() > 6 && data[0][7:4] == 6)
+      return data[6] inside {PROTOCOL_TCP, HEADER_HOP_BY_HOP, HEADER_ROUTING, HEADER_FRAGMENT, HEADER_DESTINATION};
+    return 0;
+  endfunction
+
+  function automatic bit walk_free();
+    foreach (admitted[i])
+      if (may_walk(admitted[i].data))
+        return 0;
+    return 1;
+  endfunction
+
+  // No hold but the length claim can refuse a first beat: m_axis_tready high, fewer than
+  // eight packets in flight, room in the payload buffer and no option walk
+  function automatic bit admission_free(bit egress_ready);
+    int beats;
+    if (!egress_ready || admitted.size() > CLAIM_IN_FLIGHT || !walk_free())
+      return 0;
+    beats = 0;
+    foreach (admitted[i])
+      beats += beat_count(admitted[i].data.size(), 32);
+    return beats <= CLAIM_BUFFER_BEATS;
+  endfunction
+
+  // Last byte of the stream at or past the inner length
+  function automatic bit last_beat_beyond(int stream, int inner);
+    return stream - 1 >= inner;
+  endfunction
+
+  function automatic string refusal_rule(claim_window window, int since);
+    if (since == 1 && window.one_beat)
+      return "a one-beat packet is never followed in cycle 1";
+    if (since == 1)
+      return "refused in cycle 1 when the last beat carried bytes beyond the inner length";
+    if (since == 2)
+      return "refused in cycle 2 when the stream carried more bytes than the inner length";
+    return "refused in cycles 3 and 4";
+  endfunction
+
+  function automatic string claim_text(sent_packet packet);
+    return $sformatf("packet %0d, whose stream of %0d bytes differs from its inner length of %0d", packet.id,
+                     packet.data.size(), inner_length_of(packet.data));
+  endfunction
+
+  // Call once a cycle with the s_axis beat as the source drives it, before the source moves on
+  function automatic void watch_admission(bit valid, bit ready, bit egress_ready, sent_packet current, int beat);
+    int since;
+    bit first;
+    int inner;
+    claim_window window;
+
+    // Keep a window checked only while m_axis_tready is high and no option walk can hold
+    foreach (claim_windows[w])
+      if (!egress_ready || !walk_free())
+        claim_windows[w].checked = 0;
+    while (claim_windows.size() > 0 && cycle - claim_windows[0].packet.last_beat_cycle > CLAIM_REFUSED_CYCLE) begin
+      window = claim_windows.pop_front();
+      claim_windows_checked += window.checked;
+    end
+    first = current != null && beat == 0;
+    if (claim_waiting && !admission_free(egress_ready))
+      claim_timed = 0;
+
+    // Check a first beat that is taken against every open window
+    if (valid && ready && first) begin
+      foreach (claim_windows[w]) begin
+        window = claim_windows[w];
+        since = int'(cycle - window.packet.last_beat_cycle);
+        if (window.checked && (since >= 3 || (since == 2 && window.over) ||
+                               (since == 1 && (window.last_beyond || window.one_beat))))
+          fail($sformatf("first beat of packet %0d taken in cycle %0d after the last beat of %s, %s (%s)",
+                         current.id, since, claim_text(window.packet), "m_axis_tready high",
+                         refusal_rule(window, since)));
+      end
+      if (claim_waiting && claim_timed) begin
+        since = int'(cycle - claim_packet.last_beat_cycle);
+        claim_timed_beats++;
+        if (claim_packet.data.size() > inner_length_of(claim_packet.data))
+          claim_taken_over[since]++;
+        else
+          claim_taken_under[since]++;
+      end
+      claim_waiting = 0;
+    end else if (claim_waiting) begin
+      since = int'(cycle - claim_packet.last_beat_cycle);
+      if (since == 1 && !(valid && first))
+        claim_timed = 0;
+      if (since >= CLAIM_TAKEN_CYCLE && claim_timed)
+        fail($sformatf("first beat of packet %0d not taken by cycle %0d after the last beat of %s, %s", current.id,
+                       since, claim_text(claim_packet), "offered from cycle 1 with m_axis_tready high"));
+    end
+
+    // Open a window behind the last beat of a packet whose stream differs from its inner length
+    if (valid && ready && current != null && beat == beat_count(current.data.size(), 32) - 1) begin
+      inner = inner_length_of(current.data);
+      if (inner >= 0 && inner != current.data.size()) begin
+        current.last_beat_cycle = cycle;
+        window = new();
+        window.packet = current;
+        window.last_beyond = last_beat_beyond(current.data.size(), inner);
+        window.over = current.data.size() > inner;
+        window.one_beat = beat_count(current.data.size(), 32) == 1;
+        window.checked = egress_ready && walk_free();
+        claim_windows.push_back(window);
+        claim_packet = current;
+        claim_waiting = 1;
+        claim_timed = admission_free(egress_ready);
+        claim_packets++;
+      end
+    end
+  endfunction
+
+  function automatic void end_admission_watch();
+    claim_windows.delete();
+    claim_waiting = 0;
+    claim_timed = 0;
+  endfunction
+
   function automatic int alternative_count(sent_packet packet);
     int low;
     int high;
@@ -1126,10 +1286,10 @@ package oakham_encap_bench_pkg;
         fail($sformatf("%0d egress beats per 1,000 cycles, below one a cycle", egress));
     endtask
 
-    // A packet whose stream ends long before its IP length leaves in a few beats, but the
-    // admission has to charge the length that it claims until the stream ends. Claims of 957
-    // to 988 bytes are charged exactly 32 cycles, and a cut after the third beat lets the
-    // next first beat follow at once.
+    // A packet whose stream ends long before its IP length leaves in a few beats, but until
+    // the stream ends the admission can charge only the length that it claims, exactly 32
+    // cycles for claims of 957 to 988 bytes. The short packet behind it is offered at once and
+    // taken in the first two cycles after the cut, as the charge allows, or by the seventh.
     static task test_cut_short();
       tunnel paths[$];
       tunnel entry;
@@ -1172,6 +1332,246 @@ package oakham_encap_bench_pkg;
       note($sformatf("cut-short packets: 120 groups sent, worst latency so far %0d", timed_worst));
       drain("cut-short packets");
       check_counters("cut-short packets");
+    endtask
+
+    // Inner length for one claim class, from one byte over the stream up to the largest
+    // field, then under it down to the shortest header
+    static function int claimed_length(bit is_v6, int stream, int class_number);
+      int shortest;
+      int longest;
+      int claim;
+      shortest = is_v6 ? 40 : 20;
+      longest = is_v6 ? 65575 : 65535;
+      case (class_number)
+        0: claim = stream + 1;
+        1: claim = stream + random_range(2, 31);
+        2: claim = stream + 32;
+        3: claim = stream + random_range(33, 160);
+        4: claim = stream + random_range(161, 1500);
+        5: claim = random_range(1501, 9000);
+        6: claim = random_range(9001, 16300);
+        7: claim = random_range(16301, longest - 1);
+        8: claim = longest;
+        9: claim = stream - 1;
+        10: claim = stream - random_range(2, 31);
+        11: claim = stream - random_range(32, 96);
+        default: claim = shortest;
+      endcase
+      if (claim < shortest)
+        claim = shortest;
+      if (claim > longest)
+        claim = longest;
+      return claim;
+    endfunction
+
+    // Packet of the given stream length whose IP length field claims another length.
+    // Verdict 0 uses the forwarding path, 1 the oversize path, 2 a VRF that misses and 3 a
+    // malformed header or a stream that ends inside the header.
+    static function sent_packet claim_packet_of(tunnel forward_path, tunnel small_path, int stream, int claim,
+                                                int verdict, int kind = KIND_UDP);
+      sent_packet packet;
+      tunnel entry;
+      bit is_v6;
+      int built;
+      entry = (verdict == 1) ? small_path : forward_path;
+      is_v6 = entry.is_v6;
+      built = stream < (is_v6 ? 40 : 20) ? (is_v6 ? 40 : 20) : stream;
+      packet = tunnel_packet(entry, built, kind, 7);
+      if (is_v6) begin
+        packet.data[4] = 8'((claim - 40) >> 8);
+        packet.data[5] = 8'(claim - 40);
+      end else begin
+        packet.data[2] = 8'(claim >> 8);
+        packet.data[3] = 8'(claim);
+      end
+      if (verdict == 2)
+        packet.vrf ^= 16'h0100;
+      if (verdict == 3 && !is_v6 && stream >= 20 && claim >= 20)
+        packet.data[0] = 8'h44;
+      while (packet.data.size() > stream)
+        void'(packet.data.pop_back());
+      return packet;
+    endfunction
+
+    // Stream length for a claim class and verdict, with the last beat ending at byte end
+    static function int claim_stream(bit is_v6, int end_byte, int class_number, int verdict);
+      int stream;
+      int shortest;
+      shortest = is_v6 ? 40 : 20;
+      stream = 32 * ((class_number + verdict + end_byte) % 4) + end_byte;
+      if (verdict == 3 && is_v6)
+        return (end_byte >= 6) ? end_byte : 32 + end_byte;
+      if (verdict == 3 && end_byte >= 4 && end_byte < 20 && class_number % 2 == 0)
+        return end_byte;
+      while (stream < shortest || (class_number >= 9 && stream <= shortest))
+        stream += 32;
+      return stream;
+    endfunction
+
+    static function sent_packet random_claim_packet(tunnel paths[$], tunnel small_paths[$], int tcp_percent = 0);
+      tunnel entry;
+      int end_byte;
+      int class_number;
+      int verdict;
+      int stream;
+      entry = paths[random_range(0, paths.size() - 1)];
+      end_byte = random_range(1, 32);
+      class_number = random_range(0, 12);
+      verdict = random_range(0, 3);
+      stream = claim_stream(entry.is_v6, end_byte, class_number, verdict);
+      return claim_packet_of(entry, small_paths[entry.is_v6], stream,
+                             (verdict == 3 && !entry.is_v6 && class_number == 12) ? random_range(4, 19) :
+                             claimed_length(entry.is_v6, stream, class_number), verdict,
+                             chance(tcp_percent) ? (chance(50) ? KIND_SYN : KIND_TCP) : KIND_UDP);
+    endfunction
+
+    // Packets whose stream carries more or fewer bytes than their IP length claims
+    static task test_length_claims();
+      tunnel paths[$];
+      tunnel small_paths[$];
+      tunnel entry;
+      sent_packet packet;
+      sent_packet forwarded[$];
+      sent_packet dropped[$];
+      sent_packet pending[$];
+      sent_packet later[$];
+      bit [31:0] status;
+      longint command_cycle;
+      int dcid_lengths[3] = '{0, 10, 20};
+      int qsids[3] = '{5, 100, 70000};
+      int cids[3] = '{9, 5, 1 << 22};
+      int stream;
+      int claim;
+      int spread;
+      int forwards;
+      int timed_before;
+
+      // Load forwarding paths with headers of 10, 21 and 36 bytes, and an oversize path of 64 bytes
+      clear_ways();
+      for (int c = 0; c < 3; c++) begin
+        add_connection(60 + c, dcid_lengths[c], 16383, 0);
+        add_context(900 + c, qsids[c], cids[c], 60 + c);
+        add_tunnel(0, 900 + c, entry);
+        paths.push_back(entry);
+        add_tunnel(1, 900 + c, entry);
+        paths.push_back(entry);
+      end
+      add_connection(63, 0, 64, 0);
+      add_context(903, 1, 2, 63);
+      add_tunnel(0, 903, entry);
+      small_paths.push_back(entry);
+      add_tunnel(1, 903, entry);
+      small_paths.push_back(entry);
+      set_icmp_config(8'h40, next_random(), {next_random(), next_random(), next_random(), next_random()});
+      egress_mode = READY_ALWAYS;
+      icmp_mode = READY_ALWAYS;
+      source_pause_percent = 0;
+      note("length claims: paths loaded");
+
+      // Send every claim class, verdict and last-beat byte count in both families back to back,
+      // with the forwarded packets spread among the drops
+      for (int family = 0; family < 2; family++)
+        for (int end_byte = 1; end_byte <= 32; end_byte++)
+          for (int class_number = 0; class_number < 13; class_number++)
+            for (int verdict = 0; verdict < 4; verdict++) begin
+              entry = paths[2 * ((end_byte + class_number) % 3) + family];
+              stream = claim_stream(family, end_byte, class_number, verdict);
+              claim = claimed_length(family, stream, class_number);
+              if (verdict == 3 && family == 0 && class_number == 12)
+                claim = random_range(4, 19);
+              packet = claim_packet_of(entry, small_paths[family], stream, claim, verdict);
+              if (model.process(packet.data, packet.vrf).verdict == FORWARD)
+                forwarded.push_back(packet);
+              else
+                dropped.push_back(packet);
+            end
+      spread = 0;
+      forwards = forwarded.size();
+      foreach (dropped[d]) begin
+        send(dropped[d]);
+        spread += forwards;
+        while (spread >= dropped.size() && forwarded.size() > 0) begin
+          send(forwarded.pop_front());
+          spread -= dropped.size();
+        end
+      end
+      foreach (forwarded[f])
+        send(forwarded[f]);
+      wait_source_empty();
+      note($sformatf("length claims: sweep sent, %0d first beats timed to cycle 7", claim_timed_beats));
+      drain("length claims, back to back");
+      check_counters("length claims, back to back");
+
+      // Send random claims, a few of them TCP, under source pauses and m_axis_tready stalls
+      egress_mode = READY_RANDOM;
+      egress_ready_percent = 70;
+      icmp_mode = READY_RANDOM;
+      icmp_ready_percent = 60;
+      source_pause_percent = 10;
+      for (int i = 0; i < 600; i++) begin
+        packet = random_claim_packet(paths, small_paths, 10);
+        if (chance(20))
+          random_gaps(packet, 30, 6);
+        send(packet);
+      end
+      wait_source_empty();
+      source_pause_percent = 0;
+      drain("length claims, paused and stalled");
+      check_counters("length claims, paused and stalled");
+
+      // Run FENCE beside the claims, with m_axis_tready high in half of the rounds
+      icmp_mode = READY_ALWAYS;
+      for (int round = 0; round < 40; round++) begin
+        egress_mode = (round % 2 == 0) ? READY_ALWAYS : READY_RANDOM;
+        egress_ready_percent = 60;
+        pending.delete();
+        repeat (random_range(4, 20)) begin
+          packet = random_claim_packet(paths, small_paths);
+          send(packet);
+          pending.push_back(packet);
+        end
+        wait_cycles(random_range(0, 30));
+        start_command(OP_FENCE, 0, 0);
+        command_cycle = write_taken_cycle;
+        repeat (random_range(0, 6)) begin
+          packet = random_claim_packet(paths, small_paths);
+          send(packet);
+          pending.push_back(packet);
+        end
+        wait_not_busy(3000);
+        foreach (pending[i])
+          if (pending[i].admitted_cycle >= 0 && pending[i].admitted_cycle < command_cycle &&
+              pending[i].expected.verdict == FORWARD &&
+              (!pending[i].done || pending[i].completed_cycle >= read_response_cycle))
+            fail($sformatf("FENCE beside length claims finished before packet %0d had left", pending[i].id));
+        wait_source_empty();
+      end
+      egress_mode = READY_ALWAYS;
+      drain("length claims beside FENCE");
+      check_counters("length claims beside FENCE");
+
+      // Send runs of dropped claims, each ahead of two forwarded claims and a whole packet
+      timed_before = claim_timed_beats;
+      for (int run = 0; run < 30; run++) begin
+        repeat (random_range(10, 40)) begin
+          do
+            packet = random_claim_packet(paths, small_paths);
+          while (model.process(packet.data, packet.vrf).verdict == FORWARD);
+          send(packet);
+        end
+        repeat (2) begin
+          do
+            packet = random_claim_packet(paths, small_paths);
+          while (model.process(packet.data, packet.vrf).verdict != FORWARD);
+          send(packet);
+        end
+        send(tunnel_packet(paths[run % paths.size()], 60, KIND_UDP, 7));
+      end
+      wait_source_empty();
+      note($sformatf("length claims: drop runs sent, %0d first beats timed to cycle 7",
+                     claim_timed_beats - timed_before));
+      drain("length claims in drop runs");
+      check_counters("length claims in drop runs");
     endtask
 
     static task test_random();
@@ -1246,6 +1646,11 @@ package oakham_encap_bench_pkg;
         if (i % 5 == 4)
           while (packet.data.size() > (entry.is_v6 ? 40 : 20) + random_range(0, 20))
             void'(packet.data.pop_back());
+
+        // Hold the packet behind a cut-short one for 40 idle source cycles, because the admission
+        // lets it in seven cycles after that short stream, while the builder still writes its reply
+        if (i % 5 == 0 && i > 0)
+          packet.gap.push_back(40);
         send(packet);
         result = model.process(packet.data, packet.vrf);
         if (result.verdict != DROP_OVERSIZE)

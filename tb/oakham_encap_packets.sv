@@ -367,6 +367,7 @@ package oakham_encap_packets_pkg;
     longint admitted_cycle;
     longint first_valid_cycle;
     longint completed_cycle;
+    longint last_beat_cycle;
     int version;
     outcome expected;
     bit done;
@@ -382,6 +383,7 @@ package oakham_encap_packets_pkg;
       paused = 0;
       admitted_cycle = -1;
       completed_cycle = -1;
+      last_beat_cycle = -1;
     endfunction
 
     function int gap_before(int beat);

@@ -214,7 +214,11 @@ module oakham_encap_tb;
     if (rst_n !== 1'b1) begin
       source_current = null;
       s_axis_tvalid <= 1'b0;
+      end_admission_watch();
     end else begin
+      if (checking)
+        watch_admission(s_axis_tvalid === 1'b1, s_axis_tready === 1'b1, m_axis_tready === 1'b1, source_current,
+                        source_beat);
       if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
         if (source_beat == 0)
           admit(source_current);
@@ -476,15 +480,15 @@ module oakham_encap_tb;
     if (test_name == "egress_wait")
       egress_mode = READY_AFTER_VALID;
     oakham_encap_tests::start_bench();
-    // Run the framing, clamp layout and paused SYN phases behind mss, the walk slots and backlogs behind
-    // tables and the cut-short packets behind counters, since sign-off takes at most twelve runs
+    // Run the clamp layout and paused SYN phases behind mss, the walk slots, backlogs and framing trains
+    // behind tables, the cut-short packets behind counters and the length claims behind commands, since
+    // sign-off takes at most twelve runs. The framing trains left mss within 6% of the watchdog.
     case (test_name)
       "workload": oakham_encap_tests::test_workload();
       "random": oakham_encap_tests::test_random();
       "icmp": oakham_encap_tests::test_icmp();
       "mss": begin
         oakham_encap_tests::test_mss();
-        oakham_encap_tests::test_framing();
         oakham_encap_tests::test_clamp_layouts();
         oakham_encap_tests::test_paused_syns(2, 4);
         oakham_encap_tests::test_paused_syns(1, 1);
@@ -494,8 +498,13 @@ module oakham_encap_tb;
         oakham_encap_tests::test_walk_slots();
         oakham_encap_tests::test_walk_backlog(1);
         oakham_encap_tests::test_walk_backlog(0);
+        oakham_encap_tests::test_framing();
       end
-      "commands": oakham_encap_tests::test_commands();
+      "commands": begin
+        oakham_encap_tests::test_commands();
+        oakham_encap_tests::test_length_claims();
+      end
+      "length_claims": oakham_encap_tests::test_length_claims();
       "drop_run": oakham_encap_tests::test_drop_run();
       "framing": oakham_encap_tests::test_framing();
       "clamp_layouts": oakham_encap_tests::test_clamp_layouts();
@@ -518,6 +527,11 @@ module oakham_encap_tb;
     $display("%0d frames and %0d ICMP messages checked in %0d cycles", frames_seen, messages_seen, cycle);
     $display("worst latency %0d cycles over %0d packets with m_axis_tready high and beats back to back", timed_worst,
              timed_packets);
+    $display("%0d packets whose stream differs from their inner length, %0d windows checked for refusal, %0d %s",
+             claim_packets, claim_windows_checked, claim_timed_beats, "first beats timed to cycle 7");
+    for (int since = 1; since <= CLAIM_TAKEN_CYCLE; since++)
+      $display("  taken in cycle %0d: %0d behind a stream over its inner length, %0d behind one under it", since,
+               claim_taken_over[since], claim_taken_under[since]);
     if (late_packets > 0)
       fail($sformatf("%0d packets over the latency limit of %0d cycles, worst %0d, first packet %0d", late_packets,
                      LATENCY_LIMIT, timed_worst, first_late));
