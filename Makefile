@@ -196,7 +196,7 @@ route: $(FLOW_DIR)/final.gds route-picture congestion-picture
 ECO_COMMON := eco/common.tcl eco/settings.tcl constraints/oakham_encap_scan_shift.sdc $(FLOW_COMMON)
 A0_ECO := eco/length_claim.tcl eco/length_claim_cells.tcl
 
-.PHONY: a0 eco-picture
+.PHONY: a0 eco-picture eco-paths
 
 a0: $(A0_DIR)/final.gds
 
@@ -210,6 +210,11 @@ $(A0_DIR)/final.def $(A0_DIR)/final.v $(A0_DIR)/scan_chains.txt: $(A0_DIR)/final
 
 $(A0_DIR)/final.gds: $(A0_DIR)/final.odb
 	$(call merge_gds,$(A0_DIR))
+
+# Ends and paths of the functional ECO, on the base and on A0, at SS and FF
+eco-paths: $(A0_DIR)/final.def
+	$(call run_layout,scripts/report_eco_paths.tcl,$(A0_DIR)/eco_paths_base.log,PATHS_DIR=$(FLOW_DIR) PATHS_REPORT=$(A0_DIR)/eco_paths_base.txt)
+	$(call run_layout,scripts/report_eco_paths.tcl,$(A0_DIR)/eco_paths.log,PATHS_DIR=$(A0_DIR) PATHS_REPORT=$(A0_DIR)/eco_paths.txt)
 
 # Picture of where the ECO's cells stand
 eco-picture: $(A0_DIR)/final.def
@@ -339,7 +344,7 @@ power-sources: $(FLOW_DIR)/final.def
 
 # Whole sign-off of A0 and of B0 from its ECO rounds, and the project's own checks, outside continuous integration
 # The own checks run even when the sign-off fails, and either failure fails the target.
-OWN_CHECKS := reports reports-bad eco-count eco-count-bad scan-sim scan-sim-bad four-state-sim four-state-sim-bad touches-bad views views-bad
+OWN_CHECKS := reports reports-bad eco-count eco-count-bad eco-paths eco-picture scan-sim scan-sim-bad four-state-sim four-state-sim-bad touches-bad views views-bad
 
 own-checks: $(OWN_CHECKS)
 
