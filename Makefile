@@ -196,7 +196,7 @@ route: $(FLOW_DIR)/final.gds route-picture congestion-picture
 ECO_COMMON := eco/common.tcl eco/settings.tcl constraints/oakham_encap_scan_shift.sdc $(FLOW_COMMON)
 A0_ECO := eco/length_claim.tcl eco/length_claim_cells.tcl
 
-.PHONY: a0 eco-picture eco-paths
+.PHONY: a0 eco-picture eco-paths equivalence-a0
 
 a0: $(A0_DIR)/final.gds
 
@@ -210,6 +210,10 @@ $(A0_DIR)/final.def $(A0_DIR)/final.v $(A0_DIR)/scan_chains.txt: $(A0_DIR)/final
 
 $(A0_DIR)/final.gds: $(A0_DIR)/final.odb
 	$(call merge_gds,$(A0_DIR))
+
+# Equivalence of A0 with this release's RTL, in the two steps of the placed netlist's
+equivalence-a0: $(A0_DIR)/final.def $(ECO_SYNTH_DIR)/oakham_encap.v
+	$(call run_equivalence,$(BUILD_DIR)/equivalence_a0,$(ECO_SYNTH_DIR)/oakham_encap.v,$(A0_DIR)/final.v,$(ECO_SYNTH_DIR)/stages)
 
 # Ends and paths of the functional ECO, on the base and on A0, at SS and FF
 eco-paths: $(A0_DIR)/final.def
@@ -344,7 +348,7 @@ power-sources: $(FLOW_DIR)/final.def
 
 # Whole sign-off of A0 and of B0 from its ECO rounds, and the project's own checks, outside continuous integration
 # The own checks run even when the sign-off fails, and either failure fails the target.
-OWN_CHECKS := reports reports-bad eco-count eco-count-bad eco-paths eco-picture scan-sim scan-sim-bad four-state-sim four-state-sim-bad touches-bad views views-bad
+OWN_CHECKS := reports reports-bad equivalence-a0 eco-count eco-count-bad eco-paths eco-picture scan-sim scan-sim-bad four-state-sim four-state-sim-bad touches-bad views views-bad
 
 own-checks: $(OWN_CHECKS)
 
