@@ -333,9 +333,10 @@ reports: $(A0_DIR)/final.def
 
 reports-bad: $(foreach case,$(REPORT_BAD_CASES),report-bad-$(case))
 
+# The starting utilization is the base's, which A0 does not hold
 report-bad-%: $(A0_DIR)/final.def
 	@mkdir -p $(REPORT_DIR)/bad
-	$(call run_layout,tests/cases/$*_bad.tcl,$(REPORT_DIR)/bad/$*.log,REPORT_DIR=$(REPORT_DIR)/bad FLOW_DIR=$(A0_DIR))
+	$(call run_layout,tests/cases/$*_bad.tcl,$(REPORT_DIR)/bad/$*.log,REPORT_DIR=$(REPORT_DIR)/bad FLOW_DIR=$(if $(filter utilization,$*),$(FLOW_DIR),$(A0_DIR)))
 
 # Test command of the README, run by continuous integration
 ci:
