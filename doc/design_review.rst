@@ -10,7 +10,9 @@ later, each of which changed the architecture. Rows W1 to W3 come from a
 reading of the first full pass against the requirements, C1 from the
 coverage build, V1 from a review of the restructured option walk by a
 reader who had only the requirements, the specification and the new RTL, and
-P1 to P3 from probes of the admission credit and the option walk.
+P1 to P3 from probes of the admission credit and the option walk, and P4
+and P5 from a review of the change of row P1 by a reader who had only the
+requirements, the specification and the changed RTL.
 
 The last column gives the state of the covering test or run at the runs named
 in the README. When you change a part of the design that one of
@@ -305,21 +307,30 @@ costs margin     the target is met with less room than planned
      - no fault; a SYN with a data offset below 5, chains ending past byte
        159 and resets of s_axil_aresetn were not tried
    * - P1
-     - A packet whose IPv4 total length or IPv6 payload length claims far
-       more than it carries is charged to the egress credit at the claimed
-       length, about one cycle for every 32 claimed bytes. A 64-byte packet
-       that claims 65,535 bytes held admission for about 2,050 cycles in a
-       directed run of the drop_run test's format, and the packets behind it
-       were then admitted and left in 14 cycles.
-     - costs margin
-     - None yet. The charge could be corrected once the packet's last beat
-       is seen. No rate of the specification is missed for packets whose
-       length fields are true.
-     - ``+test=drop_run +replay=tests/cases/length_claim.txt``, which shows
-       the pause in its trace and has no check on it; ``+test=cut_short``,
-       also run behind counters, holds the packets behind claims of 957 to
-       988 bytes cut after their third beat to 18 cycles
-     - open; found by a probe of the credit after row C1
+     - A packet whose IPv4 total length or IPv6 payload length differs from
+       the bytes that its stream carries was charged to the egress credit at
+       the claimed length and never corrected. A 64-byte packet that claims
+       65,535 bytes held admission for about 2,050 cycles, and behind packets
+       that carry more than they claim the packets after them left in 19 to
+       28 cycles with m_axis_tready high (release 1.2, directed runs in the
+       drop_run test's format). A length field is written by whoever sends
+       the inner packet, so one such packet every 2,000 cycles from one
+       source holds the engine for every other tenant.
+     - breaks function
+     - Once the last beat of such a packet is taken, its last egress beat is
+       at most 18 cycles away. The credit is set to 22 cycles in the second
+       cycle after that beat, and first beats behind a stream that ran past
+       its claim are refused until then, by the port's compare of the last
+       beat kept in a new register. Admission resumes in cycle 7 at the
+       latest (Inner length and stream length in the specification). Made
+       as a functional ECO on the routed databases of release 1.2 (release
+       1.3, the plan's section Functional ECO).
+     - the admission check of the bench, which times the first beat behind
+       every mismatched packet in every run; ``+test=length_claims``, also
+       run behind the commands run; ``tests/cases/length_claim.txt`` and
+       the directed cases ``tests/cases/claim_*.txt`` in the drop_run test's
+       format
+     - passes: every one of the twelve runs times the first beats behind mismatches, and the claims phase runs behind the commands run; the check and the phase fail on the RTL of release 1.2 (run a0-eco-1, runs/a0-eco-1.rst); found by a probe of the credit after row C1
    * - P2
      - A source pause before a packet's second beat delays that packet's
        start, and the packets admitted behind it, whose own beats come back
@@ -354,3 +365,36 @@ costs margin     the target is met with less room than planned
      - passes at 18 cycles, and the twelve runs pass (passed); found by the
        walk backlog tests, which
        were written from the specification for a mutant survivor
+   * - P4
+     - Review of the change of row P1 by a reader who had only the
+       requirements, the specification and the changed RTL: the
+       specification's table took the first beat behind a mismatch in cycle
+       6, where the RTL takes it in cycle 7, or in cycle 5 or 6 when header
+       corrections of earlier packets land first (7, 6, 5 and 6 cycles in a
+       directed run). Claims shorter and longer than the stream, beat-edge
+       claims, one-beat, IPv6, malformed and back-to-back mismatches and
+       about 1,100 random runs gave no latency miss of the change.
+     - costs margin
+     - The specification's table was corrected to the RTL, and no bound was
+       lowered, because of row P5.
+     - ``tests/cases/claim_admission_table.txt``; the bench's admission
+       check
+     - passes: the directed case takes its four first beats in cycles 7, 6, 5 and 6 (run a0-eco-1)
+   * - P5
+     - The same review found packets with true lengths leaving in 19 cycles,
+       on release 1.2 and on the change alike, in 7 of 200 random runs of
+       300 packets at full rate. A header correction of an earlier packet
+       that lands after a later packet's charge was started from the
+       pipeline base cuts one cycle into that packet's time. The misses left
+       after that were traced in one run to a first beat let in by the bound
+       on the length of a packet whose charge has not landed.
+     - blocks target
+     - None in this release. In a trial of the RTL, dropping the corrections
+       that land within two cycles of a charge from the base took the misses
+       from 7 to 3 of the 200 runs. Lowering that bound by one cycle as well
+       gave 19 misses, so the second cause is not settled. Both lie inside
+       the credit's synthesized arithmetic, so their fix is an RTL change
+       for the next synthesis rather than an ECO.
+     - ``tests/cases/claim_true_length_late.txt`` (fails, kept as a listed
+       miss)
+     - fails: 19 cycles in the directed case and in 7 of 200 random runs, on release 1.2 and release 1.3 alike; listed in signoff/pending
