@@ -14,8 +14,9 @@ P1 to P3 from probes of the admission credit and the option walk, and P4
 and P5 from a review of the change of row P1 by a reader who had only the
 requirements, the specification and the changed RTL.
 
-The last column gives the state of the covering test or run at the runs named
-in the README. When you change a part of the design that one of
+The last column gives the state of the covering test or run at the runs of
+release 1.3 (a0-eco-1 and b0-5) where they ran it, and otherwise names the
+run that did; the base layout of release 1.3 is that of run a0-w4-8. When you change a part of the design that one of
 these rows covers, run its test again.
 
 ================ ==================================================
@@ -51,7 +52,8 @@ costs margin     the target is met with less room than planned
        500 lookups per 1,000 cycles
      - passed: latency 18 cycles at most in all twelve runs of the bench,
        SYNs behind extension headers in the mss run included, and 500
-       lookups per 1,000 cycles in the workload run (run a0-w4-8)
+       lookups per 1,000 cycles in the workload run (run a0-eco-1); true
+       lengths can still give 19 cycles in rare mixes (row P5)
    * - O2
      - The kit's SRAM models OR a write into the old word and start unknown.
        After a table load the RTL simulation keeps unknown bits, a lowered
@@ -64,7 +66,7 @@ costs margin     the target is met with less room than planned
      - tables/fence run: load, overwrite, delete and CLEAR, then traffic, on
        the RTL and on both netlists
      - passed on the RTL, and on the synthesized and the routed netlist from
-       four start states (run a0-w4-8, and the B0 netlist in run b0-4)
+       four start states (run a0-eco-1, and the B0 netlist in run b0-5)
    * - O3
      - A one-cycle core event on a core edge without a lite edge is not seen
        in lite_clk, so the counters lose events by parity.
@@ -84,7 +86,8 @@ costs margin     the target is met with less room than planned
        netlist
      - counted in the netlist of run a0-w4-8: 14,981 flops, 161 clock gates
        holding 9,728 of them, 2,050 stall loads left on flop enables (row
-       W2, passed)
+       W2, passed); the functional ECO of run a0-eco-1 adds one flop with a
+       stall enable
    * - L1
      - An idle engine deadlocks if the stall follows the registered TREADY
        alone and the slave waits for TVALID before it raises TREADY. No beat
@@ -169,9 +172,9 @@ costs margin     the target is met with less room than planned
        counts the synthesized netlist.
      - trial clock tree: macro clock offset, hold buffers at macro inputs and
        hold slack at the fast corner
-     - macro advance 44.4 to 56.8 ps at SS after routing, hold +5.8 ps at FF,
+     - macro advance 44.9 to 57.6 ps at SS after routing, hold +5.8 ps at FF,
        2 of 2,019 macro inputs behind a hold buffer, both at the ICMP staging
-       RAM (2.7% against 5%) (run a0-w4-8, passed)
+       RAM (2.7% against 5%) (run a0-eco-1, passed)
    * - B4
      - With A0 repaired only to 980 ps, the 5% touch budget (about 2,500
        instances) cannot buy the 37 ps to 943 ps by Vt swaps. The frozen
@@ -182,9 +185,10 @@ costs margin     the target is met with less room than planned
        fixes count as touches.
      - trial synthesis, trial placement and trial clock tree at 943 ps, then
        the touch count of each B0 round
-     - routed A0 at +15.2 ps against 943 ps on the router's extraction (run
-       a0-w4-8); B0 round 1 of 333 Vt swaps (0.42%) to +31.8 ps, and +39.1
-       ps at the B0 sign-off (run b0-4, passed)
+     - routed A0 at -2.2 ps against 943 ps on the router's extraction after
+       the functional ECO (run a0-eco-1, +15.2 ps before it in run a0-w4-8);
+       B0 round 1 of 386 touches (0.49%) to +31.3 ps, and +39.4 ps at the B0
+       sign-off (run b0-5, passed)
    * - R1
      - FENCE could complete while admitted packets still carried an old
        connection index. One case is a packet held by m_axis backpressure
@@ -242,9 +246,9 @@ costs margin     the target is met with less room than planned
        synthesized count with a table by unit.
      - synthesis and whole flow at WAYS = 4; lookup test filling all 1,024
        keys and overwriting a full set
-     - 20 macros, 62,231 cells as the sign-off counts them, routed and
-       signed off (run a0-w4-8); the lookup test passes on the same RTL (run
-       rtl-latency-3)
+     - 20 macros, 62,457 cells as the sign-off counts them on the RTL of
+       release 1.3, routed and signed off (run a0-eco-1); the lookup test
+       passes on that RTL
    * - W2
      - The stall reached 8,847 flops as enable multiplexers with six clock
        gates, where the plan has about 250. The multiplexer stood on every

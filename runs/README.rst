@@ -100,6 +100,10 @@ a0-w4-8, routed, 980 ps           routed       +52.2    0         +4.7   0      
 a0-w4-8, sign-off, 980 ps         sign-off     +65.9    0         +5.8   0           0      25,501
 b0-4, routed, 943 ps              routed       +31.8    0         +4.7               0
 b0-4, sign-off, 943 ps            sign-off     +39.1    0         +5.8               0
+a0-eco-1, routed, 943 ps          ECO, routed  -2.2     -2.2      +4.7   0           0      25,537
+a0-eco-1, sign-off, 980 ps        sign-off     +46.6    0         +5.8   0           0      25,537
+b0-5, routed, 943 ps              routed       +31.3    0         +4.7               0
+b0-5, sign-off, 943 ps            sign-off     +39.4    0         +5.8               0
 ================================= ============ ======== ========= ====== =========== ====== ============
 
 Area is that of the standard cells and macros. Synthesis figures marked est.
@@ -154,4 +158,8 @@ the count of the router's markers after detailed routing. The records:
 - ``a0-w4-8.rst``: runs a0-w4-8 and b0-4, the stack gaps closed to whole
   gcells, which left global routing with no overflow, and the cut-short
   packets of the bench, A0 and B0 of release 1.2, recorded in
-  ``signoff.csv``.
+  ``signoff.csv`` until run a0-eco-1.
+- ``a0-eco-1.rst``: runs a0-eco-1 and b0-5, the functional ECO of review row
+  P1 on the routed database of release 1.2, with the bench's admission check
+  failing on release 1.2's RTL and passing on the change, A0 and B0 of
+  release 1.3, recorded in ``signoff.csv``.
