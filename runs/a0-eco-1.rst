@@ -5,9 +5,20 @@ a0-eco-1
 The A0 of release 1.3: the routed database of run a0-w4-8, rebuilt from the
 frozen RTL, with the functional ECO of review row P1 (``eco/length_claim.tcl``).
 Run b0-5 is B0's timing round on it. Both come from one ``make signoff
-SIGNOFF_FLAGS=--record`` from a clean checkout of the release commit, which
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit 30a002b, which
 rebuilt the base from the RTL to GDS, ran the ECO, signed off A0, ran the B0
-round, signed off B0 and ran the own checks.
+round, signed off B0 and ran the own checks in 3,636 s. Both sign-offs gave
+SIGNOFF PASS. Of the own checks, only the utilization bad case failed, because
+its recipe looked for the base's starting stage in A0's folder:
+
+::
+
+    [ERROR ORD-0007] build/a0/3_scan_swap.odb does not exist.
+    make[1]: *** [Makefile:338: report-bad-utilization] Error 1
+
+The release commit 05a49d9 points that recipe at the base's folder. Run on
+the same build, the bad case then failed its check as it must
+(``starting_utilization (53.05% of the core, limit 49 to 51%)``).
 
 The change
 ==========

@@ -26,10 +26,16 @@ which make takes from `rtl/` by `eco/length_claim.patch`, and
 `eco/length_claim.tcl` adds the change's 392 cells and one scan register to
 its routed database (the plan, section Functional ECO). Its A0 is run
 a0-eco-1 and its B0 is run b0-5. One `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of that commit rebuilt the base from the RTL to GDS,
-ran the ECO, signed off A0, ran the B0 round and the own checks, and gave
-SIGNOFF PASS for A0 and for B0 with every own check passing (RELEASE_SECONDS
-s on 15 cores). Its figures are in `runs/signoff.csv`. RELEASE_RUNS
+from a clean checkout of its parent commit 30a002b, whose design is the same,
+rebuilt the base from the RTL to GDS, ran the ECO, signed off A0, ran the B0
+round and the own checks in 3,636 s on 15 cores. It gave SIGNOFF PASS for A0
+and for B0, and every own check passed but one bad case: the utilization bad
+case looked for the base's starting stage in A0's folder. Commit 05a49d9
+points that recipe at the base, and the bad case then failed its check as it
+must on the same build. Its figures are in `runs/signoff.csv`. A second
+one-call run of 05a49d9 built the same A0 database, byte for byte, and gave
+SIGNOFF PASS for A0. It was stopped in B0's sign-off, when three sign-offs
+side by side ran the machine out of memory. RELEASE_RUNS
 
 Release 1.2 (commit 181cd57, runs a0-w4-8 and b0-4) stays buildable from its
 own commit, and its routed A0 is the base of release 1.3 bit for bit. Releases
@@ -123,7 +129,8 @@ Closed in release 1.3:
   proved equal to this release's RTL and signed off at 980 ps; B0 follows
   by one timing round of 386 touches (0.49%) and is signed off at 943 ps.
 - `make signoff` from a clean checkout in one call, with SIGNOFF PASS for
-  A0 and B0 and every own check passing. RELEASE_CLOSED
+  A0 and B0 and every own check passing but the utilization bad case, whose
+  recipe is fixed in the release commit. RELEASE_CLOSED
 - The congestion map in `runs/` is now the router's own global route of the
   base, with no overflow, in place of the viewer's route.
 - The mss run ends at 119,622 cycles, 40% under its watchdog, since the
