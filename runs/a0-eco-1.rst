@@ -163,6 +163,17 @@ netlist, both EQUIVALENT), and the sign-off's equiv and rtl checks pass. The
 rtl check leaves 79 of 47,432 compare points to random cycles, as before.
 The B0 round is proved equal to the edited A0 register by register.
 
+Release runs
+============
+
+``signoff run --release`` on the databases of this run gave SIGNOFF PASS for
+A0 with 29 checks passed. Its RTL match left 128 of 47,548 compare points to
+random cycles and its DRC deck ran on 105 of the die's 522 windows, as the
+plain run did. B0's release run did not end before this record: the first
+attempt was stopped by the machine running out of memory beside two other
+sign-offs, and the second had passed 16 checks, with none failed, when the
+record was written.
+
 Not checked
 ===========
 

@@ -35,7 +35,16 @@ points that recipe at the base, and the bad case then failed its check as it
 must on the same build. Its figures are in `runs/signoff.csv`. A second
 one-call run of 05a49d9 built the same A0 database, byte for byte, and gave
 SIGNOFF PASS for A0. It was stopped in B0's sign-off, when three sign-offs
-side by side ran the machine out of memory. RELEASE_RUNS
+side by side ran the machine out of memory.
+
+`signoff run --release` on the databases of run a0-eco-1 gave SIGNOFF PASS
+for A0 (29 passed). The same run for B0 was started on the databases of run
+b0-5 and had not ended when this release was recorded: a first attempt ran
+beside two other sign-offs and was stopped when the machine ran out of
+memory, and its second run passed the 16 checks that had ended by then. B0
+is therefore signed off by the one-call run, and not yet under `--release`.
+The release runs read the checkout of commit 05a49d9, which holds no row in
+`signoff/pending`.
 
 Release 1.2 (commit 181cd57, runs a0-w4-8 and b0-4) stays buildable from its
 own commit, and its routed A0 is the base of release 1.3 bit for bit. Releases
@@ -130,7 +139,9 @@ Closed in release 1.3:
   by one timing round of 386 touches (0.49%) and is signed off at 943 ps.
 - `make signoff` from a clean checkout in one call, with SIGNOFF PASS for
   A0 and B0 and every own check passing but the utilization bad case, whose
-  recipe is fixed in the release commit. RELEASE_CLOSED
+  recipe is fixed in the release commit.
+- `signoff run --release`: SIGNOFF PASS for A0; B0's release run had not
+  ended (see Release).
 - The congestion map in `runs/` is now the router's own global route of the
   base, with no overflow, in place of the viewer's route.
 - The mss run ends at 119,622 cycles, 40% under its watchdog, since the
