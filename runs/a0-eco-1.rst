@@ -169,10 +169,9 @@ Release runs
 ``signoff run --release`` on the databases of this run gave SIGNOFF PASS for
 A0 with 29 checks passed. Its RTL match left 128 of 47,548 compare points to
 random cycles and its DRC deck ran on 105 of the die's 522 windows, as the
-plain run did. B0's release run did not end before this record: the first
-attempt was stopped by the machine running out of memory beside two other
-sign-offs, and the second had passed 16 checks, with none failed, when the
-record was written.
+plain run did. For B0 it gave SIGNOFF PASS with 29 checks passed. B0's first
+release run was stopped when the machine ran out of memory beside two other
+sign-offs, and the run that passed was made alone.
 
 Not checked
 ===========

@@ -37,14 +37,11 @@ one-call run of 05a49d9 built the same A0 database, byte for byte, and gave
 SIGNOFF PASS for A0. It was stopped in B0's sign-off, when three sign-offs
 side by side ran the machine out of memory.
 
-`signoff run --release` on the databases of run a0-eco-1 gave SIGNOFF PASS
-for A0 (29 passed). The same run for B0 was started on the databases of run
-b0-5 and had not ended when this release was recorded: a first attempt ran
-beside two other sign-offs and was stopped when the machine ran out of
-memory, and its second run passed the 16 checks that had ended by then. B0
-is therefore signed off by the one-call run, and not yet under `--release`.
-The release runs read the checkout of commit 05a49d9, which holds no row in
-`signoff/pending`.
+`signoff run --release` on the databases of runs a0-eco-1 and b0-5 gave
+SIGNOFF PASS for A0 (29 passed) and for B0 (29 passed). B0's first release
+run had been stopped when three sign-offs side by side ran the machine out of
+memory, and was run again alone. The release runs read the checkout of
+commit 05a49d9, which holds no row in `signoff/pending`.
 
 Release 1.2 (commit 181cd57, runs a0-w4-8 and b0-4) stays buildable from its
 own commit, and its routed A0 is the base of release 1.3 bit for bit. Releases
@@ -140,8 +137,7 @@ Closed in release 1.3:
 - `make signoff` from a clean checkout in one call, with SIGNOFF PASS for
   A0 and B0 and every own check passing but the utilization bad case, whose
   recipe is fixed in the release commit.
-- `signoff run --release`: SIGNOFF PASS for A0; B0's release run had not
-  ended (see Release).
+- `signoff run --release`: SIGNOFF PASS for A0 and for B0.
 - The congestion map in `runs/` is now the router's own global route of the
   base, with no overflow, in place of the viewer's route.
 - The mss run ends at 119,622 cycles, 40% under its watchdog, since the
