@@ -380,6 +380,62 @@ before its second beat (or its last) has arrived, so a pause of the source
 inside those beats adds to its latency. With one lookup every two cycles and 32 bytes a cycle, the block
 carries 530 Mpps and 271 Gb/s at 943 ps.
 
+Egress credit
+-------------
+
+The egress sends packets in their order of admission. A packet is ready at its
+pipeline base, 14 cycles after the handshake of its first beat, and then
+holds the egress for its egress cycles: its output beats when forwarded, its
+readout beats when dropped, and at least two in either case. The egress
+therefore finishes the packets admitted so far at the latest, over every packet
+k, of the ready cycle of k plus the egress cycles of k and of every packet
+behind it. The block keeps that finish time as a count of cycles from now, the
+credit, and takes a first beat only when the credit after the current cycle is
+at most 18. The rule that the credit follows is that it is never below the real
+finish time, and the invariant that follows from it is:
+
+    In every cycle in which s_axis_tready is high while the next beat is a first
+    beat, the egress sends the last beat of every packet admitted before that
+    cycle within 17 cycles, so that a packet admitted in that cycle starts
+    within 18.
+
+Cycles in which m_axis_tready holds the egress (the stall) and cycles that the
+credit does not count, below, are left out of both counts. The events that move
+the credit are these.
+
+=================================== =============================================================
+Event                               Credit
+=================================== =============================================================
+counted cycle                       falls by one, never below zero
+stall                               held, like every other stage
+slip: the readout waits for a late  held, because the finish time moves out with the wait
+option walk, or the source pauses
+charge lands, two cycles after the  raised to the larger of itself and the base (11 cycles, 12 when
+first-beat handshake                the source paused in that cycle), plus the charge: the beats of
+                                    the inner length behind a 36-byte header, (inner length + 67)
+                                    / 32 rounded down
+charge not yet landed               the packet admitted two cycles before must fit in what is left
+                                    of the limit, so its own length is held to a threshold when the
+                                    next first beat is offered
+header correction lands, four       lowered by the difference between the charged and the real
+cycles after the charge             egress cycles (0 to 2) of the oldest packet whose correction has
+                                    not landed, but never below the later credit
+length mismatch                     set to 22 in the second cycle after the last beat (see below)
+FENCE, table writes                 none, since management accesses never stop the egress
+=================================== =============================================================
+
+A dropped packet is charged and corrected like a forwarded one, and a run of
+drops holds the egress for its readout beats. A correction can only shorten the
+packets that go through the corrected one. A packet behind it that was charged
+from its own base, or less than the correction above it, finishes no earlier
+than that base allows. The block therefore keeps a second count, the later
+credit: the finish time of the packets behind the oldest uncorrected one, as if
+the packets ahead of them had left. It counts down with the credit and takes
+the same charges. A correction lowers the credit to no less than the later
+credit. When only one uncorrected packet is left, the later credit is cleared.
+With more than one, it is kept as it stood, which can only leave the credit too
+high.
+
 Inner length and stream length
 ------------------------------
 

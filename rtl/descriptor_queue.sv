@@ -143,38 +143,63 @@ module descriptor_queue #(
   assign correction = beats_charged > beats_real ? beats_charged - beats_real : 2'd0;
 
   // Track the egress finish time
-  // credit counts cycles from now until the egress has sent every beat
-  // charged so far, so a first beat admitted now starts within
-  // max(LATENCY, credit) cycles. A cycle in which an idle readout waits for
-  // a late option walk moves that finish time out, so it is not counted down.
+  // credit counts cycles from now until the egress has sent every beat charged so
+  // far, each packet starting no earlier than its pipeline base, so a first beat
+  // admitted now starts within max(LATENCY, credit) cycles. A cycle in which an idle
+  // readout waits for a late option walk moves that finish time out, so it is not
+  // counted down.
+  //
+  // A header correction shortens only the oldest packet whose correction has not
+  // landed, and it cannot move a packet behind it ahead of that packet's own base.
+  // later_credit is the finish time of the packets behind that oldest one, as if
+  // everything ahead of them had already left, and the credit is never corrected
+  // below it. With more than one packet behind, later_credit is kept as it stands
+  // after a correction, which can only leave the credit too high.
   logic [12:0] credit;
+  logic [12:0] later_credit;
+  logic [2:0]  uncorrected;
   logic [3:0]  in_flight;
   logic [3:0]  in_flight_next;
   logic [3:0]  in_flight_up;
   logic [3:0]  in_flight_down;
   logic [1:0]  credit_correction;
   logic        credit_step;
-  logic        credit_above_base;
+  logic        later_step;
   logic [12:0] credit_less;
+  logic [12:0] later_less;
+  logic [12:0] credit_cut;
+  logic [12:0] credit_corrected;
+  logic [12:0] later_corrected;
+  logic [2:0]  uncorrected_left;
   logic [12:0] credit_base;
-  logic [12:0] credit_charged;
-  logic [12:0] credit_floor;
+  logic [12:0] credit_start;
+  logic [12:0] later_start;
   logic [12:0] credit_next;
+  logic [12:0] later_next;
+  logic [2:0]  uncorrected_next;
 
   assign credit_correction = select_valid ? correction : 2'd0;
   assign credit_step = credit != 13'd0 && !slip;
-  assign credit_above_base = credit > 13'(LATENCY - 3) + 13'(credit_step);
-
-  // The larger of the two sums follows from the credit alone. A source pause in the
-  // cycle that the charge lands falls before the packet's own start, so it is added to
-  // the base.
-  assign credit_base = pause ? 13'(LATENCY - 2) : 13'(LATENCY - 3);
-  assign credit_charged = credit_above_base
-                        ? credit + {1'b0, charge} - 13'(credit_step) - {11'd0, credit_correction}
-                        : credit_base + {1'b0, charge} - {11'd0, credit_correction};
+  assign later_step = later_credit != 13'd0 && !slip;
   assign credit_less = credit - 13'(credit_step);
-  assign credit_floor = credit_less > {11'd0, credit_correction} ? credit_less - {11'd0, credit_correction} : 13'd0;
-  assign credit_next = charge_valid ? credit_charged : credit_floor;
+  assign later_less = later_credit - 13'(later_step);
+
+  // Apply the correction of the oldest packet
+  assign credit_cut = credit_less > {11'd0, credit_correction} ? credit_less - {11'd0, credit_correction} : 13'd0;
+  assign credit_corrected = credit_cut > later_less ? credit_cut : later_less;
+  assign uncorrected_left = uncorrected - 3'(select_valid);
+  assign later_corrected = select_valid && uncorrected_left < 3'd2 ? 13'd0 : later_less;
+
+  // Add a charge that lands now
+  // A source pause in the cycle that the charge lands falls before the packet's own
+  // start, so it is added to the base.
+  assign credit_base = pause ? 13'(LATENCY - 2) : 13'(LATENCY - 3);
+  assign credit_start = credit_corrected > credit_base ? credit_corrected : credit_base;
+  assign later_start = later_corrected > credit_base ? later_corrected : credit_base;
+  assign credit_next = charge_valid ? credit_start + {1'b0, charge} : credit_corrected;
+  assign later_next = !charge_valid ? later_corrected
+                    : uncorrected_left == 3'd0 ? 13'd0 : later_start + {1'b0, charge};
+  assign uncorrected_next = uncorrected_left + 3'(charge_valid);
 
   // Bound the credit behind a packet whose stream differs from its inner length
   // The charge of such a packet is wrong either way, but its last egress beat is at most
@@ -191,30 +216,44 @@ module descriptor_queue #(
   always_ff @(posedge clk) begin
     if (reset) begin
       credit <= '0;
+      later_credit <= '0;
+      uncorrected <= '0;
       in_flight <= '0;
     end else if (!stall) begin
       credit <= length_mismatch ? 13'(CLAIM_BOUND) : credit_next;
+      later_credit <= length_mismatch ? 13'd0 : later_next;
+      uncorrected <= uncorrected_next;
       in_flight <= in_flight_next;
     end
   end
 
   // Decide admission from the short form of the credit
+  // A credit, later credit or charge of 32 or more leaves no admission, so the sums
+  // are formed on the low bits alone.
   logic       credit_high;
   logic [4:0] credit_low;
   logic [4:0] base_low;
   logic [6:0] charged_low;
   logic       charge_high;
-  logic       allow_charged;
-  logic       allow_plain;
+  logic       allow_high;
+  logic [4:0] cut_low;
+  logic [4:0] later_low;
+  logic [4:0] corrected_low;
+  logic [4:0] start_low;
+  logic [6:0] next_low;
 
   assign credit_high = credit[12:5] != 8'd0;
   assign credit_low = credit[4:0] - 5'(credit_step);
   assign base_low = credit_low > 5'(LATENCY - 3) ? credit_low : credit_base[4:0];
   assign charge_high = charge[11:5] != 7'd0;
   assign charged_low = {2'b00, base_low} + {2'b00, charge[4:0]};
-  assign allow_charged = !credit_high && !charge_high && charged_low <= 7'(LIMIT) + {5'd0, credit_correction};
-  assign allow_plain = credit <= 13'(LIMIT) + 13'(credit_step) + {11'd0, credit_correction};
-  assign first_allow = (charge_valid ? allow_charged : allow_plain) && in_flight_next < 4'(DEPTH);
+  assign allow_high = credit_high || later_credit[12:5] != 8'd0 || (charge_valid && charge_high);
+  assign cut_low = credit_low > {3'd0, credit_correction} ? credit_low - {3'd0, credit_correction} : 5'd0;
+  assign later_low = later_credit[4:0] - 5'(later_step);
+  assign corrected_low = cut_low > later_low ? cut_low : later_low;
+  assign start_low = corrected_low > credit_base[4:0] ? corrected_low : credit_base[4:0];
+  assign next_low = charge_valid ? {2'b00, start_low} + {2'b00, charge[4:0]} : {2'b00, corrected_low};
+  assign first_allow = !allow_high && next_low <= 7'(LIMIT) && in_flight_next < 4'(DEPTH);
 
   // Bound the packet two cycles behind
   // The next first beat may come before this packet's charge reaches the
