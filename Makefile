@@ -24,6 +24,7 @@ SCAN_CHAINS ?= $(A0_DIR)/scan_chains.txt
 
 include tools/tools.mk
 include tools/netlist_sim.mk
+include tools/bench.mk
 .DEFAULT_GOAL := synth
 
 # Pictures from a DEF in OpenROAD's viewer: $(1) DEF, $(2) script
@@ -35,7 +36,7 @@ define run_pictures
 endef
 
 
-.PHONY: synth floorplan place pictures clock-tree route route-picture congestion-picture equivalence early check-floorplan check-floorplan-bad check-floorplan-on ci-flow ci power-sources reports reports-bad own-checks signoff clean-flow force
+.PHONY: synth floorplan place pictures clock-tree route route-picture congestion-picture equivalence early check-floorplan check-floorplan-bad check-floorplan-on ci-flow ci power-sources reports reports-bad own-checks signoff clean-flow force stress
 
 # Stage inputs by content
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is redone
@@ -337,6 +338,20 @@ reports-bad: $(foreach case,$(REPORT_BAD_CASES),report-bad-$(case))
 report-bad-%: $(A0_DIR)/final.def
 	@mkdir -p $(REPORT_DIR)/bad
 	$(call run_layout,tests/cases/$*_bad.tcl,$(REPORT_DIR)/bad/$*.log,REPORT_DIR=$(REPORT_DIR)/bad FLOW_DIR=$(if $(filter utilization,$*),$(FLOW_DIR),$(A0_DIR)))
+
+# Stress runs of the testbench at full rate on the RTL of rtl/, STRESS_JOBS at a time
+STRESS_DIR ?= $(BUILD_DIR)/stress
+STRESS_RUNS ?= 2000
+STRESS_PACKETS ?= 300
+STRESS_JOBS ?= 5
+STRESS_SEED ?= 1
+
+$(STRESS_DIR)/bench/Voakham_encap_tb: design.json $(RTL_FILES) $(wildcard model/*.sv tb/*.sv models/*.v)
+	$(call build_bench,$(STRESS_DIR)/bench)
+
+stress: $(STRESS_DIR)/bench/Voakham_encap_tb
+	tclsh tests/stress.tcl --bench $< --runs $(STRESS_RUNS) --packets $(STRESS_PACKETS) --jobs $(STRESS_JOBS) \
+		--seed $(STRESS_SEED) --out $(STRESS_DIR) --label "on $(abspath rtl)"
 
 # Test command of the README, run by continuous integration
 ci:

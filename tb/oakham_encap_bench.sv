@@ -206,6 +206,8 @@ package oakham_encap_bench_pkg;
     // A packet that was exempt only for its own source pause passes the limit on.
     packet.timed = (admitted.size() == 0 || admitted[admitted.size() - 1].timed || admitted[admitted.size() - 1].paused) &&
                    result.increments[HLEN_MISMATCH] == 0;
+    packet.behind_mismatch = result.increments[HLEN_MISMATCH] != 0 ||
+                             (admitted.size() > 0 && admitted[admitted.size() - 1].behind_mismatch);
     admitted.push_back(packet);
     if (tracing(trace_packets))
       note($sformatf("packet %0d in: %0d bytes, %0d beats, %s, %s%s", packet.id, packet.data.size(),
@@ -251,6 +253,111 @@ package oakham_encap_bench_pkg;
     if (late_packets <= late_notes)
       note($sformatf("LATE packet %0d (%0d bytes, %s) took %0d cycles to its first beat, limit %0d", packet.id,
                      packet.data.size(), packet.expected.describe(), latency, LATENCY_LIMIT));
+  endfunction
+
+  // Admission offers
+  // In a cycle with s_axis_tready high and a first beat next on s_axis, valid or not, every
+  // forwarded packet admitted before must send its last beat within 17 cycles, so that a
+  // packet admitted then could start within the limit. A window with m_axis_tready low is
+  // not judged, and the readout of a dropped packet does not show at the ports.
+  localparam int OFFER_LIMIT = LATENCY_LIMIT - 1;
+
+  class offer_window;
+    longint cycle;
+    int offered;
+    int newest;
+    longint stall_base;
+    bit stalled;
+    bit failed;
+    int last_packet;
+    longint last_beat;
+  endclass
+
+  offer_window offer_windows[$];
+  longint egress_stall_cycles = 0;
+  int offers_checked = 0;
+  int offers_stalled = 0;
+  int offers_empty = 0;
+  int offers_mismatch = 0;
+  int offers_failed = 0;
+  string offer_first_failure = "";
+  int offer_notes = 8;
+
+  // Call once a cycle from the source, before a first beat taken in this cycle is admitted
+  function automatic void watch_offer(bit ready, bit egress_ready, sent_packet current, int beat);
+    offer_window window;
+    if (!egress_ready)
+      egress_stall_cycles++;
+    if (!ready || (current != null && beat > 0))
+      return;
+
+    // Settle an offer with nothing ahead at once
+    if (admitted.size() == 0) begin
+      offers_empty++;
+      return;
+    end
+    if (admitted[admitted.size() - 1].behind_mismatch) begin
+      offers_mismatch++;
+      return;
+    end
+    window = new();
+    window.cycle = cycle;
+    window.offered = (current == null) ? -1 : current.id;
+    window.newest = admitted[admitted.size() - 1].id;
+    window.stall_base = egress_stall_cycles;
+    window.stalled = !egress_ready;
+    window.failed = 0;
+    window.last_packet = -1;
+    window.last_beat = -1;
+    offer_windows.push_back(window);
+  endfunction
+
+  function automatic string offer_text(offer_window window);
+    return $sformatf("admission offer in cycle %0d (%0s): packet %0d, admitted before it, %s %0d, %0d cycles %s %0d",
+                     window.cycle, window.offered < 0 ? "no packet offered" : $sformatf("packet %0d offered", window.offered),
+                     window.last_packet, "sent its last beat in cycle", window.last_beat, window.last_beat - window.cycle,
+                     "after the offer, limit", OFFER_LIMIT);
+  endfunction
+
+  // Time the last beat of a forwarded packet against every open offer behind it
+  function automatic void offer_frame(sent_packet packet, longint last_beat);
+    foreach (offer_windows[w]) begin
+      offer_window window;
+      window = offer_windows[w];
+      if (window.newest < packet.id || window.failed)
+        continue;
+      window.last_packet = packet.id;
+      window.last_beat = last_beat;
+      window.stalled = window.stalled || egress_stall_cycles != window.stall_base;
+      if (!window.stalled && last_beat - window.cycle > OFFER_LIMIT) begin
+        window.failed = 1;
+        offers_failed++;
+        if (offer_first_failure == "")
+          offer_first_failure = offer_text(window);
+        if (offers_failed <= offer_notes)
+          note({"LATE ", offer_text(window)});
+      end
+    end
+  endfunction
+
+  // Close the offers whose packets ahead have all left or been dropped
+  function automatic void close_offers(int packet_id);
+    offer_window window;
+    while (offer_windows.size() > 0 && offer_windows[0].newest <= packet_id) begin
+      window = offer_windows.pop_front();
+      if (window.failed)
+        offers_checked++;
+      else if (window.last_packet < 0)
+        offers_empty++;
+      else if (window.stalled)
+        offers_stalled++;
+      else
+        offers_checked++;
+    end
+  endfunction
+
+  function automatic void end_offer_watch();
+    offer_windows.delete();
   endfunction
 
   // Admission behind a packet whose stream differs from its inner length. Cycle 0 is the
@@ -525,6 +632,8 @@ package oakham_encap_bench_pkg;
           note($sformatf("packet %0d out: first valid at %0d, %0d cycles, %0d beats to %0d", packet.id, first_valid,
                          first_valid - packet.admitted_cycle, users.size(), last_beat));
         check_latency(packet, first_valid);
+        offer_frame(packet, last_beat);
+        close_offers(packet.id);
         if (latency_on && first_valid - packet.admitted_cycle > latency_max)
           latency_max = int'(first_valid - packet.admitted_cycle);
         if (phase_beats[packet.phase] == 0)
@@ -553,6 +662,7 @@ package oakham_encap_bench_pkg;
     if (tracing(trace_packets))
       note($sformatf("packet %0d dropped: %s", packet.id, result.describe()));
     packet.done = 1;
+    close_offers(packet.id);
     count_outcome(result);
     phase_drops[packet.phase]++;
   endfunction
@@ -798,6 +908,12 @@ package oakham_encap_bench_pkg;
       length += 8 * (chain[h] % 16);
     return length;
   endfunction
+
+  // max_payload of the oversize paths of a replay file
+  localparam int REPLAY_SMALL_PAYLOAD = 256;
+
+  // Random packets of the true-length mixes behind the random test
+  localparam int TRUE_LENGTH_MIXES = 3000;
 
   // Test sequences, kept in a class so that each is compiled once
   class oakham_encap_tests;
@@ -1064,12 +1180,21 @@ package oakham_encap_bench_pkg;
     // Wait until every packet has left or been dropped, then settle the drops
     static task drain(string label);
       longint start;
+      longint quiet_from;
       sent_packet packet;
       wait_source_empty();
       wait_cycles(4);
       fence();
+
+      // Count the ICMP silence from the end of the fence as well. FENCE ends once the last
+      // drop's reply is handed to the builder, which may take 20 cycles more to write it
+      // (oakham_encap interface, sections Commands and ICMP replies), so a reply can start
+      // after the fence.
       start = cycle;
-      while (cycle - icmp_last_valid < 64 && icmp_mode != READY_LOW) begin
+      forever begin
+        quiet_from = (icmp_last_valid > start) ? icmp_last_valid : start;
+        if (icmp_mode == READY_LOW || cycle - quiet_from >= 64)
+          break;
         @(posedge core_clock);
         if (cycle - start > 20000)
           fail("icmp_axis did not drain");
@@ -1610,6 +1735,101 @@ package oakham_encap_bench_pkg;
       egress_mode = READY_RANDOM;
       drain("random traffic");
       check_counters("random traffic");
+    endtask
+
+    // Full-rate mixes of packets whose streams match their inner length
+    // Misses of 32 and 64 bytes, short packets behind 36-byte headers and SYNs come back to
+    // back with m_axis_tready high. A header correction that lands late there must not take
+    // the egress credit below the real finish, or a packet behind leaves late.
+    static task test_true_length_mixes(int count);
+      int header_lengths[7] = '{10, 12, 20, 27, 30, 31, 36};
+      int sizes[16] = '{20, 31, 32, 33, 40, 48, 54, 60, 63, 64, 65, 70, 96, 97, 128, 160};
+      tunnel paths[2][$];
+      tunnel misses[2];
+      tunnel entry;
+      sent_packet packet;
+      bytes_t options;
+      bit is_v6;
+      int lowest;
+      int length;
+      int framing;
+      int payload;
+
+      // Load a path per header length in both families, and two addresses that miss
+      clear_ways();
+      foreach (header_lengths[k]) begin
+        add_header_path(header_lengths[k], 100 + k);
+        add_fixed_tunnel(0, {96'h0, ipv4_address(8'd10, 8'd0, 8'(header_lengths[k]), 8'd1)}, 16'h14bc, 100 + k,
+                         entry);
+        paths[0].push_back(entry);
+        add_fixed_tunnel(1, ipv6_address(16'h2001, 16'h0db8, 16'h0000, 16'(header_lengths[k])), 16'h14bc, 100 + k,
+                         entry);
+        paths[1].push_back(entry);
+      end
+      foreach (misses[f]) begin
+        misses[f] = new();
+        misses[f].is_v6 = f;
+        misses[f].vrf = 16'h14bc;
+        misses[f].address = f ? ipv6_address(16'h2001, 16'h0db8, 16'h9999, 16'h9999)
+                              : {96'h0, ipv4_address(8'd10, 8'd99, 8'd0, 8'd1)};
+      end
+      egress_mode = READY_ALWAYS;
+      icmp_mode = READY_ALWAYS;
+      source_pause_percent = 0;
+      note($sformatf("true-length mixes: %0d paths loaded", 2 * paths[0].size()));
+
+      // Send three misses and four packets on the 36-byte path, the fourth behind a SYN,
+      // from each phase of the lookup slots
+      for (int offset = 0; offset < 4; offset++) begin
+        wait_frames_out();
+        packet = tunnel_packet(misses[1], 64, KIND_UDP, 7);
+        packet.gap.push_back(offset + 2);
+        send(packet);
+        send(tunnel_packet(misses[0], 64, KIND_UDP, 7));
+        send(tunnel_packet(misses[0], 32, KIND_UDP, 7));
+        send(tunnel_packet(paths[0][6], 64, KIND_UDP, 7));
+        send(tunnel_packet(paths[0][6], 160, KIND_UDP, 7));
+        packet = syn_packet(paths[0][6], {repeat_byte(8'h01, 22), mss_option(16'd1460), repeat_byte(8'h01, 2)}, TCP_SYN,
+                            0, 29);
+        packet.phase = 7;
+        send(packet);
+        send(tunnel_packet(paths[1][6], 97, KIND_UDP, 7));
+      end
+      wait_source_empty();
+      wait_frames_out();
+      note($sformatf("true-length mixes: recorded case sent 4 times, worst latency so far %0d, %0d offers late",
+                     timed_worst, offers_failed));
+
+      // Send random mixes back to back
+      for (int i = 0; i < count; i++) begin
+        is_v6 = chance(35);
+        lowest = is_v6 ? 40 : 20;
+        length = chance(80) ? sizes[random_range(0, 15)] : random_range(98, 600);
+        if (length < lowest)
+          length = lowest;
+        if (chance(30))
+          entry = misses[is_v6];
+        else if (chance(60))
+          entry = paths[is_v6][6];
+        else
+          entry = paths[is_v6][random_range(0, 6)];
+        if (length >= lowest + 60 && chance(25)) begin
+          options = tcp_options({repeat_byte(8'h01, random_range(0, 30)), mss_option(16'(random_range(500, 9000)))});
+          framing = (!is_v6 && chance(30)) ? random_range(1, 10) : 0;
+          payload = length - lowest - 4 * framing - 20 - options.size();
+          packet = syn_packet(entry, options, chance(50) ? TCP_SYN : TCP_SYN_ACK, framing, payload > 0 ? payload : 0);
+          packet.phase = 7;
+        end else
+          packet = tunnel_packet(entry, length, KIND_UDP, 7);
+        send(packet);
+        if (i % 500 == 499) begin
+          wait_source_empty();
+          note($sformatf("true-length mixes: %0d packets sent, worst latency so far %0d, %0d offers late", i + 1,
+                         timed_worst, offers_failed));
+        end
+      end
+      drain("true-length mixes");
+      check_counters("true-length mixes");
     endtask
 
     static task test_icmp();
@@ -2422,17 +2642,19 @@ package oakham_encap_bench_pkg;
     endtask
 
     // Context whose header has the given length, on a connection of its own
-    static task add_header_path(int header_length, int slot);
+    static task add_header_path(int header_length, int slot, int max_payload = 9000);
       int dcid_length;
       int qsid;
       dcid_length = (header_length <= 30) ? header_length - 10 : header_length - 16;
       qsid = (header_length <= 30) ? 5 : 70000;
-      add_connection(slot, dcid_length, 9000, 1360);
+      add_connection(slot, dcid_length, max_payload, 1360);
       add_context(slot, qsid, qsid + 1, slot);
     endtask
 
     // Packets recorded at s_axis, a line each: the idle cycles in front of the packet, its
-    // length, its VRF, its header length when it is forwarded (0 when it is not) and its bytes
+    // length, its VRF, its header length when it is forwarded (0 when it is not) and its bytes.
+    // A header length of -N puts the packet's key on a path with an N-byte header and a
+    // max_payload of REPLAY_SMALL_PAYLOAD, on which the packet must be oversized.
     static task replay_file(string path, output int count);
       int file;
       string line;
@@ -2482,12 +2704,17 @@ package oakham_encap_bench_pkg;
           placed[{address, packet.vrf}] = 1;
           if (!path_of_length.exists(headers[p])) begin
             path_of_length[headers[p]] = 100 + path_of_length.num();
-            add_header_path(headers[p], path_of_length[headers[p]]);
+            if (headers[p] > 0)
+              add_header_path(headers[p], path_of_length[headers[p]]);
+            else
+              add_header_path(-headers[p], path_of_length[headers[p]], REPLAY_SMALL_PAYLOAD);
           end
           add_fixed_tunnel(is_v6, address, packet.vrf, path_of_length[headers[p]], entry);
         end
-        if (model.process(packet.data, packet.vrf).header_length != headers[p])
+        if (headers[p] > 0 && model.process(packet.data, packet.vrf).header_length != headers[p])
           fail($sformatf("bench: recorded packet %0d is not forwarded with a %0d-byte header", p, headers[p]));
+        if (headers[p] < 0 && model.process(packet.data, packet.vrf).verdict != DROP_OVERSIZE)
+          fail($sformatf("bench: recorded packet %0d is not oversized on a %0d-byte header", p, -headers[p]));
       end
       note($sformatf("%0d recorded packets read, %0d keys on %0d header lengths", recorded.size(), placed.num(),
                      path_of_length.num()));
@@ -2502,6 +2729,7 @@ package oakham_encap_bench_pkg;
     static task test_drop_run();
       string path;
       int count;
+      longint span;
       sent_packet last;
       path = "tests/cases/drop_run_latency.txt";
       void'($value$plusargs("replay=%s", path));
@@ -2514,6 +2742,14 @@ package oakham_encap_bench_pkg;
       note($sformatf("last recorded packet: admitted at %0d, first beat valid at %0d, %0d cycles", last.admitted_cycle,
                      last.first_valid_cycle, last.first_valid_cycle - last.admitted_cycle));
       check_counters("recorded packets");
+
+      // Egress rate from the first admission to the last beat
+      if (phase_beats[0] > 0) begin
+        span = phase_last_beat[0] - phase_first_admit[0] + 1;
+        $display("egress rate: %0d beats and %0d packets from cycle %0d to %0d, %0.1f beats and %0.1f %s",
+                 phase_beats[0], frames_seen, phase_first_admit[0], phase_last_beat[0], 1000.0 * phase_beats[0] / span,
+                 1000.0 * frames_seen / span, "packets per 1,000 cycles");
+      end
     endtask
 
     // TCP options for one layout of a framing train, with fits low when they exceed room.

@@ -373,6 +373,7 @@ package oakham_encap_packets_pkg;
     bit done;
     bit timed;
     bit paused;
+    bit behind_mismatch;
 
     function new(bytes_t data, bit [15:0] vrf, int phase = 0);
       this.data = data;
@@ -381,6 +382,7 @@ package oakham_encap_packets_pkg;
       done = 0;
       timed = 0;
       paused = 0;
+      behind_mismatch = 0;
       admitted_cycle = -1;
       completed_cycle = -1;
       last_beat_cycle = -1;

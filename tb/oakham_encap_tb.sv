@@ -215,10 +215,13 @@ module oakham_encap_tb;
       source_current = null;
       s_axis_tvalid <= 1'b0;
       end_admission_watch();
+      end_offer_watch();
     end else begin
-      if (checking)
+      if (checking) begin
         watch_admission(s_axis_tvalid === 1'b1, s_axis_tready === 1'b1, m_axis_tready === 1'b1, source_current,
                         source_beat);
+        watch_offer(s_axis_tready === 1'b1, m_axis_tready === 1'b1, source_current, source_beat);
+      end
       if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
         if (source_beat == 0)
           admit(source_current);
@@ -481,11 +484,16 @@ module oakham_encap_tb;
       egress_mode = READY_AFTER_VALID;
     oakham_encap_tests::start_bench();
     // Run the clamp layout and paused SYN phases behind mss, the walk slots, backlogs and framing trains
-    // behind tables, the cut-short packets behind counters and the length claims behind commands, since
-    // sign-off takes at most twelve runs. The framing trains left mss within 6% of the watchdog.
+    // behind tables, the cut-short packets behind counters, the length claims behind commands and the
+    // true-length mixes behind random, since sign-off takes at most twelve runs. The framing trains left
+    // mss within 6% of the watchdog.
     case (test_name)
       "workload": oakham_encap_tests::test_workload();
-      "random": oakham_encap_tests::test_random();
+      "random": begin
+        oakham_encap_tests::test_random();
+        oakham_encap_tests::test_true_length_mixes(TRUE_LENGTH_MIXES);
+      end
+      "true_length_mixes": oakham_encap_tests::test_true_length_mixes(TRUE_LENGTH_MIXES);
       "icmp": oakham_encap_tests::test_icmp();
       "mss": begin
         oakham_encap_tests::test_mss();
@@ -532,6 +540,13 @@ module oakham_encap_tb;
     for (int since = 1; since <= CLAIM_TAKEN_CYCLE; since++)
       $display("  taken in cycle %0d: %0d behind a stream over its inner length, %0d behind one under it", since,
                claim_taken_over[since], claim_taken_under[since]);
+    $display("%0d packets over the latency limit of %0d cycles", late_packets, LATENCY_LIMIT);
+    $display("%0d admission offers checked, %0d failed, %0d not judged for a stall on m_axis, %0d %s, %0d %s",
+             offers_checked, offers_failed, offers_stalled, offers_empty, "with no forwarded packet ahead",
+             offers_mismatch, "behind an hlen mismatch");
+    if (offers_failed > 0)
+      fail($sformatf("%0d admission offers not followed within %0d cycles, first %s", offers_failed, OFFER_LIMIT,
+                     offer_first_failure));
     if (late_packets > 0)
       fail($sformatf("%0d packets over the latency limit of %0d cycles, worst %0d, first packet %0d", late_packets,
                      LATENCY_LIMIT, timed_worst, first_late));
