@@ -16,8 +16,10 @@ EARLY_DEF ?= $(FLOW_DIR)/5_detail_place.def
 ROUTE_THREADS ?= 8
 
 # Databases of this release
-# A0 is the routed database of the frozen RTL with the functional ECO of eco/, and B0
-# follows from A0 by the timing rounds of eco/.
+# A0 is the routed database of the frozen RTL with the two functional ECOs of eco/, the
+# length claim of release 1.3 and then the egress credit of release 1.4. B0 follows from
+# A0 by the timing rounds of eco/.
+A0_CLAIM_DIR ?= $(BUILD_DIR)/a0_claim
 A0_DIR ?= $(BUILD_DIR)/a0
 SIM_NETLIST ?= $(A0_DIR)/final.v
 SCAN_CHAINS ?= $(A0_DIR)/scan_chains.txt
@@ -49,8 +51,9 @@ endef
 
 # Frozen RTL
 # rtl/ holds the RTL of this release. The base database is built from the RTL frozen
-# for release 1.2, which is rtl/ with the functional ECO's patch taken out again.
-ECO_PATCH := eco/length_claim.patch
+# for release 1.2, which is rtl/ with the functional ECOs' patches taken out again,
+# the newest first.
+ECO_PATCHES := eco/egress_credit.patch eco/length_claim.patch
 FROZEN_DIR := $(BUILD_DIR)/frozen
 FROZEN_RTL_FILES := $(addprefix $(FROZEN_DIR)/,$(RTL_FILES))
 
@@ -59,12 +62,14 @@ FROZEN_RTL_FILES := $(addprefix $(FROZEN_DIR)/,$(RTL_FILES))
 RTL_SOURCES := $(RTL_FILES)
 
 $(FROZEN_DIR)/inputs.sha: force
-	$(call write_stamp,$@,$(RTL_SOURCES) $(ECO_PATCH),)
+	$(call write_stamp,$@,$(RTL_SOURCES) $(ECO_PATCHES),)
 
 $(FROZEN_DIR)/rtl.done: $(FROZEN_DIR)/inputs.sha
 	@rm -rf $(FROZEN_DIR)/rtl && mkdir -p $(FROZEN_DIR) && cp -r rtl $(FROZEN_DIR)/rtl
-	@patch --quiet -R -p1 -d $(FROZEN_DIR) < $(ECO_PATCH) || { echo "frozen: $(ECO_PATCH) does not take out of rtl/"; exit 1; }
-	@echo "frozen: rtl/ less $(ECO_PATCH) in $(FROZEN_DIR)/rtl"
+	@for patch in $(ECO_PATCHES); do \
+		patch --quiet -R -p1 -d $(FROZEN_DIR) < $$patch || { echo "frozen: $$patch does not take out of rtl/"; exit 1; }; \
+	done
+	@echo "frozen: rtl/ less $(ECO_PATCHES) in $(FROZEN_DIR)/rtl"
 	@touch $@
 
 # Synthesis of the frozen RTL
@@ -195,17 +200,28 @@ route: $(FLOW_DIR)/final.gds route-picture congestion-picture
 # It adds and reconnects the cells of the change in place, routes the changed nets and
 # writes the scan chains with the new register in them.
 ECO_COMMON := eco/common.tcl eco/settings.tcl constraints/oakham_encap_scan_shift.sdc $(FLOW_COMMON)
-A0_ECO := eco/length_claim.tcl eco/length_claim_cells.tcl
+CLAIM_ECO := eco/length_claim.tcl eco/length_claim_cells.tcl
+A0_ECO := eco/egress_credit.tcl eco/cone_cells.tcl eco/length_claim_cells.tcl
 
 .PHONY: a0 eco-picture eco-paths equivalence-a0
 
 a0: $(A0_DIR)/final.gds
 
-$(A0_DIR)/inputs.sha: force $(FLOW_DIR)/final.def
-	$(call write_stamp,$@,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FLOW_DIR)/scan_chains.txt $(A0_ECO) $(ECO_COMMON),)
+# Release 1.3's A0, the length claim on the routed base
+$(A0_CLAIM_DIR)/inputs.sha: force $(FLOW_DIR)/final.def
+	$(call write_stamp,$@,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FLOW_DIR)/scan_chains.txt $(CLAIM_ECO) $(ECO_COMMON),)
+
+$(A0_CLAIM_DIR)/final.odb: $(A0_CLAIM_DIR)/inputs.sha
+	$(call run_layout,eco/length_claim.tcl,$(A0_CLAIM_DIR)/eco.log,ECO_FROM=$(FLOW_DIR) ECO_DIR=$(A0_CLAIM_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(A0_CLAIM_DIR)/final.def $(A0_CLAIM_DIR)/final.spef $(A0_CLAIM_DIR)/scan_chains.txt: $(A0_CLAIM_DIR)/final.odb
+
+# This release's A0, the egress credit's cone replaced on release 1.3's A0
+$(A0_DIR)/inputs.sha: force $(A0_CLAIM_DIR)/final.def $(ECO_SYNTH_DIR)/oakham_encap.v
+	$(call write_stamp,$@,$(A0_CLAIM_DIR)/final.odb $(A0_CLAIM_DIR)/final.spef $(A0_CLAIM_DIR)/scan_chains.txt $(ECO_SYNTH_DIR)/oakham_encap.v $(A0_ECO) $(ECO_COMMON),)
 
 $(A0_DIR)/final.odb: $(A0_DIR)/inputs.sha
-	$(call run_layout,eco/length_claim.tcl,$(A0_DIR)/eco.log,ECO_FROM=$(FLOW_DIR) ECO_DIR=$(A0_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call run_layout,eco/egress_credit.tcl,$(A0_DIR)/eco.log,ECO_FROM=$(A0_CLAIM_DIR) ECO_DIR=$(A0_DIR) ECO_NETLIST=$(ECO_SYNTH_DIR)/oakham_encap.v ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(A0_DIR)/final.def $(A0_DIR)/final.v $(A0_DIR)/scan_chains.txt: $(A0_DIR)/final.odb
 
@@ -218,7 +234,7 @@ equivalence-a0: $(A0_DIR)/final.def $(ECO_SYNTH_DIR)/oakham_encap.v
 
 # Ends and paths of the functional ECO, on the base and on A0, at SS and FF
 eco-paths: $(A0_DIR)/final.def
-	$(call run_layout,scripts/report_eco_paths.tcl,$(A0_DIR)/eco_paths_base.log,PATHS_DIR=$(FLOW_DIR) PATHS_REPORT=$(A0_DIR)/eco_paths_base.txt)
+	$(call run_layout,scripts/report_eco_paths.tcl,$(A0_DIR)/eco_paths_base.log,PATHS_DIR=$(A0_CLAIM_DIR) PATHS_REPORT=$(A0_DIR)/eco_paths_base.txt)
 	$(call run_layout,scripts/report_eco_paths.tcl,$(A0_DIR)/eco_paths.log,PATHS_DIR=$(A0_DIR) PATHS_REPORT=$(A0_DIR)/eco_paths.txt)
 
 # Picture of where the ECO's cells stand
@@ -233,7 +249,7 @@ eco-picture: $(A0_DIR)/final.def
 eco-count: $(A0_DIR)/eco_count.txt
 
 $(A0_DIR)/eco_count.txt: $(A0_DIR)/final.odb scripts/count_eco.tcl
-	$(call run_layout,scripts/count_eco.tcl,$(A0_DIR)/eco_count.log,COUNT_BASE=$(FLOW_DIR)/final.odb COUNT_EDITED=$(A0_DIR)/final.odb COUNT_EXPECTED=$(A0_DIR)/counts.txt COUNT_REPORT=$@)
+	$(call run_layout,scripts/count_eco.tcl,$(A0_DIR)/eco_count.log,COUNT_BASE=$(A0_CLAIM_DIR)/final.odb COUNT_EDITED=$(A0_DIR)/final.odb COUNT_EXPECTED=$(A0_DIR)/counts.txt COUNT_REPORT=$@)
 
 eco-count-bad: $(A0_DIR)/final.odb
 	@mkdir -p $(A0_DIR)/bad
@@ -251,7 +267,7 @@ eco-count-bad: $(A0_DIR)/final.odb
 	done
 
 eco-count-on:
-	$(call run_layout,scripts/count_eco.tcl,$(LOG),COUNT_BASE=$(FLOW_DIR)/final.odb COUNT_EDITED=$(ODB) COUNT_EXPECTED=$(A0_DIR)/counts.txt)
+	$(call run_layout,scripts/count_eco.tcl,$(LOG),COUNT_BASE=$(A0_CLAIM_DIR)/final.odb COUNT_EDITED=$(ODB) COUNT_EXPECTED=$(A0_DIR)/counts.txt)
 
 # Merge the cells, the macros and the clock trunk, then name the macros
 # Each highlighted layer keeps only the pixels of its own colour, which drops the die

@@ -30,3 +30,8 @@ set eco_hold_margin 3
 # Only new and resized cells may move, and no further than this (um), so that their
 # nets stay near the routes that they had.
 set eco_max_displacement 10
+
+# Functional ECO repair
+# The new cone is repaired on estimated wires to this margin at the B0 period, for the
+# wires that routing adds to it.
+set cone_setup_margin 20

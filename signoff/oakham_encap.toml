@@ -6,19 +6,19 @@ patience = 3
 # Both clocks come from one source with aligned rising edges
 related_clocks = [["core_clk", "lite_clk"]]
 
-# A0 is the routed database of the frozen RTL with the functional ECO, and its
+# A0 is the routed database of the frozen RTL with the two functional ECOs, and its
 # reference for equivalence is this release's RTL synthesized again
 [files]
 synth = "build/synth_eco/oakham_encap.v"
 def = "build/a0/final.def"
 gds = "build/a0/final.gds"
 
-# The functional ECO adds and reconnects cells on the routed database of the frozen RTL
+# The egress credit's ECO replaces a cone of logic on release 1.3's A0
 [frozen]
-start = "build/flow/final.def"
+start = "build/a0_claim/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_ingress.claim_over$_DFFE_PP_"]
-reason = "the change of review row P1 is an ECO on the signed-off layout, which keeps its pins, outline and clock tree, and adds one register on an existing clock leaf"
+except = ["u_desc_queue.later_credit*", "u_desc_queue.uncorrected*"]
+reason = "the change of review row P5 is an ECO on release 1.3's signed-off layout, which keeps its pins, outline and clock tree, and adds 16 registers on the credit registers' clock leaf"
 
 # Functional mode at the A0 period
 [[mode]]

@@ -98,7 +98,7 @@ proc packet_line {forward_lengths oversize_lengths} {
     set field $header_length
   }
 
-  # Choose the length, many of them 31 to 97 bytes
+  # Choose the length, many of them 31 to 97 bytes and few over 200
   set draw [random_int 0 99]
   if {$kind eq "oversize"} {
     set length [random_int [expr {max($lowest, 257 - 16 - $header_length)}] 600]
@@ -108,8 +108,10 @@ proc packet_line {forward_lengths oversize_lengths} {
     set length [pick {31 32 33 63 64 65 96 97}]
   } elseif {$draw < 75} {
     set length [random_int 31 97]
+  } elseif {$draw < 95} {
+    set length [random_int 98 200]
   } else {
-    set length [random_int 98 600]
+    set length [random_int 201 600]
   }
   set length [expr {max($length, $lowest)}]
 
