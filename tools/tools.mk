@@ -50,6 +50,24 @@ define run_equivalence
 endef
 comma := ,
 
+# Equivalence bad case: $(1) job folder, $(2) synthesized netlist, $(3) placed netlist
+# with one gate changed
+# The placed step must find the change. Only the checker's exit for a difference passes
+# here, and a proof or no answer fails the target.
+define run_equivalence_bad
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@tclsh scripts/drop_scan_outputs.tcl $(2) $(1)/in/synthesized.v
+	@tclsh scripts/drop_scan_outputs.tcl $(3) $(1)/in/placed.v
+	@sed -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBERTY) $(EQUIV_MACROS))|" tools/eqcheck_layout.yaml > $(1)/job.yaml
+	@echo "equivalence: $(3) against $(2), which must differ"
+	@start=$$(date +%s); ( cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1 ); status=$$?; \
+		grep -E 'Found difference|suspect|Verdict' $(1)/eqcheck.log | cut -c1-240; \
+		echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; \
+		if [ $$status -ne 1 ] || ! grep -q 'Verdict: NOT-EQUIVALENT' $(1)/eqcheck.log; then \
+			echo "equivalence: the changed gate was not found"; exit 1; fi; \
+		echo "equivalence: the changed netlist is not equivalent, as it must be"
+endef
+
 # ECO equivalence
 # Equivalence of an ECO round with the frozen netlist: $(1) job folder, $(2) frozen
 # netlist, $(3) netlist of the round. An ECO keeps every register and its name, so the
