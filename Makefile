@@ -203,7 +203,7 @@ ECO_COMMON := eco/common.tcl eco/settings.tcl constraints/oakham_encap_scan_shif
 CLAIM_ECO := eco/length_claim.tcl eco/length_claim_cells.tcl
 A0_ECO := eco/egress_credit.tcl eco/cone_cells.tcl eco/length_claim_cells.tcl
 
-.PHONY: a0 eco-picture eco-paths equivalence-a0
+.PHONY: a0 eco-picture eco-paths equivalence-a0 equivalence-a0-bad
 
 a0: $(A0_DIR)/final.gds
 
@@ -232,6 +232,14 @@ $(A0_DIR)/final.gds: $(A0_DIR)/final.odb
 equivalence-a0: $(A0_DIR)/final.def $(ECO_SYNTH_DIR)/oakham_encap.v
 	$(call run_equivalence,$(BUILD_DIR)/equivalence_a0,$(ECO_SYNTH_DIR)/oakham_encap.v,$(A0_DIR)/final.v,$(ECO_SYNTH_DIR)/stages)
 
+# Equivalence bad case: A0's netlist with one AND2 made an OR2 must fail the proof
+EQUIV_BAD_DIR := $(BUILD_DIR)/equivalence_a0_bad
+
+equivalence-a0-bad: $(A0_DIR)/final.def $(ECO_SYNTH_DIR)/oakham_encap.v
+	@mkdir -p $(EQUIV_BAD_DIR)
+	@tclsh tests/cases/equivalence_bad.tcl $(A0_DIR)/final.v $(EQUIV_BAD_DIR)/changed.v
+	$(call run_equivalence_bad,$(EQUIV_BAD_DIR)/layout,$(ECO_SYNTH_DIR)/oakham_encap.v,$(EQUIV_BAD_DIR)/changed.v)
+
 # Ends and paths of the functional ECO, on the base and on A0, at SS and FF
 eco-paths: $(A0_DIR)/final.def
 	$(call run_layout,scripts/report_eco_paths.tcl,$(A0_DIR)/eco_paths_base.log,PATHS_DIR=$(A0_CLAIM_DIR) PATHS_REPORT=$(A0_DIR)/eco_paths_base.txt)
@@ -253,9 +261,9 @@ $(A0_DIR)/eco_count.txt: $(A0_DIR)/final.odb scripts/count_eco.tcl
 
 eco-count-bad: $(A0_DIR)/final.odb
 	@mkdir -p $(A0_DIR)/bad
-	$(call run_layout,tests/cases/eco_count_bad.tcl,$(A0_DIR)/bad/make_bad.log,COUNT_EDITED=$(A0_DIR)/final.odb BAD_ODB=$(A0_DIR)/bad/shifted.odb)
+	$(call run_layout,tests/cases/eco_count_bad.tcl,$(A0_DIR)/bad/make_bad.log,COUNT_EDITED=$(A0_DIR)/final.odb BAD_ODB=$(A0_DIR)/bad/shifted.odb REMOVED_ODB=$(A0_DIR)/bad/removed.odb)
 	@echo "not a database" > $(A0_DIR)/bad/unreadable.odb
-	@for case in shifted:base.cells.moved,pins.reconnected.against unreadable:cannot.read; do \
+	@for case in shifted:base.cells.moved,pins.reconnected.against removed:cells.removed.against unreadable:cannot.read; do \
 		name=$${case%%:*}; symptoms=$${case#*:}; \
 		if $(MAKE) --no-print-directory eco-count-on ODB=$(A0_DIR)/bad/$$name.odb LOG=$(A0_DIR)/bad/count_$$name.log; then \
 			echo "eco-count-bad: the count passed $$name.odb"; exit 1; fi; \
@@ -380,7 +388,7 @@ power-sources: $(FLOW_DIR)/final.def
 
 # Whole sign-off of A0 and of B0 from its ECO rounds, and the project's own checks, outside continuous integration
 # The own checks run even when the sign-off fails, and either failure fails the target.
-OWN_CHECKS := reports reports-bad equivalence-a0 eco-count eco-count-bad eco-paths eco-picture scan-sim scan-sim-bad four-state-sim four-state-sim-bad touches-bad views views-bad
+OWN_CHECKS := reports reports-bad equivalence-a0 equivalence-a0-bad eco-count eco-count-bad eco-paths eco-picture scan-sim scan-sim-bad four-state-sim four-state-sim-bad touches-bad views views-bad
 
 own-checks: $(OWN_CHECKS)
 

@@ -157,6 +157,190 @@ proc eco_release_wires {} {
     puts "route: wires of $released nets taken out"
 }
 
+# Routed nets among the given ones with wire inside any of the boxes {x0 y0 x1 y1}
+# A via counts on its lower layer. With no layers given, every layer counts.
+proc eco_nets_in_boxes {nets boxes layers} {
+    set bin [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set bins [dict create]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
+            for {set row [expr {$y0 / $bin}]} {$row <= $y1 / $bin} {incr row} {
+                dict lappend bins $column,$row $box
+            }
+        }
+    }
+
+    set found [dict create]
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $shapes begin $wire
+        set hit 0
+        while {!$hit && [$shapes next $shape]} {
+            if {[llength $layers]} {
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set layer [[$via getBottomLayer] getName]
+                } else {
+                    set layer [[$shape getTechLayer] getName]
+                }
+                if {$layer ni $layers} continue
+            }
+            set sx0 [$shape xMin]
+            set sy0 [$shape yMin]
+            set sx1 [$shape xMax]
+            set sy1 [$shape yMax]
+            for {set column [expr {$sx0 / $bin}]} {!$hit && $column <= $sx1 / $bin} {incr column} {
+                for {set row [expr {$sy0 / $bin}]} {!$hit && $row <= $sy1 / $bin} {incr row} {
+                    if {![dict exists $bins $column,$row]} continue
+                    foreach box [dict get $bins $column,$row] {
+                        lassign $box x0 y0 x1 y1
+                        if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+                            set hit 1
+                            break
+                        }
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            dict set found $net 1
+        }
+    }
+    return $found
+}
+
+# Give the late changed nets double spacing
+# Among held wires the router gave the late nets of the edit no room of their own, so
+# their coupling doubled and the edit's worst path lost 32 ps at 943 ps (run
+# eco-route-1). With the rule the router keeps them apart by other tracks or by moving
+# free neighbours. The rule stays on the nets, so that a later round keeps it too.
+proc eco_space_late_nets {} {
+    global eco_spaced_slack eco_spaced_layers
+    set block [ord::get_db_block]
+    if {[$block findNonDefaultRule eco_spaced_rule] eq "NULL"} {
+        set spacings {}
+        foreach layer $eco_spaced_layers {
+            lappend spacings $layer *2
+        }
+        create_ndr -name eco_spaced_rule -spacing $spacings
+    }
+
+    set spaced 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} continue
+            set slack [get_property [get_pins [$term getName]] slack_max]
+            if {[string is double -strict $slack] && $slack < $eco_spaced_slack} {
+                assign_ndr -ndr eco_spaced_rule -net [$net getName]
+                incr spaced
+            }
+            break
+        }
+    }
+    puts "route: $spaced changed nets under $eco_spaced_slack ps of setup slack get double spacing"
+}
+
+# Hold the wires of the nets that the edit leaves alone
+# The router moves any routed wire in its way and then the wires that those meet: in
+# release 1.3's ECO it moved 1,031 nets that the edit does not touch, nine clock nets
+# among them (run eco-route-1). Every wire is set FIXED for the route but the signal nets
+# that cross a new or resized cell on the free layers, because those can shut in its
+# pins. Clock nets are always held, since the tree is frozen.
+proc eco_hold_wires {} {
+    global eco_free_layers
+    set routed {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWireType] ne "ROUTED"} continue
+        lappend routed $net
+    }
+    set boxes {}
+    foreach inst [eco_changed_cells] {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set over [eco_nets_in_boxes $routed $boxes $eco_free_layers]
+
+    set held {}
+    foreach net $routed {
+        if {[dict exists $over $net] && [$net getSigType] eq "SIGNAL"} continue
+        $net setWireType FIXED
+        lappend held $net
+    }
+    puts "route: [llength $held] routed nets held, [expr {[llength $routed] - [llength $held]}] left free over the changed cells"
+    return $held
+}
+
+# Free the held nets at the violations that a route left
+# The violations' own nets go free, and so do held signal nets with wire within the
+# margin (um) of a violation.
+proc eco_free_knots {file held margin} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set grow [expr {round($margin * $dbu)}]
+    set block [ord::get_db_block]
+
+    set candidates {}
+    foreach net $held {
+        if {[$net getWireType] eq "FIXED" && [$net getSigType] eq "SIGNAL"} {
+            lappend candidates $net
+        }
+    }
+    set boxes {}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend boxes [list [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
+            [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
+    }
+    set freed [eco_nets_in_boxes $candidates $boxes {}]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && $net in $candidates} {
+            dict set freed $net 1
+        }
+    }
+    foreach net [dict keys $freed] {
+        $net setWireType ROUTED
+    }
+    return [dict size $freed]
+}
+
+# Route the changed nets in detail on the router's own thread count
+# A route that leaves violations frees the held nets around them and goes on from its
+# wires, up to eco_knot_rounds times, each round a margin further out.
+proc eco_detailed_route {drc} {
+    global eco_knot_rounds eco_knot_margin
+    set threads [ord::thread_count]
+    set_thread_count $::env(ROUTE_THREADS)
+    eco_space_late_nets
+    set held [eco_hold_wires]
+    detailed_route -output_drc $drc -verbose 1
+
+    # Free the knots and route again
+    for {set round 1} {$round <= $eco_knot_rounds} {incr round} {
+        set violations [eco_drc_count $drc]
+        if {!$violations} break
+        set freed [eco_free_knots $drc $held [expr {$round * $eco_knot_margin}]]
+        puts "route: round $round, $violations violations left, $freed held nets freed around them"
+        if {!$freed} break
+        detailed_route -output_drc $drc -verbose 1
+    }
+
+    # Give the held wires their type back
+    foreach net $held {
+        $net setWireType ROUTED
+    }
+    set_thread_count $threads
+}
+
 # Count the violations of the detailed router's report
 proc eco_drc_count {file} {
     set channel [open $file]

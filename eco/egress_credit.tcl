@@ -62,14 +62,11 @@ cone_repair
 eco_release_clock_tree
 eco_legalize
 
-# Route the changed nets
+# Route the changed nets, holding the wires that the edit leaves alone
 eco_release_wires
 global_route -end_incremental
 
-set threads [ord::thread_count]
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
-set_thread_count $threads
+eco_detailed_route $eco_dir/drc.rpt
 
 # Swap Vt on the paths that the edit slowed, on the router's extraction
 # A swap keeps the cell's footprint and pins, so the routing stands as it is.

@@ -35,3 +35,17 @@ set eco_max_displacement 10
 # The new cone is repaired on estimated wires to this margin at the B0 period, for the
 # wires that routing adds to it.
 set cone_setup_margin 20
+
+# Detailed routing
+# Wires that the edit leaves alone are held for the route, but for the signal nets that
+# cross a new or resized cell on these layers.
+set eco_free_layers {M1 M2 M3}
+# Changed nets with less setup slack than this (ps) before the route get double spacing
+# on these layers. With 50 ps the spaced nets crowded one another and the worst path at
+# 943 ps ended at -22.6 ps, against -3.2 to -5.1 ps with 35 (trials of run eco-route-1).
+set eco_spaced_slack 35
+set eco_spaced_layers {M2 M3 M4 M5 M6 M7}
+# Violations that a route leaves free the held nets within this margin (um), one step
+# further each round.
+set eco_knot_margin 1.0
+set eco_knot_rounds 5

@@ -70,6 +70,9 @@ proc read_design {file} {
 }
 
 # Read the expected counts of the ECO stage
+# Each count stands on a line of its own, and the names that it covers, where the stage
+# lists them, on indented lines below it. Cells removed and cells with another master
+# are expected to be none where the file gives no count of them.
 set expected_file $::env(COUNT_EXPECTED)
 if {![file readable $expected_file]} {
     error "check: cannot read $expected_file"
@@ -77,12 +80,24 @@ if {![file readable $expected_file]} {
 set channel [open $expected_file]
 set expected_text [read $channel]
 close $channel
-if {![regexp -line {^cells added: *([0-9]+)} $expected_text -> expected_added]
-        || ![regexp -line {^pins reconnected: *([0-9]+)} $expected_text -> expected_pins]} {
+set expected [dict create "cells removed" {0 {}} "cells with another master" {0 {}}]
+set kind ""
+foreach line [split $expected_text \n] {
+    if {[regexp {^(\S[^:]*): *([0-9]+)\s*$} $line -> kind count]} {
+        dict set expected $kind [list $count {}]
+    } elseif {$kind ne "" && [regexp {^ +(\S+)\s*$} $line -> name]} {
+        lassign [dict get $expected $kind] count names
+        dict set expected $kind [list $count [lappend names $name]]
+    }
+}
+if {![dict exists $expected "cells added"] || ![dict exists $expected "pins reconnected"]} {
     error "check: $expected_file gives no counts of added cells and reconnected pins"
 }
-set listed_pins [lsort [regexp -all -inline -line {^ +\S+/\S+} $expected_text]]
-set listed_pins [lmap pin $listed_pins { string trim $pin }]
+lassign [dict get $expected "cells added"] expected_added
+lassign [dict get $expected "pins reconnected"] expected_pins listed_pins
+lassign [dict get $expected "cells removed"] expected_removed listed_removed
+lassign [dict get $expected "cells with another master"] expected_resized listed_resized
+set listed_pins [lsort $listed_pins]
 
 # Read the base, then the edited database
 set base_file $::env(COUNT_BASE)
@@ -94,6 +109,7 @@ lassign [read_design $edited_file] cells pins wires
 set added {}
 set removed {}
 set resized {}
+set resized_names {}
 set moved {}
 dict for {name record} $cells {
     if {![dict exists $base_cells $name]} {
@@ -104,6 +120,7 @@ dict for {name record} $cells {
     lassign $record master location orient
     if {$master ne $old_master} {
         lappend resized "$name $old_master $master"
+        lappend resized_names $name
     }
     if {$location ne $old_location || $orient ne $old_orient} {
         lappend moved "$name ($old_location $old_orient) to ($location $orient)"
@@ -156,6 +173,7 @@ foreach pin $reconnected {
 set nets_added 0
 set nets_rerouted 0
 set nets_beside 0
+set clock_nets_rerouted 0
 set nets_removed 0
 set length_before 0
 set length_after 0
@@ -170,6 +188,9 @@ dict for {name signature} $wires {
         incr nets_rerouted
         if {![dict exists $edited_nets $name]} {
             incr nets_beside
+        }
+        if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+            incr clock_nets_rerouted
         }
         incr length_before [lindex $old_signature 0]
         incr length_after [lindex $signature 0]
@@ -186,22 +207,29 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # Print the table
 set lines {}
 lappend lines "ECO count of $edited_file against $base_file"
-lappend lines [format "%-26s %8s %8s" kind count expected]
-lappend lines [format "%-26s %8d %8d" "cells added" [llength $added] $expected_added]
-lappend lines [format "%-26s %8d %8d" "cells removed" [llength $removed] 0]
-lappend lines [format "%-26s %8d %8d" "cells with another master" [llength $resized] 0]
-lappend lines [format "%-26s %8d %8d" "cells moved" [llength $moved] 0]
-lappend lines [format "%-26s %8d %8d" "pins reconnected" [llength $reconnected] $expected_pins]
-lappend lines [format "%-26s %8d %8s" "nets added and routed" $nets_added -]
-lappend lines [format "%-26s %8d %8s" "nets rerouted" $nets_rerouted -]
-lappend lines [format "%-26s %8d %8s" "  of them beside the edit" $nets_beside -]
-lappend lines [format "%-26s %8d %8s" "routed nets removed" $nets_removed -]
+lappend lines [format "%-30s %8s %8s" kind count expected]
+lappend lines [format "%-30s %8d %8d" "cells added" [llength $added] $expected_added]
+lappend lines [format "%-30s %8d %8d" "cells removed" [llength $removed] $expected_removed]
+lappend lines [format "%-30s %8d %8d" "cells with another master" [llength $resized] $expected_resized]
+lappend lines [format "%-30s %8d %8d" "cells moved" [llength $moved] 0]
+lappend lines [format "%-30s %8d %8d" "pins reconnected" [llength $reconnected] $expected_pins]
+lappend lines [format "%-30s %8d %8s" "nets added and routed" $nets_added -]
+lappend lines [format "%-30s %8d %8s" "nets rerouted" $nets_rerouted -]
+lappend lines [format "%-30s %8d %8s" "nets rerouted beside the edit" $nets_beside -]
+lappend lines [format "%-30s %8d %8s" "clock nets rerouted" $clock_nets_rerouted -]
+lappend lines [format "%-30s %8d %8s" "routed nets removed" $nets_removed -]
 lappend lines [format "wire of the changed nets: %.1f um before, %.1f um after" \
     [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}]]
-lappend lines [format "%-26s %8d %8s" "added cells driving nothing" [llength $idle] -]
+lappend lines [format "%-30s %8d %8s" "added cells driving nothing" [llength $idle] -]
 lappend lines "cells: fillers, decaps and taps left out, macros included"
 foreach name $idle {
     lappend lines "drives nothing $name"
+}
+foreach name $removed {
+    lappend lines "removed $name"
+}
+foreach record $resized {
+    lappend lines "another master $record"
 }
 foreach pin $reconnected {
     lappend lines "reconnected $pin"
@@ -212,14 +240,20 @@ foreach line $lines {
 
 # Judge the edit
 set failures {}
-if {[llength $removed]} {
-    lappend failures "[llength $removed] base cells removed: [lrange $removed 0 4]"
+if {[llength $removed] != $expected_removed} {
+    lappend failures "[llength $removed] cells removed against $expected_removed listed in $expected_file: [lrange $removed 0 4]"
+}
+if {[llength $listed_removed] && [lsort $listed_removed] ne [lsort $removed]} {
+    lappend failures "removed cells differ from the list of $expected_file"
 }
 if {[llength $moved]} {
     lappend failures "[llength $moved] base cells moved: [lrange $moved 0 4]"
 }
-if {[llength $resized]} {
-    lappend failures "[llength $resized] base cells with another master: [lrange $resized 0 4]"
+if {[llength $resized] != $expected_resized} {
+    lappend failures "[llength $resized] cells with another master against $expected_resized listed in $expected_file: [lrange $resized 0 4]"
+}
+if {[llength $listed_resized] && [lsort $listed_resized] ne [lsort $resized_names]} {
+    lappend failures "cells with another master differ from the list of $expected_file"
 }
 if {[llength $added] != $expected_added} {
     lappend failures "[llength $added] cells added against $expected_added listed in $expected_file"
@@ -248,7 +282,7 @@ foreach failure $failures {
 if {[llength $failures]} {
     error "check: the ECO count fails on [llength $failures] counts"
 }
-puts "check: the ECO count matches $expected_file and leaves every base cell in place"
+puts "check: the ECO count matches $expected_file and moves no base cell"
 
 # Write the report
 if {[info exists ::env(COUNT_REPORT)]} {

@@ -16,9 +16,9 @@ set block [ord::get_db_block]
 
 # Gather the ends that the change drives
 # The credit and ready_q exist before and after the change, so they compare the two
-# databases, and the new register is present after it alone.
+# databases, and the new registers are present after it alone.
 set ends {}
-foreach pattern {u_desc_queue.credit* u_ingress.ready_q* u_ingress.claim_over*} {
+foreach pattern {u_desc_queue.credit* u_desc_queue.later_credit* u_desc_queue.uncorrected* u_ingress.ready_q*} {
     foreach cell [get_cells -quiet $pattern] {
         lappend ends [get_pins [get_full_name $cell]/D]
     }
@@ -26,7 +26,7 @@ foreach pattern {u_desc_queue.credit* u_ingress.ready_q* u_ingress.claim_over*} 
 if {![llength $ends]} {
     error "check: no credit or ready register in $database"
 }
-set new_cells [get_cells -quiet claim_cell_*]
+set new_cells [get_cells -quiet cone_cell_*]
 puts "report: $database, [llength $ends] ends, [llength $new_cells] new cells"
 
 set channel [open $report w]
@@ -57,18 +57,21 @@ foreach period $report_periods {
     }
 }
 
-# Clock arrival of the new register against the other registers of its leaf
-set register [get_cells -quiet u_ingress.claim_over*]
-if {[llength $register]} {
-    set leaf [get_nets -of_objects [get_pins [get_full_name $register]/CLK]]
-    set arrivals {}
+# Clock arrival of the new registers against the other registers of their leaf
+set registers [get_cells -quiet {u_desc_queue.later_credit* u_desc_queue.uncorrected*}]
+if {[llength $registers]} {
+    set leaf [get_nets -of_objects [get_pins [get_full_name [lindex $registers 0]]/CLK]]
+    set values {}
     foreach pin [get_pins -of_objects $leaf -filter "direction == input"] {
-        lappend arrivals [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+        lappend values [get_property $pin arrival_max_rise]
     }
-    set values [lmap item $arrivals { lindex $item 1 }]
-    set own [get_property [get_pins [get_full_name $register]/CLK] arrival_max_rise]
-    puts $channel [format "clock leaf %s: %d sinks, arrival %.1f to %.1f ps, new register %.1f ps" \
-        [get_full_name $leaf] [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $own]
+    set own {}
+    foreach register $registers {
+        lappend own [get_property [get_pins [get_full_name $register]/CLK] arrival_max_rise]
+    }
+    puts $channel [format "clock leaf %s: %d sinks, arrival %.1f to %.1f ps, the %d new registers %.1f to %.1f ps" \
+        [get_full_name $leaf] [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [llength $own] [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own]]
 }
 close $channel
 puts "report: wrote $report"

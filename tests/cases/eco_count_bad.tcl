@@ -1,4 +1,4 @@
-# Base cell moved and a pin rewired after the ECO
+# Bad databases for the ECO count
 
 source flow/settings.tcl
 read_db $::env(COUNT_EDITED)
@@ -37,3 +37,25 @@ puts "check: reconnected [$victim getName]/B from [$net_b getName] to [$net_a ge
 
 write_db $::env(BAD_ODB)
 puts "check: wrote $::env(BAD_ODB)"
+
+# Remove a base inverter from a fresh copy
+# The edit removes no cell, so the count must find one removed against none listed.
+ord::clear
+read_db $::env(COUNT_EDITED)
+set block [ord::get_db_block]
+set removed NULL
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match claim_cell_* $name] || ![string match INVx* [[$inst getMaster] getName]]} continue
+    set removed $inst
+    break
+}
+if {$removed eq "NULL"} {
+    error "check: no inverter to remove"
+}
+set name [$removed getName]
+odb::dbInst_destroy $removed
+puts "check: removed $name"
+
+write_db $::env(REMOVED_ODB)
+puts "check: wrote $::env(REMOVED_ODB)"

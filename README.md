@@ -170,7 +170,7 @@ must make it fail, and it does.
 |---|---|---|
 | Starting utilization, SLVT share | `make reports` (`scripts/report_utilization.tcl`, `scripts/report_vt.tcl`) | `tests/cases/utilization_bad.tcl`, `tests/cases/vt_bad.tcl` |
 | Clock skew, insertion delay, macro clock offset | `make reports` (`scripts/report_clock_tree.tcl`, at SS and FF) | `tests/cases/clock_tree_bad.tcl` |
-| Hold buffers at macro inputs | at most 5% of the inputs of each macro | 2 of 2,019 inputs, both at the ICMP RAM (2.7%) | a0-eco-1, `scripts/report_macro_hold.tcl` |
+| Hold buffers at macro inputs, at most 5% of each macro's inputs | `make reports` (`scripts/report_macro_hold.tcl`) | `tests/cases/macro_hold_bad.tcl` |
 | Share of each port budget (a report, no limit) | `make reports` (`scripts/report_port_budgets.tcl`) | none |
 | Scan shift through every chain of the routed netlist | `make scan-sim` | `make scan-sim-bad` |
 | Four-state run after reset | `make four-state-sim` | `make four-state-sim-bad` |
