@@ -472,20 +472,26 @@ the scan shift simulation, which shifts a pattern through each chain.
 Functional ECO
 ==============
 
-Release 1.3 carries one functional change, made after sign-off on the routed
-databases of release 1.2: the egress credit is bounded behind a packet whose
-stream differs from its inner length (see Admission, and review row P1). The
-change is an ECO, so neither synthesis, floorplan, placement nor clock tree of
-the block is run again.
+Two functional changes were made after sign-off, each as an ECO on the routed
+databases of the release before, so neither synthesis, floorplan, placement,
+clock tree nor scan insertion of the block is run again. Release 1.3 bounds
+the egress credit behind a packet whose stream differs from its inner length
+(see Admission, and review row P1). Release 1.4 keeps the egress credit in
+groups, so that a header correction never cuts below the packets behind the
+corrected one (the specification's section Egress credit, and review row P5).
 
 rtl/ holds the RTL of this release. The base database is built from the RTL
 frozen for release 1.2, which make writes to ``build/frozen/rtl`` by taking
-``eco/length_claim.patch`` out of a copy of rtl/. The patch is the difference
-of rtl/ between the two releases, so make rebuilds the routed database of run
-a0-w4-8 from it. If you change rtl/ again, the patch no longer takes out and
-the base build stops.
+``eco/egress_credit.patch`` and then ``eco/length_claim.patch`` out of a copy
+of rtl/. Each patch is the difference of rtl/ between two releases, so make
+rebuilds the routed database of run a0-w4-8 from them, then release 1.3's A0
+(``build/a0_claim``) and then this release's A0 (``build/a0``). If you change
+rtl/ again, the patches no longer take out and the base build stops.
 
-``eco/length_claim.tcl`` then edits that routed database into A0:
+Release 1.3, length claim
+-------------------------
+
+``eco/length_claim.tcl`` edits the routed base into release 1.3's A0:
 
 * It finds the nets that the change joins by the names of their registers
   (end_valid, end_bad, beat_count, packet_inner, the beat register, the
@@ -502,17 +508,61 @@ the base build stops.
   again and fills the rows.
 
 The new register is clocked from the leaf of ready_q, its neighbour in the
-logic, and is stitched into the scan chain right behind it. The ECO writes the
-chain lengths with that chain one longer, for the scan shift simulation.
-``scripts/count_eco.tcl`` counts the cells added, removed, resized and moved,
-the reconnected pins and the rerouted nets against the base, and fails when a
-base cell moved or a pin changed that the ECO did not list.
+logic, and is stitched into the scan chain right behind it.
+
+Release 1.4, egress credit
+--------------------------
+
+The change lies inside the credit's arithmetic, which synthesis merged with
+the admission logic in front of ready_q, so it cannot be made by adding a few
+gates. ``eco/egress_credit.tcl`` replaces the cone of the changed registers
+instead:
+
+* It reads this release's RTL synthesized again (``build/synth_eco``, the
+  same synthesis that the sign-off takes as its reference) and takes from it
+  the fan-in of the D pins of the credit, later_credit, uncorrected and
+  ready_q back to registers and ports.
+* It walks the same fan-in in release 1.3's A0 and removes the cells that
+  only that cone uses. A cell that also feeds other logic stays.
+* It adds the 16 new registers on the clock leaf of the credit registers and
+  stitches them into the scan chain behind credit[0].
+* It adds the new cone's cells and connects each input to the register or
+  port of the same name. A signal from outside the cone is read from its
+  nearest copy behind the buffer tree that already carries it, through a
+  buffer of its own beside that copy's driver, so that the outside net gains
+  one load and none of its pins moves.
+* It places each new cell at the mean place of what it joins, legalizes the
+  new cells alone and repairs them on estimated wires, with every other cell
+  and net held, then legalizes again.
+* It takes out the wires of the changed nets and routes them again. The
+  detailed route holds every wire that the edit leaves alone, but for signal
+  nets that cross a new cell on M1 to M3, because those can cover its pins,
+  and clock nets are always held. Changed nets with less than 35 ps of setup
+  slack before the route get a rule of double spacing, which keeps their
+  coupling as low as in a free route (run eco-route-1). A route that leaves
+  violations frees the held signal nets at them and goes on, up to five
+  rounds.
+* On the router's extraction it swaps the Vt of the cells on paths that the
+  edit slowed, which keeps each cell's footprint and wires.
+
+Both ECOs
+---------
+
+The ECO writes the chain lengths with the new registers in their chain, for
+the scan shift simulation. ``scripts/count_eco.tcl`` counts the cells added,
+removed, resized and moved, the reconnected pins and the rerouted nets against
+the base. It reports the nets rerouted beside the edit and the clock nets
+rerouted, and fails when a base cell moved, or when the cells added, removed
+or resized or the pins reconnected differ from the counts that the ECO wrote.
 
 The edited netlist is proved equal to this release's RTL in two steps: the
 RTL against its own synthesis, and that synthesis against the edited netlist.
-The sign-off of A0 reads the same synthesis as its reference and holds the
-edited database to the base's ports, pins, outline and clock tree in its
-frozen table.
+The second step must find a copy of the edited netlist with one AND2 made an
+OR2 not equivalent. The gate drives the D pin of a register behind an output
+port, so that the difference shows at the port within a cycle. The sign-off of
+A0 reads the same synthesis as its reference and holds the edited database to
+the ports, pins, outline and clock tree of release 1.3's A0 in its frozen
+table.
 
 B0
 ==

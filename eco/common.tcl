@@ -223,6 +223,10 @@ proc eco_nets_in_boxes {nets boxes layers} {
 # free neighbours. The rule stays on the nets, so that a later round keeps it too.
 proc eco_space_late_nets {} {
     global eco_spaced_slack eco_spaced_layers
+    if {$eco_spaced_slack eq ""} {
+        puts "route: no changed net gets double spacing"
+        return
+    }
     set block [ord::get_db_block]
     if {[$block findNonDefaultRule eco_spaced_rule] eq "NULL"} {
         set spacings {}

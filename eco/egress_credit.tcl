@@ -66,6 +66,7 @@ eco_legalize
 eco_release_wires
 global_route -end_incremental
 
+set eco_spaced_slack $cone_spaced_slack
 eco_detailed_route $eco_dir/drc.rpt
 
 # Swap Vt on the paths that the edit slowed, on the router's extraction

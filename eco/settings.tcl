@@ -49,3 +49,9 @@ set eco_spaced_layers {M2 M3 M4 M5 M6 M7}
 # further each round.
 set eco_knot_margin 1.0
 set eco_knot_rounds 5
+
+# The egress credit's cone routes without double spacing. Its repair on estimated wires
+# leaves about 600 changed nets under 35 ps, and spacing them left 13,393 violations
+# after the second route; spacing the 0 ps ones still left 1,452 (trials of run
+# a0-eco-2). Without the rule the route closed with no violation.
+set cone_spaced_slack ""
