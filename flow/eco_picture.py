@@ -19,6 +19,8 @@ MACRO_EDGE = (120, 120, 120)
 NEW_COLOUR = (220, 20, 20)
 REGISTER_COLOUR = (0, 150, 0)
 JOINED_COLOUR = (20, 60, 220)
+REMOVED_COLOUR = (255, 160, 0)
+SWAPPED_COLOUR = (160, 0, 200)
 
 
 def read_lef(paths):
@@ -131,14 +133,18 @@ def write_png(path, pixels):
         picture.write(chunk(b"IEND", b""))
 
 
-def is_new(name):
-    return name.startswith("claim_cell_") or name.startswith("u_ingress.claim_over")
+PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
+
+
+def logic_cells(components):
+    return {name: record for name, record in components.items() if not record[0].startswith(PHYSICAL)}
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("picture")
+    parser.add_argument("--base", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--size", type=int, default=12)
@@ -148,17 +154,28 @@ def main():
     design = read_def(options.def_file)
     units = design["units"]
     components = design["components"]
+    base = read_def(options.base)["components"]
+
+    # Cells that the edit added, removed or gave another master
+    edited = logic_cells(components)
+    before = logic_cells(base)
+    added = set(edited) - set(before)
+    removed = sorted(set(before) - set(edited))
+    swapped = sorted(name for name in set(edited) & set(before) if edited[name][0] != before[name][0])
+
+    def is_new(name):
+        return name in added
 
     # Centre of each cell in um
-    def centre(name):
-        master, x, y, orient = components[name]
+    def centre(name, table=components):
+        master, x, y, orient = table[name]
         width, height = sizes.get(master, (0.0, 0.0))
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         return x / units + width / 2, y / units + height / 2
 
     new_cells = sorted(name for name in components if is_new(name))
-    register = [name for name in new_cells if name.startswith("u_ingress.claim_over")]
+    register = [name for name in new_cells if "$_DFF" in name]
     if not new_cells:
         raise SystemExit(f"pictures: {options.def_file} holds no ECO cells")
 
@@ -207,8 +224,7 @@ def main():
         if names:
             group = numpy.array([centre(name) for name in names])
             print(f"pictures: {label}: {len(names)} cells about ({group[:, 0].mean():.1f}, {group[:, 1].mean():.1f}) um")
-    for name in register:
-        print(f"pictures: {name} at ({centre(name)[0]:.1f}, {centre(name)[1]:.1f}) um")
+    print(f"pictures: {len(removed)} cells removed, {len(swapped)} given another master, {len(register)} new registers")
 
     # Map the die to pixels, with a band below for the legend
     die = [value / units for value in design["die"]]
@@ -253,13 +269,19 @@ def main():
         pixels[top:bottom + 1, left:right + 1] = MACRO_FILL
         outline(x / units, y / units, x / units + width, y / units + macro_height, MACRO_EDGE)
 
-    # Draw the cells that they join, then the new cells, then the register
+    # Draw the cells that they join, the removed and swapped cells, then the new cells and registers
     for name in joined:
         dot(*centre(name), JOINED_COLOUR, 2)
+    for name in removed:
+        dot(*centre(name, base), REMOVED_COLOUR, 1)
+    for name in swapped:
+        dot(*centre(name), SWAPPED_COLOUR, 2)
     for name in new_cells:
         dot(*centre(name), NEW_COLOUR, 1)
-    for name in register:
-        column, row = pixel(*centre(name))
+    if register:
+        group = numpy.array([pixel(*centre(name)) for name in register])
+        register_column, register_row = int(group[:, 0].mean()), int(group[:, 1].mean())
+        column, row = register_column, register_row
         for radius in (7, 8):
             pixels[row - radius:row + radius + 1, column - radius] = REGISTER_COLOUR
             pixels[row - radius:row + radius + 1, column + radius] = REGISTER_COLOUR
@@ -268,7 +290,8 @@ def main():
 
     # Draw the legend marks
     legend_top = die_height + 2 * margin + 6
-    marks = [(margin, NEW_COLOUR), (margin + 230, JOINED_COLOUR), (margin + 500, MACRO_FILL)]
+    marks = [(margin, NEW_COLOUR), (margin + 170, REMOVED_COLOUR), (margin + 340, SWAPPED_COLOUR),
+             (margin + 560, JOINED_COLOUR)]
     for left, colour in marks:
         pixels[legend_top + 2:legend_top + 12, left:left + 10] = colour
     write_png(options.picture, pixels)
@@ -293,16 +316,16 @@ def main():
         else:
             column = int(group[:, 0].max()) + 8
         command += ["-fill", "rgb(20,60,220)", "-annotate", f"+{column}+{row}", label]
-    for name in register:
-        column, row = pixel(*centre(name))
-        command += ["-fill", "rgb(0,120,0)", "-annotate", f"+{column + 10}+{row - 10}", "claim_over"]
+    if register:
+        command += ["-fill", "rgb(0,120,0)", "-annotate", f"+{register_column + 10}+{register_row - 12}", f"{len(register)} new registers"]
     legend_row = legend_top + 12
     command += ["-fill", "black",
                 "-annotate", f"+{margin + 16}+{legend_row}", f"{len(new_cells)} new cells",
-                "-annotate", f"+{margin + 246}+{legend_row}", f"{len(joined)} existing cells joined",
-                "-annotate", f"+{margin + 516}+{legend_row}", f"{len(macros)} macros",
+                "-annotate", f"+{margin + 186}+{legend_row}", f"{len(removed)} removed",
+                "-annotate", f"+{margin + 356}+{legend_row}", f"{len(swapped)} with another Vt",
+                "-annotate", f"+{margin + 576}+{legend_row}", f"{len(joined)} existing cells joined",
                 "-annotate", f"+{margin}+{legend_row + size + 6}",
-                f"new register in the green square, die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, core in grey",
+                f"new registers in the green square, {len(macros)} macros in grey, die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um",
                 options.picture]
     subprocess.run(command, check=True)
     print(f"pictures: wrote {options.picture}, {options.width} x {height} pixels")
