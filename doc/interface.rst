@@ -174,7 +174,7 @@ The block accepts the first beat of a packet at most once every two cycles.
 It accepts later beats of a packet at up to one a cycle. It lowers
 s_axis_tready while its payload buffer is full, while a first beat would
 exceed the latency limit, in the cycle after a refused beat on m_axis, while
-eight packets are in flight, while the option walk still holds three
+eight packets are in flight, while the option walk still holds two
 earlier packets or its queue of beats is full, and for first beats in up to
 six cycles after the last beat of a packet whose stream length differs from
 its inner length (see Inner length and stream length).
@@ -415,10 +415,11 @@ first-beat handshake                the source paused in that cycle), plus the c
                                     the inner length behind a 36-byte header, (inner length + 67)
                                     / 32 rounded down
 charge not yet landed               the packet admitted two cycles before must fit in what is left
-                                    of the limit, so its own length is held to a threshold when the
-                                    next first beat is offered
-header correction lands, four       lowered by the difference between the charged and the real
-cycles after the charge             egress cycles (0 to 2) of the oldest packet whose correction has
+                                    of the limit after the cycle of its admission, counted or not,
+                                    so its own length is held to a threshold when the next first
+                                    beat is offered
+header correction lands, five       lowered by the difference between the charged and the real
+cycles after the second beat        egress cycles (0 to 2) of the oldest packet whose correction has
                                     not landed, but never below the later credit
 length mismatch                     set to 22 in the second cycle after the last beat (see below)
 FENCE, table writes                 none, since management accesses never stop the egress
@@ -432,9 +433,21 @@ than that base allows. The block therefore keeps a second count, the later
 credit: the finish time of the packets behind the oldest uncorrected one, as if
 the packets ahead of them had left. It counts down with the credit and takes
 the same charges. A correction lowers the credit to no less than the later
-credit. When only one uncorrected packet is left, the later credit is cleared.
-With more than one, it is kept as it stood, which can only leave the credit too
-high.
+credit. A correction lands five cycles after the handshake of its packet's
+second beat (or only beat), and first beats come at least two cycles apart, so
+at most one packet stands behind the corrected one. The later credit is
+therefore cleared with each correction.
+
+A wait of the readout for the option walk is counted only when it happens, so
+no credit stands for it when the packets behind a SYN are admitted. The block
+therefore takes no first beat while the walk still holds two earlier packets,
+which leaves the walk room to end before the readout needs it.
+
+An oversized hit is corrected as if it were forwarded, while its readout
+carries only its own beats, so up to two cycles of its header stay in the
+credit until they are counted down. In a mix of many oversized drops this
+lowers the rate of the packets behind them (4.6% in
+``tests/cases/review_oversize_rate.txt``), and it never makes a packet late.
 
 Inner length and stream length
 ------------------------------

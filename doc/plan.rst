@@ -520,11 +520,11 @@ instead:
 
 * It reads this release's RTL synthesized again (``build/synth_eco``, the
   same synthesis that the sign-off takes as its reference) and takes from it
-  the fan-in of the D pins of the credit, later_credit, uncorrected and
-  ready_q back to registers and ports.
+  the fan-in of the D pins of the credit, later_credit, uncorrected,
+  threshold and ready_q registers back to registers and ports.
 * It walks the same fan-in in release 1.3's A0 and removes the cells that
   only that cone uses. A cell that also feeds other logic stays.
-* It adds the 16 new registers on the clock leaf of the credit registers and
+* It adds the 15 new registers on the clock leaf of the credit registers and
   stitches them into the scan chain behind credit[0].
 * It adds the new cone's cells and connects each input to the register or
   port of the same name. A signal from outside the cone is read from its

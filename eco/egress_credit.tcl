@@ -14,10 +14,11 @@ cone_pin_snapshot
 global_route -start_incremental
 
 # Read the changed RTL's synthesis and take the cone of the changed registers
-# The credit registers change their next value, later_credit and uncorrected are new, and
-# ready_q changes because the admission decision inside its cone reads the credit.
+# The credit and threshold registers change their next value, later_credit and
+# uncorrected are new, and ready_q changes because the admission decision inside its cone
+# reads the credit and the walk count.
 cone_read_netlist $::env(ECO_NETLIST)
-set registers [cone_netlist_registers {u_desc_queue.credit u_desc_queue.later_credit u_desc_queue.uncorrected u_ingress.ready_q}]
+set registers [cone_netlist_registers {u_desc_queue.credit u_desc_queue.later_credit u_desc_queue.uncorrected u_desc_queue.threshold_v4 u_desc_queue.threshold_v6 u_desc_queue.threshold_v6_none u_ingress.ready_q}]
 set cells [cone_collect $registers]
 
 # Take out the old cone of the registers that the database holds

@@ -153,11 +153,12 @@ module descriptor_queue #(
   // landed, and it cannot move a packet behind it ahead of that packet's own base.
   // later_credit is the finish time of the packets behind that oldest one, as if
   // everything ahead of them had already left, and the credit is never corrected
-  // below it. With more than one packet behind, later_credit is kept as it stands
-  // after a correction, which can only leave the credit too high.
+  // below it. A correction lands five cycles after its packet's second beat, and the
+  // next first beat comes at least two cycles after the first, so at most one packet
+  // is behind the corrected one, and later_credit is cleared with each correction.
   logic [12:0] credit;
   logic [12:0] later_credit;
-  logic [2:0]  uncorrected;
+  logic [1:0]  uncorrected;
   logic [3:0]  in_flight;
   logic [3:0]  in_flight_next;
   logic [3:0]  in_flight_up;
@@ -170,13 +171,13 @@ module descriptor_queue #(
   logic [12:0] credit_cut;
   logic [12:0] credit_corrected;
   logic [12:0] later_corrected;
-  logic [2:0]  uncorrected_left;
+  logic [1:0]  uncorrected_left;
   logic [12:0] credit_base;
   logic [12:0] credit_start;
   logic [12:0] later_start;
   logic [12:0] credit_next;
   logic [12:0] later_next;
-  logic [2:0]  uncorrected_next;
+  logic [1:0]  uncorrected_next;
 
   assign credit_correction = select_valid ? correction : 2'd0;
   assign credit_step = credit != 13'd0 && !slip;
@@ -187,8 +188,8 @@ module descriptor_queue #(
   // Apply the correction of the oldest packet
   assign credit_cut = credit_less > {11'd0, credit_correction} ? credit_less - {11'd0, credit_correction} : 13'd0;
   assign credit_corrected = credit_cut > later_less ? credit_cut : later_less;
-  assign uncorrected_left = uncorrected - 3'(select_valid);
-  assign later_corrected = select_valid && uncorrected_left < 3'd2 ? 13'd0 : later_less;
+  assign uncorrected_left = uncorrected - 2'(select_valid);
+  assign later_corrected = select_valid ? 13'd0 : later_less;
 
   // Add a charge that lands now
   // A source pause in the cycle that the charge lands falls before the packet's own
@@ -198,8 +199,8 @@ module descriptor_queue #(
   assign later_start = later_corrected > credit_base ? later_corrected : credit_base;
   assign credit_next = charge_valid ? credit_start + {1'b0, charge} : credit_corrected;
   assign later_next = !charge_valid ? later_corrected
-                    : uncorrected_left == 3'd0 ? 13'd0 : later_start + {1'b0, charge};
-  assign uncorrected_next = uncorrected_left + 3'(charge_valid);
+                    : uncorrected_left == 2'd0 ? 13'd0 : later_start + {1'b0, charge};
+  assign uncorrected_next = uncorrected_left + 2'(charge_valid);
 
   // Bound the credit behind a packet whose stream differs from its inner length
   // The charge of such a packet is wrong either way, but its last egress beat is at most
@@ -258,14 +259,15 @@ module descriptor_queue #(
   // Bound the packet two cycles behind
   // The next first beat may come before this packet's charge reaches the
   // credit, so its own length is compared with what is left of the limit.
-  // The finish time includes a charge that lands in this cycle.
+  // The finish time includes a charge that lands in this cycle, and it is taken
+  // after this cycle's count, so that a cycle that does not count leaves less.
   logic [6:0] finish_low;
   logic       finish_high;
   logic [6:0] finish_start;
   logic [4:0] slack;
   logic [7:0] bound;
 
-  assign finish_low = charge_valid ? charged_low + 7'd1 : {2'b00, credit[4:0]};
+  assign finish_low = charge_valid ? charged_low + 7'd1 : {2'b00, credit_low} + 7'd1;
   assign finish_high = credit_high || (charge_valid && charge_high);
   assign finish_start = finish_low > 7'(LATENCY) ? finish_low : 7'(LATENCY);
   assign slack = finish_high || finish_start >= 7'(LIMIT + 2) ? 5'd0 : 5'(7'(LIMIT + 2) - finish_start);

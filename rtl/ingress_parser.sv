@@ -1211,7 +1211,9 @@ module ingress_parser (
 
   // Count packets still in the walk
   // A first beat waits while an older packet than the previous one is still
-  // walking, so a long option walk delays the ingress and not the readout.
+  // walking, so a long option walk delays the ingress and not the readout. With
+  // two older packets let through, a wait for the walk that came after the next
+  // packet's admission could take that packet to 19 cycles.
   logic [3:0] walk_pending;
   logic [3:0] walk_pending_next;
   logic [3:0] walk_pending_up;
@@ -1257,7 +1259,7 @@ module ingress_parser (
   assign room_ok = buffer_ok && {1'b0, queue_fill} + {1'b0, queue_incoming} <= 4'(WALK_DEPTH);
   // Let the egress credit, which comes late, choose between two readies formed early
   assign ready_first = room_ok && (!expect_first_next
-                       || (!pkt_admit && walk_pending < 4'd3 && !(in_valid && in_first && !threshold_ok)));
+                       || (!pkt_admit && walk_pending < 4'd2 && !(in_valid && in_first && !threshold_ok)));
   assign ready_other = room_ok && !expect_first_next;
   assign ready_next = first_allow && !claim_hold ? ready_first : ready_other;
 

@@ -18,7 +18,7 @@ gds = "build/a0/final.gds"
 start = "build/a0_claim/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_desc_queue.later_credit*", "u_desc_queue.uncorrected*"]
-reason = "the change of review row P5 is an ECO on release 1.3's signed-off layout, which keeps its pins, outline and clock tree, and adds 16 registers on the credit registers' clock leaf"
+reason = "the change of review row P5 is an ECO on release 1.3's signed-off layout, which keeps its pins, outline and clock tree, and adds 15 registers on the credit registers' clock leaf"
 
 # Functional mode at the A0 period
 [[mode]]
