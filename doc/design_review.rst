@@ -10,9 +10,11 @@ later, each of which changed the architecture. Rows W1 to W3 come from a
 reading of the first full pass against the requirements, C1 from the
 coverage build, V1 from a review of the restructured option walk by a
 reader who had only the requirements, the specification and the new RTL, and
-P1 to P3 from probes of the admission credit and the option walk, and P4
+P1 to P3 from probes of the admission credit and the option walk, P4
 and P5 from a review of the change of row P1 by a reader who had only the
-requirements, the specification and the changed RTL.
+requirements, the specification and the changed RTL, P6 from the random runs
+of that review, and P7 to P10 from a review of the change of row P5 by
+another such reader.
 
 The last column gives the state of the covering test or run at the runs of
 release 1.3 (a0-eco-1 and b0-5) where they ran it, and otherwise names the
@@ -386,19 +388,81 @@ costs margin     the target is met with less room than planned
      - passes: the directed case takes its four first beats in cycles 7, 6, 5 and 6 (run a0-eco-1)
    * - P5
      - The same review found packets with true lengths leaving in 19 cycles,
-       on release 1.2 and on the change alike, in 7 of 200 random runs of
-       300 packets at full rate. A header correction of an earlier packet
-       that lands after a later packet's charge was started from the
-       pipeline base cuts one cycle into that packet's time. The misses left
-       after that were traced in one run to a first beat let in by the bound
-       on the length of a packet whose charge has not landed.
+       on release 1.2 and 1.3 alike, in 7 of 200 random runs of 300 packets
+       at full rate. The credit subtracted each header correction from the
+       whole finish time, while a correction can shorten only the packets
+       that run through the corrected one. A packet behind it that was
+       charged from its own base (cause A) or less than the correction above
+       that base (cause B) lost up to two cycles (runs/credit-causes.rst).
      - blocks target
-     - None in this release. In a trial of the RTL, dropping the corrections
-       that land within two cycles of a charge from the base took the misses
-       from 7 to 3 of the 200 runs. Lowering that bound by one cycle as well
-       gave 19 misses, so the second cause is not settled. Both lie inside
-       the credit's synthesized arithmetic, so their fix is an RTL change
-       for the next synthesis rather than an ECO.
-     - ``tests/cases/claim_true_length_late.txt`` (fails, kept as a listed
-       miss)
-     - fails: 19 cycles in the directed case and in 7 of 200 random runs, on release 1.2 and release 1.3 alike; listed in signoff/pending
+     - The credit keeps a later credit, the finish time of the packets behind
+       the oldest uncorrected one, and a correction never takes it below that
+       (release 1.4, the specification's section Egress credit), as a
+       functional ECO on release 1.3's routed databases. The bench checks at
+       the ports in every cycle that a first beat is offered only when every
+       packet before it leaves within 17 cycles.
+     - ``tests/cases/claim_true_length_late.txt`` (cause A),
+       ``tests/cases/claim_true_length_above_base.txt`` (cause B), the random
+       runs' true-length phase, ``make stress``, the admission check of every
+       run, and the proof ``make formal``
+     - @P5STATE@
+   * - P6
+     - In 5 of 300 random runs of the same review the ICMP bench reported
+       "ICMP message with no oversized packet waiting", on release 1.2 and
+       1.3. The block was right: it dropped the oversized packet and answered
+       it. The bench settled its replies 16 cycles after a FENCE ended,
+       while the builder may still be writing the message for up to 20
+       cycles after it took the packet (specification, Commands and ICMP
+       replies).
+     - none (bench)
+     - The bench waits for 64 idle ICMP cycles after the fence before it
+       settles the replies.
+     - ``tests/cases/icmp_after_fence.txt``; the 300 runs of the review
+     - @P6STATE@
+   * - P7
+     - Review of the change of row P5 by a reader who had only the
+       requirements, the specification and the changed RTL: a SYN whose
+       option walk ends one cycle after its readout slot holds the readout
+       after two packets behind it were admitted against a finish time
+       without that cycle, and the second leaves in 19 cycles (44 of 300
+       files of a late-walk sweep, on release 1.3 too). The credit counts a
+       walk wait only when it happens.
+     - blocks target
+     - A first beat waits while the walk holds two earlier packets, not
+       three (release 1.4). The worst walk wait under this gate is shown by
+       simulation and not proved.
+     - ``tests/cases/review_walk_late_syn.txt``; the walk backlog trains of
+       the tables run
+     - @P7STATE@
+   * - P8
+     - The same review: a slip in the cycle of a first beat's admission left
+       the length threshold of the packet two behind one cycle too loose, so
+       a 64-byte packet was let through ahead of a 33-byte one that then left
+       in 19 cycles (release 1.3 too). A slip in the cycle after the
+       admission is covered by neither form of the threshold; it was not
+       seen in 4,320 phase variants and stands as a known weakness.
+     - blocks target
+     - The threshold takes the finish time after the cycle's count
+       (release 1.4).
+     - ``tests/cases/review_threshold_slip.txt``
+     - @P8STATE@
+   * - P9
+     - The same review: an oversized hit is corrected as if forwarded while
+       its readout carries only its own beats, so up to two cycles stay in
+       the credit. A mix of many oversized drops ran at 391.5 egress beats
+       per 1,000 cycles, against 410.3 for the same packets sent as misses.
+     - costs margin
+     - None. The specification's section Egress credit states the cost; the
+       latency limit holds.
+     - ``tests/cases/review_oversize_rate.txt``,
+       ``tests/cases/review_oversize_rate_misses.txt``
+     - @P9STATE@
+   * - P10
+     - The same review: at most one packet stands behind a corrected one, so
+       the branch that kept the later credit after a correction could never
+       be taken, and no test could reach a mutant in it.
+     - costs margin
+     - The later credit is cleared at every correction and the count of
+       uncorrected packets is two bits (release 1.4).
+     - the proof ``make formal`` and the bench's admission check
+     - @P10STATE@

@@ -320,12 +320,15 @@ proc eco_free_knots {file held margin} {
 # Route the changed nets in detail on the router's own thread count
 # A route that leaves violations frees the held nets around them and goes on from its
 # wires, up to eco_knot_rounds times, each round a margin further out.
-proc eco_detailed_route {drc} {
+proc eco_detailed_route {drc {hold 1}} {
     global eco_knot_rounds eco_knot_margin
     set threads [ord::thread_count]
     set_thread_count $::env(ROUTE_THREADS)
-    eco_space_late_nets
-    set held [eco_hold_wires]
+    set held {}
+    if {$hold} {
+        eco_space_late_nets
+        set held [eco_hold_wires]
+    }
     detailed_route -output_drc $drc -verbose 1
 
     # Free the knots and route again

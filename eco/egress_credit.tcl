@@ -68,7 +68,7 @@ eco_release_wires
 global_route -end_incremental
 
 set eco_spaced_slack $cone_spaced_slack
-eco_detailed_route $eco_dir/drc.rpt
+eco_detailed_route $eco_dir/drc.rpt $cone_hold_wires
 
 # Swap Vt on the paths that the edit slowed, on the router's extraction
 # A swap keeps the cell's footprint and pins, so the routing stands as it is.

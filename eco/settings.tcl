@@ -50,8 +50,11 @@ set eco_spaced_layers {M2 M3 M4 M5 M6 M7}
 set eco_knot_margin 1.0
 set eco_knot_rounds 5
 
-# The egress credit's cone routes without double spacing. Its repair on estimated wires
-# leaves about 600 changed nets under 35 ps, and spacing them left 13,393 violations
-# after the second route; spacing the 0 ps ones still left 1,452 (trials of run
-# a0-eco-2). Without the rule the route closed with no violation.
+# The egress credit's cone routes with every wire free. Held, the route moved 558
+# untouched nets against 1,803 free, but the port path into ready_q lost 22 ps and
+# ended at -40.5 ps at 943 ps, about -3.5 ps at A0's 980 ps. Double spacing did not
+# help: on the 600 changed nets under 35 ps it left 13,393 violations after the second
+# route, on the 248 under 0 ps 1,452, and on those under -25 ps it was still at 283
+# after eight passes (trials of run a0-eco-2).
 set cone_spaced_slack ""
+set cone_hold_wires 0
