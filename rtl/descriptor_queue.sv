@@ -165,42 +165,57 @@ module descriptor_queue #(
   logic [3:0]  in_flight_down;
   logic [1:0]  credit_correction;
   logic        credit_step;
-  logic        later_step;
-  logic [12:0] credit_less;
-  logic [12:0] later_less;
-  logic [12:0] credit_cut;
-  logic [12:0] credit_corrected;
-  logic [12:0] later_corrected;
   logic [1:0]  uncorrected_left;
   logic [12:0] credit_base;
-  logic [12:0] credit_start;
-  logic [12:0] later_start;
   logic [12:0] credit_next;
   logic [12:0] later_next;
   logic [1:0]  uncorrected_next;
+  logic [1:0][12:0] credit_choice;
+  logic [1:0][12:0] later_choice;
 
   assign credit_correction = select_valid ? correction : 2'd0;
   assign credit_step = credit != 13'd0 && !slip;
-  assign later_step = later_credit != 13'd0 && !slip;
-  assign credit_less = credit - 13'(credit_step);
-  assign later_less = later_credit - 13'(later_step);
-
-  // Apply the correction of the oldest packet
-  assign credit_cut = credit_less > {11'd0, credit_correction} ? credit_less - {11'd0, credit_correction} : 13'd0;
-  assign credit_corrected = credit_cut > later_less ? credit_cut : later_less;
   assign uncorrected_left = uncorrected - 2'(select_valid);
-  assign later_corrected = select_valid ? 13'd0 : later_less;
+  assign uncorrected_next = uncorrected_left + 2'(charge_valid);
 
-  // Add a charge that lands now
   // A source pause in the cycle that the charge lands falls before the packet's own
   // start, so it is added to the base.
   assign credit_base = pause ? 13'(LATENCY - 2) : 13'(LATENCY - 3);
-  assign credit_start = credit_corrected > credit_base ? credit_corrected : credit_base;
-  assign later_start = later_corrected > credit_base ? later_corrected : credit_base;
-  assign credit_next = charge_valid ? credit_start + {1'b0, charge} : credit_corrected;
-  assign later_next = !charge_valid ? later_corrected
-                    : uncorrected_left == 2'd0 ? 13'd0 : later_start + {1'b0, charge};
-  assign uncorrected_next = uncorrected_left + 2'(charge_valid);
+
+  // Form the next counts for a counted cycle (0) and a held one (1)
+  // slip comes late from the readout and the option walk, so it only picks one of the
+  // two at the end.
+  for (genvar held = 0; held < 2; held++) begin : g_count
+    logic        step;
+    logic        later_step;
+    logic [12:0] credit_less;
+    logic [12:0] later_less;
+    logic [12:0] credit_cut;
+    logic [12:0] credit_corrected;
+    logic [12:0] later_corrected;
+    logic [12:0] credit_start;
+    logic [12:0] later_start;
+
+    assign step = credit != 13'd0 && held == 0;
+    assign later_step = later_credit != 13'd0 && held == 0;
+    assign credit_less = credit - 13'(step);
+    assign later_less = later_credit - 13'(later_step);
+
+    // Apply the correction of the oldest packet
+    assign credit_cut = credit_less > {11'd0, credit_correction} ? credit_less - {11'd0, credit_correction} : 13'd0;
+    assign credit_corrected = credit_cut > later_less ? credit_cut : later_less;
+    assign later_corrected = select_valid ? 13'd0 : later_less;
+
+    // Add a charge that lands now
+    assign credit_start = credit_corrected > credit_base ? credit_corrected : credit_base;
+    assign later_start = later_corrected > credit_base ? later_corrected : credit_base;
+    assign credit_choice[held] = charge_valid ? credit_start + {1'b0, charge} : credit_corrected;
+    assign later_choice[held] = !charge_valid ? later_corrected
+                              : uncorrected_left == 2'd0 ? 13'd0 : later_start + {1'b0, charge};
+  end
+
+  assign credit_next = slip ? credit_choice[1] : credit_choice[0];
+  assign later_next = slip ? later_choice[1] : later_choice[0];
 
   // Bound the credit behind a packet whose stream differs from its inner length
   // The charge of such a packet is wrong either way, but its last egress beat is at most
@@ -230,18 +245,14 @@ module descriptor_queue #(
 
   // Decide admission from the short form of the credit
   // A credit, later credit or charge of 32 or more leaves no admission, so the sums
-  // are formed on the low bits alone.
+  // are formed on the low bits alone, again for a counted and a held cycle.
   logic       credit_high;
   logic [4:0] credit_low;
   logic [4:0] base_low;
   logic [6:0] charged_low;
   logic       charge_high;
   logic       allow_high;
-  logic [4:0] cut_low;
-  logic [4:0] later_low;
-  logic [4:0] corrected_low;
-  logic [4:0] start_low;
-  logic [6:0] next_low;
+  logic [1:0] allow_choice;
 
   assign credit_high = credit[12:5] != 8'd0;
   assign credit_low = credit[4:0] - 5'(credit_step);
@@ -249,12 +260,25 @@ module descriptor_queue #(
   assign charge_high = charge[11:5] != 7'd0;
   assign charged_low = {2'b00, base_low} + {2'b00, charge[4:0]};
   assign allow_high = credit_high || later_credit[12:5] != 8'd0 || (charge_valid && charge_high);
-  assign cut_low = credit_low > {3'd0, credit_correction} ? credit_low - {3'd0, credit_correction} : 5'd0;
-  assign later_low = later_credit[4:0] - 5'(later_step);
-  assign corrected_low = cut_low > later_low ? cut_low : later_low;
-  assign start_low = corrected_low > credit_base[4:0] ? corrected_low : credit_base[4:0];
-  assign next_low = charge_valid ? {2'b00, start_low} + {2'b00, charge[4:0]} : {2'b00, corrected_low};
-  assign first_allow = !allow_high && next_low <= 7'(LIMIT) && in_flight_next < 4'(DEPTH);
+
+  for (genvar held = 0; held < 2; held++) begin : g_allow
+    logic [4:0] step_low;
+    logic [4:0] cut_low;
+    logic [4:0] later_low;
+    logic [4:0] corrected_low;
+    logic [4:0] start_low;
+    logic [6:0] next_low;
+
+    assign step_low = credit[4:0] - 5'(credit != 13'd0 && held == 0);
+    assign cut_low = step_low > {3'd0, credit_correction} ? step_low - {3'd0, credit_correction} : 5'd0;
+    assign later_low = later_credit[4:0] - 5'(later_credit != 13'd0 && held == 0);
+    assign corrected_low = cut_low > later_low ? cut_low : later_low;
+    assign start_low = corrected_low > credit_base[4:0] ? corrected_low : credit_base[4:0];
+    assign next_low = charge_valid ? {2'b00, start_low} + {2'b00, charge[4:0]} : {2'b00, corrected_low};
+    assign allow_choice[held] = next_low <= 7'(LIMIT);
+  end
+
+  assign first_allow = !allow_high && (slip ? allow_choice[1] : allow_choice[0]) && in_flight_next < 4'(DEPTH);
 
   // Bound the packet two cycles behind
   // The next first beat may come before this packet's charge reaches the
