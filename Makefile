@@ -340,6 +340,38 @@ ci-flow: $(FLOW_DIR)/5_detail_place.odb
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.sha $(FLOW_DIR)/*.gds
 
+# Proof of the egress credit
+# The proof and its cover traces must pass. The same harness must fail on the credit of
+# release 1.3 and on this release's credit with the later_credit bound taken out.
+FORMAL_DIR ?= $(BUILD_DIR)/formal
+RELEASE_13 := d01f49f
+
+.PHONY: formal formal-bad
+
+formal:
+	@mkdir -p $(FORMAL_DIR)
+	@echo "formal: k-induction of the egress credit and its cover traces in $(FORMAL_DIR)"
+	@sby -f -j 3 --prefix $(FORMAL_DIR)/credit tests/formal/credit.sby prove reach > $(FORMAL_DIR)/credit.log 2>&1; status=$$?; \
+	grep -E 'summary: (successful|engine_0|  failed|  unreached)|DONE' $(FORMAL_DIR)/credit.log; \
+	grep -h 'reached cover' $(FORMAL_DIR)/credit_reach/PASS 2>/dev/null; \
+	if [ $$status -ne 0 ]; then echo "formal: sby exit $$status, the credit is not proved"; exit 1; fi
+
+formal-bad:
+	@mkdir -p $(FORMAL_DIR)
+	@git show $(RELEASE_13):rtl/descriptor_queue.sv > $(FORMAL_DIR)/descriptor_queue_release13.sv
+	@patch --quiet -o $(FORMAL_DIR)/descriptor_queue_without_later.sv rtl/descriptor_queue.sv < tests/cases/credit_without_later.patch
+	@echo "formal-bad: bounded checks of release 1.3 and of the credit without later_credit"
+	@FORMAL_DIR=$(abspath $(FORMAL_DIR)) sby -f --prefix $(FORMAL_DIR)/credit tests/formal/credit.sby release13 without_later \
+		> $(FORMAL_DIR)/credit_bad.log 2>&1 || true
+	@for task in release13 without_later; do \
+		if ! grep -q '^FAIL' $(FORMAL_DIR)/credit_$$task/status; then \
+			echo "formal-bad: $$task ended with $$(cat $(FORMAL_DIR)/credit_$$task/status), not a failure"; exit 1; fi; \
+		if ! grep -q 'failed assertion credit_proof.credit_above_finish' $(FORMAL_DIR)/credit_$$task/logfile.txt; then \
+			echo "formal-bad: $$task failed for another reason"; exit 1; fi; \
+		grep -o 'failed assertion .*' $(FORMAL_DIR)/credit_$$task/logfile.txt; \
+		echo "formal-bad: the proof failed on $$task as it must"; \
+	done
+
 # Layout reports of the routed database
 # Each report fails on a broken limit, and each bad case passes only when its report
 # fails on the limit that the case breaks.

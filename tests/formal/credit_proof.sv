@@ -1,0 +1,359 @@
+// Egress credit proof
+
+module credit_proof #(
+  // The unit holds at most two open packets, because a correction lands five cycles
+  // after its packet's second beat and first beats come two cycles apart
+  parameter int OPEN_MAX = 2,
+  // Ingress charge for an inner length of 65,535 bytes, (65,535 + 67) / 32
+  parameter int CHARGE_MAX = 2050
+) (
+  input logic         clk,
+  input logic         reset,
+  input logic         stall,
+  input logic         slip,
+  input logic         pause,
+  input logic         scan_en,
+  input logic         admit_request,
+  input logic         packet_done,
+  input logic [11:0]  charge,
+  input logic [11:0]  real_cost,
+  input logic         length_mismatch,
+  input logic         select_valid,
+  input logic         select_hit,
+  input logic [4:0]   select_hlen,
+  input logic [15:0]  select_vrf,
+  input logic         select_v6,
+  input logic         select_malformed,
+  input logic [16:0]  select_inner,
+  input logic [63:0]  context_word,
+  input logic         pop,
+  input logic         connection_free
+);
+
+  localparam int LATENCY = 14;
+  localparam int LIMIT = 18;
+
+  // Size the reference
+  // The credit reaches at most LIMIT and two charges, far below the top of TERM_WIDTH.
+  localparam int TERM_WIDTH = 14;
+  localparam int SLACK_WIDTH = $clog2(CHARGE_MAX + 1);
+
+  function automatic logic [TERM_WIDTH-1:0] larger(input logic [TERM_WIDTH-1:0] first, input logic [TERM_WIDTH-1:0] second);
+    return first > second ? first : second;
+  endfunction
+
+  function automatic logic [TERM_WIDTH-1:0] less(input logic [TERM_WIDTH-1:0] first, input logic [TERM_WIDTH-1:0] second);
+    return first > second ? first - second : TERM_WIDTH'(0);
+  endfunction
+
+  // Mark the first cycle
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  // Admit as the ingress does
+  // A first beat is taken only in the first moving cycle after one with first_allow high
+  // and no admission, and its charge lands in the second moving cycle after it. The
+  // other terms of the port's ready can only refuse, which admit_request covers.
+  logic admit_ready;
+  logic admitted;
+  logic charge_valid;
+  logic pkt_admit;
+  logic first_allow;
+
+  assign pkt_admit = admit_request && admit_ready && !stall;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      admit_ready <= 1'b0;
+      admitted <= 1'b0;
+      charge_valid <= 1'b0;
+    end else if (!stall) begin
+      admit_ready <= first_allow && !pkt_admit;
+      admitted <= pkt_admit;
+      charge_valid <= admitted;
+    end
+  end
+
+  // Unit under proof
+  descriptor_queue dut (
+    .clk               (clk),
+    .reset             (reset),
+    .stall             (stall),
+    .scan_en           (scan_en),
+    .select_valid      (select_valid),
+    .select_hit        (select_hit),
+    .select_hlen       (select_hlen),
+    .select_vrf        (select_vrf),
+    .select_v6         (select_v6),
+    .select_malformed  (select_malformed),
+    .select_inner      (select_inner),
+    .context_word      (context_word),
+    .pop               (pop),
+    .connection_free   (connection_free),
+    .head_valid        (),
+    .head_hit          (),
+    .head_malformed    (),
+    .head_v6           (),
+    .head_inner        (),
+    .head_vrf          (),
+    .head_hlen         (),
+    .head_qsid         (),
+    .head_cid          (),
+    .head_conn         (),
+    .pkt_admit         (pkt_admit),
+    .charge_valid      (charge_valid),
+    .charge            (charge),
+    .packet_done       (packet_done),
+    .slip              (slip),
+    .pause             (pause),
+    .length_mismatch   (length_mismatch),
+    .first_allow       (first_allow),
+    .threshold_v4      (),
+    .threshold_v6      (),
+    .threshold_v6_none ()
+  );
+
+  logic [12:0]           credit;
+  logic [TERM_WIDTH-1:0] credit_value;
+  logic [1:0]            credit_correction;
+
+  assign credit = dut.credit;
+  assign credit_value = TERM_WIDTH'(credit);
+  assign credit_correction = dut.credit_correction;
+
+  // Find the events of this cycle
+  logic counted;
+  logic landed;
+  logic corrected;
+
+  assign counted = !stall && !slip;
+  assign landed = charge_valid && !stall && !reset;
+  assign corrected = select_valid && !stall && !reset;
+
+  // Reference finish time
+  // Each packet has a term, its base plus the cost of it and of every packet behind it,
+  // in counted cycles from now, and the finish time is the largest term. A term is kept
+  // with the charge of every open packet, whose correction has not landed, and the slack
+  // of each open packet is kept beside it, oldest first. The real term is the kept one
+  // less the open slack at and behind its packet. done_term is the largest term of the
+  // corrected packets. Keeping the charges and taking the slack out at the correction
+  // gives the same real terms as adding real costs, and avoids sums that the solver
+  // could not close.
+  //
+  // A term stops at zero, as the credit does. Every packet that lands later adds its
+  // charge to that term and lands with a larger one, so the stop never decides a finish
+  // time. Entries past the open packets hold zero.
+  logic [TERM_WIDTH-1:0]                done_term;
+  logic [OPEN_MAX-1:0][TERM_WIDTH-1:0]  open_term;
+  logic [OPEN_MAX-1:0][SLACK_WIDTH-1:0] open_slack;
+  logic [2:0]                           open_count;
+
+  logic [TERM_WIDTH-1:0]                done_less;
+  logic [OPEN_MAX-1:0][TERM_WIDTH-1:0]  term_less;
+  logic [TERM_WIDTH-1:0]                done_moved;
+  logic [OPEN_MAX-1:0][TERM_WIDTH-1:0]  term_moved;
+  logic [OPEN_MAX-1:0][SLACK_WIDTH-1:0] slack_moved;
+  logic [2:0]                           count_left;
+  logic [TERM_WIDTH-1:0]                base;
+  logic [TERM_WIDTH-1:0]                charge_term;
+  logic [TERM_WIDTH-1:0]                done_next;
+  logic [OPEN_MAX-1:0][TERM_WIDTH-1:0]  term_next;
+  logic [OPEN_MAX-1:0][SLACK_WIDTH-1:0] slack_next;
+  logic [2:0]                           count_next;
+
+  assign base = pause ? TERM_WIDTH'(LATENCY - 2) : TERM_WIDTH'(LATENCY - 3);
+  assign charge_term = TERM_WIDTH'(charge);
+
+  always_comb begin
+    // Count down every term
+    done_less = counted ? less(done_term, TERM_WIDTH'(1)) : done_term;
+    for (int index = 0; index < OPEN_MAX; index++) begin
+      term_less[index] = counted ? less(open_term[index], TERM_WIDTH'(1)) : open_term[index];
+    end
+
+    // Take the slack out of the oldest open packet
+    done_moved = done_less;
+    term_moved = term_less;
+    slack_moved = open_slack;
+    count_left = open_count;
+    if (corrected) begin
+      done_moved = less(larger(done_less, term_less[0]), TERM_WIDTH'(open_slack[0]));
+      for (int index = 0; index < OPEN_MAX - 1; index++) begin
+        term_moved[index] = term_less[index + 1];
+        slack_moved[index] = open_slack[index + 1];
+      end
+      term_moved[OPEN_MAX-1] = '0;
+      slack_moved[OPEN_MAX-1] = '0;
+      count_left = open_count - 3'd1;
+    end
+
+    // Add a landing packet behind every term
+    done_next = done_moved;
+    term_next = term_moved;
+    slack_next = slack_moved;
+    count_next = count_left;
+    if (landed) begin
+      done_next = done_moved + charge_term;
+      for (int index = 0; index < OPEN_MAX; index++) begin
+        if (index < int'(count_left)) begin
+          term_next[index] = term_moved[index] + charge_term;
+        end else if (index == int'(count_left)) begin
+          term_next[index] = base + charge_term;
+          slack_next[index] = SLACK_WIDTH'(charge - real_cost);
+        end
+      end
+      count_next = count_left + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      done_term <= '0;
+      open_term <= '0;
+      open_slack <= '0;
+      open_count <= '0;
+    end else if (!stall) begin
+      done_term <= done_next;
+      open_term <= term_next;
+      open_slack <= slack_next;
+      open_count <= count_next;
+    end
+  end
+
+  // Finish times
+  // finish is the real one. charged_finish counts each open packet at its charge, and
+  // later_finish does so for the open packets behind the oldest, as if every packet
+  // ahead of them had left.
+  logic [OPEN_MAX:0][TERM_WIDTH-1:0] slack_from;
+  logic [TERM_WIDTH-1:0]             finish;
+  logic [TERM_WIDTH-1:0]             charged_finish;
+  logic [TERM_WIDTH-1:0]             later_finish;
+
+  always_comb begin
+    slack_from[OPEN_MAX] = '0;
+    for (int index = OPEN_MAX - 1; index >= 0; index--) begin
+      slack_from[index] = slack_from[index + 1] + TERM_WIDTH'(open_slack[index]);
+    end
+
+    finish = less(done_term, slack_from[0]);
+    charged_finish = done_term;
+    later_finish = '0;
+    for (int index = 0; index < OPEN_MAX; index++) begin
+      finish = larger(finish, less(open_term[index], slack_from[index]));
+      charged_finish = larger(charged_finish, open_term[index]);
+      if (index > 0) begin
+        later_finish = larger(later_finish, open_term[index]);
+      end
+    end
+  end
+
+  // Environment of the unit
+  always_comb begin
+    // Start from reset
+    if (!started) begin
+      assume (reset);
+    end
+
+    // Leave the length mismatch bound to simulation
+    assume (!length_mismatch);
+
+    // Keep each charge within CHARGE_MAX and each real cost within its charge
+    if (charge_valid) begin
+      assume (charge <= 12'(CHARGE_MAX));
+      assume (real_cost <= charge);
+    end
+
+    // Correct only a packet charged in an earlier cycle, in charge order, by at most its slack
+    if (corrected) begin
+      assume (open_count != 3'd0);
+      assume (SLACK_WIDTH'(credit_correction) <= open_slack[0]);
+    end
+
+    // Hold at most OPEN_MAX packets uncorrected
+    assume (count_next <= 3'(OPEN_MAX));
+  end
+
+  // Check the credit
+  // A first beat admitted in the next cycle starts within LIMIT cycles when the credit
+  // after this cycle's updates is at most LIMIT. The stall holds the credit and the
+  // port's ready alike, so only moving cycles count.
+  logic allow_seen;
+
+  always_ff @(posedge clk) begin
+    allow_seen <= first_allow && !stall && !reset;
+  end
+
+  always_comb begin
+    if (started) begin
+      credit_above_finish: assert (credit_value >= finish);
+      if (allow_seen) begin
+        admission_within_limit: assert (credit <= 13'(LIMIT));
+      end
+    end
+  end
+
+`ifdef STRENGTHEN
+  // Strengthen for induction
+  logic [12:0]           later_credit;
+  logic [TERM_WIDTH-1:0] later_value;
+
+  assign later_credit = dut.later_credit;
+  assign later_value = TERM_WIDTH'(later_credit);
+
+  always_comb begin
+    if (started) begin
+      // Keep the open charges in both credits
+      assert (credit_value >= charged_finish);
+      assert (later_value >= later_finish);
+      assert (later_credit <= credit);
+
+      // Repeat them term by term. Without these the induction took 16 to 19 minutes, with
+      // them under 2.
+      assert (credit_value >= done_term);
+      for (int index = 0; index < OPEN_MAX; index++) begin
+        assert (credit_value >= open_term[index]);
+        if (index > 0) begin
+          assert (later_value >= open_term[index]);
+        end
+      end
+
+      // Match the open packets
+      assert (dut.uncorrected == open_count);
+      assert (open_count <= 3'(OPEN_MAX));
+      for (int index = 0; index < OPEN_MAX; index++) begin
+        if (index >= int'(open_count)) begin
+          assert (open_term[index] == '0 && open_slack[index] == '0);
+        end
+      end
+
+      // Bound the credit by the admissions ahead of it
+      assert (credit <= 13'(LIMIT + 2 * CHARGE_MAX));
+      if (admitted || charge_valid) begin
+        assert (credit <= 13'(LIMIT + CHARGE_MAX));
+      end
+      if (admit_ready) begin
+        assert (credit <= 13'(LIMIT));
+        assert (!admitted);
+      end
+      assert (!(admitted && charge_valid));
+    end
+  end
+`endif
+
+`ifdef REACH
+  // Reach the cases of the proof
+  always_comb begin
+    if (started) begin
+      limit_met: cover (allow_seen && credit == 13'(LIMIT) && finish == TERM_WIDTH'(LIMIT));
+      landing_with_correction: cover (landed && corrected && first_allow);
+      correction_held_by_later: cover (corrected && !slip && dut.g_count[0].credit_cut < dut.g_count[0].later_less);
+      long_charge: cover (landed && charge > 12'd31);
+      open_full: cover (open_count == 3'(OPEN_MAX));
+    end
+  end
+`endif
+
+endmodule
