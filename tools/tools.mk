@@ -39,7 +39,7 @@ define run_equivalence
 	@cp $(2) $(1)/rtl/in/synthesized.v
 	@tclsh scripts/drop_scan_outputs.tcl $(2) $(1)/layout/in/synthesized.v
 	@tclsh scripts/drop_scan_outputs.tcl $(3) $(1)/layout/in/placed.v
-	@sed -e "s|@STAGES@|$(abspath $(4))|" -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBERTY) $(EQUIV_MACROS))|" tools/eqcheck_rtl.yaml > $(1)/rtl/job.yaml
+	@sed -e "s|@STAGES@|$(realpath $(4))|" -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBERTY) $(EQUIV_MACROS))|" tools/eqcheck_rtl.yaml > $(1)/rtl/job.yaml
 	@sed -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBERTY) $(EQUIV_MACROS))|" tools/eqcheck_layout.yaml > $(1)/layout/job.yaml
 	@for step in rtl layout; do \
 		echo "equivalence: $$step step"; \
