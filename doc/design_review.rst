@@ -17,8 +17,8 @@ of that review, and P7 to P10 from a review of the change of row P5 by
 another such reader.
 
 The last column gives the state of the covering test or run at the runs of
-release 1.3 (a0-eco-1 and b0-5) where they ran it, and otherwise names the
-run that did; the base layout of release 1.3 is that of run a0-w4-8. When you change a part of the design that one of
+release 1.4 (a0-eco-2 and b0-6) where they ran it, and otherwise names the
+run that did; the base layout of releases 1.3 and 1.4 is that of run a0-w4-8. When you change a part of the design that one of
 these rows covers, run its test again.
 
 ================ ==================================================
@@ -405,7 +405,7 @@ costs margin     the target is met with less room than planned
        ``tests/cases/claim_true_length_above_base.txt`` (cause B), the random
        runs' true-length phase, ``make stress``, the admission check of every
        run, and the proof ``make formal``
-     - @P5STATE@
+     - passes: both directed cases, the random runs and 2,000 stress runs keep 18 cycles with no failed offer; all fail on release 1.3's RTL (4 and 5 of the 2,000 stress runs, run a0-eco-2, runs/a0-eco-2.rst and runs/credit-causes.rst); the proof is reported in runs/a0-eco-2.rst
    * - P6
      - In 5 of 300 random runs of the same review the ICMP bench reported
        "ICMP message with no oversized packet waiting", on release 1.2 and
@@ -418,7 +418,7 @@ costs margin     the target is met with less room than planned
      - The bench waits for 64 idle ICMP cycles after the fence before it
        settles the replies.
      - ``tests/cases/icmp_after_fence.txt``; the 300 runs of the review
-     - @P6STATE@
+     - passes: the case and the 300 runs of the review pass on releases 1.3 and 1.4 with the corrected bench (run a0-eco-2)
    * - P7
      - Review of the change of row P5 by a reader who had only the
        requirements, the specification and the changed RTL: a SYN whose
@@ -433,7 +433,7 @@ costs margin     the target is met with less room than planned
        simulation and not proved.
      - ``tests/cases/review_walk_late_syn.txt``; the walk backlog trains of
        the tables run
-     - @P7STATE@
+     - passes at 17 cycles, and the 300 files of the review's late-walk sweep pass; fails on release 1.3 (run a0-eco-2)
    * - P8
      - The same review: a slip in the cycle of a first beat's admission left
        the length threshold of the packet two behind one cycle too loose, so
@@ -445,7 +445,7 @@ costs margin     the target is met with less room than planned
      - The threshold takes the finish time after the cycle's count
        (release 1.4).
      - ``tests/cases/review_threshold_slip.txt``
-     - @P8STATE@
+     - passes at 17 cycles; fails on release 1.3 (run a0-eco-2)
    * - P9
      - The same review: an oversized hit is corrected as if forwarded while
        its readout carries only its own beats, so up to two cycles stay in
@@ -456,7 +456,7 @@ costs margin     the target is met with less room than planned
        latency limit holds.
      - ``tests/cases/review_oversize_rate.txt``,
        ``tests/cases/review_oversize_rate_misses.txt``
-     - @P9STATE@
+     - 391.5 egress beats per 1,000 cycles against 410.3 for the misses on release 1.4 (run a0-eco-2); no packet late
    * - P10
      - The same review: at most one packet stands behind a corrected one, so
        the branch that kept the later credit after a correction could never
@@ -465,4 +465,4 @@ costs margin     the target is met with less room than planned
      - The later credit is cleared at every correction and the count of
        uncorrected packets is two bits (release 1.4).
      - the proof ``make formal`` and the bench's admission check
-     - @P10STATE@
+     - passes; the proof covers the cleared later credit (runs/a0-eco-2.rst)

@@ -104,6 +104,11 @@ a0-eco-1, routed, 943 ps          ECO, routed  -2.2     -2.2      +4.7   0      
 a0-eco-1, sign-off, 980 ps        sign-off     +46.6    0         +5.8   0           0      25,537
 b0-5, routed, 943 ps              routed       +31.3    0         +4.7               0
 b0-5, sign-off, 943 ps            sign-off     +39.4    0         +5.8               0
+eco-route-1, held route, 943 ps   ECO, routed  -4.0     -7.9      +4.7   0           0
+a0-eco-2, routed, 943 ps          ECO, routed  -30.8    -224.5    +4.7   0           0      25,676
+a0-eco-2, sign-off, 980 ps        sign-off     +17.4    0         +5.8   0           0      25,676
+b0-6, routed, 943 ps              routed       -6.4     -6.4      +4.7               0
+b0-6, sign-off, 943 ps            sign-off     +15.3    0         +5.8               0
 ================================= ============ ======== ========= ====== =========== ====== ============
 
 Area is that of the standard cells and macros. Synthesis figures marked est.
@@ -163,3 +168,11 @@ the count of the router's markers after detailed routing. The records:
   P1 on the routed database of release 1.2, with the bench's admission check
   failing on release 1.2's RTL and passing on the change, A0 and B0 of
   release 1.3, recorded in ``signoff.csv``.
+- ``credit-causes.rst``: beat traces of the two causes of review row P5 on
+  release 1.3 and of the fix.
+- ``eco-route-1.rst``: why release 1.3's ECO rerouted 1,031 untouched nets,
+  and the held detailed route that moves 259, on trial databases.
+- ``a0-eco-2.rst``: runs a0-eco-2 and b0-6, release 1.4: the egress credit
+  by groups as an ECO that replaces a cone on release 1.3's A0, the bench's
+  admission check, the stress runs and the proof, failing on release 1.3's
+  RTL and passing on the change.
