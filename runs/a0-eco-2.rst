@@ -124,7 +124,11 @@ a0-eco-1), this A0 and B0, and ran both sign-offs and the own checks
 (4,744 s on 15 cores). It gave SIGNOFF PASS for A0 (28 checks passed) and
 for B0 (28 passed), and every own check passed but ``make equivalence-a0``
 (see Not checked). ``signoff run --release`` ran on databases with the same DEFs,
-built from the same commit: @RELEASE@.
+built from the same design: SIGNOFF PASS for A0 (29 passed) and for B0 (29
+passed). A0's first release run read the checkout of commit 70c3ddb, whose
+``signoff.csv`` still held release 1.3's figures, and failed only its record
+check (setup slack and wire length); run again on commit d59f785, which
+records this release's figures, it passed.
 
 ==================================== ============== ============== ============
 Figure                               a0-eco-1       a0-eco-2       b0-6

@@ -43,7 +43,13 @@ answer in 481 s, because the synthesis hints were named through the build
 folder's link, which the checker drops. Commit efe0ae7 names them by their
 real path, and both steps then proved the same build equal in 35 s.
 
-@RELEASE@
+`signoff run --release` on databases with the same DEFs as the one-call
+run's, built from the same design, gave SIGNOFF PASS for A0 (29 passed) and
+for B0 (29 passed). A0's first release run read the checkout of commit
+70c3ddb, whose `runs/signoff.csv` still held release 1.3's figures, and failed
+only its record check (setup slack and wire length against release 1.3's);
+run again on commit d59f785, which records this release's figures, it passed.
+Both release runs read a checkout with no row in `signoff/pending`.
 
 Releases 1.3 (commit 05a49d9, runs a0-eco-1 and b0-5) and 1.2 (commit
 181cd57, runs a0-w4-8 and b0-4) stay buildable from their own commits.
