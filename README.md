@@ -9,7 +9,7 @@ HTTP/3 DATAGRAM frame. Oversized packets are dropped and answered by ICMP on a
 the tables over AXI4-Lite. The block is one flat level. A0 closes at
 980 ps, and B0 reaches 943 ps by timing ECO rounds on the routed A0 database.
 
-![Routed database of run a0-w4-8, the base of A0 in release 1.3: macros by function, standard cells in grey, the clock trunk and macro clock branches in red](runs/a0-w4-8.png)
+![Routed database of run a0-w4-8, the base of A0 in releases 1.3 and 1.4: macros by function, standard cells in grey, the clock trunk and macro clock branches in red](runs/a0-w4-8.png)
 
 The specification is in `doc/`: the port and register specification
 (`doc/interface.rst`), the plan with its floorplan (`doc/plan.rst`,
