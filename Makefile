@@ -17,9 +17,10 @@ ROUTE_THREADS ?= 8
 
 # Databases of this release
 # A0 is the routed database of the frozen RTL with the two functional ECOs of eco/, the
-# length claim of release 1.3 and then the egress credit of release 1.4. B0 follows from
-# A0 by the timing rounds of eco/.
+# length claim of release 1.3 and then the egress credit of release 1.4, and with the
+# spare cells of release 1.5. B0 follows from A0 by the timing rounds of eco/.
 A0_CLAIM_DIR ?= $(BUILD_DIR)/a0_claim
+A0_CREDIT_DIR ?= $(BUILD_DIR)/a0_credit
 A0_DIR ?= $(BUILD_DIR)/a0
 SIM_NETLIST ?= $(A0_DIR)/final.v
 SCAN_CHAINS ?= $(A0_DIR)/scan_chains.txt
@@ -216,12 +217,23 @@ $(A0_CLAIM_DIR)/final.odb: $(A0_CLAIM_DIR)/inputs.sha
 
 $(A0_CLAIM_DIR)/final.def $(A0_CLAIM_DIR)/final.spef $(A0_CLAIM_DIR)/scan_chains.txt: $(A0_CLAIM_DIR)/final.odb
 
-# This release's A0, the egress credit's cone replaced on release 1.3's A0
-$(A0_DIR)/inputs.sha: force $(A0_CLAIM_DIR)/final.def $(ECO_SYNTH_DIR)/oakham_encap.v
+# Release 1.4's A0, the egress credit's cone replaced on release 1.3's A0
+$(A0_CREDIT_DIR)/inputs.sha: force $(A0_CLAIM_DIR)/final.def $(ECO_SYNTH_DIR)/oakham_encap.v
 	$(call write_stamp,$@,$(A0_CLAIM_DIR)/final.odb $(A0_CLAIM_DIR)/final.spef $(A0_CLAIM_DIR)/scan_chains.txt $(ECO_SYNTH_DIR)/oakham_encap.v $(A0_ECO) $(ECO_COMMON),)
 
+$(A0_CREDIT_DIR)/final.odb: $(A0_CREDIT_DIR)/inputs.sha
+	$(call run_layout,eco/egress_credit.tcl,$(A0_CREDIT_DIR)/eco.log,ECO_FROM=$(A0_CLAIM_DIR) ECO_DIR=$(A0_CREDIT_DIR) ECO_NETLIST=$(ECO_SYNTH_DIR)/oakham_encap.v ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(A0_CREDIT_DIR)/final.def $(A0_CREDIT_DIR)/final.spef $(A0_CREDIT_DIR)/scan_chains.txt: $(A0_CREDIT_DIR)/final.odb
+
+# This release's A0, spare cells in the free sites of release 1.4's A0
+SPARE_ECO := eco/spare_cells.tcl eco/spare_settings.tcl eco/cone_cells.tcl eco/length_claim_cells.tcl
+
+$(A0_DIR)/inputs.sha: force $(A0_CREDIT_DIR)/final.def
+	$(call write_stamp,$@,$(A0_CREDIT_DIR)/final.odb $(A0_CREDIT_DIR)/final.spef $(A0_CREDIT_DIR)/scan_chains.txt $(SPARE_ECO) $(ECO_COMMON),)
+
 $(A0_DIR)/final.odb: $(A0_DIR)/inputs.sha
-	$(call run_layout,eco/egress_credit.tcl,$(A0_DIR)/eco.log,ECO_FROM=$(A0_CLAIM_DIR) ECO_DIR=$(A0_DIR) ECO_NETLIST=$(ECO_SYNTH_DIR)/oakham_encap.v ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call run_layout,eco/spare_cells.tcl,$(A0_DIR)/eco.log,ECO_FROM=$(A0_CREDIT_DIR) ECO_DIR=$(A0_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(A0_DIR)/final.def $(A0_DIR)/final.v $(A0_DIR)/scan_chains.txt: $(A0_DIR)/final.odb
 
@@ -240,24 +252,24 @@ equivalence-a0-bad: $(A0_DIR)/final.def $(ECO_SYNTH_DIR)/oakham_encap.v
 	@tclsh tests/cases/equivalence_bad.tcl $(A0_DIR)/final.v $(EQUIV_BAD_DIR)/changed.v
 	$(call run_equivalence_bad,$(EQUIV_BAD_DIR)/layout,$(ECO_SYNTH_DIR)/oakham_encap.v,$(EQUIV_BAD_DIR)/changed.v)
 
-# Ends and paths of the functional ECO, on the base and on A0, at SS and FF
+# Ends and paths of the last ECO, on its start and on A0, at SS and FF
 eco-paths: $(A0_DIR)/final.def
-	$(call run_layout,scripts/report_eco_paths.tcl,$(A0_DIR)/eco_paths_base.log,PATHS_DIR=$(A0_CLAIM_DIR) PATHS_REPORT=$(A0_DIR)/eco_paths_base.txt)
+	$(call run_layout,scripts/report_eco_paths.tcl,$(A0_DIR)/eco_paths_base.log,PATHS_DIR=$(A0_CREDIT_DIR) PATHS_REPORT=$(A0_DIR)/eco_paths_base.txt)
 	$(call run_layout,scripts/report_eco_paths.tcl,$(A0_DIR)/eco_paths.log,PATHS_DIR=$(A0_DIR) PATHS_REPORT=$(A0_DIR)/eco_paths.txt)
 
-# Picture of where the ECO's cells stand
+# Picture of where the last ECO's cells stand
 eco-picture: $(A0_DIR)/final.def
-	python3 flow/eco_picture.py $(A0_DIR)/final.def $(A0_DIR)/eco_cells.png --base $(A0_CLAIM_DIR)/final.def --lef $(KIT_LEFS)
+	python3 flow/eco_picture.py $(A0_DIR)/final.def $(A0_DIR)/eco_cells.png --base $(A0_CREDIT_DIR)/final.def --lef $(KIT_LEFS)
 
-# Count of the functional ECO
+# Count of the last ECO
 # The edited database is held to the counts that the ECO stage wrote, against the routed
-# base database.
+# database that it started from.
 .PHONY: eco-count eco-count-bad eco-count-on
 
 eco-count: $(A0_DIR)/eco_count.txt
 
 $(A0_DIR)/eco_count.txt: $(A0_DIR)/final.odb scripts/count_eco.tcl
-	$(call run_layout,scripts/count_eco.tcl,$(A0_DIR)/eco_count.log,COUNT_BASE=$(A0_CLAIM_DIR)/final.odb COUNT_EDITED=$(A0_DIR)/final.odb COUNT_EXPECTED=$(A0_DIR)/counts.txt COUNT_REPORT=$@)
+	$(call run_layout,scripts/count_eco.tcl,$(A0_DIR)/eco_count.log,COUNT_BASE=$(A0_CREDIT_DIR)/final.odb COUNT_EDITED=$(A0_DIR)/final.odb COUNT_EXPECTED=$(A0_DIR)/counts.txt COUNT_REPORT=$@)
 
 eco-count-bad: $(A0_DIR)/final.odb
 	@mkdir -p $(A0_DIR)/bad
@@ -275,7 +287,7 @@ eco-count-bad: $(A0_DIR)/final.odb
 	done
 
 eco-count-on:
-	$(call run_layout,scripts/count_eco.tcl,$(LOG),COUNT_BASE=$(A0_CLAIM_DIR)/final.odb COUNT_EDITED=$(ODB) COUNT_EXPECTED=$(A0_DIR)/counts.txt)
+	$(call run_layout,scripts/count_eco.tcl,$(LOG),COUNT_BASE=$(A0_CREDIT_DIR)/final.odb COUNT_EDITED=$(ODB) COUNT_EXPECTED=$(A0_DIR)/counts.txt)
 
 # Merge the cells, the macros and the clock trunk, then name the macros
 # Each highlighted layer keeps only the pixels of its own colour, which drops the die

@@ -6,19 +6,19 @@ patience = 3
 # Both clocks come from one source with aligned rising edges
 related_clocks = [["core_clk", "lite_clk"]]
 
-# A0 is the routed database of the frozen RTL with the two functional ECOs, and its
-# reference for equivalence is this release's RTL synthesized again
+# A0 is the routed database of the frozen RTL with the two functional ECOs and the spare
+# cells, and its reference for equivalence is this release's RTL synthesized again
 [files]
 synth = "build/synth_eco/oakham_encap.v"
 def = "build/a0/final.def"
 gds = "build/a0/final.gds"
 
-# The egress credit's ECO replaces a cone of logic on release 1.3's A0
+# The spare cells stand in free sites of release 1.4's A0
 [frozen]
-start = "build/a0_claim/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_desc_queue.later_credit*", "u_desc_queue.uncorrected*"]
-reason = "the change of review row P5 is an ECO on release 1.3's signed-off layout, which keeps its pins, outline and clock tree, and adds 15 registers on the credit registers' clock leaf"
+start = "build/a0_credit/final.def"
+keep = ["logic", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_*"]
+reason = "the spare cells are added to release 1.4's signed-off layout in sites that only fill held, so every other cell keeps its place and function, and the spare flops join existing core clock leaves"
 
 # Functional mode at the A0 period
 [[mode]]
@@ -67,6 +67,12 @@ reason = "scan flops and chains are added after the floorplan and stitched after
 
 [power]
 workload = "test=workload"
+
+# Spare cells hold their inputs low and leave their outputs open
+[[allow]]
+what = "constant_output"
+names = ["spare_*"]
+reason = "spare cells for later metal-only changes, whose inputs are tied low through the kit's tie cells until a change uses them"
 
 # AXI4-Lite addresses are word aligned
 [[allow]]

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set victim NULL
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match claim_cell_* $name] || [string match *claim_over* $name] || [string match scan_out_gate_* $name]} continue
+    if {[string match claim_cell_* $name] || [string match *claim_over* $name] || [string match scan_out_gate_* $name] || [string match spare_* $name]} continue
     if {![string match NAND2x* [[$inst getMaster] getName]]} continue
     set net_a [[$inst findITerm A] getNet]
     set net_b [[$inst findITerm B] getNet]
@@ -46,7 +46,7 @@ set block [ord::get_db_block]
 set removed NULL
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match claim_cell_* $name] || ![string match INVx* [[$inst getMaster] getName]]} continue
+    if {[string match claim_cell_* $name] || [string match spare_* $name] || ![string match INVx* [[$inst getMaster] getName]]} continue
     set removed $inst
     break
 }

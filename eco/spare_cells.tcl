@@ -1,0 +1,417 @@
+# Spare cells on release 1.4's A0
+
+source eco/common.tcl
+source eco/length_claim_cells.tcl
+source eco/cone_cells.tcl
+source eco/spare_settings.tcl
+eco_load
+set before [eco_timing before]
+
+proc spare_matches {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Note the free stretch of each row, where only fill stands
+set block [ord::get_db_block]
+set free [dict create]
+foreach inst [$block getInsts] {
+    if {![spare_matches [[$inst getMaster] getName] $filler_masters]} continue
+    set box [$inst getBBox]
+    dict lappend free [$box yMin] [list [$box xMin] [$box xMax]]
+}
+dict for {y stretches} $free {
+    set merged {}
+    foreach stretch [lsort -integer -index 0 $stretches] {
+        lassign $stretch x0 x1
+        if {[llength $merged] && [lindex $merged end 1] == $x0} {
+            lset merged end 1 $x1
+        } else {
+            lappend merged $stretch
+        }
+    }
+    dict set free $y $merged
+}
+puts "spare: free stretches in [dict size $free] rows"
+
+# Open the edit session
+remove_fillers
+eco_snapshot
+cone_pin_snapshot
+global_route -start_incremental
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc spare_is_standard {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+        return 0
+    }
+    return [expr {![string match $::tap_master [$master getName]]}]
+}
+
+# Cut the core into tiles no wider or taller than the pitch
+set core [$block getCoreArea]
+set core_x [$core xMin]
+set core_y [$core yMin]
+set columns [expr {int(ceil([$core dx] / ($spare_pitch * $dbu)))}]
+set rows [expr {int(ceil([$core dy] / ($spare_pitch * $dbu)))}]
+set tile_w [expr {double([$core dx]) / $columns}]
+set tile_h [expr {double([$core dy]) / $rows}]
+puts "spare: $columns x $rows tiles of [format %.2f [expr {$tile_w / $dbu}]] x [format %.2f [expr {$tile_h / $dbu}]] um"
+
+# Sum the standard cells of each tile and half tile
+foreach inst [$block getInsts] {
+    if {![spare_is_standard $inst]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set column [expr {min($columns - 1, int(($x - $core_x) / $tile_w))}]
+    set row [expr {min($rows - 1, int(($y - $core_y) / $tile_h))}]
+    set half [expr {($x - $core_x) / $tile_w - $column >= 0.5}]
+    foreach key [list $column,$row $column,$row,$half] {
+        if {![info exists cell_count($key)]} {
+            set cell_count($key) 0
+            set sum_x($key) 0.0
+            set sum_y($key) 0.0
+        }
+        incr cell_count($key)
+        set sum_x($key) [expr {$sum_x($key) + $x}]
+        set sum_y($key) [expr {$sum_y($key) + $y}]
+    }
+    if {[string match SDF* [[$inst getMaster] getName]] && [spare_matches [$inst getName] $spare_focus]} {
+        incr focus_count($column,$row)
+    }
+}
+
+# Put a group at the centroid of each tile, or of each half of a focus tile
+set centres {}
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        set tile $column,$row
+        if {![info exists cell_count($tile)]} continue
+        set keys [list $tile]
+        if {[info exists focus_count($tile)] && $focus_count($tile) >= $spare_focus_registers} {
+            set keys {}
+            foreach half {0 1} {
+                if {[info exists cell_count($tile,$half)]} {
+                    lappend keys $tile,$half
+                }
+            }
+            puts "spare: tile $tile holds $focus_count($tile) focus registers, [llength $keys] groups"
+        }
+        foreach key $keys {
+            lappend centres [list [expr {round($sum_x($key) / $cell_count($key))}] [expr {round($sum_y($key) / $cell_count($key))}]]
+        }
+    }
+}
+puts "spare: [llength $centres] groups"
+
+# Classify each register's clock leaf
+# A leaf counts when its drivers lead back to the core clock port through buffers and
+# inverters alone, so that a spare flop on it runs every cycle.
+proc spare_leaf_root {net} {
+    if {[info exists ::spare_roots($net)]} {
+        return $::spare_roots($net)
+    }
+    set root gated
+    set trace $net
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set ports [$trace getBTerms]
+        if {[llength $ports]} {
+            set root [[lindex $ports 0] getName]
+            break
+        }
+        set driver ""
+        foreach term [$trace getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} break
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set trace [$input getNet]
+    }
+    set ::spare_roots($net) $root
+    return $root
+}
+
+# Registers whose scan output feeds the next scan input directly
+set anchors {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || [spare_leaf_root $clock] ne "clk"} continue
+    set next ""
+    foreach term [[[$inst findITerm QN] getNet] getITerms] {
+        if {[[$term getMTerm] getName] eq "SI" && [string match SDF* [[[$term getInst] getMaster] getName]]} {
+            set next $term
+        }
+    }
+    if {$next eq ""} continue
+    lassign [$inst getLocation] x y
+    lappend anchors [list $inst $next $x $y]
+}
+puts "spare: [llength $anchors] registers on ungated core clock leaves can take spare flops behind them"
+
+# Nearest free anchor to a point
+proc spare_anchor {x y} {
+    set best ""
+    set best_distance 0
+    foreach anchor $::anchors {
+        lassign $anchor inst next ax ay
+        if {[info exists ::anchor_used([$inst getName])]} continue
+        set distance [expr {abs($ax - $x) + abs($ay - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $anchor
+            set best_distance $distance
+        }
+    }
+    set ::anchor_used([[lindex $best 0] getName]) 1
+    return $best
+}
+
+# Add the groups
+# Every input is tied low through the group's tie cell and every output is left open.
+# The flops join the scan chain behind the nearest anchor register and share its clock
+# leaf and scan enable.
+set spare_cells {}
+set spare_flops {}
+set group_index 0
+foreach centre $centres {
+    lassign $centre x y
+    set group [format "%sg%03d" $spare_prefix [incr group_index]]
+    set tie [odb::dbInst_create $block [claim_master $spare_tie_master] ${group}_tie]
+    set spare_centre(${group}_tie) $centre
+    set low [odb::dbNet_create $block ${group}_low]
+    [claim_output_term $tie] connect $low
+    lappend spare_cells $tie
+
+    set flops {}
+    foreach {kind master count} $spare_group {
+        for {set index 0} {$index < $count} {incr index} {
+            set inst [odb::dbInst_create $block [claim_master $master] ${group}_${kind}_$index]
+            set spare_centre(${group}_${kind}_$index) $centre
+            lappend spare_cells $inst
+            if {$kind eq "flop"} {
+                [$inst findITerm D] connect $low
+                lappend flops $inst
+                continue
+            }
+            foreach term [$inst getITerms] {
+                if {[$term isInputSignal]} {
+                    $term connect $low
+                }
+            }
+        }
+    }
+
+    # Chain the flops behind the anchor
+    if {![llength $flops]} continue
+    lassign [spare_anchor $x $y] anchor next
+    set source [[$anchor findITerm QN] getNet]
+    set chain_index 0
+    foreach inst $flops {
+        [$inst findITerm CLK] connect [[$anchor findITerm CLK] getNet]
+        [$inst findITerm SE] connect [[$anchor findITerm SE] getNet]
+        [$inst findITerm SI] connect $source
+        set source [odb::dbNet_create $block ${group}_scan_[incr chain_index]]
+        [$inst findITerm QN] connect $source
+        lappend spare_flops [list $inst $anchor]
+    }
+    $next disconnect
+    $next connect $source
+    lappend ::cone_reconnected "[[$next getInst] getName]/SI"
+}
+puts "spare: [llength $spare_cells] cells in $group_index groups, [llength $spare_flops] of them flops"
+
+# Find the wire shapes over the rows
+# Pins under held metal have no access point, so a spare cell takes the nearest free
+# stretch that no M1 or M2 shape, nor a via from them, crosses.
+set bin [expr {2 * $dbu}]
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layer [[$via getBottomLayer] getName]
+        } else {
+            set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {M1 M2}} continue
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        for {set column [expr {[$shape xMin] / $bin}]} {$column <= [$shape xMax] / $bin} {incr column} {
+            for {set row [expr {[$shape yMin] / $bin}]} {$row <= [$shape yMax] / $bin} {incr row} {
+                lappend wire_bins($column,$row) $box
+            }
+        }
+    }
+}
+
+proc spare_wires_over {x0 y0 x1 y1} {
+    set count 0
+    for {set column [expr {$x0 / $::bin}]} {$column <= $x1 / $::bin} {incr column} {
+        for {set row [expr {$y0 / $::bin}]} {$row <= $y1 / $::bin} {incr row} {
+            if {![info exists ::wire_bins($column,$row)]} continue
+            foreach box $::wire_bins($column,$row) {
+                lassign $box sx0 sy0 sx1 sy1
+                if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+                    incr count
+                }
+            }
+        }
+    }
+    return $count
+}
+
+# Rows and sites
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach row [$block getRows] {
+    set row_orient([[$row getBBox] yMin]) [$row getOrient]
+}
+set margin [expr {round(0.1 * $dbu)}]
+set reach [expr {round($spare_max_displacement * $dbu)}]
+
+# Sites where a cell of this width fits within reach of its centre, with their distance
+proc spare_candidates {width cx cy reach} {
+    global free site_width row_height
+    set candidates {}
+    dict for {y stretches} $free {
+        set dy [expr {abs($y + $row_height / 2 - $cy)}]
+        if {$dy > $reach} continue
+        set index 0
+        foreach stretch $stretches {
+            lassign $stretch x0 x1
+            if {$x1 - $x0 >= $width} {
+                set best [expr {$cx - $width / 2}]
+                set best [expr {max($x0, min($x1 - $width, $best))}]
+                set best [expr {$x0 + (($best - $x0) / $site_width) * $site_width}]
+                foreach x [list $best $x0 [expr {$x0 + (($x1 - $width - $x0) / $site_width) * $site_width}]] {
+                    set distance [expr {abs($x + $width / 2 - $cx) + $dy}]
+                    if {$distance <= $reach} {
+                        lappend candidates [list $distance $x $y $index]
+                    }
+                }
+            }
+            incr index
+        }
+    }
+    return $candidates
+}
+
+# Place one cell in the nearest clear free stretch
+# The reach grows to three times the setting where no stretch within it is clear.
+proc spare_place {inst cx cy} {
+    global free site_width row_height margin row_orient
+    set width [[$inst getMaster] getWidth]
+    set chosen ""
+    set fewest ""
+    for {set step 1} {$step <= 3 && $fewest ne 0} {incr step} {
+        set candidates [spare_candidates $width $cx $cy [expr {$step * $::reach}]]
+        foreach candidate [lsort -integer -index 0 $candidates] {
+            lassign $candidate distance x y index
+            set wires [spare_wires_over [expr {$x - $margin}] [expr {$y + 20}] [expr {$x + $width + $margin}] [expr {$y + $row_height - 20}]]
+            if {$fewest eq "" || $wires < $fewest} {
+                set fewest $wires
+                set chosen $candidate
+            }
+            if {!$wires} break
+        }
+    }
+    if {$chosen eq ""} {
+        error "spare: no free stretch within reach for [$inst getName]"
+    }
+    lassign $chosen distance x y index
+    $inst setOrient $row_orient($y)
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    if {[[$inst getBBox] yMin] != $y || [[$inst getBBox] xMin] != $x} {
+        error "spare: [$inst getName] stands at [[$inst getBBox] xMin] [[$inst getBBox] yMin], not $x $y"
+    }
+
+    # Split the stretch around the cell
+    set stretches [dict get $free $y]
+    lassign [lindex $stretches $index] x0 x1
+    set parts {}
+    if {$x > $x0} {
+        lappend parts [list $x0 $x]
+    }
+    if {$x + $width < $x1} {
+        lappend parts [list [expr {$x + $width}] $x1]
+    }
+    dict set free $y [lreplace $stretches $index $index {*}$parts]
+    return $fewest
+}
+
+proc spare_order {a b} {
+    set tie_a [string match *_tie [$a getName]]
+    set tie_b [string match *_tie [$b getName]]
+    if {$tie_a != $tie_b} {
+        return [expr {$tie_b - $tie_a}]
+    }
+    set width [expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}]
+    if {$width} {
+        return $width
+    }
+    return [string compare [$a getName] [$b getName]]
+}
+
+# Place each group around its centre, the tie cell first and wide cells next
+set crossed 0
+foreach inst [lsort -command spare_order $spare_cells] {
+    lassign $spare_centre([$inst getName]) x y
+    if {[spare_place $inst $x $y]} {
+        incr crossed
+    }
+}
+puts "spare: [llength $spare_cells] cells placed, $crossed of them under wires"
+
+# Record the chain lengths with the spare flops in their chains
+set channel [open $::env(ECO_FROM)/scan_chains.txt]
+set lengths [split [string trim [read $channel]] \n]
+close $channel
+foreach record $spare_flops {
+    lassign $record inst anchor
+    set chain [claim_chain_of $inst]
+    lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
+}
+set channel [open $eco_dir/scan_chains.txt w]
+puts $channel [join $lengths \n]
+close $channel
+puts "scan: chain lengths $lengths"
+
+# Hold every routed wire that the edit leaves alone
+# The spares stand in sites that only fill held, so no wire has to make room for them.
+proc eco_hold_wires {} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWireType] ne "ROUTED"} continue
+        $net setWireType FIXED
+        lappend held $net
+    }
+    puts "route: [llength $held] routed nets held"
+    return $held
+}
+
+# Route the new nets and the nets that gained or lost a pin
+eco_release_wires
+global_route -end_incremental
+set eco_spaced_slack ""
+eco_detailed_route $eco_dir/drc.rpt 1
+
+# Count the edit and write the database
+set ::cone_removed {}
+cone_write_counts $eco_dir/counts.txt
+eco_save $before
