@@ -289,6 +289,58 @@ eco-count-bad: $(A0_DIR)/final.odb
 eco-count-on:
 	$(call run_layout,scripts/count_eco.tcl,$(LOG),COUNT_BASE=$(A0_CREDIT_DIR)/final.odb COUNT_EDITED=$(ODB) COUNT_EXPECTED=$(A0_DIR)/counts.txt)
 
+# Spare cells of A0
+# The groups are held to eco/spare_settings.tcl: every input tied, every gate output
+# open, the flops in the scan chains and a spare of each kind near every standard cell.
+SPARES_BAD_DIR := $(A0_DIR)/bad_spares
+SPARES_OPTIONS := --settings eco/spare_settings.tcl --lef $(KIT_LEFS)
+.PHONY: check-spares check-spares-bad
+
+check-spares: $(A0_DIR)/final.def
+	python3 scripts/check_spares.py $(A0_DIR)/final.def $(SPARES_OPTIONS) --report $(A0_DIR)/spares.txt
+
+# The check must fail on a floating input, an input on a real signal and a group taken out
+check-spares-bad: $(A0_DIR)/final.def
+	python3 tests/cases/spares_bad.py $(A0_DIR)/final.def $(SPARES_BAD_DIR) $(SPARES_OPTIONS)
+	@cases=0; while IFS='|' read -r name expected; do \
+		cases=$$((cases + 1)); \
+		if python3 scripts/check_spares.py $(SPARES_BAD_DIR)/$$name.def $(SPARES_OPTIONS) > $(SPARES_BAD_DIR)/$$name.log 2>&1; then \
+			echo "check-spares-bad: the check passed $$name.def"; exit 1; fi; \
+		if ! grep -qF "check: FAIL  $$expected" $(SPARES_BAD_DIR)/$$name.log; then \
+			echo "check-spares-bad: the check failed on $$name.def without: $$expected"; exit 1; fi; \
+		echo "check-spares-bad: the check failed on $$name.def as it must"; \
+	done < $(SPARES_BAD_DIR)/expected.txt; \
+	test $$cases -eq 3 || { echo "check-spares-bad: $$cases cases, not 3"; exit 1; }
+
+# Spare cells: area and power at TT, and the flops' clock arrivals at SS
+.PHONY: spare-report spare-list metal-trial
+
+# The list of spare cells in doc/ is written from A0 by this target
+spare-list: $(A0_DIR)/final.def
+	$(call run_layout,scripts/list_spares.tcl,$(A0_DIR)/spare_list.log,LIST_DATABASE=$(A0_DIR) SPARE_LIST=doc/spare_cells.csv)
+
+spare-report: $(A0_DIR)/final.def
+	$(call run_layout,scripts/report_spares.tcl,$(A0_DIR)/spares_tt.log,FLOW_DIR=$(A0_DIR) CORE_PERIOD=980 REPORT_CORNER=tt SPARE_REPORT=$(A0_DIR)/spares_tt.txt)
+	$(call run_layout,scripts/report_spares.tcl,$(A0_DIR)/spares_ss.log,FLOW_DIR=$(A0_DIR) CORE_PERIOD=980 REPORT_CORNER=ss SPARE_REPORT=$(A0_DIR)/spares_ss.txt)
+
+# Metal-only trial
+# A copy of A0 takes one spare input off its tie and onto a signal, routed in metal. The
+# frozen check that keeps the base layers must pass on it and fail on a copy with the
+# spare moved by one site.
+TRIAL_DIR := $(BUILD_DIR)/metal_trial
+
+metal-trial: $(A0_DIR)/final.def
+	@rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)
+	$(call run_layout,eco/metal_trial.tcl,$(TRIAL_DIR)/trial.log,ECO_FROM=$(A0_DIR) ECO_DIR=$(TRIAL_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
+	signoff run signoff/oakham_encap_metal_trial.toml --only frozen -D trial_def=$(TRIAL_DIR)/final.def --out $(TRIAL_DIR)/signoff_trial
+	@if signoff run signoff/oakham_encap_metal_trial.toml --only frozen -D trial_def=$(TRIAL_DIR)/moved.def \
+		--out $(TRIAL_DIR)/signoff_moved > $(TRIAL_DIR)/signoff_moved.out 2>&1; then \
+		cat $(TRIAL_DIR)/signoff_moved.out; echo "metal-trial: the frozen check passed a spare moved by one site"; exit 1; fi
+	@grep -E '^(FAIL|SIGNOFF)|fail ' $(TRIAL_DIR)/signoff_moved.out
+	@if ! grep -q 'fail base_layers' $(TRIAL_DIR)/signoff_moved.out; then \
+		echo "metal-trial: the moved spare failed for another reason"; exit 1; fi
+	@echo "metal-trial: the frozen check failed on the moved spare as it must"
+
 # Merge the cells, the macros and the clock trunk, then name the macros
 # Each highlighted layer keeps only the pixels of its own colour, which drops the die
 # outline that the viewer always draws. The trunk wires are thinner than a pixel at the
@@ -384,6 +436,41 @@ formal-bad:
 		echo "formal-bad: the proof failed on $$task as it must"; \
 	done
 
+# Proof of the length threshold
+# The threshold check fails on this release's RTL for a slip in the cycle after the
+# admission of the packet ahead (review row P8), a listed miss, so this target fails
+# while it stands. The same check without that slip must prove, and its cover traces
+# must be reached.
+THRESHOLD_TASKS := threshold threshold_without_slip threshold_reach
+
+.PHONY: formal-threshold formal-threshold-bad
+
+formal-threshold:
+	@mkdir -p $(FORMAL_DIR)
+	@echo "formal-threshold: k-induction of the length threshold, with and without the slip after an admission, in $(FORMAL_DIR)"
+	@sby -f -j 3 --prefix $(FORMAL_DIR)/credit tests/formal/credit.sby $(THRESHOLD_TASKS) > $(FORMAL_DIR)/threshold.log 2>&1; \
+	status=$$?; \
+	for task in $(THRESHOLD_TASKS); do \
+		verdict=$$(cut -d' ' -f1 $(FORMAL_DIR)/credit_$$task/status 2>/dev/null); \
+		echo "formal-threshold: $$task $${verdict:-did not run}"; \
+		grep -h 'Elapsed clock\|induction\|failed assertion\|reached cover' $(FORMAL_DIR)/credit_$$task/$$verdict 2>/dev/null; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "formal-threshold: sby exit $$status, the threshold is not proved"; exit 1; fi
+
+# The threshold check must fail on the unit whose threshold is taken before the cycle's count
+formal-threshold-bad:
+	@mkdir -p $(FORMAL_DIR)
+	@patch --quiet -o $(FORMAL_DIR)/descriptor_queue_before_count.sv rtl/descriptor_queue.sv < tests/cases/threshold_before_count.patch
+	@echo "formal-threshold-bad: bounded check of the threshold taken before the cycle's count"
+	@FORMAL_DIR=$(abspath $(FORMAL_DIR)) sby -f --prefix $(FORMAL_DIR)/credit tests/formal/credit.sby threshold_before_count \
+		> $(FORMAL_DIR)/threshold_bad.log 2>&1 || true
+	@if ! grep -q '^FAIL' $(FORMAL_DIR)/credit_threshold_before_count/status; then \
+		echo "formal-threshold-bad: ended with $$(cat $(FORMAL_DIR)/credit_threshold_before_count/status), not a failure"; exit 1; fi
+	@if ! grep -q 'failed assertion credit_proof.threshold_within_limit' $(FORMAL_DIR)/credit_threshold_before_count/FAIL; then \
+		echo "formal-threshold-bad: failed for another reason"; exit 1; fi
+	@grep -o 'failed assertion .*' $(FORMAL_DIR)/credit_threshold_before_count/FAIL
+	@echo "formal-threshold-bad: the threshold check failed as it must"
+
 # Layout reports of the routed database
 # Each report fails on a broken limit, and each bad case passes only when its report
 # fails on the limit that the case breaks.
@@ -432,7 +519,7 @@ power-sources: $(FLOW_DIR)/final.def
 
 # Whole sign-off of A0 and of B0 from its ECO rounds, and the project's own checks, outside continuous integration
 # The own checks run even when the sign-off fails, and either failure fails the target.
-OWN_CHECKS := reports reports-bad equivalence-a0 equivalence-a0-bad eco-count eco-count-bad eco-paths eco-picture scan-sim scan-sim-bad four-state-sim four-state-sim-bad touches-bad views views-bad
+OWN_CHECKS := reports reports-bad equivalence-a0 equivalence-a0-bad eco-count eco-count-bad eco-paths eco-picture check-spares check-spares-bad spare-report metal-trial scan-sim scan-sim-bad four-state-sim four-state-sim-bad touches-bad views views-bad
 
 own-checks: $(OWN_CHECKS)
 
@@ -499,12 +586,13 @@ $(B0_DIR)/final.gds: $(B0_DIR)/final.def
 signoff-b0: b0
 	signoff run signoff/oakham_encap_b0.toml -D a0_dir=$(A0_DIR) -D b0_dir=$(B0_DIR) --out $(B0_SIGNOFF_OUT)
 
-# The counter must fail on a database over the budget and on one that it cannot read
+# The counter must fail on a database over the budget, on one with a spare cell touched
+# and on one that it cannot read
 touches-bad: $(A0_DIR)/final.odb
 	@mkdir -p $(B0_DIR)/bad
-	$(call run_layout,tests/cases/touch_budget_bad.tcl,$(B0_DIR)/bad/make_bad.log,COUNT_BASE=$(A0_DIR)/final.odb BAD_ODB=$(B0_DIR)/bad/resized.odb)
+	$(call run_layout,tests/cases/touch_budget_bad.tcl,$(B0_DIR)/bad/make_bad.log,COUNT_BASE=$(A0_DIR)/final.odb BAD_ODB=$(B0_DIR)/bad/resized.odb SPARE_ODB=$(B0_DIR)/bad/spare.odb)
 	@echo "not a database" > $(B0_DIR)/bad/unreadable.odb
-	@for case in resized:over.the.budget unreadable:cannot.read; do \
+	@for case in resized:over.the.budget spare:spare.cells.touched unreadable:cannot.read; do \
 		name=$${case%%:*}; symptom=$${case#*:}; \
 		if $(MAKE) --no-print-directory touches-on ODB=$(B0_DIR)/bad/$$name.odb LOG=$(B0_DIR)/bad/count_$$name.log; then \
 			echo "touches-bad: the counter passed $$name.odb"; exit 1; fi; \
@@ -539,6 +627,7 @@ define write_views
 	$(call run_layout,flow/views/timing.tcl,$(2)/work/timing_ff.log,VIEWS_DATABASE=$(1) VIEWS_DIR=$(2) VIEWS_CORNER=ff CORE_PERIOD=$(3))
 	$(call run_layout,flow/views/constraints.tcl,$(2)/work/func.log,VIEWS_DATABASE=$(1) VIEWS_DIR=$(2) VIEWS_MODE=func CORE_PERIOD=$(3))
 	$(call run_layout,flow/views/constraints.tcl,$(2)/work/scan_shift.log,VIEWS_DATABASE=$(1) VIEWS_DIR=$(2) VIEWS_MODE=scan_shift CORE_PERIOD=$(3))
+	$(call run_layout,scripts/list_spares.tcl,$(2)/work/spares.log,LIST_DATABASE=$(1) SPARE_LIST=$(2)/spare_cells.csv)
 	@cp $(1)/final.gds $(2)/oakham_encap.gds
 	@echo "views: copied $(1)/final.gds"
 	python3 scripts/check_views.py $(2) $(A0_DEF)

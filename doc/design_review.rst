@@ -439,13 +439,24 @@ costs margin     the target is met with less room than planned
        the length threshold of the packet two behind one cycle too loose, so
        a 64-byte packet was let through ahead of a 33-byte one that then left
        in 19 cycles (release 1.3 too). A slip in the cycle after the
-       admission is covered by neither form of the threshold; it was not
-       seen in 4,320 phase variants and stands as a known weakness.
+       admission is covered by neither form of the threshold. It was not
+       seen in 4,320 phase variants, and the threshold proof found it: a
+       SYN whose option walk ends in the cycle that takes a 64-byte packet,
+       while the readout still sends the packet ahead of the SYN, holds the
+       readout in the next cycle, and a 33-byte packet taken two cycles
+       after the 64-byte one leaves in 19 cycles.
      - blocks target
      - The threshold takes the finish time after the cycle's count
-       (release 1.4).
-     - ``tests/cases/review_threshold_slip.txt``
-     - passes at 17 cycles; fails on release 1.3 (run a0-eco-2)
+       (release 1.4). None yet for the slip after the admission: release 1.5
+       changes no RTL, and the fix is left for a metal-only change with the
+       spare cells. It stays a listed miss.
+     - ``tests/cases/review_threshold_slip.txt``,
+       ``tests/cases/review_threshold_slip_after.txt``, the proof ``make
+       formal-threshold`` and its bad case ``make formal-threshold-bad``
+     - review_threshold_slip.txt passes at 17 cycles and fails on release 1.3
+       (run a0-eco-2); review_threshold_slip_after.txt fails at 19 cycles on
+       releases 1.4 and 1.5; the proof fails with the slip after the
+       admission and passes without it, and its bad case fails as it must
    * - P9
      - The same review: an oversized hit is corrected as if forwarded while
        its readout carries only its own beats, so up to two cycles stay in

@@ -485,8 +485,9 @@ frozen for release 1.2, which make writes to ``build/frozen/rtl`` by taking
 ``eco/egress_credit.patch`` and then ``eco/length_claim.patch`` out of a copy
 of rtl/. Each patch is the difference of rtl/ between two releases, so make
 rebuilds the routed database of run a0-w4-8 from them, then release 1.3's A0
-(``build/a0_claim``) and then this release's A0 (``build/a0``). If you change
-rtl/ again, the patches no longer take out and the base build stops.
+(``build/a0_claim``), release 1.4's A0 (``build/a0_credit``) and then this
+release's A0 with its spare cells (``build/a0``, see Spare cells). If you
+change rtl/ again, the patches no longer take out and the base build stops.
 
 Release 1.3, length claim
 -------------------------
@@ -560,9 +561,133 @@ RTL against its own synthesis, and that synthesis against the edited netlist.
 The second step must find a copy of the edited netlist with one AND2 made an
 OR2 not equivalent. The gate drives the D pin of a register behind an output
 port, so that the difference shows at the port within a cycle. The sign-off of
-A0 reads the same synthesis as its reference and holds the edited database to
-the ports, pins, outline and clock tree of release 1.3's A0 in its frozen
-table.
+A0 reads the same synthesis as its reference. Its frozen table holds the
+spare cells' database to release 1.4's A0, as the next section describes.
+
+Spare cells
+===========
+
+A0 carries spare cells from release 1.5 on, so that a fix found after the
+base layers are out can be made in the metal and via layers alone. They are
+added by ``eco/spare_cells.tcl`` to release 1.4's routed A0 (run a0-eco-2),
+with the settings in ``eco/spare_settings.tcl``. Every spare cell and every
+net that the stage adds is named with the prefix ``spare_``. A cell is named
+``spare_gNNN_KIND_I`` after its group, kind and index, and a group's tie cell
+is ``spare_gNNN_tie``.
+
+Mix
+---
+
+The group follows the cells that the two functional ECOs and the B0 rounds of
+release 1.4 added or resized, counted by ``scripts/count_eco_functions.py``
+from the DEFs of runs a0-w4-8, a0-eco-1, a0-eco-2 and b0-6.
+
+========== ====== ====== ===== ============================================
+Function   1.3    1.4    B0    In each group
+========== ====== ====== ===== ============================================
+INV        112    452    22    two INVx1 and one INVx3
+BUF        14     446    51    one BUFx2 and one BUFx4
+AND2       95     121    8     one AND2x2
+AO21       12     127    5     one AO21x1
+AO22       81     27     3     one AO22x1, which with an inverter is a 2:1
+                               multiplexer
+AND3       8      72     5     one AND3x1
+OR2        6      73     1     one OR2x2
+NOR2       14     52     3     one NOR2x1
+NAND2      1      59     2     one NAND2x1
+OA21       1      65     0     one OA21x2
+OAI21      0      52     0     one OAI21x1
+XOR2       11     50     2     one XOR2x1
+XNOR2      12     18     1     one XNOR2x1
+MAJ        0      17     0     one MAJx2, the carry of the credit's adders
+SDFH       1      15     0     two SDFHx1, the block's own scan flop
+========== ====== ====== ===== ============================================
+
+Inverters and buffers lead the count, because a change mostly restores
+polarity and drive. AND2, AO21, AO22 and AND3 carry the selects and enables
+of the admission logic, and XOR2, XNOR2 and MAJ the credit's arithmetic. The
+kit has no 2:1 multiplexer cell, so the AO22 stands in for one. The wider
+AO32 and AO33 forms (78 in release 1.4) can be built from an AO21 and an
+AND2 of the same group. One TIEHI is added for a change that needs a
+constant 1. The gates are SLVT, because a metal-only change cannot swap a
+threshold voltage later, and the flops and tie cells are LVT like the
+block's own. A group holds 21 cells: 20 spares and the TIELO that ties them.
+
+Budget
+------
+
+Release 1.4's A0 has 80,433 standard cells. The release 1.3 change, which
+was built by hand at the gate level as a late fix would be, took 392 cells
+on one side of the die. A spare budget of 1 to 3% gives 800 to 2,400 cells.
+The 70 groups below hold 1,470 cells, 1.83%, which is the grid that the
+distance bound asks for and no more.
+
+=========================== =========================
+Figure (run a0-spare-1)     Value
+=========================== =========================
+Spare cells                 1,470 in 70 groups
+Share of standard cells     1.83% of 80,433
+Cell area                   175.5 um2
+Share of the core           0.37% of 47,775.7 um2
+Leakage at TT               14.8 uW
+Flop internal power at TT   248.1 uW at 980 ps
+=========================== =========================
+
+The power comes from ``scripts/report_spare_power.tcl``, which reads the
+extracted database at TT without an activity file. Every spare input is
+tied, so only the 140 flops switch, by their clock pins.
+
+Spread
+------
+
+A late change cuts a net and passes it through a spare, so the net gains a
+detour of twice the distance to the spare. At SS, 60 um of M2 and M3 wire
+carries about 10.2 fF. A BUFx2 of the group then adds 22 ps (the kit's
+table, 2.2 ps per fF), and the wire itself 12.5 ps (half its resistance
+times its capacitance), so 35 ps in all, under 4% of the 943 ps period. The
+largest distance from any standard cell to the nearest spare of each kind is
+therefore 30 um, measured along the wires (Manhattan).
+
+The stage cuts the core into 10 by 6 tiles of 27.65 by 28.80 um, the
+largest that fit under a 30 um pitch, and puts one group at the centroid of
+the standard cells of each tile that holds any. Tiles over the macro field
+hold none and get no group. A tile holding 100 or more registers of the
+logic that has needed changes (the egress credit and admission in
+descriptor_queue, the option walk and ready_q in ingress_parser, the ICMP
+builder and the MSS editor) gets a group in each half that holds standard
+cells instead. 57 tiles hold standard cells, and 13 of the 14 focus tiles
+get a second group, so there are 70 groups.
+
+A spare cell takes the nearest free stretch of its row, where only fill
+stood, that no M1 or M2 wire or via of the held routing crosses within
+0.1 um. Pins under held metal have no access point, and the router then
+has to move a held net out of the way. The reach is 8 um from the group's
+centroid and grows to 24 um where nothing clear is nearer. No existing cell
+moves. Fill and decap cells are taken out and put back around the spares.
+
+Tie-offs
+--------
+
+Every input of a group's gates and the D input of its flops are tied low to
+the net ``spare_gNNN_low`` of the group's TIELO. The outputs of the gates are
+left open. The sign-off's structure check finds nothing to report on them,
+so the configuration carries no allow entry for the spares: an entry that
+matches no finding fails that check (run a0-spare-1).
+``scripts/check_spares.py`` holds the ties, the open outputs, the group
+contents and the distances to the plan.
+
+Spare flops
+-----------
+
+Each group's two flops sit on an existing core clock leaf and in a scan
+chain, so a change that uses them needs no clock tree or scan edit. The
+stage picks the nearest register whose leaf leads back to the clk port
+through buffers and inverters alone, so the spare flops run every cycle
+whatever clock gate a change needs. The flops take that register's clock
+leaf and scan enable, and they are stitched into its chain right behind it.
+Two flops keep the chain's inversion count even. The 140 flops join 53
+leaves, whose routes the stage redraws with the new sinks. Their clock
+arrival against the other sinks of their leaf is given in the run record.
 
 B0
 ==

@@ -7,6 +7,14 @@ set before [eco_timing before]
 # Open the edit session
 eco_freeze_clock_tree
 remove_fillers
+
+# Hold the spare cells
+# They are kept for later metal-only changes, so no repair may size, swap or move them.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 eco_snapshot
 global_route -start_incremental
 

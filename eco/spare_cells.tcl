@@ -64,11 +64,13 @@ set tile_h [expr {double([$core dy]) / $rows}]
 puts "spare: $columns x $rows tiles of [format %.2f [expr {$tile_w / $dbu}]] x [format %.2f [expr {$tile_h / $dbu}]] um"
 
 # Sum the standard cells of each tile and half tile
+set standard {}
 foreach inst [$block getInsts] {
     if {![spare_is_standard $inst]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    lappend standard [list [expr {round($x)}] [expr {round($y)}]]
     set column [expr {min($columns - 1, int(($x - $core_x) / $tile_w))}]
     set row [expr {min($rows - 1, int(($y - $core_y) / $tile_h))}]
     set half [expr {($x - $core_x) / $tile_w - $column >= 0.5}]
@@ -108,16 +110,17 @@ for {set row 0} {$row < $rows} {incr row} {
         }
     }
 }
-puts "spare: [llength $centres] groups"
+puts "spare: [llength $centres] groups on the grid"
 
-# Classify each register's clock leaf
-# A leaf counts when its drivers lead back to the core clock port through buffers and
-# inverters alone, so that a spare flop on it runs every cycle.
+# Trace each register's clock leaf back to its port
+# A leaf whose drivers are buffers and inverters alone runs every cycle. A leaf behind a
+# clock gate runs only while the gate is enabled.
 proc spare_leaf_root {net} {
     if {[info exists ::spare_roots($net)]} {
         return $::spare_roots($net)
     }
-    set root gated
+    set root ""
+    set gated 0
     set trace $net
     for {set depth 0} {$depth < 64} {incr depth} {
         set ports [$trace getBTerms]
@@ -131,103 +134,76 @@ proc spare_leaf_root {net} {
                 set driver [$term getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} break
-        set input [$driver findITerm A]
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gated 1
+            set input [$driver findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set input [$driver findITerm A]
+        } else {
+            break
+        }
         if {$input eq "NULL" || [$input getNet] eq "NULL"} break
         set trace [$input getNet]
     }
-    set ::spare_roots($net) $root
-    return $root
+    set ::spare_roots($net) [list $root $gated]
+    return $::spare_roots($net)
 }
 
-# Registers whose scan output feeds the next scan input directly
+# Registers that spare flops can follow
+# The register must hang on a leaf of the clock tree, since the macro clock chains were
+# tuned and take no more load. The scan output must feed the next scan input directly,
+# and the next register must be on the same leaf, because a register on another leaf can
+# be clocked late enough to leave the last spare flop's short path without hold margin.
+# The first spare flop loads the register's own output, so that must have setup slack
+# to spare.
 set anchors {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || [spare_leaf_root $clock] ne "clk"} continue
+    if {$clock eq "NULL" || ![string match clknet_leaf_* [$clock getName]]} continue
+    lassign [spare_leaf_root $clock] root gated
+    if {$root ne "clk"} continue
     set next ""
     foreach term [[[$inst findITerm QN] getNet] getITerms] {
-        if {[[$term getMTerm] getName] eq "SI" && [string match SDF* [[[$term getInst] getMaster] getName]]} {
+        if {[[$term getMTerm] getName] eq "SI" && [string match SDF* [[[$term getInst] getMaster] getName]]
+                && [[[$term getInst] findITerm CLK] getNet] eq $clock} {
             set next $term
         }
     }
     if {$next eq ""} continue
+    set slack [get_property [get_pins [string map {[ \\[ ] \\]} [$inst getName]/QN]] slack_max]
+    if {![string is double -strict $slack] || $slack < $spare_anchor_slack} continue
     lassign [$inst getLocation] x y
-    lappend anchors [list $inst $next $x $y]
+    lappend anchors [list $inst $next $x $y $gated]
 }
-puts "spare: [llength $anchors] registers on ungated core clock leaves can take spare flops behind them"
+puts "spare: [llength $anchors] core clock registers can take spare flops behind them, [llength [lsearch -all -index 4 $anchors 0]] of them on ungated leaves"
 
-# Nearest free anchor to a point
+# Nearest free anchor to a group
+# An anchor on an ungated leaf is taken within the anchor reach, else the nearest anchor
+# on any core leaf, so that the flops' clock and scan wires stay short.
+set anchor_reach [expr {round($spare_anchor_reach * $dbu)}]
+set gated_flops 0
 proc spare_anchor {x y} {
     set best ""
-    set best_distance 0
-    foreach anchor $::anchors {
-        lassign $anchor inst next ax ay
-        if {[info exists ::anchor_used([$inst getName])]} continue
-        set distance [expr {abs($ax - $x) + abs($ay - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $anchor
-            set best_distance $distance
+    foreach ungated {1 0} {
+        set best_distance 0
+        foreach anchor $::anchors {
+            lassign $anchor inst next ax ay gated
+            if {[info exists ::anchor_used([$inst getName])] || ($ungated && $gated)} continue
+            set distance [expr {abs($ax - $x) + abs($ay - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $anchor
+                set best_distance $distance
+            }
         }
+        if {$best ne "" && (!$ungated || $best_distance <= $::anchor_reach)} break
+        set best ""
     }
     set ::anchor_used([[lindex $best 0] getName]) 1
     return $best
 }
-
-# Add the groups
-# Every input is tied low through the group's tie cell and every output is left open.
-# The flops join the scan chain behind the nearest anchor register and share its clock
-# leaf and scan enable.
-set spare_cells {}
-set spare_flops {}
-set group_index 0
-foreach centre $centres {
-    lassign $centre x y
-    set group [format "%sg%03d" $spare_prefix [incr group_index]]
-    set tie [odb::dbInst_create $block [claim_master $spare_tie_master] ${group}_tie]
-    set spare_centre(${group}_tie) $centre
-    set low [odb::dbNet_create $block ${group}_low]
-    [claim_output_term $tie] connect $low
-    lappend spare_cells $tie
-
-    set flops {}
-    foreach {kind master count} $spare_group {
-        for {set index 0} {$index < $count} {incr index} {
-            set inst [odb::dbInst_create $block [claim_master $master] ${group}_${kind}_$index]
-            set spare_centre(${group}_${kind}_$index) $centre
-            lappend spare_cells $inst
-            if {$kind eq "flop"} {
-                [$inst findITerm D] connect $low
-                lappend flops $inst
-                continue
-            }
-            foreach term [$inst getITerms] {
-                if {[$term isInputSignal]} {
-                    $term connect $low
-                }
-            }
-        }
-    }
-
-    # Chain the flops behind the anchor
-    if {![llength $flops]} continue
-    lassign [spare_anchor $x $y] anchor next
-    set source [[$anchor findITerm QN] getNet]
-    set chain_index 0
-    foreach inst $flops {
-        [$inst findITerm CLK] connect [[$anchor findITerm CLK] getNet]
-        [$inst findITerm SE] connect [[$anchor findITerm SE] getNet]
-        [$inst findITerm SI] connect $source
-        set source [odb::dbNet_create $block ${group}_scan_[incr chain_index]]
-        [$inst findITerm QN] connect $source
-        lappend spare_flops [list $inst $anchor]
-    }
-    $next disconnect
-    $next connect $source
-    lappend ::cone_reconnected "[[$next getInst] getName]/SI"
-}
-puts "spare: [llength $spare_cells] cells in $group_index groups, [llength $spare_flops] of them flops"
 
 # Find the wire shapes over the rows
 # Pins under held metal have no access point, so a spare cell takes the nearest free
@@ -312,23 +288,30 @@ proc spare_candidates {width cx cy reach} {
 }
 
 # Place one cell in the nearest clear free stretch
-# The reach grows to three times the setting where no stretch within it is clear.
+# A clear stretch is looked for up to one and a half times the reach. Where none is
+# clear, the stretch there under the fewest wires is taken, and the reach grows to three
+# times the setting only where no stretch fits at all.
 proc spare_place {inst cx cy} {
     global free site_width row_height margin row_orient
     set width [[$inst getMaster] getWidth]
     set chosen ""
     set fewest ""
-    for {set step 1} {$step <= 3 && $fewest ne 0} {incr step} {
-        set candidates [spare_candidates $width $cx $cy [expr {$step * $::reach}]]
+    foreach scale {1.0 1.5 2.0 3.0} {
+        set candidates [spare_candidates $width $cx $cy [expr {round($scale * $::reach)}]]
         foreach candidate [lsort -integer -index 0 $candidates] {
             lassign $candidate distance x y index
             set wires [spare_wires_over [expr {$x - $margin}] [expr {$y + 20}] [expr {$x + $width + $margin}] [expr {$y + $row_height - 20}]]
+            if {!$wires} {
+                set chosen $candidate
+                set fewest 0
+                break
+            }
             if {$fewest eq "" || $wires < $fewest} {
                 set fewest $wires
                 set chosen $candidate
             }
-            if {!$wires} break
         }
+        if {$fewest eq 0 || ($chosen ne "" && $scale >= 1.5)} break
     }
     if {$chosen eq ""} {
         error "spare: no free stretch within reach for [$inst getName]"
@@ -368,15 +351,135 @@ proc spare_order {a b} {
     return [string compare [$a getName] [$b getName]]
 }
 
-# Place each group around its centre, the tie cell first and wide cells next
+# Add one group and place it around its centre
+# Every input is tied low through the group's tie cell and every output is left open.
+# The flops join the scan chain behind the nearest anchor register and share its clock
+# leaf and scan enable. The tie cell is placed first and wide cells next.
+set spare_cells {}
+set spare_flops {}
+set group_index 0
 set crossed 0
-foreach inst [lsort -command spare_order $spare_cells] {
-    lassign $spare_centre([$inst getName]) x y
-    if {[spare_place $inst $x $y]} {
-        incr crossed
+
+proc spare_add_group {centre} {
+    global block spare_prefix spare_tie_master spare_group spare_cells spare_flops group_index crossed
+    lassign $centre x y
+    set group [format "%sg%03d" $spare_prefix [incr group_index]]
+    set tie [odb::dbInst_create $block [claim_master $spare_tie_master] ${group}_tie]
+    set low [odb::dbNet_create $block ${group}_low]
+    [claim_output_term $tie] connect $low
+    set cells [list $tie]
+
+    set flops {}
+    foreach {kind master count} $spare_group {
+        for {set index 0} {$index < $count} {incr index} {
+            set inst [odb::dbInst_create $block [claim_master $master] ${group}_${kind}_$index]
+            lappend cells $inst
+            if {$kind eq "flop"} {
+                [$inst findITerm D] connect $low
+                lappend flops $inst
+                continue
+            }
+            foreach term [$inst getITerms] {
+                if {[$term isInputSignal]} {
+                    $term connect $low
+                }
+            }
+        }
     }
+
+    # Chain the flops behind the anchor
+    if {[llength $flops]} {
+        lassign [spare_anchor $x $y] anchor next ax ay gated
+        if {$gated} {
+            incr ::gated_flops [llength $flops]
+        }
+        set source [[$anchor findITerm QN] getNet]
+        set chain_index 0
+        foreach inst $flops {
+            [$inst findITerm CLK] connect [[$anchor findITerm CLK] getNet]
+            [$inst findITerm SE] connect [[$anchor findITerm SE] getNet]
+            [$inst findITerm SI] connect $source
+            set source [odb::dbNet_create $block ${group}_scan_[incr chain_index]]
+            [$inst findITerm QN] connect $source
+            lappend spare_flops [list $inst $anchor]
+        }
+        $next disconnect
+        $next connect $source
+        lappend ::cone_reconnected "[[$next getInst] getName]/SI"
+    }
+
+    # Place the cells and note the group's spread
+    set spread 0
+    foreach inst [lsort -command spare_order $cells] {
+        if {[spare_place $inst $x $y]} {
+            incr crossed
+        }
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        set spread [expr {max($spread, $distance)}]
+    }
+    lappend spare_cells {*}$cells
+    return $spread
 }
-puts "spare: [llength $spare_cells] cells placed, $crossed of them under wires"
+
+# Place the groups of the grid
+set spreads [dict create]
+set placed_centres [dict create]
+foreach centre $centres {
+    set spread [spare_add_group $centre]
+    dict set spreads $group_index $spread
+    dict set placed_centres $group_index $centre
+}
+
+# Cover every standard cell within the distance bound
+# A cell is no further from a group's spare of any kind than from the group's centre plus
+# the group's spread, the largest distance of its cells from that centre. A cell that no
+# group covers so gets a group at the centroid of the uncovered cells near it.
+set limit [expr {round($spare_max_distance * $dbu)}]
+proc spare_uncovered {cells} {
+    global limit spreads placed_centres
+    set uncovered {}
+    foreach cell $cells {
+        lassign $cell x y
+        set covered 0
+        dict for {index centre} $placed_centres {
+            lassign $centre cx cy
+            if {abs($x - $cx) + abs($y - $cy) + [dict get $spreads $index] <= $limit} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend uncovered $cell
+        }
+    }
+    return $uncovered
+}
+set uncovered [spare_uncovered $standard]
+set added 0
+while {[llength $uncovered]} {
+    lassign [lindex [lsort -integer -index 0 $uncovered] 0] ux uy
+    set near_x 0
+    set near_y 0
+    set near 0
+    foreach cell $uncovered {
+        lassign $cell x y
+        if {abs($x - $ux) + abs($y - $uy) <= 10 * $dbu} {
+            incr near_x $x
+            incr near_y $y
+            incr near
+        }
+    }
+    set centre [list [expr {$near_x / $near}] [expr {$near_y / $near}]]
+    set spread [spare_add_group $centre]
+    dict set spreads $group_index $spread
+    dict set placed_centres $group_index $centre
+    incr added
+    set uncovered [spare_uncovered $uncovered]
+}
+puts "spare: $added groups added to cover every standard cell within $spare_max_distance um"
+puts "spare: [llength $spare_cells] cells in $group_index groups, $crossed of them under wires"
+puts "spare: [llength $spare_flops] flops, $gated_flops of them on gated leaves"
 
 # Record the chain lengths with the spare flops in their chains
 set channel [open $::env(ECO_FROM)/scan_chains.txt]

@@ -16,8 +16,10 @@ set spare_group {
     nand2    NAND2x1_ASAP7_75t_SL  1
     nor2     NOR2x1_ASAP7_75t_SL   1
     and2     AND2x2_ASAP7_75t_SL   1
+    and3     AND3x1_ASAP7_75t_SL   1
     or2      OR2x2_ASAP7_75t_SL    1
-    aoi21    AOI21x1_ASAP7_75t_SL  1
+    ao21     AO21x1_ASAP7_75t_SL   1
+    oa21     OA21x2_ASAP7_75t_SL   1
     oai21    OAI21x1_ASAP7_75t_SL  1
     ao22     AO22x1_ASAP7_75t_SL   1
     xor2     XOR2x1_ASAP7_75t_SL   1
@@ -39,6 +41,13 @@ set spare_pitch 30.0
 set spare_max_distance 30.0
 set spare_focus {u_desc_queue.* u_ingress.walk* u_ingress.ready_q u_icmp.* u_mss.*}
 set spare_focus_registers 100
+
+# Spare flops
+# A group's flops follow a register whose output has this much setup slack (ps) at the
+# B0 period, because they add wire and a pin to that net. The register is on an ungated
+# core clock leaf within the reach (um), or else on the nearest core clock leaf.
+set spare_anchor_slack 100
+set spare_anchor_reach 12
 
 # Placement
 # A spare cell may move this far (um) from its group's centroid to a free site.

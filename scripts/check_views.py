@@ -231,6 +231,7 @@ def main():
     names += [f"{DESIGN}_{corner}.lib" for corner in CORNERS]
     names += [f"{DESIGN}_{corner}.spef" for corner in CORNERS]
     names += [f"{DESIGN}_{mode}.sdc" for mode in MODES]
+    names += ["spare_cells.csv"]
     for name in names:
         path = views / name
         if not path.is_file() or path.stat().st_size == 0:

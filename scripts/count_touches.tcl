@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source eco/settings.tcl
+source eco/spare_settings.tcl
 
 # Read a database and keep its standard cells
 # Macros, taps, fillers and decaps are left out. Every other cell counts: logic, flops,
@@ -98,18 +99,15 @@ proc compare_cells {before after} {
     return $kinds
 }
 
-proc distinct {kinds} {
-    llength [lsort -unique [concat {*}[dict values $kinds]]]
-}
-
 # Read A0 and each round in turn
 read_kit_liberty
 set functions [cell_functions]
 set base_file $::env(COUNT_BASE)
 set round_files $::env(COUNT_ROUNDS)
 set base [read_cells $base_file]
-set base_count [dict size $base]
-if {!$base_count} {
+set spare_count [llength [lsearch -all [dict keys $base] ${spare_prefix}*]]
+set base_count [expr {[dict size $base] - $spare_count}]
+if {$base_count <= 0} {
     error "check: $base_file has no standard cells"
 }
 
@@ -131,11 +129,18 @@ lappend lines [format "%-16s %8s %8s" kind round "all rounds"]
 foreach kind {resized vt_swapped other_function moved added removed} {
     lappend lines [format "%-16s %8d %8d" $kind [llength [dict get $round $kind]] [llength [dict get $total $kind]]]
 }
-set round_count [distinct $round]
-set total_count [distinct $total]
+# Count the spare cells apart
+# The spares are held for later metal-only changes, so a round that touches one fails.
+proc spare_split {names} {
+    set spares [lsearch -all -inline $names ${::spare_prefix}*]
+    return [list [expr {[llength $names] - [llength $spares]}] $spares]
+}
+lassign [spare_split [lsort -unique [concat {*}[dict values $round]]]] round_count round_spares
+lassign [spare_split [lsort -unique [concat {*}[dict values $total]]]] total_count total_spares
 lappend lines [format "%-16s %8d %8d" "distinct cells" $round_count $total_count]
 lappend lines [format "%-16s %7.2f%% %7.2f%%" share [expr {100.0 * $round_count / $base_count}] [expr {100.0 * $total_count / $base_count}]]
-lappend lines "base: $base_count standard cells of A0 (logic, flops, clock tree, port and hold buffers, tie cells; macros, taps, fillers and decaps left out)"
+lappend lines [format "%-16s %8d %8d" "spare cells" [llength $round_spares] [llength $total_spares]]
+lappend lines "base: $base_count standard cells of A0 (logic, flops, clock tree, port and hold buffers, tie cells; macros, taps, fillers, decaps and the $spare_count spare cells left out)"
 lappend lines "resized: another cell of the same function; a cell both resized and swapped counts in each kind and once among the distinct cells"
 foreach line $lines {
     puts "check: $line"
@@ -143,6 +148,9 @@ foreach line $lines {
 
 # Judge the budget over every round
 set share [expr {double($total_count) / $base_count}]
+if {[llength $total_spares]} {
+    error "check: [llength $total_spares] spare cells touched: [lrange $total_spares 0 9]"
+}
 if {[llength [dict get $total other_function]]} {
     puts "check: cells with another function: [lrange [dict get $total other_function] 0 9]"
 }

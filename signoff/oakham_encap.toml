@@ -16,9 +16,9 @@ gds = "build/a0/final.gds"
 # The spare cells stand in free sites of release 1.4's A0
 [frozen]
 start = "build/a0_credit/final.def"
-keep = ["logic", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_*"]
-reason = "the spare cells are added to release 1.4's signed-off layout in sites that only fill held, so every other cell keeps its place and function, and the spare flops join existing core clock leaves"
+reason = "the spare cells are added to release 1.4's signed-off layout in sites that only fill held, so every other cell keeps its place, and the spare flops join existing core clock leaves; logic is not kept because the scan inputs of the 70 registers behind the spare flops change"
 
 # Functional mode at the A0 period
 [[mode]]
@@ -67,12 +67,6 @@ reason = "scan flops and chains are added after the floorplan and stitched after
 
 [power]
 workload = "test=workload"
-
-# Spare cells hold their inputs low and leave their outputs open
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells for later metal-only changes, whose inputs are tied low through the kit's tie cells until a change uses them"
 
 # AXI4-Lite addresses are word aligned
 [[allow]]

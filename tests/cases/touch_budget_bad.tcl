@@ -24,7 +24,7 @@ set cells [lmap inst [$block getInsts] {
             break
         }
     }
-    if {$master eq "NULL"} continue
+    if {$master eq "NULL" || [string match spare_* [$inst getName]]} continue
     set inst
 }]
 set needed [expr {int(0.06 * [llength $cells])}]
@@ -44,3 +44,17 @@ foreach inst $cells {
 puts "check: resized $resized of [llength $cells] cells"
 write_db $::env(BAD_ODB)
 puts "check: wrote $::env(BAD_ODB)"
+
+# Resize one spare cell of a fresh copy
+# The rounds must leave every spare alone, so one touched spare fails the count.
+ord::clear
+read_db $::env(COUNT_BASE)
+set block [ord::get_db_block]
+set spare [$block findInst spare_g001_nand2_0]
+if {$spare eq "NULL"} {
+    error "check: no spare NAND2 to resize"
+}
+$spare swapMaster [[ord::get_db] findMaster NAND2x2_ASAP7_75t_SL]
+puts "check: resized [$spare getName] to NAND2x2_ASAP7_75t_SL"
+write_db $::env(SPARE_ODB)
+puts "check: wrote $::env(SPARE_ODB)"

@@ -27,7 +27,9 @@ module credit_proof #(
   input logic [16:0]  select_inner,
   input logic [63:0]  context_word,
   input logic         pop,
-  input logic         connection_free
+  input logic         connection_free,
+  input logic [15:0]  first_length,
+  input logic         first_v6
 );
 
   localparam int LATENCY = 14;
@@ -56,12 +58,14 @@ module credit_proof #(
   // Admit as the ingress does
   // A first beat is taken only in the first moving cycle after one with first_allow high
   // and no admission, and its charge lands in the second moving cycle after it. The
-  // other terms of the port's ready can only refuse, which admit_request covers.
+  // other terms of the port's ready can only refuse, which admit_request covers. With
+  // THRESHOLD the first beat in the beat register must also pass its length threshold.
   logic admit_ready;
   logic admitted;
   logic charge_valid;
   logic pkt_admit;
   logic first_allow;
+  logic threshold_gate;
 
   assign pkt_admit = admit_request && admit_ready && !stall;
 
@@ -71,13 +75,17 @@ module credit_proof #(
       admitted <= 1'b0;
       charge_valid <= 1'b0;
     end else if (!stall) begin
-      admit_ready <= first_allow && !pkt_admit;
+      admit_ready <= first_allow && !pkt_admit && threshold_gate;
       admitted <= pkt_admit;
       charge_valid <= admitted;
     end
   end
 
   // Unit under proof
+  logic [7:0] threshold_v4;
+  logic [7:0] threshold_v6;
+  logic       threshold_v6_none;
+
   descriptor_queue dut (
     .clk               (clk),
     .reset             (reset),
@@ -111,9 +119,9 @@ module credit_proof #(
     .pause             (pause),
     .length_mismatch   (length_mismatch),
     .first_allow       (first_allow),
-    .threshold_v4      (),
-    .threshold_v6      (),
-    .threshold_v6_none ()
+    .threshold_v4      (threshold_v4),
+    .threshold_v6      (threshold_v6),
+    .threshold_v6_none (threshold_v6_none)
   );
 
   logic [12:0]           credit;
@@ -250,6 +258,43 @@ module credit_proof #(
     end
   end
 
+  // Length threshold of the first beat in the beat register
+`ifdef THRESHOLD
+  logic [16:0] first_inner;
+  logic        threshold_ok;
+  logic [16:0] length_inner;
+  logic        length_v6;
+  logic [11:0] length_charge;
+
+  assign first_inner = first_v6 ? 17'd40 + {1'b0, first_length} : {1'b0, first_length};
+  assign threshold_ok = first_v6 ? !threshold_v6_none && first_length <= {8'd0, threshold_v6}
+                                 : first_length <= {8'd0, threshold_v4};
+  assign threshold_gate = !(admitted && !threshold_ok);
+
+  // Charge the packet from the same length
+  always_ff @(posedge clk) begin
+    if (admitted && !stall) begin
+      length_inner <= first_inner;
+      length_v6 <= first_v6;
+    end
+  end
+
+  assign length_charge = 12'((length_inner + 17'd67) >> 5);
+
+  // Note a slip in the first moving cycle after an admission
+  logic admitted_slip;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      admitted_slip <= 1'b0;
+    end else if (!stall) begin
+      admitted_slip <= admitted && slip;
+    end
+  end
+`else
+  assign threshold_gate = 1'b1;
+`endif
+
   // Environment of the unit
   always_comb begin
     // Start from reset
@@ -274,6 +319,34 @@ module credit_proof #(
 
     // Hold at most OPEN_MAX packets uncorrected
     assume (count_next <= 3'(OPEN_MAX));
+
+`ifdef THRESHOLD
+    // Charge the packet ahead of a first beat two cycles behind from its length
+    // That packet ended within two beats, and its stream matches its length, so the
+    // length is 1 to 64 bytes.
+    if (charge_valid && pkt_admit) begin
+      assume (charge == length_charge);
+      assume (length_inner != 17'd0 && length_inner <= 17'd64);
+    end
+
+    // Raise the pause as the parser does
+    // The pause is registered from a cycle inside a packet without a beat, so it is low
+    // in the cycle after an admission and in a cycle that takes a first beat. A pause
+    // outside a stall is a slip.
+    assume (!(pause && (admitted || pkt_admit)));
+    if (pause && !stall) begin
+      assume (slip);
+    end
+`endif
+
+`ifdef WITHOUT_SLIP_AFTER_ADMISSION
+    // Leave out the slip of review row P8
+    // A first beat taken behind an uncharged one follows no slip in the cycle after
+    // that one's admission.
+    if (charge_valid && pkt_admit) begin
+      assume (!admitted_slip);
+    end
+`endif
   end
 
   // Check the credit
@@ -294,6 +367,26 @@ module credit_proof #(
       end
     end
   end
+
+`ifdef THRESHOLD
+  // Check a first beat taken behind an uncharged one
+  // Such a beat is taken in the cycle that the charge of the packet ahead lands. It
+  // starts within LIMIT when every packet ahead finishes within LIMIT of its
+  // admission, which is the finish after that cycle, plus one if the cycle counted.
+  logic threshold_seen;
+  logic admit_counted;
+
+  always_ff @(posedge clk) begin
+    threshold_seen <= pkt_admit && charge_valid && !reset;
+    admit_counted <= counted;
+  end
+
+  always_comb begin
+    if (started && threshold_seen) begin
+      threshold_within_limit: assert (finish + TERM_WIDTH'(admit_counted) <= TERM_WIDTH'(LIMIT));
+    end
+  end
+`endif
 
 `ifdef STRENGTHEN
   // Strengthen for induction
@@ -343,6 +436,64 @@ module credit_proof #(
   end
 `endif
 
+`ifdef THRESHOLD
+`ifdef STRENGTHEN
+  // Strengthen the threshold for induction
+  // A stall holds every register, so the induction cannot look back across a long one.
+  // The slack of the last admission is kept beside the threshold, and the credit is
+  // bounded by it until the charge of that packet lands.
+  logic [4:0] slack_seen;
+  logic       slack_known;
+  logic [7:0] bound_seen;
+  logic       length_passed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slack_known <= 1'b0;
+    end else if (pkt_admit) begin
+      slack_known <= 1'b1;
+    end
+    if (pkt_admit) begin
+      slack_seen <= dut.slack;
+    end
+  end
+
+  assign bound_seen = {slack_seen[2:0], 5'd0} - 8'd36;
+  assign length_passed = length_v6 ? !threshold_v6_none && length_inner - 17'd40 <= {9'd0, threshold_v6}
+                                   : length_inner <= {9'd0, threshold_v4};
+
+  always_comb begin
+    if (started) begin
+      // Match the threshold to its slack
+      // The unit loads all three threshold registers from one slack of 0 to 6.
+      if (slack_known) begin
+        assert (slack_seen <= 5'd6);
+        assert (threshold_v4 == (slack_seen < 5'd2 ? 8'd0 : bound_seen));
+        assert (threshold_v6 == bound_seen - 8'd40);
+        assert (threshold_v6_none == (slack_seen < 5'd3));
+      end
+
+      // Bound the credit by the slack until the charge lands
+      // The slack is taken from a finish time one above the credit after the count, so
+      // the credit is at most LIMIT + 1 less the slack in the cycle after the admission,
+      // and one less after a counted cycle. The packet's own length passed its threshold.
+      if (admitted) begin
+        assert (slack_known);
+        if (slack_seen != 5'd0) begin
+          assert (credit <= 13'(LIMIT + 1) - 13'(slack_seen));
+        end
+      end
+      if (admit_ready && charge_valid) begin
+        assert (slack_known && length_passed);
+        if (slack_seen != 5'd0 && !admitted_slip) begin
+          assert (credit <= 13'(LIMIT) - 13'(slack_seen));
+        end
+      end
+    end
+  end
+`endif
+`endif
+
 `ifdef REACH
   // Reach the cases of the proof
   always_comb begin
@@ -352,6 +503,10 @@ module credit_proof #(
       correction_held_by_later: cover (corrected && !slip && dut.g_count[0].credit_cut < dut.g_count[0].later_less);
       long_charge: cover (landed && charge > 12'd31);
       open_full: cover (open_count == 3'(OPEN_MAX));
+`ifdef THRESHOLD
+      threshold_at_limit: cover (threshold_seen && finish + TERM_WIDTH'(admit_counted) == TERM_WIDTH'(LIMIT));
+      threshold_v6_at_limit: cover (threshold_seen && finish + TERM_WIDTH'(admit_counted) == TERM_WIDTH'(LIMIT) && length_v6);
+`endif
     end
   end
 `endif

@@ -1,0 +1,20 @@
+# oakham_encap metal-only trial
+include = ["signoff/oakham_encap.limits.toml"]
+design = "design.json"
+
+# A copy of A0 with one spare input moved from its tie to a signal, run with --only frozen
+[vars]
+trial_def = "build/metal_trial/final.def"
+
+[files]
+synth = "build/synth_eco/oakham_encap.v"
+def = "$trial_def"
+
+[frozen]
+start = "build/a0/final.def"
+keep = ["base_layers", "ports", "pins", "outline"]
+reason = "a late change through a spare cell must leave every cell, fill cell and pin in place and change only metal and vias"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/oakham_encap_func.sdc"]
