@@ -259,7 +259,7 @@ eco-paths: $(A0_DIR)/final.def
 
 # Picture of where the last ECO's cells stand
 eco-picture: $(A0_DIR)/final.def
-	python3 flow/eco_picture.py $(A0_DIR)/final.def $(A0_DIR)/eco_cells.png --base $(A0_CREDIT_DIR)/final.def --lef $(KIT_LEFS)
+	python3 flow/eco_picture.py $(A0_DIR)/final.def $(A0_DIR)/eco_cells.png --base $(A0_CREDIT_DIR)/final.def --lef $(KIT_LEFS) --labels
 
 # Count of the last ECO
 # The edited database is held to the counts that the ECO stage wrote, against the routed

@@ -262,6 +262,45 @@ Each flop takes its scan input from the inverted output of the one before it.
 A pattern tool that reads the routed netlist accounts for this, but a pattern
 written by hand must allow for it.
 
+Spare cells
+===========
+
+A0 and B0 carry 87 groups of spare cells for a late change in the metal and via
+layers alone (the plan, Spare cells). Every spare cell and net is named with
+the prefix ``spare_``, and ``doc/spare_cells.csv`` lists each spare cell with
+its kind, master, place and orientation, and each spare flop with its clock
+leaf and scan chain. ``make views`` writes the same list beside the views of
+each revision. A group holds two INVx1, one INVx3, a BUFx2, a BUFx4, NAND2,
+NOR2, AND2, AND3, OR2, AO21, OA21, OAI21, AO22, XOR2, XNOR2 and MAJ gates (all
+SLVT), a TIEHI and two scan flops (SDFHx1), with one TIELO that ties them. Every
+standard cell has a spare of each kind within 30 um, measured along the wires
+(run a0-spare-1).
+
+To make a late change with them:
+
+1. Pick the spares from the list, in the group nearest the logic that you
+   change. The kit has no 2:1 multiplexer cell, so use the AO22 with an
+   inverter.
+2. Take each input that you need off the group's net ``spare_gNNN_low`` and
+   connect it to its signal. Connect the output to the loads that the change
+   gives it. Inputs that the function does not use stay on the tie net.
+3. Route only the nets that changed, with every other wire held, and leave
+   every cell, fill and decap cell in place.
+4. Hold the result to the released A0 with the sign-off's frozen check,
+   keeping ``base_layers``, as ``make metal-trial`` does for one spare input.
+
+A spare flop takes the clock leaf and scan enable of the register that it
+follows in the chain, so its clock, scan enable, scan input and inverted
+output are wired already. Use its D input for the new state and its QN
+output for the new logic. QN also feeds the next scan input, so a pattern
+tool must read the changed netlist. Of the 174 spare flops, 118 sit on leaves
+that run every cycle and 56 on leaves behind a clock gate, which clock only
+while that gate is enabled. The list gives the leaf of each.
+
+A detour to a spare 30 um away adds about 35 ps at SS to the net that it
+cuts. A path with less setup slack than that at 943 ps needs a spare closer
+to it or a stronger driver.
+
 Hand-off views
 ==============
 
@@ -284,6 +323,8 @@ SPEF         oakham_encap_ss.spef, _tt, _ff    parasitics of the routed wires pe
 SDC          oakham_encap_func.sdc,            constraints of the two modes at the
              oakham_encap_scan_shift.sdc       period of the revision
 GDS          oakham_encap.gds                  layout merged with the kit's cells
+spare list   spare_cells.csv                   every spare cell with its kind and place,
+                                               and the leaf and chain of each spare flop
 ============ ================================= ==========================================
 
 Note these limits of the views:

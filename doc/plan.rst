@@ -619,23 +619,23 @@ Budget
 Release 1.4's A0 has 80,433 standard cells. The release 1.3 change, which
 was built by hand at the gate level as a late fix would be, took 392 cells
 on one side of the die. A spare budget of 1 to 3% gives 800 to 2,400 cells.
-The 70 groups below hold 1,470 cells, 1.83%, which is the grid that the
-distance bound asks for and no more.
+The 87 groups below hold 1,827 cells, 2.27%, which is what the distance bound
+asks for with groups of this mix.
 
 =========================== =========================
 Figure (run a0-spare-1)     Value
 =========================== =========================
-Spare cells                 1,470 in 70 groups
-Share of standard cells     1.83% of 80,433
-Cell area                   175.5 um2
-Share of the core           0.37% of 47,775.7 um2
-Leakage at TT               14.8 uW
-Flop internal power at TT   248.1 uW at 980 ps
+Spare cells                 1,827 in 87 groups
+Share of standard cells     2.27% of 80,433
+Cell area                   218.2 um2
+Share of the core           0.46% of 47,775.7 um2
+Leakage at TT               18.4 uW
+Flop internal power at TT   277.2 uW at 980 ps
 =========================== =========================
 
-The power comes from ``scripts/report_spare_power.tcl``, which reads the
-extracted database at TT without an activity file. Every spare input is
-tied, so only the 140 flops switch, by their clock pins.
+The power comes from ``scripts/report_spares.tcl``, which reads the extracted
+database at TT without an activity file. Every spare input is tied, so only
+the 174 flops switch, by their clock pins.
 
 Spread
 ------
@@ -655,15 +655,23 @@ hold none and get no group. A tile holding 100 or more registers of the
 logic that has needed changes (the egress credit and admission in
 descriptor_queue, the option walk and ready_q in ingress_parser, the ICMP
 builder and the MSS editor) gets a group in each half that holds standard
-cells instead. 57 tiles hold standard cells, and 13 of the 14 focus tiles
-get a second group, so there are 70 groups.
+cells instead. That makes 70 groups on the grid, 13 of them the second group
+of a focus tile.
+
+A centroid does not bring every corner of its tile within 30 um, so the
+stage then covers each standard cell. A cell is no further from a group's
+spare of any kind than from the group's centre plus the group's spread, the
+largest distance of its cells from that centre. While a cell is not covered
+so, a group is added at the centroid of the uncovered cells within 10 um of
+it. That adds 17 groups, mostly at the die edges and between macros.
 
 A spare cell takes the nearest free stretch of its row, where only fill
 stood, that no M1 or M2 wire or via of the held routing crosses within
-0.1 um. Pins under held metal have no access point, and the router then
-has to move a held net out of the way. The reach is 8 um from the group's
-centroid and grows to 24 um where nothing clear is nearer. No existing cell
-moves. Fill and decap cells are taken out and put back around the spares.
+0.1 um. Pins under held metal have no access point, and the router then has
+to move a held net out of the way. A clear stretch is looked for up to 12 um
+from the group's centre. Where none is clear, the stretch under the fewest
+wires is taken, which 161 of the 1,827 cells needed. No existing cell moves.
+Fill and decap cells are taken out and put back around the spares.
 
 Tie-offs
 --------
@@ -674,20 +682,37 @@ left open. The sign-off's structure check finds nothing to report on them,
 so the configuration carries no allow entry for the spares: an entry that
 matches no finding fails that check (run a0-spare-1).
 ``scripts/check_spares.py`` holds the ties, the open outputs, the group
-contents and the distances to the plan.
+contents and the distances to the plan, and ``make check-spares-bad`` shows
+it failing on a floating input, an input on a signal and a group taken out.
 
 Spare flops
 -----------
 
 Each group's two flops sit on an existing core clock leaf and in a scan
-chain, so a change that uses them needs no clock tree or scan edit. The
-stage picks the nearest register whose leaf leads back to the clk port
-through buffers and inverters alone, so the spare flops run every cycle
-whatever clock gate a change needs. The flops take that register's clock
-leaf and scan enable, and they are stitched into its chain right behind it.
-Two flops keep the chain's inversion count even. The 140 flops join 53
-leaves, whose routes the stage redraws with the new sinks. Their clock
-arrival against the other sinks of their leaf is given in the run record.
+chain, so a change that uses them needs no clock tree or scan edit. They
+follow an anchor register in its chain, take its clock leaf and scan enable,
+and drive the scan input of the register that followed it. Two flops keep the
+chain's inversion count even. The anchor must meet four rules:
+
+* It hangs on a leaf of the clock tree. The macro clock chains were tuned and
+  take no more load (one of them went over the 60 ps clock slew limit at TT
+  in a trial).
+* The register after it is on the same leaf. Behind a register on a later
+  leaf, the last spare flop's short scan path kept 1.2 ps of hold at FF in a
+  trial.
+* Its output has 100 ps of setup slack at 943 ps, because the first spare
+  flop adds a pin and wire to that net. Without the rule one anchor lost
+  7.8 ps on its own path.
+* Its leaf leads back to the clk port through buffers and inverters alone, if
+  such an anchor stands within 12 um of the group's centre, so that the
+  flops run every cycle whatever enable a change needs. Otherwise the nearest
+  anchor on any core leaf is taken, behind a clock gate that runs only while
+  enabled.
+
+Of the 174 flops, 118 are on ungated leaves and 56 on gated ones. They join
+77 leaves, whose routes the stage redraws with the new sinks. At SS their
+clock arrival lies within 10.7 ps of the mean of the other sinks of their
+leaf (``scripts/report_spares.tcl``, run a0-spare-1).
 
 B0
 ==
@@ -721,3 +746,11 @@ A0 is therefore
 synthesized, placed, tree-built and repaired against 943 ps and signed off
 against the 980 ps limits of A0. The B0 rounds then only take up the difference
 between the repair estimate and the routed, extracted timing.
+
+Each round marks the spare cells dont_touch, so that no repair sizes, swaps or
+moves them, and ``scripts/count_touches.tcl`` counts them apart and fails if
+a round touched one. The budget's base leaves the spares out. From release
+1.5 on, B0 is one round. Release 1.4's second round, run on the A0 with spare
+cells, repaired 716 ends to its 35 ps margin with 7,880 changed cells, over
+the budget, while round 1 alone meets 943 ps at sign-off (run b0-7), so the
+second round was taken out.

@@ -148,6 +148,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--size", type=int, default=12)
+    parser.add_argument("--labels", nargs="*", default=["credit", "ready_q", "port buffers"])
     options = parser.parse_args()
 
     sizes, outputs = read_lef(options.lef)
@@ -303,7 +304,7 @@ def main():
     # around the credit counter do not cover each other
     sides = {"credit": "below", "ready_q": "left", "port buffers": "right"}
     for label, names in groups.items():
-        if not names:
+        if not names or label not in options.labels:
             continue
         group = numpy.array([pixel(*centre(name)) for name in names])
         column = int(group[:, 0].mean())
@@ -325,7 +326,8 @@ def main():
                 "-annotate", f"+{margin + 356}+{legend_row}", f"{len(swapped)} with another Vt",
                 "-annotate", f"+{margin + 576}+{legend_row}", f"{len(joined)} existing cells joined",
                 "-annotate", f"+{margin}+{legend_row + size + 6}",
-                f"new registers in the green square, {len(macros)} macros in grey, die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um",
+                ("new registers in the green square, " if register else "")
+                + f"{len(macros)} macros in grey, die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um",
                 options.picture]
     subprocess.run(command, check=True)
     print(f"pictures: wrote {options.picture}, {options.width} x {height} pixels")

@@ -173,6 +173,7 @@ foreach pin $reconnected {
 set nets_added 0
 set nets_rerouted 0
 set nets_beside 0
+set beside_names {}
 set clock_nets_rerouted 0
 set nets_removed 0
 set length_before 0
@@ -188,6 +189,7 @@ dict for {name signature} $wires {
         incr nets_rerouted
         if {![dict exists $edited_nets $name]} {
             incr nets_beside
+            lappend beside_names $name
         }
         if {[[$block findNet $name] getSigType] eq "CLOCK"} {
             incr clock_nets_rerouted
@@ -233,6 +235,9 @@ foreach record $resized {
 }
 foreach pin $reconnected {
     lappend lines "reconnected $pin"
+}
+foreach name [lsort $beside_names] {
+    lappend lines "rerouted beside the edit $name"
 }
 foreach line $lines {
     puts "check: $line"

@@ -1,59 +1,0 @@
-# B0 round 2, the deep paths of the egress credit
-
-source eco/common.tcl
-eco_load
-set before [eco_timing before]
-
-# Open the edit session
-eco_freeze_clock_tree
-remove_fillers
-
-# Hold the spare cells
-# They are kept for later metal-only changes, so no repair may size, swap or move them.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
-eco_snapshot
-global_route -start_incremental
-
-# Size, buffer and restructure the paths left
-# After round 1 the credit's own arithmetic is the last to fail, about 30 cells deep and
-# already SLVT, so this round lets the repair swap pins, clone gates and rebuild small
-# cones of logic as well, which the equivalence proof of the round covers.
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns \
-    -max_passes 20 -max_utilization $eco_max_utilization -skip_last_gasp
-eco_timing "after repair"
-
-# Check hold and pad the ends that miss
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
-}
-eco_timing "after the hold check"
-
-# Check hold in the shift mode
-unset_case_analysis [get_ports scan_in*]
-read_sdc constraints/oakham_encap_scan_shift.sdc
-set_propagated_clock [all_clocks]
-set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "repair: shift mode hold %.1f ps" $shift_hold]
-if {$shift_hold < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
-}
-read_sdc constraints/oakham_encap_func.sdc
-set_propagated_clock [all_clocks]
-eco_release_clock_tree
-
-# Legalize and route the changed nets
-eco_legalize
-eco_release_wires
-global_route -end_incremental
-
-# Route in detail on the router's own thread count
-set threads [ord::thread_count]
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
-set_thread_count $threads
-
-eco_save $before
