@@ -12,10 +12,10 @@ SRAM macros. The outline is frozen, and A0 and B0 share it.
 
 These notes give what your chip must provide around the block and what the
 block delivers. The ports and registers are specified in the interface
-specification. Measured figures name their run. Run a0-eco-2 is the A0 of
-release 1.4, the routed database of run a0-w4-8 (release 1.2) with the two
-functional ECOs, on the outline of the third RTL freeze, and run b0-6 is its
-B0.
+specification. Measured figures name their run. Run a0-spare-1 is the A0 of
+release 1.5, the routed database of run a0-w4-8 (release 1.2) with the two
+functional ECOs and the spare cells, on the outline of the third RTL freeze,
+and run b0-7 is its B0.
 
 Clocks
 ======
@@ -141,7 +141,7 @@ Share used by the block
 -----------------------
 
 The table gives the worst path of each interface at the B0 period, at SS
-with the routed parasitics of B0 (run b0-6), as ``make reports`` writes it for
+with the routed parasitics of B0 (run b0-7), as ``make reports`` writes it for
 a database
 (``scripts/report_port_budgets.tcl``). Left is the part of the period that
 the budget leaves to the block. Used is left less the slack, so it holds the
@@ -153,14 +153,14 @@ derates.
 =============== ========== ========== ====== ========== =========================================
 Ports           Left       Used       Share  Slack      Worst path
 =============== ========== ========== ====== ========== =========================================
-ingress in      565.8 ps   551.6 ps   97.5%  14.2 ps    s_axis_tkeep to the ingress ready register
-ingress out     565.8 ps   506.8 ps   89.6%  59.0 ps    the egress stall register to s_axis_tready
-egress in       518.7 ps   451.5 ps   87.1%  67.2 ps    m_axis_tready to the egress skid register
-egress out      518.7 ps   268.9 ps   51.8%  249.8 ps   the core reset synchronizer to m_axis_tvalid
-ICMP in         471.5 ps   300.7 ps   63.8%  170.8 ps   icmp_axis_tready to the ICMP output register
-ICMP out        471.5 ps   302.6 ps   64.2%  168.9 ps   the ICMP output register to icmp_axis_tuser
-AXI4-Lite in    848.7 ps   409.6 ps   48.3%  439.1 ps   s_axil_awvalid to s_axil_awready's register
-AXI4-Lite out   848.7 ps   355.3 ps   41.9%  493.4 ps   the read data register to s_axil_rdata
+ingress in      565.8 ps   558.5 ps   98.7%  7.3 ps     s_axis_tkeep to the ingress ready register
+ingress out     565.8 ps   503.3 ps   89.0%  62.5 ps    the egress stall register to s_axis_tready
+egress in       518.7 ps   454.4 ps   87.6%  64.2 ps    m_axis_tready to the egress skid register
+egress out      518.7 ps   266.1 ps   51.3%  252.5 ps   the core reset synchronizer to m_axis_tvalid
+ICMP in         471.5 ps   305.1 ps   64.7%  166.4 ps   icmp_axis_tready to the ICMP output register
+ICMP out        471.5 ps   301.4 ps   63.9%  170.1 ps   the ICMP output register to icmp_axis_tuser
+AXI4-Lite in    848.7 ps   410.0 ps   48.3%  438.7 ps   s_axil_awvalid to s_axil_awready's register
+AXI4-Lite out   848.7 ps   355.0 ps   41.8%  493.7 ps   the read data register to s_axil_rdata
 =============== ========== ========== ====== ========== =========================================
 
 The in rows are the inputs of each interface and the out rows its outputs,
@@ -226,8 +226,8 @@ the block alone. It is counted from these bump sites down to the cells. The
 drop of the chip grid above the bumps adds to it, so your grid must keep its
 own drop within what the chip budget leaves after the block takes its 3%.
 
-The drop of the block is 2.01% on VDD and 1.89% on VSS in the A0 sign-off of
-run a0-eco-2, and 2.07% and 1.94% in the B0 sign-off of run b0-6, at the
+The drop of the block is 2.02% on VDD and 1.89% on VSS in the A0 sign-off of
+run a0-spare-1, and 2.07% and 1.94% in the B0 sign-off of run b0-7, at the
 workload's power at TT. The figures rest on the SRAM
 models, so they are estimates.
 
@@ -242,15 +242,17 @@ scan_in[15:0]    in    chain inputs, ignored in the functional mode
 scan_out[15:0]   out   chain outputs, low in the functional mode
 ================ ===== =====================================================
 
-Every flop of the block is a scan flop. The routed layout of run a0-eco-2
-holds 14,997 of them in 16 chains. Chain 2 holds release 1.3's ECO register
-behind its neighbour ready_q, and chain 0 the 15 registers of release 1.4's
-ECO behind credit[0]:
+Every flop of the block is a scan flop. The routed layout of run a0-spare-1
+holds 15,171 of them in 16 chains. Chain 2 holds release 1.3's ECO register
+behind its neighbour ready_q, chain 0 the 15 registers of release 1.4's ECO
+behind credit[0], and the 174 spare flops of release 1.5 stand in pairs in
+the core_clk chains behind their anchor registers (``doc/spare_cells.csv``
+gives the chain of each):
 
 ========= ============ ================ ========
 Chains    Clock port   Flops a chain    Flops
 ========= ============ ================ ========
-0 to 13   clk          1,012 to 1,027   14,194
+0 to 13   clk          1,017 to 1,049   14,368
 14, 15    s_axil_aclk  401 and 402      803
 ========= ============ ================ ========
 
@@ -359,9 +361,9 @@ database                     routed A0               A0 after the ECO rounds
 SDC and Liberty views        written at 980 ps        written at 943 ps
 ============================ ======================= =======================
 
-B0 rounds 1 and 2 on the database of run a0-eco-2 (run b0-6) resized 114
-cells, swapped 6 to another Vt and moved 57, 127 distinct cells, 0.16% of
-A0's 80,433, on the paths under 35
-ps of setup at 943 ps. B0 signs off at 943 ps with +15.3 ps of setup and +5.8
-ps of hold (run b0-6). The README gives the sign-off figures of each revision.
+B0 round 1 on the database of run a0-spare-1 (run b0-7) resized 89 cells and
+moved 52, 104 distinct cells, 0.13% of A0's 80,433 with the spare cells left
+out, on the paths under 35 ps of setup at 943 ps. It touched no spare cell.
+B0 signs off at 943 ps with +13.6 ps of setup and +5.8 ps of hold (run b0-7).
+The README gives the sign-off figures of each revision.
 

@@ -109,6 +109,10 @@ a0-eco-2, routed, 943 ps          ECO, routed  -30.8    -224.5    +4.7   0      
 a0-eco-2, sign-off, 980 ps        sign-off     +17.4    0         +5.8   0           0      25,676
 b0-6, routed, 943 ps              routed       -6.4     -6.4      +4.7               0
 b0-6, sign-off, 943 ps            sign-off     +15.3    0         +5.8               0
+a0-spare-1, routed, 943 ps        ECO, routed  -31.1    -223.8    +4.7   0           0      25,894
+a0-spare-1, sign-off, 980 ps      sign-off     +19.0    0         +5.8   0           0      25,894
+b0-7, routed, 943 ps              routed       -1.0     -1.0      +4.7               0
+b0-7, sign-off, 943 ps            sign-off     +13.6    0         +5.8               0
 ================================= ============ ======== ========= ====== =========== ====== ============
 
 Area is that of the standard cells and macros. Synthesis figures marked est.
@@ -176,3 +180,7 @@ the count of the router's markers after detailed routing. The records:
   by groups as an ECO that replaces a cone on release 1.3's A0, the bench's
   admission check, the stress runs and the proof, failing on release 1.3's
   RTL and passing on the change.
+- ``a0-spare-1.rst``: runs a0-spare-1 and b0-7, release 1.5: spare cells in
+  the free sites of release 1.4's A0 with every untouched wire held, the
+  trials that set their sites and anchors, B0 in one round, the metal-only
+  trial and the proof that shows review row P8's weakness.
