@@ -16,11 +16,13 @@ EARLY_DEF ?= $(FLOW_DIR)/5_detail_place.def
 ROUTE_THREADS ?= 8
 
 # Databases of this release
-# A0 is the routed database of the frozen RTL with the two functional ECOs of eco/, the
-# length claim of release 1.3 and then the egress credit of release 1.4, and with the
-# spare cells of release 1.5. B0 follows from A0 by the timing rounds of eco/.
+# A0 is the routed database of the frozen RTL with the functional ECOs of eco/, the
+# length claim of release 1.3 and the egress credit of release 1.4, the spare cells of
+# release 1.5 and the metal-only change of this release, made with those spares. B0
+# follows from A0 by the timing rounds of eco/.
 A0_CLAIM_DIR ?= $(BUILD_DIR)/a0_claim
 A0_CREDIT_DIR ?= $(BUILD_DIR)/a0_credit
+A0_SPARE_DIR ?= $(BUILD_DIR)/a0_spare
 A0_DIR ?= $(BUILD_DIR)/a0
 SIM_NETLIST ?= $(A0_DIR)/final.v
 SCAN_CHAINS ?= $(A0_DIR)/scan_chains.txt
@@ -54,7 +56,7 @@ endef
 # rtl/ holds the RTL of this release. The base database is built from the RTL frozen
 # for release 1.2, which is rtl/ with the functional ECOs' patches taken out again,
 # the newest first.
-ECO_PATCHES := eco/egress_credit.patch eco/length_claim.patch
+ECO_PATCHES := eco/threshold_slip.patch eco/egress_credit.patch eco/length_claim.patch
 FROZEN_DIR := $(BUILD_DIR)/frozen
 FROZEN_RTL_FILES := $(addprefix $(FROZEN_DIR)/,$(RTL_FILES))
 
@@ -92,6 +94,31 @@ $(ECO_SYNTH_DIR)/inputs.sha: force
 $(ECO_SYNTH_DIR)/oakham_encap.v: $(ECO_SYNTH_DIR)/inputs.sha
 	@mkdir -p $(ECO_SYNTH_DIR)
 	$(call run_synthesis,$(ECO_SYNTH_DIR))
+
+# Release 1.4's RTL and its synthesis, from which release 1.4's ECO takes its cone
+# That is rtl/ with this release's patch taken out, so that make rebuilds release 1.4's
+# A0, and the later ones on it, from the netlist that it was made from.
+CREDIT_RTL_DIR := $(BUILD_DIR)/rtl_credit
+CREDIT_RTL_FILES := $(addprefix $(CREDIT_RTL_DIR)/,$(RTL_FILES))
+CREDIT_SYNTH_DIR := $(BUILD_DIR)/synth_credit
+CREDIT_PATCH := eco/threshold_slip.patch
+
+$(CREDIT_RTL_DIR)/inputs.sha: force
+	$(call write_stamp,$@,$(RTL_SOURCES) $(CREDIT_PATCH),)
+
+$(CREDIT_RTL_DIR)/rtl.done: $(CREDIT_RTL_DIR)/inputs.sha
+	@rm -rf $(CREDIT_RTL_DIR)/rtl && mkdir -p $(CREDIT_RTL_DIR) && cp -r rtl $(CREDIT_RTL_DIR)/rtl
+	@patch --quiet -R -p1 -d $(CREDIT_RTL_DIR) < $(CREDIT_PATCH) || { echo "release 1.4: $(CREDIT_PATCH) does not take out of rtl/"; exit 1; }
+	@echo "release 1.4: rtl/ less $(CREDIT_PATCH) in $(CREDIT_RTL_DIR)/rtl"
+	@touch $@
+
+$(CREDIT_SYNTH_DIR)/inputs.sha: force $(CREDIT_RTL_DIR)/rtl.done
+	$(call write_stamp,$@,$(CREDIT_RTL_FILES) tools/synth.tcl $(SDC_FILES),WAYS=$(WAYS) PERIOD=$(FLOW_PERIOD))
+
+$(CREDIT_SYNTH_DIR)/oakham_encap.v: RTL_FILES := $(CREDIT_RTL_FILES)
+$(CREDIT_SYNTH_DIR)/oakham_encap.v: $(CREDIT_SYNTH_DIR)/inputs.sha
+	@mkdir -p $(CREDIT_SYNTH_DIR)
+	$(call run_synthesis,$(CREDIT_SYNTH_DIR))
 
 # Floorplan
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -218,24 +245,35 @@ $(A0_CLAIM_DIR)/final.odb: $(A0_CLAIM_DIR)/inputs.sha
 $(A0_CLAIM_DIR)/final.def $(A0_CLAIM_DIR)/final.spef $(A0_CLAIM_DIR)/scan_chains.txt: $(A0_CLAIM_DIR)/final.odb
 
 # Release 1.4's A0, the egress credit's cone replaced on release 1.3's A0
-$(A0_CREDIT_DIR)/inputs.sha: force $(A0_CLAIM_DIR)/final.def $(ECO_SYNTH_DIR)/oakham_encap.v
-	$(call write_stamp,$@,$(A0_CLAIM_DIR)/final.odb $(A0_CLAIM_DIR)/final.spef $(A0_CLAIM_DIR)/scan_chains.txt $(ECO_SYNTH_DIR)/oakham_encap.v $(A0_ECO) $(ECO_COMMON),)
+$(A0_CREDIT_DIR)/inputs.sha: force $(A0_CLAIM_DIR)/final.def $(CREDIT_SYNTH_DIR)/oakham_encap.v
+	$(call write_stamp,$@,$(A0_CLAIM_DIR)/final.odb $(A0_CLAIM_DIR)/final.spef $(A0_CLAIM_DIR)/scan_chains.txt $(CREDIT_SYNTH_DIR)/oakham_encap.v $(A0_ECO) $(ECO_COMMON),)
 
 $(A0_CREDIT_DIR)/final.odb: $(A0_CREDIT_DIR)/inputs.sha
-	$(call run_layout,eco/egress_credit.tcl,$(A0_CREDIT_DIR)/eco.log,ECO_FROM=$(A0_CLAIM_DIR) ECO_DIR=$(A0_CREDIT_DIR) ECO_NETLIST=$(ECO_SYNTH_DIR)/oakham_encap.v ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call run_layout,eco/egress_credit.tcl,$(A0_CREDIT_DIR)/eco.log,ECO_FROM=$(A0_CLAIM_DIR) ECO_DIR=$(A0_CREDIT_DIR) ECO_NETLIST=$(CREDIT_SYNTH_DIR)/oakham_encap.v ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(A0_CREDIT_DIR)/final.def $(A0_CREDIT_DIR)/final.spef $(A0_CREDIT_DIR)/scan_chains.txt: $(A0_CREDIT_DIR)/final.odb
 
-# This release's A0, spare cells in the free sites of release 1.4's A0
+# Release 1.5's A0, spare cells in the free sites of release 1.4's A0
 SPARE_ECO := eco/spare_cells.tcl eco/spare_settings.tcl eco/cone_cells.tcl eco/length_claim_cells.tcl
 
-$(A0_DIR)/inputs.sha: force $(A0_CREDIT_DIR)/final.def
+$(A0_SPARE_DIR)/inputs.sha: force $(A0_CREDIT_DIR)/final.def
 	$(call write_stamp,$@,$(A0_CREDIT_DIR)/final.odb $(A0_CREDIT_DIR)/final.spef $(A0_CREDIT_DIR)/scan_chains.txt $(SPARE_ECO) $(ECO_COMMON),)
 
-$(A0_DIR)/final.odb: $(A0_DIR)/inputs.sha
-	$(call run_layout,eco/spare_cells.tcl,$(A0_DIR)/eco.log,ECO_FROM=$(A0_CREDIT_DIR) ECO_DIR=$(A0_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
+$(A0_SPARE_DIR)/final.odb: $(A0_SPARE_DIR)/inputs.sha
+	$(call run_layout,eco/spare_cells.tcl,$(A0_SPARE_DIR)/eco.log,ECO_FROM=$(A0_CREDIT_DIR) ECO_DIR=$(A0_SPARE_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
 
-$(A0_DIR)/final.def $(A0_DIR)/final.v $(A0_DIR)/scan_chains.txt: $(A0_DIR)/final.odb
+$(A0_SPARE_DIR)/final.def $(A0_SPARE_DIR)/final.v $(A0_SPARE_DIR)/scan_chains.txt: $(A0_SPARE_DIR)/final.odb
+
+# This release's A0, the metal-only change through the spare cells of release 1.5's A0
+METAL_ECO := eco/threshold_slip.tcl eco/spare_settings.tcl
+
+$(A0_DIR)/inputs.sha: force $(A0_SPARE_DIR)/final.def
+	$(call write_stamp,$@,$(A0_SPARE_DIR)/final.odb $(A0_SPARE_DIR)/final.spef $(A0_SPARE_DIR)/scan_chains.txt $(METAL_ECO) $(ECO_COMMON),)
+
+$(A0_DIR)/final.odb: $(A0_DIR)/inputs.sha
+	$(call run_layout,eco/threshold_slip.tcl,$(A0_DIR)/eco.log,ECO_FROM=$(A0_SPARE_DIR) ECO_DIR=$(A0_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(A0_DIR)/final.def $(A0_DIR)/final.v $(A0_DIR)/scan_chains.txt $(A0_DIR)/used_spares.csv: $(A0_DIR)/final.odb
 
 $(A0_DIR)/final.gds: $(A0_DIR)/final.odb
 	$(call merge_gds,$(A0_DIR))
@@ -254,12 +292,12 @@ equivalence-a0-bad: $(A0_DIR)/final.def $(ECO_SYNTH_DIR)/oakham_encap.v
 
 # Ends and paths of the last ECO, on its start and on A0, at SS and FF
 eco-paths: $(A0_DIR)/final.def
-	$(call run_layout,scripts/report_eco_paths.tcl,$(A0_DIR)/eco_paths_base.log,PATHS_DIR=$(A0_CREDIT_DIR) PATHS_REPORT=$(A0_DIR)/eco_paths_base.txt)
-	$(call run_layout,scripts/report_eco_paths.tcl,$(A0_DIR)/eco_paths.log,PATHS_DIR=$(A0_DIR) PATHS_REPORT=$(A0_DIR)/eco_paths.txt)
+	$(call run_layout,scripts/report_eco_paths.tcl,$(A0_DIR)/eco_paths_base.log,PATHS_DIR=$(A0_SPARE_DIR) PATHS_SPARES=$(A0_DIR)/used_spares.csv PATHS_REPORT=$(A0_DIR)/eco_paths_base.txt)
+	$(call run_layout,scripts/report_eco_paths.tcl,$(A0_DIR)/eco_paths.log,PATHS_DIR=$(A0_DIR) PATHS_BASE=$(A0_SPARE_DIR) PATHS_SPARES=$(A0_DIR)/used_spares.csv PATHS_REPORT=$(A0_DIR)/eco_paths.txt)
 
-# Picture of where the last ECO's cells stand
+# Picture of the used spares and their nets over the layout
 eco-picture: $(A0_DIR)/final.def
-	python3 flow/eco_picture.py $(A0_DIR)/final.def $(A0_DIR)/eco_cells.png --base $(A0_CREDIT_DIR)/final.def --lef $(KIT_LEFS) --labels
+	python3 flow/eco_picture.py $(A0_DIR)/final.def $(A0_DIR)/eco_cells.png --base $(A0_SPARE_DIR)/final.def --lef $(KIT_LEFS) --used $(A0_DIR)/used_spares.csv
 
 # Count of the last ECO
 # The edited database is held to the counts that the ECO stage wrote, against the routed
@@ -269,7 +307,7 @@ eco-picture: $(A0_DIR)/final.def
 eco-count: $(A0_DIR)/eco_count.txt
 
 $(A0_DIR)/eco_count.txt: $(A0_DIR)/final.odb scripts/count_eco.tcl
-	$(call run_layout,scripts/count_eco.tcl,$(A0_DIR)/eco_count.log,COUNT_BASE=$(A0_CREDIT_DIR)/final.odb COUNT_EDITED=$(A0_DIR)/final.odb COUNT_EXPECTED=$(A0_DIR)/counts.txt COUNT_REPORT=$@)
+	$(call run_layout,scripts/count_eco.tcl,$(A0_DIR)/eco_count.log,COUNT_BASE=$(A0_SPARE_DIR)/final.odb COUNT_EDITED=$(A0_DIR)/final.odb COUNT_EXPECTED=$(A0_DIR)/counts.txt COUNT_REPORT=$@)
 
 eco-count-bad: $(A0_DIR)/final.odb
 	@mkdir -p $(A0_DIR)/bad
@@ -287,30 +325,40 @@ eco-count-bad: $(A0_DIR)/final.odb
 	done
 
 eco-count-on:
-	$(call run_layout,scripts/count_eco.tcl,$(LOG),COUNT_BASE=$(A0_CREDIT_DIR)/final.odb COUNT_EDITED=$(ODB) COUNT_EXPECTED=$(A0_DIR)/counts.txt)
+	$(call run_layout,scripts/count_eco.tcl,$(LOG),COUNT_BASE=$(A0_SPARE_DIR)/final.odb COUNT_EDITED=$(ODB) COUNT_EXPECTED=$(A0_DIR)/counts.txt)
 
 # Spare cells of A0
 # The groups are held to eco/spare_settings.tcl: every input tied, every gate output
-# open, the flops in the scan chains and a spare of each kind near every standard cell.
+# open, the flops in the scan chains and an unused spare of each kind near every
+# standard cell. Spares in the used list are exempt from the ties and open outputs.
 SPARES_BAD_DIR := $(A0_DIR)/bad_spares
 SPARES_OPTIONS := --settings eco/spare_settings.tcl --lef $(KIT_LEFS)
 .PHONY: check-spares check-spares-bad
 
-check-spares: $(A0_DIR)/final.def
-	python3 scripts/check_spares.py $(A0_DIR)/final.def $(SPARES_OPTIONS) --report $(A0_DIR)/spares.txt
+# Spares that a metal-only change takes into use are listed by that change, and the
+# check fails without the list. A database with no change needs a list with only the
+# header line.
+USED_SPARES ?= $(A0_DIR)/used_spares.csv
 
-# The check must fail on a floating input, an input on a real signal and a group taken out
+check-spares: $(A0_DIR)/final.def
+	python3 scripts/check_spares.py $(A0_DIR)/final.def $(SPARES_OPTIONS) --used $(USED_SPARES) --report $(A0_DIR)/spares.txt
+
+# The check must fail on a floating input, an input on a real signal, a group taken out
+# and a connected spare left out of the used list, and must pass the spare that is listed
 check-spares-bad: $(A0_DIR)/final.def
-	python3 tests/cases/spares_bad.py $(A0_DIR)/final.def $(SPARES_BAD_DIR) $(SPARES_OPTIONS)
-	@cases=0; while IFS='|' read -r name expected; do \
+	python3 tests/cases/spares_bad.py $(A0_DIR)/final.def $(SPARES_BAD_DIR) $(SPARES_OPTIONS) --used $(USED_SPARES)
+	@cases=0; while IFS='|' read -r name expected listed; do \
 		cases=$$((cases + 1)); \
-		if python3 scripts/check_spares.py $(SPARES_BAD_DIR)/$$name.def $(SPARES_OPTIONS) > $(SPARES_BAD_DIR)/$$name.log 2>&1; then \
+		if python3 scripts/check_spares.py $(SPARES_BAD_DIR)/$$name.def $(SPARES_OPTIONS) --used $(SPARES_BAD_DIR)/$$name.csv \
+			> $(SPARES_BAD_DIR)/$$name.log 2>&1; then \
 			echo "check-spares-bad: the check passed $$name.def"; exit 1; fi; \
 		if ! grep -qF "check: FAIL  $$expected" $(SPARES_BAD_DIR)/$$name.log; then \
 			echo "check-spares-bad: the check failed on $$name.def without: $$expected"; exit 1; fi; \
+		if [ -n "$$listed" ] && grep '^check: FAIL' $(SPARES_BAD_DIR)/$$name.log | grep -qwF "$$listed"; then \
+			echo "check-spares-bad: the check failed the listed spare $$listed in $$name.def"; exit 1; fi; \
 		echo "check-spares-bad: the check failed on $$name.def as it must"; \
 	done < $(SPARES_BAD_DIR)/expected.txt; \
-	test $$cases -eq 3 || { echo "check-spares-bad: $$cases cases, not 3"; exit 1; }
+	test $$cases -eq 4 || { echo "check-spares-bad: $$cases cases, not 4"; exit 1; }
 
 # Spare cells: area and power at TT, and the flops' clock arrivals at SS
 .PHONY: spare-report spare-list metal-trial
@@ -406,7 +454,11 @@ clean-flow:
 
 # Proof of the egress credit
 # The proof and its cover traces must pass. The same harness must fail on the credit of
-# release 1.3 and on this release's credit with the later_credit bound taken out.
+# release 1.3 and on this release's credit with the later_credit bound taken out. Both
+# proofs also show that at most two packets are open from the correction timing, and a
+# task that ends in anything but PASS, a time-out included, fails the target. The units
+# that must fail are written by absolute path, because patch refuses a relative output
+# path through the build link.
 FORMAL_DIR ?= $(BUILD_DIR)/formal
 RELEASE_13 := d01f49f
 
@@ -414,18 +466,28 @@ RELEASE_13 := d01f49f
 
 formal:
 	@mkdir -p $(FORMAL_DIR)
-	@echo "formal: k-induction of the egress credit and its cover traces in $(FORMAL_DIR)"
+	@echo "formal: k-induction of the egress credit and of at most two open packets, and its cover traces, in $(FORMAL_DIR)"
+	@rm -rf $(addprefix $(FORMAL_DIR)/credit_,prove reach)
 	@sby -f -j 3 --prefix $(FORMAL_DIR)/credit tests/formal/credit.sby prove reach > $(FORMAL_DIR)/credit.log 2>&1; status=$$?; \
-	grep -E 'summary: (successful|engine_0|  failed|  unreached)|DONE' $(FORMAL_DIR)/credit.log; \
-	grep -h 'reached cover' $(FORMAL_DIR)/credit_reach/PASS 2>/dev/null; \
-	if [ $$status -ne 0 ]; then echo "formal: sby exit $$status, the credit is not proved"; exit 1; fi
+	failed=0; \
+	for task in prove reach; do \
+		verdict=$$(cut -d' ' -f1 $(FORMAL_DIR)/credit_$$task/status 2>/dev/null); \
+		settings=$$(grep -hE '^(mode|depth|timeout) ' $(FORMAL_DIR)/credit_$$task/config.sby 2>/dev/null | paste -sd ' ' -); \
+		engine=$$(grep -h -A1 '^\[engines\]' $(FORMAL_DIR)/credit_$$task/config.sby 2>/dev/null | tail -n 1); \
+		echo "formal: $$task $${verdict:-did not run} ($$settings, $$engine)"; \
+		grep -h 'Elapsed clock\|basecase\|induction\|failed assertion\|reached cover\|unreached cover' $(FORMAL_DIR)/credit_$$task/$$verdict 2>/dev/null; \
+		if [ "$$verdict" != PASS ]; then failed=1; fi; \
+	done; \
+	if [ $$status -ne 0 ] || [ $$failed -ne 0 ]; then echo "formal: sby exit $$status, the credit is not proved"; exit 1; fi
+	@echo "formal: the credit and the open packet bound are proved"
 
 formal-bad:
 	@mkdir -p $(FORMAL_DIR)
 	@git show $(RELEASE_13):rtl/descriptor_queue.sv > $(FORMAL_DIR)/descriptor_queue_release13.sv
-	@patch --quiet -o $(FORMAL_DIR)/descriptor_queue_without_later.sv rtl/descriptor_queue.sv < tests/cases/credit_without_later.patch
+	@patch --quiet -o $(abspath $(FORMAL_DIR))/descriptor_queue_without_later.sv rtl/descriptor_queue.sv < tests/cases/credit_without_later.patch
 	@echo "formal-bad: bounded checks of release 1.3 and of the credit without later_credit"
-	@FORMAL_DIR=$(abspath $(FORMAL_DIR)) sby -f --prefix $(FORMAL_DIR)/credit tests/formal/credit.sby release13 without_later \
+	@rm -rf $(addprefix $(FORMAL_DIR)/credit_,release13 without_later)
+	@FORMAL_DIR=$(abspath $(FORMAL_DIR)) sby -f -j 2 --prefix $(FORMAL_DIR)/credit tests/formal/credit.sby release13 without_later \
 		> $(FORMAL_DIR)/credit_bad.log 2>&1 || true
 	@for task in release13 without_later; do \
 		if ! grep -q '^FAIL' $(FORMAL_DIR)/credit_$$task/status; then \
@@ -437,39 +499,51 @@ formal-bad:
 	done
 
 # Proof of the length threshold
-# The threshold check fails on this release's RTL for a slip in the cycle after the
-# admission of the packet ahead (review row P8), a listed miss, so this target fails
-# while it stands. The same check without that slip must prove, and its cover traces
-# must be reached.
-THRESHOLD_TASKS := threshold threshold_without_slip threshold_reach
+# The threshold must prove with every slip, one in the cycle after the admission of the
+# packet ahead included (review row P8), and its cover traces must be reached. A task
+# that ends in anything but PASS, a time-out included, fails the target.
+THRESHOLD_TASKS := threshold threshold_reach
 
 .PHONY: formal-threshold formal-threshold-bad
 
 formal-threshold:
 	@mkdir -p $(FORMAL_DIR)
-	@echo "formal-threshold: k-induction of the length threshold, with and without the slip after an admission, in $(FORMAL_DIR)"
+	@echo "formal-threshold: k-induction of the length threshold with a slip after an admission, and its cover traces, in $(FORMAL_DIR)"
+	@rm -rf $(addprefix $(FORMAL_DIR)/credit_,$(THRESHOLD_TASKS))
 	@sby -f -j 3 --prefix $(FORMAL_DIR)/credit tests/formal/credit.sby $(THRESHOLD_TASKS) > $(FORMAL_DIR)/threshold.log 2>&1; \
 	status=$$?; \
+	failed=0; \
 	for task in $(THRESHOLD_TASKS); do \
 		verdict=$$(cut -d' ' -f1 $(FORMAL_DIR)/credit_$$task/status 2>/dev/null); \
-		echo "formal-threshold: $$task $${verdict:-did not run}"; \
-		grep -h 'Elapsed clock\|induction\|failed assertion\|reached cover' $(FORMAL_DIR)/credit_$$task/$$verdict 2>/dev/null; \
+		settings=$$(grep -hE '^(mode|depth|timeout) ' $(FORMAL_DIR)/credit_$$task/config.sby 2>/dev/null | paste -sd ' ' -); \
+		engine=$$(grep -h -A1 '^\[engines\]' $(FORMAL_DIR)/credit_$$task/config.sby 2>/dev/null | tail -n 1); \
+		echo "formal-threshold: $$task $${verdict:-did not run} ($$settings, $$engine)"; \
+		grep -h 'Elapsed clock\|basecase\|induction\|failed assertion\|reached cover\|unreached cover' $(FORMAL_DIR)/credit_$$task/$$verdict 2>/dev/null; \
+		if [ "$$verdict" != PASS ]; then failed=1; fi; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "formal-threshold: sby exit $$status, the threshold is not proved"; exit 1; fi
+	if [ $$status -ne 0 ] || [ $$failed -ne 0 ]; then echo "formal-threshold: sby exit $$status, the threshold is not proved"; exit 1; fi
+	@echo "formal-threshold: the threshold is proved with a slip after an admission, and the open packet bound with it"
 
-# The threshold check must fail on the unit whose threshold is taken before the cycle's count
+# The threshold check must fail on the unit whose threshold is taken before the cycle's
+# count, and on the unit that admits a first beat after a slip that follows an admission
+THRESHOLD_BAD_TASKS := threshold_before_count threshold_without_refusal
+
 formal-threshold-bad:
 	@mkdir -p $(FORMAL_DIR)
-	@patch --quiet -o $(FORMAL_DIR)/descriptor_queue_before_count.sv rtl/descriptor_queue.sv < tests/cases/threshold_before_count.patch
-	@echo "formal-threshold-bad: bounded check of the threshold taken before the cycle's count"
-	@FORMAL_DIR=$(abspath $(FORMAL_DIR)) sby -f --prefix $(FORMAL_DIR)/credit tests/formal/credit.sby threshold_before_count \
+	@patch --quiet -o $(abspath $(FORMAL_DIR))/descriptor_queue_before_count.sv rtl/descriptor_queue.sv < tests/cases/threshold_before_count.patch
+	@patch --quiet -o $(abspath $(FORMAL_DIR))/descriptor_queue_without_refusal.sv rtl/descriptor_queue.sv < tests/cases/threshold_without_refusal.patch
+	@echo "formal-threshold-bad: bounded checks of the threshold taken before the cycle's count and of the admission after a slip that follows an admission"
+	@rm -rf $(addprefix $(FORMAL_DIR)/credit_,$(THRESHOLD_BAD_TASKS))
+	@FORMAL_DIR=$(abspath $(FORMAL_DIR)) sby -f -j 2 --prefix $(FORMAL_DIR)/credit tests/formal/credit.sby $(THRESHOLD_BAD_TASKS) \
 		> $(FORMAL_DIR)/threshold_bad.log 2>&1 || true
-	@if ! grep -q '^FAIL' $(FORMAL_DIR)/credit_threshold_before_count/status; then \
-		echo "formal-threshold-bad: ended with $$(cat $(FORMAL_DIR)/credit_threshold_before_count/status), not a failure"; exit 1; fi
-	@if ! grep -q 'failed assertion credit_proof.threshold_within_limit' $(FORMAL_DIR)/credit_threshold_before_count/FAIL; then \
-		echo "formal-threshold-bad: failed for another reason"; exit 1; fi
-	@grep -o 'failed assertion .*' $(FORMAL_DIR)/credit_threshold_before_count/FAIL
-	@echo "formal-threshold-bad: the threshold check failed as it must"
+	@for task in $(THRESHOLD_BAD_TASKS); do \
+		if ! grep -q '^FAIL' $(FORMAL_DIR)/credit_$$task/status; then \
+			echo "formal-threshold-bad: $$task ended with $$(cat $(FORMAL_DIR)/credit_$$task/status), not a failure"; exit 1; fi; \
+		if ! grep -q 'failed assertion credit_proof.threshold_within_limit' $(FORMAL_DIR)/credit_$$task/FAIL; then \
+			echo "formal-threshold-bad: $$task failed for another reason"; exit 1; fi; \
+		grep -o 'failed assertion .*' $(FORMAL_DIR)/credit_$$task/FAIL; \
+		echo "formal-threshold-bad: the threshold check failed on $$task as it must"; \
+	done
 
 # Layout reports of the routed database
 # Each report fails on a broken limit, and each bad case passes only when its report
@@ -503,6 +577,20 @@ STRESS_SEED ?= 1
 
 $(STRESS_DIR)/bench/Voakham_encap_tb: design.json $(RTL_FILES) $(wildcard model/*.sv tb/*.sv models/*.v)
 	$(call build_bench,$(STRESS_DIR)/bench)
+
+# Replays of the directed cases on the RTL of rtl/, each of which must pass
+.PHONY: cases
+
+cases: $(STRESS_DIR)/bench/Voakham_encap_tb
+	@mkdir -p $(STRESS_DIR)/cases_run
+	@failed=0; for case in tests/cases/*.txt; do \
+		name=$$(basename $$case .txt); \
+		$< +test=drop_run +replay=$$case +period_ns=0.98 > $(STRESS_DIR)/cases_run/$$name.log 2>&1; \
+		verdict=$$(grep -o 'BENCH [A-Z]*' $(STRESS_DIR)/cases_run/$$name.log | tail -1); \
+		echo "cases: $$name: $${verdict:-no verdict}, $$(grep -o 'worst latency [0-9]* cycles' $(STRESS_DIR)/cases_run/$$name.log)"; \
+		[ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "cases: $$failed cases did not pass"; exit 1; fi
 
 stress: $(STRESS_DIR)/bench/Voakham_encap_tb
 	tclsh tests/stress.tcl --bench $< --runs $(STRESS_RUNS) --packets $(STRESS_PACKETS) --jobs $(STRESS_JOBS) \
@@ -578,7 +666,8 @@ $(ROUND_DIR)/equivalence/proved: $(ROUND_DIR)/final.odb
 # The last round is the B0 database
 $(B0_DIR)/final.def: $(B0_LAST)/final.odb
 	@for file in final.odb final.def final.v final.spef; do cp $(B0_LAST)/$$file $(B0_DIR)/$$file; done
-	@echo "b0: $(B0_LAST) copied to $(B0_DIR)"
+	@cp $(A0_DIR)/used_spares.csv $(B0_DIR)/used_spares.csv
+	@echo "b0: $(B0_LAST) copied to $(B0_DIR), with A0's list of used spares"
 
 $(B0_DIR)/final.gds: $(B0_DIR)/final.def
 	$(call merge_gds,$(B0_DIR))

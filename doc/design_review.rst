@@ -14,7 +14,9 @@ P1 to P3 from probes of the admission credit and the option walk, P4
 and P5 from a review of the change of row P1 by a reader who had only the
 requirements, the specification and the changed RTL, P6 from the random runs
 of that review, and P7 to P10 from a review of the change of row P5 by
-another such reader.
+another such reader. P11 comes from a review of the change of row P8
+(release 1.6) by a reader who had only the requirements, the specification
+and the changed RTL, which found no fault in that change.
 
 The last column gives the state of the covering test or run at the runs of
 release 1.4 (a0-eco-2 and b0-6) where they ran it, and otherwise names the
@@ -447,16 +449,19 @@ costs margin     the target is met with less room than planned
        after the 64-byte one leaves in 19 cycles.
      - blocks target
      - The threshold takes the finish time after the cycle's count
-       (release 1.4). None yet for the slip after the admission: release 1.5
-       changes no RTL, and the fix is left for a metal-only change with the
-       spare cells. It stays a listed miss.
+       (release 1.4). A first beat is refused in the cycle after a slip that
+       follows an admission, so the next packet is judged one cycle later
+       against the credit with the charge of the packet ahead (release 1.6,
+       the specification's section Egress credit). The change is made in
+       metal alone, through one spare OA21 of release 1.5's A0.
      - ``tests/cases/review_threshold_slip.txt``,
        ``tests/cases/review_threshold_slip_after.txt``, the proof ``make
-       formal-threshold`` and its bad case ``make formal-threshold-bad``
+       formal-threshold`` and its bad cases ``make formal-threshold-bad``
      - review_threshold_slip.txt passes at 17 cycles and fails on release 1.3
-       (run a0-eco-2); review_threshold_slip_after.txt fails at 19 cycles on
-       releases 1.4 and 1.5; the proof fails with the slip after the
-       admission and passes without it, and its bad case fails as it must
+       (run a0-eco-2); review_threshold_slip_after.txt passes at 18 cycles on
+       release 1.6 and fails at 19 cycles on releases 1.4 and 1.5 (run
+       a0-metal-1); the proof holds with the slip after the admission on
+       release 1.6, and its bad cases fail as they must
    * - P9
      - The same review: an oversized hit is corrected as if forwarded while
        its readout carries only its own beats, so up to two cycles stay in
@@ -477,3 +482,19 @@ costs margin     the target is met with less room than planned
        uncorrected packets is two bits (release 1.4).
      - the proof ``make formal`` and the bench's admission check
      - passes; the proof covers the cleared later credit (runs/a0-eco-2.rst)
+   * - P11
+     - Review of the change of row P8: a walk wait that starts while the
+       readout is busy and goes on after it has gone idle holds the credit
+       for its idle cycles but not for the cycle in which the packet moves
+       to the decide stage, because walk_wait_busy is set only from a busy
+       last cycle of the wait. Two IPv6 SYN-ACKs with TCP behind three
+       extension headers, behind a dropped SYN-ACK, let a 31-byte packet
+       leave in 19 cycles (releases 1.5 and 1.6 alike). Seen in 2 of
+       300 files of a SYN backlog sweep, and in none of 3,900 random
+       full-rate runs.
+     - blocks target
+     - None yet. A walk wait that had any busy cycle could keep
+       walk_wait_busy set to its end, which would count the move cycle; that
+       is not tested. It stays a listed miss.
+     - ``tests/cases/review_walk_wait_straddle.txt``
+     - fails at 19 cycles on releases 1.5 and 1.6 (run a0-metal-1)

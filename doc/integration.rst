@@ -12,10 +12,10 @@ SRAM macros. The outline is frozen, and A0 and B0 share it.
 
 These notes give what your chip must provide around the block and what the
 block delivers. The ports and registers are specified in the interface
-specification. Measured figures name their run. Run a0-spare-1 is the A0 of
-release 1.5, the routed database of run a0-w4-8 (release 1.2) with the two
-functional ECOs and the spare cells, on the outline of the third RTL freeze,
-and run b0-7 is its B0.
+specification. Measured figures name their run. Run a0-metal-1 is the A0 of
+release 1.6, the routed database of run a0-w4-8 (release 1.2) with the two
+functional ECOs, the spare cells and the metal-only change of release 1.6,
+on the outline of the third RTL freeze, and run b0-8 is its B0.
 
 Clocks
 ======
@@ -277,6 +277,15 @@ NOR2, AND2, AND3, OR2, AO21, OA21, OAI21, AO22, XOR2, XNOR2 and MAJ gates (all
 SLVT), a TIEHI and two scan flops (SDFHx1), with one TIELO that ties them. Every
 standard cell has a spare of each kind within 30 um, measured along the wires
 (run a0-spare-1).
+
+Release 1.6 uses one spare, spare_g005_oa21_0, for the fix of review row P8
+(the plan, Metal-only change). Its inputs are on net16423, cone_net_179 and
+claim_net_593 and its output drives the net slip_first_open. The used column
+of ``doc/spare_cells.csv`` marks it, and the change writes the same list to
+``build/a0/used_spares.csv``. The other 1,826 spares are unused: every input
+tied, every gate output open, and every standard cell still within 28.9 um of
+an unused spare of each kind (28.3 um for the OA21, run a0-metal-1). B0 holds
+the used spare like the others.
 
 To make a late change with them:
 

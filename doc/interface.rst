@@ -418,6 +418,8 @@ charge not yet landed               the packet admitted two cycles before must f
                                     of the limit after the cycle of its admission, counted or not,
                                     so its own length is held to a threshold when the next first
                                     beat is offered
+slip in the cycle after an          no first beat is taken in the next cycle, since the threshold
+admission                           of the packet just admitted counted that cycle down
 header correction lands, five       lowered by the difference between the charged and the real
 cycles after the second beat        egress cycles (0 to 2) of the oldest packet whose correction has
                                     not landed, but never below the later credit
@@ -437,6 +439,13 @@ credit. A correction lands five cycles after the handshake of its packet's
 second beat (or only beat), and first beats come at least two cycles apart, so
 at most one packet stands behind the corrected one. The later credit is
 therefore cleared with each correction.
+
+The threshold is loaded in the cycle of an admission and assumes that the next
+cycle counts. When that next cycle is held by a slip, s_axis_tready stays low for
+a first beat in the cycle after it, so the next packet waits one cycle and is
+judged against the credit, which by then holds the charge of the packet ahead.
+Without this rule a 64-byte packet admitted two cycles ahead of a 33-byte one
+let the latter leave in 19 cycles (review row P8).
 
 A wait of the readout for the option walk is counted only when it happens, so
 no credit stands for it when the packets behind a SYN are admitted. The block

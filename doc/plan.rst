@@ -714,6 +714,70 @@ Of the 174 flops, 118 are on ungated leaves and 56 on gated ones. They join
 clock arrival lies within 10.7 ps of the mean of the other sinks of their
 leaf (``scripts/report_spares.tcl``, run a0-spare-1).
 
+Metal-only change
+=================
+
+Release 1.6 fixes review row P8 after the base layers of release 1.5's A0
+are out, so the change is made in the metal and via layers alone, through
+the spare cells. The rule is the specification's (section Egress credit): a
+first beat is refused in the cycle after a slip that follows an admission.
+In the RTL that is one term of ``first_allow`` in descriptor_queue, which
+takes the charge pending (a first beat in the beat register, ``in_valid``
+and ``in_first``) as a new input from the ingress parser.
+
+Gates
+-----
+
+In the routed netlist the admission logic is merged with the credit's
+arithmetic, and the slip enters the cone of ready_q at 14 gates, so the term
+cannot be added where the RTL has it. It is added at the claim term of the
+first-beat gate instead: the buffer ``cone_cell_2321`` carries claim_over's QN
+to the AND3 that, with the walk count, lets the ready of a first beat
+through. Pulling the buffer's input low when a slip meets a charge pending
+gives the RTL's ready in every state, because a refused first beat and a
+claim hold both select the ready of a packet's later beats. One OA21 does
+it:
+
+    claim term = (slip low | charge pending low) & claim_over low
+
+============================ =================================================
+Net of the OA21              Found by
+============================ =================================================
+A1, slip low                 the inverted copy, with the most setup slack, of
+                             the AND2 of the stall register's and the source
+                             pause's cones
+A2, charge pending low       the OR2 of the QN nets of in_valid and in_first,
+                             the copy nearest the claim buffer
+B, claim_over low            the QN net of u_ingress.claim_over
+Y                            a new net to the claim buffer's input
+============================ =================================================
+
+The change needs one OA21 and no flop, so no clock leaf has to run for it.
+Spare OA21s stand 15.8 um (group g005), 18.5 um (g006) and 21.8 um (g015)
+from the centre of the four cells that it joins, all within the 30 um that the
+plan's detour estimate assumes. Using g005's leaves every standard cell within
+28.3 um of an unused OA21. The form was found with a SAT check of the D
+cone of ready_q, run once outside the flow, and the proof that counts is the
+sign-off's equivalence of the whole netlist with the changed RTL.
+
+Stage
+-----
+
+``eco/threshold_slip.tcl`` finds the nets as the table says and stops on any
+that it cannot find, or on a register, buffer or slip gate that is not
+unique. It takes the nearest unused spare
+OA21 to the centre of the joined cells, prints its choice, moves the three
+inputs off the group's tie net and connects the output. It then takes out the
+wires of the changed nets (the three signals, the tie net and the new net),
+routes them with every other wire held, and writes the database without
+touching the rows, so that fill and decap cells stay. It writes the counts
+for ``scripts/count_eco.tcl`` and the used-spare list
+(``build/a0/used_spares.csv``), which ``scripts/check_spares.py`` reads.
+
+The sign-off's frozen check holds the result to release 1.5's A0, keeping
+base_layers, ports, pins, pin order, outline and clock tree, with no
+exception.
+
 B0
 ==
 
@@ -731,26 +795,29 @@ move cells                             scan chains
 ====================================== =======================================
 
 All rounds together may touch at most 5% of the standard-cell instances, hold
-fixes included. At 50,000 cells that is about 2,500 instances, and at the
-95,101 cells of the routed run a0-w2-2 about 4,750. Each round
-reports its count, is proved equivalent to the frozen netlist, and is signed
-off under its own configuration ``oakham_encap_b0`` against the B0 targets.
+fixes included. A0 of release 1.6 has 80,433 standard cells besides its 1,827
+spare cells, so the budget is 4,021 instances (``scripts/count_touches.tcl``
+leaves macros, taps, fill, decaps and spares out). Each round reports its
+count, is proved equivalent to the frozen netlist, and is signed off under its
+own configuration ``oakham_encap_b0`` against the B0 targets.
 
 The budget cannot lift a design that was only repaired to 980 ps. The step
 from 980 to 943 ps is 37 ps, and a Vt swap at the slow corner buys about 17% of
 a stage delay. At about 30 ps a stage (an estimate), one path needs seven or
-eight swaps, so 2,500 touches cover some 300 disjoint paths. A repair to
-980 ps stops when the slack turns positive, and in a block of 14,000 flops and
-16 macros far more paths than that can be expected within 37 ps of the edge.
+eight swaps, so 4,000 touches cover some 500 disjoint paths. A repair to
+980 ps stops when the slack turns positive, and in a block of 15,000 flops and
+20 macros far more paths than that can be expected within 37 ps of the edge.
 A0 is therefore
 synthesized, placed, tree-built and repaired against 943 ps and signed off
 against the 980 ps limits of A0. The B0 rounds then only take up the difference
 between the repair estimate and the routed, extracted timing.
 
-Each round marks the spare cells dont_touch, so that no repair sizes, swaps or
-moves them, and ``scripts/count_touches.tcl`` counts them apart and fails if
+Each round marks the spare cells dont_touch, the used ones too, so that no
+repair sizes, swaps or moves them, and ``scripts/count_touches.tcl`` counts them apart and fails if
 a round touched one. The budget's base leaves the spares out. From release
 1.5 on, B0 is one round. Release 1.4's second round, run on the A0 with spare
 cells, repaired 716 ends to its 35 ps margin with 7,880 changed cells, over
 the budget, while round 1 alone meets 943 ps at sign-off (run b0-7), so the
-second round was taken out.
+second round was taken out. The OA21 that release 1.6 uses carries logic whose
+paths keep over 400 ps of setup slack at 943 ps, so it needs no sizing, and the
+round holds it like the unused spares.

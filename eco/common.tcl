@@ -357,14 +357,18 @@ proc eco_drc_count {file} {
 }
 
 # Write the round's database, extract and report it
-proc eco_save {before} {
+# A metal-only change keeps every cell of the base layers, so it leaves the rows as
+# they are (refill 0).
+proc eco_save {before {refill 1}} {
     global eco_dir platform_dir filler_masters
 
     # Refill the rows
-    filler_placement $filler_masters
-    global_connect
-    if {[catch {check_placement -verbose} message]} {
-        error "placement is not legal after filling: $message"
+    if {$refill} {
+        filler_placement $filler_masters
+        global_connect
+        if {[catch {check_placement -verbose} message]} {
+            error "placement is not legal after filling: $message"
+        }
     }
 
     # Hold back a database that the router left with violations

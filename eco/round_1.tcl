@@ -58,4 +58,17 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
 set_thread_count $threads
 
+# Swap Vt on the paths that the route slowed, on the router's extraction
+# The route of the changed nets moves the worst paths by up to 13 ps against the
+# estimate that the sizing saw (run b0-8). A swap keeps the cell's footprint and pins,
+# so the routing stands as it is.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_dir/routed.spef
+eco_read_spef $eco_dir/routed.spef
+eco_timing "routed"
+eco_freeze_clock_tree
+repair_timing -setup -sequence vt_swap -setup_margin $eco_routed_margin -max_passes $eco_max_passes -skip_last_gasp
+eco_release_clock_tree
+eco_timing "after the routed Vt swap"
+
 eco_save $before

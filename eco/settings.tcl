@@ -16,6 +16,11 @@ set touch_budget 0.05
 # (run a0-w2-8) and the tree of B0 is frozen.
 set eco_setup_margin 35
 set eco_repair_tns 100
+
+# After the route, Vt swaps lift the ends that the router's extraction still reads
+# under this margin. The sign-off's extraction read the same paths 13 ps above the
+# router's in run b0-8, so no margin is added here.
+set eco_routed_margin 0
 set eco_max_passes 10
 set eco_max_utilization 60
 

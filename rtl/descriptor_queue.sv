@@ -36,6 +36,7 @@ module descriptor_queue #(
   input  logic [11:0]  charge,
   input  logic         packet_done,
   input  logic         slip,
+  input  logic         charge_pending,
   input  logic         pause,
   input  logic         length_mismatch,
   output logic         first_allow,
@@ -278,7 +279,11 @@ module descriptor_queue #(
     assign allow_choice[held] = next_low <= 7'(LIMIT);
   end
 
-  assign first_allow = !allow_high && (slip ? allow_choice[1] : allow_choice[0]) && in_flight_next < 4'(DEPTH);
+  // Refuse a first beat after a held cycle that follows an admission
+  // The threshold of the packet admitted last counted that cycle down, and its charge
+  // lands only in the next, so a held cycle leaves it one cycle short.
+  assign first_allow = !allow_high && (slip ? allow_choice[1] && !charge_pending : allow_choice[0])
+                       && in_flight_next < 4'(DEPTH);
 
   // Bound the packet two cycles behind
   // The next first beat may come before this packet's charge reaches the

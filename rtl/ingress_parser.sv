@@ -33,6 +33,7 @@ module ingress_parser (
   output logic         end_bad,
 
   output logic         charge_valid,
+  output logic         charge_pending,
   output logic [11:0]  charge,
 
   output logic         key_valid,
@@ -184,11 +185,13 @@ module ingress_parser (
 
   assign charge_bytes = field_inner + 17'd67;
 
+  assign charge_pending = in_valid && in_first;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       charge_valid <= 1'b0;
     end else if (!stall) begin
-      charge_valid <= in_valid && in_first;
+      charge_valid <= charge_pending;
     end
   end
 

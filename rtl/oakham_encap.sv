@@ -95,6 +95,7 @@ module oakham_encap #(
   logic [5:0]   end_count;
   logic         end_bad;
   logic         charge_valid;
+  logic         charge_pending;
   logic [11:0]  charge;
   logic         key_valid;
   logic [127:0] key;
@@ -140,6 +141,7 @@ module oakham_encap #(
     .end_count         (end_count),
     .end_bad           (end_bad),
     .charge_valid      (charge_valid),
+    .charge_pending    (charge_pending),
     .charge            (charge),
     .key_valid         (key_valid),
     .key               (key),
@@ -341,6 +343,7 @@ module oakham_encap #(
     .charge            (charge),
     .packet_done       (packet_done),
     .slip              (slip),
+    .charge_pending    (charge_pending),
     .pause             (source_pause),
     .length_mismatch   (end_valid && end_bad),
     .first_allow       (first_allow),

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import csv
 import math
 import re
 import sys
@@ -24,6 +25,10 @@ class Failure(Exception):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def quantity(number, noun, plural=None):
+    return f"{number} {noun if number == 1 else plural or noun + 's'}"
 
 
 # Settings
@@ -85,6 +90,36 @@ def read_settings(path):
         if settings[key] <= 0:
             raise Failure(f"{name} in {path} is not positive")
     return settings
+
+
+# List of spares in use
+
+def read_used(path):
+    try:
+        with open(path, newline="") as source:
+            lines = source.read().splitlines()
+    except OSError as error:
+        raise Failure(f"cannot read the used list {path}: {error.strerror}")
+    rows = [(number, line) for number, line in enumerate(lines, 1) if line.strip() and not line.startswith("#")]
+    if not rows:
+        raise Failure(f"the used list {path} has no header line")
+
+    header = next(csv.reader([rows[0][1]]))
+    columns = [column.strip() for column in header]
+    if "instance" not in columns:
+        raise Failure(f"cannot parse line {rows[0][0]} of {path}, the header has no instance column: {rows[0][1]}")
+    column = columns.index("instance")
+
+    entries = []
+    for number, line in rows[1:]:
+        try:
+            fields = next(csv.reader([line], strict=True))
+        except csv.Error:
+            fields = []
+        if len(fields) != len(columns) or not fields[column].strip() or len(fields[column].split()) != 1:
+            raise Failure(f"cannot parse line {number} of {path}: {line[:100]}")
+        entries.append((number, fields[column].strip()))
+    return entries
 
 
 # LEF masters with their class, size and pin directions
@@ -389,6 +424,10 @@ class Spares:
                  f"and a {self.settings['tie_master']}, pitch {self.settings['pitch']:.1f} um, "
                  f"limit {self.settings['max_distance']:.1f} um")
 
+        self.say(f"spares: reading the used list {arguments.used}")
+        self.used_entries = read_used(arguments.used)
+        self.say(f"spares: {quantity(len(self.used_entries), 'spare')} listed as used")
+
         self.say(f"spares: reading {len(arguments.lef)} LEF files")
         self.masters, self.sites = read_lef(arguments.lef)
         self.say(f"spares: {len(self.masters)} masters and {len(self.sites)} sites")
@@ -425,6 +464,54 @@ class Spares:
     def is_register(self, cell):
         return cell != "PIN" and REGISTER.match(self.cells[cell]["master"]) is not None
 
+    def is_tie_net(self, net):
+        drivers = self.drivers(net)
+        return (len(drivers) == 1 and drivers[0][0] != "PIN"
+                and self.masters[self.cells[drivers[0][0]]["master"]]["class"] in TIE_CLASSES)
+
+    def signal_pins(self, name):
+        pins = self.masters[self.cells[name]["master"]]["pins"]
+        return ([(pin, "INPUT") for pin, direction in pins.items() if direction == "INPUT"]
+                + [(pin, "OUTPUT") for pin, direction in pins.items() if direction == "OUTPUT"])
+
+    def links(self, name):
+        """Pins that take a spare into use: a gate or D input off its tie, an output with a load."""
+        if self.kind_of[name] == "tie":
+            return []
+        flop = self.is_register(name)
+        found = []
+        for pin, direction in self.signal_pins(name):
+            net = self.pin_net.get((name, pin))
+            if net is None:
+                continue
+            if direction == "INPUT":
+                if (not flop or pin == "D") and not self.is_tie_net(net):
+                    found.append(f"{unescape(pin)}={unescape(net)}")
+                continue
+
+            # A flop's scan output keeps its own SI load, which is no use
+            loads = [other for other in self.design["nets"][net] if other != (name, pin)]
+            if flop:
+                loads = [other for other in loads if not (other[1] == "SI" and self.is_register(other[0]))]
+            if loads:
+                found.append(f"{unescape(pin)}={unescape(net)}")
+        return found
+
+    def connections(self, name):
+        fields = []
+        for pin, direction in self.signal_pins(name):
+            net = self.pin_net.get((name, pin))
+            if net is None:
+                text = "none" if direction == "INPUT" else "open"
+            elif direction == "INPUT" and self.is_tie_net(net):
+                text = f"{unescape(net)} (tie)"
+            elif direction == "OUTPUT" and len(self.design["nets"][net]) == 1:
+                text = f"{unescape(net)} (open)"
+            else:
+                text = unescape(net)
+            fields.append(f"{unescape(pin)}={text}")
+        return " ".join(fields)
+
     # Spares by kind and group
 
     def sort_groups(self):
@@ -460,6 +547,35 @@ class Spares:
         if not self.groups:
             faults.append(f"no component has the prefix {prefix}")
         return faults
+
+    def sort_used(self):
+        names = {unescape(name): name for name in self.kind_of}
+        self.used = {}
+        faults = []
+        for number, entry in self.used_entries:
+            name = names.get(entry)
+            if name is None:
+                faults.append(f"line {number} of the used list names {entry}, which is no spare of the design")
+            elif name in self.used:
+                faults.append(f"line {number} of the used list names {entry} again, first on line {self.used[name]}")
+            else:
+                self.used[name] = number
+
+        # Spares that are connected are out of reach for later changes, listed or not
+        self.links_of = {name: self.links(name) for name in self.kind_of}
+        self.busy = set(self.used) | {name for name, links in self.links_of.items() if links}
+        return faults
+
+    def report_used(self):
+        self.say(f"spares: {quantity(len(self.used), 'used spare')}")
+        if not self.used:
+            return
+        self.say(f"spares: {'spare':<20} {'kind':<8} connections")
+        for name in sorted(self.used):
+            self.say(f"spares: {unescape(name):<20} {self.kind_of[name]:<8} {self.connections(name)}")
+        for name in sorted(self.used):
+            if not self.links_of[name]:
+                self.say(f"spares: note, {unescape(name)} is listed as used but is still tied and open")
 
     def report_kinds(self):
         group = self.settings["group"]
@@ -537,12 +653,18 @@ class Spares:
         bucket = self.settings["pitch"] / 4
         limit = self.settings["max_distance"]
         self.distances = {}
-        self.say(f"spares: {'kind':<10} {'largest (um)':>12} {'cells over':>10}  cell, nearest spare")
+        self.say(f"spares: {'kind':<10} {'used':>5} {'largest (um)':>12} {'cells over':>10}  cell, nearest unused spare")
+        with_used = []
         for kind in self.settings["group"]:
-            spares = sorted(name for name, spare_kind in self.kind_of.items() if spare_kind == kind)
+            members = sorted(name for name, spare_kind in self.kind_of.items() if spare_kind == kind)
+            spares = [name for name in members if name not in self.busy]
+            used = len(members) - len(spares)
+            if used:
+                found = nearest(points, [self.cells[name]["centre"] for name in members], bucket)
+                with_used.append((kind, used, max(record[0] for record in found)))
             if not spares:
                 self.distances[kind] = None
-                self.say(f"spares: {kind:<10} {'none':>12} {len(points):>10}")
+                self.say(f"spares: {kind:<10} {used:>5} {'none':>12} {len(points):>10}")
                 continue
             targets = [self.cells[name]["centre"] for name in spares]
             found = nearest(points, targets, bucket)
@@ -550,20 +672,27 @@ class Spares:
             distance, target = found[largest]
             over = sum(1 for record in found if record[0] > limit)
             self.distances[kind] = (distance, names[largest], spares[target])
-            self.say(f"spares: {kind:<10} {distance:>12.2f} {over:>10}  "
+            self.say(f"spares: {kind:<10} {used:>5} {distance:>12.2f} {over:>10}  "
                      f"{unescape(names[largest])}, {unescape(spares[target])}")
+        self.with_used = {kind: (used, distance) for kind, used, distance in with_used}
+        for kind, used, distance in with_used:
+            self.say(f"spares: {kind} reaches {distance:.2f} um with {quantity(used, 'used spare')} counted")
         self.say(f"spares: distances of {len(points)} cells in {time.monotonic() - started:.1f} s")
 
     def check_distances(self):
         limit = self.settings["max_distance"]
         faults = []
         for kind, record in self.distances.items():
+            used = ""
+            if kind in self.with_used:
+                used_spares, distance = self.with_used[kind]
+                used = f" ({distance:.2f} um with {quantity(used_spares, 'used spare')} counted)"
             if record is None:
-                faults.append(f"no spare {kind} stands in the design")
+                faults.append(f"no unused spare {kind} stands in the design{used}")
             elif record[0] > limit:
-                faults.append(f"the largest distance to a spare {kind} is {record[0]:.2f} um "
-                              f"at {unescape(record[1])}, over the limit of {limit:.1f} um")
-        self.check(f"every standard cell is within {limit:.1f} um of a spare of each kind", faults)
+                faults.append(f"the largest distance to an unused spare {kind} is {record[0]:.2f} um "
+                              f"at {unescape(record[1])}, over the limit of {limit:.1f} um{used}")
+        self.check(f"every standard cell is within {limit:.1f} um of an unused spare of each kind", faults)
 
     def check_share(self):
         low, high = SHARE_RANGE
@@ -577,6 +706,7 @@ class Spares:
     def check_inputs(self):
         faults = []
         tied = 0
+        exempt = 0
         for name, kind in sorted(self.kind_of.items()):
             master = self.cells[name]["master"]
             flop = REGISTER.match(master) is not None
@@ -595,6 +725,8 @@ class Spares:
                 elif len(drivers) > 1:
                     faults.append(f"{self.pin_name(name, pin)} is on net {unescape(net)}, which has "
                                   f"{len(drivers)} drivers")
+                elif name in self.used:
+                    exempt += 1
                 elif drivers[0][0] == "PIN":
                     faults.append(f"{self.pin_name(name, pin)} is on net {unescape(net)}, driven by "
                                   f"port {unescape(drivers[0][1])}, not by a tie cell")
@@ -603,14 +735,17 @@ class Spares:
                                   f"{self.pin_name(*drivers[0])}, not by a tie cell")
                 else:
                     tied += 1
-        self.check(f"every spare input is on a net, {tied} gate and D inputs tied by a tie cell", faults)
+        title = f"every spare input is on a net, {tied} gate and D inputs tied by a tie cell"
+        if self.used:
+            title += f" and {exempt} of used spares exempt"
+        self.check(title, faults)
 
     def check_outputs(self):
         faults = []
         open_pins = 0
         for name, kind in sorted(self.kind_of.items()):
             master = self.cells[name]["master"]
-            if kind == "tie" or REGISTER.match(master):
+            if kind == "tie" or REGISTER.match(master) or name in self.used:
                 continue
             for pin, direction in self.masters[master]["pins"].items():
                 if direction != "OUTPUT":
@@ -621,7 +756,17 @@ class Spares:
                     faults.append(f"{self.pin_name(name, pin)} drives net {unescape(net)}, which has {others} other pins")
                 else:
                     open_pins += 1
-        self.check(f"every spare gate output is open ({open_pins} outputs)", faults)
+        title = f"every spare gate output is open ({open_pins} outputs)"
+        if self.used:
+            title = f"every unused spare gate output is open ({open_pins} outputs)"
+        self.check(title, faults)
+
+    def check_used(self, list_faults):
+        faults = [f"spare connected but not in the used list: {unescape(name)} ({' '.join(links)})"
+                  for name, links in sorted(self.links_of.items()) if links and name not in self.used]
+        self.check(f"every connected spare is in the used list ({quantity(len(self.used), 'used spare')})", faults)
+        self.check(f"every entry of the used list names a spare of the design "
+                   f"({quantity(len(self.used_entries), 'entry', 'entries')})", list_faults)
 
     def shares_register_pin(self, net, pin):
         prefix = self.settings["prefix"]
@@ -666,7 +811,9 @@ class Spares:
 
         self.say("spares: by kind")
         group_faults = self.sort_groups()
+        list_faults = self.sort_used()
         self.report_kinds()
+        self.report_used()
         self.report_tiles()
         self.report_share()
 
@@ -677,6 +824,7 @@ class Spares:
         self.check_groups()
         self.check_inputs()
         self.check_outputs()
+        self.check_used(list_faults)
         self.check_flops()
         self.check_distances()
         self.check_share()
@@ -688,6 +836,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--used", required=True)
     parser.add_argument("--report")
     arguments = parser.parse_args()
 

@@ -18,7 +18,8 @@ module credit_proof #(
   input logic [11:0]  charge,
   input logic [11:0]  real_cost,
   input logic         length_mismatch,
-  input logic         select_valid,
+  input logic         single_beat,
+  input logic         second_beat,
   input logic         select_hit,
   input logic [4:0]   select_hlen,
   input logic [15:0]  select_vrf,
@@ -57,9 +58,10 @@ module credit_proof #(
 
   // Admit as the ingress does
   // A first beat is taken only in the first moving cycle after one with first_allow high
-  // and no admission, and its charge lands in the second moving cycle after it. The
-  // other terms of the port's ready can only refuse, which admit_request covers. With
-  // THRESHOLD the first beat in the beat register must also pass its length threshold.
+  // and no admission, and its charge lands in the second moving cycle after it, so
+  // admitted is the unit's charge_pending. The other terms of the port's ready can only
+  // refuse, which admit_request covers. With THRESHOLD the first beat in the beat
+  // register must also pass its length threshold.
   logic admit_ready;
   logic admitted;
   logic charge_valid;
@@ -78,6 +80,29 @@ module credit_proof #(
       admit_ready <= first_allow && !pkt_admit && threshold_gate;
       admitted <= pkt_admit;
       charge_valid <= admitted;
+    end
+  end
+
+  // Time the header correction as the lookup does
+  // A correction lands five moving cycles after the handshake of its packet's second
+  // beat, or of its only beat. beat_waiting marks a packet still waiting for its second
+  // beat, and no first beat is taken before it ends. A later beat of the same packet
+  // may end it at any time, so the packet's last beat needs no state of its own.
+  logic       beat_waiting;
+  logic       correction_start;
+  logic [4:0] correction_due;
+  logic       select_valid;
+
+  assign correction_start = !stall && ((pkt_admit && single_beat) || (beat_waiting && second_beat));
+  assign select_valid = correction_due[4];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_waiting <= 1'b0;
+      correction_due <= '0;
+    end else if (!stall) begin
+      beat_waiting <= pkt_admit ? !single_beat : beat_waiting && !second_beat;
+      correction_due <= {correction_due[3:0], correction_start};
     end
   end
 
@@ -116,6 +141,10 @@ module credit_proof #(
     .charge            (charge),
     .packet_done       (packet_done),
     .slip              (slip),
+    // Release 1.3 has no charge_pending port
+`ifndef RELEASE_13
+    .charge_pending    (admitted),
+`endif
     .pause             (pause),
     .length_mismatch   (length_mismatch),
     .first_allow       (first_allow),
@@ -280,17 +309,6 @@ module credit_proof #(
   end
 
   assign length_charge = 12'((length_inner + 17'd67) >> 5);
-
-  // Note a slip in the first moving cycle after an admission
-  logic admitted_slip;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      admitted_slip <= 1'b0;
-    end else if (!stall) begin
-      admitted_slip <= admitted && slip;
-    end
-  end
 `else
   assign threshold_gate = 1'b1;
 `endif
@@ -311,14 +329,15 @@ module credit_proof #(
       assume (real_cost <= charge);
     end
 
-    // Correct only a packet charged in an earlier cycle, in charge order, by at most its slack
-    if (corrected) begin
-      assume (open_count != 3'd0);
-      assume (SLACK_WIDTH'(credit_correction) <= open_slack[0]);
+    // Take a first beat only after the packet ahead has had its second beat
+    if (beat_waiting) begin
+      assume (!admit_request);
     end
 
-    // Hold at most OPEN_MAX packets uncorrected
-    assume (count_next <= 3'(OPEN_MAX));
+    // Correct the oldest open packet by at most its slack
+    if (corrected) begin
+      assume (SLACK_WIDTH'(credit_correction) <= open_slack[0]);
+    end
 
 `ifdef THRESHOLD
     // Charge the packet ahead of a first beat two cycles behind from its length
@@ -336,15 +355,6 @@ module credit_proof #(
     assume (!(pause && (admitted || pkt_admit)));
     if (pause && !stall) begin
       assume (slip);
-    end
-`endif
-
-`ifdef WITHOUT_SLIP_AFTER_ADMISSION
-    // Leave out the slip of review row P8
-    // A first beat taken behind an uncharged one follows no slip in the cycle after
-    // that one's admission.
-    if (charge_valid && pkt_admit) begin
-      assume (!admitted_slip);
     end
 `endif
   end
@@ -365,6 +375,17 @@ module credit_proof #(
       if (allow_seen) begin
         admission_within_limit: assert (credit <= 13'(LIMIT));
       end
+    end
+  end
+
+  // Check the open packets against the correction timing
+  // A correction finds its packet charged, and at most OPEN_MAX packets stay open.
+  always_comb begin
+    if (started) begin
+      if (corrected) begin
+        correction_after_charge: assert (open_count != 3'd0);
+      end
+      open_within_max: assert (count_next <= 3'(OPEN_MAX));
     end
   end
 
@@ -396,6 +417,16 @@ module credit_proof #(
   assign later_credit = dut.later_credit;
   assign later_value = TERM_WIDTH'(later_credit);
 
+  // Count the corrections under way
+  logic [2:0] due_count;
+
+  always_comb begin
+    due_count = '0;
+    for (int index = 0; index < 5; index++) begin
+      due_count = due_count + 3'(correction_due[index]);
+    end
+  end
+
   always_comb begin
     if (started) begin
       // Keep the open charges in both credits
@@ -404,7 +435,8 @@ module credit_proof #(
       assert (later_credit <= credit);
 
       // Repeat them term by term. Without these the induction took 16 to 19 minutes, with
-      // them under 2.
+      // them under 2 on an idle machine (about 8 with the modelled correction and a loaded
+      // machine, release 1.6).
       assert (credit_value >= done_term);
       for (int index = 0; index < OPEN_MAX; index++) begin
         assert (credit_value >= open_term[index]);
@@ -432,6 +464,26 @@ module credit_proof #(
         assert (!admitted);
       end
       assert (!(admitted && charge_valid));
+
+      // Place the correction of every packet not yet corrected
+      // It waits for the second beat or stands in correction_due, oldest in the top
+      // bit. The packet admitted last has the newest, and the packet charged now has
+      // one at most two cycles old, since the one ahead of it started before its
+      // admission. Two open packets hold the older correction at least four cycles
+      // old, and five when a third charge lands.
+      assert (3'(open_count) + 3'(admitted) + 3'(charge_valid) == 3'(beat_waiting) + due_count);
+      if (admitted) begin
+        assert (beat_waiting != correction_due[0]);
+      end
+      if (charge_valid) begin
+        assert (2'(beat_waiting) + 2'(correction_due[0]) + 2'(correction_due[1]) == 2'd1);
+      end
+      if (open_count == 3'd2) begin
+        assert (correction_due[4] || correction_due[3]);
+        if (charge_valid) begin
+          assert (correction_due[4]);
+        end
+      end
     end
   end
 `endif
@@ -476,7 +528,9 @@ module credit_proof #(
       // Bound the credit by the slack until the charge lands
       // The slack is taken from a finish time one above the credit after the count, so
       // the credit is at most LIMIT + 1 less the slack in the cycle after the admission,
-      // and one less after a counted cycle. The packet's own length passed its threshold.
+      // and one less after that cycle. That cycle counts, because a held one refuses the
+      // next first beat while the charge is pending. The packet's own length passed its
+      // threshold.
       if (admitted) begin
         assert (slack_known);
         if (slack_seen != 5'd0) begin
@@ -485,7 +539,7 @@ module credit_proof #(
       end
       if (admit_ready && charge_valid) begin
         assert (slack_known && length_passed);
-        if (slack_seen != 5'd0 && !admitted_slip) begin
+        if (slack_seen != 5'd0) begin
           assert (credit <= 13'(LIMIT) - 13'(slack_seen));
         end
       end
@@ -506,6 +560,7 @@ module credit_proof #(
 `ifdef THRESHOLD
       threshold_at_limit: cover (threshold_seen && finish + TERM_WIDTH'(admit_counted) == TERM_WIDTH'(LIMIT));
       threshold_v6_at_limit: cover (threshold_seen && finish + TERM_WIDTH'(admit_counted) == TERM_WIDTH'(LIMIT) && length_v6);
+      slip_after_admission: cover (admitted && slip && !stall);
 `endif
     end
   end
