@@ -11,14 +11,14 @@ oakham_encap,hold_slack_ns,0.005775
 oakham_encap,max_delays_ns,0.98
 oakham_encap,period_ns,0.98
 oakham_encap,power_mw,130.691
-oakham_encap,setup_slack_ns,0.01899
-oakham_encap,synth_cells,63060
+oakham_encap,setup_slack_ns,0.019902
+oakham_encap,synth_cells,62666
 oakham_encap,timed_endpoints,64768
-oakham_encap,wire_length_um,889191
+oakham_encap,wire_length_um,889248
 oakham_encap_b0,bench_egress_beats_per_kcycle,1000
 oakham_encap_b0,bench_latency_cycles,18
 oakham_encap_b0,bench_lookups_per_kcycle,500
-oakham_encap_b0,cell_area_um2,12331.2
+oakham_encap_b0,cell_area_um2,12331.5
 oakham_encap_b0,core_area_um2,47775.7
 oakham_encap_b0,die_area_um2,49735.3
 oakham_encap_b0,excepted_endpoints,8
@@ -26,8 +26,8 @@ oakham_encap_b0,exceptions,7
 oakham_encap_b0,hold_slack_ns,0.005775
 oakham_encap_b0,max_delays_ns,1.923
 oakham_encap_b0,period_ns,0.943
-oakham_encap_b0,power_mw,134.235
-oakham_encap_b0,setup_slack_ns,0.013558
-oakham_encap_b0,synth_cells,63060
+oakham_encap_b0,power_mw,134.241
+oakham_encap_b0,setup_slack_ns,0.007175
+oakham_encap_b0,synth_cells,62666
 oakham_encap_b0,timed_endpoints,64768
-oakham_encap_b0,wire_length_um,889364
+oakham_encap_b0,wire_length_um,889530
