@@ -141,7 +141,7 @@ Share used by the block
 -----------------------
 
 The table gives the worst path of each interface at the B0 period, at SS
-with the routed parasitics of B0 (run b0-7), as ``make reports`` writes it for
+with the routed parasitics of B0 (run b0-8), as ``make reports`` writes it for
 a database
 (``scripts/report_port_budgets.tcl``). Left is the part of the period that
 the budget leaves to the block. Used is left less the slack, so it holds the
@@ -153,12 +153,12 @@ derates.
 =============== ========== ========== ====== ========== =========================================
 Ports           Left       Used       Share  Slack      Worst path
 =============== ========== ========== ====== ========== =========================================
-ingress in      565.8 ps   558.5 ps   98.7%  7.3 ps     s_axis_tkeep to the ingress ready register
-ingress out     565.8 ps   503.3 ps   89.0%  62.5 ps    the egress stall register to s_axis_tready
-egress in       518.7 ps   454.4 ps   87.6%  64.2 ps    m_axis_tready to the egress skid register
-egress out      518.7 ps   266.1 ps   51.3%  252.5 ps   the core reset synchronizer to m_axis_tvalid
-ICMP in         471.5 ps   305.1 ps   64.7%  166.4 ps   icmp_axis_tready to the ICMP output register
-ICMP out        471.5 ps   301.4 ps   63.9%  170.1 ps   the ICMP output register to icmp_axis_tuser
+ingress in      565.8 ps   555.7 ps   98.2%  10.1 ps    s_axis_tkeep to the ingress ready register
+ingress out     565.8 ps   521.9 ps   92.2%  43.9 ps    the egress stall register to s_axis_tready
+egress in       518.7 ps   454.8 ps   87.7%  63.8 ps    m_axis_tready to the egress skid register
+egress out      518.7 ps   265.8 ps   51.2%  252.9 ps   the core reset synchronizer to m_axis_tvalid
+ICMP in         471.5 ps   305.5 ps   64.8%  166.0 ps   icmp_axis_tready to the ICMP output register
+ICMP out        471.5 ps   300.9 ps   63.8%  170.6 ps   the ICMP output register to icmp_axis_tuser
 AXI4-Lite in    848.7 ps   410.0 ps   48.3%  438.7 ps   s_axil_awvalid to s_axil_awready's register
 AXI4-Lite out   848.7 ps   355.0 ps   41.8%  493.7 ps   the read data register to s_axil_rdata
 =============== ========== ========== ====== ========== =========================================
@@ -227,7 +227,7 @@ drop of the chip grid above the bumps adds to it, so your grid must keep its
 own drop within what the chip budget leaves after the block takes its 3%.
 
 The drop of the block is 2.02% on VDD and 1.89% on VSS in the A0 sign-off of
-run a0-spare-1, and 2.07% and 1.94% in the B0 sign-off of run b0-7, at the
+run a0-metal-1, and 2.07% and 1.94% in the B0 sign-off of run b0-8, at the
 workload's power at TT. The figures rest on the SRAM
 models, so they are estimates.
 
@@ -242,7 +242,7 @@ scan_in[15:0]    in    chain inputs, ignored in the functional mode
 scan_out[15:0]   out   chain outputs, low in the functional mode
 ================ ===== =====================================================
 
-Every flop of the block is a scan flop. The routed layout of run a0-spare-1
+Every flop of the block is a scan flop. The routed layout of run a0-metal-1
 holds 15,171 of them in 16 chains. Chain 2 holds release 1.3's ECO register
 behind its neighbour ready_q, chain 0 the 15 registers of release 1.4's ECO
 behind credit[0], and the 174 spare flops of release 1.5 stand in pairs in
@@ -370,9 +370,11 @@ database                     routed A0               A0 after the ECO rounds
 SDC and Liberty views        written at 980 ps        written at 943 ps
 ============================ ======================= =======================
 
-B0 round 1 on the database of run a0-spare-1 (run b0-7) resized 89 cells and
-moved 52, 104 distinct cells, 0.13% of A0's 80,433 with the spare cells left
-out, on the paths under 35 ps of setup at 943 ps. It touched no spare cell.
-B0 signs off at 943 ps with +13.6 ps of setup and +5.8 ps of hold (run b0-7).
+B0 round 1 on the database of run a0-metal-1 (run b0-8) resized 97 cells and
+moved 51, on the paths under 35 ps of setup at 943 ps, and after its route
+swapped the Vt of 3 cells on the router's extraction: 113 distinct cells, 0.14%
+of A0's 80,433 with the spare cells left out. It touched no spare cell, and
+the used spare keeps its cell in both revisions. B0 signs off at 943 ps with
++7.2 ps of setup and +5.8 ps of hold (run b0-8).
 The README gives the sign-off figures of each revision.
 

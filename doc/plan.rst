@@ -765,9 +765,9 @@ Stage
 
 ``eco/threshold_slip.tcl`` finds the nets as the table says and stops on any
 that it cannot find, or on a register, buffer or slip gate that is not
-unique. It takes the nearest unused spare
-OA21 to the centre of the joined cells, prints its choice, moves the three
-inputs off the group's tie net and connects the output. It then takes out the
+unique. It takes the nearest unused spare OA21 to the centre of the joined
+cells, prints its choice, moves the three inputs off the group's tie net and
+connects the output. It then takes out the
 wires of the changed nets (the three signals, the tie net and the new net),
 routes them with every other wire held, and writes the database without
 touching the rows, so that fill and decap cells stay. It writes the counts

@@ -113,6 +113,12 @@ a0-spare-1, routed, 943 ps        ECO, routed  -31.1    -223.8    +4.7   0      
 a0-spare-1, sign-off, 980 ps      sign-off     +19.0    0         +5.8   0           0      25,894
 b0-7, routed, 943 ps              routed       -1.0     -1.0      +4.7               0
 b0-7, sign-off, 943 ps            sign-off     +13.6    0         +5.8               0
+a0-metal-1, routed, 943 ps        ECO, routed  -32.4    -224.6    +4.7   0           0      25,894
+a0-metal-1, sign-off, 980 ps      sign-off     +19.9    0         +5.8   0           0      25,894
+b0-8, first round, 943 ps         routed       -13.9    -20.9     +4.7               0
+b0-8, first round, sign-off       sign-off     -0.9     -0.9      +5.8               0
+b0-8, routed, 943 ps              routed       -13.8    -20.7     +4.7               0
+b0-8, sign-off, 943 ps            sign-off     +7.2     0         +5.8               0
 ================================= ============ ======== ========= ====== =========== ====== ============
 
 Area is that of the standard cells and macros. Synthesis figures marked est.
@@ -184,3 +190,7 @@ the count of the router's markers after detailed routing. The records:
   the free sites of release 1.4's A0 with every untouched wire held, the
   trials that set their sites and anchors, B0 in one round, the metal-only
   trial and the proof that shows review row P8's weakness.
+- ``a0-metal-1.rst``: runs a0-metal-1 and b0-8, release 1.6: the fix of
+  review row P8 as a metal-only change through one spare OA21 of release
+  1.5's A0, its paths, the proofs, review row P11, and B0 with a Vt swap on
+  the router's extraction.
