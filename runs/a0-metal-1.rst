@@ -195,14 +195,17 @@ databases from commit 6f30237, which records these figures, in a checkout
 with the locked limits beside it: SIGNOFF PASS for A0 (30 passed) and for B0
 (30 passed), the lock check applied and passed on both.
 
-::
+A0, then B0::
 
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 276 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS oakham_encap: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    PASS  lock         2 of 2 items passed, 0 s
     PASS  frozen       6 of 6 items passed, 302 s
-    PASS  slack        36 of 36 items passed, 304 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS oakham_encap_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    figures: ... setup_slack_ns=0.019902 hold_slack_ns=0.005775 (A0)
-    SIGNOFF PASS oakham_encap: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ==================================== ============== ============== ============== ==============
 Figure                               a0-spare-1     a0-metal-1     b0-7           b0-8
