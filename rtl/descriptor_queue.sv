@@ -40,9 +40,8 @@ module descriptor_queue #(
   input  logic         pause,
   input  logic         length_mismatch,
   output logic         first_allow,
-  output logic [7:0]   threshold_v4,
-  output logic [7:0]   threshold_v6,
-  output logic         threshold_v6_none
+  output logic [3:0]   threshold_slack,
+  output logic [1:0]   threshold_gain
 );
 
   localparam int DEPTH = 8;
@@ -248,18 +247,13 @@ module descriptor_queue #(
   // A credit, later credit or charge of 32 or more leaves no admission, so the sums
   // are formed on the low bits alone, again for a counted and a held cycle.
   logic       credit_high;
-  logic [4:0] credit_low;
-  logic [4:0] base_low;
-  logic [6:0] charged_low;
   logic       charge_high;
   logic       allow_high;
   logic [1:0] allow_choice;
+  logic [1:0][6:0] next_choice;
 
   assign credit_high = credit[12:5] != 8'd0;
-  assign credit_low = credit[4:0] - 5'(credit_step);
-  assign base_low = credit_low > 5'(LATENCY - 3) ? credit_low : credit_base[4:0];
   assign charge_high = charge[11:5] != 7'd0;
-  assign charged_low = {2'b00, base_low} + {2'b00, charge[4:0]};
   assign allow_high = credit_high || later_credit[12:5] != 8'd0 || (charge_valid && charge_high);
 
   for (genvar held = 0; held < 2; held++) begin : g_allow
@@ -277,6 +271,7 @@ module descriptor_queue #(
     assign start_low = corrected_low > credit_base[4:0] ? corrected_low : credit_base[4:0];
     assign next_low = charge_valid ? {2'b00, start_low} + {2'b00, charge[4:0]} : {2'b00, corrected_low};
     assign allow_choice[held] = next_low <= 7'(LIMIT);
+    assign next_choice[held] = next_low;
   end
 
   // Refuse a first beat after a held cycle that follows an admission
@@ -288,26 +283,34 @@ module descriptor_queue #(
   // Bound the packet two cycles behind
   // The next first beat may come before this packet's charge reaches the
   // credit, so its own length is compared with what is left of the limit.
-  // The finish time includes a charge that lands in this cycle, and it is taken
-  // after this cycle's count, so that a cycle that does not count leaves less.
+  // The finish time is the credit after this cycle, with the charge and the
+  // header correction that land in it, plus the next cycle. The slack is kept
+  // two above its value, down to two below zero, so that a correction in the
+  // next cycle can still be added to it.
   logic [6:0] finish_low;
   logic       finish_high;
   logic [6:0] finish_start;
-  logic [4:0] slack;
-  logic [7:0] bound;
+  logic [3:0] slack;
 
-  assign finish_low = charge_valid ? charged_low + 7'd1 : {2'b00, credit_low} + 7'd1;
+  assign finish_low = (slip ? next_choice[1] : next_choice[0]) + 7'd1;
   assign finish_high = credit_high || (charge_valid && charge_high);
   assign finish_start = finish_low > 7'(LATENCY) ? finish_low : 7'(LATENCY);
-  assign slack = finish_high || finish_start >= 7'(LIMIT + 2) ? 5'd0 : 5'(7'(LIMIT + 2) - finish_start);
-  assign bound = {slack[2:0], 5'd0} - 8'd36;
+  assign slack = finish_high || finish_start >= 7'(LIMIT + 4) ? 4'd0 : 4'(7'(LIMIT + 4) - finish_start);
 
   always_ff @(posedge clk) begin
     if (pkt_admit) begin
-      threshold_v4 <= slack < 5'd2 ? 8'd0 : bound;
-      threshold_v6 <= bound - 8'd40;
-      threshold_v6_none <= slack < 5'd3;
+      threshold_slack <= slack;
     end
   end
+
+  // Gain the header correction that lands in the cycle after the admission
+  // It moves the finish time in by the correction, but never below the later
+  // credit, and a length mismatch sets the credit to its bound instead.
+  logic [5:0] correction_room;
+
+  assign correction_room = {1'b0, credit[4:0]} - {1'b0, later_credit[4:0]}
+                         - 6'(later_credit == 13'd0 && credit != 13'd0);
+  assign threshold_gain = length_mismatch || correction_room[5] ? 2'd0
+                        : correction_room < {4'd0, credit_correction} ? correction_room[1:0] : credit_correction;
 
 endmodule

@@ -100,6 +100,8 @@ module icmp_builder (
   logic         is_v6;
   logic [15:0]  mtu;
   logic [15:0]  vrf;
+  logic [7:0]   ttl;
+  logic [127:0] source;
   logic [543:0] body;
   logic [6:0]   quote_length;
   logic [3:0]   body_words;
@@ -216,6 +218,8 @@ module icmp_builder (
       is_v6 <= icmp_v6;
       mtu   <= icmp_mtu;
       vrf   <= icmp_vrf;
+      ttl   <= icmp_ttl;
+      source <= icmp_v6 ? icmp_source_v6 : {96'd0, icmp_source_v4};
       quote_length <= keep_count(icmp_beat_keep);
     end
     else if (take_rest) begin
@@ -320,13 +324,13 @@ module icmp_builder (
       address_word[i] = 16'd0;
     if (is_v6) begin
       for (int i = 0; i < 8; i++) begin
-        address_word[i]     = {icmp_source_v6[16*i +: 8], icmp_source_v6[16*i+8 +: 8]};
+        address_word[i]     = {source[16*i +: 8], source[16*i+8 +: 8]};
         address_word[i + 8] = {body[64 + 16*i +: 8], body[64 + 16*i+8 +: 8]};
       end
     end
     else begin
       for (int i = 0; i < 2; i++) begin
-        address_word[i]     = {icmp_source_v4[16*i +: 8], icmp_source_v4[16*i+8 +: 8]};
+        address_word[i]     = {source[16*i +: 8], source[16*i+8 +: 8]};
         address_word[i + 2] = {body[128 + 16*i +: 8], body[128 + 16*i+8 +: 8]};
       end
     end
@@ -368,7 +372,7 @@ module icmp_builder (
     if (state == FINAL) begin
       ip_sum <= 21'h4500
               + {14'd0, message_bytes}
-              + {5'd0, icmp_ttl, 8'h01}
+              + {5'd0, ttl, 8'h01}
               + {1'b0, address_sum};
       if (is_v6)
         icmp_sum <= {4'd0, address_sum}
@@ -395,9 +399,9 @@ module icmp_builder (
       header_byte[4] = 8'd0;
       header_byte[5] = {1'b0, quote_length} + 8'd8;
       header_byte[6] = 8'd58;
-      header_byte[7] = icmp_ttl;
+      header_byte[7] = ttl;
       for (int i = 0; i < 16; i++) begin
-        header_byte[8 + i]  = icmp_source_v6[8*i +: 8];
+        header_byte[8 + i]  = source[8*i +: 8];
         header_byte[24 + i] = body[64 + 8*i +: 8];
       end
       header_byte[40] = 8'd2;
@@ -409,12 +413,12 @@ module icmp_builder (
     else begin
       header_byte[0] = 8'h45;
       header_byte[3] = {1'b0, message_bytes};
-      header_byte[8] = icmp_ttl;
+      header_byte[8] = ttl;
       header_byte[9] = 8'd1;
       header_byte[10] = ip_checksum[15:8];
       header_byte[11] = ip_checksum[7:0];
       for (int i = 0; i < 4; i++) begin
-        header_byte[12 + i] = icmp_source_v4[8*i +: 8];
+        header_byte[12 + i] = source[8*i +: 8];
         header_byte[16 + i] = body[128 + 8*i +: 8];
       end
       header_byte[20] = 8'd3;

@@ -15,9 +15,8 @@ module ingress_parser (
   output logic         s_axis_tready,
 
   input  logic         first_allow,
-  input  logic [7:0]   threshold_v4,
-  input  logic [7:0]   threshold_v6,
-  input  logic         threshold_v6_none,
+  input  logic [3:0]   threshold_slack,
+  input  logic [1:0]   threshold_gain,
   input  logic [6:0]   buffer_count,
   output logic         pkt_admit,
   output logic         admit_event,
@@ -116,12 +115,13 @@ module ingress_parser (
 
   // Register a source pause inside a packet
   // A beat held back delays its packet and every packet behind it on the egress, so the
-  // credit must not run down in such a cycle.
+  // credit must not run down in such a cycle. The pause is held through stall cycles,
+  // in which the credit does not count, so that the next counted cycle still sees it.
   always_ff @(posedge clk) begin
     if (reset) begin
       source_pause <= 1'b0;
-    end else begin
-      source_pause <= !stall && !expect_first && !s_axis_tvalid;
+    end else if (!stall) begin
+      source_pause <= !expect_first && !s_axis_tvalid;
     end
   end
 
@@ -833,15 +833,19 @@ module ingress_parser (
 
   // Cross the rest of the beat by its option scan
   // The step also waits for the next beat unless this one ends the packet, since
-  // an option may read its first bytes. Sent back to back, that beat is queued
-  // before this scan is stored, and the wait keeps the step's enable off the select.
+  // an option may read its first bytes. It goes without that beat when the walk
+  // is past the option end or stops on an option that lies wholly in this beat
+  // (an MSS option from byte 29 on ends in the next beat), so that the walk does
+  // not wait for a beat beyond the TCP header.
   always_comb begin
     logic       stop;
     logic       mss;
     logic [6:0] landing;
+    logic       stop_here;
     {stop, mss, landing} = option_pick;
+    stop_here = past_end || (stop && !(mss && landing[4:0] > 5'd28));
     option_step = '0;
-    option_step.go = here_scanned && (here_end || ahead_data);
+    option_step.go = here_scanned && (here_end || ahead_data || stop_here);
     option_step.syn = walk_syn_flag;
     option_step.offset = landing[4:0];
     option_step.position = {beat_ahead, landing[4:0]};
@@ -1252,14 +1256,38 @@ module ingress_parser (
   logic        ready_next;
 
   assign expect_first_next = handshake ? s_axis_tlast : expect_first;
-  assign threshold_ok = field_v6 ? !threshold_v6_none && field_payload <= {8'd0, threshold_v6}
-                                 : field_total <= {8'd0, threshold_v4};
   assign beat_count_next = !handshake ? beat_count : s_axis_tlast ? 11'd0 : beat_count + 11'd1;
   assign queue_incoming = 3'(queue_push) + 3'(handshake && walked_beat(beat_count)) + 3'(walked_beat(beat_count_next));
   // Compare the buffer count with constants, since it and the handshake come late
   assign buffer_ok = in_valid && handshake ? buffer_count <= 7'd61
                    : in_valid || handshake ? buffer_count <= 7'd62 : buffer_count <= 7'd63;
   assign room_ok = buffer_ok && {1'b0, queue_fill} + {1'b0, queue_incoming} <= 4'(WALK_DEPTH);
+  // Compare the length with the bound of each slack
+  // A packet fits a slack of s cycles when its charge is s cycles or less, so an
+  // IPv4 packet may hold 32s - 36 bytes and an IPv6 payload 32s - 76.
+  logic [6:0] length_fits;
+  logic [2:0] fits_gained;
+
+  for (genvar cycles = 0; cycles < 7; cycles++) begin : g_fits
+    localparam int V4_BYTES = cycles < 2 ? 0 : 32 * cycles - 36;
+    localparam int V6_BYTES = cycles < 3 ? 0 : 32 * cycles - 76;
+
+    assign length_fits[cycles] = field_v6 ? cycles >= 3 && field_payload <= 16'(V6_BYTES)
+                                          : cycles >= 2 && field_total <= 16'(V4_BYTES);
+  end
+
+  // Select the slack for each gain, and the gain, which comes late, last
+  for (genvar gain = 0; gain < 3; gain++) begin : g_gain
+    logic [3:0] raised;
+    logic [2:0] cycles;
+
+    assign raised = threshold_slack + 4'(gain);
+    assign cycles = raised < 4'd2 ? 3'd0 : raised > 4'd8 ? 3'd6 : 3'(raised - 4'd2);
+    assign fits_gained[gain] = length_fits[cycles];
+  end
+
+  assign threshold_ok = threshold_gain[1] ? fits_gained[2] : threshold_gain[0] ? fits_gained[1] : fits_gained[0];
+
   // Let the egress credit, which comes late, choose between two readies formed early
   assign ready_first = room_ok && (!expect_first_next
                        || (!pkt_admit && walk_pending < 4'd2 && !(in_valid && in_first && !threshold_ok)));

@@ -80,9 +80,8 @@ module oakham_encap #(
 
   // Parse the ingress
   logic         first_allow;
-  logic [7:0]   threshold_v4;
-  logic [7:0]   threshold_v6;
-  logic         threshold_v6_none;
+  logic [3:0]   threshold_slack;
+  logic [1:0]   threshold_gain;
   logic [6:0]   buffer_count;
   logic         pkt_admit;
   logic         admit_event;
@@ -126,9 +125,8 @@ module oakham_encap #(
     .s_axis_tvalid     (s_axis_tvalid),
     .s_axis_tready     (s_axis_tready),
     .first_allow       (first_allow),
-    .threshold_v4      (threshold_v4),
-    .threshold_v6      (threshold_v6),
-    .threshold_v6_none (threshold_v6_none),
+    .threshold_slack   (threshold_slack),
+    .threshold_gain    (threshold_gain),
     .buffer_count      (buffer_count),
     .pkt_admit         (pkt_admit),
     .admit_event       (admit_event),
@@ -347,9 +345,8 @@ module oakham_encap #(
     .pause             (source_pause),
     .length_mismatch   (end_valid && end_bad),
     .first_allow       (first_allow),
-    .threshold_v4      (threshold_v4),
-    .threshold_v6      (threshold_v6),
-    .threshold_v6_none (threshold_v6_none)
+    .threshold_slack   (threshold_slack),
+    .threshold_gain    (threshold_gain)
   );
 
   // Read the connection
