@@ -40,9 +40,12 @@ While the core domain is in reset, s_axis_tready, m_axis_tvalid and
 icmp_axis_tvalid are low. While either domain is in reset, s_axil_awready,
 s_axil_wready and s_axil_arready are low, and no AXI4-Lite transfer is
 accepted. The block closes its ports before the logic behind them is reset,
-so no transfer is ever taken into logic that is in reset. The ports open again
-in the first cycle after both domains have left reset, and an access in that
-cycle is served normally.
+so no transfer is ever taken into logic that is in reset. Each domain is out
+of reset from the fifth rising edge of its clock after its reset input rises,
+and a release that meets a clock edge may take one edge more. s_axis_tready
+rises at that edge of clk. s_axil_awready, s_axil_wready and s_axil_arready
+rise at the first rising edge of s_axil_aclk at which both domains are out of
+reset. An access in the first cycle after a ready rises is served normally.
 
 A reset of the core domain in mid-packet ends every stream without TLAST. The
 neighbours on all three streams must be reset with rst_n, and every stream
@@ -357,8 +360,9 @@ packet by ICMPv6 type 2 code 0. The message is a whole IP packet:
 * Both then quote the first 64 bytes of the inner packet, or all of it when
   the stream carried fewer.
 
-The reported MTU is max_payload less the header length and the 16-byte tag,
-the largest inner packet that the tunnel would have carried. The messages
+The reported MTU is max_payload less the header length and the 16-byte tag
+(0 when max_payload is less than the header length + 16), the largest inner
+packet that the tunnel would have carried. The messages
 leave on icmp_axis, eight bytes a beat, with the dropped packet's VRF on
 icmp_axis_tuser.
 
@@ -366,8 +370,13 @@ Messages are staged in a buffer of 128 words of 8 bytes. The builder writes
 one message at a time, which takes up to 20 core cycles. A reply is not sent,
 and is counted in ICMP_NO_ROOM, when its message does not fit in the free
 words at the time its packet is dropped, or when the builder is still writing
-the previous message. A word is freed when its beat is taken on icmp_axis.
-Traffic on m_axis never waits for icmp_axis.
+the previous message. A reply is always sent when its packet's first beat
+comes 32 or more cycles after the first beat of the previous oversized packet,
+not counting stall cycles or pauses of the source inside that packet, and its
+message fits in the 128 words less those of earlier replies not yet taken when
+that first beat is accepted. Like the latency limit, this is not guaranteed
+behind a packet counted in HLEN_MISMATCH. A word is freed when its beat is
+taken on icmp_axis. Traffic on m_axis never waits for icmp_axis.
 
 Latency and rate
 ================
@@ -376,9 +385,15 @@ The latency from the handshake of a packet's first beat on s_axis to its first
 beat valid on m_axis is at most 18 cycles while m_axis_tready is high and the
 source offers the packet's beats back to back. A first beat is only accepted
 when the egress can start its packet within that limit. A packet cannot leave
-before its second beat (or its last) has arrived, so a pause of the source
-inside those beats adds to its latency. With one lookup every two cycles and 32 bytes a cycle, the block
-carries 530 Mpps and 271 Gb/s at 943 ps.
+before its second beat (or its last) has arrived, and its readout also waits
+for the beat that holds a TCP segment's flags, the beat in which a SYN's
+option walk ends (at its first MSS option or the end of its TCP header at the
+latest) and the beat that holds the first byte of an IPv6 packet's last
+extension header. When one of these would lie beyond byte 159 or past the end
+of the stream, the readout waits for the beat of bytes 128 to 159 or the last
+beat instead, whichever comes first. A pause of the source before any of these
+beats adds to its latency. With one lookup every two cycles and 32 bytes a
+cycle, the block carries 530 Mpps and 271 Gb/s at 943 ps.
 
 Egress credit
 -------------
@@ -500,7 +515,9 @@ So a packet whose inner length differs from its stream holds admission for at
 most seven cycles after its last beat while m_axis_tready is high. Cycles in
 which m_axis_tready is low, or in which the egress waits for a late option
 walk, are not counted. A packet whose stream matches its inner length is
-charged and admitted as before.
+charged and admitted as before. A packet whose version is neither 4 nor 6 is
+treated here as if bytes 2 and 3 held its inner length, except that a first
+beat in cycle 2 behind a one-beat one is taken as the count allows.
 
 Registers
 =========
@@ -509,11 +526,15 @@ Registers
 Name             Address Access Function
 ================ ======= ====== ==================================================
 ID               0x000   RO     0x4F45_0100 + WAYS
-STATUS           0x004   RO     bit 0 busy, bit 1 core domain in reset
+STATUS           0x004   RO     bit 0 busy, bit 1 core domain in reset (seen
+                                only by a read accepted in the last two lite
+                                cycles before a core reset closes the port, so
+                                software cannot poll it)
 COMMAND          0x008   RW     table command, see below
 ICMP_TTL         0x00C   RW     bits 7:0 TTL and hop limit of replies, reset 64
 DATA0 to DATA15  0x010   RW     staging words 0 to 15 (0x010 to 0x04C)
-ICMP_SOURCE_V4   0x050   RW     IPv4 source of replies, reset 0
+ICMP_SOURCE_V4   0x050   RW     IPv4 source of replies, address byte 0 in bits
+                                7:0, reset 0
 ICMP_SOURCE_V6   0x054   RW     IPv6 source of replies, four words 0x054 to
                                 0x060, address byte 4n in bits 7:0 of word n
 RX_PACKETS       0x080   RO     first beats accepted on s_axis
@@ -531,12 +552,16 @@ HLEN_MISMATCH    0x0A8   RO     hits, oversized ones too, whose hlen differed
 CMD_REJECTED     0x0AC   RO     commands refused because one was busy
 ================ ======= ====== ==================================================
 
+Bits that the tables do not name read as zero.
+
 Counters are 32 bits, wrap, and are cleared only by rst_n. They count in
 core_clk and every event is counted once. A read that meets an increment in
 the same cycle returns the value before or after it; the order is free.
 
 Byte data in staging words follow the table layouts, with table bit n in
-staging word n / 32, bit n mod 32.
+staging word n / 32, bit n mod 32. A read command writes the staging words of
+its table layout, unnamed bits as zero, and leaves the other staging words as
+they were.
 
 Commands
 --------
@@ -565,24 +590,28 @@ op   Name             Action
 8    FENCE            waits for every packet accepted before it to leave
 ==== ================ ==========================================================
 
-A write to COMMAND starts the operation and sets busy in the same lite cycle
-as the write response. Busy clears when the operation has finished, and for a
+A write to COMMAND, whatever its strobes, starts the operation that the
+register holds after the write and sets busy in the same lite cycle as the
+write response. Busy clears when the operation has finished, and for a
 read the staging words hold the result by then. A way number of WAYS or more,
 or an unknown op, finishes at once with nothing done. A write to COMMAND while
 busy is refused with SLVERR, does nothing, and is counted in CMD_REJECTED.
 Writes to the staging words while busy are refused with SLVERR too, so the
 words that a command reads are stable until it finishes.
 
-A read and a write that reach one register in the same lite cycle are served
-read first: the read returns the value before the write. A read of COMMAND
-in the cycle of a command write therefore shows the old command and busy
-still low.
+A read and a write of one register whose handshakes fall in one lite cycle,
+counting the later of AW and W for the write, are served read first: the read
+returns the value before the write. A read of COMMAND in the cycle of a
+command write therefore shows the old command and busy still low. A read
+whose handshake comes one lite cycle later or more returns the new value.
 
 CLEAR writes a zero key word and a zero entry word to each index, one index
 of every way at a time, in cycles that lookups leave free, so a READ_WAY after
 it returns zeros. It takes at most 512 core cycles. A
 lookup during CLEAR sees each entry either before or after its clear. Context
-and connection entries are left as they are.
+and connection entries are left as they are. Every other command but FENCE
+finishes, with busy clear, within 12 core cycles of its write handshake,
+unless it waits behind an earlier one (see Reset during a command).
 
 FENCE finishes when every packet whose first beat was accepted before the
 core domain took the command (at most four core cycles after the write
@@ -598,11 +627,18 @@ Reset during a command
 A command that is running when rst_n is asserted is abandoned: busy clears
 and a table write may or may not have taken place. A command that is running
 when s_axil_aresetn alone is asserted finishes in the core domain, but busy
-and the staging words are reset, so the result of a read is lost. An
-AXI4-Lite transfer that has not had its response when s_axil_aresetn is
-asserted gets none. One that was accepted before a reset of the core domain
-alone still gets its response, because AXI4-Lite does not let a valid signal
-fall. In every case software must repeat the access after the reset.
+and the staging words are reset, so the result of a read is lost. A command
+written while the earlier one still runs in the core domain runs after it,
+and busy stays set until both have finished.
+
+An AXI4-Lite transfer that has not had its response when s_axil_aresetn is
+asserted gets none. Such a transfer still acts as it would have with its
+response, except one whose last handshake falls in the last lite cycle before
+the port closes, which does nothing. A command so written runs to its end in
+the core domain, but one that still waits there behind an earlier command may
+or may not run. A transfer that was accepted before a reset of the core
+domain alone still gets its response, because AXI4-Lite does not let a valid
+signal fall. In every case software must repeat the access after the reset.
 
 Payload buffer
 --------------
