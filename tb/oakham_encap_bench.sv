@@ -33,6 +33,7 @@ package oakham_encap_bench_pkg;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
   localparam int READY_AFTER_VALID = 3;
+  localparam int READY_PAIRED = 4;
   localparam int KIND_UDP = 0;
   localparam int KIND_SYN = 1;
   localparam int KIND_TCP = 2;
@@ -88,14 +89,18 @@ package oakham_encap_bench_pkg;
   longint phase_beats[8];
   int phase_drops[8];
 
-  // Latency limit on packets that met no refused beat on m_axis and no pause
-  // inside a packet on s_axis, counted from admission to first valid
+  // Latency limit, counted from admission to first valid with the stall cycles left out
   localparam int LATENCY_LIMIT = 18;
   int timed_packets = 0;
   int timed_worst = 0;
   int late_packets = 0;
   int first_late = -1;
   int late_notes = 8;
+
+  // Stall cycles, each the cycle after a beat on m_axis was offered and refused
+  longint stall_cycles = 0;
+  bit beat_refused = 0;
+  longint frame_first_stalls;
 
   // Traces of packets and port beats, from +trace_packets and +trace_beats
   bit trace_packets = 0;
@@ -120,6 +125,11 @@ package oakham_encap_bench_pkg;
   // Egress sink and monitor
   int egress_mode = READY_ALWAYS;
   int egress_ready_percent = 100;
+
+  // Source pauses inside a packet by cycle parity, and those that met a refused beat on m_axis
+  bit first_expected = 1;
+  longint pause_marks[2] = '{-1, -1};
+  int pauses_before_stall = 0;
   bytes_t frame_bytes;
   bit [19:0] frame_users[$];
   bit frame_valid_seen = 0;
@@ -127,6 +137,19 @@ package oakham_encap_bench_pkg;
   longint frame_first_beat;
   bit egress_holding = 0;
   bit [308:0] egress_held;
+
+  // ICMP configuration as it stood after each register write or reset
+  class icmp_setting;
+    bit [7:0] ttl;
+    bit [31:0] source_v4;
+    bit [127:0] source_v6;
+  endclass
+
+  icmp_setting icmp_settings[$];
+  bytes_t last_message;
+  bit reply_faults_counted = 0;
+  int reply_faults = 0;
+  string last_reply_fault;
 
   // ICMP sink and monitor
   int icmp_mode = READY_ALWAYS;
@@ -194,7 +217,9 @@ package oakham_encap_bench_pkg;
   function automatic void admit(sent_packet packet);
     outcome result;
     packet.admitted_cycle = cycle;
+    packet.admitted_stalls = stall_cycles;
     packet.version = committed_version;
+    packet.setting = icmp_settings.size() - 1;
     result = model.process_at(packet.data, packet.vrf, committed_version, committed_version, committed_version);
     packet.expected = result;
     if (result.ambiguous)
@@ -221,25 +246,49 @@ package oakham_encap_bench_pkg;
     phase_admits[packet.phase]++;
   endfunction
 
-  function automatic void lift_latency_limit();
-    foreach (admitted[i]) begin
-      admitted[i].timed = 0;
-      admitted[i].paused = 0;
-    end
+  // Last beat that the readout of a packet waits for
+  // That is beat 1, or for a SYN the beat that ends its TCP header, and never past the last
+  // beat. Other TCP segments and IPv6 extension chains keep the whole packet, since their
+  // walk decides late whether they are SYNs.
+  function automatic int readout_beat(bytes_t data);
+    outcome scratch;
+    int last;
+    int tcp;
+    int header_end;
+    last = beat_count(data.size(), 32) - 1;
+    if (!may_walk(data))
+      return (last < 1) ? last : 1;
+    scratch = new();
+    tcp = model.tcp_offset(scratch, data);
+    if (tcp < 0 || tcp + 13 >= data.size() || !data[tcp + 13][1] || data[tcp + 12][7:4] < 5)
+      return last;
+    header_end = tcp + 4 * data[tcp + 12][7:4] - 1;
+    if (header_end > 159)
+      return last;
+    if (header_end < 32)
+      return (last < 1) ? last : 1;
+    return (header_end / 32 < last) ? header_end / 32 : last;
   endfunction
 
-  // Exempt a packet whose source paused inside it, and hold the packets behind it to the limit
-  function automatic void exempt_paused(sent_packet packet);
+  // Exempt a packet whose source paused before a beat that its readout waits for, and hold
+  // the packets behind it to the limit
+  function automatic void exempt_paused(sent_packet packet, int beat);
+    if (beat > readout_beat(packet.data))
+      return;
     if (packet.timed)
       packet.paused = 1;
     packet.timed = 0;
   endfunction
 
-  function automatic void check_latency(sent_packet packet, longint first_valid);
+  function automatic int counted_latency(sent_packet packet);
+    return int'(packet.first_valid_cycle - packet.admitted_cycle - (packet.valid_stalls - packet.admitted_stalls));
+  endfunction
+
+  function automatic void check_latency(sent_packet packet);
     int latency;
     if (!packet.timed)
       return;
-    latency = int'(first_valid - packet.admitted_cycle);
+    latency = counted_latency(packet);
     timed_packets++;
     if (latency > timed_worst)
       timed_worst = latency;
@@ -251,15 +300,16 @@ package oakham_encap_bench_pkg;
     if (first_late < 0)
       first_late = packet.id;
     if (late_packets <= late_notes)
-      note($sformatf("LATE packet %0d (%0d bytes, %s) took %0d cycles to its first beat, limit %0d", packet.id,
-                     packet.data.size(), packet.expected.describe(), latency, LATENCY_LIMIT));
+      note($sformatf("LATE packet %0d (%0d bytes, %s) took %0d counted cycles to its first beat (%0d %s), limit %0d",
+                     packet.id, packet.data.size(), packet.expected.describe(), latency,
+                     packet.valid_stalls - packet.admitted_stalls, "stall cycles left out", LATENCY_LIMIT));
   endfunction
 
   // Admission offers
   // In a cycle with s_axis_tready high and a first beat next on s_axis, valid or not, every
-  // forwarded packet admitted before must send its last beat within 17 cycles, so that a
-  // packet admitted then could start within the limit. A window with m_axis_tready low is
-  // not judged, and the readout of a dropped packet does not show at the ports.
+  // forwarded packet admitted before must send its last beat within 17 counted cycles, so
+  // that a packet admitted then could start within the limit. Stall cycles are left out of
+  // the count, and the readout of a dropped packet does not show at the ports.
   localparam int OFFER_LIMIT = LATENCY_LIMIT - 1;
 
   class offer_window;
@@ -274,7 +324,6 @@ package oakham_encap_bench_pkg;
   endclass
 
   offer_window offer_windows[$];
-  longint egress_stall_cycles = 0;
   int offers_checked = 0;
   int offers_stalled = 0;
   int offers_empty = 0;
@@ -284,10 +333,8 @@ package oakham_encap_bench_pkg;
   int offer_notes = 8;
 
   // Call once a cycle from the source, before a first beat taken in this cycle is admitted
-  function automatic void watch_offer(bit ready, bit egress_ready, sent_packet current, int beat);
+  function automatic void watch_offer(bit ready, sent_packet current, int beat);
     offer_window window;
-    if (!egress_ready)
-      egress_stall_cycles++;
     if (!ready || (current != null && beat > 0))
       return;
 
@@ -304,19 +351,20 @@ package oakham_encap_bench_pkg;
     window.cycle = cycle;
     window.offered = (current == null) ? -1 : current.id;
     window.newest = admitted[admitted.size() - 1].id;
-    window.stall_base = egress_stall_cycles;
-    window.stalled = !egress_ready;
+    window.stall_base = stall_cycles;
+    window.stalled = 0;
     window.failed = 0;
     window.last_packet = -1;
     window.last_beat = -1;
     offer_windows.push_back(window);
   endfunction
 
-  function automatic string offer_text(offer_window window);
-    return $sformatf("admission offer in cycle %0d (%0s): packet %0d, admitted before it, %s %0d, %0d cycles %s %0d",
+  function automatic string offer_text(offer_window window, longint stalls);
+    return $sformatf("admission offer in cycle %0d (%0s): packet %0d, admitted before it, %s %0d, %0d %s%s, limit %0d",
                      window.cycle, window.offered < 0 ? "no packet offered" : $sformatf("packet %0d offered", window.offered),
-                     window.last_packet, "sent its last beat in cycle", window.last_beat, window.last_beat - window.cycle,
-                     "after the offer, limit", OFFER_LIMIT);
+                     window.last_packet, "sent its last beat in cycle", window.last_beat,
+                     window.last_beat - window.cycle - stalls, "counted cycles after the offer",
+                     stalls == 0 ? "" : $sformatf(" (%0d stall cycles left out)", stalls), OFFER_LIMIT);
   endfunction
 
   // Time the last beat of a forwarded packet against every open offer behind it
@@ -328,14 +376,14 @@ package oakham_encap_bench_pkg;
         continue;
       window.last_packet = packet.id;
       window.last_beat = last_beat;
-      window.stalled = window.stalled || egress_stall_cycles != window.stall_base;
-      if (!window.stalled && last_beat - window.cycle > OFFER_LIMIT) begin
+      window.stalled = stall_cycles != window.stall_base;
+      if (last_beat - window.cycle - (stall_cycles - window.stall_base) > OFFER_LIMIT) begin
         window.failed = 1;
         offers_failed++;
         if (offer_first_failure == "")
-          offer_first_failure = offer_text(window);
+          offer_first_failure = offer_text(window, stall_cycles - window.stall_base);
         if (offers_failed <= offer_notes)
-          note({"LATE ", offer_text(window)});
+          note({"LATE ", offer_text(window, stall_cycles - window.stall_base)});
       end
     end
   endfunction
@@ -345,14 +393,13 @@ package oakham_encap_bench_pkg;
     offer_window window;
     while (offer_windows.size() > 0 && offer_windows[0].newest <= packet_id) begin
       window = offer_windows.pop_front();
-      if (window.failed)
-        offers_checked++;
-      else if (window.last_packet < 0)
+      if (window.last_packet < 0 && !window.failed) begin
         offers_empty++;
-      else if (window.stalled)
+        continue;
+      end
+      offers_checked++;
+      if (window.stalled)
         offers_stalled++;
-      else
-        offers_checked++;
     end
   endfunction
 
@@ -626,12 +673,13 @@ package oakham_encap_bench_pkg;
         void'(admitted.pop_front());
         packet.done = 1;
         packet.first_valid_cycle = first_valid;
+        packet.valid_stalls = frame_first_stalls;
         packet.completed_cycle = last_beat;
         count_outcome(result);
         if (tracing(trace_packets))
           note($sformatf("packet %0d out: first valid at %0d, %0d cycles, %0d beats to %0d", packet.id, first_valid,
                          first_valid - packet.admitted_cycle, users.size(), last_beat));
-        check_latency(packet, first_valid);
+        check_latency(packet);
         offer_frame(packet, last_beat);
         close_offers(packet.id);
         if (latency_on && first_valid - packet.admitted_cycle > latency_max)
@@ -667,31 +715,116 @@ package oakham_encap_bench_pkg;
     phase_drops[packet.phase]++;
   endfunction
 
+  // Record the ICMP configuration that the model holds now
+  function automatic void note_icmp_setting();
+    icmp_setting setting;
+    setting = new();
+    setting.ttl = model.icmp_ttl;
+    setting.source_v4 = model.icmp_source_v4;
+    setting.source_v6 = model.icmp_source_v6;
+    icmp_settings.push_back(setting);
+  endfunction
+
+  // A reply built across a configuration write or reset may take each register's value
+  // from any setting that stood while its packet was in flight, but every field and
+  // checksum must agree with the values it took.
   function automatic bit message_matches(sent_packet packet, bytes_t bytes, bit [15:0] vrf);
     outcome result;
     int count;
+    bit [7:0] ttls[$];
+    bit [31:0] sources_v4[$];
+    bit [127:0] sources_v6[$];
+    icmp_setting now;
+    bit found;
     if (vrf != packet.vrf)
       return 0;
-    count = alternative_count(packet);
-    for (int choice = 0; choice < count; choice++) begin
-      result = alternative(packet, choice);
-      if (result.verdict == DROP_OVERSIZE && bytes == result.message)
-        return 1;
+    for (int k = packet.setting; k < icmp_settings.size(); k++) begin
+      if (!(icmp_settings[k].ttl inside {ttls}))
+        ttls.push_back(icmp_settings[k].ttl);
+      if (!(icmp_settings[k].source_v4 inside {sources_v4}))
+        sources_v4.push_back(icmp_settings[k].source_v4);
+      if (!(icmp_settings[k].source_v6 inside {sources_v6}))
+        sources_v6.push_back(icmp_settings[k].source_v6);
     end
-    return 0;
+    now = icmp_settings[icmp_settings.size() - 1];
+    found = 0;
+    count = alternative_count(packet);
+    foreach (ttls[t])
+      foreach (sources_v4[a])
+        foreach (sources_v6[b]) begin
+          model.icmp_ttl = ttls[t];
+          model.icmp_source_v4 = sources_v4[a];
+          model.icmp_source_v6 = sources_v6[b];
+          for (int choice = 0; choice < count && !found; choice++) begin
+            result = alternative(packet, choice);
+            if (result.verdict == DROP_OVERSIZE && bytes == result.message)
+              found = 1;
+          end
+        end
+    model.icmp_ttl = now.ttl;
+    model.icmp_source_v4 = now.source_v4;
+    model.icmp_source_v6 = now.source_v6;
+    return found;
+  endfunction
+
+  // Checksums of a reply as sent, apart from the model
+  function automatic string checksum_problem(bytes_t bytes);
+    bytes_t header;
+    bytes_t body;
+    bytes_t pseudo;
+    if (bytes.size() >= 28 && bytes[0] == 8'h45) begin
+      for (int i = 0; i < bytes.size(); i++)
+        if (i < 20)
+          header.push_back(bytes[i]);
+        else
+          body.push_back(bytes[i]);
+      if (ones_sum(header) != 16'hffff)
+        return $sformatf("IPv4 header checksum %02x%02x does not verify (sum %04x, TTL %0d, source %02x%02x%02x%02x)",
+                         bytes[10], bytes[11], ones_sum(header), bytes[8], bytes[12], bytes[13], bytes[14], bytes[15]);
+      if (ones_sum(body) != 16'hffff)
+        return $sformatf("ICMPv4 checksum %02x%02x does not verify (sum %04x)", bytes[22], bytes[23], ones_sum(body));
+      return "";
+    end
+    if (bytes.size() >= 48 && bytes[0][7:4] == 6) begin
+      for (int i = 8; i < 40; i++)
+        pseudo.push_back(bytes[i]);
+      push_word16(pseudo, 16'h0000);
+      push_word16(pseudo, 16'(bytes.size() - 40));
+      push_word16(pseudo, 16'h0000);
+      push_word16(pseudo, 16'd58);
+      for (int i = 40; i < bytes.size(); i++)
+        pseudo.push_back(bytes[i]);
+      if (ones_sum(pseudo) != 16'hffff)
+        return $sformatf("ICMPv6 checksum %02x%02x does not verify over the pseudo-header (sum %04x, hop limit %0d)",
+                         bytes[42], bytes[43], ones_sum(pseudo), bytes[7]);
+      return "";
+    end
+    return "neither an IPv4 nor an IPv6 message";
   endfunction
 
   function automatic void match_message(bytes_t bytes, bit [15:0] vrf);
     int found;
     sent_packet packet;
+    string problem;
     messages_seen++;
+    last_message = bytes;
+    problem = checksum_problem(bytes);
     found = -1;
-    for (int k = 0; k < icmp_waiting.size() && found < 0; k++)
+    for (int k = 0; k < icmp_waiting.size() && found < 0 && problem == ""; k++)
       if (message_matches(icmp_waiting[k], bytes, vrf))
         found = k;
+    if (icmp_waiting.size() == 0)
+      fail($sformatf("ICMP message with no oversized packet waiting: %s", hex_bytes(bytes)));
+
+    // Count a faulty reply to the oldest waiting packet while a sweep collects them
+    if (found < 0 && reply_faults_counted) begin
+      reply_faults++;
+      last_reply_fault = (problem != "") ? problem
+                                         : "fields match no setting that stood while the packet was in flight";
+      found = 0;
+    end else if (problem != "")
+      fail($sformatf("ICMP message checksum: %s: %s (VRF %04x)", problem, hex_bytes(bytes), vrf));
     if (found < 0) begin
-      if (icmp_waiting.size() == 0)
-        fail($sformatf("ICMP message with no oversized packet waiting: %s", hex_bytes(bytes)));
       packet = icmp_waiting[0];
       fail({$sformatf("ICMP message matches no oversized packet\n  seen     %s (VRF %04x)\n", hex_bytes(bytes), vrf),
             $sformatf("  expected %s (VRF %04x, packet %0d)\n", hex_bytes(packet.expected.message), packet.vrf,
@@ -915,6 +1048,23 @@ package oakham_encap_bench_pkg;
   // Random packets of the true-length mixes behind the random test
   localparam int TRUE_LENGTH_MIXES = 3000;
 
+  // Changes of the ICMP configuration beside a reply
+  localparam int CHANGE_TTL = 0;
+  localparam int CHANGE_SOURCE_V4 = 1;
+  localparam int CHANGE_SOURCE_V6 = 2;
+  localparam int CHANGE_RESET = 3;
+  localparam int ICMP_CHANGE_DELAYS = 32;
+
+  // Runs of dropped packets, timed from this packet of each run on
+  localparam int DROP_RUN_PACKETS = 24;
+  localparam int DROP_RUN_SETTLE = 8;
+  localparam int DROP_RUNS = 13;
+
+  // Source pauses before stalls: spacings swept and packets in each train
+  localparam int PAUSE_STALL_SPACINGS = 20;
+  localparam int PAUSE_STALL_TRAIN = 12;
+  localparam int PAUSE_STALL_AHEAD = 250;
+
   // Test sequences, kept in a class so that each is compiled once
   class oakham_encap_tests;
 
@@ -1087,12 +1237,16 @@ package oakham_encap_bench_pkg;
     // Configuration registers
     static task set_icmp_config(bit [7:0] ttl, bit [31:0] source_v4, bit [127:0] source_v6);
       write_register(ADDRESS_ICMP_TTL, {24'h0, ttl});
-      write_register(ADDRESS_SOURCE_V4, source_v4);
-      for (int i = 0; i < 4; i++)
-        write_register(ADDRESS_SOURCE_V6 + 12'(4 * i), source_v6[32*i +: 32]);
       model.icmp_ttl = ttl;
+      note_icmp_setting();
+      write_register(ADDRESS_SOURCE_V4, source_v4);
       model.icmp_source_v4 = source_v4;
-      model.icmp_source_v6 = source_v6;
+      note_icmp_setting();
+      for (int i = 0; i < 4; i++) begin
+        write_register(ADDRESS_SOURCE_V6 + 12'(4 * i), source_v6[32*i +: 32]);
+        model.icmp_source_v6[32*i +: 32] = source_v6[32*i +: 32];
+        note_icmp_setting();
+      end
     endtask
 
     // Table set-up
@@ -1272,8 +1426,10 @@ package oakham_encap_bench_pkg;
       last_reset_cycle = cycle;
       if (core)
         reset_flush();
-      if (lite)
+      if (lite) begin
         model.reset_configuration();
+        note_icmp_setting();
+      end
     endtask
 
     // Common set-up
@@ -1283,6 +1439,7 @@ package oakham_encap_bench_pkg;
       if (failures != 0)
         fail($sformatf("reference model fails %0d hand vectors", failures));
       model = new(WAYS);
+      note_icmp_setting();
       foreach (expected_counter[i])
         expected_counter[i] = 0;
       rst_n = 1'b0;
@@ -1945,6 +2102,197 @@ package oakham_encap_bench_pkg;
       note($sformatf("%0d ICMP messages checked in all", messages_seen));
     endtask
 
+    // One oversized packet, then a configuration write or a management reset a set number
+    // of cycles after its first beat, and its reply checked against the values before and
+    // after the change
+    static task icmp_change_trial(tunnel entry, int change, int delay, output longint offset, output string fault);
+      sent_packet packet;
+      icmp_setting setting_before;
+      icmp_setting setting_after;
+      bit [31:0] value;
+      int seen;
+      int faults;
+      int word;
+      int position;
+      bit [7:0] ttl;
+      bit [127:0] source;
+      longint start;
+
+      // Start odd trials on the other core cycle of a lite_clk period, because writes are
+      // taken on lite_clk edges only
+      packet = tunnel_packet(entry, 150);
+      while (cycle % 2 != delay % 2)
+        @(posedge core_clock);
+      seen = messages_seen;
+      faults = reply_faults;
+      send(packet);
+      while (packet.admitted_cycle < 0)
+        @(posedge core_clock);
+      wait_cycles(delay);
+      setting_before = icmp_settings[icmp_settings.size() - 1];
+      value = next_random() | 32'h0101_0101;
+
+      // Change one register, or all three by the reset
+      word = delay % 4;
+      case (change)
+        CHANGE_TTL: write_icmp_register(change, 0, setting_before.ttl ^ value[7:0]);
+        CHANGE_SOURCE_V4: write_icmp_register(change, 0, setting_before.source_v4 ^ value);
+        CHANGE_SOURCE_V6: write_icmp_register(change, word, setting_before.source_v6[32*word +: 32] ^ value);
+        default: begin
+          offset = cycle + 1 - packet.admitted_cycle;
+          pulse_reset(0, 1);
+        end
+      endcase
+      if (change != CHANGE_RESET)
+        offset = write_taken_cycle - packet.admitted_cycle;
+      setting_after = icmp_settings[icmp_settings.size() - 1];
+
+      // Wait for the reply
+      start = cycle;
+      while (messages_seen == seen) begin
+        @(posedge core_clock);
+        if (cycle - start > 400)
+          fail($sformatf("no ICMP reply to packet %0d after a %s %0d cycles after its first beat", packet.id,
+                         change_name(change), offset));
+      end
+
+      // Take every field from the value before or after the change
+      position = entry.is_v6 ? 7 : 8;
+      ttl = last_message[position];
+      source = 0;
+      for (int j = 0; j < (entry.is_v6 ? 16 : 4); j++)
+        source[8*j +: 8] = last_message[position + 1 + (entry.is_v6 ? j : 3 + j)];
+      fault = "";
+      if (reply_faults != faults)
+        fault = last_reply_fault;
+      else if (ttl != setting_before.ttl && ttl != setting_after.ttl)
+        fault = $sformatf("TTL %0d is neither the value before (%0d) nor after (%0d)", ttl, setting_before.ttl,
+                          setting_after.ttl);
+      else if (!entry.is_v6 && source[31:0] != setting_before.source_v4 && source[31:0] != setting_after.source_v4)
+        fault = $sformatf("source %08x is neither the value before (%08x) nor after (%08x)", source[31:0],
+                          setting_before.source_v4, setting_after.source_v4);
+      else if (entry.is_v6 && source != setting_before.source_v6 && source != setting_after.source_v6)
+        fault = $sformatf("source %032x is neither the value before (%032x) nor after (%032x)", source,
+                          setting_before.source_v6, setting_after.source_v6);
+      wait_cycles(4);
+    endtask
+
+    // Write one ICMP register and let the model follow
+    static task write_icmp_register(int change, int word, bit [31:0] value);
+      case (change)
+        CHANGE_TTL: begin
+          write_register(ADDRESS_ICMP_TTL, {24'h0, value[7:0]});
+          model.icmp_ttl = value[7:0];
+        end
+        CHANGE_SOURCE_V4: begin
+          write_register(ADDRESS_SOURCE_V4, value);
+          model.icmp_source_v4 = value;
+        end
+        default: begin
+          write_register(ADDRESS_SOURCE_V6 + 12'(4 * word), value);
+          model.icmp_source_v6[32*word +: 32] = value;
+        end
+      endcase
+      note_icmp_setting();
+    endtask
+
+    static function string change_name(int change);
+      case (change)
+        CHANGE_TTL: return "write of ICMP_TTL";
+        CHANGE_SOURCE_V4: return "write of ICMP_SOURCE_V4";
+        CHANGE_SOURCE_V6: return "write of ICMP_SOURCE_V6";
+        default: return "s_axil_aresetn pulse";
+      endcase
+    endfunction
+
+    // ICMP replies built across configuration writes and management resets
+    // A tunnel with a 19-byte header and a max_payload of 134 makes a 150-byte packet
+    // oversized, and its reply becomes valid about 34 cycles after the first beat. Each
+    // change is swept over 32 delays, one packet at a time, so that it lands in every
+    // cycle of the build. A faulty reply is counted, not fatal, until the sweep ends.
+    static task test_icmp_config();
+      tunnel entries[2];
+      int changes[4] = '{CHANGE_TTL, CHANGE_SOURCE_V4, CHANGE_TTL, CHANGE_SOURCE_V6};
+      longint offset;
+      longint lowest;
+      longint highest;
+      string fault;
+      string first_fault;
+      int replies;
+      int faulty;
+      int kind_faulty;
+      string faulty_offsets;
+      bit covered[longint];
+      bit is_v6;
+      int change;
+
+      clear_ways();
+      add_connection(20, 9, 134, 0);
+      add_context(20, 5, 7, 20);
+      add_tunnel(0, 20, entries[0]);
+      add_tunnel(1, 20, entries[1]);
+      if (entries[0].header_length != 19)
+        fail("bench: ICMP configuration path is not 19 bytes long");
+      set_icmp_config(8'h2f, ipv4_address(203, 0, 113, 9), ipv6_address(16'h2001, 16'h0db8, 16'hffff, 16'h0001));
+      egress_mode = READY_ALWAYS;
+      icmp_mode = READY_ALWAYS;
+      source_pause_percent = 0;
+      reply_faults_counted = 1;
+      replies = 0;
+      faulty = 0;
+      first_fault = "";
+
+      for (int kind = 0; kind < 6; kind++) begin
+        is_v6 = (kind < 4) ? (kind >= 2) : (kind == 5);
+        change = (kind < 4) ? changes[kind] : CHANGE_RESET;
+        lowest = 1000;
+        highest = -1000;
+        kind_faulty = 0;
+        faulty_offsets = "";
+        covered.delete();
+        for (int delay = 0; delay < ICMP_CHANGE_DELAYS; delay++) begin
+          icmp_change_trial(entries[is_v6], change, delay, offset, fault);
+          replies++;
+          covered[offset] = 1;
+          if (offset < lowest)
+            lowest = offset;
+          if (offset > highest)
+            highest = offset;
+          if (fault != "") begin
+            faulty++;
+            kind_faulty++;
+            faulty_offsets = {faulty_offsets, $sformatf(" %0d", offset)};
+            if (first_fault == "")
+              first_fault = $sformatf("%s %0d cycles after the first beat of an IPv%0d packet: %s", change_name(change),
+                                      offset, is_v6 ? 6 : 4, fault);
+          end
+
+          // Write back the registers that the next reply reads, so that the reset changes them
+          if (change == CHANGE_RESET) begin
+            write_icmp_register(CHANGE_TTL, 0, 8'h2f);
+            if (is_v6)
+              write_icmp_register(CHANGE_SOURCE_V6, delay % 4, next_random());
+            else
+              write_icmp_register(CHANGE_SOURCE_V4, 0, ipv4_address(203, 0, 113, 9));
+          end
+        end
+        note($sformatf("ICMP configuration: %s beside IPv%0d replies, cycles %0d to %0d %s, %0d of %0d %s%s",
+                       change_name(change), is_v6 ? 6 : 4, lowest, highest, "after the first beat", kind_faulty,
+                       ICMP_CHANGE_DELAYS, "replies faulty", kind_faulty == 0 ? "" : {", in cycles", faulty_offsets}));
+        for (longint at = lowest; at <= highest; at++)
+          if (!covered.exists(at))
+            fail($sformatf("bench: no %s landed %0d cycles after the first beat", change_name(change), at));
+        if (lowest > 4 || highest < ICMP_CHANGE_DELAYS)
+          fail($sformatf("bench: %s swept only from cycle %0d to %0d", change_name(change), lowest, highest));
+      end
+      reply_faults_counted = 0;
+      if (faulty > 0)
+        fail($sformatf("%0d of %0d ICMP replies built across a configuration change are faulty, first: %s", faulty,
+                       replies, first_fault));
+      drain("ICMP configuration changes");
+      check_counters("ICMP configuration changes");
+    endtask
+
     static task test_mss();
       tunnel clamp_v4;
       tunnel clamp_v6;
@@ -2419,6 +2767,98 @@ package oakham_encap_bench_pkg;
       // Key and entry words read zero after CLEAR
       for (int t = 0; t < 6; t++)
         check_way_entry(tunnels[t].way, tunnels[t].index);
+    endtask
+
+    // Runs of dropped packets of 61 to 64 bytes, sent back to back
+    // Each holds the egress for its two readout beats, so the first beats must be taken at
+    // the lookup rate of one every two cycles once the run has settled.
+    static task test_drop_rate();
+      tunnel misses[2];
+      sent_packet packet;
+      sent_packet run[$];
+      string kinds[4] = '{"IPv4 misses", "IPv6 misses", "IPv4 packets with IHL 4", "mixed drops"};
+      verdict_t verdicts[3] = '{DROP_MISS, DROP_MISS, DROP_MALFORMED};
+      int kind;
+      int set;
+      int length;
+      int gap;
+      int worst;
+      int runs_slow;
+      int slow;
+      longint span;
+      longint total_span;
+      int total_gaps;
+      string gaps;
+      string first_slow;
+
+      foreach (misses[f]) begin
+        misses[f] = new();
+        misses[f].is_v6 = f;
+        misses[f].vrf = 16'h5d2e;
+        misses[f].address = f ? ipv6_address(16'h2001, 16'h0db8, 16'h7777, 16'h0061)
+                              : {96'h0, ipv4_address(8'd10, 8'd97, 8'd61, 8'd64)};
+      end
+      egress_mode = READY_ALWAYS;
+      icmp_mode = READY_ALWAYS;
+      source_pause_percent = 0;
+      runs_slow = 0;
+      first_slow = "";
+      total_span = 0;
+      total_gaps = 0;
+      worst = 0;
+
+      // Run each kind at each length, then all of them mixed
+      for (int run_number = 0; run_number < DROP_RUNS; run_number++) begin
+        set = run_number / 4;
+        length = 61 + run_number % 4;
+        wait_source_empty();
+        wait_cycles(40);
+
+        // Send one run of a kind and length, or every kind and length in turn
+        run.delete();
+        for (int k = 0; k < DROP_RUN_PACKETS; k++) begin
+          kind = (set < 3) ? set : k % 3;
+          packet = tunnel_packet(misses[kind == 1], (set < 3) ? length : 61 + (k / 3) % 4);
+          if (kind == 2)
+            packet.data[0] = 8'h44;
+          if (model.process(packet.data, packet.vrf).verdict != verdicts[kind])
+            fail($sformatf("bench: %s packet of %0d bytes is not dropped as intended", kinds[set], packet.data.size()));
+          run.push_back(packet);
+          send(packet);
+        end
+        wait_source_empty();
+
+        // Time the first beats after the run has settled
+        gaps = "";
+        slow = 0;
+        for (int k = DROP_RUN_SETTLE; k < DROP_RUN_PACKETS; k++) begin
+          gap = int'(run[k].admitted_cycle - run[k - 1].admitted_cycle);
+          gaps = {gaps, $sformatf(" %0d", gap)};
+          total_gaps++;
+          if (gap > worst)
+            worst = gap;
+          if (gap > 2)
+            slow++;
+        end
+        span = run[DROP_RUN_PACKETS - 1].admitted_cycle - run[DROP_RUN_SETTLE - 1].admitted_cycle;
+        total_span += span;
+        if (slow > 0) begin
+          runs_slow++;
+          if (first_slow == "")
+            first_slow = $sformatf("%s%s, gaps%s", kinds[set], set < 3 ? $sformatf(" of %0d bytes", length) : "",
+                                   gaps);
+        end
+        note($sformatf("drop rate: %s%s, %0.1f first beats per 1,000 cycles from packet %0d on, gaps%s", kinds[set],
+                       set < 3 ? $sformatf(" of %0d bytes", length) : " of 61 to 64 bytes",
+                       1000.0 * (DROP_RUN_PACKETS - DROP_RUN_SETTLE) / span, DROP_RUN_SETTLE + 1, gaps));
+      end
+      drain("drop rate");
+      check_counters("drop rate");
+      note($sformatf("drop rate: %0.1f first beats per 1,000 cycles over %0d gaps, longest gap %0d cycles",
+                     1000.0 * total_gaps / total_span, total_gaps, worst));
+      if (runs_slow > 0)
+        fail($sformatf("%0d of %0d runs of dropped packets of 61 to 64 bytes took a first beat more than 2 cycles %s%s",
+                       runs_slow, DROP_RUNS, "after the one before, from packet 9 of the run on, first: ", first_slow));
     endtask
 
     static task test_commands();
@@ -3281,6 +3721,116 @@ package oakham_encap_bench_pkg;
       check_counters("paused SYNs");
     endtask
 
+    // SYNs paused right after the beat that ends their TCP header
+    // Every beat up to the end of the TCP header comes back to back, then the source pauses
+    // and sends the rest. The readout needs no beat after the header, so each SYN is held
+    // to the limit with nothing else in flight and m_axis_tready high.
+    static task test_header_pause();
+      tunnel paths[2];
+      int framings[$];
+      int offsets[$];
+      int chains[$][$];
+      int pauses[2] = '{1, 8};
+      string layouts[3] = '{"MSS last", "MSS, END", "MSS, unknown option to the end"};
+      bit is_v6;
+      int tcp;
+      int option_bytes;
+      int header_end;
+      int beat;
+      int length;
+      int latency;
+      int worst;
+      int sent;
+      int late;
+      string first_late;
+      bytes_t options;
+      sent_packet syn;
+
+      clear_ways();
+      add_connection(16, 8, 9000, 1000);
+      add_context(16, 5, 6, 16);
+      add_tunnel(0, 16, paths[0]);
+      add_tunnel(1, 16, paths[1]);
+      egress_mode = READY_ALWAYS;
+      source_pause_percent = 0;
+
+      // IPv4 options in words and data offsets, with headers ending in beats 1, 2 and 3
+      framings = '{0, 3, 5, 4, 8, 10};
+      offsets = '{8, 8, 10, 15, 13, 15};
+
+      // IPv6 extension chains and data offsets, the same
+      chains = '{'{}, '{}, '{16 * HEADER_HOP_BY_HOP + 1, 16 * HEADER_DESTINATION + 1},
+                 '{16 * HEADER_HOP_BY_HOP + 2, 16 * HEADER_ROUTING + 1, 16 * HEADER_DESTINATION + 1},
+                 '{16 * HEADER_HOP_BY_HOP + 1, 16 * HEADER_FRAGMENT + 1, 16 * HEADER_DESTINATION + 3}};
+      offsets = {offsets, 6, 10, 10, 10, 12};
+
+      worst = 0;
+      sent = 0;
+      late = 0;
+      first_late = "";
+      for (int shape = 0; shape < offsets.size(); shape++) begin
+        for (int layout = 0; layout < 3; layout++)
+          foreach (pauses[p]) begin
+            is_v6 = shape >= framings.size();
+            tcp = is_v6 ? chain_length(chains[shape - framings.size()]) : 20 + 4 * framings[shape];
+            option_bytes = 4 * offsets[shape] - 20;
+            if ((layout == 1 && option_bytes < 8) || (layout == 2 && option_bytes < 6))
+              continue;
+
+            // Fill the options as the layout gives
+            options = repeat_byte(8'h01, (layout == 0) ? option_bytes - 4 : 0);
+            append(options, mss_option(16'hffff));
+            if (layout == 1)
+              append(options, repeat_byte(8'h00, option_bytes - 4));
+            if (layout == 2)
+              append(options, unknown_option(option_bytes - 4));
+
+            // Three beats follow the one that ends the header, the last with one byte
+            header_end = tcp + 4 * offsets[shape] - 1;
+            beat = header_end / 32;
+            length = 32 * (beat + 3) + 1;
+            if (is_v6)
+              syn = chain_syn(paths[1], chains[shape - framings.size()], options,
+                              (layout + p) % 2 ? TCP_SYN_ACK : TCP_SYN, length - tcp - 4 * offsets[shape]);
+            else
+              syn = syn_packet(paths[0], options, (layout + p) % 2 ? TCP_SYN_ACK : TCP_SYN, framings[shape],
+                               length - tcp - 4 * offsets[shape]);
+            if (syn.data.size() != length || readout_beat(syn.data) != beat)
+              fail($sformatf("bench: header pause SYN of %0d bytes ends its TCP header in beat %0d", syn.data.size(),
+                             readout_beat(syn.data)));
+            repeat (beat + 1) syn.gap.push_back(0);
+            syn.gap.push_back(pauses[p]);
+            wait_frames_out();
+            wait_cycles(4);
+            send_clamped(syn, "header pause SYN");
+            wait_source_empty();
+            wait_frames_out();
+            sent++;
+
+            // Hold the SYN to the limit
+            latency = int'(syn.first_valid_cycle - syn.admitted_cycle);
+            if (latency > worst)
+              worst = latency;
+            if (latency > LATENCY_LIMIT) begin
+              late++;
+              if (first_late == "")
+                first_late = $sformatf("IPv%0d SYN of %0d bytes, TCP header at bytes %0d to %0d (beat %0d), %s, %s",
+                                       is_v6 ? 6 : 4, length, tcp, header_end, beat, layouts[layout],
+                                       $sformatf("paused %0d cycles before beat %0d, first beat valid %0d cycles %s",
+                                                 pauses[p], beat + 1, latency, "after its handshake"));
+            end
+          end
+        if (shape % 2 == 1 || shape == offsets.size() - 1)
+          note($sformatf("header pause: %0d SYNs sent, worst latency %0d cycles, %0d over the limit", sent, worst,
+                         late));
+      end
+      if (late > 0)
+        fail($sformatf("%0d of %0d SYNs paused after the beat that ends their TCP header took more than %0d %s%s",
+                       late, sent, LATENCY_LIMIT, "cycles, first: ", first_late));
+      drain("header pause SYNs");
+      check_counters("header pause SYNs");
+    endtask
+
     // Key and VRF that way reads at index, from a random address and VRF high byte
     static function tunnel key_at(int way, int index, bit is_v6);
       int multiplier[MAX_WAYS] = '{1, 3, 5, 7, 2, 6};
@@ -3414,6 +3964,73 @@ package oakham_encap_bench_pkg;
       end
       drain("egress ready after valid");
       check_counters("egress ready after valid");
+    endtask
+
+    // Source pauses in the cycle before a stall, each ahead of a train
+    // A packet starts while the egress sends the last beats of the one before it, and the
+    // source pauses before its second beat. The sink refuses a beat in that same cycle, so
+    // the next one is a stall. A train of three-beat frames follows back to back, which
+    // keeps the egress backlogged, and every packet of it is held to the limit in counted
+    // cycles, stall cycles left out, and so is every admission offer.
+    static task test_pause_stall();
+      tunnel paths[2];
+      sent_packet packet;
+      sent_packet train[$];
+      int late_before;
+      int offers_before;
+      int pairs_before;
+      int worst;
+      int latency;
+
+      clear_ways();
+      add_header_path(36, 110);
+      add_tunnel(0, 110, paths[0]);
+      add_tunnel(1, 110, paths[1]);
+      source_pause_percent = 0;
+      egress_mode = READY_PAIRED;
+      late_before = late_packets;
+      offers_before = offers_failed;
+      pairs_before = pauses_before_stall;
+      worst = 0;
+
+      // Sweep the spacing with m_axis_tready high around the refusal, then random
+      for (int spacing = 0; spacing < 2 * PAUSE_STALL_SPACINGS; spacing++) begin
+        egress_ready_percent = (spacing < PAUSE_STALL_SPACINGS) ? 100 : 50;
+        wait_frames_out();
+        wait_cycles(8);
+        send(tunnel_packet(paths[spacing % 2], PAUSE_STALL_AHEAD));
+        packet = tunnel_packet(paths[spacing % 2], 56);
+        packet.gap = '{spacing % PAUSE_STALL_SPACINGS, 1};
+        send(packet);
+        train.delete();
+        repeat (PAUSE_STALL_TRAIN) train.push_back(tunnel_packet(paths[(spacing / 2) % 2], 60));
+        foreach (train[k])
+          send(train[k]);
+        wait_source_empty();
+        wait_frames_out();
+        foreach (train[k]) begin
+          latency = counted_latency(train[k]);
+          if (latency > worst)
+            worst = latency;
+        end
+        if (spacing % 5 == 4)
+          note($sformatf("pause before stall: %0d trains sent, %0d pauses met a stall, %0d packets late", spacing + 1,
+                         pauses_before_stall - pairs_before, late_packets - late_before));
+      end
+      egress_mode = READY_ALWAYS;
+      egress_ready_percent = 100;
+      drain("pause before stall");
+      check_counters("pause before stall");
+      note($sformatf("pause before stall: %0d pauses met a stall, trains within %0d counted cycles, %0d late, %0d %s",
+                     pauses_before_stall - pairs_before, worst, late_packets - late_before,
+                     offers_failed - offers_before, "late offers"));
+      if (pauses_before_stall - pairs_before < PAUSE_STALL_SPACINGS / 4)
+        fail($sformatf("bench: only %0d source pauses met a stall", pauses_before_stall - pairs_before));
+      if (late_packets > late_before || offers_failed > offers_before)
+        fail($sformatf("%0d packets over %0d counted cycles, worst %0d, and %0d %s %0d counted cycles %s, first: %s",
+                       late_packets - late_before, LATENCY_LIMIT, worst, offers_failed - offers_before,
+                       "admission offers not followed within", OFFER_LIMIT, "behind source pauses before stalls",
+                       offer_first_failure));
     endtask
 
     static task test_counters();

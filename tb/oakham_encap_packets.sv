@@ -368,7 +368,10 @@ package oakham_encap_packets_pkg;
     longint first_valid_cycle;
     longint completed_cycle;
     longint last_beat_cycle;
+    longint admitted_stalls;
+    longint valid_stalls;
     int version;
+    int setting;
     outcome expected;
     bit done;
     bit timed;
@@ -386,6 +389,9 @@ package oakham_encap_packets_pkg;
       admitted_cycle = -1;
       completed_cycle = -1;
       last_beat_cycle = -1;
+      admitted_stalls = 0;
+      valid_stalls = 0;
+      setting = 0;
     endfunction
 
     function int gap_before(int beat);

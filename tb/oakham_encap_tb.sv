@@ -220,7 +220,7 @@ module oakham_encap_tb;
       if (checking) begin
         watch_admission(s_axis_tvalid === 1'b1, s_axis_tready === 1'b1, m_axis_tready === 1'b1, source_current,
                         source_beat);
-        watch_offer(s_axis_tready === 1'b1, m_axis_tready === 1'b1, source_current, source_beat);
+        watch_offer(s_axis_tready === 1'b1, source_current, source_beat);
       end
       if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
         if (source_beat == 0)
@@ -250,21 +250,35 @@ module oakham_encap_tb;
         if (paused)
           s_axis_tvalid <= 1'b0;
         if (paused && source_beat > 0)
-          exempt_paused(source_current);
-      end
+          exempt_paused(source_current, source_beat);
+        pause_marks[(cycle + 1) % 2] = (paused && source_beat > 0) ? cycle + 1 : -1;
+      end else
+        pause_marks[(cycle + 1) % 2] = -1;
     end
   end
 
   // Egress sink and monitor
   always @(posedge clk) begin : egress_monitor
     string problem;
+    bit first_taken;
+    first_taken = 0;
     if (checking && rst_n === 1'b1) begin
+      if (beat_refused)
+        stall_cycles++;
+      beat_refused = (m_axis_tvalid === 1'b1) && (m_axis_tready !== 1'b1);
+      if (beat_refused && pause_marks[cycle % 2] == cycle && s_axis_tready === 1'b1)
+        pauses_before_stall++;
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+        first_taken = first_expected;
+        first_expected = (s_axis_tlast === 1'b1);
+      end
       if (egress_holding &&
           (m_axis_tvalid !== 1'b1 || {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser} !== egress_held))
         fail("m_axis beat changed or withdrawn before it was taken");
       if (m_axis_tvalid === 1'b1 && !frame_valid_seen) begin
         frame_valid_seen = 1;
         frame_first_valid = cycle;
+        frame_first_stalls = stall_cycles;
       end
       if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
         problem = keep_problem(m_axis_tkeep, m_axis_tlast, 32);
@@ -292,13 +306,17 @@ module oakham_encap_tb;
       frame_users.delete();
       frame_valid_seen = 0;
       egress_holding = 0;
+      beat_refused = 0;
+      first_expected = 1;
     end
-    if (m_axis_tready !== 1'b1)
-      lift_latency_limit();
     case (egress_mode)
       READY_ALWAYS: m_axis_tready <= 1'b1;
       READY_LOW: m_axis_tready <= 1'b0;
       READY_RANDOM: m_axis_tready <= driver_chance(egress_ready_percent);
+      // Refuse the beat in the cycle after a first beat whose packet pauses before its second
+      READY_PAIRED: m_axis_tready <= !(first_taken && s_axis_tlast !== 1'b1 && source_current != null &&
+                                       source_current.gap_before(1) > 0 && m_axis_tvalid === 1'b1) &&
+                                     (egress_ready_percent >= 100 || driver_chance(egress_ready_percent));
       default: m_axis_tready <= (m_axis_tvalid === 1'b1) && !(m_axis_tready === 1'b1 && m_axis_tlast === 1'b1) &&
                                 driver_chance(70);
     endcase
@@ -483,10 +501,11 @@ module oakham_encap_tb;
     if (test_name == "egress_wait")
       egress_mode = READY_AFTER_VALID;
     oakham_encap_tests::start_bench();
-    // Run the clamp layout and paused SYN phases behind mss, the walk slots, backlogs and framing trains
-    // behind tables, the cut-short packets behind counters, the length claims behind commands and the
-    // true-length mixes behind random, since sign-off takes at most twelve runs. The framing trains left
-    // mss within 6% of the watchdog.
+    // Run the clamp layout, paused SYN and header pause phases behind mss, the walk slots, backlogs and
+    // framing trains behind tables, the cut-short packets behind counters, the length claims and drop
+    // rate behind commands, the configuration changes behind icmp, the pauses before stalls behind
+    // egress_wait and the true-length mixes behind random, since sign-off takes at most twelve runs. The
+    // framing trains left mss within 6% of the watchdog.
     case (test_name)
       "workload": oakham_encap_tests::test_workload();
       "random": begin
@@ -494,12 +513,17 @@ module oakham_encap_tb;
         oakham_encap_tests::test_true_length_mixes(TRUE_LENGTH_MIXES);
       end
       "true_length_mixes": oakham_encap_tests::test_true_length_mixes(TRUE_LENGTH_MIXES);
-      "icmp": oakham_encap_tests::test_icmp();
+      "icmp": begin
+        oakham_encap_tests::test_icmp();
+        oakham_encap_tests::test_icmp_config();
+      end
+      "icmp_config": oakham_encap_tests::test_icmp_config();
       "mss": begin
         oakham_encap_tests::test_mss();
         oakham_encap_tests::test_clamp_layouts();
         oakham_encap_tests::test_paused_syns(2, 4);
         oakham_encap_tests::test_paused_syns(1, 1);
+        oakham_encap_tests::test_header_pause();
       end
       "tables": begin
         oakham_encap_tests::test_tables();
@@ -511,9 +535,11 @@ module oakham_encap_tb;
       "commands": begin
         oakham_encap_tests::test_commands();
         oakham_encap_tests::test_length_claims();
+        oakham_encap_tests::test_drop_rate();
       end
       "length_claims": oakham_encap_tests::test_length_claims();
       "drop_run": oakham_encap_tests::test_drop_run();
+      "drop_rate": oakham_encap_tests::test_drop_rate();
       "framing": oakham_encap_tests::test_framing();
       "clamp_layouts": oakham_encap_tests::test_clamp_layouts();
       "walk_slots": oakham_encap_tests::test_walk_slots();
@@ -521,10 +547,15 @@ module oakham_encap_tb;
       "walk_backlog_bare": oakham_encap_tests::test_walk_backlog(0);
       "paused_syns": oakham_encap_tests::test_paused_syns(2, 4);
       "paused_first": oakham_encap_tests::test_paused_syns(1, 1);
+      "header_pause": oakham_encap_tests::test_header_pause();
       "lookup": oakham_encap_tests::test_lookup();
       "cut_short": oakham_encap_tests::test_cut_short();
       "resets": oakham_encap_tests::test_resets();
-      "egress_wait": oakham_encap_tests::test_egress_wait();
+      "egress_wait": begin
+        oakham_encap_tests::test_egress_wait();
+        oakham_encap_tests::test_pause_stall();
+      end
+      "pause_stall": oakham_encap_tests::test_pause_stall();
       "counters": begin
         oakham_encap_tests::test_counters();
         oakham_encap_tests::test_cut_short();
@@ -533,7 +564,7 @@ module oakham_encap_tb;
       default: fail({"unknown test ", test_name});
     endcase
     $display("%0d frames and %0d ICMP messages checked in %0d cycles", frames_seen, messages_seen, cycle);
-    $display("worst latency %0d cycles over %0d packets with m_axis_tready high and beats back to back", timed_worst,
+    $display("worst latency %0d cycles over %0d timed packets, stall cycles left out", timed_worst,
              timed_packets);
     $display("%0d packets whose stream differs from their inner length, %0d windows checked for refusal, %0d %s",
              claim_packets, claim_windows_checked, claim_timed_beats, "first beats timed to cycle 7");
@@ -541,12 +572,12 @@ module oakham_encap_tb;
       $display("  taken in cycle %0d: %0d behind a stream over its inner length, %0d behind one under it", since,
                claim_taken_over[since], claim_taken_under[since]);
     $display("%0d packets over the latency limit of %0d cycles", late_packets, LATENCY_LIMIT);
-    $display("%0d admission offers checked, %0d failed, %0d not judged for a stall on m_axis, %0d %s, %0d %s",
+    $display("%0d admission offers checked, %0d failed, %0d across stall cycles, %0d %s, %0d %s",
              offers_checked, offers_failed, offers_stalled, offers_empty, "with no forwarded packet ahead",
              offers_mismatch, "behind an hlen mismatch");
     if (offers_failed > 0)
-      fail($sformatf("%0d admission offers not followed within %0d cycles, first %s", offers_failed, OFFER_LIMIT,
-                     offer_first_failure));
+      fail($sformatf("%0d admission offers not followed within %0d counted cycles, first %s", offers_failed,
+                     OFFER_LIMIT, offer_first_failure));
     if (late_packets > 0)
       fail($sformatf("%0d packets over the latency limit of %0d cycles, worst %0d, first packet %0d", late_packets,
                      LATENCY_LIMIT, timed_worst, first_late));
