@@ -3912,12 +3912,19 @@ package oakham_encap_bench_pkg;
       note($sformatf("%0d keys loaded, every set of every way full", WAYS * 256));
 
       // Look every key up with a packet
+      misses_before = expected_counter[DROP_MISS_COUNT];
+      hits_before = expected_counter[TX_PACKETS];
       for (way = 0; way < WAYS; way++)
         for (index = 0; index < 256; index++)
           send(tunnel_packet(table_keys[way][index], random_range(table_keys[way][index].is_v6 ? 40 : 28, 100)));
       drain("every key looked up");
-      if (expected_counter[DROP_MISS_COUNT] != 0)
-        fail("bench: a loaded key misses in the model");
+
+      // Count from the start of the pass, since the counters also hold the tests run before it in the same run
+      misses = expected_counter[DROP_MISS_COUNT] - misses_before;
+      hits = expected_counter[TX_PACKETS] - hits_before;
+      if (misses != 0 || hits != WAYS * 256)
+        fail($sformatf("bench: the %0d loaded keys give %0d misses and %0d hits in the model", WAYS * 256, misses,
+                       hits));
       check_counters("every key looked up");
 
       // Overwrite one way of a full set, in every way and across the indexes

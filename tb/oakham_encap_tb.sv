@@ -560,7 +560,11 @@ module oakham_encap_tb;
         oakham_encap_tests::test_counters();
         oakham_encap_tests::test_cut_short();
       end
-      "axil": oakham_encap_tests::test_axil();
+      // Run the full table behind axil, since behind tables it left that run within 3% of the watchdog
+      "axil": begin
+        oakham_encap_tests::test_axil();
+        oakham_encap_tests::test_lookup();
+      end
       default: fail({"unknown test ", test_name});
     endcase
     $display("%0d frames and %0d ICMP messages checked in %0d cycles", frames_seen, messages_seen, cycle);
