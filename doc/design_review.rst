@@ -248,11 +248,13 @@ costs margin     the target is met with less room than planned
      - WAYS is 4. A way moves the cell count by under 3%, so the count
        cannot choose WAYS, and the plan's cell estimate is replaced by the
        synthesized count with a table by unit.
-     - synthesis and whole flow at WAYS = 4; lookup test filling all 1,024
-       keys and overwriting a full set
+     - synthesis and whole flow at WAYS = 4; the axil run of the bench, in
+       the sign-off and in CI, which behind its own test fills all 1,024
+       keys, looks each one up and overwrites one way of 64 full sets
      - 20 macros, 62,457 cells as the sign-off counts them on the RTL of
-       release 1.3, routed and signed off (run a0-eco-1); the lookup test
-       passes on that RTL
+       release 1.3, routed and signed off (run a0-eco-1); the axil run with
+       the full table passes on the RTL of release 1.6, and no sign-off has
+       run it yet
    * - W2
      - The stall reached 8,847 flops as enable multiplexers with six clock
        gates, where the plan has about 250. The multiplexer stood on every
