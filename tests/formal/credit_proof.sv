@@ -107,9 +107,8 @@ module credit_proof #(
   end
 
   // Unit under proof
-  logic [7:0] threshold_v4;
-  logic [7:0] threshold_v6;
-  logic       threshold_v6_none;
+  logic [3:0] threshold_slack;
+  logic [1:0] threshold_gain;
 
   descriptor_queue dut (
     .clk               (clk),
@@ -147,10 +146,12 @@ module credit_proof #(
 `endif
     .pause             (pause),
     .length_mismatch   (length_mismatch),
-    .first_allow       (first_allow),
-    .threshold_v4      (threshold_v4),
-    .threshold_v6      (threshold_v6),
-    .threshold_v6_none (threshold_v6_none)
+    // Release 1.3 has threshold registers of its own, which its check does not read
+`ifndef RELEASE_13
+    .threshold_slack   (threshold_slack),
+    .threshold_gain    (threshold_gain),
+`endif
+    .first_allow       (first_allow)
   );
 
   logic [12:0]           credit;
@@ -288,16 +289,38 @@ module credit_proof #(
   end
 
   // Length threshold of the first beat in the beat register
+  // The check is the parser's own, a bound of 32s - 36 bytes on the IPv4 total and of
+  // 32s - 76 on the IPv6 payload for a slack of s cycles, with s the registered slack
+  // less two plus the gain of this cycle, kept within 0 to 6.
 `ifdef THRESHOLD
   logic [16:0] first_inner;
+  logic [6:0]  length_fits;
+  logic [2:0]  fits_gained;
   logic        threshold_ok;
   logic [16:0] length_inner;
   logic        length_v6;
   logic [11:0] length_charge;
 
   assign first_inner = first_v6 ? 17'd40 + {1'b0, first_length} : {1'b0, first_length};
-  assign threshold_ok = first_v6 ? !threshold_v6_none && first_length <= {8'd0, threshold_v6}
-                                 : first_length <= {8'd0, threshold_v4};
+
+  for (genvar cycles = 0; cycles < 7; cycles++) begin : g_fits
+    localparam int V4_BYTES = cycles < 2 ? 0 : 32 * cycles - 36;
+    localparam int V6_BYTES = cycles < 3 ? 0 : 32 * cycles - 76;
+
+    assign length_fits[cycles] = first_v6 ? cycles >= 3 && first_length <= 16'(V6_BYTES)
+                                          : cycles >= 2 && first_length <= 16'(V4_BYTES);
+  end
+
+  for (genvar gain = 0; gain < 3; gain++) begin : g_gain
+    logic [3:0] raised;
+    logic [2:0] cycles;
+
+    assign raised = threshold_slack + 4'(gain);
+    assign cycles = raised < 4'd2 ? 3'd0 : raised > 4'd8 ? 3'd6 : 3'(raised - 4'd2);
+    assign fits_gained[gain] = length_fits[cycles];
+  end
+
+  assign threshold_ok = threshold_gain[1] ? fits_gained[2] : threshold_gain[0] ? fits_gained[1] : fits_gained[0];
   assign threshold_gate = !(admitted && !threshold_ok);
 
   // Charge the packet from the same length
@@ -492,12 +515,12 @@ module credit_proof #(
 `ifdef STRENGTHEN
   // Strengthen the threshold for induction
   // A stall holds every register, so the induction cannot look back across a long one.
-  // The slack of the last admission is kept beside the threshold, and the credit is
-  // bounded by it until the charge of that packet lands.
-  logic [4:0] slack_seen;
+  // The gain taken in the cycle after the last admission is kept beside the slack, and
+  // the credit is bounded by both until the charge of that packet lands.
   logic       slack_known;
-  logic [7:0] bound_seen;
-  logic       length_passed;
+  logic [1:0] gain_seen;
+  logic [3:0] raised_seen;
+  logic [2:0] cycles_seen;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -505,42 +528,37 @@ module credit_proof #(
     end else if (pkt_admit) begin
       slack_known <= 1'b1;
     end
-    if (pkt_admit) begin
-      slack_seen <= dut.slack;
+    if (admitted && !stall) begin
+      gain_seen <= threshold_gain;
     end
   end
 
-  assign bound_seen = {slack_seen[2:0], 5'd0} - 8'd36;
-  assign length_passed = length_v6 ? !threshold_v6_none && length_inner - 17'd40 <= {9'd0, threshold_v6}
-                                   : length_inner <= {9'd0, threshold_v4};
+  assign raised_seen = threshold_slack + 4'(gain_seen);
+  assign cycles_seen = raised_seen < 4'd2 ? 3'd0 : raised_seen > 4'd8 ? 3'd6 : 3'(raised_seen - 4'd2);
 
   always_comb begin
     if (started) begin
-      // Match the threshold to its slack
-      // The unit loads all three threshold registers from one slack of 0 to 6.
+      // Keep the slack within its range
       if (slack_known) begin
-        assert (slack_seen <= 5'd6);
-        assert (threshold_v4 == (slack_seen < 5'd2 ? 8'd0 : bound_seen));
-        assert (threshold_v6 == bound_seen - 8'd40);
-        assert (threshold_v6_none == (slack_seen < 5'd3));
+        assert (threshold_slack <= 4'd8);
       end
 
       // Bound the credit by the slack until the charge lands
-      // The slack is taken from a finish time one above the credit after the count, so
-      // the credit is at most LIMIT + 1 less the slack in the cycle after the admission,
-      // and one less after that cycle. That cycle counts, because a held one refuses the
-      // next first beat while the charge is pending. The packet's own length passed its
-      // threshold.
+      // The slack is two above LIMIT + 1 less the credit after the admission cycle, so
+      // the credit is at most LIMIT + 3 less the slack in the cycle after it. That cycle
+      // counts, because a held one refuses the next first beat while the charge is
+      // pending, and its correction takes the credit down by at least the gain. The
+      // packet's own charge passed the slack with that gain.
       if (admitted) begin
         assert (slack_known);
-        if (slack_seen != 5'd0) begin
-          assert (credit <= 13'(LIMIT + 1) - 13'(slack_seen));
+        if (threshold_slack != 4'd0) begin
+          assert (credit <= 13'(LIMIT + 3) - 13'(threshold_slack));
         end
       end
       if (admit_ready && charge_valid) begin
-        assert (slack_known && length_passed);
-        if (slack_seen != 5'd0) begin
-          assert (credit <= 13'(LIMIT) - 13'(slack_seen));
+        assert (slack_known && length_charge <= 12'(cycles_seen));
+        if (raised_seen >= 4'd2) begin
+          assert (credit <= 13'(LIMIT + 2) - 13'(raised_seen));
         end
       end
     end
@@ -549,6 +567,21 @@ module credit_proof #(
 `endif
 
 `ifdef REACH
+`ifdef THRESHOLD
+  // Mark a first beat that fits only with the gain
+  logic gain_needed;
+  logic gain_needed_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gain_needed <= 1'b0;
+    end else if (admitted && !stall) begin
+      gain_needed <= threshold_gain != 2'd0 && threshold_ok && !fits_gained[0];
+    end
+    gain_needed_seen <= gain_needed && pkt_admit && charge_valid;
+  end
+`endif
+
   // Reach the cases of the proof
   always_comb begin
     if (started) begin
@@ -561,6 +594,8 @@ module credit_proof #(
       threshold_at_limit: cover (threshold_seen && finish + TERM_WIDTH'(admit_counted) == TERM_WIDTH'(LIMIT));
       threshold_v6_at_limit: cover (threshold_seen && finish + TERM_WIDTH'(admit_counted) == TERM_WIDTH'(LIMIT) && length_v6);
       slip_after_admission: cover (admitted && slip && !stall);
+      gain_admission: cover (pkt_admit && charge_valid && gain_needed);
+      gain_at_limit: cover (threshold_seen && gain_needed_seen && finish + TERM_WIDTH'(admit_counted) == TERM_WIDTH'(LIMIT));
 `endif
     end
   end
