@@ -834,16 +834,18 @@ module ingress_parser (
   // Cross the rest of the beat by its option scan
   // The step also waits for the next beat unless this one ends the packet, since
   // an option may read its first bytes. It goes without that beat when the walk
-  // is past the option end or stops on an option that lies wholly in this beat
-  // (an MSS option from byte 29 on ends in the next beat), so that the walk does
-  // not wait for a beat beyond the TCP header.
+  // is past the option end, stops on an option that lies wholly in this beat (an
+  // MSS option from byte 29 on ends in the next beat) or lands at or past the
+  // option end, so that the walk does not wait for a beat beyond the TCP header.
   always_comb begin
     logic       stop;
     logic       mss;
     logic [6:0] landing;
+    logic       landing_past;
     logic       stop_here;
     {stop, mss, landing} = option_pick;
-    stop_here = past_end || (stop && !(mss && landing[4:0] > 5'd28));
+    landing_past = {1'b0, beat_now, 5'd0} + {2'b00, landing} >= {1'b0, walk_option_end};
+    stop_here = past_end || (stop && !(mss && landing[4:0] > 5'd28)) || (!stop && landing_past);
     option_step = '0;
     option_step.go = here_scanned && (here_end || ahead_data || stop_here);
     option_step.syn = walk_syn_flag;
@@ -857,6 +859,8 @@ module ingress_parser (
     end else if (stop) begin
       option_step.done = 1'b1;
       option_step.candidate = mss;
+    end else if (landing_past) begin
+      option_step.done = 1'b1;
     end else if (landing[6:5] == 2'd0) begin
       // The length byte is byte 0 of the next beat, decoded when it was queued
       option_step.offset = 5'd31;
@@ -888,11 +892,14 @@ module ingress_parser (
   // Read the TCP fields, then cross the first options in the same step
   // The step only crosses options that leave the beat. Otherwise it stops on the
   // first option, whose entry the next step reads with the option end in its register.
+  // Options that end at or past the option end finish the walk here.
   always_comb begin
     logic       stop;
     logic [6:0] landing;
+    logic       landing_past;
     stop = jump_pick[8];
     landing = jump_pick[6:0];
+    landing_past = {1'b0, beat_now, 5'd0} + {2'b00, landing} >= {1'b0, field_end};
     field_step = '0;
     field_step.go = here_data;
     field_step.syn = field_syn;
@@ -909,7 +916,7 @@ module ingress_parser (
       field_step.position = {beat_ahead, 2'b00, walk_field[7], 2'b00};
       field_step.move = 1'b1;
     end else if (here_scanned && !stop && landing[6:5] != 2'd0) begin
-      field_step.done = field_stop || here_end;
+      field_step.done = field_stop || here_end || landing_past;
       field_step.move = 1'b1;
       if (!landing[6]) begin
         field_step.option[landing[4:0]] = 1'b1;
