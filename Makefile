@@ -580,14 +580,16 @@ STRESS_SEED ?= 1
 $(STRESS_DIR)/bench/Voakham_encap_tb: design.json $(RTL_FILES) $(wildcard model/*.sv tb/*.sv models/*.v)
 	$(call build_bench,$(STRESS_DIR)/bench)
 
-# Replays of the directed cases on the RTL of rtl/, each of which must pass
+# Replays of the directed cases and the drop rate test on the RTL of rtl/, each of which
+# must pass
 .PHONY: cases
 
 cases: $(STRESS_DIR)/bench/Voakham_encap_tb
 	@mkdir -p $(STRESS_DIR)/cases_run
-	@failed=0; for case in tests/cases/*.txt; do \
+	@failed=0; for case in tests/cases/*.txt drop_rate; do \
 		name=$$(basename $$case .txt); \
-		$< +test=drop_run +replay=$$case +period_ns=0.98 > $(STRESS_DIR)/cases_run/$$name.log 2>&1; \
+		if [ $$case = drop_rate ]; then plusargs="+test=drop_rate"; else plusargs="+test=drop_run +replay=$$case"; fi; \
+		$< $$plusargs +period_ns=0.98 > $(STRESS_DIR)/cases_run/$$name.log 2>&1; \
 		verdict=$$(grep -o 'BENCH [A-Z]*' $(STRESS_DIR)/cases_run/$$name.log | tail -1); \
 		echo "cases: $$name: $${verdict:-no verdict}, $$(grep -o 'worst latency [0-9]* cycles' $(STRESS_DIR)/cases_run/$$name.log)"; \
 		[ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \

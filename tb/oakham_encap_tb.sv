@@ -502,10 +502,11 @@ module oakham_encap_tb;
       egress_mode = READY_AFTER_VALID;
     oakham_encap_tests::start_bench();
     // Run the clamp layout, paused SYN and header pause phases behind mss, the walk slots, backlogs and
-    // framing trains behind tables, the cut-short packets behind counters, the length claims and drop
-    // rate behind commands, the configuration changes behind icmp, the pauses before stalls behind
-    // egress_wait and the true-length mixes behind random, since sign-off takes at most twelve runs. The
-    // framing trains left mss within 6% of the watchdog.
+    // framing trains behind tables, the cut-short packets behind counters, the length claims behind
+    // commands, the configuration changes behind icmp, the pauses before stalls behind egress_wait and
+    // the true-length mixes behind random, since sign-off takes at most twelve runs. The framing trains
+    // left mss within 6% of the watchdog. The drop rate runs alone, from make cases, because it is a
+    // listed miss of the RTL.
     case (test_name)
       "workload": oakham_encap_tests::test_workload();
       "random": begin
@@ -535,7 +536,6 @@ module oakham_encap_tb;
       "commands": begin
         oakham_encap_tests::test_commands();
         oakham_encap_tests::test_length_claims();
-        oakham_encap_tests::test_drop_rate();
       end
       "length_claims": oakham_encap_tests::test_length_claims();
       "drop_run": oakham_encap_tests::test_drop_run();
