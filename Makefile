@@ -16,13 +16,8 @@ EARLY_DEF ?= $(FLOW_DIR)/5_detail_place.def
 ROUTE_THREADS ?= 8
 
 # Databases of this release
-# A0 is the routed database of the frozen RTL with the functional ECOs of eco/, the
-# length claim of release 1.3 and the egress credit of release 1.4, the spare cells of
-# release 1.5 and the metal-only change of this release, made with those spares. B0
+# A0 is the routed database of the RTL of rtl/ with spare cells in its free sites. B0
 # follows from A0 by the timing rounds of eco/.
-A0_CLAIM_DIR ?= $(BUILD_DIR)/a0_claim
-A0_CREDIT_DIR ?= $(BUILD_DIR)/a0_credit
-A0_SPARE_DIR ?= $(BUILD_DIR)/a0_spare
 A0_DIR ?= $(BUILD_DIR)/a0
 SIM_NETLIST ?= $(A0_DIR)/final.v
 SCAN_CHAINS ?= $(A0_DIR)/scan_chains.txt
@@ -52,73 +47,14 @@ define write_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(notdir $(1))"; fi
 endef
 
-# Frozen RTL
-# rtl/ holds the RTL of this release. The base database is built from the RTL frozen
-# for release 1.2, which is rtl/ with the functional ECOs' patches taken out again,
-# the newest first.
-ECO_PATCHES := eco/threshold_slip.patch eco/egress_credit.patch eco/length_claim.patch
-FROZEN_DIR := $(BUILD_DIR)/frozen
-FROZEN_RTL_FILES := $(addprefix $(FROZEN_DIR)/,$(RTL_FILES))
-
-# The base synthesis reads the frozen files under the name RTL_FILES, and its inputs
-# inherit that, so the sources go by a name of their own here.
-RTL_SOURCES := $(RTL_FILES)
-
-$(FROZEN_DIR)/inputs.sha: force
-	$(call write_stamp,$@,$(RTL_SOURCES) $(ECO_PATCHES),)
-
-$(FROZEN_DIR)/rtl.done: $(FROZEN_DIR)/inputs.sha
-	@rm -rf $(FROZEN_DIR)/rtl && mkdir -p $(FROZEN_DIR) && cp -r rtl $(FROZEN_DIR)/rtl
-	@for patch in $(ECO_PATCHES); do \
-		patch --quiet -R -p1 -d $(FROZEN_DIR) < $$patch || { echo "frozen: $$patch does not take out of rtl/"; exit 1; }; \
-	done
-	@echo "frozen: rtl/ less $(ECO_PATCHES) in $(FROZEN_DIR)/rtl"
-	@touch $@
-
-# Synthesis of the frozen RTL
+# Synthesis of the RTL of rtl/, which the layout and the sign-off's equivalence read
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/inputs.sha: force $(FROZEN_DIR)/rtl.done
-	$(call write_stamp,$@,$(FROZEN_RTL_FILES) tools/synth.tcl $(SDC_FILES),WAYS=$(WAYS) PERIOD=$(FLOW_PERIOD))
-
-$(NETLIST): RTL_FILES := $(FROZEN_RTL_FILES)
-$(NETLIST): $(SYNTH_DIR)/inputs.sha
-	$(call run_synthesis,$(SYNTH_DIR))
-
-# Synthesis of this release's RTL, the reference of the sign-off's equivalence of A0
-ECO_SYNTH_DIR := $(BUILD_DIR)/synth_eco
-
-$(ECO_SYNTH_DIR)/inputs.sha: force
+$(SYNTH_DIR)/inputs.sha: force
 	$(call write_stamp,$@,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),WAYS=$(WAYS) PERIOD=$(FLOW_PERIOD))
 
-$(ECO_SYNTH_DIR)/oakham_encap.v: $(ECO_SYNTH_DIR)/inputs.sha
-	@mkdir -p $(ECO_SYNTH_DIR)
-	$(call run_synthesis,$(ECO_SYNTH_DIR))
-
-# Release 1.4's RTL and its synthesis, from which release 1.4's ECO takes its cone
-# That is rtl/ with this release's patch taken out, so that make rebuilds release 1.4's
-# A0, and the later ones on it, from the netlist that it was made from.
-CREDIT_RTL_DIR := $(BUILD_DIR)/rtl_credit
-CREDIT_RTL_FILES := $(addprefix $(CREDIT_RTL_DIR)/,$(RTL_FILES))
-CREDIT_SYNTH_DIR := $(BUILD_DIR)/synth_credit
-CREDIT_PATCH := eco/threshold_slip.patch
-
-$(CREDIT_RTL_DIR)/inputs.sha: force
-	$(call write_stamp,$@,$(RTL_SOURCES) $(CREDIT_PATCH),)
-
-$(CREDIT_RTL_DIR)/rtl.done: $(CREDIT_RTL_DIR)/inputs.sha
-	@rm -rf $(CREDIT_RTL_DIR)/rtl && mkdir -p $(CREDIT_RTL_DIR) && cp -r rtl $(CREDIT_RTL_DIR)/rtl
-	@patch --quiet -R -p1 -d $(CREDIT_RTL_DIR) < $(CREDIT_PATCH) || { echo "release 1.4: $(CREDIT_PATCH) does not take out of rtl/"; exit 1; }
-	@echo "release 1.4: rtl/ less $(CREDIT_PATCH) in $(CREDIT_RTL_DIR)/rtl"
-	@touch $@
-
-$(CREDIT_SYNTH_DIR)/inputs.sha: force $(CREDIT_RTL_DIR)/rtl.done
-	$(call write_stamp,$@,$(CREDIT_RTL_FILES) tools/synth.tcl $(SDC_FILES),WAYS=$(WAYS) PERIOD=$(FLOW_PERIOD))
-
-$(CREDIT_SYNTH_DIR)/oakham_encap.v: RTL_FILES := $(CREDIT_RTL_FILES)
-$(CREDIT_SYNTH_DIR)/oakham_encap.v: $(CREDIT_SYNTH_DIR)/inputs.sha
-	@mkdir -p $(CREDIT_SYNTH_DIR)
-	$(call run_synthesis,$(CREDIT_SYNTH_DIR))
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(call run_synthesis,$(SYNTH_DIR))
 
 # Floorplan
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -224,90 +160,58 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
 
 route: $(FLOW_DIR)/final.gds route-picture congestion-picture
 
-# Functional ECO on the routed base: the A0 database of this release
-# It adds and reconnects the cells of the change in place, routes the changed nets and
-# writes the scan chains with the new register in them.
+# Spare cells on the routed database: the A0 database of this release
+# The stage places the spare groups in free sites of the routed layout, ties their
+# inputs, routes the new nets with every other wire held and puts the spare flops in
+# the scan chains.
 ECO_COMMON := eco/common.tcl eco/settings.tcl constraints/oakham_encap_scan_shift.sdc $(FLOW_COMMON)
-CLAIM_ECO := eco/length_claim.tcl eco/length_claim_cells.tcl
-A0_ECO := eco/egress_credit.tcl eco/cone_cells.tcl eco/length_claim_cells.tcl
+SPARE_ECO := eco/spare_cells.tcl eco/spare_settings.tcl eco/cone_cells.tcl eco/length_claim_cells.tcl
 
 .PHONY: a0 eco-picture eco-paths equivalence-a0 equivalence-a0-bad
 
 a0: $(A0_DIR)/final.gds
 
-# Release 1.3's A0, the length claim on the routed base
-$(A0_CLAIM_DIR)/inputs.sha: force $(FLOW_DIR)/final.def
-	$(call write_stamp,$@,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FLOW_DIR)/scan_chains.txt $(CLAIM_ECO) $(ECO_COMMON),)
-
-$(A0_CLAIM_DIR)/final.odb: $(A0_CLAIM_DIR)/inputs.sha
-	$(call run_layout,eco/length_claim.tcl,$(A0_CLAIM_DIR)/eco.log,ECO_FROM=$(FLOW_DIR) ECO_DIR=$(A0_CLAIM_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
-
-$(A0_CLAIM_DIR)/final.def $(A0_CLAIM_DIR)/final.spef $(A0_CLAIM_DIR)/scan_chains.txt: $(A0_CLAIM_DIR)/final.odb
-
-# Release 1.4's A0, the egress credit's cone replaced on release 1.3's A0
-$(A0_CREDIT_DIR)/inputs.sha: force $(A0_CLAIM_DIR)/final.def $(CREDIT_SYNTH_DIR)/oakham_encap.v
-	$(call write_stamp,$@,$(A0_CLAIM_DIR)/final.odb $(A0_CLAIM_DIR)/final.spef $(A0_CLAIM_DIR)/scan_chains.txt $(CREDIT_SYNTH_DIR)/oakham_encap.v $(A0_ECO) $(ECO_COMMON),)
-
-$(A0_CREDIT_DIR)/final.odb: $(A0_CREDIT_DIR)/inputs.sha
-	$(call run_layout,eco/egress_credit.tcl,$(A0_CREDIT_DIR)/eco.log,ECO_FROM=$(A0_CLAIM_DIR) ECO_DIR=$(A0_CREDIT_DIR) ECO_NETLIST=$(CREDIT_SYNTH_DIR)/oakham_encap.v ROUTE_THREADS=$(ROUTE_THREADS))
-
-$(A0_CREDIT_DIR)/final.def $(A0_CREDIT_DIR)/final.spef $(A0_CREDIT_DIR)/scan_chains.txt: $(A0_CREDIT_DIR)/final.odb
-
-# Release 1.5's A0, spare cells in the free sites of release 1.4's A0
-SPARE_ECO := eco/spare_cells.tcl eco/spare_settings.tcl eco/cone_cells.tcl eco/length_claim_cells.tcl
-
-$(A0_SPARE_DIR)/inputs.sha: force $(A0_CREDIT_DIR)/final.def
-	$(call write_stamp,$@,$(A0_CREDIT_DIR)/final.odb $(A0_CREDIT_DIR)/final.spef $(A0_CREDIT_DIR)/scan_chains.txt $(SPARE_ECO) $(ECO_COMMON),)
-
-$(A0_SPARE_DIR)/final.odb: $(A0_SPARE_DIR)/inputs.sha
-	$(call run_layout,eco/spare_cells.tcl,$(A0_SPARE_DIR)/eco.log,ECO_FROM=$(A0_CREDIT_DIR) ECO_DIR=$(A0_SPARE_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
-
-$(A0_SPARE_DIR)/final.def $(A0_SPARE_DIR)/final.v $(A0_SPARE_DIR)/scan_chains.txt: $(A0_SPARE_DIR)/final.odb
-
-# This release's A0, the metal-only change through the spare cells of release 1.5's A0
-METAL_ECO := eco/threshold_slip.tcl eco/spare_settings.tcl
-
-$(A0_DIR)/inputs.sha: force $(A0_SPARE_DIR)/final.def
-	$(call write_stamp,$@,$(A0_SPARE_DIR)/final.odb $(A0_SPARE_DIR)/final.spef $(A0_SPARE_DIR)/scan_chains.txt $(METAL_ECO) $(ECO_COMMON),)
+$(A0_DIR)/inputs.sha: force $(FLOW_DIR)/final.def
+	$(call write_stamp,$@,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FLOW_DIR)/scan_chains.txt $(SPARE_ECO) $(ECO_COMMON),)
 
 $(A0_DIR)/final.odb: $(A0_DIR)/inputs.sha
-	$(call run_layout,eco/threshold_slip.tcl,$(A0_DIR)/eco.log,ECO_FROM=$(A0_SPARE_DIR) ECO_DIR=$(A0_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call run_layout,eco/spare_cells.tcl,$(A0_DIR)/eco.log,ECO_FROM=$(FLOW_DIR) ECO_DIR=$(A0_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(A0_DIR)/final.def $(A0_DIR)/final.v $(A0_DIR)/scan_chains.txt $(A0_DIR)/used_spares.csv: $(A0_DIR)/final.odb
 
 $(A0_DIR)/final.gds: $(A0_DIR)/final.odb
 	$(call merge_gds,$(A0_DIR))
 
-# Equivalence of A0 with this release's RTL, in the two steps of the placed netlist's
-equivalence-a0: $(A0_DIR)/final.def $(ECO_SYNTH_DIR)/oakham_encap.v
-	$(call run_equivalence,$(BUILD_DIR)/equivalence_a0,$(ECO_SYNTH_DIR)/oakham_encap.v,$(A0_DIR)/final.v,$(ECO_SYNTH_DIR)/stages)
+# Equivalence of A0 with the RTL, in the two steps of the placed netlist's
+equivalence-a0: $(A0_DIR)/final.def $(NETLIST)
+	$(call run_equivalence,$(BUILD_DIR)/equivalence_a0,$(NETLIST),$(A0_DIR)/final.v,$(SYNTH_DIR)/stages)
 
 # Equivalence bad case: A0's netlist with one AND2 made an OR2 must fail the proof
 EQUIV_BAD_DIR := $(BUILD_DIR)/equivalence_a0_bad
 
-equivalence-a0-bad: $(A0_DIR)/final.def $(ECO_SYNTH_DIR)/oakham_encap.v
+equivalence-a0-bad: $(A0_DIR)/final.def $(NETLIST)
 	@mkdir -p $(EQUIV_BAD_DIR)
 	@tclsh tests/cases/equivalence_bad.tcl $(A0_DIR)/final.v $(EQUIV_BAD_DIR)/changed.v
-	$(call run_equivalence_bad,$(EQUIV_BAD_DIR)/layout,$(ECO_SYNTH_DIR)/oakham_encap.v,$(EQUIV_BAD_DIR)/changed.v)
+	$(call run_equivalence_bad,$(EQUIV_BAD_DIR)/layout,$(NETLIST),$(EQUIV_BAD_DIR)/changed.v)
 
-# Ends and paths of the last ECO, on its start and on A0, at SS and FF
+# Ends and paths of the spare stage, on its start and on A0, at SS and FF
 eco-paths: $(A0_DIR)/final.def
-	$(call run_layout,scripts/report_eco_paths.tcl,$(A0_DIR)/eco_paths_base.log,PATHS_DIR=$(A0_SPARE_DIR) PATHS_SPARES=$(A0_DIR)/used_spares.csv PATHS_REPORT=$(A0_DIR)/eco_paths_base.txt)
-	$(call run_layout,scripts/report_eco_paths.tcl,$(A0_DIR)/eco_paths.log,PATHS_DIR=$(A0_DIR) PATHS_BASE=$(A0_SPARE_DIR) PATHS_SPARES=$(A0_DIR)/used_spares.csv PATHS_REPORT=$(A0_DIR)/eco_paths.txt)
+	$(call run_layout,scripts/report_eco_paths.tcl,$(A0_DIR)/eco_paths_base.log,PATHS_DIR=$(FLOW_DIR) PATHS_REPORT=$(A0_DIR)/eco_paths_base.txt)
+	$(call run_layout,scripts/report_eco_paths.tcl,$(A0_DIR)/eco_paths.log,PATHS_DIR=$(A0_DIR) PATHS_REPORT=$(A0_DIR)/eco_paths.txt)
 
-# Picture of the used spares and their nets over the layout
+# Picture of where the spare cells stand
 eco-picture: $(A0_DIR)/final.def
-	python3 flow/eco_picture.py $(A0_DIR)/final.def $(A0_DIR)/eco_cells.png --base $(A0_SPARE_DIR)/final.def --lef $(KIT_LEFS) --used $(A0_DIR)/used_spares.csv
+	python3 flow/eco_picture.py $(A0_DIR)/final.def $(A0_DIR)/eco_cells.png --base $(FLOW_DIR)/final.def --lef $(KIT_LEFS) --labels
 
-# Count of the last ECO
-# The edited database is held to the counts that the ECO stage wrote, against the routed
+# Count of the spare stage
+# The edited database is held to the counts that the stage wrote, against the routed
 # database that it started from.
 .PHONY: eco-count eco-count-bad eco-count-on
 
 eco-count: $(A0_DIR)/eco_count.txt
 
 $(A0_DIR)/eco_count.txt: $(A0_DIR)/final.odb scripts/count_eco.tcl
-	$(call run_layout,scripts/count_eco.tcl,$(A0_DIR)/eco_count.log,COUNT_BASE=$(A0_SPARE_DIR)/final.odb COUNT_EDITED=$(A0_DIR)/final.odb COUNT_EXPECTED=$(A0_DIR)/counts.txt COUNT_REPORT=$@)
+	$(call run_layout,scripts/count_eco.tcl,$(A0_DIR)/eco_count.log,COUNT_BASE=$(FLOW_DIR)/final.odb COUNT_EDITED=$(A0_DIR)/final.odb COUNT_EXPECTED=$(A0_DIR)/counts.txt COUNT_REPORT=$@)
 
 eco-count-bad: $(A0_DIR)/final.odb
 	@mkdir -p $(A0_DIR)/bad
@@ -325,7 +229,7 @@ eco-count-bad: $(A0_DIR)/final.odb
 	done
 
 eco-count-on:
-	$(call run_layout,scripts/count_eco.tcl,$(LOG),COUNT_BASE=$(A0_SPARE_DIR)/final.odb COUNT_EDITED=$(ODB) COUNT_EXPECTED=$(A0_DIR)/counts.txt)
+	$(call run_layout,scripts/count_eco.tcl,$(LOG),COUNT_BASE=$(FLOW_DIR)/final.odb COUNT_EDITED=$(ODB) COUNT_EXPECTED=$(A0_DIR)/counts.txt)
 
 # Spare cells of A0
 # The groups are held to eco/spare_settings.tcl: every input tied, every gate output
@@ -611,14 +515,14 @@ power-sources: $(FLOW_DIR)/final.def
 
 # Whole sign-off of A0 and of B0 from its ECO rounds, and the project's own checks, outside continuous integration
 # The own checks run even when the sign-off fails, and either failure fails the target.
-OWN_CHECKS := reports reports-bad equivalence-a0 equivalence-a0-bad eco-count eco-count-bad eco-paths eco-picture check-spares check-spares-bad spare-report metal-trial scan-sim scan-sim-bad four-state-sim four-state-sim-bad touches-bad views views-bad
+OWN_CHECKS := reports reports-bad equivalence-a0 equivalence-a0-bad eco-count eco-count-bad eco-picture check-spares check-spares-bad spare-report metal-trial scan-sim scan-sim-bad four-state-sim four-state-sim-bad touches-bad views views-bad
 
 own-checks: $(OWN_CHECKS)
 
 # SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: route a0 $(ECO_SYNTH_DIR)/oakham_encap.v power-sources
+signoff: route a0 power-sources
 	@status=0; signoff run signoff/oakham_encap.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff_a0 || status=1; \
 	$(MAKE) --no-print-directory b0 || status=1; \
 	signoff run signoff/oakham_encap_b0.toml $(SIGNOFF_FLAGS) -D a0_dir=$(A0_DIR) -D b0_dir=$(B0_DIR) --out $(B0_SIGNOFF_OUT) || status=1; \

@@ -517,4 +517,11 @@ eco_detailed_route $eco_dir/drc.rpt 1
 # Count the edit and write the database
 set ::cone_removed {}
 cone_write_counts $eco_dir/counts.txt
+
+# Start the used list with its header alone, since no spare is in use yet
+set channel [open $eco_dir/used_spares.csv w]
+puts $channel "# Spare cells used by metal-only changes, written by eco/spare_cells.tcl (generated)"
+puts $channel "instance,kind,master,x_um,y_um,connections"
+close $channel
+
 eco_save $before

@@ -6,19 +6,19 @@ patience = 3
 # Both clocks come from one source with aligned rising edges
 related_clocks = [["core_clk", "lite_clk"]]
 
-# A0 is the routed database of the frozen RTL with the functional ECOs, the spare cells
-# and the metal-only change, and its reference for equivalence is this release's RTL
-# synthesized again
+# A0 is the routed database of the RTL with spare cells in its free sites, and its
+# reference for equivalence is the RTL's synthesis
 [files]
-synth = "build/synth_eco/oakham_encap.v"
+synth = "build/synth/oakham_encap.v"
 def = "build/a0/final.def"
 gds = "build/a0/final.gds"
 
-# The change of this release is made in metal and vias through the spare cells
+# The spare cells stand in free sites of the routed database
 [frozen]
-start = "build/a0_spare/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "a late change after the base layers of release 1.5's A0 are out connects pins of cells already placed, so every cell, fill cell and pin keeps its place and only metal and vias differ"
+start = "build/flow/final.def"
+keep = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_*"]
+reason = "the spare cells are added to the routed layout in sites that only fill held, so every other cell keeps its place, and the spare flops join existing core clock leaves; logic is not kept because the scan inputs of the registers behind the spare flops change"
 
 # Functional mode at the A0 period
 [[mode]]

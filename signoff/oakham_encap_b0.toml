@@ -6,14 +6,14 @@ patience = 3
 # Both clocks come from one source with aligned rising edges
 related_clocks = [["core_clk", "lite_clk"]]
 
-# Routed A0 database and the B0 database of its last ECO round, with this release's
-# RTL synthesized again as the reference for equivalence
+# Routed A0 database and the B0 database of its last ECO round, with the RTL
+# synthesized as the reference for equivalence
 [vars]
 a0_dir = "build/a0"
 b0_dir = "build/b0"
 
 [files]
-synth = "build/synth_eco/oakham_encap.v"
+synth = "build/synth/oakham_encap.v"
 def = "$b0_dir/final.def"
 gds = "$b0_dir/final.gds"
 

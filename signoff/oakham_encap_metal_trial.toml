@@ -7,7 +7,7 @@ design = "design.json"
 trial_def = "build/metal_trial/final.def"
 
 [files]
-synth = "build/synth_eco/oakham_encap.v"
+synth = "build/synth/oakham_encap.v"
 def = "$trial_def"
 
 [frozen]
