@@ -3731,7 +3731,8 @@ package oakham_encap_bench_pkg;
       int offsets[$];
       int chains[$][$];
       int pauses[2] = '{1, 8};
-      string layouts[3] = '{"MSS last", "MSS, END", "MSS, unknown option to the end"};
+      string layouts[5] = '{"MSS last", "MSS, END", "MSS, unknown option to the end", "unknown option to the end",
+                            "two NOPs, unknown option to the end"};
       bit is_v6;
       int tcp;
       int option_bytes;
@@ -3769,7 +3770,7 @@ package oakham_encap_bench_pkg;
       late = 0;
       first_late = "";
       for (int shape = 0; shape < offsets.size(); shape++) begin
-        for (int layout = 0; layout < 3; layout++)
+        for (int layout = 0; layout < 5; layout++)
           foreach (pauses[p]) begin
             is_v6 = shape >= framings.size();
             tcp = is_v6 ? chain_length(chains[shape - framings.size()]) : 20 + 4 * framings[shape];
@@ -3778,12 +3779,16 @@ package oakham_encap_bench_pkg;
               continue;
 
             // Fill the options as the layout gives
-            options = repeat_byte(8'h01, (layout == 0) ? option_bytes - 4 : 0);
-            append(options, mss_option(16'hffff));
-            if (layout == 1)
-              append(options, repeat_byte(8'h00, option_bytes - 4));
-            if (layout == 2)
-              append(options, unknown_option(option_bytes - 4));
+            // Layouts 3 and 4 hold no MSS option and make the walk cross options up to the
+            // header end. Where that end is the last byte of a beat, the walk must not wait
+            // for the next one.
+            case (layout)
+              0: options = {repeat_byte(8'h01, option_bytes - 4), mss_option(16'hffff)};
+              1: options = {mss_option(16'hffff), repeat_byte(8'h00, option_bytes - 4)};
+              2: options = {mss_option(16'hffff), unknown_option(option_bytes - 4)};
+              3: options = unknown_option(option_bytes);
+              default: options = {8'h01, 8'h01, unknown_option(option_bytes - 2)};
+            endcase
 
             // Three beats follow the one that ends the header, the last with one byte
             header_end = tcp + 4 * offsets[shape] - 1;
@@ -3802,7 +3807,10 @@ package oakham_encap_bench_pkg;
             syn.gap.push_back(pauses[p]);
             wait_frames_out();
             wait_cycles(4);
-            send_clamped(syn, "header pause SYN");
+            if (layout < 3)
+              send_clamped(syn, "header pause SYN");
+            else
+              send(syn);
             wait_source_empty();
             wait_frames_out();
             sent++;
