@@ -833,19 +833,28 @@ module ingress_parser (
 
   // Cross the rest of the beat by its option scan
   // The step also waits for the next beat unless this one ends the packet, since
-  // an option may read its first bytes. It goes without that beat when the walk
-  // is past the option end, stops on an option that lies wholly in this beat (an
-  // MSS option from byte 29 on ends in the next beat) or lands at or past the
-  // option end, so that the walk does not wait for a beat beyond the TCP header.
+  // an option may read its first bytes. It goes without that beat when no option
+  // that the walk could still take needs it: when the walk is past the option
+  // end, stops on an option other than an MSS option from byte 29 on that ends
+  // within the TCP header, lands at or past the option end, or stands on a kind
+  // in byte 31 whose length byte lies past the option end. The walk then never
+  // waits for a beat beyond the TCP header.
   always_comb begin
     logic       stop;
     logic       mss;
     logic [6:0] landing;
+    logic [8:0] landing_position;
     logic       landing_past;
+    logic       mss_ahead;
+    logic       pend_past;
     logic       stop_here;
     {stop, mss, landing} = option_pick;
-    landing_past = {1'b0, beat_now, 5'd0} + {2'b00, landing} >= {1'b0, walk_option_end};
-    stop_here = past_end || (stop && !(mss && landing[4:0] > 5'd28)) || (!stop && landing_past);
+    landing_position = {1'b0, beat_now, 5'd0} + {2'b00, landing};
+    landing_past = landing[6:5] == 2'd0 ? landing_position + 9'd1 >= {1'b0, walk_option_end}
+                                        : landing_position >= {1'b0, walk_option_end};
+    mss_ahead = mss && landing[4:0] > 5'd28 && landing_position + 9'd4 <= {1'b0, walk_option_end};
+    pend_past = {1'b0, beat_now, 5'd0} + {1'b0, pend_target} >= {1'b0, walk_option_end};
+    stop_here = past_end || (stop && !mss_ahead) || (!stop && landing_past);
     option_step = '0;
     option_step.go = here_scanned && (here_end || ahead_data || stop_here);
     option_step.syn = walk_syn_flag;
@@ -871,6 +880,8 @@ module ingress_parser (
       end else if (mss && ahead_pend_four) begin
         option_step.done = 1'b1;
         option_step.candidate = 1'b1;
+      end else if (pend_past) begin
+        option_step.done = 1'b1;
       end else if (ahead_pend_landing[6:5] == 2'd0) begin
         option_step.in_option = 1'b1;
         option_step.option[ahead_pend_landing[4:0]] = 1'b1;
