@@ -495,7 +495,7 @@ cases: $(STRESS_DIR)/bench/Voakham_encap_tb
 		if [ $$case = drop_rate ]; then plusargs="+test=drop_rate"; else plusargs="+test=drop_run +replay=$$case"; fi; \
 		$< $$plusargs +period_ns=0.98 > $(STRESS_DIR)/cases_run/$$name.log 2>&1; \
 		verdict=$$(grep -o 'BENCH [A-Z]*' $(STRESS_DIR)/cases_run/$$name.log | tail -1); \
-		echo "cases: $$name: $${verdict:-no verdict}, $$(grep -o 'worst latency [0-9]* cycles' $(STRESS_DIR)/cases_run/$$name.log)"; \
+		echo "cases: $$name: $${verdict:-no verdict}, $$(grep -o 'worst latency [0-9]* cycles\|[0-9.]* first beats per 1,000 cycles over' $(STRESS_DIR)/cases_run/$$name.log | tail -1 | sed 's/ over$$//')"; \
 		[ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "cases: $$failed cases did not pass"; exit 1; fi
