@@ -978,6 +978,28 @@ package oakham_encap_bench_pkg;
     return packet;
   endfunction
 
+  // Write bytes into the TCP payload of a packet and mend its TCP checksum
+  function automatic void place_payload(sent_packet packet, int position, bytes_t bytes);
+    outcome scratch;
+    int tcp;
+    int word;
+    bit [31:0] sum;
+    bit [15:0] previous;
+    scratch = new();
+    tcp = model.tcp_offset(scratch, packet.data);
+    sum = {16'h0000, ~{packet.data[tcp + 16], packet.data[tcp + 17]}};
+    foreach (bytes[i]) begin
+      word = position + i - (position + i - tcp) % 2;
+      previous = {packet.data[word], word + 1 < packet.data.size() ? packet.data[word + 1] : 8'h00};
+      packet.data[position + i] = bytes[i];
+      sum += {16'h0000, ~previous};
+      sum += {16'h0000, packet.data[word], word + 1 < packet.data.size() ? packet.data[word + 1] : 8'h00};
+      sum = {16'h0000, sum[15:0]} + {16'h0000, sum[31:16]};
+    end
+    sum = {16'h0000, sum[15:0]} + {16'h0000, sum[31:16]};
+    {packet.data[tcp + 16], packet.data[tcp + 17]} = ~sum[15:0];
+  endfunction
+
   function automatic bytes_t repeat_byte(bit [7:0] value, int count);
     bytes_t data;
     repeat (count) data.push_back(value);
@@ -3731,13 +3753,15 @@ package oakham_encap_bench_pkg;
       int offsets[$];
       int chains[$][$];
       int pauses[2] = '{1, 8};
-      string layouts[5] = '{"MSS last", "MSS, END", "MSS, unknown option to the end", "unknown option to the end",
-                            "two NOPs, unknown option to the end"};
+      string layouts[9] = '{"MSS last", "MSS, END", "MSS, unknown option to the end", "unknown option to the end",
+                            "two NOPs, unknown option to the end", "SACK-permitted last, MSS in the payload",
+                            "kind 8 in the last byte", "MSS across the header end", "kind 8 landing past the end"};
       bit is_v6;
       int tcp;
       int option_bytes;
       int header_end;
       int beat;
+      int kind_offset;
       int length;
       int latency;
       int worst;
@@ -3745,6 +3769,7 @@ package oakham_encap_bench_pkg;
       int late;
       string first_late;
       bytes_t options;
+      bytes_t payload;
       sent_packet syn;
 
       clear_ways();
@@ -3770,29 +3795,41 @@ package oakham_encap_bench_pkg;
       late = 0;
       first_late = "";
       for (int shape = 0; shape < offsets.size(); shape++) begin
-        for (int layout = 0; layout < 5; layout++)
+        for (int layout = 0; layout < 9; layout++)
           foreach (pauses[p]) begin
             is_v6 = shape >= framings.size();
             tcp = is_v6 ? chain_length(chains[shape - framings.size()]) : 20 + 4 * framings[shape];
             option_bytes = 4 * offsets[shape] - 20;
+            header_end = tcp + 4 * offsets[shape] - 1;
+            beat = header_end / 32;
+            kind_offset = 32 * beat - 1 - tcp - 20;
             if ((layout == 1 && option_bytes < 8) || (layout == 2 && option_bytes < 6))
+              continue;
+            if ((layout == 5 && header_end % 32 > 28) || ((layout == 6 || layout == 7) && header_end % 32 != 31) ||
+                (layout == 8 && kind_offset < 0))
               continue;
 
             // Fill the options as the layout gives
             // Layouts 3 and 4 hold no MSS option and make the walk cross options up to the
             // header end. Where that end is the last byte of a beat, the walk must not wait
-            // for the next one.
+            // for the next one. Layouts 5 to 8 end the walk on bytes that the TCP header
+            // cannot hold, and none of them is clamped.
             case (layout)
               0: options = {repeat_byte(8'h01, option_bytes - 4), mss_option(16'hffff)};
               1: options = {mss_option(16'hffff), repeat_byte(8'h00, option_bytes - 4)};
               2: options = {mss_option(16'hffff), unknown_option(option_bytes - 4)};
               3: options = unknown_option(option_bytes);
-              default: options = {8'h01, 8'h01, unknown_option(option_bytes - 2)};
+              4: options = {8'h01, 8'h01, unknown_option(option_bytes - 2)};
+              5: options = {repeat_byte(8'h01, option_bytes - 2), 8'h04, 8'h02};
+              6: options = {repeat_byte(8'h01, option_bytes - 1), 8'h08};
+              7: options = {repeat_byte(8'h01, option_bytes - 3), 8'h02, 8'h04, 8'h05};
+              default: begin
+                options = {repeat_byte(8'h01, kind_offset), 8'h08, 8'd40};
+                append(options, random_bytes(option_bytes - kind_offset - 2));
+              end
             endcase
 
             // Three beats follow the one that ends the header, the last with one byte
-            header_end = tcp + 4 * offsets[shape] - 1;
-            beat = header_end / 32;
             length = 32 * (beat + 3) + 1;
             if (is_v6)
               syn = chain_syn(paths[1], chains[shape - framings.size()], options,
@@ -3803,12 +3840,21 @@ package oakham_encap_bench_pkg;
             if (syn.data.size() != length || readout_beat(syn.data) != beat)
               fail($sformatf("bench: header pause SYN of %0d bytes ends its TCP header in beat %0d", syn.data.size(),
                              readout_beat(syn.data)));
+
+            // Put NOPs and an MSS option of 1460 into the payload, the option from byte 29 of the beat
+            if (layout == 5) begin
+              payload = {repeat_byte(8'h01, 32 * beat + 28 - header_end), mss_option(16'd1460)};
+              place_payload(syn, header_end + 1, payload);
+            end
+
             repeat (beat + 1) syn.gap.push_back(0);
             syn.gap.push_back(pauses[p]);
             wait_frames_out();
             wait_cycles(4);
             if (layout < 3)
               send_clamped(syn, "header pause SYN");
+            else if (model.process(syn.data, syn.vrf).increments[MSS_CLAMPED] != 0)
+              fail($sformatf("bench: header pause SYN with %s is clamped by the model", layouts[layout]));
             else
               send(syn);
             wait_source_empty();
