@@ -792,6 +792,19 @@ module ingress_parser (
   logic [7:0] pend_target;
 
   assign past_end = walk_position >= walk_option_end;
+
+  // Count the option end from byte 0 of the walk's beat, for the compares with a landing
+  // A landing comes late from the option select, so it is compared with this early
+  // count instead of being added to the beat's position.
+  logic signed [9:0] end_here;
+  logic              end_open;
+  logic [2:0]        mss_fits;
+
+  assign end_here = $signed({2'b00, walk_option_end}) - $signed({2'b00, beat_now, 5'd0});
+  assign end_open = end_here <= 10'sd32;
+  for (genvar place = 29; place < 32; place++) begin : g_mss_fits
+    assign mss_fits[place - 29] = end_here >= $signed(10'(place + 4));
+  end
   assign field_base = walk_position - 8'd12;
   assign field_end = field_base + {2'b00, field_offset, 2'b00};
   assign field_csum_position = walk_field[7] ? {beat_ahead, 5'd0} : walk_position + 8'd4;
@@ -843,17 +856,14 @@ module ingress_parser (
     logic       stop;
     logic       mss;
     logic [6:0] landing;
-    logic [8:0] landing_position;
     logic       landing_past;
     logic       mss_ahead;
     logic       pend_past;
     logic       stop_here;
     {stop, mss, landing} = option_pick;
-    landing_position = {1'b0, beat_now, 5'd0} + {2'b00, landing};
-    landing_past = landing[6:5] == 2'd0 ? landing_position + 9'd1 >= {1'b0, walk_option_end}
-                                        : landing_position >= {1'b0, walk_option_end};
-    mss_ahead = mss && landing[4:0] > 5'd28 && landing_position + 9'd4 <= {1'b0, walk_option_end};
-    pend_past = {1'b0, beat_now, 5'd0} + {1'b0, pend_target} >= {1'b0, walk_option_end};
+    landing_past = landing[6:5] == 2'd0 ? end_open : $signed({3'b000, landing}) >= end_here;
+    mss_ahead = mss && landing[4:0] > 5'd28 && mss_fits[landing[1:0] - 2'd1];
+    pend_past = $signed({2'b00, pend_target}) >= end_here;
     stop_here = past_end || (stop && !mss_ahead) || (!stop && landing_past);
     option_step = '0;
     option_step.go = here_scanned && (here_end || ahead_data || stop_here);
