@@ -1,4 +1,4 @@
-# Spare cells on release 1.4's A0
+# Spare cells on the routed database
 
 source eco/common.tcl
 source eco/length_claim_cells.tcl
@@ -207,13 +207,16 @@ proc spare_anchor {x y} {
 
 # Find the wire shapes over the rows
 # Pins under held metal have no access point, so a spare cell takes the nearest free
-# stretch that no M1 or M2 shape, nor a via from them, crosses.
+# stretch that no M1 or M2 shape, nor a via from them, crosses. Clock wires stay held
+# in every round of the route, so a cell under one could keep a short (run a0-w4-9),
+# and no spare stands under a clock wire.
 set bin [expr {2 * $dbu}]
 set shapes [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
     $shapes begin $wire
     while {[$shapes next $shape]} {
         if {[$shape isVia]} {
@@ -226,7 +229,7 @@ foreach net [$block getNets] {
             set layer [[$shape getTechLayer] getName]
         }
         if {$layer ni {M1 M2}} continue
-        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $clock]
         for {set column [expr {[$shape xMin] / $bin}]} {$column <= [$shape xMax] / $bin} {incr column} {
             for {set row [expr {[$shape yMin] / $bin}]} {$row <= [$shape yMax] / $bin} {incr row} {
                 lappend wire_bins($column,$row) $box
@@ -235,14 +238,18 @@ foreach net [$block getNets] {
     }
 }
 
+# Count the wire shapes over a box, or return -1 where a clock wire crosses it
 proc spare_wires_over {x0 y0 x1 y1} {
     set count 0
     for {set column [expr {$x0 / $::bin}]} {$column <= $x1 / $::bin} {incr column} {
         for {set row [expr {$y0 / $::bin}]} {$row <= $y1 / $::bin} {incr row} {
             if {![info exists ::wire_bins($column,$row)]} continue
             foreach box $::wire_bins($column,$row) {
-                lassign $box sx0 sy0 sx1 sy1
+                lassign $box sx0 sy0 sx1 sy1 clock
                 if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+                    if {$clock} {
+                        return -1
+                    }
                     incr count
                 }
             }
@@ -301,6 +308,7 @@ proc spare_place {inst cx cy} {
         foreach candidate [lsort -integer -index 0 $candidates] {
             lassign $candidate distance x y index
             set wires [spare_wires_over [expr {$x - $margin}] [expr {$y + 20}] [expr {$x + $width + $margin}] [expr {$y + $row_height - 20}]]
+            if {$wires < 0} continue
             if {!$wires} {
                 set chosen $candidate
                 set fewest 0
