@@ -208,7 +208,7 @@ proc spare_anchor {x y} {
 # Find the wire shapes over the rows
 # Pins under held metal have no access point, so a spare cell takes the nearest free
 # stretch that no M1 or M2 shape, nor a via from them, crosses. Clock wires stay held
-# in every round of the route, so a cell under one could keep a short (run a0-w4-9),
+# in every round of the route, so a cell under one could keep a short (run a0-w4-10),
 # and no spare stands under a clock wire.
 set bin [expr {2 * $dbu}]
 set shapes [odb::dbWireShapeItr]
