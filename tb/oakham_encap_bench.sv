@@ -1076,6 +1076,7 @@ package oakham_encap_bench_pkg;
   localparam int CHANGE_SOURCE_V6 = 2;
   localparam int CHANGE_RESET = 3;
   localparam int ICMP_CHANGE_DELAYS = 32;
+  localparam int ICMP_CHANGE_ATTEMPTS = 4;
 
   // Runs of dropped packets, timed from this packet of each run on
   localparam int DROP_RUN_PACKETS = 24;
@@ -2127,7 +2128,8 @@ package oakham_encap_bench_pkg;
     // One oversized packet, then a configuration write or a management reset a set number
     // of cycles after its first beat, and its reply checked against the values before and
     // after the change
-    static task icmp_change_trial(tunnel entry, int change, int delay, output longint offset, output string fault);
+    static task icmp_change_trial(tunnel entry, int change, int delay, int phase, output longint offset,
+                                  output string fault);
       sent_packet packet;
       icmp_setting setting_before;
       icmp_setting setting_after;
@@ -2140,10 +2142,9 @@ package oakham_encap_bench_pkg;
       bit [127:0] source;
       longint start;
 
-      // Start odd trials on the other core cycle of a lite_clk period, because writes are
-      // taken on lite_clk edges only
+      // Start on the core cycle of a lite_clk period that the phase names
       packet = tunnel_packet(entry, 150);
-      while (cycle % 2 != delay % 2)
+      while (cycle % 2 != phase)
         @(posedge core_clock);
       seen = messages_seen;
       faults = reply_faults;
@@ -2230,23 +2231,30 @@ package oakham_encap_bench_pkg;
     // ICMP replies built across configuration writes and management resets
     // A tunnel with a 19-byte header and a max_payload of 134 makes a 150-byte packet
     // oversized, and its reply becomes valid about 34 cycles after the first beat. Each
-    // change is swept over 32 delays, one packet at a time, so that it lands in every
-    // cycle of the build. A faulty reply is counted, not fatal, until the sweep ends.
+    // change is swept over 32 cycles after that handshake, one packet at a time, so that
+    // it lands in every cycle of the build. A faulty reply is counted, not fatal, until
+    // the sweep ends.
     static task test_icmp_config();
       tunnel entries[2];
       int changes[4] = '{CHANGE_TTL, CHANGE_SOURCE_V4, CHANGE_TTL, CHANGE_SOURCE_V6};
       longint offset;
       longint lowest;
       longint highest;
+      longint first;
+      longint last;
       string fault;
       string first_fault;
       int replies;
       int faulty;
+      int kind_replies;
       int kind_faulty;
       string faulty_offsets;
       bit covered[longint];
       bit is_v6;
       int change;
+      int delay;
+      int phase;
+      int attempts;
 
       clear_ways();
       add_connection(20, 9, 134, 0);
@@ -2269,43 +2277,77 @@ package oakham_encap_bench_pkg;
         change = (kind < 4) ? changes[kind] : CHANGE_RESET;
         lowest = 1000;
         highest = -1000;
+        kind_replies = 0;
         kind_faulty = 0;
         faulty_offsets = "";
         covered.delete();
-        for (int delay = 0; delay < ICMP_CHANGE_DELAYS; delay++) begin
-          icmp_change_trial(entries[is_v6], change, delay, offset, fault);
-          replies++;
-          covered[offset] = 1;
-          if (offset < lowest)
-            lowest = offset;
-          if (offset > highest)
-            highest = offset;
-          if (fault != "") begin
-            faulty++;
-            kind_faulty++;
-            faulty_offsets = {faulty_offsets, $sformatf(" %0d", offset)};
-            if (first_fault == "")
-              first_fault = $sformatf("%s %0d cycles after the first beat of an IPv%0d packet: %s", change_name(change),
-                                      offset, is_v6 ? 6 : 4, fault);
-          end
+        delay = 0;
+        phase = 0;
+        first = 0;
+        last = 0;
+        offset = 0;
 
-          // Write back the registers that the next reply reads, so that the reset changes them
-          if (change == CHANGE_RESET) begin
-            write_icmp_register(CHANGE_TTL, 0, 8'h2f);
-            if (is_v6)
-              write_icmp_register(CHANGE_SOURCE_V6, delay % 4, next_random());
-            else
-              write_icmp_register(CHANGE_SOURCE_V4, 0, ipv4_address(203, 0, 113, 9));
+        // Aim each trial at the next cycle not yet reached
+        // The first trial has no delay and sets the start of the sweep. A trial that misses
+        // its cycle is run again with the delay moved by the miss, and on the other start
+        // phase when the miss is odd. The first-beat handshake and the lite_clk edge that
+        // takes the write fall differently with the simulator's schedule and initial state.
+        for (longint target = 0; kind_replies == 0 || target <= last; target++) begin
+          if (kind_replies > 0 && covered.exists(target))
+            continue;
+          for (attempts = 0; attempts < ICMP_CHANGE_ATTEMPTS; attempts++) begin
+            if (kind_replies > 0) begin
+              if ((target - offset) % 2 != 0)
+                phase ^= 1;
+              delay = (delay + target - offset < 0) ? 0 : int'(delay + target - offset);
+            end
+            icmp_change_trial(entries[is_v6], change, delay, phase, offset, fault);
+            replies++;
+            kind_replies++;
+            covered[offset] = 1;
+            if (offset < lowest)
+              lowest = offset;
+            if (offset > highest)
+              highest = offset;
+            if (fault != "") begin
+              faulty++;
+              kind_faulty++;
+              faulty_offsets = {faulty_offsets, $sformatf(" %0d", offset)};
+              if (first_fault == "")
+                first_fault = $sformatf("%s %0d cycles after the first beat of an IPv%0d packet: %s",
+                                        change_name(change), offset, is_v6 ? 6 : 4, fault);
+            end
+
+            // Write back the registers that the next reply reads, so that the reset changes them
+            if (change == CHANGE_RESET) begin
+              write_icmp_register(CHANGE_TTL, 0, 8'h2f);
+              if (is_v6)
+                write_icmp_register(CHANGE_SOURCE_V6, delay % 4, next_random());
+              else
+                write_icmp_register(CHANGE_SOURCE_V4, 0, ipv4_address(203, 0, 113, 9));
+            end
+
+            // Set the sweep from the first trial
+            if (kind_replies == 1) begin
+              first = offset;
+              last = first + ICMP_CHANGE_DELAYS - 1;
+              target = first;
+            end
+            if (offset == target)
+              break;
           end
         end
         note($sformatf("ICMP configuration: %s beside IPv%0d replies, cycles %0d to %0d %s, %0d of %0d %s%s",
-                       change_name(change), is_v6 ? 6 : 4, lowest, highest, "after the first beat", kind_faulty,
-                       ICMP_CHANGE_DELAYS, "replies faulty", kind_faulty == 0 ? "" : {", in cycles", faulty_offsets}));
-        for (longint at = lowest; at <= highest; at++)
+                       change_name(change), is_v6 ? 6 : 4, first, last, "after the first beat", kind_faulty,
+                       kind_replies, "replies faulty", kind_faulty == 0 ? "" : {", in cycles", faulty_offsets}));
+        for (longint at = first; at <= last; at++)
           if (!covered.exists(at))
             fail($sformatf("bench: no %s landed %0d cycles after the first beat", change_name(change), at));
-        if (lowest > 4 || highest < ICMP_CHANGE_DELAYS)
-          fail($sformatf("bench: %s swept only from cycle %0d to %0d", change_name(change), lowest, highest));
+        if (first > 4 || last < ICMP_CHANGE_DELAYS)
+          fail($sformatf("bench: %s swept only from cycle %0d to %0d", change_name(change), first, last));
+        if (lowest < first || highest > last)
+          note($sformatf("ICMP configuration: %s also landed in cycles %0d to %0d", change_name(change), lowest,
+                         highest));
       end
       reply_faults_counted = 0;
       if (faulty > 0)

@@ -261,7 +261,9 @@ module oakham_encap_tb;
   always @(posedge clk) begin : egress_monitor
     string problem;
     bit first_taken;
+    bit refuse_next;
     first_taken = 0;
+    refuse_next = 0;
     if (checking && rst_n === 1'b1) begin
       if (beat_refused)
         stall_cycles++;
@@ -309,13 +311,19 @@ module oakham_encap_tb;
       beat_refused = 0;
       first_expected = 1;
     end
+    // Find a first beat whose packet pauses before its second
+    // Test the handle in its own if, because the simulator may evaluate the call ahead of a null
+    // test in the same expression.
+    if (first_taken && s_axis_tlast !== 1'b1 && m_axis_tvalid === 1'b1 && source_current != null)
+      if (source_current.gap_before(1) > 0)
+        refuse_next = 1;
+
     case (egress_mode)
       READY_ALWAYS: m_axis_tready <= 1'b1;
       READY_LOW: m_axis_tready <= 1'b0;
       READY_RANDOM: m_axis_tready <= driver_chance(egress_ready_percent);
-      // Refuse the beat in the cycle after a first beat whose packet pauses before its second
-      READY_PAIRED: m_axis_tready <= !(first_taken && s_axis_tlast !== 1'b1 && source_current != null &&
-                                       source_current.gap_before(1) > 0 && m_axis_tvalid === 1'b1) &&
+      // Refuse the beat in the cycle after that first beat
+      READY_PAIRED: m_axis_tready <= !refuse_next &&
                                      (egress_ready_percent >= 100 || driver_chance(egress_ready_percent));
       default: m_axis_tready <= (m_axis_tvalid === 1'b1) && !(m_axis_tready === 1'b1 && m_axis_tlast === 1'b1) &&
                                 driver_chance(70);
