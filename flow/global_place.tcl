@@ -144,10 +144,29 @@ set record [open $flow_dir/scan_chains.txt w]
 puts $record [join $lengths \n]
 close $record
 
+# Split loads into groups of at most the fanout by halving the longer side of their spread
+proc split_near {terms fanout} {
+    if {[llength $terms] <= $fanout} {
+        return [list $terms]
+    }
+    set points [lmap term $terms { concat [[$term getInst] getLocation] [list $term] }]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 2 }]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_near [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+                   [split_near [lrange $sorted $half end] $fanout]]
+}
+
 # Build a buffer tree on scan_en
 # Loads are grouped by place, a buffer at the middle of each group, until one root is left.
 # Above the leaves the groups span long wires, so those levels take the root's buffer: a
 # small buffer there left 325 ps of slew at a leaf buffer against 320 (run a0-w4-4).
+# The leaves are grouped along bands of rows, and the levels above them by halving their
+# spread, since a group of the band order could span the die and left 365 ps of slew at
+# the far buffers of a 535 um net (run a0-w4-11).
 set scan_port [$block findBTerm scan_en]
 set scan_net [$scan_port getNet]
 set loads [lmap term [$scan_net getITerms] { if {[$term isInputSignal]} { set term } else continue }]
@@ -163,9 +182,10 @@ while {[llength $loads] > 1} {
         set row [expr {int([microns $y] / $band)}]
         list $row [expr {$row % 2 ? -$x : $x}] $term
     }]]] { lindex $item 2 }]
+    set grouped [expr {$level == 0 ? [split_even $ordered $groups] : [split_near $loads $scan_enable_fanout]}]
     set next {}
     set group_index 0
-    foreach group [split_even $ordered $groups] {
+    foreach group $grouped {
         set name "scan_en_tree_${level}_$group_index"
         set buffer [odb::dbInst_create $block $master "${name}_buffer"]
         set net [odb::dbNet_create $block $name]
