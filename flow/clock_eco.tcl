@@ -81,49 +81,56 @@ proc weaken_last_buffer {name last value} {
     return [list [$best getName] $best_value]
 }
 set stepped {}
-for {set round 0} {$round < 3} {incr round} {
-    set touched {}
-    foreach inst $macros {
-        set name [string map {\\ {}} [$inst getName]]
-        set value [dict get $advance $name]
-        set terms [clock_terms $inst]
-        set last [net_driver [[lindex $terms 0] getNet]]
-        if {$value > $advance_high && [is_chain_buffer $last]
-                && [dict get [dict merge [dict create $name earlier] $stepped] $name] eq "earlier"} {
-            set before [[$last getMaster] getName]
-            unset_dont_touch [get_cells [$last getName]]
-            lassign [weaken_last_buffer $name $last $value] master estimate
-            set_dont_touch [get_cells [$last getName]]
-            if {$master ne $before} {
-                lappend touched [[[$last findITerm A] getNet] getName] [[[$last findITerm Y] getNet] getName]
+proc step_macros {rounds} {
+    global advance stepped macros advance_low advance_high
+    set any 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set touched {}
+        foreach inst $macros {
+            set name [string map {\\ {}} [$inst getName]]
+            set value [dict get $advance $name]
+            set terms [clock_terms $inst]
+            set last [net_driver [[lindex $terms 0] getNet]]
+            if {$value > $advance_high && [is_chain_buffer $last]
+                    && [dict get [dict merge [dict create $name earlier] $stepped] $name] eq "earlier"} {
+                set before [[$last getMaster] getName]
+                unset_dont_touch [get_cells [$last getName]]
+                lassign [weaken_last_buffer $name $last $value] master estimate
+                set_dont_touch [get_cells [$last getName]]
+                if {$master ne $before} {
+                    lappend touched [[[$last findITerm A] getNet] getName] [[[$last findITerm Y] getNet] getName]
+                }
+                puts [format "clock: %s %.1f ps ahead, last buffer %s now %s, %.1f ps on the old wires" $name $value \
+                    [$last getName] $master $estimate]
+                dict set stepped $name later
+            } elseif {$value < $advance_low && [is_chain_buffer $last] && [is_chain_buffer [net_driver [[$last findITerm A] getNet]]]
+                    && [dict get [dict merge [dict create $name earlier] $stepped] $name] eq "earlier"} {
+                set feed [[$last findITerm A] getNet]
+                set old [[$last findITerm Y] getNet]
+                unset_dont_touch [get_cells [$last getName]]
+                foreach term $terms {
+                    $term disconnect
+                    $term connect $feed
+                }
+                puts [format "clock: %s %.1f ps ahead, buffer %s taken out" $name $value [$last getName]]
+                odb::dbInst_destroy $last
+                odb::dbNet_destroy $old
+                lappend touched [$feed getName]
+                dict set stepped $name earlier
+            } elseif {$value < $advance_low || $value > $advance_high} {
+                puts [format "clock: %s %.1f ps ahead, no step left" $name $value]
             }
-            puts [format "clock: %s %.1f ps ahead, last buffer %s now %s, %.1f ps on the old wires" $name $value \
-                [$last getName] $master $estimate]
-            dict set stepped $name later
-        } elseif {$value < $advance_low && [is_chain_buffer $last] && [is_chain_buffer [net_driver [[$last findITerm A] getNet]]]
-                && [dict get [dict merge [dict create $name earlier] $stepped] $name] eq "earlier"} {
-            set feed [[$last findITerm A] getNet]
-            set old [[$last findITerm Y] getNet]
-            unset_dont_touch [get_cells [$last getName]]
-            foreach term $terms {
-                $term disconnect
-                $term connect $feed
-            }
-            puts [format "clock: %s %.1f ps ahead, buffer %s taken out" $name $value [$last getName]]
-            odb::dbInst_destroy $last
-            odb::dbNet_destroy $old
-            lappend touched [$feed getName]
-            dict set stepped $name earlier
-        } elseif {$value < $advance_low || $value > $advance_high} {
-            puts [format "clock: %s %.1f ps ahead, no step left" $name $value]
         }
-    }
-    if {![llength $touched]} break
+        if {![llength $touched]} break
+        set any 1
 
-    route_again $touched
-    set advance [advances]
-    print_range "after round $round" [dict values $advance]
+        route_again $touched
+        set advance [advances]
+        print_range "after round $round" [dict values $advance]
+    }
+    return $any
 }
+step_macros 3
 dict for {name value} $advance {
     puts [format "clock: %s %.1f ps ahead" $name $value]
 }
@@ -193,7 +200,9 @@ puts [format "repair: %d hold buffers taken out before macro inputs, hold %.1f p
 # spine and port. Those nets lose their wires and are routed again. The same net routed
 # alone came back the same way at a context bank's clock pin, and routing the nets of
 # every cell near the violations with it made new ones nearby (run a0-w4-6), so where a
-# violation stays every signal net is routed again from its global route.
+# violation stays every signal net is routed again from its global route. Clock nets keep
+# their wires then, because routing them again too moved the macro clock advance by up
+# to 11 ps (run a0-w4-12).
 proc violation_nets {report} {
     set nets {}
     set file [open $report]
@@ -214,26 +223,43 @@ proc violation_count {report} {
     close $file
     return $count
 }
-set report $flow_dir/8_clock_eco_drc.rpt
-if {![file exists $report]} {
-    set report $flow_dir/8_detail_route_drc.rpt
-}
-set nets [violation_nets $report]
-if {[llength $nets]} {
-    puts "route: [violation_count $report] violations, [llength $nets] nets routed again"
-    route_again $nets
+proc clear_violations {} {
+    global flow_dir block
     set report $flow_dir/8_clock_eco_drc.rpt
-}
-if {[violation_count $report]} {
-    set all {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            lappend all [$net getName]
-        }
+    if {![file exists $report]} {
+        set report $flow_dir/8_detail_route_drc.rpt
     }
-    puts "route: [violation_count $report] violations, all [llength $all] routed nets routed again"
-    route_again $all
+    set nets [violation_nets $report]
+    if {[llength $nets]} {
+        puts "route: [violation_count $report] violations, [llength $nets] nets routed again"
+        route_again $nets
+        set report $flow_dir/8_clock_eco_drc.rpt
+    }
+    if {[violation_count $report]} {
+        set all {}
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getSigType] ne "CLOCK"} {
+                lappend all [$net getName]
+            }
+        }
+        puts "route: [violation_count $report] violations, all [llength $all] routed signal nets routed again"
+        route_again $all
+    }
+    puts "route: [violation_count $report] violations left"
 }
-puts "route: [violation_count $report] violations left"
+clear_violations
+
+# Step the macros that the last routes moved out of the range
+# Taking out hold buffers and routing every net again moved two payload slices from
+# 56.6 and 56.8 to 61.1 and 60.4 ps ahead at the final extraction (run a0-w4-12), so
+# the advance is measured once more and a macro outside the range gets its step here.
+set advance [advances]
+print_range "after the last route" [dict values $advance]
+if {[step_macros 1]} {
+    clear_violations
+    dict for {name value} $advance {
+        puts [format "clock: %s %.1f ps ahead" $name $value]
+    }
+}
 
 save_stage 8_clock_eco
