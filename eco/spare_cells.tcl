@@ -182,7 +182,9 @@ puts "spare: [llength $anchors] core clock registers can take spare flops behind
 
 # Nearest free anchor to a group
 # An anchor on an ungated leaf is taken within the anchor reach, else the nearest anchor
-# on any core leaf, so that the flops' clock and scan wires stay short.
+# on any core leaf, so that the flops' clock and scan wires stay short. A leaf takes the
+# flops of one group only, because two far groups on one leaf drew 168 um of wire and
+# 86 ps of clock slew at TT against 60 (run a0-w4-13).
 set anchor_reach [expr {round($spare_anchor_reach * $dbu)}]
 set gated_flops 0
 proc spare_anchor {x y} {
@@ -192,6 +194,7 @@ proc spare_anchor {x y} {
         foreach anchor $::anchors {
             lassign $anchor inst next ax ay gated
             if {[info exists ::anchor_used([$inst getName])] || ($ungated && $gated)} continue
+            if {[info exists ::leaf_used([[[$inst findITerm CLK] getNet] getName])]} continue
             set distance [expr {abs($ax - $x) + abs($ay - $y)}]
             if {$best eq "" || $distance < $best_distance} {
                 set best $anchor
@@ -202,6 +205,7 @@ proc spare_anchor {x y} {
         set best ""
     }
     set ::anchor_used([[lindex $best 0] getName]) 1
+    set ::leaf_used([[[[lindex $best 0] findITerm CLK] getNet] getName]) 1
     return $best
 }
 
