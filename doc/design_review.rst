@@ -16,7 +16,13 @@ requirements, the specification and the changed RTL, P6 from the random runs
 of that review, and P7 to P10 from a review of the change of row P5 by
 another such reader. P11 comes from a review of the change of row P8
 (release 1.6) by a reader who had only the requirements, the specification
-and the changed RTL, which found no fault in that change.
+and the changed RTL, which found no fault in that change. P12 to P15 come
+from probes of release 1.6's RTL against the specification. A review of the
+change of release 1.7 by a reader who had only the requirements, the
+specification and the changed RTL found walk waits that the first form of the
+fix of row P14 left (SYNs whose walk stops on option bytes past the TCP
+header, or on an option that runs past it), which the row's fix now covers,
+and no fault in the other three fixes.
 
 The last column gives the state of the covering test or run at the runs of
 release 1.4 (a0-eco-2 and b0-6) where they ran it, and otherwise names the
@@ -253,8 +259,8 @@ costs margin     the target is met with less room than planned
        keys, looks each one up and overwrites one way of 64 full sets
      - 20 macros, 62,457 cells as the sign-off counts them on the RTL of
        release 1.3, routed and signed off (run a0-eco-1); the axil run with
-       the full table passes on the RTL of release 1.6, and no sign-off has
-       run it yet
+       the full table passes in the sign-off of release 1.7, on the RTL and
+       the netlists (run a0-w4-14)
    * - W2
      - The stall reached 8,847 flops as enable multiplexers with six clock
        gates, where the plan has about 250. The multiplexer stood on every
@@ -499,4 +505,69 @@ costs margin     the target is met with less room than planned
        walk_wait_busy set to its end, which would count the move cycle; that
        is not tested. It stays a listed miss.
      - ``tests/cases/review_walk_wait_straddle.txt``
-     - fails at 19 cycles on releases 1.5 and 1.6 (run a0-metal-1)
+     - fails at 19 cycles on releases 1.5, 1.6 and 1.7 (runs a0-metal-1 and
+       a0-w4-14)
+   * - P12
+     - Probe of release 1.6: the ICMP builder read ICMP_TTL, ICMP_SOURCE_V4
+       and ICMP_SOURCE_V6 from the registers in several cycles of one
+       message, so a write, or a management reset, during a build left a
+       checksum summed over the old value beside a field of the new one. A
+       150-byte IPv4 packet on a 19-byte header with max_payload 134 and
+       ICMP_TTL written 22 cycles after its first beat gave a reply whose
+       header checksum did not verify (14 of 120 replies over a sweep of
+       writes, 13 of 80 over management resets).
+     - breaks function
+     - The builder takes TTL and the source address with the family, MTU
+       and VRF when it takes the first beat, and every field and sum reads
+       that copy (release 1.7).
+     - ``+test=icmp_config``, run behind the icmp run
+     - fails on release 1.6 (27 of 192 replies); passes on release 1.7 (run a0-w4-14)
+   * - P13
+     - Probe of release 1.6: back-to-back drops of 61 to 64 bytes (misses or
+       IHL 4, either family) were taken at 375 per 1,000 cycles, in gaps of
+       3, 3 and 2 cycles, where the specification has one lookup every two
+       cycles. The threshold of the packet two behind was taken from a
+       credit that still held a correction landing in the admission cycle
+       or the next.
+     - blocks target
+     - The threshold takes the credit after the admission cycle with its
+       correction and gains a correction of the next cycle, no more than the
+       credit stands above the later credit (release 1.7), which gives 428.6
+       per 1,000 cycles. 500 is not reachable while the lookup result comes
+       six cycles after admission: until then such a packet may be a
+       four-beat forward, and three of them two cycles apart would make the
+       next packet late. It stays a listed miss.
+     - ``+test=drop_rate`` in ``make cases``; the proofs ``make formal`` and
+       ``make formal-threshold`` with the bad case of a gain not held to the
+       later credit
+     - fails in gaps of 2, 2 and 3 cycles on release 1.7 (3, 3 and 2 on
+       release 1.6); the proofs pass and the bad case fails
+   * - P14
+     - Probe of release 1.6: the option step waited for the beat after the
+       one it scanned, also when the walk was past the option end or
+       stopped on an option wholly in that beat, so a source pause after the
+       beat that ends a SYN's TCP header delayed its readout. An IPv4 SYN
+       whose TCP header ends in beat 3, paused 8 cycles before beat 4, left
+       in 21 cycles (36 of 246 random layouts late).
+     - blocks target
+     - The option step waits for the next beat only for an option that the
+       walk could still take and that needs it (an MSS option from byte 29 on
+       that ends within the TCP header, or a kind in byte 31 whose length
+       byte lies within it), and the option and TCP field steps finish when
+       their scan lands at or past the option end (release 1.7).
+     - ``+test=header_pause``, run behind the mss run: 150 SYNs in nine
+       option layouts, among them options that end on a beat boundary, an
+       MSS kind in payload bytes and options that run past the header
+     - fails on release 1.6 (63 of 150 SYNs late); passes on release 1.7 (run a0-w4-14)
+   * - P15
+     - Probe of release 1.6: the registered source pause was masked and
+       cleared when the next cycle was a stall, so the credit never held for
+       a pause in the cycle before a stall. Under random backpressure a
+       69-byte packet left in 19 counted cycles (one run in thirty).
+     - blocks target
+     - The pause is held through stall cycles and counted in the first
+       counted cycle after them (release 1.7). No other event reaches the
+       credit from a register set in the cycle before a stall.
+     - ``+test=pause_stall``, run behind the egress_wait run; every run now
+       leaves stall cycles out of its latency and offer checks
+     - fails on release 1.6 (96 packets late); passes on release 1.7 (run a0-w4-14)

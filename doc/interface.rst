@@ -360,6 +360,14 @@ packet by ICMPv6 type 2 code 0. The message is a whole IP packet:
 * Both then quote the first 64 bytes of the inner packet, or all of it when
   the stream carried fewer.
 
+Each message takes its TTL and source address from ICMP_TTL and
+ICMP_SOURCE_V4 or ICMP_SOURCE_V6 as they stand when the builder takes the
+dropped packet's first beat, 14 cycles or more after its handshake on s_axis.
+A write to these registers, or a management reset, while a reply is on its way
+therefore gives that reply either the old values or the new ones, each
+register whole, and its checksums always match its bytes. Which of the two it
+gets is free.
+
 The reported MTU is max_payload less the header length and the 16-byte tag
 (0 when max_payload is less than the header length + 16), the largest inner
 packet that the tunnel would have carried. The messages
@@ -423,16 +431,18 @@ Event                               Credit
 =================================== =============================================================
 counted cycle                       falls by one, never below zero
 stall                               held, like every other stage
-slip: the readout waits for a late  held, because the finish time moves out with the wait
-option walk, or the source pauses
+slip: the readout waits for a late  held, because the finish time moves out with the wait. A
+option walk, or the source pauses   pause in the cycle before a stall is held in the first counted
+                                    cycle after it
 charge lands, two cycles after the  raised to the larger of itself and the base (11 cycles, 12 when
 first-beat handshake                the source paused in that cycle), plus the charge: the beats of
                                     the inner length behind a 36-byte header, (inner length + 67)
                                     / 32 rounded down
 charge not yet landed               the packet admitted two cycles before must fit in what is left
                                     of the limit after the cycle of its admission, counted or not,
-                                    so its own length is held to a threshold when the next first
-                                    beat is offered
+                                    with the charge and header correction that land in it, less a
+                                    header correction in the next cycle, so its own length is held
+                                    to a threshold when the next first beat is offered
 slip in the cycle after an          no first beat is taken in the next cycle, since the threshold
 admission                           of the packet just admitted counted that cycle down
 header correction lands, five       lowered by the difference between the charged and the real
@@ -472,6 +482,14 @@ carries only its own beats, so up to two cycles of its header stay in the
 credit until they are counted down. In a mix of many oversized drops this
 lowers the rate of the packets behind them (4.6% in
 ``tests/cases/review_oversize_rate.txt``), and it never makes a packet late.
+
+A packet of 61 to 64 bytes is charged four cycles, the beats of a 36-byte
+header in front of it, while a drop of it holds the egress for two. Its
+correction lands six cycles after its admission, and until then the credit
+must hold it as a possible four-beat packet, since three such packets two
+cycles apart would make the next one late. Back-to-back drops of 61 to 64
+bytes are therefore taken at three first beats in seven cycles (428.6 per
+1,000 cycles), and drops of up to 60 bytes at 500.
 
 Inner length and stream length
 ------------------------------

@@ -128,7 +128,8 @@ Cycle  Stage       Work
 
 The pipeline latency L is 14 cycles against the limit of 18. Readout of a
 packet starts only when the payload buffer holds its second beat (the ICMP
-quote needs 64 bytes) and, for a SYN, the beat that ends its TCP header. The
+quote needs 64 bytes) and, for a SYN, the beat in which its option walk ends
+(at its first MSS option, or the end of its TCP header at the latest). The
 MSS decision is made when the option walk ends, which for back-to-back beats is
 before cycle 9. A dropped packet is read out of the buffer and discarded beat
 by beat, and the first two beats of an oversized one go to the ICMP builder.
@@ -469,107 +470,42 @@ be metastable and would drive scan_out directly. scan_en reaches all scan
 flops and clock gates and is buffered as a tree. You can check the chains with
 the scan shift simulation, which shifts a pattern through each chain.
 
-Functional ECO
-==============
+Layout of the RTL
+=================
 
-Two functional changes were made after sign-off, each as an ECO on the routed
-databases of the release before, so neither synthesis, floorplan, placement,
-clock tree nor scan insertion of the block is run again. Release 1.3 bounds
-the egress credit behind a packet whose stream differs from its inner length
-(see Admission, and review row P1). Release 1.4 keeps the egress credit in
-groups, so that a header correction never cuts below the packets behind the
-corrected one (the specification's section Egress credit, and review row P5).
+Releases 1.3 to 1.6 were made as ECOs on the routed database of release 1.2:
+the length claim and the egress credit as functional ECOs, then the spare
+cells, then a metal-only change through one of them. This release changes the
+ICMP builder's registers, the length threshold, the option walk and the source
+pause, so A0 is laid out again from the RTL of rtl/ by the whole flow, at the
+outline of the third freeze, and the spare cells are added to its routed
+database as before (see Spare cells). The ECO scripts and patches of those
+releases (``eco/length_claim.tcl``, ``eco/egress_credit.tcl``,
+``eco/threshold_slip.tcl`` and their patches) stay in eco/ outside the build,
+and make runs them at commit 5483bac.
 
-rtl/ holds the RTL of this release. The base database is built from the RTL
-frozen for release 1.2, which make writes to ``build/frozen/rtl`` by taking
-``eco/egress_credit.patch`` and then ``eco/length_claim.patch`` out of a copy
-of rtl/. Each patch is the difference of rtl/ between two releases, so make
-rebuilds the routed database of run a0-w4-8 from them, then release 1.3's A0
-(``build/a0_claim``), release 1.4's A0 (``build/a0_credit``) and then this
-release's A0 with its spare cells (``build/a0``, see Spare cells). If you
-change rtl/ again, the patches no longer take out and the base build stops.
+The spare stage writes the chain lengths with the spare flops in their chains,
+for the scan shift simulation. ``scripts/count_eco.tcl`` counts the cells
+added, removed, resized and moved, the reconnected pins and the rerouted nets
+against the routed database. It reports the nets rerouted beside the edit and
+the clock nets rerouted, and fails when a placed cell moved, or when the cells
+added, removed or resized or the pins reconnected differ from the counts that
+the stage wrote.
 
-Release 1.3, length claim
--------------------------
-
-``eco/length_claim.tcl`` edits the routed base into release 1.3's A0:
-
-* It finds the nets that the change joins by the names of their registers
-  (end_valid, end_bad, beat_count, packet_inner, the beat register, the
-  credit and ready_q) and by the structure of the credit's D mux, and it
-  stops on any net that it cannot find.
-* It adds the change's gates, which compare the port's last beat with the
-  inner length, set the credit to its bound and hold the ready of first
-  beats, and one scan register, u_ingress.claim_over.
-* It reconnects the D pins of eight credit bits and of ready_q, the enable
-  pins of the D muxes of the other five credit bits, and one scan input.
-* It places each new cell at the mean place of the cells that it joins and
-  legalizes the new cells alone, no further than 10 um, with every other
-  cell locked. It then takes out the wires of the changed nets, routes them
-  again and fills the rows.
-
-The new register is clocked from the leaf of ready_q, its neighbour in the
-logic, and is stitched into the scan chain right behind it.
-
-Release 1.4, egress credit
---------------------------
-
-The change lies inside the credit's arithmetic, which synthesis merged with
-the admission logic in front of ready_q, so it cannot be made by adding a few
-gates. ``eco/egress_credit.tcl`` replaces the cone of the changed registers
-instead:
-
-* It reads this release's RTL synthesized again (``build/synth_eco``, the
-  same synthesis that the sign-off takes as its reference) and takes from it
-  the fan-in of the D pins of the credit, later_credit, uncorrected,
-  threshold and ready_q registers back to registers and ports.
-* It walks the same fan-in in release 1.3's A0 and removes the cells that
-  only that cone uses. A cell that also feeds other logic stays.
-* It adds the 15 new registers on the clock leaf of the credit registers and
-  stitches them into the scan chain behind credit[0].
-* It adds the new cone's cells and connects each input to the register or
-  port of the same name. A signal from outside the cone is read from its
-  nearest copy behind the buffer tree that already carries it, through a
-  buffer of its own beside that copy's driver, so that the outside net gains
-  one load and none of its pins moves.
-* It places each new cell at the mean place of what it joins, legalizes the
-  new cells alone and repairs them on estimated wires, with every other cell
-  and net held, then legalizes again.
-* It takes out the wires of the changed nets and routes them again. The
-  detailed route holds every wire that the edit leaves alone, but for signal
-  nets that cross a new cell on M1 to M3, because those can cover its pins,
-  and clock nets are always held. Changed nets with less than 35 ps of setup
-  slack before the route get a rule of double spacing, which keeps their
-  coupling as low as in a free route (run eco-route-1). A route that leaves
-  violations frees the held signal nets at them and goes on, up to five
-  rounds.
-* On the router's extraction it swaps the Vt of the cells on paths that the
-  edit slowed, which keeps each cell's footprint and wires.
-
-Both ECOs
----------
-
-The ECO writes the chain lengths with the new registers in their chain, for
-the scan shift simulation. ``scripts/count_eco.tcl`` counts the cells added,
-removed, resized and moved, the reconnected pins and the rerouted nets against
-the base. It reports the nets rerouted beside the edit and the clock nets
-rerouted, and fails when a base cell moved, or when the cells added, removed
-or resized or the pins reconnected differ from the counts that the ECO wrote.
-
-The edited netlist is proved equal to this release's RTL in two steps: the
-RTL against its own synthesis, and that synthesis against the edited netlist.
-The second step must find a copy of the edited netlist with one AND2 made an
-OR2 not equivalent. The gate drives the D pin of a register behind an output
-port, so that the difference shows at the port within a cycle. The sign-off of
-A0 reads the same synthesis as its reference. Its frozen table holds the
-spare cells' database to release 1.4's A0, as the next section describes.
+A0's netlist is proved equal to the RTL in two steps: the RTL against its own
+synthesis, and that synthesis against the netlist. The second step must find
+a copy of the netlist with one AND2 made an OR2 not equivalent. The gate
+drives the D pin of a register behind an output port, so that the difference
+shows at the port within a cycle. The sign-off of A0 reads the same synthesis
+as its reference. Its frozen table holds A0 to the routed database of the
+flow, as the next section describes.
 
 Spare cells
 ===========
 
 A0 carries spare cells from release 1.5 on, so that a fix found after the
 base layers are out can be made in the metal and via layers alone. They are
-added by ``eco/spare_cells.tcl`` to release 1.4's routed A0 (run a0-eco-2),
+added by ``eco/spare_cells.tcl`` to the routed database of the flow (run a0-w4-14),
 with the settings in ``eco/spare_settings.tcl``. Every spare cell and every
 net that the stage adds is named with the prefix ``spare_``. A cell is named
 ``spare_gNNN_KIND_I`` after its group, kind and index, and a group's tie cell
@@ -616,26 +552,26 @@ block's own. A group holds 21 cells: 20 spares and the TIELO that ties them.
 Budget
 ------
 
-Release 1.4's A0 has 80,433 standard cells. The release 1.3 change, which
+A0 of release 1.7 has 82,482 standard cells. The release 1.3 change, which
 was built by hand at the gate level as a late fix would be, took 392 cells
-on one side of the die. A spare budget of 1 to 3% gives 800 to 2,400 cells.
-The 87 groups below hold 1,827 cells, 2.27%, which is what the distance bound
+on one side of the die. A spare budget of 1 to 3% gives 820 to 2,470 cells.
+The 92 groups below hold 1,932 cells, 2.34%, which is what the distance bound
 asks for with groups of this mix.
 
 =========================== =========================
-Figure (run a0-spare-1)     Value
+Figure (run a0-w4-14)       Value
 =========================== =========================
-Spare cells                 1,827 in 87 groups
-Share of standard cells     2.27% of 80,433
-Cell area                   218.2 um2
-Share of the core           0.46% of 47,775.7 um2
-Leakage at TT               18.4 uW
-Flop internal power at TT   277.2 uW at 980 ps
+Spare cells                 1,932 in 92 groups
+Share of standard cells     2.34% of 82,482
+Cell area                   230.7 um2
+Share of the core           0.48% of 47,775.7 um2
+Leakage at TT               19.5 uW
+Flop internal power at TT   313.0 uW at 980 ps
 =========================== =========================
 
 The power comes from ``scripts/report_spares.tcl``, which reads the extracted
 database at TT without an activity file. Every spare input is tied, so only
-the 174 flops switch, by their clock pins.
+the 184 flops switch, by their clock pins.
 
 Spread
 ------
@@ -655,22 +591,24 @@ hold none and get no group. A tile holding 100 or more registers of the
 logic that has needed changes (the egress credit and admission in
 descriptor_queue, the option walk and ready_q in ingress_parser, the ICMP
 builder and the MSS editor) gets a group in each half that holds standard
-cells instead. That makes 70 groups on the grid, 13 of them the second group
-of a focus tile.
+cells instead. That makes 70 groups on the grid, the second groups of the
+focus tiles among them.
 
 A centroid does not bring every corner of its tile within 30 um, so the
 stage then covers each standard cell. A cell is no further from a group's
 spare of any kind than from the group's centre plus the group's spread, the
 largest distance of its cells from that centre. While a cell is not covered
 so, a group is added at the centroid of the uncovered cells within 10 um of
-it. That adds 17 groups, mostly at the die edges and between macros.
+it. That adds 22 groups, mostly at the die edges and between macros.
 
 A spare cell takes the nearest free stretch of its row, where only fill
 stood, that no M1 or M2 wire or via of the held routing crosses within
 0.1 um. Pins under held metal have no access point, and the router then has
 to move a held net out of the way. A clear stretch is looked for up to 12 um
 from the group's centre. Where none is clear, the stretch under the fewest
-wires is taken, which 161 of the 1,827 cells needed. No existing cell moves.
+wires is taken, which 141 of the 1,932 cells needed. A stretch under a clock
+wire is never taken, because the route holds clock wires in every round and a
+spare flop under one kept a short (run a0-w4-10). No existing cell moves.
 Fill and decap cells are taken out and put back around the spares.
 
 Tie-offs
@@ -709,74 +647,29 @@ chain's inversion count even. The anchor must meet four rules:
   anchor on any core leaf is taken, behind a clock gate that runs only while
   enabled.
 
-Of the 174 flops, 118 are on ungated leaves and 56 on gated ones. They join
-77 leaves, whose routes the stage redraws with the new sinks. At SS their
-clock arrival lies within 10.7 ps of the mean of the other sinks of their
-leaf (``scripts/report_spares.tcl``, run a0-spare-1).
+Of the 184 flops, 116 are on ungated leaves and 68 on gated ones. They join
+92 leaves, one group's flops on each, whose routes the stage redraws with the
+new sinks. At SS their clock arrival lies within 16.3 ps of the mean of the other sinks of their
+leaf (``scripts/report_spares.tcl``, run a0-w4-14).
 
 Metal-only change
 =================
 
-Release 1.6 fixes review row P8 after the base layers of release 1.5's A0
-are out, so the change is made in the metal and via layers alone, through
-the spare cells. The rule is the specification's (section Egress credit): a
-first beat is refused in the cycle after a slip that follows an admission.
-In the RTL that is one term of ``first_allow`` in descriptor_queue, which
-takes the charge pending (a first beat in the beat register, ``in_valid``
-and ``in_first``) as a new input from the ingress parser.
-
-Gates
------
-
-In the routed netlist the admission logic is merged with the credit's
-arithmetic, and the slip enters the cone of ready_q at 14 gates, so the term
-cannot be added where the RTL has it. It is added at the claim term of the
-first-beat gate instead: the buffer ``cone_cell_2321`` carries claim_over's QN
-to the AND3 that, with the walk count, lets the ready of a first beat
-through. Pulling the buffer's input low when a slip meets a charge pending
-gives the RTL's ready in every state, because a refused first beat and a
-claim hold both select the ready of a packet's later beats. One OA21 does
-it:
-
-    claim term = (slip low | charge pending low) & claim_over low
-
-============================ =================================================
-Net of the OA21              Found by
-============================ =================================================
-A1, slip low                 the inverted copy, with the most setup slack, of
-                             the AND2 of the stall register's and the source
-                             pause's cones
-A2, charge pending low       the OR2 of the QN nets of in_valid and in_first,
-                             the copy nearest the claim buffer
-B, claim_over low            the QN net of u_ingress.claim_over
-Y                            a new net to the claim buffer's input
-============================ =================================================
-
-The change needs one OA21 and no flop, so no clock leaf has to run for it.
-Spare OA21s stand 15.8 um (group g005), 18.5 um (g006) and 21.8 um (g015)
-from the centre of the four cells that it joins, all within the 30 um that the
-plan's detour estimate assumes. Using g005's leaves every standard cell within
-28.3 um of an unused OA21. The form was found with a SAT check of the D
-cone of ready_q, run once outside the flow, and the proof that counts is the
-sign-off's equivalence of the whole netlist with the changed RTL.
-
-Stage
------
-
-``eco/threshold_slip.tcl`` finds the nets as the table says and stops on any
-that it cannot find, or on a register, buffer or slip gate that is not
-unique. It takes the nearest unused spare OA21 to the centre of the joined
-cells, prints its choice, moves the three inputs off the group's tie net and
-connects the output. It then takes out the
-wires of the changed nets (the three signals, the tie net and the new net),
-routes them with every other wire held, and writes the database without
-touching the rows, so that fill and decap cells stay. It writes the counts
-for ``scripts/count_eco.tcl`` and the used-spare list
-(``build/a0/used_spares.csv``), which ``scripts/check_spares.py`` reads.
-
-The sign-off's frozen check holds the result to release 1.5's A0, keeping
-base_layers, ports, pins, pin order, outline and clock tree, with no
-exception.
+A fix found after A0's base layers are out is made through the spare cells,
+in the metal and via layers alone. The stage finds the nets that the fix
+joins by their registers and structure and stops on any that it cannot find.
+It takes the nearest unused spare of each kind that it needs, moves the
+inputs off the group's tie net and connects the output, routes the changed
+nets with every other wire held, and writes the database without touching the
+rows, so that fill and decap cells stay. It writes the counts for
+``scripts/count_eco.tcl`` and adds its spares to the used list
+(``build/a0/used_spares.csv``), which ``scripts/check_spares.py``,
+``scripts/report_eco_paths.tcl`` and ``flow/eco_picture.py`` read. The
+sign-off's frozen check then keeps base_layers, ports, pins, pin order,
+outline and clock tree against the database before the change, with no
+exception. ``eco/threshold_slip.tcl``, the change of release 1.6 (one OA21
+into the ready of first beats), is such a stage. A0 of this release has no
+spare in use, and its used list holds the header line alone.
 
 B0
 ==
@@ -795,8 +688,8 @@ move cells                             scan chains
 ====================================== =======================================
 
 All rounds together may touch at most 5% of the standard-cell instances, hold
-fixes included. A0 of release 1.6 has 80,433 standard cells besides its 1,827
-spare cells, so the budget is 4,021 instances (``scripts/count_touches.tcl``
+fixes included. A0 of release 1.7 has 82,482 standard cells besides its 1,932
+spare cells, so the budget is 4,124 instances (``scripts/count_touches.tcl``
 leaves macros, taps, fill, decaps and spares out). Each round reports its
 count, is proved equivalent to the frozen netlist, and is signed off under its
 own configuration ``oakham_encap_b0`` against the B0 targets.
@@ -812,12 +705,10 @@ synthesized, placed, tree-built and repaired against 943 ps and signed off
 against the 980 ps limits of A0. The B0 rounds then only take up the difference
 between the repair estimate and the routed, extracted timing.
 
-Each round marks the spare cells dont_touch, the used ones too, so that no
+Each round marks the spare cells dont_touch, used ones too, so that no
 repair sizes, swaps or moves them, and ``scripts/count_touches.tcl`` counts them apart and fails if
 a round touched one. The budget's base leaves the spares out. From release
 1.5 on, B0 is one round. Release 1.4's second round, run on the A0 with spare
 cells, repaired 716 ends to its 35 ps margin with 7,880 changed cells, over
 the budget, while round 1 alone meets 943 ps at sign-off (run b0-7), so the
-second round was taken out. The OA21 that release 1.6 uses carries logic whose
-paths keep over 400 ps of setup slack at 943 ps, so it needs no sizing, and the
-round holds it like the unused spares.
+second round was taken out.
