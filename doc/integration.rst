@@ -12,10 +12,10 @@ SRAM macros. The outline is frozen, and A0 and B0 share it.
 
 These notes give what your chip must provide around the block and what the
 block delivers. The ports and registers are specified in the interface
-specification. Measured figures name their run. Run a0-metal-1 is the A0 of
-release 1.6, the routed database of run a0-w4-8 (release 1.2) with the two
-functional ECOs, the spare cells and the metal-only change of release 1.6,
-on the outline of the third RTL freeze, and run b0-8 is its B0.
+specification. Measured figures name their run. Run a0-w4-14 is the A0 of
+release 1.7, the RTL of release 1.7 laid out by the whole flow on the outline
+of the third RTL freeze, with the spare cells in its free sites, and run b0-9
+is its B0.
 
 Clocks
 ======
@@ -141,7 +141,7 @@ Share used by the block
 -----------------------
 
 The table gives the worst path of each interface at the B0 period, at SS
-with the routed parasitics of B0 (run b0-8), as ``make reports`` writes it for
+with the routed parasitics of B0 (run b0-9), as ``make reports`` writes it for
 a database
 (``scripts/report_port_budgets.tcl``). Left is the part of the period that
 the budget leaves to the block. Used is left less the slack, so it holds the
@@ -153,14 +153,14 @@ derates.
 =============== ========== ========== ====== ========== =========================================
 Ports           Left       Used       Share  Slack      Worst path
 =============== ========== ========== ====== ========== =========================================
-ingress in      565.8 ps   555.7 ps   98.2%  10.1 ps    s_axis_tkeep to the ingress ready register
-ingress out     565.8 ps   521.9 ps   92.2%  43.9 ps    the egress stall register to s_axis_tready
-egress in       518.7 ps   454.8 ps   87.7%  63.8 ps    m_axis_tready to the egress skid register
-egress out      518.7 ps   265.8 ps   51.2%  252.9 ps   the core reset synchronizer to m_axis_tvalid
-ICMP in         471.5 ps   305.5 ps   64.8%  166.0 ps   icmp_axis_tready to the ICMP output register
-ICMP out        471.5 ps   300.9 ps   63.8%  170.6 ps   the ICMP output register to icmp_axis_tuser
-AXI4-Lite in    848.7 ps   410.0 ps   48.3%  438.7 ps   s_axil_awvalid to s_axil_awready's register
-AXI4-Lite out   848.7 ps   355.0 ps   41.8%  493.7 ps   the read data register to s_axil_rdata
+ingress in      565.8 ps   540.9 ps   95.6%  24.9 ps    s_axis_tkeep to the ingress ready register
+ingress out     565.8 ps   445.7 ps   78.8%  120.1 ps   the egress stall register to s_axis_tready
+egress in       518.7 ps   457.0 ps   88.1%  61.6 ps    m_axis_tready to the egress output register
+egress out      518.7 ps   260.0 ps   50.1%  258.6 ps   the egress output register to m_axis_tdata
+ICMP in         471.5 ps   343.3 ps   72.8%  128.2 ps   icmp_axis_tready to the ICMP output register
+ICMP out        471.5 ps   243.8 ps   51.7%  227.7 ps   the ICMP output register to icmp_axis_tuser
+AXI4-Lite in    848.7 ps   358.6 ps   42.3%  490.1 ps   s_axil_wvalid to s_axil_wready's register
+AXI4-Lite out   848.7 ps   369.0 ps   43.5%  479.7 ps   the read data register to s_axil_rdata
 =============== ========== ========== ====== ========== =========================================
 
 The in rows are the inputs of each interface and the out rows its outputs,
@@ -173,28 +173,27 @@ Pins
 
 The pins stand on three edges of the die, and the south edge has none. The
 LEF abstract gives every pin shape. The positions below are pin centres in
-run a0-w4-8, in die coordinates from its south-west corner, and the
-functional ECO and B0 keep
+run a0-w4-14, in die coordinates from its south-west corner, and B0 keeps
 them.
 
 =========== ================================ ====== ================== =====================
 Side        Ports                            Pins   Layers             Place
 =========== ================================ ====== ================== =====================
-west        s_axis_*                         307    M4 (185), M6 (122) y 35.96 to 85.26 um
-east        m_axis_*, icmp_axis_*            402    M4 (239), M6 (163) y 62.99 to 151.64 um
+west        s_axis_*                         307    M4 (179), M6 (128) y 35.47 to 83.86 um
+east        m_axis_*, icmp_axis_*            402    M4 (225), M6 (177) y 61.84 to 151.64 um
 north       s_axil_aw*, w*, b*, ar* and r*   106    M5, M7             x 1.02 to 25.88 um
 north       clk                              1      M7                 x 153.68 um
 north       s_axil_aclk                      1      M5                 x 148.28 um
-north       rst_n                            1      M5                 x 259.55 um
-north       s_axil_aresetn                   1      M7                 x 93.71 um
-north       scan_in[15:0], scan_out[15:0]    32     M5, M7             x 139.84 to 142.48 um
-north       scan_en                          1      M5                 x 59.77 um
+north       rst_n                            1      M7                 x 229.14 um
+north       s_axil_aresetn                   1      M7                 x 97.55 um
+north       scan_in[15:0], scan_out[15:0]    32     M5, M7             x 139.41 to 142.14 um
+north       scan_en                          1      M5                 x 49.21 um
 =========== ================================ ====== ================== =====================
 
 The 143 pins of the north edge are vertical pins on M5 and M7, and those of
 the west and east edges are horizontal pins on M4 and M6. The egress and ICMP
-pins share the east edge, and the 91 ICMP pins stand at its north end (y
-129.30 to 151.64 um), beside the ICMP staging RAM. Both clock ports stand above the centre of the macro field,
+pins share the east edge. The 75 ICMP data and control pins stand between
+y 65.05 and 151.64 um, and the 16 icmp_axis_tuser pins from y 61.84 um. Both clock ports stand above the centre of the macro field,
 each in a gap between two M7 supply straps, so that the clock trunk runs
 straight down from clk.
 
@@ -226,8 +225,8 @@ the block alone. It is counted from these bump sites down to the cells. The
 drop of the chip grid above the bumps adds to it, so your grid must keep its
 own drop within what the chip budget leaves after the block takes its 3%.
 
-The drop of the block is 2.02% on VDD and 1.89% on VSS in the A0 sign-off of
-run a0-metal-1, and 2.07% and 1.94% in the B0 sign-off of run b0-8, at the
+The drop of the block is 2.01% on VDD and 1.88% on VSS in the A0 sign-off of
+run a0-w4-14, and 2.08% and 1.93% in the B0 sign-off of run b0-9, at the
 workload's power at TT. The figures rest on the SRAM
 models, so they are estimates.
 
@@ -242,17 +241,15 @@ scan_in[15:0]    in    chain inputs, ignored in the functional mode
 scan_out[15:0]   out   chain outputs, low in the functional mode
 ================ ===== =====================================================
 
-Every flop of the block is a scan flop. The routed layout of run a0-metal-1
-holds 15,171 of them in 16 chains. Chain 2 holds release 1.3's ECO register
-behind its neighbour ready_q, chain 0 the 15 registers of release 1.4's ECO
-behind credit[0], and the 174 spare flops of release 1.5 stand in pairs in
-the core_clk chains behind their anchor registers (``doc/spare_cells.csv``
-gives the chain of each):
+Every flop of the block is a scan flop. The routed layout of run a0-w4-14
+holds 15,304 of them in 16 chains, and the 184 spare flops among them stand
+in pairs in the core_clk chains behind their anchor registers
+(``doc/spare_cells.csv`` gives the chain of each):
 
 ========= ============ ================ ========
 Chains    Clock port   Flops a chain    Flops
 ========= ============ ================ ========
-0 to 13   clk          1,017 to 1,049   14,368
+0 to 13   clk          1,029 to 1,057   14,501
 14, 15    s_axil_aclk  401 and 402      803
 ========= ============ ================ ========
 
@@ -267,7 +264,7 @@ written by hand must allow for it.
 Spare cells
 ===========
 
-A0 and B0 carry 87 groups of spare cells for a late change in the metal and via
+A0 and B0 carry 92 groups of spare cells for a late change in the metal and via
 layers alone (the plan, Spare cells). Every spare cell and net is named with
 the prefix ``spare_``, and ``doc/spare_cells.csv`` lists each spare cell with
 its kind, master, place and orientation, and each spare flop with its clock
@@ -275,17 +272,12 @@ leaf and scan chain. ``make views`` writes the same list beside the views of
 each revision. A group holds two INVx1, one INVx3, a BUFx2, a BUFx4, NAND2,
 NOR2, AND2, AND3, OR2, AO21, OA21, OAI21, AO22, XOR2, XNOR2 and MAJ gates (all
 SLVT), a TIEHI and two scan flops (SDFHx1), with one TIELO that ties them. Every
-standard cell has a spare of each kind within 30 um, measured along the wires
-(run a0-spare-1).
-
-Release 1.6 uses one spare, spare_g005_oa21_0, for the fix of review row P8
-(the plan, Metal-only change). Its inputs are on net16423, cone_net_179 and
-claim_net_593 and its output drives the net slip_first_open. The used column
-of ``doc/spare_cells.csv`` marks it, and the change writes the same list to
-``build/a0/used_spares.csv``. The other 1,826 spares are unused: every input
-tied, every gate output open, and every standard cell still within 28.9 um of
-an unused spare of each kind (28.3 um for the OA21, run a0-metal-1). B0 holds
-the used spare like the others.
+standard cell has a spare of each kind within 26.5 um, measured along the
+wires, against the plan's 30 um (run a0-w4-14). No spare is in use: every
+input is tied and every gate output open. A change that takes a spare marks it
+in the used column of ``doc/spare_cells.csv``, and the stage writes the same
+list to ``build/a0/used_spares.csv``, which holds its header line alone today.
+The B0 rounds touch no spare cell.
 
 To make a late change with them:
 
@@ -304,8 +296,8 @@ A spare flop takes the clock leaf and scan enable of the register that it
 follows in the chain, so its clock, scan enable, scan input and inverted
 output are wired already. Use its D input for the new state and its QN
 output for the new logic. QN also feeds the next scan input, so a pattern
-tool must read the changed netlist. Of the 174 spare flops, 118 sit on leaves
-that run every cycle and 56 on leaves behind a clock gate, which clock only
+tool must read the changed netlist. Of the 184 spare flops, 116 sit on leaves
+that run every cycle and 68 on leaves behind a clock gate, which clock only
 while that gate is enabled. The list gives the leaf of each.
 
 A detour to a spare 30 um away adds about 35 ps at SS to the net that it
@@ -370,11 +362,11 @@ database                     routed A0               A0 after the ECO rounds
 SDC and Liberty views        written at 980 ps        written at 943 ps
 ============================ ======================= =======================
 
-B0 round 1 on the database of run a0-metal-1 (run b0-8) resized 97 cells and
-moved 51, on the paths under 35 ps of setup at 943 ps, and after its route
-swapped the Vt of 3 cells on the router's extraction: 113 distinct cells, 0.14%
-of A0's 80,433 with the spare cells left out. It touched no spare cell, and
-the used spare keeps its cell in both revisions. B0 signs off at 943 ps with
-+7.2 ps of setup and +5.8 ps of hold (run b0-8).
+B0 round 1 on the database of run a0-w4-14 (run b0-9) swapped the Vt of 138
+cells, resized 176, added 103 buffers and moved 67, on the paths under 35 ps
+of setup at 943 ps: 412 distinct cells, 0.50% of A0's 82,482 with the spare
+cells left out. It touched no spare cell. B0's sign-off at 943 ps gives
++40.3 ps of setup and +8.9 ps of hold, and fails its clock check on the clock
+slew of the spare flops of group g062, as A0's does (run b0-9).
 The README gives the sign-off figures of each revision.
 
