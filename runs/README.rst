@@ -119,6 +119,29 @@ b0-8, first round, 943 ps         routed       -13.9    -20.9     +4.7          
 b0-8, first round, sign-off       sign-off     -0.9     -0.9      +5.8               0
 b0-8, routed, 943 ps              routed       -13.8    -20.7     +4.7               0
 b0-8, sign-off, 943 ps            sign-off     +7.2     0         +5.8               0
+a0-w4-9, global route             global route +15.0    0         +10.1  3 tracks
+a0-w4-9, routed, 943 ps           routed       +14.5    0         +7.5   1 track     0      25,871
+a0-w4-9, routed, 980 ps           routed       +36.7    0         +7.5   1 track     0      25,871
+a0-w4-9, spare cells, 943 ps      ECO, routed  +13.8    0         +8.1               0
+a0-w4-9, sign-off, 980 ps         sign-off     +44.8    0         +5.3               0
+a0-w4-10, global route            global route -87.7    n/a       +6.7
+a0-w4-10, routed, 943 ps          routed       -55.5    -11,799   +7.1               0      25,873
+a0-w4-10, routed, 980 ps          routed       -18.5    -808      +7.1               0      25,873
+a0-w4-11, global route            global route +16.4    0         +10.1  2 tracks
+a0-w4-11, routed, 943 ps          routed       +17.4    0         +5.5   2 tracks    0      25,965
+a0-w4-11, routed, 980 ps          routed       +54.4    0         +5.5   2 tracks    0      25,965
+a0-w4-11, sign-off, 980 ps        sign-off     +61.5    0         +7.3               0
+a0-w4-12, global route            global route +13.1    0         +10.0  2 tracks
+a0-w4-12, routed, 943 ps          routed       +7.8     0         +3.5   1 track     0      25,963
+a0-w4-12, routed, 980 ps          routed       +44.8    0         +3.5   1 track     0      25,963
+a0-w4-13, routed, 943 ps          routed       +10.9    0         +3.9   1 track     0      25,963
+a0-w4-13, routed, 980 ps          routed       +43.8    0         +3.9   1 track     0      25,963
+a0-w4-13, spare cells, 943 ps     ECO, routed  +8.9     0         +0.7               0      26,193
+a0-w4-13, sign-off, 980 ps        sign-off     +55.7    0         +1.3               0
+a0-w4-14, spare cells, 943 ps     ECO, routed  +8.9     0         +4.6               0      26,193
+a0-w4-14, sign-off, 980 ps        sign-off     +54.8    0         +5.6               0
+b0-9, routed, 943 ps              routed       +32.8    0         +9.1               0
+b0-9, sign-off, 943 ps            sign-off     +40.3    0         +8.9               0
 ================================= ============ ======== ========= ====== =========== ====== ============
 
 Area is that of the standard cells and macros. Synthesis figures marked est.
@@ -194,3 +217,9 @@ the count of the router's markers after detailed routing. The records:
   review row P8 as a metal-only change through one spare OA21 of release
   1.5's A0, its paths, the proofs, review row P11, and B0 with a Vt swap on
   the router's extraction.
+- ``a0-w4-14.rst``: runs a0-w4-9 to a0-w4-14 and b0-9, release 1.7: four RTL
+  defects of release 1.6 mended and A0 laid out again from the RTL, the
+  sign-off's simulator build that failed two new tests, the walk's landing
+  compares on the step enable, a spare flop under a clock wire, the scan_en
+  tree's slew, the macro clock advance moved by the last reroute and two
+  spare groups on one clock leaf.

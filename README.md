@@ -9,7 +9,7 @@ HTTP/3 DATAGRAM frame. Oversized packets are dropped and answered by ICMP on a
 the tables over AXI4-Lite. The block is one flat level. A0 closes at
 980 ps, and B0 reaches 943 ps by timing ECO rounds on the routed A0 database.
 
-![Routed database of run a0-w4-8, the base of A0 in releases 1.3 to 1.6: macros by function, standard cells in grey, the clock trunk and macro clock branches in red](runs/a0-w4-8.png)
+![Routed database of run a0-w4-14, A0 of release 1.7 before its spare cells: macros by function, standard cells in grey, the clock trunk and macro clock branches in red](runs/a0-w4-14.png)
 
 The specification is in `doc/`: the port and register specification
 (`doc/interface.rst`), the plan with its floorplan (`doc/plan.rst`,
@@ -18,43 +18,55 @@ integration notes (`doc/integration.rst`). Runs are recorded in `runs/`.
 
 ## Release
 
-Release 1.6 is the design of commit 56a4ba9. It fixes review row P8, a
-readout wait for an option walk in the cycle after an admission, which let a
-packet leave in 19 cycles: a first beat is now refused in the cycle after such
-a slip (the specification's section Egress credit). The fix is made the way a
-late change is made once A0's base layers are out, in the metal and via
-layers alone: `eco/threshold_slip.tcl` connects one spare OA21 of release 1.5's A0
-into the ready of first beats, and no cell is added, removed, resized or
-moved. The sign-off's frozen check holds A0 to release 1.5's A0, keeping the
-base layers. B0 is derived from the new A0 by one timing round. The plan's
-section Metal-only change and `runs/a0-metal-1.rst` give the gates, the stage
-and the paths.
+Release 1.7 is the design of commit c58af5e. It mends four defects of
+release 1.6, each with a test of the bench that fails on release 1.6 and
+passes now (review rows P12 to P15):
 
-make rebuilds the routed base from the RTL frozen for release 1.2 (rtl/ less
-`eco/threshold_slip.patch`, `eco/egress_credit.patch` and
-`eco/length_claim.patch`), then release 1.3's A0 by `eco/length_claim.tcl`,
-release 1.4's by `eco/egress_credit.tcl` and release 1.5's by
-`eco/spare_cells.tcl`, byte for byte, and then this release's A0 by
-`eco/threshold_slip.tcl`. Its A0 is run a0-metal-1 and its B0 is run b0-8.
+- An ICMP reply built while ICMP_TTL, ICMP_SOURCE_V4 or ICMP_SOURCE_V6 was
+  written, or across a management reset, could carry a checksum that did not
+  verify. The builder now takes TTL and the source address with the rest of
+  the message's fields (`+test=icmp_config`, behind the icmp run).
+- Back-to-back drops of 61 to 64 bytes were taken at 375 first beats per
+  1,000 cycles. The length threshold now takes the header corrections of the
+  admission cycle and the next, which gives 432.4, and the rest of the way to
+  500 is not reachable with this pipeline (see What is closed and what is
+  open). `+test=drop_rate` fails on it in `make cases`, a listed miss.
+- A SYN's readout waited for the beat after its TCP header, so a source pause
+  there made it late. The option walk now ends in the beat that ends the
+  header or holds the option that stops it (`+test=header_pause`, behind the
+  mss run).
+- A source pause in the cycle before a stall was never counted, so a later
+  packet could leave in 19 counted cycles. The pause is now held through the
+  stall (`+test=pause_stall`, behind the egress_wait run).
+
+The changes reach the ICMP builder's registers, the threshold arithmetic, the
+walk and the credit, so A0 is laid out again from the RTL by the whole flow
+(run a0-w4-14), at the outline of the third freeze, with the spare cells added
+to its routed database as in release 1.5. B0 is one timing round on it (run
+b0-9). The ECO stages and patches of releases 1.3 to 1.6
+(`eco/length_claim.tcl`, `eco/egress_credit.tcl`, `eco/threshold_slip.tcl`
+and `eco/*.patch`) are outside the build and CI, and run at commit 5483bac,
+the record of release 1.6. `runs/a0-w4-14.rst` gives the runs of this
+release, the failed ones too.
 
 One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-56a4ba9 rebuilt the base from the RTL to GDS, releases 1.3, 1.4 and 1.5's A0
-(their DEFs identical to those of the working build), this release's A0 and
-B0, ran both sign-offs and the own checks in 3,885 s on 15 cores. It gave
-SIGNOFF PASS for A0 (29 checks passed) and for B0 (29 passed), every own check
-passed, and each bad case failed as it must. That checkout had the locked
-limits beside it, and its lock check passed. `signoff run --release` on the
-same databases, from commit 6f30237, which records these figures in
-`runs/signoff.csv`, gave SIGNOFF PASS for A0 (30 passed) and for B0 (30 passed). That checkout
-too had the locked limits beside it, so the lock check applied and passed,
-and the record check passed against `runs/signoff.csv`.
+b8cdbbe, with the locked limits beside it, built the flow from the RTL to GDS
+and A0 (run a0-w4-13). Its A0 sign-off failed the clock check on the clock
+slew of spare flops, and passed every other check. The spare stage was then
+changed (commit c58af5e), and in the same checkout `make a0` rebuilt A0 from
+the same routed database (run a0-w4-14), `make b0` ran the B0 round (run
+b0-9), and both sign-offs ran again with `--record`, then `make -k
+own-checks`. A0 gave SIGNOFF FAIL (28 checks passed, failed: clocks, with
+101.6 ps of clock slew at TT at a spare flop against 60), and B0 gave
+SIGNOFF FAIL for the same reason (28 passed, failed: clocks; setup +40.3 ps at 943 ps, hold +8.9 ps). The lock check passed on both. Every own check passed and every bad case failed as it must, but for `make reports`, which fails on the hold buffers in front of the ICMP RAM (below), so the target fails. Release 1.7 is
+therefore not signed off. `signoff run --release` was not run.
 
-Releases 1.5 (commit 2826124, runs a0-spare-1 and b0-7), 1.4 (commit
-efe0ae7, runs a0-eco-2 and b0-6), 1.3 (commit 05a49d9, runs a0-eco-1 and
-b0-5) and 1.2 (commit 181cd57, runs a0-w4-8 and b0-4) stay buildable from
-their own commits. Releases 1.0 to 1.5 gave SIGNOFF PASS on both levels, with
-`--release` too. The design is signed off only where the sign-off gave
-SIGNOFF PASS.
+Releases 1.6 (commit 56a4ba9, runs a0-metal-1 and b0-8), 1.5 (commit
+2826124, runs a0-spare-1 and b0-7), 1.4 (commit efe0ae7, runs a0-eco-2 and
+b0-6), 1.3 (commit 05a49d9, runs a0-eco-1 and b0-5) and 1.2 (commit 181cd57,
+runs a0-w4-8 and b0-4) stay buildable from their own commits. Releases 1.0 to
+1.6 gave SIGNOFF PASS on both levels, with `--release` too. The design is
+signed off only where the sign-off gave SIGNOFF PASS.
 
 ## RTL freeze and outline
 
@@ -79,9 +91,11 @@ review row C1), source pauses inside a packet (`+test=paused_first`, row P2),
 and the cycle in which a late walk's packet moves to the decide stage
 (`+test=walk_backlog_bare`, row P3). The netlist of the frozen RTL has 62,251 cells
 (14,981 flops) and 20 macros: 10,346.5 um2 of standard cells with scan flops
-and 13,565.4 um2 of macros, 50.05% of the core (run a0-w4-8). The functional
-ECO of release 1.3 adds 392 cells, one of them a flop, to the routed
-database.
+and 13,565.4 um2 of macros, 50.05% of the core (run a0-w4-8). Release 1.7
+is laid out again from its RTL at the same outline: its synthesis has
+64,678 cells as the sign-off counts them (15,120 flops), 50.62% of the core at the start with the
+scan flops and macros (run a0-w4-14), within the 49 to 51% that the
+utilization report holds it to.
 
 ## Targets and results
 
@@ -89,94 +103,110 @@ Timing is at the slow corner (SS) with 5% OCV and the specification's
 uncertainty, hold at the fast corner (FF). Paths through the SRAMs use their
 typical-only views, so those figures, the power and the IR drop are
 estimates. The level is flat, so the sign-off's timing is the flat timing.
-A0 figures are from run a0-metal-1 and B0 figures from run b0-8, round 1 on
-that database, both from the one-call `make signoff` of commit 56a4ba9.
+A0 figures are from run a0-w4-14 and B0 figures from run b0-9, round 1 on
+that database, both from the sign-off of commit c58af5e described under
+Release.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Latency, first beat in to first beat out | 18 cycles | 18 in every run of the sign-off's bench, in 2,000 random full-rate runs of `make stress` and in every directed case but one: `tests/cases/review_walk_wait_straddle.txt` leaves a packet in 19 cycles (review row P11, on release 1.5 too, a listed miss in `signoff/pending`). `review_threshold_slip_after.txt` (review row P8) now leaves in 18 | a0-metal-1 sign-off; `make stress`, `make cases`, `make formal-threshold`, `runs/a0-metal-1.rst` |
-| Lookup rate | 500 per 1,000 cycles | 500 | a0-metal-1 sign-off, test=workload |
-| Egress rate | 1,000 beats per 1,000 cycles | 1,000; random full-rate runs 718.1 beats per 1,000 cycles on the mean, as on release 1.5 | a0-metal-1 sign-off, test=workload; `make stress` |
-| Admission behind a length mismatch | a first beat taken by cycle 7 after the last beat | checked behind every mismatch in every run | a0-metal-1 sign-off |
-| Macros | 20 | 20 at WAYS = 4 | a0-metal-1 |
-| Cells (synth_cells) | about 50,000 | 62,666 counted by the sign-off on this release's RTL synthesized again (62,251 in the frozen netlist); the plan's estimate is corrected to the third freeze's count, nearly half of it the ingress parser's per-beat scans that hold SYNs to 18 cycles | a0-metal-1 sign-off |
-| Spare cells | 1 to 3% of A0's standard cells, a spare of each kind within 30 um of every standard cell, inputs tied | 1,827 in 87 groups, 2.27% of 80,433; one OA21 used by the metal-only change; every standard cell within 28.9 um of an unused spare of each kind; every unused input tied, every unused gate output open; 218.2 um2, 18.4 uW of leakage and 277.2 uW of flop clock power at TT | a0-metal-1, `make check-spares`, `make spare-report` |
-| Metal-only change | no cell added, removed, resized or moved; the base layers of release 1.5's A0 kept | 0 cells added, removed, resized or moved, 5 pins reconnected, 4 nets rerouted and 1 added, no other net moved; the frozen check keeping base_layers, ports, pins, pin order, outline and clock tree passes against release 1.5's A0 | a0-metal-1 sign-off, `make eco-count` |
-| A0 setup at 980 ps, SS | >= 0 | +19.9 ps, from s_axis_tkeep[4] to ready_q (+19.0 ps in release 1.5) | a0-metal-1 sign-off |
-| A0 hold at FF | >= 0 | +5.8 ps | a0-metal-1 sign-off |
-| B0 setup at 943 ps, SS | >= 0 | +7.2 ps (hold +5.8 ps), from the stall register into credit[10] (+13.6 ps in release 1.5, whose round routed the credit's paths shorter) | b0-8 sign-off |
-| B0 touches | at most 5% of A0's cells | 113 of A0's 80,433 cells (0.14%) in one round: 97 resized, 3 swapped to another Vt after the route, 51 moved; no spare cell touched | b0-8, `scripts/count_touches.tcl` |
-| Outline | 1.6:1, 50% at RTL freeze | 276.48 x 172.80 um core, 50.07% at the freeze, 50.05% in the base; the locked outline goals pass | a0-metal-1, `scripts/report_utilization.tcl` |
-| SLVT share | at most 25% | 7.21% (A0), 7.21% (B0), the spare gates included | a0-metal-1, b0-8, `scripts/report_vt.tcl` |
-| Static IR drop | 3% per rail | 2.02% VDD, 1.89% VSS (A0); 2.07% and 1.94% (B0) | a0-metal-1, b0-8 sign-offs |
-| Workload power at TT | | 130.7 mW at 980 ps, 106.5 of it in the macros and 6.9 in the clock; 134.2 mW at 943 ps | a0-metal-1, b0-8 sign-offs |
-| Macro clock offset | 40 to 60 ps ahead at SS | 46.1 to 58.4 ps | a0-metal-1, `scripts/report_clock_tree.tcl` |
-| Clock trees | core_clk and lite_clk means within 20 ps | 1.9 ps at SS, 0.2 ps at FF; core_clk skew 67.3 ps at SS | a0-metal-1, `scripts/report_clock_tree.tcl` |
-| Port registers | within 47 ps of the mean arrival | 9.0 ps port skew on core_clk, 7.0 ps on lite_clk, at SS | a0-metal-1 sign-off |
+| Latency, first beat in to first beat out | 18 cycles | 18 in every run of the sign-off's bench, stall cycles left out, in 2,000 random full-rate runs of `make stress` and in every directed case but one: `tests/cases/review_walk_wait_straddle.txt` leaves a packet in 19 cycles (review row P11, a listed miss). The 150 SYNs paused after their TCP header leave in 14 | a0-w4-14 sign-off; `make stress`, `make cases` |
+| Lookup rate | 500 per 1,000 cycles | 500 in the workload and for drops of up to 60 bytes; back-to-back drops of 61 to 64 bytes 432.4 (review row P13, a listed miss, 375 on release 1.6) | a0-w4-14 sign-off, test=workload; `make cases` (test=drop_rate) |
+| Egress rate | 1,000 beats per 1,000 cycles | 1,000; random full-rate runs 718.2 beats per 1,000 cycles on the mean (718.1 on release 1.6) | a0-w4-14 sign-off, test=workload; `make stress` |
+| Admission behind a length mismatch | a first beat taken by cycle 7 after the last beat | checked behind every mismatch in every run | a0-w4-14 sign-off |
+| Macros | 20 | 20 at WAYS = 4 | a0-w4-14 |
+| Cells (synth_cells) | about 50,000 | 64,678 counted by the sign-off (62,666 on release 1.6); the plan's estimate is corrected to the third freeze's count, nearly half of it the ingress parser's per-beat scans that hold SYNs to 18 cycles | a0-w4-14 sign-off |
+| Spare cells | 1 to 3% of A0's standard cells, a spare of each kind within 30 um of every standard cell, inputs tied | 1,932 in 92 groups, 2.34% of 82,482; none used; every standard cell within 26.5 um of a spare of each kind; every input tied, every gate output open; 230.7 um2, 19.5 uW of leakage and 313.0 uW of flop clock power at TT | a0-w4-14, `make check-spares`, `make spare-report` |
+| Spare stage | no placed cell moved | 1,932 cells added, 0 removed, resized or moved, 92 scan inputs reconnected; the frozen check keeping placement, ports, pins, pin order, outline and clock tree passes against the routed database, the spares excepted | a0-w4-14 sign-off, `make eco-count` |
+| A0 setup at 980 ps, SS | >= 0 | +54.8 ps (+19.9 ps in release 1.6) | a0-w4-14 sign-off |
+| A0 hold at FF | >= 0 | +5.6 ps | a0-w4-14 sign-off |
+| B0 setup at 943 ps, SS | >= 0 | +40.3 ps (hold +8.9 ps); the clock check fails on the spare flop slew, as for A0 | b0-9 sign-off |
+| B0 touches | at most 5% of A0's cells | 412 of A0's 82,482 cells (0.50%) in one round: 176 resized, 138 swapped to another Vt, 67 moved, 103 buffers added; no spare cell touched | b0-9, `scripts/count_touches.tcl` |
+| Outline | 1.6:1, 50% at RTL freeze | 276.48 x 172.80 um core, 50.07% at the freeze, 50.62% for this release's RTL; the locked outline goals pass | a0-w4-14, `scripts/report_utilization.tcl` |
+| SLVT share | at most 25% | 20.52% (A0), 20.47% (B0), the spare gates included; the whole flow of this release uses more SLVT than the base of release 1.2 (7.21%) | a0-w4-14, b0-9, `scripts/report_vt.tcl` |
+| Static IR drop | 3% per rail | 2.01% VDD, 1.88% VSS (A0); 2.08% and 1.93% (B0) | a0-w4-14, b0-9 sign-offs |
+| Workload power at TT | | 131.6 mW at 980 ps, 106.5 of it in the macros and 7.5 in the clock; 135.1 mW at 943 ps | a0-w4-14, b0-9 sign-offs |
+| Macro clock offset | 40 to 60 ps ahead at SS | 49.1 to 58.0 ps | a0-w4-14, `scripts/report_clock_tree.tcl` |
+| Clock trees | core_clk and lite_clk means within 20 ps | 7.2 ps at SS, 0.2 ps at FF; core_clk skew 59.1 ps at SS | a0-w4-14, `scripts/report_clock_tree.tcl` |
+| Port registers | within 47 ps of the mean arrival | 11.8 ps port skew at SS | a0-w4-14 sign-off |
 | Clock gating of the stall | most stall loads behind gates | 161 gates hold 9,728 flops; 2,049 stall loads stay flop enables | third freeze, `scripts/report_clock_gates.tcl` |
-| Hold buffers at macro inputs | at most 5% of the inputs of each macro | 2 of 2,019 inputs, both at the ICMP RAM (2.7%) | a0-metal-1, `scripts/report_macro_hold.tcl` |
-| Global routing overflow | none | none, before and after repair, in the base; the ECOs route their nets incrementally | a0-w4-8, `runs/a0-w4-8-congestion.png` |
-| Router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass. The DRC deck ran on 105 of the die's 522 windows in each run. LVS traces the GDS's metal and vias to the cells' pins with the macros as black boxes and extracts no device, since the kit has no LVS deck | a0-metal-1, b0-8 sign-offs |
-| Equivalence and RTL match | pass | pass. `make equivalence-a0` proves A0 against this release's RTL in two steps, and its bad case, A0 with one AND2 made an OR2, is found not equivalent. The RTL match leaves 81 of 47,564 compare points to random cycles (RAM address inputs and ICMP builder bits) | a0-metal-1, b0-8 sign-offs, `make equivalence-a0` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 in control (85%), the same survivors as in release 1.4 | a0-metal-1 sign-off |
-| Coverage | 90% of lines and branches | 99.89% of lines, 99.51% of branches | a0-metal-1 sign-off |
-| Gate-level runs | all pass | pass, the synthesized and the routed netlist from four starts | a0-metal-1 sign-off |
-| Scan shift through every chain | all 16 chains | 15,171 flops in 16 chains pass, the 174 spare flops among them | a0-metal-1, `make scan-sim` |
-| Four-state run | no control output unknown after reset | none unknown | a0-metal-1, `make four-state-sim` |
+| Hold buffers at macro inputs | at most 5% of the inputs of each macro | 19 of 2,019 inputs, 18 of them the ICMP RAM's write data (24.7% of its 73 inputs): missed, see What is closed and what is open | a0-w4-14, `scripts/report_macro_hold.tcl` |
+| Global routing overflow | none | 2 tracks on 2 gcell edges before repair and 1 after, all with free tracks, in the ingress parser's cells; 0 router violations after the detailed route | a0-w4-14, `runs/a0-w4-14-congestion.png` |
+| Router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass. The DRC deck ran on 105 of the die's 522 windows in each run. LVS traces the GDS's metal and vias to the cells' pins with the macros as black boxes and extracts no device, since the kit has no LVS deck | a0-w4-14, b0-9 sign-offs |
+| Equivalence and RTL match | pass | pass. `make equivalence-a0` proves A0 against the RTL in two steps, and its bad case, A0 with one AND2 made an OR2, is found not equivalent. The RTL match leaves 78 of 47,938 compare points to random cycles (RAM address inputs) | a0-w4-14, b0-9 sign-offs, `make equivalence-a0` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 in control (85%) | a0-w4-14 sign-off |
+| Coverage | 90% of lines and branches | 99.89% of lines, 99.52% of branches | a0-w4-14 sign-off |
+| Gate-level runs | all pass | pass, the synthesized and the routed netlist from four starts | a0-w4-14 sign-off |
+| Scan shift through every chain | all 16 chains | 15,304 flops in 16 chains pass, the 184 spare flops among them | a0-w4-14, `make scan-sim` |
+| Four-state run | no control output unknown after reset | none unknown | a0-w4-14, `make four-state-sim` |
 
-The records of the runs are in `runs/`, most recently `runs/a0-metal-1.rst`
-(runs a0-metal-1 and b0-8, the metal-only change of release 1.6) and
-`runs/a0-spare-1.rst` (runs a0-spare-1 and b0-7, the spare cells of release
-1.5).
+The records of the runs are in `runs/`, most recently `runs/a0-w4-14.rst`
+(runs a0-w4-9 to a0-w4-14 and b0-9, release 1.7) and `runs/a0-metal-1.rst`
+(runs a0-metal-1 and b0-8, release 1.6).
 
 ## What is closed and what is open
 
-Closed in release 1.6:
+Closed in release 1.7:
 
-- Review row P8: a first beat is refused in the cycle after a slip that
-  follows an admission. `tests/cases/review_threshold_slip_after.txt` leaves
-  its packet in 18 cycles (19 on release 1.5), `make stress` gives 2,000 runs
-  with none late at a mean of 718.1 egress beats per 1,000 cycles (718.1 on
-  release 1.5), and the sign-off's bench keeps 500 lookups and 1,000 egress
-  beats per 1,000 cycles. `latency_threshold_slip` has left
-  `signoff/pending`.
-- `make formal-threshold` proves the threshold with the slip after an
-  admission by k-induction (depth 12, time-out 1,800 s), and its two bad
-  cases fail. `make formal` and `make formal-threshold` also prove that at
-  most two packets are uncorrected at once, which was an assumption.
-- The fix is a metal-only change on release 1.5's A0 through one spare OA21
-  (spare_g005_oa21_0): 0 cells added, removed, resized or moved, 5 pins
-  reconnected, 4 nets rerouted and 1 added, no other net moved. The
-  sign-off's frozen check with base_layers passes against release 1.5's A0,
-  and `make check-spares` reads the list of used spares.
-- B0 is one timing round on the new A0 (113 touches, 0.14%, no spare
-  touched), which now swaps Vt on the router's extraction after its route.
+- Review row P12: every ICMP reply takes TTL and its source address from one
+  value of each register and its checksums match its bytes, through writes
+  and management resets in every cycle of its build (`+test=icmp_config`).
+- Review row P14: a SYN's readout waits for no beat after the one in which
+  its option walk ends, which is the beat that ends its TCP header at the
+  latest (`+test=header_pause`, 150 SYNs, nine option layouts).
+- Review row P15: a source pause in the cycle before a stall holds the credit
+  in the next counted cycle (`+test=pause_stall`), and the bench now leaves
+  stall cycles out of every latency and admission check.
+- Review row W1: the full-table lookup test runs behind the axil run, so the
+  sign-off and CI run it.
+- The interface specification states the port behaviour in thirteen places
+  that it left open, among them the reset counts at the ports, read-first by
+  handshake cycle, unnamed bits and the ICMP reply rule in port terms.
+- `make formal` and `make formal-threshold` prove the credit and the
+  threshold with the new gain by k-induction (depth 12, 637 s and 237 s), and
+  the bad cases of both targets fail, the new one a gain not held to the
+  later credit.
+- A0 is laid out again from the RTL. The flow now groups the upper levels of
+  the scan_en tree by place and measures the macro clock advance again after
+  its last route, and the spare stage puts no spare cell under a clock wire
+  and the flops of one group only on each clock leaf.
 
 Open:
 
-- Review row P11, found by the review of this change and present in release
-  1.5 too: a walk wait that starts while the readout is busy and ends after
-  it has gone idle does not hold the credit in the cycle in which its packet
-  moves to the decide stage. `tests/cases/review_walk_wait_straddle.txt`
-  leaves a 31-byte packet in 19 cycles, so `make cases` fails on it. It is
-  listed in `signoff/pending`.
-- The two-packet bound rests on the timing of the header correction, five
-  moving cycles after a packet's second or only beat, which the proofs take
-  from the RTL and do not prove.
-- 56 of the 174 spare flops sit behind clock gates, and the spare flops of
-  two north-edge groups have scan and clock wires of 83 and 98 um to their
-  anchor (unchanged from release 1.5).
+- The A0 sign-off fails its clock check, so release 1.7 is not signed off:
+  the spare flops of group g062, at the north edge over the macro field, hang
+  on a clock leaf far from them, and their clock pins see 101.6 ps of slew at
+  TT against 60 (22 of 15,304 clock pins over). Every other check of the A0
+  sign-off passes. The spare stage's rule that a leaf takes one group's flops,
+  made after run a0-w4-13 failed the same check with two groups on one leaf
+  (86 ps), did not bring it within the limit. It is in `signoff/pending`.
+- Review row P13: back-to-back drops of 61 to 64 bytes are taken at 432.4
+  first beats per 1,000 cycles, not 500. Until a packet's header correction
+  lands, six cycles after its admission, the credit must hold it as a
+  possible four-beat forward, and three of those two cycles apart would make
+  the next packet late. 500 needs the lookup result a cycle earlier. It is in
+  `signoff/pending`, and `make cases` fails on `+test=drop_rate`.
+- Review row P11: a walk wait that starts while the readout is busy and ends
+  after it has gone idle does not hold the credit in the cycle in which its
+  packet moves to the decide stage. `tests/cases/review_walk_wait_straddle.txt`
+  leaves a 31-byte packet in 19 cycles, so `make cases` fails on it. It is in
+  `signoff/pending`.
+- The ICMP staging RAM has 18 of its 73 inputs behind hold buffers (24.7%,
+  all write data bits fed from the captured TTL and source registers) against
+  the 5% that `scripts/report_macro_hold.tcl` allows, so `make reports`, and
+  with it the own checks of `make signoff`, fail. The sign-off's hold check
+  passes. It is in `signoff/pending`.
+- Global routing ends 1 track over the adjusted capacity on one gcell edge
+  after repair (2 before), all with free tracks. The detailed router leaves
+  no violation.
+- `signoff run --release` was not run on release 1.7.
+- The two-packet bound rests on the timing of the header correction, which
+  the proofs take from the RTL, and the proofs leave the length-mismatch
+  bound and the correction table to simulation.
+- 68 of the 184 spare flops sit behind clock gates.
 - Review row P9: oversized drops keep up to two header cycles in the credit,
-  which lowers the rate behind them (4.6% in a mix of many) but never makes
-  a packet late.
-- The proofs leave the length-mismatch bound and the correction table to
-  simulation.
-- Six mutants survive, the same six as in release 1.3, unproved (oakham_encap
+  which lowers the rate behind them but never makes a packet late.
+- Three mutants survive in the sign-off's mutant check (oakham_encap
   testbench, section Surviving mutants).
-- B0's ingress-in port budget is 98.2% used (10.1 ps left at 943 ps, run
-  b0-8), from s_axis_tkeep into ready_q, and B0's setup margin fell from
-  +13.6 to +7.2 ps, because its round routed the credit's paths longer than
-  release 1.5's did (`runs/a0-metal-1.rst`).
 
 ## Own checks
 
@@ -195,16 +225,15 @@ must make it fail, and it does.
 | Scan shift through every chain of the routed netlist | `make scan-sim` | `make scan-sim-bad` |
 | Four-state run after reset | `make four-state-sim` | `make four-state-sim-bad` |
 | Floorplan and scan targets of the placed design | `make check-floorplan` | `make check-floorplan-bad` |
-| Last ECO (this release, the metal-only change): cells added, removed, resized and moved, pins reconnected, nets rerouted | `make eco-count` (`scripts/count_eco.tcl`) | `make eco-count-bad` |
+| Spare stage: cells added, removed, resized and moved, pins reconnected, nets rerouted against the routed database | `make eco-count` (`scripts/count_eco.tcl`) | `make eco-count-bad` |
 | Spare cells: the used list, ties and open outputs of the unused ones, group contents, share, distance to an unused spare of each kind | `make check-spares` (`scripts/check_spares.py`) | `make check-spares-bad` (`tests/cases/spares_bad.py`, four cases, one a connected spare left out of the used list) |
 | Spare area and power at TT, spare flop clock arrival at SS (a report) | `make spare-report` (`scripts/report_spares.tcl`) | none |
 | A metal-only change through a spare keeps the base layers | `make metal-trial` (`eco/metal_trial.tcl`, frozen check keeping base_layers) | the same target, on a copy with the spare moved by one site |
-| A0 equal to this release's RTL | `make equivalence-a0` | `make equivalence-a0-bad` (`tests/cases/equivalence_bad.tcl`) |
+| A0 equal to the RTL | `make equivalence-a0` | `make equivalence-a0-bad` (`tests/cases/equivalence_bad.tcl`) |
 | Egress credit never below the real finish time | `make formal` (`tests/formal/`) | `make formal-bad` (release 1.3's unit, `tests/cases/credit_without_later.patch`) |
-| A packet admitted through the length threshold starts within 18 cycles, with a slip after an admission; at most two packets uncorrected | `make formal-threshold` | `make formal-threshold-bad` (`tests/cases/threshold_before_count.patch`, `tests/cases/threshold_without_refusal.patch`) |
+| A packet admitted through the length threshold starts within 18 cycles, with a slip after an admission and the gain of a correction in the next cycle; at most two packets uncorrected | `make formal-threshold` | `make formal-threshold-bad` (`tests/cases/threshold_before_count.patch`, `tests/cases/threshold_without_refusal.patch`, `tests/cases/threshold_gain_without_later.patch`) |
 | Latency and admission in random full-rate runs | `make stress` (`tests/stress.tcl`) | release 1.3's RTL fails it (`runs/a0-eco-2.rst`) |
-| ECO ends and paths at SS and FF, before and after, through the used spares, with the wire of each detour (a report) | `make eco-paths` (`scripts/report_eco_paths.tcl`) | none |
-| Every directed case of `tests/cases/` passes on the RTL | `make cases` (fails on review row P11, a listed miss) | release 1.5's RTL fails it on `review_threshold_slip_after.txt` too |
+| Every directed case of `tests/cases/` and the drop rate test pass on the RTL | `make cases` (fails on review rows P11 and P13, listed misses) | release 1.5's RTL fails it on `review_threshold_slip_after.txt` too |
 | B0 touch budget, 5% of A0's cells, no spare cell touched | `make b0` (`scripts/count_touches.tcl`) | `make touches-bad` |
 | Hand-off views agree with each other | `make views` (`scripts/check_views.py`) | `make views-bad` |
 | Clock gates and stall loads | `scripts/report_clock_gates.tcl` on the synthesized netlist | none |
@@ -230,15 +259,18 @@ unconnected supply, then equivalence of the placed netlist with the RTL, the
 early sign-off on the placed DEF and the floorplan and scan check with its
 bad case. It took about 20 minutes on 15 cores from a clean checkout.
 
-Other targets: `make place`, `make route` (the base, to `build/flow/final.gds`),
-`make a0` (the two functional ECOs, the spare cells and the metal-only
-change on it, to `build/a0/final.gds`), `make cases` (every directed case on
-the RTL), `make power-sources`, `make own-checks`, `make b0`
-(the ECO rounds on the routed A0 database), `make views` (LEF, Liberty at
-SS, TT and FF, netlists, SPEF, SDC, GDS and the spare list of A0 and B0,
-into `build/views/`), `make spare-list` (writes `doc/spare_cells.csv` from
-A0) and `make signoff`, which rebuilds the base from the frozen RTL to GDS,
-runs the functional ECOs, the spare stage and the metal-only change into A0, signs A0 off, runs the
-B0 round, signs B0 off and then runs the own checks, outside CI;
-`SIGNOFF_FLAGS=--record` records both sign-offs in `runs/signoff.csv`.
+Other targets: `make place`, `make route` (the routed database of the RTL, to
+`build/flow/final.gds`), `make a0` (the spare cells on it, to
+`build/a0/final.gds`), `make cases` (every directed case and the drop rate
+test on the RTL), `make power-sources`, `make own-checks`, `make b0` (the ECO
+rounds on the routed A0 database), `make views` (LEF, Liberty at SS, TT and
+FF, netlists, SPEF, SDC, GDS and the spare list of A0 and B0, into
+`build/views/`), `make spare-list` (writes `doc/spare_cells.csv` from A0) and
+`make signoff`, which synthesizes the RTL and lays it out to GDS, adds the
+spare cells into A0, signs A0 off, runs the B0 round, signs B0 off and then
+runs the own checks, outside CI; `SIGNOFF_FLAGS=--record` records both
+sign-offs in `runs/signoff.csv`. The ECO stages of releases 1.3 to 1.6
+(`eco/length_claim.tcl`, `eco/egress_credit.tcl`, `eco/threshold_slip.tcl`,
+`eco/*.patch`) and `scripts/report_eco_paths.tcl` are outside the build and
+run at commit 5483bac.
 `build/` may be a link to a scratch folder.
