@@ -151,6 +151,32 @@ proc spare_leaf_root {net} {
     return $::spare_roots($net)
 }
 
+# Find the leaves of the port registers
+# Such a leaf takes spare flops only within the anchor reach, because a long added wire
+# delays the port register's clock against its port budget. With a group 52 um away on
+# its leaf, an input register of the management port kept 1.7 ps of hold at FF (trial
+# on the layout of run a0-w4-14).
+set control_ports {clk s_axil_aclk rst_n s_axil_aresetn scan_en}
+set data_inputs [lmap port [all_inputs] {
+    if {[get_full_name $port] in $control_ports || [string match scan_* [get_full_name $port]]} continue
+    set port
+}]
+set data_outputs [lmap port [all_outputs] {
+    if {[string match scan_* [get_full_name $port]]} continue
+    set port
+}]
+set port_leaves [dict create]
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
+        [get_fanin -to $data_outputs -startpoints_only -only_cells -flat]] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL"} {
+        dict set port_leaves [$clock getName] 1
+    }
+}
+puts "spare: [dict size $port_leaves] clock leaves hold port registers"
+
 # Registers that spare flops can follow
 # The register must hang on a leaf of the clock tree, since the macro clock chains were
 # tuned and take no more load. The scan output must feed the next scan input directly,
@@ -164,7 +190,7 @@ foreach inst [$block getInsts] {
     set clock [[$inst findITerm CLK] getNet]
     if {$clock eq "NULL" || ![string match clknet_leaf_* [$clock getName]]} continue
     lassign [spare_leaf_root $clock] root gated
-    if {$root ne "clk"} continue
+    if {$root ni {clk s_axil_aclk}} continue
     set next ""
     foreach term [[[$inst findITerm QN] getNet] getITerms] {
         if {[[$term getMTerm] getName] eq "SI" && [string match SDF* [[[$term getInst] getMaster] getName]]
@@ -176,38 +202,151 @@ foreach inst [$block getInsts] {
     set slack [get_property [get_pins [string map {[ \\[ ] \\]} [$inst getName]/QN]] slack_max]
     if {![string is double -strict $slack] || $slack < $spare_anchor_slack} continue
     lassign [$inst getLocation] x y
-    lappend anchors [list $inst $next $x $y $gated]
+    lappend anchors [list $inst $next $x $y $gated $root [dict exists $port_leaves [$clock getName]]]
 }
-puts "spare: [llength $anchors] core clock registers can take spare flops behind them, [llength [lsearch -all -index 4 $anchors 0]] of them on ungated leaves"
+puts "spare: [llength $anchors] registers can take spare flops behind them, [llength [lsearch -all -index 4 $anchors 0]] of them on ungated leaves"
 
-# Nearest free anchor to a group
-# An anchor on an ungated leaf is taken within the anchor reach, else the nearest anchor
-# on any core leaf, so that the flops' clock and scan wires stay short. A leaf takes the
-# flops of one group only, because two far groups on one leaf drew 168 um of wire and
-# 86 ps of clock slew at TT against 60 (run a0-w4-13).
-set anchor_reach [expr {round($spare_anchor_reach * $dbu)}]
-set gated_flops 0
-proc spare_anchor {x y} {
-    set best ""
-    foreach ungated {1 0} {
-        set best_distance 0
-        foreach anchor $::anchors {
-            lassign $anchor inst next ax ay gated
-            if {[info exists ::anchor_used([$inst getName])] || ($ungated && $gated)} continue
-            if {[info exists ::leaf_used([[[$inst findITerm CLK] getNet] getName])]} continue
-            set distance [expr {abs($ax - $x) + abs($ay - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $anchor
-                set best_distance $distance
-            }
+# Clock leaves that can take a group's flops
+# A leaf's distance from the flops is that from their midpoint to the nearest pin of the
+# leaf, which is about the wire that the route adds. A leaf with an anchor keeps the one
+# nearest the flops.
+set leaf_pins [dict create]
+set leaf_anchors [dict create]
+set leaf_drive [dict create]
+foreach anchor $anchors {
+    set leaf [[[[lindex $anchor 0] findITerm CLK] getNet] getName]
+    dict lappend leaf_anchors $leaf $anchor
+    if {[dict exists $leaf_pins $leaf]} continue
+    set pins {}
+    foreach term [[$block findNet $leaf] getITerms] {
+        lappend pins {*}[lrange [$term getAvgXY] 1 2]
+        if {[$term isOutputSignal] && [regexp {x(\d+)} [[[$term getInst] getMaster] getName] -> drive]} {
+            dict set leaf_drive $leaf $drive
         }
-        if {$best ne "" && (!$ungated || $best_distance <= $::anchor_reach)} break
-        set best ""
     }
-    set ::anchor_used([[lindex $best 0] getName]) 1
-    set ::leaf_used([[[[lindex $best 0] findITerm CLK] getNet] getName]) 1
+    dict set leaf_pins $leaf $pins
+}
+puts "spare: anchors on [dict size $leaf_pins] clock leaves"
+
+proc spare_leaf_distance {leaf x y} {
+    set best ""
+    foreach {px py} [dict get $::leaf_pins $leaf] {
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+        }
+    }
     return $best
 }
+
+# Rank of a leaf for flops at x y, or -1 where it may not take them
+# An ungated core clock leaf within the anchor reach goes ahead of every other leaf, so
+# that the flops run every cycle whatever enable a change needs. A leaf takes the flops
+# of one group only, because two far groups on one leaf drew 168 um of wire and 86 ps of
+# clock slew at TT against 60 (run a0-w4-13). Groups over the north end of the macro
+# field stand among management registers, and a core leaf 92 um away gave 101.6 ps
+# there (run a0-w4-14), so both clocks' leaves serve. A leaf with a weak driver takes
+# flops only within the spare distance, since one driven by a BUFx4 took 64.1 ps with a
+# group 65 um away, where a BUFx12f leaf 83 um away took 38 ps (trials on the layouts of
+# runs a0-w4-14 and a0-w4-15).
+proc spare_leaf_tier {leaf distance} {
+    lassign [lindex [dict get $::leaf_anchors $leaf] 0] inst next ax ay gated root port
+    if {$port && $distance > $::anchor_reach} {
+        return -1
+    }
+    if {(![dict exists $::leaf_drive $leaf] || [dict get $::leaf_drive $leaf] < $::spare_strong_leaf_drive) && $distance > $::weak_leaf_reach} {
+        return -1
+    }
+    return [expr {$gated || $root ne "clk" || $distance > $::anchor_reach}]
+}
+
+proc spare_flop_midpoint {flops} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $flops {
+        set box [$inst getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+}
+
+# Chain a group's flops behind the nearest anchor of a leaf
+# The flops take the anchor's clock leaf and scan enable and drive the scan input of the
+# register that followed it.
+set anchor_reach [expr {round($spare_anchor_reach * $dbu)}]
+set weak_leaf_reach [expr {round($spare_max_distance * $dbu)}]
+set gated_flops 0
+set lite_flops 0
+set leaf_distances {}
+proc spare_hook {group flops leaf distance} {
+    global block
+    lassign [spare_flop_midpoint $flops] x y
+    set anchor ""
+    foreach candidate [dict get $::leaf_anchors $leaf] {
+        lassign $candidate inst next ax ay
+        set reach [expr {abs($ax - $x) + abs($ay - $y)}]
+        if {$anchor eq "" || $reach < $anchor_distance} {
+            set anchor $candidate
+            set anchor_distance $reach
+        }
+    }
+    lassign $anchor anchor next ax ay gated root
+    dict set ::leaf_used $leaf 1
+    lappend ::leaf_distances [expr {double($distance) / $::dbu}]
+    if {$gated} {
+        incr ::gated_flops [llength $flops]
+    }
+    if {$root ne "clk"} {
+        incr ::lite_flops [llength $flops]
+    }
+    set source [[$anchor findITerm QN] getNet]
+    set chain_index 0
+    foreach inst $flops {
+        [$inst findITerm CLK] connect [[$anchor findITerm CLK] getNet]
+        [$inst findITerm SE] connect [[$anchor findITerm SE] getNet]
+        [$inst findITerm SI] connect $source
+        set source [odb::dbNet_create $block ${group}_scan_[incr chain_index]]
+        [$inst findITerm QN] connect $source
+        lappend ::spare_flops [list $inst $anchor]
+    }
+    $next disconnect
+    $next connect $source
+    lappend ::cone_reconnected "[[$next getInst] getName]/SI"
+}
+
+# Hook every waiting group to a free leaf, nearest pairs first
+# Taken one group at a time, a far group took the one free leaf beside a later group,
+# which then had to reach 48 um for its own (trial on the layout of run a0-w4-14).
+proc spare_hook_waiting {} {
+    set pairs {}
+    dict for {group flops} $::waiting {
+        lassign [spare_flop_midpoint $flops] x y
+        dict for {leaf pins} $::leaf_pins {
+            if {[dict exists $::leaf_used $leaf]} continue
+            set distance [spare_leaf_distance $leaf $x $y]
+            set tier [spare_leaf_tier $leaf $distance]
+            if {$tier >= 0} {
+                lappend pairs [list $tier $distance $group $leaf]
+            }
+        }
+    }
+    set hooked [dict create]
+    foreach pair [lsort -integer -index 0 [lsort -integer -index 1 $pairs]] {
+        lassign $pair tier distance group leaf
+        if {[dict exists $hooked $group] || [dict exists $::leaf_used $leaf]} continue
+        spare_hook $group [dict get $::waiting $group] $leaf $distance
+        dict set hooked $group 1
+    }
+    dict for {group flops} $::waiting {
+        if {![dict exists $hooked $group]} {
+            error "spare: no free clock leaf for the flops of $group"
+        }
+    }
+    set ::waiting [dict create]
+}
+set leaf_used [dict create]
+set waiting [dict create]
 
 # Find the wire shapes over the rows
 # Pins under held metal have no access point, so a spare cell takes the nearest free
@@ -365,8 +504,8 @@ proc spare_order {a b} {
 
 # Add one group and place it around its centre
 # Every input is tied low through the group's tie cell and every output is left open.
-# The flops join the scan chain behind the nearest anchor register and share its clock
-# leaf and scan enable. The tie cell is placed first and wide cells next.
+# The flops wait for a clock leaf until the groups around them are placed. The tie cell
+# is placed first and wide cells next.
 set spare_cells {}
 set spare_flops {}
 set group_index 0
@@ -399,27 +538,6 @@ proc spare_add_group {centre} {
         }
     }
 
-    # Chain the flops behind the anchor
-    if {[llength $flops]} {
-        lassign [spare_anchor $x $y] anchor next ax ay gated
-        if {$gated} {
-            incr ::gated_flops [llength $flops]
-        }
-        set source [[$anchor findITerm QN] getNet]
-        set chain_index 0
-        foreach inst $flops {
-            [$inst findITerm CLK] connect [[$anchor findITerm CLK] getNet]
-            [$inst findITerm SE] connect [[$anchor findITerm SE] getNet]
-            [$inst findITerm SI] connect $source
-            set source [odb::dbNet_create $block ${group}_scan_[incr chain_index]]
-            [$inst findITerm QN] connect $source
-            lappend spare_flops [list $inst $anchor]
-        }
-        $next disconnect
-        $next connect $source
-        lappend ::cone_reconnected "[[$next getInst] getName]/SI"
-    }
-
     # Place the cells and note the group's spread
     set spread 0
     foreach inst [lsort -command spare_order $cells] {
@@ -431,6 +549,9 @@ proc spare_add_group {centre} {
         set spread [expr {max($spread, $distance)}]
     }
     lappend spare_cells {*}$cells
+    if {[llength $flops]} {
+        dict set ::waiting $group $flops
+    }
     return $spread
 }
 
@@ -442,6 +563,7 @@ foreach centre $centres {
     dict set spreads $group_index $spread
     dict set placed_centres $group_index $centre
 }
+spare_hook_waiting
 
 # Cover every standard cell within the distance bound
 # A cell is no further from a group's spare of any kind than from the group's centre plus
@@ -489,9 +611,11 @@ while {[llength $uncovered]} {
     incr added
     set uncovered [spare_uncovered $uncovered]
 }
+spare_hook_waiting
 puts "spare: $added groups added to cover every standard cell within $spare_max_distance um"
 puts "spare: [llength $spare_cells] cells in $group_index groups, $crossed of them under wires"
-puts "spare: [llength $spare_flops] flops, $gated_flops of them on gated leaves"
+puts "spare: [llength $spare_flops] flops, $gated_flops of them on gated leaves, $lite_flops on management clock leaves"
+puts "spare: flops [format %.1f [tcl::mathfunc::max {*}$leaf_distances]] um from their clock leaf at most"
 
 # Record the chain lengths with the spare flops in their chains
 set channel [open $::env(ECO_FROM)/scan_chains.txt]

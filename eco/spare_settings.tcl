@@ -45,9 +45,12 @@ set spare_focus_registers 100
 # Spare flops
 # A group's flops follow a register whose output has this much setup slack (ps) at the
 # B0 period, because they add wire and a pin to that net. The register is on an ungated
-# core clock leaf within the reach (um), or else on the nearest core clock leaf.
+# core clock leaf within the reach (um), or else on the nearest leaf of either clock.
 set spare_anchor_slack 100
 set spare_anchor_reach 12
+# A leaf whose driver is weaker than this drive strength takes flops only within the
+# spare distance limit.
+set spare_strong_leaf_drive 10
 
 # Placement
 # A spare cell may move this far (um) from its group's centroid to a free site.
