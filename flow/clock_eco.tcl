@@ -177,22 +177,27 @@ proc take_out_hold_buffer {term} {
 }
 
 # Walk each macro input back through its chain of hold buffers
-set removed 0
-set touched {}
-foreach inst $macros {
-    foreach term [$inst getITerms] {
-        if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
-        while {[set net [take_out_hold_buffer $term]] ne "NULL"} {
-            lappend touched [$net getName]
-            incr removed
+proc take_out_hold_buffers {} {
+    global macros
+    set removed 0
+    set touched {}
+    foreach inst $macros {
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+            while {[set net [take_out_hold_buffer $term]] ne "NULL"} {
+                lappend touched [$net getName]
+                incr removed
+            }
         }
     }
+    if {$removed} {
+        route_again $touched
+    }
+    puts [format "repair: %d hold buffers taken out before macro inputs, hold %.1f ps, setup %.1f ps" $removed \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    return $removed
 }
-if {$removed} {
-    route_again $touched
-}
-puts [format "repair: %d hold buffers taken out before macro inputs, hold %.1f ps, setup %.1f ps" $removed \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+take_out_hold_buffers
 
 # Route the nets with violations again
 # The detailed router left 10 to 14 violations in runs a0-w4-2 to a0-w4-4, each between
@@ -260,6 +265,15 @@ if {[step_macros 1]} {
     dict for {name value} $advance {
         puts [format "clock: %s %.1f ps ahead" $name $value]
     }
+}
+
+# Take out the hold buffers that the last step left without need
+# The advance of the ICMP RAM rose from 47.9 to 50.8 ps after the first pass, which
+# left 7 of its write data inputs held with 10 to 17 ps of slack without their buffers
+# (run a0-w4-15). Clock wires stay as they are, so the advance holds.
+if {[take_out_hold_buffers]} {
+    clear_violations
+    print_range "after the hold buffers" [dict values [advances]]
 }
 
 save_stage 8_clock_eco

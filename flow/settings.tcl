@@ -85,10 +85,11 @@ set hold_margin 10
 set macro_hold_margin 30
 # On the routed extraction the router's hold agreed with sign-off's within 1 ps (run
 # a0-w2-8, +7.1 against +6.1 ps), so a hold buffer before a macro input goes there when
-# 15 ps of slack stay without it. The held inputs of runs a0-w2-8 and w4-trial are driven
-# by registers on early leaves of the tree, 20 to 25 ps ahead of the mean that the
-# macro advance is tuned to.
-set macro_hold_routed_margin 15
+# the repair's own margin stays without it. The held inputs of runs a0-w2-8 and w4-trial
+# are driven by registers on early leaves of the tree, 20 to 25 ps ahead of the mean
+# that the macro advance is tuned to. A margin of 15 ps kept 18 of the ICMP RAM's write
+# data inputs held, with 9 to 20 ps of slack left without their buffers (run a0-w4-14).
+set macro_hold_routed_margin 10
 set clock_hold_uncertainty 10
 # A register that feeds a macro input with less hold slack than the repair's macro margin
 # on the tree's estimate gets a clock buffer on its own leaf, while the paths that it
