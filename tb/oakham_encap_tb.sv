@@ -512,9 +512,9 @@ module oakham_encap_tb;
     // Run the clamp layout, paused SYN and header pause phases behind mss, the walk slots, backlogs and
     // framing trains behind tables, the cut-short packets behind counters, the length claims behind
     // commands, the configuration changes behind icmp, the pauses before stalls behind egress_wait and
-    // the true-length mixes behind random, since sign-off takes at most twelve runs. The framing trains
-    // left mss within 6% of the watchdog. The drop rate runs alone, from make cases, because it is a
-    // listed miss of the RTL.
+    // the true-length mixes behind random, since sign-off takes at most twelve runs. Behind mss, the
+    // framing trains took that run close to the watchdog. The drop rate runs alone, from make cases,
+    // because it is a listed miss of the RTL.
     case (test_name)
       "workload": oakham_encap_tests::test_workload();
       "random": begin
