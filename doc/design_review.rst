@@ -182,9 +182,9 @@ costs margin     the target is met with less room than planned
        counts the synthesized netlist.
      - trial clock tree: macro clock offset, hold buffers at macro inputs and
        hold slack at the fast corner
-     - macro advance 44.9 to 57.6 ps at SS after routing, hold +5.8 ps at FF,
-       2 of 2,019 macro inputs behind a hold buffer, both at the ICMP staging
-       RAM (2.7% against 5%) (run a0-eco-1, passed)
+     - macro advance 49.3 to 58.8 ps at SS after routing, hold +3.9 ps at FF,
+       none of the 2,019 macro inputs behind a hold buffer (run a0-w4-16,
+       passed)
    * - B4
      - With A0 repaired only to 980 ps, the 5% touch budget (about 2,500
        instances) cannot buy the 37 ps to 943 ps by Vt swaps. The frozen
@@ -260,7 +260,7 @@ costs margin     the target is met with less room than planned
      - 20 macros, 62,457 cells as the sign-off counts them on the RTL of
        release 1.3, routed and signed off (run a0-eco-1); the axil run with
        the full table passes in the sign-off of release 1.7, on the RTL and
-       the netlists (run a0-w4-14)
+       the netlists (runs a0-w4-14 and a0-w4-16)
    * - W2
      - The stall reached 8,847 flops as enable multiplexers with six clock
        gates, where the plan has about 250. The multiplexer stood on every
@@ -521,7 +521,7 @@ costs margin     the target is met with less room than planned
        and VRF when it takes the first beat, and every field and sum reads
        that copy (release 1.7).
      - ``+test=icmp_config``, run behind the icmp run
-     - fails on release 1.6 (27 of 192 replies); passes on release 1.7 (run a0-w4-14)
+     - fails on release 1.6 (27 of 192 replies); passes on release 1.7 (runs a0-w4-14 and a0-w4-16)
    * - P13
      - Probe of release 1.6: back-to-back drops of 61 to 64 bytes (misses or
        IHL 4, either family) were taken at 375 per 1,000 cycles, in gaps of
@@ -558,7 +558,7 @@ costs margin     the target is met with less room than planned
      - ``+test=header_pause``, run behind the mss run: 150 SYNs in nine
        option layouts, among them options that end on a beat boundary, an
        MSS kind in payload bytes and options that run past the header
-     - fails on release 1.6 (63 of 150 SYNs late); passes on release 1.7 (run a0-w4-14)
+     - fails on release 1.6 (63 of 150 SYNs late); passes on release 1.7 (runs a0-w4-14 and a0-w4-16)
    * - P15
      - Probe of release 1.6: the registered source pause was masked and
        cleared when the next cycle was a stall, so the credit never held for
@@ -570,4 +570,4 @@ costs margin     the target is met with less room than planned
        credit from a register set in the cycle before a stall.
      - ``+test=pause_stall``, run behind the egress_wait run; every run now
        leaves stall cycles out of its latency and offer checks
-     - fails on release 1.6 (96 packets late); passes on release 1.7 (run a0-w4-14)
+     - fails on release 1.6 (96 packets late); passes on release 1.7 (runs a0-w4-14 and a0-w4-16)

@@ -319,10 +319,14 @@ The same stage then walks back from each macro input through the hold
 buffers in front of it. Hold repair in the earlier stages ran before the
 advance was settled, and some of its buffers stand before macro inputs that
 have 60 to 80 ps of hold slack at FF. A buffer is taken out where every load
-behind it keeps 15 ps of hold slack on the routed extraction without the
-buffer's delay, and its nets are routed again. Last, the nets of any
-violation that the detailed router left are stripped of their wires and
-routed again, up to three times.
+behind it keeps 10 ps of hold slack, the hold repair's own margin, on the
+routed extraction without the buffer's delay, and its nets are routed again.
+Then the nets of any violation that the detailed router left are stripped of
+their wires and routed again, up to three times. The advance is measured
+once more and a macro outside the range gets its step, and the hold buffers
+are walked again, since a later step can leave more slack before a macro
+(the ICMP RAM went from 47.9 to 50.8 ps ahead in run a0-w4-15 and left 7 of
+its inputs held without need).
 
 Registers on early leaves of the tree can leave a macro input short of hold
 however the advance is tuned, since the advance counts from the mean of the

@@ -12,9 +12,9 @@ SRAM macros. The outline is frozen, and A0 and B0 share it.
 
 These notes give what your chip must provide around the block and what the
 block delivers. The ports and registers are specified in the interface
-specification. Measured figures name their run. Run a0-w4-14 is the A0 of
+specification. Measured figures name their run. Run a0-w4-16 is the A0 of
 release 1.7, the RTL of release 1.7 laid out by the whole flow on the outline
-of the third RTL freeze, with the spare cells in its free sites, and run b0-9
+of the third RTL freeze, with the spare cells in its free sites, and run b0-10
 is its B0.
 
 Clocks
@@ -141,7 +141,7 @@ Share used by the block
 -----------------------
 
 The table gives the worst path of each interface at the B0 period, at SS
-with the routed parasitics of B0 (run b0-9), as ``make reports`` writes it for
+with the routed parasitics of B0 (run b0-10), as ``make reports`` writes it for
 a database
 (``scripts/report_port_budgets.tcl``). Left is the part of the period that
 the budget leaves to the block. Used is left less the slack, so it holds the
@@ -153,14 +153,14 @@ derates.
 =============== ========== ========== ====== ========== =========================================
 Ports           Left       Used       Share  Slack      Worst path
 =============== ========== ========== ====== ========== =========================================
-ingress in      565.8 ps   540.9 ps   95.6%  24.9 ps    s_axis_tkeep to the ingress ready register
-ingress out     565.8 ps   445.7 ps   78.8%  120.1 ps   the egress stall register to s_axis_tready
-egress in       518.7 ps   457.0 ps   88.1%  61.6 ps    m_axis_tready to the egress output register
-egress out      518.7 ps   260.0 ps   50.1%  258.6 ps   the egress output register to m_axis_tdata
-ICMP in         471.5 ps   343.3 ps   72.8%  128.2 ps   icmp_axis_tready to the ICMP output register
-ICMP out        471.5 ps   243.8 ps   51.7%  227.7 ps   the ICMP output register to icmp_axis_tuser
-AXI4-Lite in    848.7 ps   358.6 ps   42.3%  490.1 ps   s_axil_wvalid to s_axil_wready's register
-AXI4-Lite out   848.7 ps   369.0 ps   43.5%  479.7 ps   the read data register to s_axil_rdata
+ingress in      565.8 ps   541.9 ps   95.8%  23.9 ps    s_axis_tkeep to the ingress ready register
+ingress out     565.8 ps   456.0 ps   80.6%  109.8 ps   the egress stall register to s_axis_tready
+egress in       518.7 ps   457.8 ps   88.3%  60.8 ps    m_axis_tready to the egress output register
+egress out      518.7 ps   257.2 ps   49.6%  261.5 ps   the egress output register to m_axis_tdata
+ICMP in         471.5 ps   343.6 ps   72.9%  127.9 ps   icmp_axis_tready to the ICMP output register
+ICMP out        471.5 ps   245.2 ps   52.0%  226.3 ps   the ICMP output register to icmp_axis_tuser
+AXI4-Lite in    848.7 ps   348.8 ps   41.1%  499.9 ps   s_axil_wvalid to s_axil_wready's register
+AXI4-Lite out   848.7 ps   377.1 ps   44.4%  471.6 ps   the read data register to s_axil_rdata
 =============== ========== ========== ====== ========== =========================================
 
 The in rows are the inputs of each interface and the out rows its outputs,
@@ -173,7 +173,7 @@ Pins
 
 The pins stand on three edges of the die, and the south edge has none. The
 LEF abstract gives every pin shape. The positions below are pin centres in
-run a0-w4-14, in die coordinates from its south-west corner, and B0 keeps
+run a0-w4-16, in die coordinates from its south-west corner, and B0 keeps
 them.
 
 =========== ================================ ====== ================== =====================
@@ -226,7 +226,7 @@ drop of the chip grid above the bumps adds to it, so your grid must keep its
 own drop within what the chip budget leaves after the block takes its 3%.
 
 The drop of the block is 2.01% on VDD and 1.88% on VSS in the A0 sign-off of
-run a0-w4-14, and 2.08% and 1.93% in the B0 sign-off of run b0-9, at the
+run a0-w4-16, and 2.08% and 1.93% in the B0 sign-off of run b0-10, at the
 workload's power at TT. The figures rest on the SRAM
 models, so they are estimates.
 
@@ -241,16 +241,16 @@ scan_in[15:0]    in    chain inputs, ignored in the functional mode
 scan_out[15:0]   out   chain outputs, low in the functional mode
 ================ ===== =====================================================
 
-Every flop of the block is a scan flop. The routed layout of run a0-w4-14
-holds 15,304 of them in 16 chains, and the 184 spare flops among them stand
-in pairs in the core_clk chains behind their anchor registers
+Every flop of the block is a scan flop. The routed layout of run a0-w4-16
+holds 15,302 of them in 16 chains, and the 182 spare flops among them stand
+in pairs behind their anchor registers, in the chains of their leaf's clock
 (``doc/spare_cells.csv`` gives the chain of each):
 
 ========= ============ ================ ========
 Chains    Clock port   Flops a chain    Flops
 ========= ============ ================ ========
-0 to 13   clk          1,029 to 1,057   14,501
-14, 15    s_axil_aclk  401 and 402      803
+0 to 13   clk          1,027 to 1,053   14,491
+14, 15    s_axil_aclk  401 and 410      811
 ========= ============ ================ ========
 
 Chain i runs from scan_in[i] to scan_out[i]. Shift runs at 100 MHz on both
@@ -264,7 +264,7 @@ written by hand must allow for it.
 Spare cells
 ===========
 
-A0 and B0 carry 92 groups of spare cells for a late change in the metal and via
+A0 and B0 carry 91 groups of spare cells for a late change in the metal and via
 layers alone (the plan, Spare cells). Every spare cell and net is named with
 the prefix ``spare_``, and ``doc/spare_cells.csv`` lists each spare cell with
 its kind, master, place and orientation, and each spare flop with its clock
@@ -272,8 +272,8 @@ leaf and scan chain. ``make views`` writes the same list beside the views of
 each revision. A group holds two INVx1, one INVx3, a BUFx2, a BUFx4, NAND2,
 NOR2, AND2, AND3, OR2, AO21, OA21, OAI21, AO22, XOR2, XNOR2 and MAJ gates (all
 SLVT), a TIEHI and two scan flops (SDFHx1), with one TIELO that ties them. Every
-standard cell has a spare of each kind within 26.5 um, measured along the
-wires, against the plan's 30 um (run a0-w4-14). No spare is in use: every
+standard cell has a spare of each kind within 27.3 um, measured along the
+wires, against the plan's 30 um (run a0-w4-16). No spare is in use: every
 input is tied and every gate output open. A change that takes a spare marks it
 in the used column of ``doc/spare_cells.csv``, and the stage writes the same
 list to ``build/a0/used_spares.csv``, which holds its header line alone today.
@@ -296,9 +296,11 @@ A spare flop takes the clock leaf and scan enable of the register that it
 follows in the chain, so its clock, scan enable, scan input and inverted
 output are wired already. Use its D input for the new state and its QN
 output for the new logic. QN also feeds the next scan input, so a pattern
-tool must read the changed netlist. Of the 184 spare flops, 116 sit on leaves
+tool must read the changed netlist. Of the 182 spare flops, 114 sit on leaves
 that run every cycle and 68 on leaves behind a clock gate, which clock only
-while that gate is enabled. The list gives the leaf of each.
+while that gate is enabled. Eight of the first kind are on lite_clk leaves,
+among the management registers at the north end of the macro field, and serve
+a change in that logic. The list gives the leaf of each.
 
 A detour to a spare 30 um away adds about 35 ps at SS to the net that it
 cuts. A path with less setup slack than that at 943 ps needs a spare closer
@@ -362,11 +364,10 @@ database                     routed A0               A0 after the ECO rounds
 SDC and Liberty views        written at 980 ps        written at 943 ps
 ============================ ======================= =======================
 
-B0 round 1 on the database of run a0-w4-14 (run b0-9) swapped the Vt of 138
-cells, resized 176, added 103 buffers and moved 67, on the paths under 35 ps
-of setup at 943 ps: 412 distinct cells, 0.50% of A0's 82,482 with the spare
+B0 round 1 on the database of run a0-w4-16 (run b0-10) resized 78 cells,
+added 90 buffers and moved 28, and swapped no Vt, on the paths under 35 ps of
+setup at 943 ps: 168 distinct cells, 0.20% of A0's 82,463 with the spare
 cells left out. It touched no spare cell. B0's sign-off at 943 ps gives
-+40.3 ps of setup and +8.9 ps of hold, and fails its clock check on the clock
-slew of the spare flops of group g062, as A0's does (run b0-9).
++36.5 ps of setup and +7.3 ps of hold (run b0-10).
 The README gives the sign-off figures of each revision.
 

@@ -505,7 +505,7 @@ Spare cells
 
 A0 carries spare cells from release 1.5 on, so that a fix found after the
 base layers are out can be made in the metal and via layers alone. They are
-added by ``eco/spare_cells.tcl`` to the routed database of the flow (run a0-w4-14),
+added by ``eco/spare_cells.tcl`` to the routed database of the flow (run a0-w4-16),
 with the settings in ``eco/spare_settings.tcl``. Every spare cell and every
 net that the stage adds is named with the prefix ``spare_``. A cell is named
 ``spare_gNNN_KIND_I`` after its group, kind and index, and a group's tie cell
@@ -552,26 +552,26 @@ block's own. A group holds 21 cells: 20 spares and the TIELO that ties them.
 Budget
 ------
 
-A0 of release 1.7 has 82,482 standard cells. The release 1.3 change, which
+A0 of release 1.7 has 82,463 standard cells. The release 1.3 change, which
 was built by hand at the gate level as a late fix would be, took 392 cells
 on one side of the die. A spare budget of 1 to 3% gives 820 to 2,470 cells.
-The 92 groups below hold 1,932 cells, 2.34%, which is what the distance bound
+The 91 groups below hold 1,911 cells, 2.32%, which is what the distance bound
 asks for with groups of this mix.
 
 =========================== =========================
-Figure (run a0-w4-14)       Value
+Figure (run a0-w4-16)       Value
 =========================== =========================
-Spare cells                 1,932 in 92 groups
-Share of standard cells     2.34% of 82,482
-Cell area                   230.7 um2
+Spare cells                 1,911 in 91 groups
+Share of standard cells     2.32% of 82,463
+Cell area                   228.2 um2
 Share of the core           0.48% of 47,775.7 um2
-Leakage at TT               19.5 uW
-Flop internal power at TT   313.0 uW at 980 ps
+Leakage at TT               19.3 uW
+Flop internal power at TT   300.3 uW at 980 ps
 =========================== =========================
 
 The power comes from ``scripts/report_spares.tcl``, which reads the extracted
 database at TT without an activity file. Every spare input is tied, so only
-the 184 flops switch, by their clock pins.
+the 182 flops switch, by their clock pins.
 
 Spread
 ------
@@ -599,14 +599,14 @@ stage then covers each standard cell. A cell is no further from a group's
 spare of any kind than from the group's centre plus the group's spread, the
 largest distance of its cells from that centre. While a cell is not covered
 so, a group is added at the centroid of the uncovered cells within 10 um of
-it. That adds 22 groups, mostly at the die edges and between macros.
+it. That adds 21 groups, mostly at the die edges and between macros.
 
 A spare cell takes the nearest free stretch of its row, where only fill
 stood, that no M1 or M2 wire or via of the held routing crosses within
 0.1 um. Pins under held metal have no access point, and the router then has
 to move a held net out of the way. A clear stretch is looked for up to 12 um
 from the group's centre. Where none is clear, the stretch under the fewest
-wires is taken, which 141 of the 1,932 cells needed. A stretch under a clock
+wires is taken, which 144 of the 1,911 cells needed. A stretch under a clock
 wire is never taken, because the route holds clock wires in every round and a
 spare flop under one kept a short (run a0-w4-10). No existing cell moves.
 Fill and decap cells are taken out and put back around the spares.
@@ -626,11 +626,11 @@ it failing on a floating input, an input on a signal and a group taken out.
 Spare flops
 -----------
 
-Each group's two flops sit on an existing core clock leaf and in a scan
-chain, so a change that uses them needs no clock tree or scan edit. They
-follow an anchor register in its chain, take its clock leaf and scan enable,
-and drive the scan input of the register that followed it. Two flops keep the
-chain's inversion count even. The anchor must meet four rules:
+Each group's two flops sit on an existing clock leaf and in a scan chain, so a
+change that uses them needs no clock tree or scan edit. They follow an anchor
+register in its chain, take its clock leaf and scan enable, and drive the scan
+input of the register that followed it. Two flops keep the chain's inversion
+count even. The anchor must meet three rules:
 
 * It hangs on a leaf of the clock tree. The macro clock chains were tuned and
   take no more load (one of them went over the 60 ps clock slew limit at TT
@@ -641,16 +641,37 @@ chain's inversion count even. The anchor must meet four rules:
 * Its output has 100 ps of setup slack at 943 ps, because the first spare
   flop adds a pin and wire to that net. Without the rule one anchor lost
   7.8 ps on its own path.
-* Its leaf leads back to the clk port through buffers and inverters alone, if
-  such an anchor stands within 12 um of the group's centre, so that the
-  flops run every cycle whatever enable a change needs. Otherwise the nearest
-  anchor on any core leaf is taken, behind a clock gate that runs only while
-  enabled.
 
-Of the 184 flops, 116 are on ungated leaves and 68 on gated ones. They join
-92 leaves, one group's flops on each, whose routes the stage redraws with the
-new sinks. At SS their clock arrival lies within 16.3 ps of the mean of the other sinks of their
-leaf (``scripts/report_spares.tcl``, run a0-w4-14).
+The flops are placed with their group first, and then every group gets a leaf,
+the nearest pairs of all groups and leaves first. The distance is measured from
+the flops' midpoint to the nearest pin of the leaf, which is about the wire
+that the route adds, and the flops follow the leaf's anchor nearest to them.
+These rules decide the pairs:
+
+* A leaf that leads back to the clk port through buffers and inverters alone
+  and lies within 12 um goes ahead of every other, so that the flops run every
+  cycle whatever enable a change needs. Otherwise the nearest leaf of either
+  clock is taken, gated or not.
+* A leaf takes one group's flops. Two far groups on one leaf drew 168 um of
+  wire and 86 ps of clock slew at TT (run a0-w4-13).
+* A leaf that clocks port registers takes flops only within 12 um, because a
+  long added wire delays the port registers' clock. A group 52 um away left an
+  input register of the management port 1.7 ps of hold at FF in a trial.
+* A leaf whose driver is weaker than x10 takes flops only within the 30 um
+  spare distance. A BUFx4 leaf with a group 65 um away reached 64.1 ps of
+  clock slew at TT in a trial, where a BUFx12f leaf 83 um away reached 38 ps.
+
+The groups over the north end of the macro field stand among the management
+registers, so lite_clk leaves serve there. Taken one group at a time from the
+nearest anchor on a core leaf, one of them hung 92 um from its leaf with
+101.6 ps of clock slew at TT (run a0-w4-14).
+
+Of the 182 flops, 106 sit on ungated core_clk leaves, 8 on lite_clk leaves
+and 68 on gated core_clk leaves, one group's flops on each of 91 leaves, whose
+routes the stage redraws with the new sinks. The farthest group stands
+66.5 um from its leaf, which a BUFx12f drives. At SS the flops' clock arrival
+lies within 10.1 ps of the mean of the other sinks of their leaf
+(``scripts/report_spares.tcl``, run a0-w4-16).
 
 Metal-only change
 =================
@@ -688,8 +709,8 @@ move cells                             scan chains
 ====================================== =======================================
 
 All rounds together may touch at most 5% of the standard-cell instances, hold
-fixes included. A0 of release 1.7 has 82,482 standard cells besides its 1,932
-spare cells, so the budget is 4,124 instances (``scripts/count_touches.tcl``
+fixes included. A0 of release 1.7 has 82,463 standard cells besides its 1,911
+spare cells, so the budget is 4,123 instances (``scripts/count_touches.tcl``
 leaves macros, taps, fill, decaps and spares out). Each round reports its
 count, is proved equivalent to the frozen netlist, and is signed off under its
 own configuration ``oakham_encap_b0`` against the B0 targets.
