@@ -142,6 +142,14 @@ a0-w4-14, spare cells, 943 ps     ECO, routed  +8.9     0         +4.6          
 a0-w4-14, sign-off, 980 ps        sign-off     +54.8    0         +5.6               0
 b0-9, routed, 943 ps              routed       +32.8    0         +9.1               0
 b0-9, sign-off, 943 ps            sign-off     +40.3    0         +8.9               0
+a0-w4-15, routed, 943 ps          routed       +3.1     0         +3.8   1 track     0      25,961
+a0-w4-15, routed, 980 ps          routed       +40.1    0         +3.8   1 track     0      25,961
+a0-w4-16, routed, 943 ps          routed       +3.1     0         +3.8   1 track     0      25,961
+a0-w4-16, routed, 980 ps          routed       +40.1    0         +3.8   1 track     0      25,961
+a0-w4-16, spare cells, 943 ps     ECO, routed  +3.0     0         +3.9               0      26,189
+a0-w4-16, sign-off, 980 ps        sign-off     +55.2    0         +3.9               0
+b0-10, routed, 943 ps             routed       +25.6    0         +10.0              0
+b0-10, sign-off, 943 ps           sign-off     +36.5    0         +7.3               0
 ================================= ============ ======== ========= ====== =========== ====== ============
 
 Area is that of the standard cells and macros. Synthesis figures marked est.
@@ -223,3 +231,6 @@ the count of the router's markers after detailed routing. The records:
   compares on the step enable, a spare flop under a clock wire, the scan_en
   tree's slew, the macro clock advance moved by the last reroute and two
   spare groups on one clock leaf.
+- ``a0-w4-16.rst``: runs a0-w4-15, a0-w4-16 and b0-10, release 1.7 signed
+  off: the spare flops hooked to the nearest free leaves of either clock, and
+  the hold buffers before the ICMP RAM taken out after the last macro step.

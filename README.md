@@ -9,7 +9,7 @@ HTTP/3 DATAGRAM frame. Oversized packets are dropped and answered by ICMP on a
 the tables over AXI4-Lite. The block is one flat level. A0 closes at
 980 ps, and B0 reaches 943 ps by timing ECO rounds on the routed A0 database.
 
-![Routed database of run a0-w4-14, A0 of release 1.7 before its spare cells: macros by function, standard cells in grey, the clock trunk and macro clock branches in red](runs/a0-w4-14.png)
+![Routed database of run a0-w4-16, A0 of release 1.7 before its spare cells: macros by function, standard cells in grey, the clock trunk and macro clock branches in red](runs/a0-w4-16.png)
 
 The specification is in `doc/`: the port and register specification
 (`doc/interface.rst`), the plan with its floorplan (`doc/plan.rst`,
@@ -18,7 +18,7 @@ integration notes (`doc/integration.rst`). Runs are recorded in `runs/`.
 
 ## Release
 
-Release 1.7 is the design of commit c58af5e. It mends four defects of
+Release 1.7 is the design of commit e17d047. It mends four defects of
 release 1.6, each with a test of the bench that fails on release 1.6 and
 passes now (review rows P12 to P15):
 
@@ -41,25 +41,25 @@ passes now (review rows P12 to P15):
 
 The changes reach the ICMP builder's registers, the threshold arithmetic, the
 walk and the credit, so A0 is laid out again from the RTL by the whole flow
-(run a0-w4-14), at the outline of the third freeze, with the spare cells added
+(run a0-w4-16), at the outline of the third freeze, with the spare cells added
 to its routed database as in release 1.5. B0 is one timing round on it (run
-b0-9). The ECO stages and patches of releases 1.3 to 1.6
+b0-10). The ECO stages and patches of releases 1.3 to 1.6
 (`eco/length_claim.tcl`, `eco/egress_credit.tcl`, `eco/threshold_slip.tcl`
 and `eco/*.patch`) are outside the build and CI, and run at commit 5483bac,
-the record of release 1.6. `runs/a0-w4-14.rst` gives the runs of this
-release, the failed ones too.
+the record of release 1.6. `runs/a0-w4-14.rst` and `runs/a0-w4-16.rst` give
+the runs of this release, the failed ones too.
 
-One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-b8cdbbe, with the locked limits beside it, built the flow from the RTL to GDS
-and A0 (run a0-w4-13). Its A0 sign-off failed the clock check on the clock
-slew of spare flops, and passed every other check. The spare stage was then
-changed (commit c58af5e), and in the same checkout `make a0` rebuilt A0 from
-the same routed database (run a0-w4-14), `make b0` ran the B0 round (run
-b0-9), and both sign-offs ran again with `--record`, then `make -k
-own-checks`. A0 gave SIGNOFF FAIL (28 checks passed, failed: clocks, with
-101.6 ps of clock slew at TT at a spare flop against 60), and B0 gave
-SIGNOFF FAIL for the same reason (28 passed, failed: clocks; setup +40.3 ps at 943 ps, hold +8.9 ps). The lock check passed on both. Every own check passed and every bad case failed as it must, but for `make reports`, which fails on the hold buffers in front of the ICMP RAM (below), so the target fails. Release 1.7 is
-therefore not signed off. `signoff run --release` was not run.
+One `make signoff SIGNOFF_FLAGS=--record ROUTE_THREADS=8 PNR_THREADS=8` ran
+in a clean checkout of commit e17d047, with the locked limits beside it,
+after `make route` had built the flow there from an empty build folder. It
+added the spare cells into A0 (run a0-w4-16), signed A0 off, ran the B0 round
+(run b0-10), signed B0 off and ran the own checks, in 61 minutes. A0 gave
+SIGNOFF PASS (29 checks passed, setup +55.2 ps at 980 ps, hold +3.9 ps) and B0
+gave SIGNOFF PASS (29 passed, setup +36.5 ps at 943 ps, hold +7.3 ps), the lock
+check passed on both, every own check passed and every bad case failed as it
+must. Release 1.7 is signed off at both levels. `make cases` still fails on
+review rows P11 and P13, two listed misses of the RTL (see What is closed and
+what is open), and `signoff run --release` was not run.
 
 Releases 1.6 (commit 56a4ba9, runs a0-metal-1 and b0-8), 1.5 (commit
 2826124, runs a0-spare-1 and b0-7), 1.4 (commit efe0ae7, runs a0-eco-2 and
@@ -103,45 +103,47 @@ Timing is at the slow corner (SS) with 5% OCV and the specification's
 uncertainty, hold at the fast corner (FF). Paths through the SRAMs use their
 typical-only views, so those figures, the power and the IR drop are
 estimates. The level is flat, so the sign-off's timing is the flat timing.
-A0 figures are from run a0-w4-14 and B0 figures from run b0-9, round 1 on
-that database, both from the sign-off of commit c58af5e described under
+A0 figures are from run a0-w4-16 and B0 figures from run b0-10, round 1 on
+that database, both from the sign-off of commit e17d047 described under
 Release.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Latency, first beat in to first beat out | 18 cycles | 18 in every run of the sign-off's bench, stall cycles left out, in 2,000 random full-rate runs of `make stress` and in every directed case but one: `tests/cases/review_walk_wait_straddle.txt` leaves a packet in 19 cycles (review row P11, a listed miss). The 150 SYNs paused after their TCP header leave in 14 | a0-w4-14 sign-off; `make stress`, `make cases` |
-| Lookup rate | 500 per 1,000 cycles | 500 in the workload and for drops of up to 60 bytes; back-to-back drops of 61 to 64 bytes 432.4 (review row P13, a listed miss, 375 on release 1.6) | a0-w4-14 sign-off, test=workload; `make cases` (test=drop_rate) |
-| Egress rate | 1,000 beats per 1,000 cycles | 1,000; random full-rate runs 718.2 beats per 1,000 cycles on the mean (718.1 on release 1.6) | a0-w4-14 sign-off, test=workload; `make stress` |
-| Admission behind a length mismatch | a first beat taken by cycle 7 after the last beat | checked behind every mismatch in every run | a0-w4-14 sign-off |
-| Macros | 20 | 20 at WAYS = 4 | a0-w4-14 |
-| Cells (synth_cells) | about 50,000 | 64,678 counted by the sign-off (62,666 on release 1.6); the plan's estimate is corrected to the third freeze's count, nearly half of it the ingress parser's per-beat scans that hold SYNs to 18 cycles | a0-w4-14 sign-off |
-| Spare cells | 1 to 3% of A0's standard cells, a spare of each kind within 30 um of every standard cell, inputs tied | 1,932 in 92 groups, 2.34% of 82,482; none used; every standard cell within 26.5 um of a spare of each kind; every input tied, every gate output open; 230.7 um2, 19.5 uW of leakage and 313.0 uW of flop clock power at TT | a0-w4-14, `make check-spares`, `make spare-report` |
-| Spare stage | no placed cell moved | 1,932 cells added, 0 removed, resized or moved, 92 scan inputs reconnected; the frozen check keeping placement, ports, pins, pin order, outline and clock tree passes against the routed database, the spares excepted | a0-w4-14 sign-off, `make eco-count` |
-| A0 setup at 980 ps, SS | >= 0 | +54.8 ps (+19.9 ps in release 1.6) | a0-w4-14 sign-off |
-| A0 hold at FF | >= 0 | +5.6 ps | a0-w4-14 sign-off |
-| B0 setup at 943 ps, SS | >= 0 | +40.3 ps (hold +8.9 ps); the clock check fails on the spare flop slew, as for A0 | b0-9 sign-off |
-| B0 touches | at most 5% of A0's cells | 412 of A0's 82,482 cells (0.50%) in one round: 176 resized, 138 swapped to another Vt, 67 moved, 103 buffers added; no spare cell touched | b0-9, `scripts/count_touches.tcl` |
-| Outline | 1.6:1, 50% at RTL freeze | 276.48 x 172.80 um core, 50.07% at the freeze, 50.62% for this release's RTL; the locked outline goals pass | a0-w4-14, `scripts/report_utilization.tcl` |
-| SLVT share | at most 25% | 20.52% (A0), 20.47% (B0), the spare gates included; the whole flow of this release uses more SLVT than the base of release 1.2 (7.21%) | a0-w4-14, b0-9, `scripts/report_vt.tcl` |
-| Static IR drop | 3% per rail | 2.01% VDD, 1.88% VSS (A0); 2.08% and 1.93% (B0) | a0-w4-14, b0-9 sign-offs |
-| Workload power at TT | | 131.6 mW at 980 ps, 106.5 of it in the macros and 7.5 in the clock; 135.1 mW at 943 ps | a0-w4-14, b0-9 sign-offs |
-| Macro clock offset | 40 to 60 ps ahead at SS | 49.1 to 58.0 ps | a0-w4-14, `scripts/report_clock_tree.tcl` |
-| Clock trees | core_clk and lite_clk means within 20 ps | 7.2 ps at SS, 0.2 ps at FF; core_clk skew 59.1 ps at SS | a0-w4-14, `scripts/report_clock_tree.tcl` |
-| Port registers | within 47 ps of the mean arrival | 11.8 ps port skew at SS | a0-w4-14 sign-off |
+| Latency, first beat in to first beat out | 18 cycles | 18 in every run of the sign-off's bench, stall cycles left out, in 2,000 random full-rate runs of `make stress` and in every directed case but one: `tests/cases/review_walk_wait_straddle.txt` leaves a packet in 19 cycles (review row P11, a listed miss). The 150 SYNs paused after their TCP header leave in 14 | a0-w4-16 sign-off; `make stress`, `make cases` |
+| Lookup rate | 500 per 1,000 cycles | 500 in the workload and for drops of up to 60 bytes; back-to-back drops of 61 to 64 bytes 432.4 (review row P13, a listed miss, 375 on release 1.6) | a0-w4-16 sign-off, test=workload; `make cases` (test=drop_rate) |
+| Egress rate | 1,000 beats per 1,000 cycles | 1,000; random full-rate runs 718.2 beats per 1,000 cycles on the mean (718.1 on release 1.6) | a0-w4-16 sign-off, test=workload; `make stress` |
+| Admission behind a length mismatch | a first beat taken by cycle 7 after the last beat | checked behind every mismatch in every run | a0-w4-16 sign-off |
+| Macros | 20 | 20 at WAYS = 4 | a0-w4-16 |
+| Cells (synth_cells) | about 50,000 | 64,678 counted by the sign-off (62,666 on release 1.6); the plan's estimate is corrected to the third freeze's count, nearly half of it the ingress parser's per-beat scans that hold SYNs to 18 cycles | a0-w4-16 sign-off |
+| Spare cells | 1 to 3% of A0's standard cells, a spare of each kind within 30 um of every standard cell, inputs tied | 1,911 in 91 groups, 2.32% of 82,463; none used; every standard cell within 27.3 um of a spare of each kind; every input tied, every gate output open; 228.2 um2, 19.3 uW of leakage and 300.3 uW of flop clock power at TT | a0-w4-16, `make check-spares`, `make spare-report` |
+| Spare stage | no placed cell moved | 1,911 cells added, 0 removed, resized or moved, 91 scan inputs reconnected; the frozen check keeping placement, ports, pins, pin order, outline and clock tree passes against the routed database, the spares excepted | a0-w4-16 sign-off, `make eco-count` |
+| A0 setup at 980 ps, SS | >= 0 | +55.2 ps (+19.9 ps in release 1.6) | a0-w4-16 sign-off |
+| A0 hold at FF | >= 0 | +3.9 ps | a0-w4-16 sign-off |
+| B0 setup at 943 ps, SS | >= 0 | +36.5 ps (hold +7.3 ps) | b0-10 sign-off |
+| B0 touches | at most 5% of A0's cells | 168 of A0's 82,463 cells (0.20%) in one round: 78 resized, 28 moved, 90 buffers added, no Vt swapped; no spare cell touched | b0-10, `scripts/count_touches.tcl` |
+| Outline | 1.6:1, 50% at RTL freeze | 276.48 x 172.80 um core, 50.07% at the freeze, 50.62% for this release's RTL; the locked outline goals pass | a0-w4-16, `scripts/report_utilization.tcl` |
+| SLVT share | at most 25% | 20.51% (A0), 20.49% (B0), the spare gates included; the whole flow of this release uses more SLVT than the base of release 1.2 (7.21%) | a0-w4-16, b0-10, `scripts/report_vt.tcl` |
+| Static IR drop | 3% per rail | 2.01% VDD, 1.88% VSS (A0); 2.08% VDD, 1.93% VSS (B0) | a0-w4-16, b0-10 sign-offs |
+| Workload power at TT | | 131.5 mW at 980 ps, 106.5 of it in the macros and 7.4 in the clock; 135.1 mW at 943 ps | a0-w4-16, b0-10 sign-offs |
+| Macro clock offset | 40 to 60 ps ahead at SS | 49.3 to 58.8 ps | a0-w4-16, `scripts/report_clock_tree.tcl` |
+| Clock trees | core_clk and lite_clk means within 20 ps | 7.2 ps at SS, 0.2 ps at FF; core_clk skew 50.3 ps at SS | a0-w4-16, `scripts/report_clock_tree.tcl` |
+| Port registers | within 47 ps of the mean arrival | 10.1 ps port skew at SS | a0-w4-16 sign-off |
+| Clock slew at TT | 60 ps | 44.0 ps at the worst pin, a spare flop of group g076; no pin over (101.6 ps in run a0-w4-14) | a0-w4-16 sign-off |
 | Clock gating of the stall | most stall loads behind gates | 161 gates hold 9,728 flops; 2,049 stall loads stay flop enables | third freeze, `scripts/report_clock_gates.tcl` |
-| Hold buffers at macro inputs | at most 5% of the inputs of each macro | 19 of 2,019 inputs, 18 of them the ICMP RAM's write data (24.7% of its 73 inputs): missed, see What is closed and what is open | a0-w4-14, `scripts/report_macro_hold.tcl` |
-| Global routing overflow | none | 2 tracks on 2 gcell edges before repair and 1 after, all with free tracks, in the ingress parser's cells; 0 router violations after the detailed route | a0-w4-14, `runs/a0-w4-14-congestion.png` |
-| Router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass. The DRC deck ran on 105 of the die's 522 windows in each run. LVS traces the GDS's metal and vias to the cells' pins with the macros as black boxes and extracts no device, since the kit has no LVS deck | a0-w4-14, b0-9 sign-offs |
-| Equivalence and RTL match | pass | pass. `make equivalence-a0` proves A0 against the RTL in two steps, and its bad case, A0 with one AND2 made an OR2, is found not equivalent. The RTL match leaves 78 of 47,938 compare points to random cycles (RAM address inputs) | a0-w4-14, b0-9 sign-offs, `make equivalence-a0` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 in control (85%) | a0-w4-14 sign-off |
-| Coverage | 90% of lines and branches | 99.89% of lines, 99.52% of branches | a0-w4-14 sign-off |
-| Gate-level runs | all pass | pass, the synthesized and the routed netlist from four starts | a0-w4-14 sign-off |
-| Scan shift through every chain | all 16 chains | 15,304 flops in 16 chains pass, the 184 spare flops among them | a0-w4-14, `make scan-sim` |
-| Four-state run | no control output unknown after reset | none unknown | a0-w4-14, `make four-state-sim` |
+| Hold buffers at macro inputs | at most 5% of the inputs of each macro | none of 2,019 inputs (19 in run a0-w4-14, 18 of them the ICMP RAM's) | a0-w4-16, `scripts/report_macro_hold.tcl` |
+| Global routing overflow | none | 2 tracks on 2 gcell edges before repair and 1 after, all with free tracks, in the ingress parser's cells; 0 router violations after the detailed route (the global route of run a0-w4-14) | a0-w4-16, `runs/a0-w4-16-congestion.png` |
+| Router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass. The DRC deck ran on 105 of the die's 522 windows in each run. LVS traces the GDS's metal and vias to the cells' pins with the macros as black boxes and extracts no device, since the kit has no LVS deck | a0-w4-16, b0-10 sign-offs |
+| Equivalence and RTL match | pass | pass. `make equivalence-a0` proves A0 against the RTL in two steps, and its bad case, A0 with one AND2 made an OR2, is found not equivalent. The RTL match leaves 81 of 47,937 compare points to random cycles (64 RAM inputs and 17 register next states), with no difference in 64 runs of 20,000 cycles | a0-w4-16, b0-10 sign-offs, `make equivalence-a0` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 in control (85%) | a0-w4-16 sign-off |
+| Coverage | 90% of lines and branches | 99.89% of lines, 99.52% of branches | a0-w4-16 sign-off |
+| Gate-level runs | all pass | pass, the synthesized and the routed netlist from four starts | a0-w4-16 sign-off |
+| Scan shift through every chain | all 16 chains | 15,302 flops in 16 chains pass, the 182 spare flops among them | a0-w4-16, `make scan-sim` |
+| Four-state run | no control output unknown after reset | none unknown | a0-w4-16, `make four-state-sim` |
 
-The records of the runs are in `runs/`, most recently `runs/a0-w4-14.rst`
-(runs a0-w4-9 to a0-w4-14 and b0-9, release 1.7) and `runs/a0-metal-1.rst`
-(runs a0-metal-1 and b0-8, release 1.6).
+The records of the runs are in `runs/`, most recently `runs/a0-w4-16.rst`
+(runs a0-w4-15, a0-w4-16 and b0-10, release 1.7), `runs/a0-w4-14.rst` (runs
+a0-w4-9 to a0-w4-14 and b0-9, release 1.7) and `runs/a0-metal-1.rst` (runs
+a0-metal-1 and b0-8, release 1.6).
 
 ## What is closed and what is open
 
@@ -169,16 +171,18 @@ Closed in release 1.7:
   the scan_en tree by place and measures the macro clock advance again after
   its last route, and the spare stage puts no spare cell under a clock wire
   and the flops of one group only on each clock leaf.
+- Clock slew at the spare flops: the spare stage places every group first and
+  then hooks the flops of all groups to the nearest free leaves of either
+  clock, with a leaf of port registers only within 12 um and a leaf with a
+  driver weaker than x10 only within 30 um. The worst clock pin at TT is
+  44.0 ps, where group g062 saw 101.6 ps in run a0-w4-14.
+- Hold buffers at the macro inputs: the clock ECO takes out a buffer that
+  the input no longer needs at the hold repair's own margin, and again after
+  its last macro step. No macro input is held, where run a0-w4-14 held 18 of
+  the ICMP RAM's 73.
 
 Open:
 
-- The A0 sign-off fails its clock check, so release 1.7 is not signed off:
-  the spare flops of group g062, at the north edge over the macro field, hang
-  on a clock leaf far from them, and their clock pins see 101.6 ps of slew at
-  TT against 60 (22 of 15,304 clock pins over). Every other check of the A0
-  sign-off passes. The spare stage's rule that a leaf takes one group's flops,
-  made after run a0-w4-13 failed the same check with two groups on one leaf
-  (86 ps), did not bring it within the limit. It is in `signoff/pending`.
 - Review row P13: back-to-back drops of 61 to 64 bytes are taken at 432.4
   first beats per 1,000 cycles, not 500. Until a packet's header correction
   lands, six cycles after its admission, the credit must hold it as a
@@ -190,19 +194,17 @@ Open:
   packet moves to the decide stage. `tests/cases/review_walk_wait_straddle.txt`
   leaves a 31-byte packet in 19 cycles, so `make cases` fails on it. It is in
   `signoff/pending`.
-- The ICMP staging RAM has 18 of its 73 inputs behind hold buffers (24.7%,
-  all write data bits fed from the captured TTL and source registers) against
-  the 5% that `scripts/report_macro_hold.tcl` allows, so `make reports`, and
-  with it the own checks of `make signoff`, fail. The sign-off's hold check
-  passes. It is in `signoff/pending`.
 - Global routing ends 1 track over the adjusted capacity on one gcell edge
   after repair (2 before), all with free tracks. The detailed router leaves
   no violation.
-- `signoff run --release` was not run on release 1.7.
+- `signoff run --release` was not run on release 1.7, because its bar takes
+  nothing open and rows P11 and P13 and the global route stay in
+  `signoff/pending`.
 - The two-packet bound rests on the timing of the header correction, which
   the proofs take from the RTL, and the proofs leave the length-mismatch
   bound and the correction table to simulation.
-- 68 of the 184 spare flops sit behind clock gates.
+- 68 of the 182 spare flops sit behind clock gates, and 8 hang on lite_clk
+  leaves, which suit a change of the management logic.
 - Review row P9: oversized drops keep up to two header cycles in the credit,
   which lowers the rate behind them but never makes a packet late.
 - Three mutants survive in the sign-off's mutant check (oakham_encap
