@@ -21,6 +21,9 @@ module hit_select #(
   output logic                 context_read,
   output logic [7:0]           context_addr,
 
+  output logic                 drop_valid,
+  output logic [16:0]          drop_inner,
+
   output logic                 select_valid,
   output logic                 select_hit,
   output logic [1:0]           select_bank,
@@ -83,6 +86,12 @@ module hit_select #(
 
   assign context_read = compare_valid && any_hit && !stall;
   assign context_addr = hit_context[7:0];
+
+  // Tell the credit about a drop a cycle before the descriptor
+  // A miss or a malformed packet holds the egress only for its readout, and the
+  // credit takes that in the cycle that the compare shows it.
+  assign drop_valid = compare_valid && (compare_malformed || !any_hit);
+  assign drop_inner = compare_inner;
 
   // Register the selection
   always_ff @(posedge clk) begin

@@ -233,6 +233,8 @@ module oakham_encap #(
   // Select the hit
   logic        context_read;
   logic [7:0]  context_addr;
+  logic        drop_valid;
+  logic [16:0] drop_inner;
   logic        select_valid;
   logic        select_hit;
   logic [1:0]  select_bank;
@@ -259,6 +261,8 @@ module oakham_encap #(
     .match_hlen       (match_hlen),
     .context_read     (context_read),
     .context_addr     (context_addr),
+    .drop_valid       (drop_valid),
+    .drop_inner       (drop_inner),
     .select_valid     (select_valid),
     .select_hit       (select_hit),
     .select_bank      (select_bank),
@@ -316,6 +320,8 @@ module oakham_encap #(
     .reset             (core_reset),
     .stall             (stall),
     .scan_en           (scan_en),
+    .drop_valid        (drop_valid),
+    .drop_inner        (drop_inner),
     .select_valid      (select_valid),
     .select_hit        (select_hit),
     .select_hlen       (select_hlen),
