@@ -1081,7 +1081,6 @@ package oakham_encap_bench_pkg;
   // Runs of dropped packets, timed from this packet of each run on
   localparam int DROP_RUN_PACKETS = 24;
   localparam int DROP_RUN_SETTLE = 8;
-  localparam int DROP_RUNS = 13;
 
   // Source pauses before stalls: spacings swept and packets in each train
   localparam int PAUSE_STALL_SPACINGS = 20;
@@ -2833,25 +2832,37 @@ package oakham_encap_bench_pkg;
         check_way_entry(tunnels[t].way, tunnels[t].index);
     endtask
 
-    // Runs of dropped packets of 61 to 64 bytes, sent back to back
-    // Each holds the egress for its two readout beats, so the first beats must be taken at
-    // the lookup rate of one every two cycles once the run has settled.
+    // Runs of dropped packets of one to four readout beats, sent back to back
+    // A drop holds the egress for its readout beats and at least two cycles, so once a run has
+    // settled its first beats must be taken one every max(2, beats) cycles. IPv6 misses have no
+    // one-beat runs, because an IPv6 packet needs 40 bytes, which is two beats.
     static task test_drop_rate();
       tunnel misses[2];
       sent_packet packet;
       sent_packet run[$];
       string kinds[4] = '{"IPv4 misses", "IPv6 misses", "IPv4 packets with IHL 4", "mixed drops"};
       verdict_t verdicts[3] = '{DROP_MISS, DROP_MISS, DROP_MALFORMED};
+      int lengths[12] = '{20, 29, 32, 61, 62, 63, 64, 65, 93, 96, 97, 128};
+      int band[$];
+      int band_kinds[$];
+      string band_names[5];
+      int band_runs[5];
+      int band_slow[5];
+      int band_gaps[5];
+      int band_worst[5];
+      longint band_span[5];
+      int expected;
       int kind;
-      int set;
       int length;
       int gap;
-      int worst;
-      int runs_slow;
       int slow;
-      longint span;
-      longint total_span;
+      int run_count;
+      int runs_slow;
       int total_gaps;
+      longint total_span;
+      longint expected_span;
+      longint span;
+      string name;
       string gaps;
       string first_slow;
 
@@ -2865,64 +2876,103 @@ package oakham_encap_bench_pkg;
       egress_mode = READY_ALWAYS;
       icmp_mode = READY_ALWAYS;
       source_pause_percent = 0;
-      runs_slow = 0;
       first_slow = "";
-      total_span = 0;
-      total_gaps = 0;
-      worst = 0;
 
-      // Run each kind at each length, then all of them mixed
-      for (int run_number = 0; run_number < DROP_RUNS; run_number++) begin
-        set = run_number / 4;
-        length = 61 + run_number % 4;
-        wait_source_empty();
-        wait_cycles(40);
+      // Run each kind at each length of a band, then the band's kinds and lengths mixed
+      for (int beats = 1; beats <= 4; beats++) begin
+        band.delete();
+        foreach (lengths[i])
+          if (beat_count(lengths[i], 32) == beats)
+            band.push_back(lengths[i]);
+        if (beats == 1)
+          band_kinds = '{0, 2};
+        else
+          band_kinds = '{0, 1, 2};
+        band_names[beats] = $sformatf("drops of %0d to %0d bytes", band[0], band[band.size() - 1]);
+        band_runs[beats] = 0;
+        band_slow[beats] = 0;
+        band_gaps[beats] = 0;
+        band_worst[beats] = 0;
+        band_span[beats] = 0;
+        expected = (beats < 2) ? 2 : beats;
+        for (int set = 0; set < 4; set++) begin
+          if (set == 1 && beats == 1)
+            continue;
+          for (int choice = 0; choice < ((set < 3) ? band.size() : 1); choice++) begin
+            name = (set < 3) ? $sformatf("%s of %0d bytes", kinds[set], band[choice])
+                             : $sformatf("%s of %0d to %0d bytes", kinds[set], band[0], band[band.size() - 1]);
+            wait_source_empty();
+            wait_cycles(40);
 
-        // Send one run of a kind and length, or every kind and length in turn
-        run.delete();
-        for (int k = 0; k < DROP_RUN_PACKETS; k++) begin
-          kind = (set < 3) ? set : k % 3;
-          packet = tunnel_packet(misses[kind == 1], (set < 3) ? length : 61 + (k / 3) % 4);
-          if (kind == 2)
-            packet.data[0] = 8'h44;
-          if (model.process(packet.data, packet.vrf).verdict != verdicts[kind])
-            fail($sformatf("bench: %s packet of %0d bytes is not dropped as intended", kinds[set], packet.data.size()));
-          run.push_back(packet);
-          send(packet);
-        end
-        wait_source_empty();
+            // Send one run of a kind and length, or of every kind and length of the band in turn
+            run.delete();
+            for (int k = 0; k < DROP_RUN_PACKETS; k++) begin
+              kind = (set < 3) ? set : band_kinds[k % band_kinds.size()];
+              length = (set < 3) ? band[choice] : band[(k / band_kinds.size()) % band.size()];
+              packet = tunnel_packet(misses[kind == 1], length);
+              if (kind == 2)
+                packet.data[0] = 8'h44;
+              if (model.process(packet.data, packet.vrf).verdict != verdicts[kind])
+                fail($sformatf("bench: %s packet of %0d bytes is not dropped as intended", kinds[kind], length));
+              run.push_back(packet);
+              send(packet);
+            end
+            wait_source_empty();
 
-        // Time the first beats after the run has settled
-        gaps = "";
-        slow = 0;
-        for (int k = DROP_RUN_SETTLE; k < DROP_RUN_PACKETS; k++) begin
-          gap = int'(run[k].admitted_cycle - run[k - 1].admitted_cycle);
-          gaps = {gaps, $sformatf(" %0d", gap)};
-          total_gaps++;
-          if (gap > worst)
-            worst = gap;
-          if (gap > 2)
-            slow++;
+            // Time the first beats after the run has settled
+            gaps = "";
+            slow = 0;
+            for (int k = DROP_RUN_SETTLE; k < DROP_RUN_PACKETS; k++) begin
+              gap = int'(run[k].admitted_cycle - run[k - 1].admitted_cycle);
+              gaps = {gaps, $sformatf(" %0d", gap)};
+              if (gap > band_worst[beats])
+                band_worst[beats] = gap;
+              if (gap > expected)
+                slow++;
+            end
+            span = run[DROP_RUN_PACKETS - 1].admitted_cycle - run[DROP_RUN_SETTLE - 1].admitted_cycle;
+            band_span[beats] += span;
+            band_gaps[beats] += DROP_RUN_PACKETS - DROP_RUN_SETTLE;
+            band_runs[beats]++;
+            if (slow > 0) begin
+              band_slow[beats]++;
+              if (first_slow == "")
+                first_slow = $sformatf("%s, expected gap %0d, gaps%s", name, expected, gaps);
+            end
+            note($sformatf("drop rate: %s, %0.1f first beats per 1,000 cycles from packet %0d on, %s%0.1f, gaps%s",
+                           name, 1000.0 * (DROP_RUN_PACKETS - DROP_RUN_SETTLE) / span, DROP_RUN_SETTLE + 1,
+                           "expected ", 1000.0 / expected, gaps));
+          end
         end
-        span = run[DROP_RUN_PACKETS - 1].admitted_cycle - run[DROP_RUN_SETTLE - 1].admitted_cycle;
-        total_span += span;
-        if (slow > 0) begin
-          runs_slow++;
-          if (first_slow == "")
-            first_slow = $sformatf("%s%s, gaps%s", kinds[set], set < 3 ? $sformatf(" of %0d bytes", length) : "",
-                                   gaps);
-        end
-        note($sformatf("drop rate: %s%s, %0.1f first beats per 1,000 cycles from packet %0d on, gaps%s", kinds[set],
-                       set < 3 ? $sformatf(" of %0d bytes", length) : " of 61 to 64 bytes",
-                       1000.0 * (DROP_RUN_PACKETS - DROP_RUN_SETTLE) / span, DROP_RUN_SETTLE + 1, gaps));
       end
       drain("drop rate");
       check_counters("drop rate");
-      note($sformatf("drop rate: %0.1f first beats per 1,000 cycles over %0d gaps, longest gap %0d cycles",
-                     1000.0 * total_gaps / total_span, total_gaps, worst));
+
+      // Report each band, then every run together
+      run_count = 0;
+      runs_slow = 0;
+      total_gaps = 0;
+      total_span = 0;
+      expected_span = 0;
+      for (int beats = 1; beats <= 4; beats++) begin
+        expected = (beats < 2) ? 2 : beats;
+        note($sformatf("drop rate: %s, readout beats %0d, %0.1f first beats per 1,000 cycles over %0d gaps of %0d %s",
+                       band_names[beats], beats, 1000.0 * band_gaps[beats] / band_span[beats], band_gaps[beats],
+                       band_runs[beats], $sformatf("runs, expected %0.1f, longest gap %0d cycles, %0d runs slow",
+                                                   1000.0 / expected, band_worst[beats], band_slow[beats])));
+        run_count += band_runs[beats];
+        runs_slow += band_slow[beats];
+        total_gaps += band_gaps[beats];
+        total_span += band_span[beats];
+        expected_span += expected * band_gaps[beats];
+      end
+      note($sformatf("drop rate: %0.1f first beats per 1,000 cycles over %0d gaps of %0d runs, expected %0.1f",
+                     1000.0 * total_gaps / total_span, total_gaps, run_count, 1000.0 * total_gaps / expected_span));
       if (runs_slow > 0)
-        fail($sformatf("%0d of %0d runs of dropped packets of 61 to 64 bytes took a first beat more than 2 cycles %s%s",
-                       runs_slow, DROP_RUNS, "after the one before, from packet 9 of the run on, first: ", first_slow));
+        fail($sformatf("%0d of %0d runs of dropped packets took a first beat more than max(2, readout beats) %s%0d%s",
+                       runs_slow, run_count, "cycles after the one before, from packet ", DROP_RUN_SETTLE + 1,
+                       $sformatf(" of the run on (%0d, %0d, %0d and %0d runs of one to four beats), first: %s",
+                                 band_slow[1], band_slow[2], band_slow[3], band_slow[4], first_slow)));
     endtask
 
     static task test_commands();

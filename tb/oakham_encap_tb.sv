@@ -510,11 +510,10 @@ module oakham_encap_tb;
       egress_mode = READY_AFTER_VALID;
     oakham_encap_tests::start_bench();
     // Run the clamp layout, paused SYN and header pause phases behind mss, the walk slots, backlogs and
-    // framing trains behind tables, the cut-short packets behind counters, the length claims behind
-    // commands, the configuration changes behind icmp, the pauses before stalls behind egress_wait and
-    // the true-length mixes behind random, since sign-off takes at most twelve runs. Behind mss, the
-    // framing trains took that run close to the watchdog. The drop rate runs alone, from make cases,
-    // because it is a listed miss of the RTL.
+    // framing trains behind tables, the cut-short packets and the drop rate behind counters, the length
+    // claims behind commands, the configuration changes behind icmp, the pauses before stalls behind
+    // egress_wait and the true-length mixes behind random, since sign-off takes at most twelve runs.
+    // Behind mss, the framing trains took that run close to the watchdog.
     case (test_name)
       "workload": oakham_encap_tests::test_workload();
       "random": begin
@@ -567,6 +566,7 @@ module oakham_encap_tb;
       "counters": begin
         oakham_encap_tests::test_counters();
         oakham_encap_tests::test_cut_short();
+        oakham_encap_tests::test_drop_rate();
       end
       // Run the full table behind axil, since behind tables it left that run within 3% of the watchdog
       "axil": begin
