@@ -88,8 +88,10 @@ set macro_hold_margin 30
 # the repair's own margin stays without it. The held inputs of runs a0-w2-8 and w4-trial
 # are driven by registers on early leaves of the tree, 20 to 25 ps ahead of the mean
 # that the macro advance is tuned to. A margin of 15 ps kept 18 of the ICMP RAM's write
-# data inputs held, with 9 to 20 ps of slack left without their buffers (run a0-w4-14).
-set macro_hold_routed_margin 10
+# data inputs held, with 9 to 20 ps of slack left without their buffers (run a0-w4-14),
+# and a margin of 10 ps kept 4 of them, with 5.8 to 9.8 ps (run a0-w4-17). A margin of
+# 5 ps still leaves several times the 1 ps between this extraction and sign-off's.
+set macro_hold_routed_margin 5
 set clock_hold_uncertainty 10
 # A register that feeds a macro input with less hold slack than the repair's macro margin
 # on the tree's estimate gets a clock buffer on its own leaf, while the paths that it
