@@ -22,7 +22,12 @@ change of release 1.7 by a reader who had only the requirements, the
 specification and the changed RTL found walk waits that the first form of the
 fix of row P14 left (SYNs whose walk stops on option bytes past the TCP
 header, or on an option that runs past it), which the row's fix now covers,
-and no fault in the other three fixes.
+and no fault in the other three fixes. A review of the change of release 1.8
+(row P13) by such a reader found that the credit proof gave no answer within
+its time-out, which it now reaches once the logic is synthesized before the
+solver, and that the specification promised the drop rate to oversized drops
+too, which row P9 now gives. It found no late packet or failed offer in 4,000
+random full-rate runs and 860 directed replays.
 
 The last column gives the state of the covering test or run at the runs of
 release 1.4 (a0-eco-2 and b0-6) where they ran it, and otherwise names the
@@ -477,7 +482,11 @@ costs margin     the target is met with less room than planned
        per 1,000 cycles, against 410.3 for the same packets sent as misses.
      - costs margin
      - None. The specification's section Egress credit states the cost; the
-       latency limit holds.
+       latency limit holds. A review of release 1.8 measured back-to-back
+       oversized drops of 64 bytes at one first beat every four cycles
+       behind a 36-byte header and every three behind a 10-byte one, where
+       misses take one every two. Those replays set the bench's max_payload
+       to 64 and are not kept as cases.
      - ``tests/cases/review_oversize_rate.txt``,
        ``tests/cases/review_oversize_rate_misses.txt``
      - 391.5 egress beats per 1,000 cycles against 410.3 for the misses on release 1.4 (run a0-eco-2); no packet late
@@ -526,22 +535,22 @@ costs margin     the target is met with less room than planned
      - Probe of release 1.6: back-to-back drops of 61 to 64 bytes (misses or
        IHL 4, either family) were taken at 375 per 1,000 cycles, in gaps of
        3, 3 and 2 cycles, where the specification has one lookup every two
-       cycles. The threshold of the packet two behind was taken from a
-       credit that still held a correction landing in the admission cycle
-       or the next.
+       cycles. Such a packet is charged four cycles and held in the credit
+       as a possible four-beat forward until its correction lands, and the
+       correction came with the descriptor, six cycles after admission.
      - blocks target
      - The threshold takes the credit after the admission cycle with its
        correction and gains a correction of the next cycle, no more than the
-       credit stands above the later credit (release 1.7), which gives 428.6
-       per 1,000 cycles. 500 is not reachable while the lookup result comes
-       six cycles after admission: until then such a packet may be a
-       four-beat forward, and three of them two cycles apart would make the
-       next packet late. It stays a listed miss.
-     - ``+test=drop_rate`` in ``make cases``; the proofs ``make formal`` and
-       ``make formal-threshold`` with the bad case of a gain not held to the
-       later credit
-     - fails in gaps of 2, 2 and 3 cycles on release 1.7 (3, 3 and 2 on
-       release 1.6); the proofs pass and the bad case fails
+       credit stands above the later credit (release 1.7). A miss or a
+       malformed packet is corrected from the key compare, a cycle before its
+       descriptor (release 1.8, the specification's section Egress credit).
+     - ``+test=drop_rate``, run behind the counters run: drops of one to four
+       readout beats, both families and IHL 4; the proofs ``make formal`` and
+       ``make formal-threshold`` with the correction of a drop a cycle early,
+       and the bad case of a gain not held to the later credit
+     - 500 per 1,000 cycles for drops of up to 64 bytes, one first beat per
+       readout beat above, on release 1.8 (run a0-w4-18); fails in gaps of 2,
+       3 and 2 cycles on release 1.7 (3, 3 and 2 on release 1.6)
    * - P14
      - Probe of release 1.6: the option step waited for the beat after the
        one it scanned, also when the walk was past the option end or

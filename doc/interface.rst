@@ -445,24 +445,31 @@ charge not yet landed               the packet admitted two cycles before must f
                                     to a threshold when the next first beat is offered
 slip in the cycle after an          no first beat is taken in the next cycle, since the threshold
 admission                           of the packet just admitted counted that cycle down
-header correction lands, five       lowered by the difference between the charged and the real
-cycles after the second beat        egress cycles (0 to 2) of the oldest packet whose correction has
-                                    not landed, but never below the later credit
+header correction lands, four       lowered by the difference between the charged and the real
+cycles after the second beat for a  egress cycles (0 to 2) of the oldest packet whose correction has
+drop, five for a hit, one more      not landed, but never below the later credit
+after an only beat
 length mismatch                     set to 22 in the second cycle after the last beat (see below)
 FENCE, table writes                 none, since management accesses never stop the egress
 =================================== =============================================================
 
-A dropped packet is charged and corrected like a forwarded one, and a run of
-drops holds the egress for its readout beats. A correction can only shorten the
+A packet is charged in the same way whether it will be dropped or not. A miss
+or a malformed packet is corrected in the cycle in which the key compare shows
+that it is dropped, four cycles after the handshake of its second beat or five
+after its only beat, and a hit one cycle later, when its entry gives the header
+length.
+A run of such drops therefore holds the egress for its readout beats, and
+back-to-back misses and malformed packets are taken at one first beat every
+two cycles, or every readout beat when they have more than two. A correction can only shorten the
 packets that go through the corrected one. A packet behind it that was charged
 from its own base, or less than the correction above it, finishes no earlier
 than that base allows. The block therefore keeps a second count, the later
 credit: the finish time of the packets behind the oldest uncorrected one, as if
 the packets ahead of them had left. It counts down with the credit and takes
 the same charges. A correction lowers the credit to no less than the later
-credit. A correction lands five cycles after the handshake of its packet's
-second beat (or only beat), and first beats come at least two cycles apart, so
-at most one packet stands behind the corrected one. The later credit is
+credit. A correction lands at most five cycles after the handshake of its
+packet's second beat, or six after its only beat, and first beats come at
+least two cycles apart, so at most one packet stands behind the corrected one. The later credit is
 therefore cleared with each correction.
 
 The threshold is loaded in the cycle of an admission and assumes that the next
@@ -482,14 +489,8 @@ carries only its own beats, so up to two cycles of its header stay in the
 credit until they are counted down. In a mix of many oversized drops this
 lowers the rate of the packets behind them (4.6% in
 ``tests/cases/review_oversize_rate.txt``), and it never makes a packet late.
-
-A packet of 61 to 64 bytes is charged four cycles, the beats of a 36-byte
-header in front of it, while a drop of it holds the egress for two. Its
-correction lands six cycles after its admission, and until then the credit
-must hold it as a possible four-beat packet, since three such packets two
-cycles apart would make the next one late. Back-to-back drops of 61 to 64
-bytes are therefore taken at three first beats in seven cycles (428.6 per
-1,000 cycles), and drops of up to 60 bytes at 500.
+Back-to-back oversized drops of 64 bytes are taken at one first beat every
+four cycles behind a 36-byte header and every three behind a 10-byte one.
 
 Inner length and stream length
 ------------------------------
