@@ -514,8 +514,8 @@ costs margin     the target is met with less room than planned
        walk_wait_busy set to its end, which would count the move cycle; that
        is not tested. It stays a listed miss.
      - ``tests/cases/review_walk_wait_straddle.txt``
-     - fails at 19 cycles on releases 1.5, 1.6 and 1.7 (runs a0-metal-1 and
-       a0-w4-14)
+     - fails at 19 cycles on releases 1.5 to 1.8 (runs a0-metal-1, a0-w4-14
+       and a0-w4-18)
    * - P12
      - Probe of release 1.6: the ICMP builder read ICMP_TTL, ICMP_SOURCE_V4
        and ICMP_SOURCE_V6 from the registers in several cycles of one

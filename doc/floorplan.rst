@@ -319,8 +319,10 @@ The same stage then walks back from each macro input through the hold
 buffers in front of it. Hold repair in the earlier stages ran before the
 advance was settled, and some of its buffers stand before macro inputs that
 have 60 to 80 ps of hold slack at FF. A buffer is taken out where every load
-behind it keeps 10 ps of hold slack, the hold repair's own margin, on the
-routed extraction without the buffer's delay, and its nets are routed again.
+behind it keeps 5 ps of hold slack on the routed extraction without the
+buffer's delay, and its nets are routed again. That extraction agrees with
+sign-off's within about 1 ps, and a margin of 10 ps kept 4 of the ICMP RAM's
+inputs held with 5.8 to 9.8 ps to spare (run a0-w4-17).
 Then the nets of any violation that the detailed router left are stripped of
 their wires and routed again, up to three times. The advance is measured
 once more and a macro outside the range gets its step, and the hold buffers
