@@ -150,6 +150,19 @@ a0-w4-16, spare cells, 943 ps     ECO, routed  +3.0     0         +3.9          
 a0-w4-16, sign-off, 980 ps        sign-off     +55.2    0         +3.9               0
 b0-10, routed, 943 ps             routed       +25.6    0         +10.0              0
 b0-10, sign-off, 943 ps           sign-off     +36.5    0         +7.3               0
+a0-w4-17, global route            global route +1.8     0         +10.0  5 tracks
+a0-w4-17, routed, 943 ps          routed       +6.9     0         +2.3   5 tracks    0      25,945
+a0-w4-17, routed, 980 ps          routed       +43.9    0         +2.3   5 tracks    0      25,945
+a0-w4-17, spare cells, 943 ps     ECO, routed  +6.9     0         +3.2               0      26,170
+a0-w4-17, sign-off, 980 ps        sign-off     +53.0    0         +2.7               0
+b0-11, routed, 943 ps             routed       +7.4     0         +9.1               0
+b0-11, sign-off, 943 ps           sign-off     +16.4    0         +7.6               0
+a0-w4-18, routed, 943 ps          routed       +7.0     0         +2.3   5 tracks    0      25,944
+a0-w4-18, routed, 980 ps          routed       +44.0    0         +2.3   5 tracks    0      25,944
+a0-w4-18, spare cells, 943 ps     ECO, routed  +6.9     0         +2.4               0      26,170
+a0-w4-18, sign-off, 980 ps        sign-off     +53.0    0         +1.8               0
+b0-12, routed, 943 ps             routed       +6.6     0         +9.1               0
+b0-12, sign-off, 943 ps           sign-off     +15.7    0         +7.5               0
 ================================= ============ ======== ========= ====== =========== ====== ============
 
 Area is that of the standard cells and macros. Synthesis figures marked est.
@@ -234,3 +247,7 @@ the count of the router's markers after detailed routing. The records:
 - ``a0-w4-16.rst``: runs a0-w4-15, a0-w4-16 and b0-10, release 1.7 signed
   off: the spare flops hooked to the nearest free leaves of either clock, and
   the hold buffers before the ICMP RAM taken out after the last macro step.
+- ``a0-w4-18.rst``: runs a0-w4-17, a0-w4-18, b0-11 and b0-12, release 1.8
+  signed off: a miss or malformed packet corrected in the credit from the key
+  compare, the credit proof with the logic synthesized before the solver, and
+  the hold buffer margin at the macro inputs.

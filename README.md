@@ -9,7 +9,7 @@ HTTP/3 DATAGRAM frame. Oversized packets are dropped and answered by ICMP on a
 the tables over AXI4-Lite. The block is one flat level. A0 closes at
 980 ps, and B0 reaches 943 ps by timing ECO rounds on the routed A0 database.
 
-![Routed database of run a0-w4-16, A0 of release 1.7 before its spare cells: macros by function, standard cells in grey, the clock trunk and macro clock branches in red](runs/a0-w4-16.png)
+![Routed database of run a0-w4-18, A0 of release 1.8 before its spare cells: macros by function, standard cells in grey, the clock trunk and macro clock branches in red](runs/a0-w4-18.png)
 
 The specification is in `doc/`: the port and register specification
 (`doc/interface.rst`), the plan with its floorplan (`doc/plan.rst`,
@@ -18,55 +18,48 @@ integration notes (`doc/integration.rst`). Runs are recorded in `runs/`.
 
 ## Release
 
-Release 1.7 is the design of commit e17d047. It mends four defects of
-release 1.6, each with a test of the bench that fails on release 1.6 and
-passes now (review rows P12 to P15):
+Release 1.8 is the design of commit cf30277. It mends one defect of release
+1.7 (review row P13). Back-to-back drops of 61 to 64 bytes were taken at
+432.4 first beats per 1,000 cycles, because the credit held each one as a
+possible four-beat forward until its header correction came with its
+descriptor. A miss or a malformed packet is now corrected from the key
+compare, a cycle earlier, and such drops are taken at 500. `+test=drop_rate`
+times drops of one to four readout beats in both families and runs behind the
+counters run of the sign-off. It fails on release 1.7 and passes now. The
+credit proof models the new timing and now synthesizes the logic before the
+solver, without which its induction gave no answer within the time-out.
 
-- An ICMP reply built while ICMP_TTL, ICMP_SOURCE_V4 or ICMP_SOURCE_V6 was
-  written, or across a management reset, could carry a checksum that did not
-  verify. The builder now takes TTL and the source address with the rest of
-  the message's fields (`+test=icmp_config`, behind the icmp run).
-- Back-to-back drops of 61 to 64 bytes were taken at 375 first beats per
-  1,000 cycles. The length threshold now takes the header corrections of the
-  admission cycle and the next, which gives 432.4, and the rest of the way to
-  500 is not reachable with this pipeline (see What is closed and what is
-  open). `+test=drop_rate` fails on it in `make cases`, a listed miss.
-- A SYN's readout waited for the beat after its TCP header, so a source pause
-  there made it late. The option walk now ends in the beat that ends the
-  header or holds the option that stops it (`+test=header_pause`, behind the
-  mss run).
-- A source pause in the cycle before a stall was never counted, so a later
-  packet could leave in 19 counted cycles. The pause is now held through the
-  stall (`+test=pause_stall`, behind the egress_wait run).
-
-The changes reach the ICMP builder's registers, the threshold arithmetic, the
-walk and the credit, so A0 is laid out again from the RTL by the whole flow
-(run a0-w4-16), at the outline of the third freeze, with the spare cells added
-to its routed database as in release 1.5. B0 is one timing round on it (run
-b0-10). The ECO stages and patches of releases 1.3 to 1.6
-(`eco/length_claim.tcl`, `eco/egress_credit.tcl`, `eco/threshold_slip.tcl`
-and `eco/*.patch`) are outside the build and CI, and run at commit 5483bac,
-the record of release 1.6. `runs/a0-w4-14.rst` and `runs/a0-w4-16.rst` give
-the runs of this release, the failed ones too.
+The change reaches the hit select and the credit, so A0 is laid out again
+from the RTL by the whole flow (run a0-w4-18), at the outline of the third
+freeze, with the spare cells added to its routed database as in release 1.5.
+The clock ECO now takes a hold buffer out of a macro input path at 5 ps of
+routed hold margin, since at 10 ps it kept 4 of the ICMP RAM's inputs held
+(run a0-w4-17). B0 is one timing round on A0 (run b0-12). The ECO stages and
+patches of releases 1.3 to 1.6 (`eco/length_claim.tcl`,
+`eco/egress_credit.tcl`, `eco/threshold_slip.tcl` and `eco/*.patch`) are
+outside the build and CI, and run at commit 5483bac, the record of release
+1.6. `runs/a0-w4-18.rst` gives the runs of this release, the failed one too.
 
 One `make signoff SIGNOFF_FLAGS=--record ROUTE_THREADS=8 PNR_THREADS=8` ran
-in a clean checkout of commit e17d047, with the locked limits beside it,
+in a clean checkout of commit cf30277, with the locked limits beside it,
 after `make route` had built the flow there from an empty build folder. It
-added the spare cells into A0 (run a0-w4-16), signed A0 off, ran the B0 round
-(run b0-10), signed B0 off and ran the own checks, in 61 minutes. A0 gave
-SIGNOFF PASS (29 checks passed, setup +55.2 ps at 980 ps, hold +3.9 ps) and B0
-gave SIGNOFF PASS (29 passed, setup +36.5 ps at 943 ps, hold +7.3 ps), the lock
-check passed on both, every own check passed and every bad case failed as it
-must. Release 1.7 is signed off at both levels. `make cases` still fails on
-review rows P11 and P13, two listed misses of the RTL (see What is closed and
-what is open), and `signoff run --release` was not run.
+added the spare cells into A0 (run a0-w4-18), signed A0 off, ran the B0 round
+(run b0-12), signed B0 off and ran the own checks. A0 gave SIGNOFF PASS (29
+checks passed, setup +53.0 ps at 980 ps, hold +1.8 ps) and B0 gave SIGNOFF
+PASS (29 passed, setup +15.7 ps at 943 ps, hold +7.5 ps), the lock check
+passed on both, every own check passed and every bad case failed as it must.
+Release 1.8 is signed off at both levels. `make cases` still fails on review
+row P11, a listed miss of the RTL (see What is closed and what is open), and
+`signoff run --release` was not run.
 
-Releases 1.6 (commit 56a4ba9, runs a0-metal-1 and b0-8), 1.5 (commit
+Releases 1.7 (commit e17d047, runs a0-w4-16 and b0-10), 1.6 (commit
+56a4ba9, runs a0-metal-1 and b0-8), 1.5 (commit
 2826124, runs a0-spare-1 and b0-7), 1.4 (commit efe0ae7, runs a0-eco-2 and
 b0-6), 1.3 (commit 05a49d9, runs a0-eco-1 and b0-5) and 1.2 (commit 181cd57,
 runs a0-w4-8 and b0-4) stay buildable from their own commits. Releases 1.0 to
-1.6 gave SIGNOFF PASS on both levels, with `--release` too. The design is
-signed off only where the sign-off gave SIGNOFF PASS.
+1.6 gave SIGNOFF PASS on both levels, with `--release` too, and release 1.7
+without it. The design is signed off only where the sign-off gave SIGNOFF
+PASS.
 
 ## RTL freeze and outline
 
@@ -91,11 +84,11 @@ review row C1), source pauses inside a packet (`+test=paused_first`, row P2),
 and the cycle in which a late walk's packet moves to the decide stage
 (`+test=walk_backlog_bare`, row P3). The netlist of the frozen RTL has 62,251 cells
 (14,981 flops) and 20 macros: 10,346.5 um2 of standard cells with scan flops
-and 13,565.4 um2 of macros, 50.05% of the core (run a0-w4-8). Release 1.7
-is laid out again from its RTL at the same outline: its synthesis has
-64,678 cells as the sign-off counts them (15,120 flops), 50.62% of the core at the start with the
-scan flops and macros (run a0-w4-14), within the 49 to 51% that the
-utilization report holds it to.
+and 13,565.4 um2 of macros, 50.05% of the core (run a0-w4-8). Release 1.8
+is laid out again from its RTL at the same outline: its synthesis has 64,390
+cells as the sign-off counts them (15,120 flops), 50.53% of the core at the
+start with the scan flops and macros (run a0-w4-18), within the 49 to 51% that
+the utilization report holds it to.
 
 ## Targets and results
 
@@ -103,112 +96,94 @@ Timing is at the slow corner (SS) with 5% OCV and the specification's
 uncertainty, hold at the fast corner (FF). Paths through the SRAMs use their
 typical-only views, so those figures, the power and the IR drop are
 estimates. The level is flat, so the sign-off's timing is the flat timing.
-A0 figures are from run a0-w4-16 and B0 figures from run b0-10, round 1 on
-that database, both from the sign-off of commit e17d047 described under
+A0 figures are from run a0-w4-18 and B0 figures from run b0-12, round 1 on
+that database, both from the sign-off of commit cf30277 described under
 Release.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Latency, first beat in to first beat out | 18 cycles | 18 in every run of the sign-off's bench, stall cycles left out, in 2,000 random full-rate runs of `make stress` and in every directed case but one: `tests/cases/review_walk_wait_straddle.txt` leaves a packet in 19 cycles (review row P11, a listed miss). The 150 SYNs paused after their TCP header leave in 14 | a0-w4-16 sign-off; `make stress`, `make cases` |
-| Lookup rate | 500 per 1,000 cycles | 500 in the workload and for drops of up to 60 bytes; back-to-back drops of 61 to 64 bytes 432.4 (review row P13, a listed miss, 375 on release 1.6) | a0-w4-16 sign-off, test=workload; `make cases` (test=drop_rate) |
-| Egress rate | 1,000 beats per 1,000 cycles | 1,000; random full-rate runs 718.2 beats per 1,000 cycles on the mean (718.1 on release 1.6) | a0-w4-16 sign-off, test=workload; `make stress` |
-| Admission behind a length mismatch | a first beat taken by cycle 7 after the last beat | checked behind every mismatch in every run | a0-w4-16 sign-off |
-| Macros | 20 | 20 at WAYS = 4 | a0-w4-16 |
-| Cells (synth_cells) | about 50,000 | 64,678 counted by the sign-off (62,666 on release 1.6); the plan's estimate is corrected to the third freeze's count, nearly half of it the ingress parser's per-beat scans that hold SYNs to 18 cycles | a0-w4-16 sign-off |
-| Spare cells | 1 to 3% of A0's standard cells, a spare of each kind within 30 um of every standard cell, inputs tied | 1,911 in 91 groups, 2.32% of 82,463; none used; every standard cell within 27.3 um of a spare of each kind; every input tied, every gate output open; 228.2 um2, 19.3 uW of leakage and 300.3 uW of flop clock power at TT | a0-w4-16, `make check-spares`, `make spare-report` |
-| Spare stage | no placed cell moved | 1,911 cells added, 0 removed, resized or moved, 91 scan inputs reconnected; the frozen check keeping placement, ports, pins, pin order, outline and clock tree passes against the routed database, the spares excepted | a0-w4-16 sign-off, `make eco-count` |
-| A0 setup at 980 ps, SS | >= 0 | +55.2 ps (+19.9 ps in release 1.6) | a0-w4-16 sign-off |
-| A0 hold at FF | >= 0 | +3.9 ps | a0-w4-16 sign-off |
-| B0 setup at 943 ps, SS | >= 0 | +36.5 ps (hold +7.3 ps) | b0-10 sign-off |
-| B0 touches | at most 5% of A0's cells | 168 of A0's 82,463 cells (0.20%) in one round: 78 resized, 28 moved, 90 buffers added, no Vt swapped; no spare cell touched | b0-10, `scripts/count_touches.tcl` |
-| Outline | 1.6:1, 50% at RTL freeze | 276.48 x 172.80 um core, 50.07% at the freeze, 50.62% for this release's RTL; the locked outline goals pass | a0-w4-16, `scripts/report_utilization.tcl` |
-| SLVT share | at most 25% | 20.51% (A0), 20.49% (B0), the spare gates included; the whole flow of this release uses more SLVT than the base of release 1.2 (7.21%) | a0-w4-16, b0-10, `scripts/report_vt.tcl` |
-| Static IR drop | 3% per rail | 2.01% VDD, 1.88% VSS (A0); 2.08% VDD, 1.93% VSS (B0) | a0-w4-16, b0-10 sign-offs |
-| Workload power at TT | | 131.5 mW at 980 ps, 106.5 of it in the macros and 7.4 in the clock; 135.1 mW at 943 ps | a0-w4-16, b0-10 sign-offs |
-| Macro clock offset | 40 to 60 ps ahead at SS | 49.3 to 58.8 ps | a0-w4-16, `scripts/report_clock_tree.tcl` |
-| Clock trees | core_clk and lite_clk means within 20 ps | 7.2 ps at SS, 0.2 ps at FF; core_clk skew 50.3 ps at SS | a0-w4-16, `scripts/report_clock_tree.tcl` |
-| Port registers | within 47 ps of the mean arrival | 10.1 ps port skew at SS | a0-w4-16 sign-off |
-| Clock slew at TT | 60 ps | 44.0 ps at the worst pin, a spare flop of group g076; no pin over (101.6 ps in run a0-w4-14) | a0-w4-16 sign-off |
+| Latency, first beat in to first beat out | 18 cycles | 18 in every run of the sign-off's bench, stall cycles left out, in 2,000 random full-rate runs of `make stress` and in every directed case but one: `tests/cases/review_walk_wait_straddle.txt` leaves a packet in 19 cycles (review row P11, a listed miss). The 150 SYNs paused after their TCP header leave in 14 | a0-w4-18 sign-off; `make stress`, `make cases` |
+| Lookup rate | 500 per 1,000 cycles | 500 in the workload and for back-to-back misses and malformed packets of up to 64 bytes, both families (432.4 for 61 to 64 bytes on release 1.7); one first beat per readout beat for longer drops; back-to-back oversized drops of 64 bytes 250 or 333 (review row P9) | a0-w4-18 sign-off, test=workload and test=counters (drop rate) |
+| Egress rate | 1,000 beats per 1,000 cycles | 1,000; random full-rate runs 718.3 beats per 1,000 cycles on the mean (718.2 on release 1.7) | a0-w4-18 sign-off, test=workload; `make stress` |
+| Admission behind a length mismatch | a first beat taken by cycle 7 after the last beat | checked behind every mismatch in every run | a0-w4-18 sign-off |
+| Macros | 20 | 20 at WAYS = 4 | a0-w4-18 |
+| Cells (synth_cells) | about 50,000 | 64,390 counted by the sign-off (64,678 on release 1.7); the plan's estimate is corrected to the third freeze's count, nearly half of it the ingress parser's per-beat scans that hold SYNs to 18 cycles | a0-w4-18 sign-off |
+| Spare cells | 1 to 3% of A0's standard cells, a spare of each kind within 30 um of every standard cell, inputs tied | 1,890 in 90 groups, 2.30% of 82,136; none used; every standard cell within 29.4 um of a spare of each kind; every input tied, every gate output open; 225.7 um2, 19.0 uW of leakage and 285.1 uW of flop clock power at TT | a0-w4-18, `make check-spares`, `make spare-report` |
+| Spare stage | no placed cell moved | 1,890 cells added, 0 removed, resized or moved, 90 scan inputs reconnected; the frozen check keeping placement, ports, pins, pin order, outline and clock tree passes against the routed database, the spares excepted | a0-w4-18 sign-off, `make eco-count` |
+| A0 setup at 980 ps, SS | >= 0 | +53.0 ps (+55.2 ps in release 1.7) | a0-w4-18 sign-off |
+| A0 hold at FF | >= 0 | +1.8 ps, an ingress data input | a0-w4-18 sign-off |
+| B0 setup at 943 ps, SS | >= 0 | +15.7 ps (hold +7.5 ps) | b0-12 sign-off |
+| B0 touches | at most 5% of A0's cells | 59 of A0's 82,136 cells (0.07%) in one round: 13 resized, 46 buffers added, none moved, no Vt swapped; no spare cell touched | b0-12, `scripts/count_touches.tcl` |
+| Outline | 1.6:1, 50% at RTL freeze | 276.48 x 172.80 um core, 50.07% at the freeze, 50.53% for this release's RTL; the locked outline goals pass | a0-w4-18, `scripts/report_utilization.tcl` |
+| SLVT share | at most 25% | 20.32% (A0), 20.31% (B0), the spare gates included; the whole flow of this release uses more SLVT than the base of release 1.2 (7.21%) | a0-w4-18, b0-12, `scripts/report_vt.tcl` |
+| Static IR drop | 3% per rail | 2.02% VDD, 1.88% VSS (A0); 2.09% VDD, 1.93% VSS (B0) | a0-w4-18, b0-12 sign-offs |
+| Workload power at TT | | 131.5 mW at 980 ps, 106.5 of it in the macros and 7.5 in the clock; 135.0 mW at 943 ps | a0-w4-18, b0-12 sign-offs |
+| Macro clock offset | 40 to 60 ps ahead at SS | 44.2 to 56.6 ps | a0-w4-18, `scripts/report_clock_tree.tcl` |
+| Clock trees | core_clk and lite_clk means within 20 ps | 3.2 ps at SS, 6.1 ps at FF; core_clk skew 54.7 ps at SS | a0-w4-18, `scripts/report_clock_tree.tcl` |
+| Port registers | within 47 ps of the mean arrival | 8.2 ps port skew at SS | a0-w4-18 sign-off |
+| Clock slew at TT | 60 ps | 49.7 ps at the worst pin, a result register of the table access; no pin over | a0-w4-18 sign-off |
 | Clock gating of the stall | most stall loads behind gates | 161 gates hold 9,728 flops; 2,049 stall loads stay flop enables | third freeze, `scripts/report_clock_gates.tcl` |
-| Hold buffers at macro inputs | at most 5% of the inputs of each macro | none of 2,019 inputs (19 in run a0-w4-14, 18 of them the ICMP RAM's) | a0-w4-16, `scripts/report_macro_hold.tcl` |
-| Global routing overflow | none | 2 tracks on 2 gcell edges before repair and 1 after, all with free tracks, in the ingress parser's cells; 0 router violations after the detailed route (the global route of run a0-w4-14) | a0-w4-16, `runs/a0-w4-16-congestion.png` |
-| Router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass. The DRC deck ran on 105 of the die's 522 windows in each run. LVS traces the GDS's metal and vias to the cells' pins with the macros as black boxes and extracts no device, since the kit has no LVS deck | a0-w4-16, b0-10 sign-offs |
-| Equivalence and RTL match | pass | pass. `make equivalence-a0` proves A0 against the RTL in two steps, and its bad case, A0 with one AND2 made an OR2, is found not equivalent. The RTL match leaves 81 of 47,937 compare points to random cycles (64 RAM inputs and 17 register next states), with no difference in 64 runs of 20,000 cycles | a0-w4-16, b0-10 sign-offs, `make equivalence-a0` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 in control (85%) | a0-w4-16 sign-off |
-| Coverage | 90% of lines and branches | 99.89% of lines, 99.52% of branches | a0-w4-16 sign-off |
-| Gate-level runs | all pass | pass, the synthesized and the routed netlist from four starts | a0-w4-16 sign-off |
-| Scan shift through every chain | all 16 chains | 15,302 flops in 16 chains pass, the 182 spare flops among them | a0-w4-16, `make scan-sim` |
-| Four-state run | no control output unknown after reset | none unknown | a0-w4-16, `make four-state-sim` |
+| Hold buffers at macro inputs | at most 5% of the inputs of each macro | none of 2,019 inputs (4 of the ICMP RAM's 73 in run a0-w4-17) | a0-w4-18, `scripts/report_macro_hold.tcl` |
+| Global routing overflow | none | 6 gcell edges over the adjusted capacity by one track each before repair and 5 after, all with free tracks, in the ingress parser's cells; 0 router violations after the detailed route | a0-w4-18, `runs/a0-w4-18-congestion.png` |
+| Router violations, DRC, LVS | none | 0 router violations; DRC and LVS pass. The DRC deck ran on 105 of the die's 522 windows in each run. LVS traces the GDS's metal and vias to the cells' pins with the macros as black boxes and extracts no device, since the kit has no LVS deck | a0-w4-18, b0-12 sign-offs |
+| Equivalence and RTL match | pass | pass. `make equivalence-a0` proves A0 against the RTL in two steps, and its bad case, A0 with one AND2 made an OR2, is found not equivalent. The RTL match leaves 81 of 47,936 compare points to random cycles (62 RAM inputs and 19 register next states), with no difference in 64 runs of 20,000 cycles | a0-w4-18, b0-12 sign-offs, `make equivalence-a0` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 in control (85%) | a0-w4-18 sign-off |
+| Coverage | 90% of lines and branches | 99.89% of lines, 99.52% of branches | a0-w4-18 sign-off |
+| Gate-level runs | all pass | pass, the synthesized and the routed netlist from four starts | a0-w4-18 sign-off |
+| Scan shift through every chain | all 16 chains | 15,300 flops in 16 chains pass, the 180 spare flops among them | a0-w4-18, `make scan-sim` |
+| Four-state run | no control output unknown after reset | none unknown | a0-w4-18, `make four-state-sim` |
 
-The records of the runs are in `runs/`, most recently `runs/a0-w4-16.rst`
-(runs a0-w4-15, a0-w4-16 and b0-10, release 1.7), `runs/a0-w4-14.rst` (runs
-a0-w4-9 to a0-w4-14 and b0-9, release 1.7) and `runs/a0-metal-1.rst` (runs
-a0-metal-1 and b0-8, release 1.6).
+The records of the runs are in `runs/`, most recently `runs/a0-w4-18.rst`
+(runs a0-w4-17, a0-w4-18, b0-11 and b0-12, release 1.8), `runs/a0-w4-16.rst`
+(runs a0-w4-15, a0-w4-16 and b0-10, release 1.7) and `runs/a0-w4-14.rst`
+(runs a0-w4-9 to a0-w4-14 and b0-9, release 1.7).
 
 ## What is closed and what is open
 
-Closed in release 1.7:
+Closed in release 1.8:
 
-- Review row P12: every ICMP reply takes TTL and its source address from one
-  value of each register and its checksums match its bytes, through writes
-  and management resets in every cycle of its build (`+test=icmp_config`).
-- Review row P14: a SYN's readout waits for no beat after the one in which
-  its option walk ends, which is the beat that ends its TCP header at the
-  latest (`+test=header_pause`, 150 SYNs, nine option layouts).
-- Review row P15: a source pause in the cycle before a stall holds the credit
-  in the next counted cycle (`+test=pause_stall`), and the bench now leaves
-  stall cycles out of every latency and admission check.
-- Review row W1: the full-table lookup test runs behind the axil run, so the
-  sign-off and CI run it.
-- The interface specification states the port behaviour in thirteen places
-  that it left open, among them the reset counts at the ports, read-first by
-  handshake cycle, unnamed bits and the ICMP reply rule in port terms.
+- Review row P13: back-to-back misses and malformed packets of 61 to 64
+  bytes are taken at 500 first beats per 1,000 cycles, in both families. The
+  drop rate test times drops of one to four readout beats (37 runs) and runs
+  behind the counters run, so the sign-off and CI run it. It fails on release
+  1.7 (13 runs) and passes on release 1.8.
 - `make formal` and `make formal-threshold` prove the credit and the
-  threshold with the new gain by k-induction (depth 12, 637 s and 237 s), and
-  the bad cases of both targets fail, the new one a gain not held to the
-  later credit.
-- A0 is laid out again from the RTL. The flow now groups the upper levels of
-  the scan_en tree by place and measures the macro clock advance again after
-  its last route, and the spare stage puts no spare cell under a clock wire
-  and the flops of one group only on each clock leaf.
-- Clock slew at the spare flops: the spare stage places every group first and
-  then hooks the flops of all groups to the nearest free leaves of either
-  clock, with a leaf of port registers only within 12 um and a leaf with a
-  driver weaker than x10 only within 30 um. The worst clock pin at TT is
-  44.0 ps, where group g062 saw 101.6 ps in run a0-w4-14.
-- Hold buffers at the macro inputs: the clock ECO takes out a buffer that
-  the input no longer needs at the hold repair's own margin, and again after
-  its last macro step. No macro input is held, where run a0-w4-14 held 18 of
-  the ICMP RAM's 73.
+  threshold with the drop correction a cycle early by k-induction (depth 12,
+  105 s and 142 s, with the logic synthesized before the solver), their cover
+  traces are reached, and the bad cases of both targets fail.
+- A review of the change by a reader who had only the requirements, the
+  specification and the changed RTL found the proof's time-out and a sentence
+  of the specification that promised the drop rate to oversized drops, both
+  mended, and no late packet in 4,000 random runs.
+- A0 is laid out again from the RTL. The clock ECO takes a hold buffer out of
+  a macro input path at 5 ps of routed hold margin, and no macro input is
+  held, where run a0-w4-17 held 4 of the ICMP RAM's 73 at 10 ps.
 
 Open:
 
-- Review row P13: back-to-back drops of 61 to 64 bytes are taken at 432.4
-  first beats per 1,000 cycles, not 500. Until a packet's header correction
-  lands, six cycles after its admission, the credit must hold it as a
-  possible four-beat forward, and three of those two cycles apart would make
-  the next packet late. 500 needs the lookup result a cycle earlier. It is in
-  `signoff/pending`, and `make cases` fails on `+test=drop_rate`.
 - Review row P11: a walk wait that starts while the readout is busy and ends
   after it has gone idle does not hold the credit in the cycle in which its
   packet moves to the decide stage. `tests/cases/review_walk_wait_straddle.txt`
   leaves a 31-byte packet in 19 cycles, so `make cases` fails on it. It is in
   `signoff/pending`.
-- Global routing ends 1 track over the adjusted capacity on one gcell edge
-  after repair (2 before), all with free tracks. The detailed router leaves
-  no violation.
-- `signoff run --release` was not run on release 1.7, because its bar takes
-  nothing open and rows P11 and P13 and the global route stay in
-  `signoff/pending`.
+- Global routing ends 5 gcell edges over the adjusted capacity by one track
+  each after repair (6 before), all with free tracks, in the ingress parser's
+  cells. The detailed router leaves no violation. It is in `signoff/pending`.
+- `signoff run --release` was not run on release 1.8, because its bar takes
+  nothing open and row P11 and the global route stay in `signoff/pending`.
+- Review row P9: an oversized hit is corrected as a forward, so back-to-back
+  oversized drops of 64 bytes are taken at one first beat every four cycles
+  behind a 36-byte header and every three behind a 10-byte one, measured by
+  the review with a bench whose replay max_payload was set to 64. Such drops
+  never make a packet late.
 - The two-packet bound rests on the timing of the header correction, which
   the proofs take from the RTL, and the proofs leave the length-mismatch
   bound and the correction table to simulation.
-- 68 of the 182 spare flops sit behind clock gates, and 8 hang on lite_clk
+- 66 of the 180 spare flops sit behind clock gates, and 6 hang on lite_clk
   leaves, which suit a change of the management logic.
-- Review row P9: oversized drops keep up to two header cycles in the credit,
-  which lowers the rate behind them but never makes a packet late.
-- Three mutants survive in the sign-off's mutant check (oakham_encap
-  testbench, section Surviving mutants).
+- Six mutants survive in the sign-off's mutant check, three of the 30 and
+  three of the 20 in control (oakham_encap testbench, section Surviving
+  mutants).
 
 ## Own checks
 
@@ -235,7 +210,7 @@ must make it fail, and it does.
 | Egress credit never below the real finish time | `make formal` (`tests/formal/`) | `make formal-bad` (release 1.3's unit, `tests/cases/credit_without_later.patch`) |
 | A packet admitted through the length threshold starts within 18 cycles, with a slip after an admission and the gain of a correction in the next cycle; at most two packets uncorrected | `make formal-threshold` | `make formal-threshold-bad` (`tests/cases/threshold_before_count.patch`, `tests/cases/threshold_without_refusal.patch`, `tests/cases/threshold_gain_without_later.patch`) |
 | Latency and admission in random full-rate runs | `make stress` (`tests/stress.tcl`) | release 1.3's RTL fails it (`runs/a0-eco-2.rst`) |
-| Every directed case of `tests/cases/` and the drop rate test pass on the RTL | `make cases` (fails on review rows P11 and P13, listed misses) | release 1.5's RTL fails it on `review_threshold_slip_after.txt` too |
+| Every directed case of `tests/cases/` and the drop rate test pass on the RTL | `make cases` (fails on review row P11, a listed miss) | release 1.5's RTL fails it on `review_threshold_slip_after.txt` too, release 1.7's on the drop rate |
 | B0 touch budget, 5% of A0's cells, no spare cell touched | `make b0` (`scripts/count_touches.tcl`) | `make touches-bad` |
 | Hand-off views agree with each other | `make views` (`scripts/check_views.py`) | `make views-bad` |
 | Clock gates and stall loads | `scripts/report_clock_gates.tcl` on the synthesized netlist | none |
