@@ -9,8 +9,8 @@ module descriptor_queue #(
   input  logic         stall,
   input  logic         scan_en,
 
-  input  logic         drop_valid,
-  input  logic [16:0]  drop_inner,
+  input  logic         correction_valid,
+  input  logic [1:0]   correction_cycles,
 
   input  logic         select_valid,
   input  logic         select_hit,
@@ -125,38 +125,6 @@ module descriptor_queue #(
     end
   end
 
-  // Correct the charge once the entry is known
-  // Only the low five bits of the inner length change the beat count, so the
-  // difference between the charged and the real count is a small table. A drop
-  // is corrected from the compare, a cycle before its descriptor, and a forwarded
-  // packet from its descriptor.
-  function automatic logic [1:0] correction_of(input logic forwarded, input logic [4:0] hlen,
-                                               input logic [16:0] inner);
-    logic [6:0] low_real;
-    logic [1:0] beats_charged;
-    logic [1:0] beats_real;
-
-    low_real = forwarded ? {2'b00, inner[4:0]} + {2'b00, hlen} + 7'd41 : {2'b00, inner[4:0]} + 7'd31;
-    beats_charged = inner[4:0] > 5'd28 ? 2'd3 : 2'd2;
-
-    // Charge every packet for at least two cycles, since the connection stage
-    // takes a packet at most every second cycle, whatever its length. A dropped
-    // packet of exactly one beat is counted as one beat more than its own.
-    beats_real = inner[16:5] == 12'd0 && low_real < 7'd64 ? 2'd2
-               : inner[16:5] == 12'd1 && low_real < 7'd32 ? 2'd1
-               : 2'(low_real >> 5);
-    return beats_charged > beats_real ? beats_charged - beats_real : 2'd0;
-  endfunction
-
-  logic       select_forward;
-  logic       corrected;
-  logic [1:0] correction;
-
-  assign select_forward = select_valid && select_hit && !select_malformed;
-  assign corrected = select_forward || drop_valid;
-  assign correction = select_forward ? correction_of(1'b1, select_hlen, select_inner)
-                                     : correction_of(1'b0, 5'd0, drop_inner);
-
   // Track the egress finish time
   // credit counts cycles from now until the egress has sent every beat charged so
   // far, each packet starting no earlier than its pipeline base, so a first beat
@@ -168,7 +136,7 @@ module descriptor_queue #(
   // landed, and it cannot move a packet behind it ahead of that packet's own base.
   // later_credit is the finish time of the packets behind that oldest one, as if
   // everything ahead of them had already left, and the credit is never corrected
-  // below it. A correction lands at most five cycles after its packet's second beat,
+  // below it. A correction lands at most four cycles after its packet's second beat,
   // and the next first beat comes at least two cycles after the first, so at most one
   // packet is behind the corrected one, and later_credit is cleared with each correction.
   logic [12:0] credit;
@@ -188,9 +156,9 @@ module descriptor_queue #(
   logic [1:0][12:0] credit_choice;
   logic [1:0][12:0] later_choice;
 
-  assign credit_correction = corrected ? correction : 2'd0;
+  assign credit_correction = correction_valid ? correction_cycles : 2'd0;
   assign credit_step = credit != 13'd0 && !slip;
-  assign uncorrected_left = uncorrected - 2'(corrected);
+  assign uncorrected_left = uncorrected - 2'(correction_valid);
   assign uncorrected_next = uncorrected_left + 2'(charge_valid);
 
   // A source pause in the cycle that the charge lands falls before the packet's own
@@ -219,7 +187,7 @@ module descriptor_queue #(
     // Apply the correction of the oldest packet
     assign credit_cut = credit_less > {11'd0, credit_correction} ? credit_less - {11'd0, credit_correction} : 13'd0;
     assign credit_corrected = credit_cut > later_less ? credit_cut : later_less;
-    assign later_corrected = corrected ? 13'd0 : later_less;
+    assign later_corrected = correction_valid ? 13'd0 : later_less;
 
     // Add a charge that lands now
     assign credit_start = credit_corrected > credit_base ? credit_corrected : credit_base;

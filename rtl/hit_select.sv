@@ -17,12 +17,13 @@ module hit_select #(
   input  logic [WAYS-1:0]      match,
   input  logic [WAYS-1:0][9:0] match_context,
   input  logic [WAYS-1:0][4:0] match_hlen,
+  input  logic [WAYS-1:0][1:0] match_correction,
 
   output logic                 context_read,
   output logic [7:0]           context_addr,
 
-  output logic                 drop_valid,
-  output logic [16:0]          drop_inner,
+  output logic                 correction_valid,
+  output logic [1:0]           correction_cycles,
 
   output logic                 select_valid,
   output logic                 select_hit,
@@ -70,16 +71,19 @@ module hit_select #(
   logic       any_hit;
   logic [9:0] hit_context;
   logic [4:0] hit_hlen;
+  logic [1:0] hit_correction;
 
   always_comb begin
     any_hit = 1'b0;
     hit_context = match_context[0];
     hit_hlen = match_hlen[0];
+    hit_correction = match_correction[0];
     for (int w = WAYS - 1; w >= 0; w--) begin
       if (match[w]) begin
         any_hit = 1'b1;
         hit_context = match_context[w];
         hit_hlen = match_hlen[w];
+        hit_correction = match_correction[w];
       end
     end
   end
@@ -87,11 +91,30 @@ module hit_select #(
   assign context_read = compare_valid && any_hit && !stall;
   assign context_addr = hit_context[7:0];
 
-  // Tell the credit about a drop a cycle before the descriptor
-  // A miss or a malformed packet holds the egress only for its readout, and the
-  // credit takes that in the cycle that the compare shows it.
-  assign drop_valid = compare_valid && (compare_malformed || !any_hit);
-  assign drop_inner = compare_inner;
+  // Count the credit correction of a drop
+  // A miss or a malformed packet holds the egress only for its readout beats.
+  function automatic logic [1:0] drop_correction(input logic [16:0] inner);
+    logic [6:0] low_real;
+    logic [1:0] beats_charged;
+    logic [1:0] beats_real;
+
+    low_real = {2'b00, inner[4:0]} + 7'd31;
+    beats_charged = inner[4:0] > 5'd28 ? 2'd3 : 2'd2;
+
+    // Count every packet as at least two cycles, since the connection stage
+    // takes a packet at most every second cycle, whatever its length. A dropped
+    // packet of exactly one beat is counted as one beat more than its own.
+    beats_real = inner[16:5] == 12'd0 && low_real < 7'd64 ? 2'd2
+               : inner[16:5] == 12'd1 && low_real < 7'd32 ? 2'd1
+               : 2'(low_real >> 5);
+    return beats_charged > beats_real ? beats_charged - beats_real : 2'd0;
+  endfunction
+
+  // Tell the credit about every packet a cycle before its descriptor
+  // The next first beat is decided on the credit of the cycle before it, so a
+  // correction taken from the descriptor would come a cycle too late for it.
+  assign correction_valid = compare_valid;
+  assign correction_cycles = compare_malformed || !any_hit ? drop_correction(compare_inner) : hit_correction;
 
   // Register the selection
   always_ff @(posedge clk) begin

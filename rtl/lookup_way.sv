@@ -11,6 +11,7 @@ module lookup_way (
   input  logic [7:0]   hash,
   input  logic [127:0] probe_key,
   input  logic [15:0]  probe_vrf,
+  input  logic [16:0]  probe_inner,
 
   input  logic         mgmt_req,
   input  logic         mgmt_we,
@@ -22,7 +23,8 @@ module lookup_way (
 
   output logic         match,
   output logic [9:0]   match_context,
-  output logic [4:0]   match_hlen
+  output logic [4:0]   match_hlen,
+  output logic [1:0]   match_correction
 );
 
   // Share the memories with management
@@ -117,9 +119,32 @@ module lookup_way (
     .gated_clk (match_clk)
   );
 
+  // Count the credit correction of a hit in this way
+  // The charge assumed a 36-byte header. The entry's header length is known here,
+  // so the correction is ready with the compare result and the credit can take it
+  // in the same cycle as that of a miss.
+  function automatic logic [1:0] forward_correction(input logic [4:0] hlen, input logic [16:0] inner);
+    logic [6:0] low_real;
+    logic [1:0] beats_charged;
+    logic [1:0] beats_real;
+
+    low_real = {2'b00, inner[4:0]} + {2'b00, hlen} + 7'd41;
+    beats_charged = inner[4:0] > 5'd28 ? 2'd3 : 2'd2;
+
+    // Count every packet as at least two cycles, since the connection stage
+    // takes a packet at most every second cycle, whatever its length.
+    beats_real = inner[16:5] == 12'd0 && low_real < 7'd64 ? 2'd2 : 2'(low_real >> 5);
+    return beats_charged > beats_real ? beats_charged - beats_real : 2'd0;
+  endfunction
+
+  logic [4:0] entry_hlen;
+
+  assign entry_hlen = held_valid ? held_hlen : entry_rdata[31:27];
+
   always_ff @(posedge match_clk) begin
     match_context <= held_valid ? held_context : entry_rdata[26:17];
-    match_hlen <= held_valid ? held_hlen : entry_rdata[31:27];
+    match_hlen <= entry_hlen;
+    match_correction <= forward_correction(entry_hlen, probe_inner);
   end
 
 endmodule

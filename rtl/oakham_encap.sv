@@ -203,6 +203,7 @@ module oakham_encap #(
   logic [WAYS-1:0]        match;
   logic [WAYS-1:0][9:0]   match_context;
   logic [WAYS-1:0][4:0]   match_hlen;
+  logic [WAYS-1:0][1:0]   match_correction;
 
   assign way_mgmt_grant = !(key_valid && !key_malformed && !stall);
 
@@ -217,6 +218,7 @@ module oakham_encap #(
       .hash             (hash[w]),
       .probe_key        (probe_key),
       .probe_vrf        (probe_vrf),
+      .probe_inner      (probe_inner),
       .mgmt_req         (way_mgmt_req[w]),
       .mgmt_we          (way_mgmt_we),
       .mgmt_addr        (way_mgmt_addr),
@@ -226,15 +228,16 @@ module oakham_encap #(
       .mgmt_entry_rdata (way_mgmt_entry_rdata[w]),
       .match            (match[w]),
       .match_context    (match_context[w]),
-      .match_hlen       (match_hlen[w])
+      .match_hlen       (match_hlen[w]),
+      .match_correction (match_correction[w])
     );
   end
 
   // Select the hit
   logic        context_read;
   logic [7:0]  context_addr;
-  logic        drop_valid;
-  logic [16:0] drop_inner;
+  logic        correction_valid;
+  logic [1:0]  correction_cycles;
   logic        select_valid;
   logic        select_hit;
   logic [1:0]  select_bank;
@@ -247,30 +250,31 @@ module oakham_encap #(
   hit_select #(
     .WAYS (WAYS)
   ) u_hit (
-    .clk              (clk),
-    .reset            (core_reset),
-    .stall            (stall),
-    .scan_en          (scan_en),
-    .probe_valid      (probe_valid),
-    .probe_vrf        (probe_vrf),
-    .probe_v6         (probe_v6),
-    .probe_malformed  (probe_malformed),
-    .probe_inner      (probe_inner),
-    .match            (match),
-    .match_context    (match_context),
-    .match_hlen       (match_hlen),
-    .context_read     (context_read),
-    .context_addr     (context_addr),
-    .drop_valid       (drop_valid),
-    .drop_inner       (drop_inner),
-    .select_valid     (select_valid),
-    .select_hit       (select_hit),
-    .select_bank      (select_bank),
-    .select_hlen      (select_hlen),
-    .select_vrf       (select_vrf),
-    .select_v6        (select_v6),
-    .select_malformed (select_malformed),
-    .select_inner     (select_inner)
+    .clk               (clk),
+    .reset             (core_reset),
+    .stall             (stall),
+    .scan_en           (scan_en),
+    .probe_valid       (probe_valid),
+    .probe_vrf         (probe_vrf),
+    .probe_v6          (probe_v6),
+    .probe_malformed   (probe_malformed),
+    .probe_inner       (probe_inner),
+    .match             (match),
+    .match_context     (match_context),
+    .match_hlen        (match_hlen),
+    .match_correction  (match_correction),
+    .context_read      (context_read),
+    .context_addr      (context_addr),
+    .correction_valid  (correction_valid),
+    .correction_cycles (correction_cycles),
+    .select_valid      (select_valid),
+    .select_hit        (select_hit),
+    .select_bank       (select_bank),
+    .select_hlen       (select_hlen),
+    .select_vrf        (select_vrf),
+    .select_v6         (select_v6),
+    .select_malformed  (select_malformed),
+    .select_inner      (select_inner)
   );
 
   // Read the context
@@ -320,8 +324,8 @@ module oakham_encap #(
     .reset             (core_reset),
     .stall             (stall),
     .scan_en           (scan_en),
-    .drop_valid        (drop_valid),
-    .drop_inner        (drop_inner),
+    .correction_valid  (correction_valid),
+    .correction_cycles (correction_cycles),
     .select_valid      (select_valid),
     .select_hit        (select_hit),
     .select_hlen       (select_hlen),
