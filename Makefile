@@ -490,9 +490,9 @@ $(STRESS_DIR)/bench/Voakham_encap_tb: design.json $(RTL_FILES) $(wildcard model/
 
 cases: $(STRESS_DIR)/bench/Voakham_encap_tb
 	@mkdir -p $(STRESS_DIR)/cases_run
-	@failed=0; for case in tests/cases/*.txt drop_rate; do \
+	@failed=0; for case in tests/cases/*.txt drop_rate mixed_rate; do \
 		name=$$(basename $$case .txt); \
-		if [ $$case = drop_rate ]; then plusargs="+test=drop_rate"; else plusargs="+test=drop_run +replay=$$case"; fi; \
+		if [ $$case = drop_rate ] || [ $$case = mixed_rate ]; then plusargs="+test=$$case"; else plusargs="+test=drop_run +replay=$$case"; fi; \
 		$< $$plusargs +period_ns=0.98 > $(STRESS_DIR)/cases_run/$$name.log 2>&1; \
 		verdict=$$(grep -o 'BENCH [A-Z]*' $(STRESS_DIR)/cases_run/$$name.log | tail -1); \
 		echo "cases: $$name: $${verdict:-no verdict}, $$(grep -o 'worst latency [0-9]* cycles\|[0-9.]* first beats per 1,000 cycles over' $(STRESS_DIR)/cases_run/$$name.log | tail -1 | sed 's/ over$$//')"; \

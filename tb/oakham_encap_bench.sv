@@ -1082,6 +1082,14 @@ package oakham_encap_bench_pkg;
   localparam int DROP_RUN_PACKETS = 24;
   localparam int DROP_RUN_SETTLE = 8;
 
+  // Small forwards among drops: packets of a pattern run and of a random mix, and the mixes
+  localparam int MIXED_RUN_PACKETS = 56;
+  localparam int MIXED_MIX_PACKETS = 200;
+  localparam int MIXED_MIXES = 6;
+  localparam int MIXED_FORWARD = 0;
+  localparam int MIXED_MISS = 1;
+  localparam int MIXED_MALFORMED = 2;
+
   // Source pauses before stalls: spacings swept and packets in each train
   localparam int PAUSE_STALL_SPACINGS = 20;
   localparam int PAUSE_STALL_TRAIN = 12;
@@ -2973,6 +2981,211 @@ package oakham_encap_bench_pkg;
                        runs_slow, run_count, "cycles after the one before, from packet ", DROP_RUN_SETTLE + 1,
                        $sformatf(" of the run on (%0d, %0d, %0d and %0d runs of one to four beats), first: %s",
                                  band_slow[1], band_slow[2], band_slow[3], band_slow[4], first_slow)));
+    endtask
+
+    // Packet of a mixed run, held to its intended verdict and to two beats in and out
+    static function sent_packet mixed_packet(tunnel entry, int length, int kind);
+      sent_packet packet;
+      outcome result;
+      verdict_t intended;
+      packet = tunnel_packet(entry, length);
+      if (kind == MIXED_MALFORMED)
+        packet.data[0] = 8'h44;
+      intended = (kind == MIXED_FORWARD) ? FORWARD : ((kind == MIXED_MISS) ? DROP_MISS : DROP_MALFORMED);
+      result = model.process(packet.data, packet.vrf);
+      if (result.verdict != intended)
+        fail($sformatf("bench: IPv%0d packet of %0d bytes is %s, not %s as intended", entry.is_v6 ? 6 : 4, length,
+                       verdict_name(result.verdict), verdict_name(intended)));
+      if (packet.data.size() > 64 || (result.verdict == FORWARD && result.frame.size() > 64))
+        fail($sformatf("bench: IPv%0d packet of %0d bytes needs more than two beats (%s)", entry.is_v6 ? 6 : 4,
+                       length, result.describe()));
+      return packet;
+    endfunction
+
+    static task test_mixed_rate();
+      int header_lengths[7] = '{10, 12, 16, 20, 24, 30, 36};
+      string kinds[3] = '{"IPv4 misses", "IPv6 misses", "IPv4 packets with IHL 4"};
+      string group_names[2] = '{"patterns", "random mixes"};
+
+      // Patterns of one forward on the 10-byte header and its drops of 64 bytes, by kind
+      bit pattern_v6[12] = '{0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1};
+      int pattern_forward[12] = '{54, 54, 30, 30, 54, 30, 54, 50, 50, 54, 50, 50};
+      int pattern_drops[12] = '{2, 3, 2, 3, 2, 2, 2, 2, 3, 2, 2, 2};
+      int pattern_kind[12] = '{0, 0, 0, 0, 2, 2, 1, 1, 1, 1, 0, 2};
+
+      tunnel paths[2][$];
+      tunnel misses[2];
+      tunnel entry;
+      sent_packet run[$];
+      int group_runs[2];
+      int group_slow[2];
+      int group_gaps[2];
+      int group_worst[2];
+      longint group_span[2];
+      int group;
+      int mix;
+      int kind;
+      int length;
+      int forwards;
+      int gap;
+      int slow;
+      int run_count;
+      int runs_slow;
+      int total_gaps;
+      longint total_span;
+      longint span;
+      bit is_v6;
+      bit all_headers;
+      bit with_malformed;
+      bit short_drops;
+      string name;
+      string gaps;
+      string first_slow;
+
+      // Load a path per header length, IPv6 only where a 40-byte packet still leaves in two beats
+      clear_ways();
+      foreach (header_lengths[k]) begin
+        add_header_path(header_lengths[k], 120 + k);
+        add_fixed_tunnel(0, {96'h0, ipv4_address(8'd10, 8'd1, 8'(header_lengths[k]), 8'd2)}, 16'h2c41, 120 + k,
+                         entry);
+        paths[0].push_back(entry);
+        if (header_lengths[k] + 40 <= 64) begin
+          add_fixed_tunnel(1, ipv6_address(16'h2001, 16'h0db8, 16'h0001, 16'(header_lengths[k])), 16'h2c41, 120 + k,
+                           entry);
+          paths[1].push_back(entry);
+        end
+        if (entry.header_length != header_lengths[k])
+          fail($sformatf("bench: path %0d has a header of %0d bytes, not %0d", 120 + k, entry.header_length,
+                         header_lengths[k]));
+      end
+      foreach (misses[f]) begin
+        misses[f] = new();
+        misses[f].is_v6 = f;
+        misses[f].vrf = 16'h2c41;
+        misses[f].address = f ? ipv6_address(16'h2001, 16'h0db8, 16'h9999, 16'h0007)
+                              : {96'h0, ipv4_address(8'd10, 8'd99, 8'd7, 8'd1)};
+      end
+      egress_mode = READY_ALWAYS;
+      icmp_mode = READY_ALWAYS;
+      source_pause_percent = 0;
+      first_slow = "";
+      foreach (group_runs[g]) begin
+        group_runs[g] = 0;
+        group_slow[g] = 0;
+        group_gaps[g] = 0;
+        group_worst[g] = 0;
+        group_span[g] = 0;
+      end
+      note($sformatf("mixed rate: %0d IPv4 and %0d IPv6 paths loaded", paths[0].size(), paths[1].size()));
+
+      for (int r = 0; r < $size(pattern_forward) + MIXED_MIXES; r++) begin
+        group = (r < $size(pattern_forward)) ? 0 : 1;
+        run.delete();
+        forwards = 0;
+
+        // Build one forward on the 10-byte header and its drops of 64 bytes, repeated
+        if (group == 0) begin
+          name = $sformatf("IPv%0d forward of %0d bytes (%0d out) and %0d %s of 64 bytes", pattern_v6[r] ? 6 : 4,
+                           pattern_forward[r], pattern_forward[r] + 10, pattern_drops[r], kinds[pattern_kind[r]]);
+          for (int k = 0; k < MIXED_RUN_PACKETS; k++)
+            if (k % (pattern_drops[r] + 1) == 0) begin
+              run.push_back(mixed_packet(paths[pattern_v6[r]][0], pattern_forward[r], MIXED_FORWARD));
+              forwards++;
+            end else
+              run.push_back(mixed_packet(misses[pattern_kind[r] == 1], 64,
+                                         (pattern_kind[r] == 2) ? MIXED_MALFORMED : MIXED_MISS));
+        end
+
+        // Build a random mix
+        // Restart the draws from the seed and the mix number, so that a mix is the same alone and behind
+        // counters.
+        if (group == 1) begin
+          mix = r - $size(pattern_forward);
+          all_headers = (mix >= 2);
+          with_malformed = (mix % 2 == 1);
+          short_drops = (mix >= 4);
+          random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(1000 * seed + mix + 1) * 64'h0000_0100_0000_01b3);
+          name = $sformatf("mix %0d, forwards on ", mix + 1);
+          name = {name, all_headers ? string'("headers of 10 to 36 bytes") : string'("the 10-byte header")};
+          name = {name, with_malformed ? string'(", misses and IHL 4 packets") : string'(", misses")};
+          name = {name, short_drops ? string'(" of 20 to 64 bytes") : string'(" of 61 to 64 bytes")};
+          for (int k = 0; k < MIXED_MIX_PACKETS; k++) begin
+            if (chance(40)) begin
+              is_v6 = chance(35);
+              entry = all_headers ? paths[is_v6][random_range(0, paths[is_v6].size() - 1)] : paths[is_v6][0];
+              run.push_back(mixed_packet(entry, random_range(is_v6 ? 40 : 20, 64 - entry.header_length),
+                                         MIXED_FORWARD));
+              forwards++;
+            end else begin
+              kind = (with_malformed && chance(30)) ? MIXED_MALFORMED : MIXED_MISS;
+              is_v6 = (kind == MIXED_MISS) && chance(35);
+              length = short_drops ? random_range(is_v6 ? 40 : 20, 64) : random_range(61, 64);
+              run.push_back(mixed_packet(misses[is_v6], length, kind));
+            end
+          end
+        end
+
+        // Send the run back to back
+        wait_source_empty();
+        wait_cycles(40);
+        foreach (run[k])
+          send(run[k]);
+        wait_source_empty();
+
+        // Time the first beats after the run has settled
+        gaps = "";
+        slow = 0;
+        for (int k = DROP_RUN_SETTLE; k < run.size(); k++) begin
+          gap = int'(run[k].admitted_cycle - run[k - 1].admitted_cycle);
+          gaps = {gaps, $sformatf(" %0d", gap)};
+          if (gap < 2)
+            fail($sformatf("first beats of packets %0d and %0d taken %0d cycle apart, in %s", run[k - 1].id,
+                           run[k].id, gap, name));
+          if (gap > group_worst[group])
+            group_worst[group] = gap;
+          if (gap > 2)
+            slow++;
+        end
+        span = run[run.size() - 1].admitted_cycle - run[DROP_RUN_SETTLE - 1].admitted_cycle;
+        group_span[group] += span;
+        group_gaps[group] += run.size() - DROP_RUN_SETTLE;
+        group_runs[group]++;
+        if (slow > 0) begin
+          group_slow[group]++;
+          if (first_slow == "")
+            first_slow = $sformatf("%s, %0.1f per 1,000 cycles, %0d of %0d gaps over 2, the first%s", name,
+                                   1000.0 * (run.size() - DROP_RUN_SETTLE) / span, slow, run.size() - DROP_RUN_SETTLE,
+                                   gaps.substr(0, 23));
+        end
+        note($sformatf("mixed rate: %s, %0d of %0d forwarded, %0.1f first beats per 1,000 cycles %s%0d on, %s", name,
+                       forwards, run.size(), 1000.0 * (run.size() - DROP_RUN_SETTLE) / span, "from packet ",
+                       DROP_RUN_SETTLE + 1, $sformatf("expected 500.0, %0d gaps over 2, gaps%s", slow, gaps)));
+      end
+      drain("mixed rate");
+      check_counters("mixed rate");
+
+      // Report the patterns and the mixes, then every run together
+      run_count = 0;
+      runs_slow = 0;
+      total_gaps = 0;
+      total_span = 0;
+      foreach (group_runs[g]) begin
+        note($sformatf("mixed rate: %s, %0.1f first beats per 1,000 cycles over %0d gaps of %0d runs, %s",
+                       group_names[g], 1000.0 * group_gaps[g] / group_span[g], group_gaps[g], group_runs[g],
+                       $sformatf("expected 500.0, longest gap %0d cycles, %0d runs slow", group_worst[g],
+                                 group_slow[g])));
+        run_count += group_runs[g];
+        runs_slow += group_slow[g];
+        total_gaps += group_gaps[g];
+        total_span += group_span[g];
+      end
+      note($sformatf("mixed rate: %0.1f first beats per 1,000 cycles over %0d gaps of %0d runs, expected 500.0",
+                     1000.0 * total_gaps / total_span, total_gaps, run_count));
+      if (runs_slow > 0)
+        fail($sformatf("%0d of %0d runs of small forwarded packets among drops took a first beat more than 2 %s%0d%s",
+                       runs_slow, run_count, "cycles after the one before, from packet ", DROP_RUN_SETTLE + 1,
+                       $sformatf(" of the run on (%0d of %0d patterns, %0d of %0d random mixes), first: %s",
+                                 group_slow[0], group_runs[0], group_slow[1], group_runs[1], first_slow)));
     endtask
 
     static task test_commands();

@@ -510,10 +510,10 @@ module oakham_encap_tb;
       egress_mode = READY_AFTER_VALID;
     oakham_encap_tests::start_bench();
     // Run the clamp layout, paused SYN and header pause phases behind mss, the walk slots, backlogs and
-    // framing trains behind tables, the cut-short packets and the drop rate behind counters, the length
-    // claims behind commands, the configuration changes behind icmp, the pauses before stalls behind
-    // egress_wait and the true-length mixes behind random, since sign-off takes at most twelve runs.
-    // Behind mss, the framing trains took that run close to the watchdog.
+    // framing trains behind tables, the cut-short packets, the drop rate and the mixed rate behind
+    // counters, the length claims behind commands, the configuration changes behind icmp, the pauses
+    // before stalls behind egress_wait and the true-length mixes behind random, since sign-off takes at
+    // most twelve runs. Behind mss, the framing trains took that run close to the watchdog.
     case (test_name)
       "workload": oakham_encap_tests::test_workload();
       "random": begin
@@ -547,6 +547,7 @@ module oakham_encap_tb;
       "length_claims": oakham_encap_tests::test_length_claims();
       "drop_run": oakham_encap_tests::test_drop_run();
       "drop_rate": oakham_encap_tests::test_drop_rate();
+      "mixed_rate": oakham_encap_tests::test_mixed_rate();
       "framing": oakham_encap_tests::test_framing();
       "clamp_layouts": oakham_encap_tests::test_clamp_layouts();
       "walk_slots": oakham_encap_tests::test_walk_slots();
@@ -567,6 +568,7 @@ module oakham_encap_tb;
         oakham_encap_tests::test_counters();
         oakham_encap_tests::test_cut_short();
         oakham_encap_tests::test_drop_rate();
+        oakham_encap_tests::test_mixed_rate();
       end
       // Run the full table behind axil, since behind tables it left that run within 3% of the watchdog
       "axil": begin
