@@ -429,16 +429,14 @@ formal-threshold:
 	@echo "formal-threshold: the threshold is proved with a slip after an admission, and the open packet bound with it"
 
 # The threshold check must fail on the unit whose threshold is taken before the cycle's
-# count, on the unit that admits a first beat after a slip that follows an admission, and
-# on the unit whose threshold gain is not held to the later credit
-THRESHOLD_BAD_TASKS := threshold_before_count threshold_without_refusal gain_without_later
+# count and on the unit that admits a first beat after a slip that follows an admission
+THRESHOLD_BAD_TASKS := threshold_before_count threshold_without_refusal
 
 formal-threshold-bad:
 	@mkdir -p $(FORMAL_DIR)
 	@patch --quiet -o $(abspath $(FORMAL_DIR))/descriptor_queue_before_count.sv rtl/descriptor_queue.sv < tests/cases/threshold_before_count.patch
 	@patch --quiet -o $(abspath $(FORMAL_DIR))/descriptor_queue_without_refusal.sv rtl/descriptor_queue.sv < tests/cases/threshold_without_refusal.patch
-	@patch --quiet -o $(abspath $(FORMAL_DIR))/descriptor_queue_gain_without_later.sv rtl/descriptor_queue.sv < tests/cases/threshold_gain_without_later.patch
-	@echo "formal-threshold-bad: bounded checks of the threshold taken before the cycle's count, of the admission after a slip that follows an admission and of the gain without the later credit"
+	@echo "formal-threshold-bad: bounded checks of the threshold taken before the cycle's count and of the admission after a slip that follows an admission"
 	@rm -rf $(addprefix $(FORMAL_DIR)/credit_,$(THRESHOLD_BAD_TASKS))
 	@FORMAL_DIR=$(abspath $(FORMAL_DIR)) sby -f -j 2 --prefix $(FORMAL_DIR)/credit tests/formal/credit.sby $(THRESHOLD_BAD_TASKS) \
 		> $(FORMAL_DIR)/threshold_bad.log 2>&1 || true

@@ -1,7 +1,7 @@
 // Egress credit proof
 
 module credit_proof #(
-  // The unit holds at most two open packets, because a correction lands at most five cycles
+  // The unit holds at most two open packets, because a correction lands at most four cycles
   // after its packet's second beat and first beats come two cycles apart
   parameter int OPEN_MAX = 2,
   // Ingress charge for an inner length of 65,535 bytes, (65,535 + 67) / 32
@@ -20,8 +20,7 @@ module credit_proof #(
   input logic         length_mismatch,
   input logic         single_beat,
   input logic         second_beat,
-  input logic         drop_packet,
-  input logic [16:0]  drop_inner,
+  input logic [1:0]   correction_cycles,
   input logic         select_hit,
   input logic [4:0]   select_hlen,
   input logic [15:0]  select_vrf,
@@ -87,37 +86,36 @@ module credit_proof #(
 
   // Time the header correction as the lookup does
   // The key is complete in the moving cycle after the handshake of a packet's second
-  // beat, or in the second after its only beat, and the descriptor comes four moving
-  // cycles after the key. A forwarded packet is corrected with its descriptor, and a
-  // drop from the compare a cycle earlier. beat_waiting marks a packet still waiting
-  // for its second beat, and no first beat is taken before it ends. A later beat of
-  // the same packet may end it at any time, so the packet's last beat needs no state
-  // of its own.
+  // beat, or in the second after its only beat. The compare, which corrects every
+  // packet, comes three moving cycles after the key, and the descriptor one after the
+  // compare. Release 1.3 corrects from the descriptor. beat_waiting marks a packet
+  // still waiting for its second beat, and no first beat is taken before it ends. A
+  // later beat of the same packet may end it at any time, so the packet's last beat
+  // needs no state of its own.
   logic       beat_waiting;
   logic       single_waiting;
   logic       correction_start;
   logic [4:0] correction_due;
-  logic [4:0] drop_due;
   logic       select_valid;
-  logic       drop_valid;
-  logic       forward_due;
+  logic       correction_valid;
 
   assign correction_start = !stall && (single_waiting || (beat_waiting && second_beat));
   assign select_valid = correction_due[4];
-  assign drop_valid = correction_due[3] && drop_due[3];
-  assign forward_due = correction_due[4] && !drop_due[4];
+`ifdef RELEASE_13
+  assign correction_valid = correction_due[4];
+`else
+  assign correction_valid = correction_due[3];
+`endif
 
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_waiting <= 1'b0;
       single_waiting <= 1'b0;
       correction_due <= '0;
-      drop_due <= '0;
     end else if (!stall) begin
       beat_waiting <= pkt_admit ? !single_beat : beat_waiting && !second_beat;
       single_waiting <= pkt_admit && single_beat;
       correction_due <= {correction_due[3:0], correction_start};
-      drop_due <= {drop_due[3:0], correction_start && drop_packet};
     end
   end
 
@@ -132,8 +130,8 @@ module credit_proof #(
     .scan_en           (scan_en),
     // Release 1.3 corrects every packet from its descriptor
 `ifndef RELEASE_13
-    .drop_valid        (drop_valid),
-    .drop_inner        (drop_inner),
+    .correction_valid  (correction_valid),
+    .correction_cycles (correction_cycles),
 `endif
     .select_valid      (select_valid),
     .select_hit        (select_hit),
@@ -189,7 +187,7 @@ module credit_proof #(
 
   assign counted = !stall && !slip;
   assign landed = charge_valid && !stall && !reset;
-  assign corrected = (drop_valid || forward_due) && !stall && !reset;
+  assign corrected = correction_valid && !stall && !reset;
 
   // Reference finish time
   // Each packet has a term, its base plus the cost of it and of every packet behind it,
@@ -377,19 +375,18 @@ module credit_proof #(
       assume (!admit_request);
     end
 
-    // Show a descriptor as the compare did
-    // A drop is a miss or a malformed packet, and every other descriptor is a hit.
-`ifdef RELEASE_13
-    assume (!drop_packet);
-`endif
-    if (select_valid) begin
-      assume ((select_hit && !select_malformed) == !drop_due[4]);
-    end
-
     // Correct the oldest open packet by at most its slack
+    // A packet is charged at most two beats above its egress cycles.
     if (corrected) begin
       assume (SLACK_WIDTH'(credit_correction) <= open_slack[0]);
     end
+`ifdef RELEASE_13
+    if (select_valid) begin
+      assume (select_hit && !select_malformed);
+    end
+`else
+    assume (correction_cycles <= 2'd2);
+`endif
 
 `ifdef THRESHOLD
     // Charge the packet ahead of a first beat two cycles behind from its length
@@ -521,11 +518,10 @@ module credit_proof #(
       // It waits for the second beat or stands in correction_due, oldest in the top
       // bit. The packet admitted last has the newest, and the packet charged now has
       // one at most two cycles old, since the one ahead of it started before its
-      // admission. Two open packets hold the older correction at least four cycles
-      // old, and five when a third charge lands.
-      assert (3'(open_count) + 3'(admitted) + 3'(charge_valid) + 3'(correction_due[4] && drop_due[4])
+      // admission. Two open packets hold the older correction four cycles old, so no
+      // third charge lands beside them.
+      assert (3'(open_count) + 3'(admitted) + 3'(charge_valid) + 3'(correction_due[4])
               == 3'(beat_waiting) + 3'(single_waiting) + due_count);
-      assert ((drop_due & ~correction_due) == 5'd0);
       for (int index = 0; index < 4; index++) begin
         assert (!(correction_due[index] && correction_due[index + 1]));
       end
@@ -541,10 +537,8 @@ module credit_proof #(
         assert (2'(beat_waiting) + 2'(single_waiting) + 2'(correction_due[0]) + 2'(correction_due[1]) == 2'd1);
       end
       if (open_count == 3'd2) begin
-        assert (forward_due || correction_due[3]);
-        if (charge_valid) begin
-          assert (forward_due);
-        end
+        assert (correction_due[3]);
+        assert (!charge_valid);
       end
     end
   end
@@ -626,7 +620,7 @@ module credit_proof #(
     if (started) begin
       limit_met: cover (allow_seen && credit == 13'(LIMIT) && finish == TERM_WIDTH'(LIMIT));
       landing_with_correction: cover (landed && corrected && first_allow);
-      drop_with_two_open: cover (corrected && drop_valid && open_count == 3'(OPEN_MAX));
+      full_correction_with_two_open: cover (corrected && credit_correction == 2'd2 && open_count == 3'(OPEN_MAX));
       correction_held_by_later: cover (corrected && !slip && dut.g_count[0].credit_cut < dut.g_count[0].later_less);
       long_charge: cover (landed && charge > 12'd31);
       open_full: cover (open_count == 3'(OPEN_MAX));
