@@ -27,7 +27,14 @@ and no fault in the other three fixes. A review of the change of release 1.8
 its time-out, which it now reaches once the logic is synthesized before the
 solver, and that the specification promised the drop rate to oversized drops
 too, which row P9 now gives. It found no late packet or failed offer in 4,000
-random full-rate runs and 860 directed replays.
+random full-rate runs and 860 directed replays. A review of the change of
+release 1.9 (row P13 again) by such a reader, made before the proofs and the
+specification had been brought to the new timing, found those two out of
+date and no failing case in the RTL. It compared the correction of about
+45,000 hits at the compare with the one that their descriptors give, with no
+difference, and found no late packet in 2,000 random full-rate runs, no slow
+gap in 60 mixes of its own, and no oversized drop taken more slowly than on
+release 1.8.
 
 The last column gives the state of the covering test or run at the runs of
 release 1.4 (a0-eco-2 and b0-6) where they ran it, and otherwise names the
@@ -537,20 +544,28 @@ costs margin     the target is met with less room than planned
        3, 3 and 2 cycles, where the specification has one lookup every two
        cycles. Such a packet is charged four cycles and held in the credit
        as a possible four-beat forward until its correction lands, and the
-       correction came with the descriptor, six cycles after admission.
+       correction came with the descriptor, six cycles after admission. A
+       probe of release 1.8 found the same cause left for hits: a 54-byte
+       forward on a 10-byte header followed by two 64-byte misses, repeated,
+       was taken at 428.6 per 1,000 cycles in gaps of 2, 2 and 3.
      - blocks target
      - The threshold takes the credit after the admission cycle with its
        correction and gains a correction of the next cycle, no more than the
-       credit stands above the later credit (release 1.7). A miss or a
-       malformed packet is corrected from the key compare, a cycle before its
-       descriptor (release 1.8, the specification's section Egress credit).
-     - ``+test=drop_rate``, run behind the counters run: drops of one to four
-       readout beats, both families and IHL 4; the proofs ``make formal`` and
-       ``make formal-threshold`` with the correction of a drop a cycle early,
-       and the bad case of a gain not held to the later credit
-     - 500 per 1,000 cycles for drops of up to 64 bytes, one first beat per
-       readout beat above, on release 1.8 (run a0-w4-18); fails in gaps of 2,
-       3 and 2 cycles on release 1.7 (3, 3 and 2 on release 1.6)
+       credit stands above the later credit (release 1.7). Every packet, hit
+       or drop, is corrected from the key compare, a cycle before its
+       descriptor, each way working out the correction of a hit from its
+       entry's header length (release 1.9, the specification's section
+       Egress credit).
+     - ``+test=drop_rate`` and ``+test=mixed_rate``, run behind the counters
+       run: drops of one to four readout beats, and forwards of up to two
+       beats mixed with drops of up to 64 bytes, both families and IHL 4;
+       the proofs ``make formal`` and ``make formal-threshold`` with every
+       correction at the compare
+     - 500 per 1,000 cycles for drops of up to 64 bytes and for the mixes,
+       one first beat per readout beat for longer drops, on release 1.9 (run
+       a0-w4-19); the mixes fail on release 1.8 (428.6 to 476.4), and the
+       drops of 61 to 64 bytes in gaps of 2, 3 and 2 cycles on release 1.7
+       (3, 3 and 2 on release 1.6)
    * - P14
      - Probe of release 1.6: the option step waited for the beat after the
        one it scanned, also when the walk was past the option end or

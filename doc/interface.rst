@@ -446,29 +446,28 @@ charge not yet landed               the packet admitted two cycles before must f
 slip in the cycle after an          no first beat is taken in the next cycle, since the threshold
 admission                           of the packet just admitted counted that cycle down
 header correction lands, four       lowered by the difference between the charged and the real
-cycles after the second beat for a  egress cycles (0 to 2) of the oldest packet whose correction has
-drop, five for a hit, one more      not landed, but never below the later credit
-after an only beat
+cycles after the second beat, five  egress cycles (0 to 2) of the oldest packet whose correction has
+after an only beat                  not landed, but never below the later credit
 length mismatch                     set to 22 in the second cycle after the last beat (see below)
 FENCE, table writes                 none, since management accesses never stop the egress
 =================================== =============================================================
 
-A packet is charged in the same way whether it will be dropped or not. A miss
-or a malformed packet is corrected in the cycle in which the key compare shows
-that it is dropped, four cycles after the handshake of its second beat or five
-after its only beat, and a hit one cycle later, when its entry gives the header
-length.
-A run of such drops therefore holds the egress for its readout beats, and
-back-to-back misses and malformed packets are taken at one first beat every
-two cycles, or every readout beat when they have more than two. A correction can only shorten the
+A packet is charged in the same way whether it will be dropped or not. Every
+packet is corrected in the cycle in which the key compare shows its outcome,
+four cycles after the handshake of its second beat or five after its only
+beat. A hit is corrected to its output beats behind the header length of the
+matching way's entry, and a miss or a malformed packet to its readout beats.
+Back-to-back packets that each hold the egress for two cycles, forwards and
+drops in any mix, are therefore taken at one first beat every two cycles, and
+drops of more than two readout beats at one every readout beat. A correction can only shorten the
 packets that go through the corrected one. A packet behind it that was charged
 from its own base, or less than the correction above it, finishes no earlier
 than that base allows. The block therefore keeps a second count, the later
 credit: the finish time of the packets behind the oldest uncorrected one, as if
 the packets ahead of them had left. It counts down with the credit and takes
 the same charges. A correction lowers the credit to no less than the later
-credit. A correction lands at most five cycles after the handshake of its
-packet's second beat, or six after its only beat, and first beats come at
+credit. A correction lands at most four cycles after the handshake of its
+packet's second beat, or five after its only beat, and first beats come at
 least two cycles apart, so at most one packet stands behind the corrected one. The later credit is
 therefore cleared with each correction.
 

@@ -114,9 +114,9 @@ Cycle  Stage       Work
                    runs from here over the stored option scans
 3      hash        one hash for each way, key and entry SRAMs read
 4      compare     key, VRF and valid compared in each way, result captured
-5      select      lowest hit way and its hlen, all four context banks read
-6      context     bank selected, descriptor written, connection SRAMs read,
-                   egress charge corrected from hlen
+5      select      lowest hit way and its hlen, all four context banks read,
+                   egress charge corrected
+6      context     bank selected, descriptor written, connection SRAMs read
 7      connection  connection fields captured, varint lengths summed
 8      decide      header length, oversize, MSS decision, reported MTU
 9      readout     first payload read
@@ -199,18 +199,20 @@ packet that claimed 65,535 bytes held it for about 2,050 (review row P1).
 
 The header length is first known after the connection read, in cycle 9. To
 correct the charge earlier, each way entry holds hlen, the header length of
-its packets less 10, in five bits that were reserved. The hit entry is
-selected in cycle 5 and the ingress corrects the charge in cycle 6.
+its packets less 10, in five bits that were reserved. Each way works out the
+correction of a hit from its entry's hlen when it captures the compare result,
+and the credit takes the correction of the hit way, or that of a drop, in
+cycle 5.
 
 =============================== ====== =========== =======================
 Charge corrected                W      L + W/2     Cycles left for splits
 =============================== ====== =========== =======================
 after the connection read       10     19          none, limit broken
-after the way select (hlen)     6      17          1
+after the key compare (hlen)    5      16.5        1
 =============================== ====== =========== =======================
 
 The spare cycle can take one pipeline split if placed timing asks for it
-(L = 15 gives 18). A trial with the credit run at L = 15 gave 498 lookups per
+(L = 15 gives 17.5). A trial with the credit run at L = 15 gave 498 lookups per
 1,000 cycles, so the spare cycle is not free in practice (run
 rtl-latency-1).
 
