@@ -259,13 +259,21 @@ for {set pass 0} {$pass < $macro_skew_passes && [dict size $short]} {incr pass} 
     }
     if {![dict size $groups]} break
     dict for {leaf pins} $groups {
-        set terms [lmap pin $pins { sta::sta_to_db_pin $pin }]
-        set xs [lmap term $terms { lindex [term_centre $term] 0 }]
-        set ys [lmap term $terms { lindex [term_centre $term] 1 }]
-        insert_buffer -load_pins $pins -buffer_cell $macro_skew_buffer -location [list [mean $xs] [mean $ys]] \
-            -buffer_name macro_input_skew -net_name macro_input_skew
-        incr delayed [llength $pins]
-        incr leaves
+        # Split a leaf's delayed pins into groups of neighbours, to hold the buffer's slew
+        set placed [lmap pin $pins {
+            set centre [term_centre [sta::sta_to_db_pin $pin]]
+            list $pin [lindex $centre 0] [lindex $centre 1]
+        }]
+        set placed [lsort -real -index 1 [lsort -real -index 2 $placed]]
+        for {set first 0} {$first < [llength $placed]} {incr first $macro_skew_fanout} {
+            set group [lrange $placed $first [expr {$first + $macro_skew_fanout - 1}]]
+            set xs [lmap entry $group { lindex $entry 1 }]
+            set ys [lmap entry $group { lindex $entry 2 }]
+            insert_buffer -load_pins [lmap entry $group { lindex $entry 0 }] -buffer_cell $macro_skew_buffer \
+                -location [list [mean $xs] [mean $ys]] -buffer_name macro_input_skew -net_name macro_input_skew
+            incr delayed [llength $group]
+            incr leaves
+        }
     }
     estimate_parasitics -placement
     set short [macro_hold_short]

@@ -100,6 +100,10 @@ set clock_hold_uncertainty 10
 # passes to 45 ps delayed 96, which raised the mean of the ICMP RAM's drivers so far that
 # the advance tuning clocked that macro later, and 16 of its inputs were held.
 set macro_skew_buffer BUFx2_ASAP7_75t_L
+# One buffer took 26 result registers of the table access on one leaf, and its clock
+# slew at TT was 70.9 ps, over the 60 ps limit (run a0-w4-19). Its slew
+# follows the load, so at most 12 pins a buffer keep it near 40 ps.
+set macro_skew_fanout 12
 set macro_skew_hold_target 30
 set macro_skew_passes 1
 set macro_skew_setup_reserve 60
