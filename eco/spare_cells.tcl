@@ -437,15 +437,57 @@ proc spare_candidates {width cx cy reach} {
     return $candidates
 }
 
+# Find the input pin shapes of a master on M1, as placed in a row of an orientation
+proc spare_pin_boxes {master orient} {
+    global row_height
+    set key "[$master getName] $orient"
+    if {[info exists ::pin_boxes($key)]} {
+        return $::pin_boxes($key)
+    }
+    set boxes {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[[$geometry getTechLayer] getName] ne "M1"} continue
+                set y0 [$geometry yMin]
+                set y1 [$geometry yMax]
+                if {$orient eq "MX"} {
+                    lassign [list [expr {$row_height - $y1}] [expr {$row_height - $y0}]] y0 y1
+                }
+                lappend boxes [list [$geometry xMin] $y0 [$geometry xMax] $y1]
+            }
+        }
+    }
+    set ::pin_boxes($key) $boxes
+    return $boxes
+}
+
+# Count the input pin shapes of a cell at a place that held M1 or M2 shapes cross
+proc spare_pins_covered {master x y} {
+    set covered 0
+    foreach box [spare_pin_boxes $master $::row_orient($y)] {
+        lassign $box x0 y0 x1 y1
+        if {[spare_wires_over [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]} {
+            incr covered
+        }
+    }
+    return $covered
+}
+
 # Place one cell in the nearest clear free stretch
 # A clear stretch is looked for up to one and a half times the reach. Where none is
-# clear, the stretch there under the fewest wires is taken, and the reach grows to three
+# clear, the stretch there whose input pins the fewest wires cross is taken, and then the
+# one under the fewest wires, because a pin that held wires shut in has no access point
+# and stops the route (spare_g011_ao21_0 in run a0-w4-20). The reach grows to three
 # times the setting only where no stretch fits at all.
 proc spare_place {inst cx cy} {
     global free site_width row_height margin row_orient
-    set width [[$inst getMaster] getWidth]
+    set master [$inst getMaster]
+    set width [$master getWidth]
     set chosen ""
     set fewest ""
+    set fewest_pins ""
     foreach scale {1.0 1.5 2.0 3.0} {
         set candidates [spare_candidates $width $cx $cy [expr {round($scale * $::reach)}]]
         foreach candidate [lsort -integer -index 0 $candidates] {
@@ -457,8 +499,10 @@ proc spare_place {inst cx cy} {
                 set fewest 0
                 break
             }
-            if {$fewest eq "" || $wires < $fewest} {
+            set pins [spare_pins_covered $master $x $y]
+            if {$fewest eq "" || $pins < $fewest_pins || ($pins == $fewest_pins && $wires < $fewest)} {
                 set fewest $wires
+                set fewest_pins $pins
                 set chosen $candidate
             }
         }
