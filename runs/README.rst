@@ -163,6 +163,20 @@ a0-w4-18, spare cells, 943 ps     ECO, routed  +6.9     0         +2.4          
 a0-w4-18, sign-off, 980 ps        sign-off     +53.0    0         +1.8               0
 b0-12, routed, 943 ps             routed       +6.6     0         +9.1               0
 b0-12, sign-off, 943 ps           sign-off     +15.7    0         +7.5               0
+a0-w4-19, global route            global route +16.3    0         +10.0  7 tracks
+a0-w4-19, routed, 943 ps          routed       +21.1    0         +4.0   7 tracks    0      26,037
+a0-w4-19, routed, 980 ps          routed       +58.1    0         +4.0   7 tracks    0      26,037
+a0-w4-19, spare cells, 943 ps     ECO, routed  +21.3    0         +3.8               0      26,268
+a0-w4-19, sign-off, 980 ps        sign-off     +65.0    0         +4.6               0
+b0-13, routed, 943 ps             routed       +37.1    0         +9.6               0
+b0-13, sign-off, 943 ps           sign-off     +47.0    0         +4.6               0
+a0-w4-20, global route            global route +22.6    0         +10.0  4 tracks
+a0-w4-20, routed, 943 ps          routed       +37.1    0         +4.2   4 tracks    0      26,033
+a0-w4-20, routed, 980 ps          routed       +73.3    0         +4.2   4 tracks    0      26,033
+a0-w4-20, spare cells, 943 ps     ECO, routed  +37.6    0         +3.6               0      26,266
+a0-w4-20, sign-off, 980 ps        sign-off     +76.1    0         +4.8               0
+b0-14, routed, 943 ps             routed       +37.6    0         +3.6               0
+b0-14, sign-off, 943 ps           sign-off     +46.5    0         +4.8               0
 ================================= ============ ======== ========= ====== =========== ====== ============
 
 Area is that of the standard cells and macros. Synthesis figures marked est.
@@ -251,3 +265,9 @@ the count of the router's markers after detailed routing. The records:
   signed off: a miss or malformed packet corrected in the credit from the key
   compare, the credit proof with the logic synthesized before the solver, and
   the hold buffer margin at the macro inputs.
+- ``a0-w4-20.rst``: runs a0-w4-19, a0-w4-20, b0-13 and b0-14, release 1.9
+  signed off: every packet corrected in the credit from the key compare, the
+  mixed rate test, the bad case of the threshold gain taken out, the clock
+  slew behind a macro input skew buffer and the pin access of a spare cell.
+  Run a0-w4-19 failed the A0 sign-off's clock slew, and run b0-13's sign-off
+  was stopped after its slack check.
