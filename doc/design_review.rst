@@ -521,8 +521,8 @@ costs margin     the target is met with less room than planned
        walk_wait_busy set to its end, which would count the move cycle; that
        is not tested. It stays a listed miss.
      - ``tests/cases/review_walk_wait_straddle.txt``
-     - fails at 19 cycles on releases 1.5 to 1.8 (runs a0-metal-1, a0-w4-14
-       and a0-w4-18)
+     - fails at 19 cycles on releases 1.5 to 1.9 (runs a0-metal-1, a0-w4-14,
+       a0-w4-18 and a0-w4-20)
    * - P12
      - Probe of release 1.6: the ICMP builder read ICMP_TTL, ICMP_SOURCE_V4
        and ICMP_SOURCE_V6 from the registers in several cycles of one
@@ -563,7 +563,7 @@ costs margin     the target is met with less room than planned
        correction at the compare
      - 500 per 1,000 cycles for drops of up to 64 bytes and for the mixes,
        one first beat per readout beat for longer drops, on release 1.9 (run
-       a0-w4-19); the mixes fail on release 1.8 (428.6 to 476.4), and the
+       a0-w4-20); the mixes fail on release 1.8 (428.6 to 476.4), and the
        drops of 61 to 64 bytes in gaps of 2, 3 and 2 cycles on release 1.7
        (3, 3 and 2 on release 1.6)
    * - P14

@@ -12,9 +12,9 @@ SRAM macros. The outline is frozen, and A0 and B0 share it.
 
 These notes give what your chip must provide around the block and what the
 block delivers. The ports and registers are specified in the interface
-specification. Measured figures name their run. Run a0-w4-18 is the A0 of
-release 1.8, the RTL of release 1.8 laid out by the whole flow on the outline
-of the third RTL freeze, with the spare cells in its free sites, and run b0-12
+specification. Measured figures name their run. Run a0-w4-20 is the A0 of
+release 1.9, the RTL of release 1.9 laid out by the whole flow on the outline
+of the third RTL freeze, with the spare cells in its free sites, and run b0-14
 is its B0.
 
 Clocks
@@ -141,7 +141,7 @@ Share used by the block
 -----------------------
 
 The table gives the worst path of each interface at the B0 period, at SS
-with the routed parasitics of B0 (run b0-12), as ``make reports`` writes it for
+with the routed parasitics of B0 (run b0-14), as ``make reports`` writes it for
 a database
 (``scripts/report_port_budgets.tcl``). Left is the part of the period that
 the budget leaves to the block. Used is left less the slack, so it holds the
@@ -153,14 +153,14 @@ derates.
 =============== ========== ========== ====== ========== =========================================
 Ports           Left       Used       Share  Slack      Worst path
 =============== ========== ========== ====== ========== =========================================
-ingress in      565.8 ps   546.5 ps   96.6%  19.3 ps    s_axis_tkeep to the ingress ready register
-ingress out     565.8 ps   400.9 ps   70.9%  164.9 ps   the egress stall register to s_axis_tready
-egress in       518.7 ps   443.0 ps   85.4%  75.7 ps    m_axis_tready to the egress output register
-egress out      518.7 ps   328.7 ps   63.4%  189.9 ps   the core reset synchronizer to m_axis_tvalid
-ICMP in         471.5 ps   326.6 ps   69.3%  144.9 ps   icmp_axis_tready to the ICMP output register
-ICMP out        471.5 ps   225.7 ps   47.9%  245.8 ps   the ICMP output register to icmp_axis_tkeep
-AXI4-Lite in    848.7 ps   390.4 ps   46.0%  458.3 ps   s_axil_arvalid to the read address register
-AXI4-Lite out   848.7 ps   304.2 ps   35.8%  544.5 ps   the read data register to s_axil_rdata
+ingress in      565.8 ps   512.9 ps   90.7%  52.9 ps    s_axis_tvalid to the ingress ready register
+ingress out     565.8 ps   463.0 ps   81.8%  102.8 ps   the egress stall register to s_axis_tready
+egress in       518.7 ps   432.8 ps   83.5%  85.8 ps    m_axis_tready to the egress output register
+egress out      518.7 ps   367.3 ps   70.8%  151.4 ps   the core reset synchronizer to m_axis_tvalid
+ICMP in         471.5 ps   343.6 ps   72.9%  127.9 ps   icmp_axis_tready to the ICMP output register
+ICMP out        471.5 ps   246.6 ps   52.3%  224.9 ps   the ICMP output register to icmp_axis_tuser
+AXI4-Lite in    848.7 ps   346.2 ps   40.8%  502.5 ps   s_axil_wdata to the write data register
+AXI4-Lite out   848.7 ps   372.8 ps   43.9%  475.9 ps   the read data register to s_axil_rdata
 =============== ========== ========== ====== ========== =========================================
 
 The in rows are the inputs of each interface and the out rows its outputs,
@@ -173,27 +173,28 @@ Pins
 
 The pins stand on three edges of the die, and the south edge has none. The
 LEF abstract gives every pin shape. The positions below are pin centres in
-run a0-w4-18, in die coordinates from its south-west corner, and B0 keeps
+run a0-w4-20, in die coordinates from its south-west corner, and B0 keeps
 them.
 
 =========== ================================ ====== ================== =====================
 Side        Ports                            Pins   Layers             Place
 =========== ================================ ====== ================== =====================
-west        s_axis_*                         307    M4 (184), M6 (123) y 33.08 to 82.14 um
-east        m_axis_*, icmp_axis_*            402    M4 (242), M6 (160) y 61.88 to 151.64 um
+west        s_axis_*                         307    M4 (186), M6 (121) y 40.67 to 84.75 um
+east        m_axis_*, icmp_axis_*            402    M4 (239), M6 (163) y 61.31 to 151.74 um
 north       s_axil_aw*, w*, b*, ar* and r*   106    M5, M7             x 1.02 to 25.88 um
 north       clk                              1      M7                 x 153.68 um
 north       s_axil_aclk                      1      M5                 x 148.28 um
-north       rst_n                            1      M7                 x 132.11 um
-north       s_axil_aresetn                   1      M5                 x 93.95 um
-north       scan_in[15:0], scan_out[15:0]    32     M5, M7             x 136.48 to 141.84 um
-north       scan_en                          1      M5                 x 251.20 um
+north       rst_n                            1      M7                 x 187.66 um
+north       s_axil_aresetn                   1      M5                 x 98.27 um
+north       scan_in[15:0], scan_out[15:0]    32     M5, M7             x 139.74 to 142.99 um
+north       scan_en                          1      M7                 x 63.25 um
 =========== ================================ ====== ================== =====================
 
 The 143 pins of the north edge are vertical pins on M5 and M7, and those of
 the west and east edges are horizontal pins on M4 and M6. The egress and ICMP
 pins share the east edge. The 75 ICMP data and control pins stand between
-y 63.04 and 151.64 um, and the 16 icmp_axis_tuser pins from y 61.88 um. Both clock ports stand above the centre of the macro field,
+y 61.31 and 151.74 um, and the 16 icmp_axis_tuser pins between y 61.33 and
+66.88 um. Both clock ports stand above the centre of the macro field,
 each in a gap between two M7 supply straps, so that the clock trunk runs
 straight down from clk.
 
@@ -225,8 +226,8 @@ the block alone. It is counted from these bump sites down to the cells. The
 drop of the chip grid above the bumps adds to it, so your grid must keep its
 own drop within what the chip budget leaves after the block takes its 3%.
 
-The drop of the block is 2.02% on VDD and 1.88% on VSS in the A0 sign-off of
-run a0-w4-18, and 2.09% and 1.93% in the B0 sign-off of run b0-12, at the
+The drop of the block is 2.02% on VDD and 1.89% on VSS in the A0 sign-off of
+run a0-w4-20, and 2.08% and 1.94% in the B0 sign-off of run b0-14, at the
 workload's power at TT. The figures rest on the SRAM
 models, so they are estimates.
 
@@ -241,16 +242,16 @@ scan_in[15:0]    in    chain inputs, ignored in the functional mode
 scan_out[15:0]   out   chain outputs, low in the functional mode
 ================ ===== =====================================================
 
-Every flop of the block is a scan flop. The routed layout of run a0-w4-18
-holds 15,300 of them in 16 chains, and the 180 spare flops among them stand
+Every flop of the block is a scan flop. The routed layout of run a0-w4-20
+holds 15,314 of them in 16 chains, and the 186 spare flops among them stand
 in pairs behind their anchor registers, in the chains of their leaf's clock
 (``doc/spare_cells.csv`` gives the chain of each):
 
 ========= ============ ================ ========
 Chains    Clock port   Flops a chain    Flops
 ========= ============ ================ ========
-0 to 13   clk          1,025 to 1,057   14,491
-14, 15    s_axil_aclk  401 and 408      809
+0 to 13   clk          1,025 to 1,056   14,499
+14, 15    s_axil_aclk  401 and 414      815
 ========= ============ ================ ========
 
 Chain i runs from scan_in[i] to scan_out[i]. Shift runs at 100 MHz on both
@@ -264,7 +265,7 @@ written by hand must allow for it.
 Spare cells
 ===========
 
-A0 and B0 carry 90 groups of spare cells for a late change in the metal and via
+A0 and B0 carry 93 groups of spare cells for a late change in the metal and via
 layers alone (the plan, Spare cells). Every spare cell and net is named with
 the prefix ``spare_``, and ``doc/spare_cells.csv`` lists each spare cell with
 its kind, master, place and orientation, and each spare flop with its clock
@@ -272,8 +273,8 @@ leaf and scan chain. ``make views`` writes the same list beside the views of
 each revision. A group holds two INVx1, one INVx3, a BUFx2, a BUFx4, NAND2,
 NOR2, AND2, AND3, OR2, AO21, OA21, OAI21, AO22, XOR2, XNOR2 and MAJ gates (all
 SLVT), a TIEHI and two scan flops (SDFHx1), with one TIELO that ties them. Every
-standard cell has a spare of each kind within 29.4 um, measured along the
-wires, against the plan's 30 um (run a0-w4-18). No spare is in use: every
+standard cell has a spare of each kind within 29.2 um, measured along the
+wires, against the plan's 30 um (run a0-w4-20). No spare is in use: every
 input is tied and every gate output open. A change that takes a spare marks it
 in the used column of ``doc/spare_cells.csv``, and the stage writes the same
 list to ``build/a0/used_spares.csv``, which holds its header line alone today.
@@ -296,11 +297,11 @@ A spare flop takes the clock leaf and scan enable of the register that it
 follows in the chain, so its clock, scan enable, scan input and inverted
 output are wired already. Use its D input for the new state and its QN
 output for the new logic. QN also feeds the next scan input, so a pattern
-tool must read the changed netlist. Of the 182 spare flops, 114 sit on leaves
-that run every cycle and 68 on leaves behind a clock gate, which clock only
-while that gate is enabled. Eight of the first kind are on lite_clk leaves,
-among the management registers at the north end of the macro field, and serve
-a change in that logic. The list gives the leaf of each.
+tool must read the changed netlist. Of the 186 spare flops, 130 sit on leaves
+that run every cycle and 56 on leaves behind a clock gate, which clock only
+while that gate is enabled (run a0-w4-20). Twelve of the first kind are on
+lite_clk leaves, among the management registers, and serve a change in that
+logic. The list gives the leaf of each.
 
 A detour to a spare 30 um away adds about 35 ps at SS to the net that it
 cuts. A path with less setup slack than that at 943 ps needs a spare closer
@@ -364,10 +365,11 @@ database                     routed A0               A0 after the ECO rounds
 SDC and Liberty views        written at 980 ps        written at 943 ps
 ============================ ======================= =======================
 
-B0 round 1 on the database of run a0-w4-18 (run b0-12) resized 13 cells and
-added 46 buffers, moved none and swapped no Vt, which took the hold at 943 ps
-from 2.4 to 10.0 ps on the router's extraction: 59 distinct cells, 0.07% of
-A0's 82,136 with the spare cells left out. It touched no spare cell. B0's
-sign-off at 943 ps gives +15.7 ps of setup and +7.5 ps of hold (run b0-12).
+B0 round 1 on the database of run a0-w4-20 (run b0-14) found no setup or hold
+violation at 943 ps on the router's extraction, which gave 37.6 ps of setup
+and 3.6 ps of hold. It resized no cell, added no buffer, moved none and
+swapped no Vt, so it touched 0 of A0's 82,695 standard cells with the spare
+cells left out, and no spare cell. B0's sign-off at 943 ps gives +46.5 ps of
+setup and +4.8 ps of hold (run b0-14).
 The README gives the sign-off figures of each revision.
 

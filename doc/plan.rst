@@ -507,7 +507,7 @@ Spare cells
 
 A0 carries spare cells from release 1.5 on, so that a fix found after the
 base layers are out can be made in the metal and via layers alone. They are
-added by ``eco/spare_cells.tcl`` to the routed database of the flow (run a0-w4-18),
+added by ``eco/spare_cells.tcl`` to the routed database of the flow (run a0-w4-20),
 with the settings in ``eco/spare_settings.tcl``. Every spare cell and every
 net that the stage adds is named with the prefix ``spare_``. A cell is named
 ``spare_gNNN_KIND_I`` after its group, kind and index, and a group's tie cell
@@ -554,26 +554,26 @@ block's own. A group holds 21 cells: 20 spares and the TIELO that ties them.
 Budget
 ------
 
-A0 of release 1.8 has 82,136 standard cells. The release 1.3 change, which
+A0 of release 1.9 has 82,695 standard cells. The release 1.3 change, which
 was built by hand at the gate level as a late fix would be, took 392 cells
-on one side of the die. A spare budget of 1 to 3% gives 820 to 2,460 cells.
-The 90 groups below hold 1,890 cells, 2.30%, which is what the distance bound
+on one side of the die. A spare budget of 1 to 3% gives 820 to 2,480 cells.
+The 93 groups below hold 1,953 cells, 2.36%, which is what the distance bound
 asks for with groups of this mix.
 
 =========================== =========================
-Figure (run a0-w4-18)       Value
+Figure (run a0-w4-20)       Value
 =========================== =========================
-Spare cells                 1,890 in 90 groups
-Share of standard cells     2.30% of 82,136
-Cell area                   225.7 um2
-Share of the core           0.47% of 47,775.7 um2
-Leakage at TT               19.0 uW
-Flop internal power at TT   285.1 uW at 980 ps
+Spare cells                 1,953 in 93 groups
+Share of standard cells     2.36% of 82,695
+Cell area                   233.2 um2
+Share of the core           0.49% of 47,775.7 um2
+Leakage at TT               19.7 uW
+Flop internal power at TT   299.1 uW at 980 ps
 =========================== =========================
 
 The power comes from ``scripts/report_spares.tcl``, which reads the extracted
 database at TT without an activity file. Every spare input is tied, so only
-the 180 flops switch, by their clock pins.
+the 186 flops switch, by their clock pins.
 
 Spread
 ------
@@ -593,7 +593,7 @@ hold none and get no group. A tile holding 100 or more registers of the
 logic that has needed changes (the egress credit and admission in
 descriptor_queue, the option walk and ready_q in ingress_parser, the ICMP
 builder and the MSS editor) gets a group in each half that holds standard
-cells instead. That makes 70 groups on the grid, the second groups of the
+cells instead. That makes 69 groups on the grid, the second groups of the
 focus tiles among them.
 
 A centroid does not bring every corner of its tile within 30 um, so the
@@ -601,14 +601,14 @@ stage then covers each standard cell. A cell is no further from a group's
 spare of any kind than from the group's centre plus the group's spread, the
 largest distance of its cells from that centre. While a cell is not covered
 so, a group is added at the centroid of the uncovered cells within 10 um of
-it. That adds 20 groups, mostly at the die edges and between macros.
+it. That adds 24 groups, mostly at the die edges and between macros.
 
 A spare cell takes the nearest free stretch of its row, where only fill
 stood, that no M1 or M2 wire or via of the held routing crosses within
 0.1 um. Pins under held metal have no access point, and the router then has
 to move a held net out of the way. A clear stretch is looked for up to 12 um
 from the group's centre. Where none is clear, the stretch under the fewest
-wires is taken, which 193 of the 1,890 cells needed. A stretch under a clock
+wires is taken, which 187 of the 1,953 cells needed. A stretch under a clock
 wire is never taken, because the route holds clock wires in every round and a
 spare flop under one kept a short (run a0-w4-10). No existing cell moves.
 Fill and decap cells are taken out and put back around the spares.
@@ -668,12 +668,12 @@ registers, so lite_clk leaves serve there. Taken one group at a time from the
 nearest anchor on a core leaf, one of them hung 92 um from its leaf with
 101.6 ps of clock slew at TT (run a0-w4-14).
 
-Of the 180 flops, 108 sit on ungated core_clk leaves, 6 on lite_clk leaves
-and 66 on gated core_clk leaves, one group's flops on each of 90 leaves, whose
+Of the 186 flops, 118 sit on ungated core_clk leaves, 12 on lite_clk leaves
+and 56 on gated core_clk leaves, one group's flops on each of 93 leaves, whose
 routes the stage redraws with the new sinks. The farthest group stands
-85.3 um from its leaf. At SS the flops' clock arrival lies within 7.0 ps of
+72.5 um from its leaf. At SS the flops' clock arrival lies within 10.5 ps of
 the mean of the other sinks of their leaf (``scripts/report_spares.tcl``, run
-a0-w4-18).
+a0-w4-20).
 
 Metal-only change
 =================
@@ -711,8 +711,8 @@ move cells                             scan chains
 ====================================== =======================================
 
 All rounds together may touch at most 5% of the standard-cell instances, hold
-fixes included. A0 of release 1.8 has 82,136 standard cells besides its 1,890
-spare cells, so the budget is 4,106 instances (``scripts/count_touches.tcl``
+fixes included. A0 of release 1.9 has 82,695 standard cells besides its 1,953
+spare cells, so the budget is 4,134 instances (``scripts/count_touches.tcl``
 leaves macros, taps, fill, decaps and spares out). Each round reports its
 count, is proved equivalent to the frozen netlist, and is signed off under its
 own configuration ``oakham_encap_b0`` against the B0 targets.
