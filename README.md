@@ -238,8 +238,8 @@ then the flow through detailed placement, which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, then equivalence of the placed netlist with the RTL, the
 early sign-off on the placed DEF and the floorplan and scan check with its
-bad case. It took 13 minutes on 15 cores from a clean checkout of release
-1.8, with an empty home folder.
+bad case. It took 12 minutes on 15 cores from a clean checkout of release
+1.9 (commit 0c4749b), with an empty home folder.
 
 Other targets: `make place`, `make route` (the routed database of the RTL, to
 `build/flow/final.gds`), `make a0` (the spare cells on it, to
